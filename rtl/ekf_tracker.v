@@ -39,35 +39,261 @@ module ekf_tracker #(
         .rst_n_out (core_reset_n)
     );
 
-    wire fabric_reset_n = fabric_rst_n;
+    wire fabric_alive;
+    wire core_ready;
+
+    sync_2ff u_fabric_alive (
+        .clk   (core_clk),
+        .rst_n (core_reset_n),
+        .d     (fabric_rst_n),
+        .q     (fabric_alive)
+    );
+
+    sync_2ff u_core_ready (
+        .clk   (fabric_clk),
+        .rst_n (fabric_rst_n),
+        .d     (fabric_alive),
+        .q     (core_ready)
+    );
+
+    // datapath requests and events
+    wire [5:0]   dp_mat_en = 6'd0;
+    wire [53:0]  dp_mat_addr = 54'd0;
+    wire         dp_state_en = 1'b0;
+    wire         dp_state_we = 1'b0;
+    wire [8:0]   dp_state_addr = 9'd0;
+    wire [31:0]  dp_state_wdata = 32'd0;
+    wire         dp_state_en1 = 1'b0;
+    wire [8:0]   dp_state_addr1 = 9'd0;
+    wire         dp_noise_en = 1'b0;
+    wire [8:0]   dp_noise_addr = 9'd0;
+    wire         dp_ring_en = 1'b0;
+    wire         dp_ring_we = 1'b0;
+    wire [7:0]   dp_ring_addr = 8'd0;
+    wire [31:0]  dp_ring_wdata = 32'd0;
+
+    wire         frame_start = 1'b0;
+    wire [1:0]   frame_geom = 2'd0;
+    wire [1:0]   frame_bank = 2'd0;
+    wire         frame_discard = 1'b0;
+    wire [1:0]   discard_geom = 2'd0;
+    wire [1:0]   discard_bank = 2'd0;
+    wire         frame_accepted = 1'b0;
+    wire         geom_release = 1'b0;
+    wire [1:0]   release_geom = 2'd0;
+    wire         bank_release = 1'b0;
+    wire [1:0]   release_bank = 2'd0;
+    wire         frame_done = 1'b0;
+    wire         est_drop = 1'b0;
+    wire         est_frame_done = 1'b0;
+    wire [11:0]  seeded = 12'd0;
+    wire [11:0]  modes_held = 12'd0;
+
+    wire         cfg_enable;
+    wire [1:0]   cfg_geom_sel;
+    wire [1:0]   cfg_bank_sel;
+    wire [11:0]  seed_clear;
+    wire [3:0]   geom_in_use;
+    wire [2:0]   bank_in_use;
+    wire         state_write_ok;
+
+    // host path
+    wire         req_push;
+    wire         req_push_ready;
+    wire [48:0]  req_push_data;
+    wire         req_pop;
+    wire         req_pop_valid;
+    wire [48:0]  req_pop_data;
+    wire         rsp_push;
+    wire         rsp_push_ready;
+    wire [32:0]  rsp_push_data;
+    wire         rsp_pop;
+    wire         rsp_pop_valid;
+    wire [32:0]  rsp_pop_data;
+
+    wire         host_cfg_en;
+    wire         host_cfg_we;
+    wire [3:0]   host_cfg_offset;
+    wire [31:0]  host_cfg_wdata;
+    wire [31:0]  host_cfg_rdata;
+    wire         host_cfg_err;
+
+    ahb_slave u_ahb_slave (
+        .clk           (fabric_clk),
+        .rst_n         (fabric_rst_n),
+        .core_ready    (core_ready),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .req_valid     (req_push),
+        .req_ready     (req_push_ready),
+        .req_data      (req_push_data),
+        .rsp_valid     (rsp_pop_valid),
+        .rsp_ready     (rsp_pop),
+        .rsp_data      (rsp_pop_data)
+    );
+
+    cdc_fifo #(
+        .WIDTH     (49),
+        .ADDR_BITS (2)
+    ) u_req_fifo (
+        .wr_clk      (fabric_clk),
+        .wr_rst_n    (fabric_rst_n),
+        .wr_released (core_ready),
+        .wr_valid    (req_push),
+        .wr_ready    (req_push_ready),
+        .wr_data     (req_push_data),
+        .rd_clk      (core_clk),
+        .rd_rst_n    (core_reset_n),
+        .rd_released (fabric_alive),
+        .rd_valid    (req_pop_valid),
+        .rd_ready    (req_pop),
+        .rd_data     (req_pop_data)
+    );
+
+    cdc_fifo #(
+        .WIDTH     (33),
+        .ADDR_BITS (2)
+    ) u_rsp_fifo (
+        .wr_clk      (core_clk),
+        .wr_rst_n    (core_reset_n),
+        .wr_released (fabric_alive),
+        .wr_valid    (rsp_push),
+        .wr_ready    (rsp_push_ready),
+        .wr_data     (rsp_push_data),
+        .rd_clk      (fabric_clk),
+        .rd_rst_n    (fabric_rst_n),
+        .rd_released (core_ready),
+        .rd_valid    (rsp_pop_valid),
+        .rd_ready    (rsp_pop),
+        .rd_data     (rsp_pop_data)
+    );
+
+    cfg_regs u_cfg_regs (
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .host_en        (host_cfg_en),
+        .host_we        (host_cfg_we),
+        .host_offset    (host_cfg_offset),
+        .host_wdata     (host_cfg_wdata),
+        .host_rdata     (host_cfg_rdata),
+        .host_err       (host_cfg_err),
+        .cfg_enable     (cfg_enable),
+        .cfg_geom_sel   (cfg_geom_sel),
+        .cfg_bank_sel   (cfg_bank_sel),
+        .frame_start    (frame_start),
+        .frame_geom     (frame_geom),
+        .frame_bank     (frame_bank),
+        .frame_discard  (frame_discard),
+        .discard_geom   (discard_geom),
+        .discard_bank   (discard_bank),
+        .frame_accepted (frame_accepted),
+        .geom_release   (geom_release),
+        .release_geom   (release_geom),
+        .bank_release   (bank_release),
+        .release_bank   (release_bank),
+        .frame_done     (frame_done),
+        .est_drop       (est_drop),
+        .est_frame_done (est_frame_done),
+        .seeded         (seeded),
+        .seed_clear     (seed_clear),
+        .geom_in_use    (geom_in_use),
+        .bank_in_use    (bank_in_use),
+        .state_write_ok (state_write_ok)
+    );
 
     // memory requests
-    wire [5:0]   mat_en = 6'd0;
-    wire [5:0]   mat_we = 6'd0;
-    wire [53:0]  mat_addr = 54'd0;
-    wire [191:0] mat_wdata = 192'd0;
+    wire [5:0]   mat_en;
+    wire [5:0]   mat_we;
+    wire [53:0]  mat_addr;
+    wire [31:0]  mat_wdata;
     wire [191:0] mat_rdata;
 
-    wire         state_en0 = 1'b0;
-    wire         state_we0 = 1'b0;
-    wire [8:0]   state_addr0 = 9'd0;
-    wire [31:0]  state_wdata0 = 32'd0;
+    wire         state_en0;
+    wire         state_we0;
+    wire [8:0]   state_addr0;
+    wire [31:0]  state_wdata0;
     wire [31:0]  state_rdata0;
-    wire         state_en1 = 1'b0;
-    wire [8:0]   state_addr1 = 9'd0;
+    wire         state_en1;
+    wire [8:0]   state_addr1;
     wire [31:0]  state_rdata1;
 
-    wire         noise_en = 1'b0;
-    wire         noise_we = 1'b0;
-    wire [8:0]   noise_addr = 9'd0;
-    wire [31:0]  noise_wdata = 32'd0;
+    wire         noise_en;
+    wire         noise_we;
+    wire [8:0]   noise_addr;
+    wire [31:0]  noise_wdata;
     wire [31:0]  noise_rdata;
 
-    wire         ring_en = 1'b0;
-    wire         ring_we = 1'b0;
-    wire [7:0]   ring_addr = 8'd0;
-    wire [31:0]  ring_wdata = 32'd0;
+    wire         ring_en;
+    wire         ring_we;
+    wire [7:0]   ring_addr;
+    wire [31:0]  ring_wdata;
     wire [31:0]  ring_rdata;
+
+    mem_host u_mem_host (
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .fabric_alive   (fabric_alive),
+        .req_valid      (req_pop_valid),
+        .req_ready      (req_pop),
+        .req_data       (req_pop_data),
+        .rsp_valid      (rsp_push),
+        .rsp_ready      (rsp_push_ready),
+        .rsp_data       (rsp_push_data),
+        .cfg_en         (host_cfg_en),
+        .cfg_we         (host_cfg_we),
+        .cfg_offset     (host_cfg_offset),
+        .cfg_wdata      (host_cfg_wdata),
+        .cfg_rdata      (host_cfg_rdata),
+        .cfg_err        (host_cfg_err),
+        .geom_in_use    (geom_in_use),
+        .bank_in_use    (bank_in_use),
+        .state_write_ok (state_write_ok),
+        .modes_held     (modes_held),
+        .dp_mat_en      (dp_mat_en),
+        .dp_mat_addr    (dp_mat_addr),
+        .dp_state_en    (dp_state_en),
+        .dp_state_we    (dp_state_we),
+        .dp_state_addr  (dp_state_addr),
+        .dp_state_wdata (dp_state_wdata),
+        .dp_state_en1   (dp_state_en1),
+        .dp_state_addr1 (dp_state_addr1),
+        .dp_noise_en    (dp_noise_en),
+        .dp_noise_addr  (dp_noise_addr),
+        .dp_ring_en     (dp_ring_en),
+        .dp_ring_we     (dp_ring_we),
+        .dp_ring_addr   (dp_ring_addr),
+        .dp_ring_wdata  (dp_ring_wdata),
+        .mat_en         (mat_en),
+        .mat_we         (mat_we),
+        .mat_addr       (mat_addr),
+        .mat_wdata      (mat_wdata),
+        .mat_rdata      (mat_rdata),
+        .state_en0      (state_en0),
+        .state_we0      (state_we0),
+        .state_addr0    (state_addr0),
+        .state_wdata0   (state_wdata0),
+        .state_en1      (state_en1),
+        .state_addr1    (state_addr1),
+        .state_rdata1   (state_rdata1),
+        .noise_en       (noise_en),
+        .noise_we       (noise_we),
+        .noise_addr     (noise_addr),
+        .noise_wdata    (noise_wdata),
+        .noise_rdata    (noise_rdata),
+        .ring_en        (ring_en),
+        .ring_we        (ring_we),
+        .ring_addr      (ring_addr),
+        .ring_wdata     (ring_wdata),
+        .ring_rdata     (ring_rdata)
+    );
 
     // matrix memories
     sram_512x32 u_mat0 (
@@ -76,7 +302,7 @@ module ekf_tracker #(
         .en0       (mat_en[0]),
         .we0       (mat_we[0]),
         .addr0     (mat_addr[8:0]),
-        .wdata0    (mat_wdata[31:0]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[31:0]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -89,7 +315,7 @@ module ekf_tracker #(
         .en0       (mat_en[1]),
         .we0       (mat_we[1]),
         .addr0     (mat_addr[17:9]),
-        .wdata0    (mat_wdata[63:32]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[63:32]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -102,7 +328,7 @@ module ekf_tracker #(
         .en0       (mat_en[2]),
         .we0       (mat_we[2]),
         .addr0     (mat_addr[26:18]),
-        .wdata0    (mat_wdata[95:64]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[95:64]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -115,7 +341,7 @@ module ekf_tracker #(
         .en0       (mat_en[3]),
         .we0       (mat_we[3]),
         .addr0     (mat_addr[35:27]),
-        .wdata0    (mat_wdata[127:96]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[127:96]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -128,7 +354,7 @@ module ekf_tracker #(
         .en0       (mat_en[4]),
         .we0       (mat_we[4]),
         .addr0     (mat_addr[44:36]),
-        .wdata0    (mat_wdata[159:128]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[159:128]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -141,7 +367,7 @@ module ekf_tracker #(
         .en0       (mat_en[5]),
         .we0       (mat_we[5]),
         .addr0     (mat_addr[53:45]),
-        .wdata0    (mat_wdata[191:160]),
+        .wdata0    (mat_wdata),
         .rdata0    (mat_rdata[191:160]),
         .en1       (1'b0),
         .addr1     (9'd0),
@@ -190,14 +416,11 @@ module ekf_tracker #(
         .rdata1    ()
     );
 
-    // outputs until the datapath and host path are in place
+    // outputs until the datapath is in place
     assign est_valid = 1'b0;
     assign est_last = 1'b0;
     assign est_data = 64'd0;
     assign probe_ready = 1'b0;
-    assign ahb_hrdata = 32'd0;
-    assign ahb_hreadyout = 1'b1;
-    assign ahb_hresp = 1'b0;
     assign scan_out = 8'd0;
 
 endmodule
