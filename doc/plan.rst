@@ -1,0 +1,459 @@
+=====================
+Tracker specification
+=====================
+
+The tracker estimates the amplitude, phase, frequency and growth rate of 12
+rotating MHD mode slots from frames of 64 magnetic probe samples, one frame
+every 5 us. It is a single flat block, ``ekf_tracker``, on the sky130
+high-density cells (``sky130_fd_sc_hd``) with nine SRAM macros, clocked at
+80 MHz, with all pins on the south edge facing the chip's data spine. What is
+seen at its ports and registers is specified in Tracker ports and registers.
+This document gives the design behind it.
+
+Design
+======
+
+A frame of 32 probe beats is written into a ring of recent frames. A
+projection array then streams the frame against the measurement matrix of
+the frame's geometry set and gives an in-phase and a quadrature measurement
+for each of the 12 modes. A time-shared engine runs one extended Kalman filter
+step per mode: it rotates the state by the mode's frequency, propagates the
+4x4 covariance, inverts the 2x2 innovation covariance through a shared
+reciprocal and sine-cosine unit, and updates state and covariance. An output
+unit turns each updated state into the four estimate fields. The host loads
+matrices and noise models over AHB-Lite on the fabric clock, and each frame
+carries the geometry set and noise bank that it captured at its first beat
+through the whole pipeline.
+
+Units
+-----
+
+Every module is in its own file under ``rtl/``. SRAMs, clock gates and
+synchronizers are used only through the wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - unit
+     - module
+     - function
+   * - probe input
+     - ``probe_in``
+     - takes 32 beats a frame, checks framing, writes the ring, applies the
+       latency guard
+   * - projection array
+     - ``proj_array``, 4 x ``proj_mac``
+     - 6 passes of 64 cycles a frame, 16 x 16 products into 38-bit
+       accumulators, rounded to 24 bits
+   * - engine
+     - ``ekf_engine``, ``ENGINE_MULTIPLIERS`` x ``engine_mul``
+     - rotation, covariance propagation, innovation, gain and update per mode
+       on 24 x 24 multipliers with a 48-bit accumulate-and-round
+   * - shared function unit
+     - ``func_unit``
+     - reciprocal of the innovation determinant, sine and cosine of the
+       rotation angle
+   * - output unit
+     - ``est_out``
+     - vectoring CORDIC for amplitude and phase, scaling of frequency and
+       growth rate, one frame buffered, drop rule
+   * - AHB-Lite slave
+     - ``ahb_slave``
+     - fabric domain: protocol, decode, wait states, SLAVE_STATUS
+   * - clock crossing
+     - 2 x ``cdc_fifo``
+     - request and response FIFOs with Gray pointers between the domains
+   * - configuration
+     - ``cfg_regs``
+     - core registers, frames in flight per set and bank, in-use flags
+   * - memory access
+     - ``mem_host``
+     - host accesses to the nine memories in cycles the datapath leaves free
+   * - wrappers
+     - ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - kit macros and cells behind project modules
+
+Data flow
+---------
+
+``probe_in`` writes beat i of a frame to ring word 32s + i of its slot s.
+When beat 31 is taken it hands the slot, set and bank to ``proj_array``,
+which reads the ring at one word every two cycles (one sample a cycle) and
+two matrix words a cycle, one from each bank of three matrix memories. After
+each pass it hands the two finished modes to the engine, which queues up to
+four measurements. The engine prefetches each mode's state on port 1 of the
+state memory, reads the frame's noise bank, and writes the updated state back
+on port 0. Each updated state goes to ``est_out``, which converts and offers
+it on the estimate port.
+
+The host path runs from ``ahb_slave`` through the request FIFO to
+``mem_host`` or ``cfg_regs`` in the core domain, and back through the
+response FIFO. ``mem_host`` forwards the datapath's request on each memory
+port in every cycle and gives the host only the cycles that the datapath
+leaves free. The datapath is never stalled by the host.
+
+Pipeline and frame timing
+=========================
+
+At 80 MHz a frame arrives every 400 core cycles. Every stage keeps up with
+that rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - cycles a frame
+     - against 400
+   * - probe input, 32 beats
+     - 32 or more
+     - bounded by the source
+   * - projection, 6 passes of 64 samples
+     - 384
+     - 16 spare
+   * - engine, 4 multipliers, interval 30 a mode
+     - 360
+     - 40 spare
+   * - engine, 5 multipliers, interval 24 a mode
+     - 288
+     - 112 spare
+   * - output unit, 12 beats
+     - 12
+     - follows the engine
+
+One mode needs about 100 engine multiplies, against 120 multiplier slots in an
+initiation interval at either size. A mode's dependent chain (about eight
+multiply levels and one reciprocal) is longer than its interval, so the
+engine overlaps the propagation of mode m+1 with the update of mode m.
+Propagation does not depend on the new measurement and can run ahead. The
+engine starts a mode's program only on an interval boundary, so the
+modulo-scheduled programs of consecutive modes never compete for a
+multiplier. The projection finishes modes in pairs every 64 cycles, and the
+engine takes each pair as it arrives. The schedule is in the engine section.
+
+Latency and the latency guard
+-----------------------------
+
+The latency is counted from the handshake of a frame's beat 31 to that of its
+last estimate beat, with ``est_ready`` high. The limit is 800 cycles. When
+the projection is idle, the frame starts at once and the latency is about 500
+cycles: 384 for the projection and about 116 for the engine's last two modes,
+the output unit and the hand-offs between units.
+
+If the input were only throttled by the ring, a source that had been held
+back could fill the ring, and frames would then wait for up to seven
+projections. The guard bounds that wait instead. Beat 31 is taken only when
+no other complete frame waits and the projection is idle or has at most 256
+cycles of the previous frame left. The frame then waits at most 256 cycles
+and its latency is at most 500 + 256 = 756 cycles, 44 below the limit. 256 is
+the largest power of two below the 300 cycles between the unguarded latency
+and the limit.
+
+The guard costs no throughput. A frame whose beat 31 is held is complete
+apart from that beat, and it starts the moment the projection finishes the
+previous one, so with probes offered as fast as they are taken the
+projection runs without a gap and frames are accepted every 384 cycles. With
+at most one frame waiting, the ring never throttles the input.
+
+The filter never waits on ``est_ready``. A receiver that stops taking
+estimates loses whole frames under the drop rule, and the frames behind them
+keep their latency.
+
+Fixed-point formats
+===================
+
+Every value is a two's complement integer with a fixed binary point. The
+reference model in ``model/`` defines every operation bit-exactly and is the
+contract between the model, the RTL and the testbench. The main widths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - quantity
+     - bits
+     - form
+   * - probe sample p[k]
+     - 16
+     - signed
+   * - matrix coefficient H[g][r][k]
+     - 16
+     - signed
+   * - projection accumulator
+     - 38
+     - exact sum of 64 products, starting from 2\ :sup:`13`
+   * - measurement z[r]
+     - 24
+     - accumulator shifted right by 14, which never needs saturation
+   * - engine operands and results
+     - 24
+     - signed
+   * - engine accumulator
+     - 48
+     - exact sum of 24 x 24 products and an optional added term, shifted
+       with round half up and saturated to 24 bits
+   * - estimate fields
+     - 16
+     - as listed under Estimate output in Tracker ports and registers
+
+Every engine result comes from exactly one accumulate-and-round. The
+multipliers have at most two pipeline stages, and the accumulate, round and
+saturate close in one cycle. The formats and shifts of each operation are
+given in the engine section, and those of the projection and the output unit
+in the datapath section.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 30 20
+
+   * - instance
+     - macro
+     - use
+     - ports
+   * - ``u_mat0`` to ``u_mat2`` (bank A), ``u_mat3`` to ``u_mat5`` (bank B)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - measurement matrix, four geometry sets of 128 words
+     - port 0
+   * - ``u_state_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - state and covariance, 16 words a mode, 192 used
+     - port 1 reads, port 0 writes
+   * - ``u_noise_ram``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - noise models, three banks of 144 words, 432 used
+     - port 0
+   * - ``u_ring_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ring of 8 frames of 32 words
+     - port 0
+
+The matrix memories hold exactly four sets: 4 sets x 24 rows x 64 samples x
+16 bits fill 6 x 512 words of 32 bits. The projection reads one word of bank A
+and one of bank B each cycle, interleaved so that each memory is read at most
+one cycle in three. A host write to a matrix memory therefore finds a free
+cycle within two. The ring is read one word every two cycles and written one
+word a beat, and the host reads it in the cycles left. The state memory's
+port 1 serves the engine's prefetch and the host's reads, and port 0 only
+writes. The unused port 1 of every other memory is tied inactive.
+
+Each wrapper registers every macro input in a flop and captures every used
+read port in a flop, with no logic between the flops and the macro. A read
+presented at the wrapper in cycle t gives data in cycle t+3, and a write
+presented in cycle t is in the array from cycle t+2. The flops sit in rows
+beside each macro (see Floorplan and power). Memories are not reset.
+
+Clocks and resets
+=================
+
+==============  ========  ==============================================
+clock           period    clocks
+==============  ========  ==============================================
+``core_clk``    12.5 ns   the datapath, the nine macros, the core halves
+                          of both FIFOs, ``cfg_regs`` and ``mem_host``
+``fabric_clk``  20 ns     ``ahb_slave`` and the fabric halves of both
+                          FIFOs
+==============  ========  ==============================================
+
+The two clocks are asynchronous. Only the two FIFOs and the two-flop
+synchronizers cross between them. The request FIFO carries the host's
+address, direction and write data to the core, and the response FIFO carries
+read data and the performed or refused result back. Their Gray pointers cross
+through three flop stages.
+
+``core_rst_n`` passes through ``reset_sync``, which asserts the core reset
+asynchronously and releases it after two ``core_clk`` flops. ``fabric_rst_n``
+is already synchronous to ``fabric_clk`` by the AHB rule for HRESETn, so the
+fabric domain uses it directly, and the slave takes a transfer in the first
+cycle after it rises.
+
+Each domain receives a copy of the other domain's reset through a two-flop
+synchronizer in which both edges are synchronized, and uses it only as a
+synchronous clear of its own halves of both FIFOs and, in the core, of the
+host stage of ``mem_host``. The fabric's copy of the core reset is also the
+slave's CORE_READY. An asynchronous copy would clear a half at an arbitrary
+point of its own clock, and the core could then read a half-written request.
+The pointer synchronizers have one stage more than the reset copies, so a half
+is held clear before the other half's cleared pointer can reach it. A half
+that saw that pointer first would take it for a pointer that had moved and
+would replay old entries.
+
+Minimum reset length
+--------------------
+
+A reset asserts its own domain at once. Its length must also cover the
+other domain's copy, which has to pass two synchronizer stages and then act on
+one more edge of that domain's clock. Allowing one extra edge for a
+synchronizer that resolves late, the longest chain is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - held while
+     - core reset
+     - fabric reset
+   * - own domain cleared (asynchronous)
+     - 0
+     - 0
+   * - other domain's copy asserted (3 edges of its clock)
+     - 60 ns
+     - 37.5 ns
+   * - synchronous clear applied (1 edge)
+     - 20 ns
+     - 12.5 ns
+   * - needed
+     - 80 ns
+     - 50 ns
+
+Every pipeline inside a domain is cleared asynchronously and adds nothing.
+The specified minimum of 200 ns for either reset (10 fabric cycles, 16 core
+cycles) covers the longest chain two and a half times over, with both clocks
+running. How soon the host can reach the core after a release is given in
+Tracker ports and registers, section Resets.
+
+A synchronous clear acts only on a running clock. Flops behind a clock gate
+that a reset copy clears must have their gate opened by that copy.
+
+Test
+====
+
+The modes func, shift and capture are set by ``scan_en`` and ``scan_mode``
+as listed in Tracker ports and registers. In shift and capture every clock
+runs at 20 MHz (50 ns).
+
+Every flop is a scan flop, in 8 chains. Chains 0 to 6 hold the
+``core_clk`` flops, balanced within 5%, and chain 7 holds the ``fabric_clk``
+flops, so no chain crosses a clock and none needs a lockup latch. No chain
+ends on the first stage of a synchronizer. The chains are stitched in the
+layout, so the RTL leaves ``scan_in`` unused and ties ``scan_out`` low.
+``scan_mode`` takes both resets straight from their pins, bypassing the
+reset synchronizers so that test controls them, and holds every SRAM chip
+select inactive. Clock gating uses the kit's integrated gate with test enable
+(``sky130_fd_sc_hd__sdlclkp``) inside ``clock_gate``, with ``scan_en`` on its
+test enable, so every gate is open during shift. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps in every mode.
+
+Floorplan and power
+===================
+
+The die is exactly 2:1, about 2810 um by 1405 um, with the core inset by
+10 um. Its size follows from a starting utilization of 44% of the core area
+left by macros and halos, and is fixed at RTL freeze. Bank A (``u_mat0`` to
+``u_mat2``, flipped FN) is stacked on the west edge and bank B (``u_mat3`` to
+``u_mat5``, N) on the east edge, so that the two banks feed the projection
+from either side. The noise memory (N) and the state memory (FS, its read
+port facing the engine) form a centre column set about 100 um east of the
+west stack, and the ring sits at the north edge on the east side near the
+projection. Macros are placed in orientations N, FN, S or FS only, so that
+their upright met4 rings cross the horizontal met5 straps. Each macro's pin
+edges face rows that are fenced for its own input and capture flops. The
+engine and output unit lie in the centre west, the projection and probe
+input in the centre east, and the slave and configuration at the east end of
+the pin row. The derivation of the outline and the placement is in the
+floorplan section.
+
+The supplies are VPWR and VGND. met1 carries the cell rails, met4 upright
+straps over the logic, and met5 horizontal straps over the whole core. The
+chip's grid feeds the met5 straps at the block's west and east edges. No
+signal uses met5.
+
+Sizes and margins
+=================
+
+Pin pitch
+---------
+
+The 214 pins lie in the central 1,340 um of the south edge, 6.26 um apart.
+That is 13 tracks of met2 (0.46 um) or 6 of met4 (0.92 um) for each pin. The
+window starts 735 um from each corner of the die, beyond the inner edges of
+the macro stacks at 10 + 683.1 + 5 = 698.1 um (inset, macro width and halo),
+so every pin leads straight into logic rows.
+
+Stage budget
+------------
+
+The core clock is timed at the slow corner (ss, 1.60 V, 100 C) with a 5% late
+derate on every delay. At placement a stage must also keep the 10% margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period
+     - 12.50
+   * - setup uncertainty, 3% of the period
+     - -0.38
+   * - placement margin, 10% of the period
+     - -1.25
+   * - scan flop setup (``sdfxtp``, ss)
+     - -0.45
+   * - left for clock-to-output, logic and wire, after the 5% derate
+       (10.42 / 1.05)
+     - 9.93
+   * - scan flop clock-to-output at about 13 fF (ss)
+     - -0.71
+   * - logic and wire in one stage
+     - 9.22
+
+The engine's 48-bit accumulate, round and saturate, the projection's MAC
+and the output unit's CORDIC steps are sized to this budget. The margin falls
+to 6% after the clock tree, 3% after global routing and zero after
+extraction, as the correlation of the layer RC estimate with extraction
+allows (technology and flow section).
+
+SRAM read path
+--------------
+
+The macros give read data after the falling edge of their clock, and only a
+typical model exists. The capture flop beside the macro therefore has half a
+cycle, less a 10% derate for the missing slow model. The figures are
+estimates, because the macro's delay is taken from the typical model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - half period less 10%
+     - 5.63
+   * - setup uncertainty
+     - -0.38
+   * - data out after the falling edge, typical, at the 27.56 fF load limit
+     - -0.53
+   * - wire, at most about 100 um
+     - -0.05
+   * - capture flop setup (ss)
+     - -0.45
+   * - slack (estimate)
+     - 4.22
+
+The load limit of 27.56 fF on each data output allows little more than 100 um
+of wire, which is why the capture flops sit in fenced rows at the macro's
+pin edge. The macros' 0.04 ns slew limit on address and mask pins is met by no
+cell at the slow corner. Each such pin is driven by a strong buffer within
+5 um, the SDC sets a maximum transition on those pins, and the sign-off
+configuration lists them as macro pins with that reason.
+
+IR drop
+-------
+
+The static drop limit is 3% of 1.80 V (54 mV) on each rail at the typical
+corner. The macros draw 8 x 9 mW + 6 mW = 78 mW, and the logic is estimated at
+40 mW, about 118 mW in all, or 66 mA on each rail. The met5 straps are fed at
+both ends and loaded evenly along their length L = 2790 um, so the worst drop
+on them is at the centre and equals I R / 8, where R = 0.0285 ohm/sq x L / W
+for straps of total width W. Keeping this part within 1% (18 mV) needs W of at
+least 0.066 A x 0.0285 x 2790 / (8 x 0.018 V) = 36 um over the core height.
+The other 2% is left to the met4 straps, the vias and the met1 rails within
+one strap pitch. The strap widths and pitches chosen, and the analysed drop,
+are in the floorplan section. The block's 3% counts from its west and east
+edges, and the chip's grid must keep its own drop up to those edges within its
+own share.
