@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+Before design work the plan was given, with the statement of work, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported the faults that they could show, R1 to R11 below. L1 to L5 are cases
+found later in the design. Every fault has been fixed in the specification,
+and each is covered by a testbench run or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The state memory is not reset, so the first frame after power-up
+       reads unknown state and every later estimate inherits it. A core reset
+       during a mode's write-back leaves that mode half old and half new.
+     - high
+     - A seeded flag per mode, cleared by core reset and by SEED_CLEAR. An
+       unseeded mode starts from zero state and P0 of its bank.
+     - reset_core
+   * - R2
+     - The host sees a swap about 15 cycles after it happens and reloads the
+       old set while the previous frame's projection and engine still read it,
+       so that frame mixes two configurations.
+     - high
+     - Frames in flight are counted per set and bank, and a set or bank in
+       use refuses host writes. Three noise banks.
+     - config
+   * - R3
+     - A fabric reset just after the core has taken a host read leaves the
+       read in the core's host stage. Its response then answers the first read
+       after the reset, and every later read is shifted by one.
+     - high
+     - The host stage of ``mem_host`` is also cleared by the core's copy of
+       the fabric reset and drops a taken read.
+     - reset_fabric
+   * - R4
+     - A write answered OKAY can be cleared by a core reset before it reaches
+       memory, unseen by the host. With a synchronizer on the fabric reset, a
+       transfer in the first cycle after release is answered while the slave
+       is still held.
+     - high
+     - ``fabric_rst_n`` is used directly, so the slave takes the first
+       transfer. Core-side transfers get ERROR while the core is not ready,
+       and ABORTED records each one lost.
+     - reset_core, reset_fabric
+   * - R5
+     - With ``est_ready`` low for more than eight frames the ring fills.
+       Stalling the input queues about 2,700 cycles of work that drains by 16
+       cycles a frame, and overwriting the ring mixes two frames.
+     - high
+     - The filter never waits on ``est_ready``. The output unit holds one
+       frame and drops whole newer frames, counted in ERRORS. The ring never
+       overwrites a frame that has not been projected.
+     - stall
+   * - R6
+     - With 20 um halos a 40 um channel holds no cell, so read nets need 161
+       to 550 um of wire against the 27.56 fF output limit, and 192 nets fail
+       the capacitance check.
+     - high
+     - 5 um halos on pin edges, and fenced rows in each channel for that
+       macro's capture flops and input drivers.
+     - first placement and the floorplan check, sign-off electrical check
+   * - R7
+     - The top macro of the west stack faces the noise memory across halos
+       and has no cell site within about 500 um, so its clock, address and
+       read nets are too long.
+     - high
+     - The centre column moves about 100 um east, leaving rows along the west
+       stack's control edges. Noise memory N, state memory FS.
+     - first clock tree, first placement and the floorplan check
+   * - R8
+     - The state memory's read port faces the noise memory across a shared
+       channel, and each read net runs 570 to 980 um to the engine.
+     - medium
+     - The state memory is placed FS so that port 1 faces the engine. The
+       host reads through port 1, and port 0 only writes.
+     - first placement and the floorplan check
+   * - R9
+     - A host write on port 0 in the cycle of the engine's prefetch of the
+       same word makes the read undefined, and a host write between prefetch
+       and write-back is overwritten.
+     - medium
+     - Host state writes are refused while enabled or while frames are in
+       flight. Host reads of a mode wait while the engine holds it.
+     - state_access
+   * - R10
+     - The macros' 0.04 ns slew limit on address and mask pins is met by no
+       cell at the slow corner, so repair stops there on 125 pins.
+     - medium
+     - A strong buffer within 5 um of each such pin, a maximum transition on
+       those pins in the SDC, and the pins listed as macro pins with that
+       reason.
+     - sign-off electrical check
+   * - R11
+     - A 2:1 core inside a 10 um inset gives a 1.986:1 die.
+     - low
+     - The die is exactly 2:1 and the core follows from the inset.
+     - first placement and the floorplan check
+   * - L1
+     - A posted write is answered OKAY before the core sees it, and the core
+       may then refuse it (a set in use, a read-only register), so the host
+       believes a write that never happened.
+     - high
+     - No write is posted. Every core-side transfer waits for the core's
+       result.
+     - responses
+   * - L2
+     - After a long input stall the ring holds several complete frames, and
+       each is projected only after those before it, so frames exceed the
+       800-cycle latency for many frames.
+     - high
+     - The latency guard holds a frame's last beat until no other frame waits
+       and the projection has at most 256 cycles left.
+     - stall, workload
+   * - L3
+     - A fabric reset alone clears the core's FIFO halves asynchronously at
+       any point of the core clock, which can disturb the running core, and a
+       half that sees the other's cleared pointer first replays old host
+       writes.
+     - high
+     - Both edges of each cross-domain reset copy are synchronized, the copy
+       is used as a synchronous clear, and the pointers cross with one stage
+       more than the copy.
+     - reset_fabric, reset_min
+   * - L4
+     - A SEED_CLEAR for a mode that the engine holds is undone by that
+       mode's write-back, which sets the flag again, so the clear is lost.
+     - medium
+     - The clear is applied after the write-back ends. State writes are
+       refused until the tracker is disabled and idle.
+     - state_access
+   * - L5
+     - When the receiver stalls, the plan does not say whether the frame on
+       offer or the newer frame is dropped, so the bench cannot check which
+       estimates arrive.
+     - low
+     - Settled: the frame on offer completes unchanged, and the newer frame is
+       dropped whole when any beat of the old one is untaken at the newer
+       frame's first estimate.
+     - stall
