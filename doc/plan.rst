@@ -368,8 +368,8 @@ Sizes and margins
 Pin pitch
 ---------
 
-The 214 pins lie in the central 1,340 um of the south edge, 6.26 um apart.
-That is 13 tracks of met2 (0.46 um) or 6 of met4 (0.92 um) for each pin. The
+The 214 pins lie on met4 in the central 1,340 um of the south edge, 6.26 um
+apart, which leaves six met4 tracks (0.92 um pitch) between neighbours. The
 window starts 735 um from each corner of the die, beyond the inner edges of
 the macro stacks at 10 + 683.1 + 5 = 698.1 um (inset, macro width and halo),
 so every pin leads straight into logic rows.
