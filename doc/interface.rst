@@ -155,8 +155,16 @@ is completed.
 
 - while the core domain is in reset (`Resets`_),
 - between frames while ENABLE is 0,
-- at the first beat of a frame while the ring has no free slot,
-- at beat 31 while the latency guard holds it.
+- at the first beat of a frame while its ring slot, the next in turn, is
+  still in use,
+- at beat 31 while the latency guard holds it,
+- while the probe input's write buffer is full.
+
+The ring takes one write in every cycle that the projection does not read it,
+and the projection reads it every other cycle. Beats wait in the write buffer
+for a free cycle, so it fills only when beats arrive back to back for more
+than one frame while the projection runs. This never lowers the frame rate,
+because the projection sets it.
 
 Latency guard
 -------------
@@ -193,8 +201,8 @@ earlier beat. Two errors are recognized:
   at that beat. The next beat begins a new frame.
 - Beat 31 without ``probe_last``. The beat is taken and the frame is
   discarded. Every later beat up to and including the next one with
-  ``probe_last`` is taken with ``probe_ready`` high and dropped, whatever
-  ENABLE and the ring hold. The beat after it begins a new frame.
+  ``probe_last`` is taken and dropped, whatever ENABLE and the ring slots
+  hold. The beat after it begins a new frame.
 
 A discarded frame increments ERRORS.FRAMING once, releases its geometry set
 and noise bank, and gives no estimates. It still sets STATUS.LAST_GEOM and
