@@ -626,8 +626,7 @@ free, either outcome is correct and the testbench must accept both.
    * - host read of a state word of a mode the engine holds
      - The read waits until the mode's write-back has ended and returns the
        written-back value. A mode is held from the start of the engine's work
-       on it (its first state read, made or not, for an unseeded mode) to the
-       end of its write-back. The order between a read and the
+       on it to the end of its write-back. The order between a read and the
        start of a hold is free, so a read returns the value before or after
        that frame's update of the word, never anything else.
    * - host write to the state memory
@@ -668,12 +667,12 @@ transfer while the logic behind it is in reset.
    * - cleared
      - every core register, counter and seeded flag, the selected set and
        bank, frames arriving and in flight, the ring slot order, the
-       projection, the engine, the output unit and the core half of both clock
-       crossings
+       projection, the engine, the output unit, and both halves of both clock
+       crossings (the fabric halves through their copy of the reset)
      - the AHB slave (ABORTED included), both halves of both clock crossings,
        and any host access in the core that has not yet been performed
    * - kept
-     - the memories, the AHB slave and SLAVE_STATUS.ABORTED
+     - the memories, and the AHB slave with SLAVE_STATUS.ABORTED
      - the memories and the whole datapath, which keeps running undisturbed
    * - ports during reset
      - ``probe_ready`` and ``est_valid`` fall with the reset's assertion and
@@ -689,12 +688,14 @@ transfer while the logic behind it is in reset.
      - The slave takes a transfer in the first cycle after ``fabric_rst_n``
        rises. It answers SLAVE_STATUS and local ERRORs at once, and holds a
        core-side transfer with ``ahb_hreadyout`` low until the core side is
-       known, then performs it or answers ERROR as above.
+       known (the settle window), then performs it or answers ERROR as
+       above.
 
-CORE_READY rises, and a core-side transfer held after a fabric reset
-completes, at most 8 ``fabric_clk`` cycles after the later of the two resets
-rises. A core-side transfer whose address phase lies in the first
-``fabric_clk`` cycle after ``core_rst_n`` rises is always answered ERROR.
+The settle window after a fabric reset ends at most 8 ``fabric_clk`` cycles
+after ``fabric_rst_n`` rises, and CORE_READY rises at most 8 ``fabric_clk``
+cycles after the later of the two resets rises. A core-side transfer whose
+address phase lies in the first ``fabric_clk`` cycle after ``core_rst_n``
+rises is always answered ERROR.
 
 A transfer interrupted by either reset may or may not have been performed.
 After a core reset a register write is lost with the rest of the register
