@@ -79,7 +79,8 @@ Data flow
 ---------
 
 ``probe_in`` writes beat i of a frame to ring word 32s + i of its slot s.
-When beat 31 is taken it hands the slot, set and bank to ``proj_array``,
+The ring has one port for the datapath, so the writes wait in a short buffer
+for the cycles that the projection's reads leave free. When beat 31 is taken it hands the slot, set and bank to ``proj_array``,
 which reads the ring at one word every two cycles (one sample a cycle) and
 two matrix words a cycle, one from each bank of three matrix memories. After
 each pass it hands the two finished modes to the engine, which queues up to
@@ -303,7 +304,8 @@ synchronizer that resolves late, the longest chain is:
    * - other domain's copy asserted (3 edges of its clock)
      - 60 ns
      - 37.5 ns
-   * - synchronous clear applied (1 edge)
+   * - copy clears that domain's FIFO halves, and in the core the host stage
+       of ``mem_host`` (1 edge)
      - 20 ns
      - 12.5 ns
    * - needed
