@@ -97,7 +97,7 @@ The block's static IR drop limit is 3% on each rail, counted from those edge
 pins at the typical corner, with each 512x32 macro taken at 9 mW and the
 256x32 at 6 mW. The chip's drops add to the block's, so the chip's grid up to
 the block's edges must fit the chip budget less the block's 3%. The estimated
-power and the derivation are in the specification, section IR drop.
+power and the derivation are in Tracker specification, section IR drop.
 
 Signals in the block use met1 to met4, and met4 is shared with the straps. No
 chip wire may cross the block on any layer.
@@ -108,8 +108,8 @@ Pins
 Every signal pin is on the south edge, on met4, in the spine's order from
 west to east as listed under Ports in Tracker ports and registers, buses with
 their least significant bit to the west. The pins are spread evenly over the
-central span of the edge derived under Pin pitch in the specification, each
-on a met4 track. The exact positions are in the LEF. Supply pins are on met5
+central span of the edge derived in Tracker specification, section Pin pitch,
+each on a met4 track. The exact positions are in the LEF. Supply pins are on met5
 at the west and east edges only.
 
 Hand-off views

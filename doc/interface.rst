@@ -174,11 +174,10 @@ waits for the projection and the projection is either idle or working on the
 previous frame with at most 256 cycles of it left. The guard applies to the
 32nd beat of every frame, with or without ``probe_last``. With it, every
 accepted frame's last estimate beat follows its beat 31 within 800 core cycles
-while ``est_ready`` is high (the derivation is in the specification, section
-Pipeline and frame timing). A steady stream of frames whose last beats are
-offered 400 or more cycles apart is never held. Frames offered as fast as they
-are taken are accepted one every 384 cycles, the projection's time for a
-frame.
+while ``est_ready`` is high (Tracker specification, section Latency and the
+latency guard). A steady stream of frames whose last beats are offered 400
+or more cycles apart is never held. Frames offered as fast as they are taken
+are accepted one every 384 cycles, the projection's time for a frame.
 
 Ring slots
 ----------
@@ -653,8 +652,9 @@ Resets
 
 The two resets are independent, may overlap in any way, and each must be held
 low for at least 200 ns (10 ``fabric_clk`` cycles, 16 ``core_clk`` cycles)
-while both clocks run. The specification derives this length from the
-synchronizers and handshakes that a reset must clear. No port takes a
+while both clocks run. Tracker specification, section Minimum reset length,
+derives this length from the synchronizers and handshakes that a reset must
+clear. No port takes a
 transfer while the logic behind it is in reset.
 
 .. list-table::
