@@ -105,12 +105,12 @@ chip wire may cross the block on any layer.
 Pins
 ====
 
-Every signal pin is on the south edge, on met4, in the spine's order from
-west to east as listed under Ports in Tracker ports and registers, buses with
-their least significant bit to the west. The pins are spread evenly over the
-central span of the edge derived in Tracker specification, section Pin pitch,
-each on a met4 track. The exact positions are in the LEF. Supply pins are on met5
-at the west and east edges only.
+Every signal pin is on the south edge, on met4, in the spine's order from west
+to east as listed under Ports in Tracker ports and registers, buses with their
+least significant bit to the west. The pins are spread evenly over the central
+span of the edge derived in Tracker specification, section Pin pitch, each on
+a met4 track. The exact positions are in the LEF. Supply pins are on met5 at
+the west and east edges only.
 
 Hand-off views
 ==============

@@ -78,16 +78,16 @@ synchronizers are used only through the wrappers.
 Data flow
 ---------
 
-``probe_in`` writes beat i of a frame to ring word 32s + i of its slot s.
-The ring has one port for the datapath, so the writes wait in a short buffer
-for the cycles that the projection's reads leave free. When beat 31 is taken it hands the slot, set and bank to ``proj_array``,
-which reads the ring at one word every two cycles (one sample a cycle) and
-two matrix words a cycle, one from each bank of three matrix memories. After
-each pass it hands the two finished modes to the engine, which queues up to
-four measurements. The engine prefetches each mode's state on port 1 of the
-state memory, reads the frame's noise bank, and writes the updated state back
-on port 0. Each updated state goes to ``est_out``, which converts and offers
-it on the estimate port.
+``probe_in`` writes beat i of a frame to ring word 32s + i of its slot s. The
+ring has one port for the datapath, so the writes wait in a short buffer for
+the cycles that the projection's reads leave free. When beat 31 is taken it
+hands the slot, set and bank to ``proj_array``, which reads the ring at one
+word every two cycles (one sample a cycle) and two matrix words a cycle, one
+from each bank of three matrix memories. After each pass it hands the two
+finished modes to the engine, which queues up to four measurements. The engine
+prefetches each mode's state on port 1 of the state memory, reads the frame's
+noise bank, and writes the updated state back on port 0. Each updated state
+goes to ``est_out``, which converts and offers it on the estimate port.
 
 The host path runs from ``ahb_slave`` through the request FIFO to
 ``mem_host`` or ``cfg_regs`` in the core domain, and back through the
