@@ -213,7 +213,8 @@ Estimate output
 Each frame gives 12 beats in mode order 0 to 11, with ``est_last`` high on the
 beat of mode 11. A beat is offered as soon as its mode's update is finished,
 so ``est_valid`` can fall between the beats of a frame. Once ``est_valid`` is
-high, the beat stays unchanged until it is taken.
+high, the beat stays unchanged until it is taken. ``est_data`` and
+``est_last`` have no meaning while ``est_valid`` is low.
 
 .. list-table::
    :header-rows: 1
