@@ -4,36 +4,26 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.projection import matrix_images
-from model.signals import Mode, geometry, probe_frames, PROJECTION_GAIN
-from model.tracker import Tracker, MODES, BANK_WORDS, NOISE_WORDS
-
-try:
-    from model.engine import noise_words
-except ImportError:
-    from model.engine_standin import noise_words
+from model.signals import Mode, geometry, probe_frames, measurement_rms, noise_model
+from model.tracker import Tracker, MODES, BANK_WORDS
 
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 SEED = 20261
-PROBE_NOISE_RMS = 40.0
+PROBE_NOISE_RMS = 20.0
+PEAK_Z = 8000.0
 
 NOMINAL_MODES = [
-    Mode(0, 3000.0, 0.25, 0.004, 0.3),
-    Mode(2, 2000.0, -0.40, 0.002, 1.7),
-    Mode(4, 1500.0, 0.55, 0.006, -2.1),
-    Mode(7, 2500.0, 0.12, -0.003, 2.8),
+    Mode(0, 1500.0, 0.25, 0.004, 0.3),
+    Mode(2, 1000.0, -0.40, 0.002, 1.7),
+    Mode(4, 800.0, 0.55, 0.006, -2.1),
+    Mode(7, 1200.0, 0.12, -0.003, 2.8),
 ]
 
 
 def bank_words(process_scale=1.0, measurement_scale=1.0):
     """144 noise words for one bank, the same model in every mode."""
-    z_rms = PROBE_NOISE_RMS * PROJECTION_GAIN / (32 ** 0.5)
-    words = noise_words(
-        q=[(150.0 * process_scale) ** 2, (150.0 * process_scale) ** 2,
-           (2e-3 * process_scale) ** 2, (2e-4 * process_scale) ** 2],
-        r=[(z_rms * measurement_scale) ** 2, 0.0, (z_rms * measurement_scale) ** 2],
-        p0=[1.5e5 ** 2, 1.5e5 ** 2, 0.15 ** 2, 0.01 ** 2],
-    )
-    return words * MODES
+    z_rms = measurement_rms(PROBE_NOISE_RMS) * measurement_scale
+    return noise_model(z_rms, PEAK_Z, process_scale) * MODES
 
 
 def noise_image(banks):

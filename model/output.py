@@ -1,9 +1,6 @@
 import math
 
-try:
-    from model.engine import OMEGA_FRAC_BITS, GAMMA_FRAC_BITS
-except ImportError:
-    from model.engine_standin import OMEGA_FRAC_BITS, GAMMA_FRAC_BITS
+from model.engine_program import X_FRAC_BITS, OMEGA_FRAC_BITS, GAMMA_FRAC_BITS
 
 ITERATIONS = 16
 GUARD_BITS = 3
@@ -84,10 +81,11 @@ def estimate_word(x_i, x_q, omega, gamma):
 
 
 def unpack(word):
-    """Fields of an est_data word in physical units per frame."""
+    """Fields of an est_data word: amplitude in z units, phase in rad, omega in
+    rad per frame and gamma per frame."""
     def signed(value):
         return value - (1 << 16) if value & 0x8000 else value
-    amplitude = (word & 0xFFFF) * (1 << AMPLITUDE_SHIFT)
+    amplitude = (word & 0xFFFF) * 2.0 ** (AMPLITUDE_SHIFT - X_FRAC_BITS)
     phase = signed(word >> 16 & 0xFFFF) * 2 * math.pi / (1 << 16)
     omega = signed(word >> 32 & 0xFFFF) * 2 * math.pi / (1 << 16)
     gamma = signed(word >> 48 & 0xFFFF) / (1 << GROWTH_FIELD_FRAC_BITS)

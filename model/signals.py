@@ -1,10 +1,13 @@
 import math
 import random
 
+from model.engine import noise_words, COVARIANCE_FRAC_BITS
 from model.projection import SAMPLES, samples_to_beats
 
 FRAME_RATE_HZ = 200e3
-COEFFICIENT_PEAK = 32767
+# The coefficients use 12 of their 16 bits, which keeps z of a large mode near
+# 2^12, where the engine's covariance formats still hold an unknown rotation.
+COEFFICIENT_PEAK = 2047
 # projection gain from a probe amplitude to z, for the unscaled geometry
 PROJECTION_GAIN = COEFFICIENT_PEAK * SAMPLES / 2 / (1 << 14)
 
@@ -58,3 +61,22 @@ def probe_samples(modes, frame, noise_rms, rng):
 def probe_frames(modes, frames, noise_rms, seed):
     rng = random.Random(seed)
     return [samples_to_beats(probe_samples(modes, n, noise_rms, rng)) for n in range(frames)]
+
+
+def measurement_rms(probe_noise_rms, gain=1.0):
+    """Noise of z from white probe noise, for the geometry of the given gain."""
+    return math.sqrt(SAMPLES / 2) * gain * COEFFICIENT_PEAK * probe_noise_rms / (1 << 14)
+
+
+def noise_model(z_rms, peak_z, process_scale=1.0):
+    """Twelve noise words for a mode with measurement noise z_rms and largest
+    amplitude peak_z (both in z units). The initial omega variance is as large
+    as the xx and ww covariance formats allow for that amplitude."""
+    xx_max = 2.0 ** (23 - COVARIANCE_FRAC_BITS["xx"])
+    ww_max = 2.0 ** (23 - COVARIANCE_FRAC_BITS["ww"])
+    p0_omega = min(0.5 * ww_max, 0.25 * xx_max / peak_z ** 2)
+    return noise_words(
+        q=[(0.05 * z_rms * process_scale) ** 2] * 2 + [1e-7 * process_scale ** 2, 1e-9 * process_scale ** 2],
+        r=[z_rms ** 2, 0.0, z_rms ** 2],
+        p0=[0.5 * xx_max, 0.5 * xx_max, p0_omega, 5e-5],
+    )

@@ -1,10 +1,7 @@
 from model.projection import BEATS, beats_to_samples, matrix_from_images, project
 from model.output import estimate_word
 
-try:
-    from model.engine import mode_step
-except ImportError:
-    from model.engine_standin import mode_step
+from model.engine import mode_step
 
 MODES = 12
 STATE_STRIDE = 16
