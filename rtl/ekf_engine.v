@@ -1,0 +1,260 @@
+module ekf_engine #(
+    parameter ENGINE_MULTIPLIERS = 4
+) (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+
+    input         meas_valid,
+    input  [3:0]  meas_mode,
+    input  [23:0] meas_i,
+    input  [23:0] meas_q,
+    input  [1:0]  meas_bank,
+    input         meas_last,
+
+    output        noise_en,
+    output [8:0]  noise_addr,
+    input  [31:0] noise_rdata,
+    output        state_rd_en,
+    output [8:0]  state_rd_addr,
+    input  [31:0] state_rdata,
+    output        state_wr_en,
+    output [8:0]  state_wr_addr,
+    output [31:0] state_wr_data,
+
+    input  [11:0] seed_clear,
+    output [11:0] seeded,
+    output [11:0] modes_held,
+    output        bank_release,
+    output [1:0]  bank_release_id,
+    output        frame_done,
+
+    output        est_in_valid,
+    output [3:0]  est_in_mode,
+    output [23:0] est_in_xi,
+    output [23:0] est_in_xq,
+    output [23:0] est_in_omega,
+    output [23:0] est_in_gamma,
+    output        est_in_last
+);
+
+`include "engine_program_parameters.vh"
+
+    localparam LANES = ENGINE_MULTIPLIERS;
+    localparam QUEUE_BITS = 55;
+
+    // interval counter
+    reg  [4:0] slot;
+    wire       boundary = slot == INTERVAL - 1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            slot <= 5'd0;
+        else if (boundary)
+            slot <= 5'd0;
+        else
+            slot <= slot + 5'd1;
+    end
+
+    // measurement queue
+    reg [QUEUE_BITS-1:0] queue_entry [0:3];
+    reg [1:0]            queue_read;
+    reg [1:0]            queue_write;
+    reg [2:0]            queue_count;
+
+    wire                  queue_pop = boundary & (queue_count != 3'd0);
+    wire [QUEUE_BITS-1:0] queue_head = queue_entry[queue_read];
+    wire [23:0]           queue_i = queue_head[23:0];
+    wire [23:0]           queue_q = queue_head[47:24];
+    wire [3:0]            queue_mode = queue_head[51:48];
+    wire [1:0]            queue_bank = queue_head[53:52];
+    wire                  queue_last = queue_head[54];
+
+    always @(posedge clk) begin
+        if (meas_valid)
+            queue_entry[queue_write] <= {meas_last, meas_bank, meas_mode, meas_q, meas_i};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_read <= 2'd0;
+            queue_write <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (meas_valid)
+                queue_write <= queue_write + 2'd1;
+            if (queue_pop)
+                queue_read <= queue_read + 2'd1;
+            queue_count <= queue_count + {2'd0, meas_valid} - {2'd0, queue_pop};
+        end
+    end
+
+    // seeded flags and modes held
+    reg  [11:0] seeded_q;
+    reg  [11:0] held_q;
+    reg  [11:0] clear_pending;
+
+    // mode contexts, one per stage of the program
+    reg [STAGES-1:0]   stage_valid;
+    reg [STAGES-1:0]   stage_last;
+    reg [STAGES-1:0]   stage_seeded;
+    reg [4*STAGES-1:0] stage_mode;
+    reg [2*STAGES-1:0] stage_bank;
+    reg [8:0]          noise_base;
+
+    wire [8:0] bank_144 = {queue_bank, 7'd0} + {3'd0, queue_bank, 4'd0};
+    wire       start_seeded = seeded_q[queue_mode] & ~seed_clear[queue_mode];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= {STAGES{1'b0}};
+            stage_last <= {STAGES{1'b0}};
+            stage_seeded <= {STAGES{1'b0}};
+            stage_mode <= {4*STAGES{1'b0}};
+            stage_bank <= {2*STAGES{1'b0}};
+            noise_base <= 9'd0;
+        end else if (boundary) begin
+            stage_valid <= {stage_valid[STAGES-2:0], queue_pop};
+            stage_last <= {stage_last[STAGES-2:0], queue_last};
+            stage_seeded <= {stage_seeded[STAGES-2:0], start_seeded};
+            stage_mode <= {stage_mode[4*STAGES-5:0], queue_mode};
+            stage_bank <= {stage_bank[2*STAGES-3:0], queue_bank};
+            noise_base <= bank_144 + {1'b0, queue_mode, 4'd0} - {3'd0, queue_mode, 2'd0};
+        end
+    end
+
+    // lanes and function unit
+    wire [24*LANES-1:0] lane_a;
+    wire [24*LANES-1:0] lane_b;
+    wire [24*LANES-1:0] lane_addend;
+    wire [5*LANES-1:0]  lane_exponent;
+    wire [6*LANES-1:0]  lane_shift;
+    wire [5*LANES-1:0]  lane_control;
+    wire [24*LANES-1:0] lane_result;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            engine_lane #(
+                .ACCUMULATOR_BITS (ACCUMULATOR_BITS)
+            ) u_lane (
+                .clk      (clk),
+                .a        (lane_a[24*l +: 24]),
+                .b        (lane_b[24*l +: 24]),
+                .addend   (lane_addend[24*l +: 24]),
+                .exponent (lane_exponent[5*l +: 5]),
+                .shift    (lane_shift[6*l +: 6]),
+                .control  (lane_control[5*l +: 5]),
+                .result   (lane_result[24*l +: 24])
+            );
+        end
+    endgenerate
+
+    wire        func_kind;
+    wire [23:0] func_operand;
+    wire [23:0] func_result_a;
+    wire [23:0] func_result_b;
+
+    func_unit u_func (
+        .clk      (clk),
+        .kind     (func_kind),
+        .operand  (func_operand),
+        .result_a (func_result_a),
+        .result_b (func_result_b)
+    );
+
+    // program: value registers, operand selection and memory requests by slot
+    wire        state_read;
+    wire [3:0]  state_read_word;
+    wire        noise_read;
+    wire [3:0]  noise_read_word;
+    wire        state_write;
+    wire [3:0]  state_write_word;
+    wire [2:0]  state_write_stage;
+    wire [23:0] state_write_value;
+    wire [23:0] state_value = state_rdata[23:0];
+    wire [23:0] noise_value = noise_rdata[23:0];
+    wire [23:0] est_xi;
+    wire [23:0] est_xq;
+    wire [23:0] est_omega;
+    wire [23:0] est_gamma;
+
+`include "engine_program.vh"
+
+    // memory requests; every read falls in the first stage
+    wire [3:0] write_mode = stage_mode[4*state_write_stage +: 4];
+
+    assign state_rd_en = state_read & stage_valid[0];
+    assign state_rd_addr = {1'b0, stage_mode[3:0], state_read_word};
+    assign noise_en = noise_read & stage_valid[0];
+    assign noise_addr = noise_base + {5'd0, noise_read_word};
+    assign state_wr_en = state_write & stage_valid[state_write_stage];
+    assign state_wr_addr = {1'b0, write_mode, state_write_word};
+    assign state_wr_data = {{8{state_write_value[23]}}, state_write_value};
+
+    // estimate
+    assign est_in_valid = (slot == ESTIMATE_SLOT) & stage_valid[ESTIMATE_STAGE];
+    assign est_in_mode = stage_mode[4*ESTIMATE_STAGE +: 4];
+    assign est_in_last = stage_last[ESTIMATE_STAGE];
+    assign est_in_xi = est_xi;
+    assign est_in_xq = est_xq;
+    assign est_in_omega = est_omega;
+    assign est_in_gamma = est_gamma;
+
+    // mode start, end of write-back and last noise read of a frame
+    wire       write_done = (slot == WRITE_LAST_SLOT) & stage_valid[WRITE_LAST_STAGE];
+    wire [3:0] done_mode = stage_mode[4*WRITE_LAST_STAGE +: 4];
+    wire       noise_done = (slot == NOISE_LAST_SLOT) & stage_valid[NOISE_LAST_STAGE] & stage_last[NOISE_LAST_STAGE];
+
+    wire [11:0] done_select = write_done ? (12'd1 << done_mode) : 12'd0;
+    wire [11:0] start_select = queue_pop ? (12'd1 << queue_mode) : 12'd0;
+
+    integer m;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seeded_q <= 12'd0;
+            held_q <= 12'd0;
+            clear_pending <= 12'd0;
+        end else begin
+            for (m = 0; m < 12; m = m + 1) begin
+                if (done_select[m]) begin
+                    seeded_q[m] <= ~(clear_pending[m] | seed_clear[m]);
+                    clear_pending[m] <= 1'b0;
+                    held_q[m] <= 1'b0;
+                end else if (seed_clear[m]) begin
+                    if (held_q[m])
+                        clear_pending[m] <= 1'b1;
+                    else
+                        seeded_q[m] <= 1'b0;
+                end
+                if (start_select[m])
+                    held_q[m] <= 1'b1;
+            end
+        end
+    end
+
+    reg       frame_done_q;
+    reg       bank_release_q;
+    reg [1:0] bank_release_id_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_done_q <= 1'b0;
+            bank_release_q <= 1'b0;
+            bank_release_id_q <= 2'd0;
+        end else begin
+            frame_done_q <= write_done & stage_last[WRITE_LAST_STAGE];
+            bank_release_q <= noise_done;
+            if (noise_done)
+                bank_release_id_q <= stage_bank[2*NOISE_LAST_STAGE +: 2];
+        end
+    end
+
+    assign seeded = seeded_q;
+    assign modes_held = held_q;
+    assign frame_done = frame_done_q;
+    assign bank_release = bank_release_q;
+    assign bank_release_id = bank_release_id_q;
+
+endmodule
