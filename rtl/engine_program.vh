@@ -116,6 +116,7 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] pp_ii_0;
     reg [23:0] pp_ii_1;
     reg [23:0] pp_ii_2;
+    reg [23:0] pp_ii_3;
     reg [23:0] pp_iq_0;
     reg [23:0] pp_iq_1;
     reg [23:0] pp_iq_2;
@@ -145,6 +146,7 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] d11_0;
     reg [23:0] h0_0;
     reg [23:0] h0_1;
+    reg [23:0] h0_2;
     reg [23:0] h1_0;
     reg [23:0] h1_1;
     reg [23:0] h1_2;
@@ -242,6 +244,7 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             fp_qg_3 <= fp_qg_2;
             pp_ii_1 <= pp_ii_0;
             pp_ii_2 <= pp_ii_1;
+            pp_ii_3 <= pp_ii_2;
             pp_iq_1 <= pp_iq_0;
             pp_iq_2 <= pp_iq_1;
             pp_iq_3 <= pp_iq_2;
@@ -257,6 +260,7 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             ga3_1 <= ga3_0;
             ga3_2 <= ga3_1;
             h0_1 <= h0_0;
+            h0_2 <= h0_1;
             h1_1 <= h1_0;
             h1_2 <= h1_1;
             h2_1 <= h2_0;
@@ -289,7 +293,7 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         if (slot == 5)
             qw_0 <= noise_value;
         if (slot == 6)
-            theta_0 <= lane_result[0 +: 24];
+            theta_0 <= lane_result[96 +: 24];
         if (slot == 6)
             xq_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 6)
@@ -320,80 +324,80 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             p23_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 16)
             p33_0 <= stage_seeded[0] ? state_value : noise_value;
-        if (slot == 17)
+        if (slot == 18)
             pp_ww_0 <= lane_result[72 +: 24];
-        if (slot == 19)
-            pp_gg_0 <= lane_result[24 +: 24];
+        if (slot == 20)
+            pp_gg_0 <= lane_result[48 +: 24];
         if (slot == 22)
             cos_0 <= func_result_a;
         if (slot == 22)
             sin_0 <= func_result_b;
         if (slot == 1)
-            rot_s_0 <= lane_result[24 +: 24];
+            rot_s_0 <= lane_result[0 +: 24];
         if (slot == 1)
-            rot_c_0 <= lane_result[0 +: 24];
+            rot_c_0 <= lane_result[48 +: 24];
         if (slot == 2)
-            ui_0 <= lane_result[48 +: 24];
+            ui_0 <= lane_result[96 +: 24];
         if (slot == 2)
-            uq_0 <= lane_result[72 +: 24];
+            uq_0 <= lane_result[24 +: 24];
         if (slot == 5)
             xpq_0 <= lane_result[0 +: 24];
         if (slot == 5)
             xpi_0 <= lane_result[24 +: 24];
         if (slot == 9)
-            fpj_iw_0 <= lane_result[0 +: 24];
+            fpj_iw_0 <= lane_result[48 +: 24];
         if (slot == 9)
             fpj_ig_0 <= lane_result[24 +: 24];
         if (slot == 9)
-            fpj_ii_0 <= lane_result[48 +: 24];
+            fpj_ii_0 <= lane_result[0 +: 24];
         if (slot == 9)
             fpj_iq_0 <= lane_result[72 +: 24];
         if (slot == 9)
             fpj_qw_0 <= lane_result[96 +: 24];
         if (slot == 10)
-            yi_0 <= lane_result[72 +: 24];
+            yi_0 <= lane_result[24 +: 24];
         if (slot == 10)
-            yq_0 <= lane_result[96 +: 24];
+            yq_0 <= lane_result[72 +: 24];
         if (slot == 11)
             fpj_qg_0 <= lane_result[0 +: 24];
         if (slot == 11)
-            fpj_qi_0 <= lane_result[24 +: 24];
+            fpj_qi_0 <= lane_result[96 +: 24];
         if (slot == 11)
             fpj_qq_0 <= lane_result[48 +: 24];
         if (slot == 13)
             fp_iw_0 <= lane_result[0 +: 24];
         if (slot == 13)
-            fp_ig_0 <= lane_result[24 +: 24];
+            fp_ig_0 <= lane_result[96 +: 24];
         if (slot == 13)
-            fp_ii_0 <= lane_result[48 +: 24];
+            fp_ii_0 <= lane_result[24 +: 24];
         if (slot == 13)
             fp_iq_0 <= lane_result[72 +: 24];
         if (slot == 13)
-            fp_qw_0 <= lane_result[96 +: 24];
+            fp_qw_0 <= lane_result[48 +: 24];
         if (slot == 15)
-            fp_qg_0 <= lane_result[0 +: 24];
+            fp_qg_0 <= lane_result[24 +: 24];
         if (slot == 15)
-            fp_qi_0 <= lane_result[24 +: 24];
+            fp_qi_0 <= lane_result[0 +: 24];
         if (slot == 15)
-            fp_qq_0 <= lane_result[48 +: 24];
+            fp_qq_0 <= lane_result[96 +: 24];
         if (slot == 17)
-            fpfj_ii_0 <= lane_result[0 +: 24];
+            fpfj_ii_0 <= lane_result[48 +: 24];
         if (slot == 17)
             fpfj_iq_0 <= lane_result[24 +: 24];
         if (slot == 18)
-            fpfj_qq_0 <= lane_result[48 +: 24];
+            fpfj_qq_0 <= lane_result[96 +: 24];
         if (slot == 21)
-            pp_ii_0 <= lane_result[0 +: 24];
+            pp_ii_0 <= lane_result[24 +: 24];
         if (slot == 21)
-            pp_iq_0 <= lane_result[24 +: 24];
+            pp_iq_0 <= lane_result[0 +: 24];
         if (slot == 22)
             pp_qq_0 <= lane_result[48 +: 24];
         if (slot == 0)
-            s00_0 <= lane_result[0 +: 24];
+            s00_0 <= lane_result[96 +: 24];
         if (slot == 0)
-            s01_0 <= lane_result[24 +: 24];
+            s01_0 <= lane_result[48 +: 24];
         if (slot == 1)
-            s11_0 <= lane_result[96 +: 24];
+            s11_0 <= lane_result[72 +: 24];
         if (slot == 16)
             ra_0 <= func_result_a;
         if (slot == 16)
@@ -403,63 +407,63 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         if (slot == 19)
             ga0_0 <= lane_result[48 +: 24];
         if (slot == 19)
-            ga1_0 <= lane_result[72 +: 24];
+            ga1_0 <= lane_result[24 +: 24];
         if (slot == 19)
-            ga2_0 <= lane_result[96 +: 24];
-        if (slot == 20)
-            ga3_0 <= lane_result[48 +: 24];
+            ga2_0 <= lane_result[72 +: 24];
+        if (slot == 19)
+            ga3_0 <= lane_result[96 +: 24];
         if (slot == 22)
-            d11_0 <= lane_result[0 +: 24];
+            d11_0 <= lane_result[24 +: 24];
         if (slot == 22)
-            h0_0 <= lane_result[24 +: 24];
+            h0_0 <= lane_result[72 +: 24];
         if (slot == 22)
-            h1_0 <= lane_result[72 +: 24];
+            h1_0 <= lane_result[0 +: 24];
         if (slot == 22)
             h2_0 <= lane_result[96 +: 24];
         if (slot == 23)
             h3_0 <= lane_result[0 +: 24];
         if (slot == 23)
-            yr_0 <= lane_result[24 +: 24];
+            yr_0 <= lane_result[48 +: 24];
         if (slot == 14)
             rd_0 <= func_result_a;
         if (slot == 14)
             rd_exp_0 <= func_result_b[4:0];
         if (slot == 17)
-            gd0_0 <= lane_result[96 +: 24];
-        if (slot == 18)
+            gd0_0 <= lane_result[72 +: 24];
+        if (slot == 17)
             gd1_0 <= lane_result[0 +: 24];
         if (slot == 18)
-            gd2_0 <= lane_result[24 +: 24];
+            gd2_0 <= lane_result[48 +: 24];
         if (slot == 18)
-            gd3_0 <= lane_result[72 +: 24];
+            gd3_0 <= lane_result[0 +: 24];
         if (slot == 21)
             new_xi_0 <= lane_result[72 +: 24];
         if (slot == 21)
             new_xq_0 <= lane_result[96 +: 24];
         if (slot == 0)
-            new_omega_0 <= lane_result[48 +: 24];
+            new_omega_0 <= lane_result[24 +: 24];
         if (slot == 0)
             new_gamma_0 <= lane_result[72 +: 24];
-        if (slot == 0)
-            new_p00_0 <= lane_result[96 +: 24];
+        if (slot == 3)
+            new_p00_0 <= lane_result[72 +: 24];
         if (slot == 3)
             new_p01_0 <= lane_result[0 +: 24];
         if (slot == 3)
-            new_p02_0 <= lane_result[24 +: 24];
-        if (slot == 3)
+            new_p02_0 <= lane_result[48 +: 24];
+        if (slot == 4)
             new_p03_0 <= lane_result[96 +: 24];
-        if (slot == 4)
-            new_p11_0 <= lane_result[48 +: 24];
-        if (slot == 4)
-            new_p12_0 <= lane_result[72 +: 24];
         if (slot == 5)
-            new_p13_0 <= lane_result[96 +: 24];
-        if (slot == 6)
-            new_p22_0 <= lane_result[48 +: 24];
-        if (slot == 6)
-            new_p23_0 <= lane_result[72 +: 24];
+            new_p11_0 <= lane_result[72 +: 24];
+        if (slot == 5)
+            new_p12_0 <= lane_result[48 +: 24];
         if (slot == 7)
-            new_p33_0 <= lane_result[24 +: 24];
+            new_p13_0 <= lane_result[0 +: 24];
+        if (slot == 7)
+            new_p22_0 <= lane_result[72 +: 24];
+        if (slot == 7)
+            new_p23_0 <= lane_result[24 +: 24];
+        if (slot == 7)
+            new_p33_0 <= lane_result[48 +: 24];
     end
 
     reg [23:0] lane0_a;
@@ -525,20 +529,26 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane0_control = 5'b00000;
             end
             4: begin
-                lane0_a = omega_0;
-                lane0_b = 24'sd2670177;
-                lane0_shift = 6'd23;
-                lane0_control = 5'b00001;
+                lane0_a = ga1_2;
+                lane0_b = fp_ig_3;
+                lane0_addend = fp_qg_3;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
+            end
+            5: begin
+                lane0_a = gd1_1;
+                lane0_b = h3_1;
+                lane0_control = 5'b00010;
             end
             6: begin
                 lane0_a = xpq_0;
-                lane0_b = p22_1;
-                lane0_shift = 6'd18;
+                lane0_b = p02_1;
+                lane0_shift = 6'd17;
                 lane0_control = 5'b00011;
             end
             7: begin
                 lane0_a = ui_0;
-                lane0_b = p23_1;
+                lane0_b = p03_1;
                 lane0_control = 5'b00000;
             end
             8: begin
@@ -566,30 +576,25 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             end
             12: begin
                 lane0_a = rot_s_0;
-                lane0_b = p03_1;
-                lane0_addend = fpj_qg_0;
+                lane0_b = p00_1;
+                lane0_addend = fpj_qi_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
             13: begin
                 lane0_a = rot_c_0;
-                lane0_b = p13_1;
+                lane0_b = p01_1;
                 lane0_control = 5'b00000;
-            end
-            14: begin
-                lane0_a = fp_iw_0;
-                lane0_b = xpq_0;
-                lane0_addend = qi_1;
-                lane0_shift = 6'd17;
-                lane0_control = 5'b00111;
             end
             15: begin
-                lane0_a = fp_ig_0;
-                lane0_b = ui_0;
-                lane0_control = 5'b00000;
+                lane0_a = h1_1;
+                lane0_b = rd_0;
+                lane0_exponent = rd_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
             end
             16: begin
-                lane0_a = h1_1;
+                lane0_a = h3_0;
                 lane0_b = rd_0;
                 lane0_exponent = rd_exp_0;
                 lane0_shift = 6'd6;
@@ -604,20 +609,20 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             end
             18: begin
                 lane0_a = fp_ii_0;
-                lane0_b = rot_c_0;
-                lane0_addend = fpfj_ii_0;
+                lane0_b = rot_s_0;
+                lane0_addend = fpfj_iq_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
             19: begin
                 lane0_a = fp_iq_0;
-                lane0_b = rot_s_0;
-                lane0_control = 5'b00010;
+                lane0_b = rot_c_0;
+                lane0_control = 5'b00000;
             end
             20: begin
                 lane0_a = link_0;
-                lane0_b = s01_0;
-                lane0_addend = s11_0;
+                lane0_b = pp_iq_1;
+                lane0_addend = pp_qq_1;
                 lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
             end
@@ -628,17 +633,10 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
             end
-            22: begin
-                lane0_a = pp_ii_0;
-                lane0_b = 24'sd1;
-                lane0_addend = rii_1;
-                lane0_shift = 6'd0;
-                lane0_control = 5'b00101;
-            end
             23: begin
                 lane0_a = gamma_0;
-                lane0_b = cos_0;
-                lane0_addend = cos_0;
+                lane0_b = sin_0;
+                lane0_addend = sin_0;
                 lane0_shift = 6'd28;
                 lane0_control = 5'b00101;
             end
@@ -656,16 +654,9 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane1_control = 5'd0;
         case (slot)
             0: begin
-                lane1_a = ga0_2;
-                lane1_b = fp_iw_3;
-                lane1_addend = fp_iw_3;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            1: begin
-                lane1_a = gd0_1;
-                lane1_b = h2_2;
-                lane1_control = 5'b00010;
+                lane1_a = cos_1;
+                lane1_b = xq_1;
+                lane1_control = 5'b00000;
             end
             2: begin
                 lane1_a = rot_c_0;
@@ -679,14 +670,14 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane1_control = 5'b00010;
             end
             4: begin
-                lane1_a = ga3_2;
+                lane1_a = ga2_2;
                 lane1_b = fp_ig_3;
-                lane1_addend = pp_gg_4;
+                lane1_addend = p23_4;
                 lane1_shift = 6'd15;
                 lane1_control = 5'b00111;
             end
             5: begin
-                lane1_a = gd3_1;
+                lane1_a = gd2_1;
                 lane1_b = h3_1;
                 lane1_control = 5'b00010;
             end
@@ -702,38 +693,34 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane1_control = 5'b00000;
             end
             8: begin
-                lane1_a = xpi_0;
-                lane1_b = p02_1;
-                lane1_shift = 6'd17;
-                lane1_control = 5'b00001;
-            end
-            9: begin
-                lane1_a = uq_0;
-                lane1_b = p03_1;
-                lane1_control = 5'b00000;
+                lane1_a = zi_1;
+                lane1_b = 24'sd16;
+                lane1_addend = xpi_0;
+                lane1_shift = 6'd0;
+                lane1_control = 5'b01101;
             end
             10: begin
                 lane1_a = rot_c_0;
-                lane1_b = p03_1;
-                lane1_addend = fpj_ig_0;
+                lane1_b = p00_1;
+                lane1_addend = fpj_ii_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
             11: begin
                 lane1_a = rot_s_0;
-                lane1_b = p13_1;
+                lane1_b = p01_1;
                 lane1_control = 5'b00010;
             end
             12: begin
                 lane1_a = rot_s_0;
-                lane1_b = p00_1;
-                lane1_addend = fpj_qi_0;
+                lane1_b = p03_1;
+                lane1_addend = fpj_qg_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
             13: begin
                 lane1_a = rot_c_0;
-                lane1_b = p01_1;
+                lane1_b = p13_1;
                 lane1_control = 5'b00000;
             end
             14: begin
@@ -747,59 +734,49 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane1_b = uq_0;
                 lane1_control = 5'b00000;
             end
-            16: begin
-                lane1_a = h2_1;
-                lane1_b = rd_0;
-                lane1_exponent = rd_exp_0;
+            17: begin
+                lane1_a = pp_iq_1;
+                lane1_b = ra_0;
+                lane1_exponent = ra_exp_0;
                 lane1_shift = 6'd6;
                 lane1_control = 5'b10001;
             end
-            17: begin
-                lane1_a = p33_0;
-                lane1_b = 24'sd1;
-                lane1_addend = qg_0;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b00101;
-            end
             18: begin
                 lane1_a = fp_ii_0;
-                lane1_b = rot_s_0;
-                lane1_addend = fpfj_iq_0;
+                lane1_b = rot_c_0;
+                lane1_addend = fpfj_ii_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
             19: begin
                 lane1_a = fp_iq_0;
-                lane1_b = rot_c_0;
-                lane1_control = 5'b00000;
+                lane1_b = rot_s_0;
+                lane1_control = 5'b00010;
             end
             20: begin
                 lane1_a = link_0;
-                lane1_b = pp_ii_1;
-                lane1_addend = pp_iq_1;
+                lane1_b = s01_0;
+                lane1_addend = s11_0;
                 lane1_shift = 6'd16;
                 lane1_control = 5'b00111;
             end
             21: begin
-                lane1_a = link_0;
-                lane1_b = yi_1;
-                lane1_addend = yq_1;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
+                lane1_a = ga2_1;
+                lane1_b = yi_2;
+                lane1_addend = omega_3;
+                lane1_shift = 6'd12;
+                lane1_control = 5'b00101;
             end
             22: begin
-                lane1_a = pp_iq_0;
-                lane1_b = 24'sd1;
-                lane1_addend = riq_1;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b00101;
+                lane1_a = gd2_0;
+                lane1_b = yr_0;
+                lane1_control = 5'b00000;
             end
             23: begin
-                lane1_a = gamma_0;
-                lane1_b = sin_0;
-                lane1_addend = sin_0;
-                lane1_shift = 6'd28;
-                lane1_control = 5'b00101;
+                lane1_a = sin_0;
+                lane1_b = xi_0;
+                lane1_shift = 6'd26;
+                lane1_control = 5'b00001;
             end
             default: begin
             end
@@ -815,43 +792,50 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane2_control = 5'd0;
         case (slot)
             0: begin
-                lane2_a = sin_1;
-                lane2_b = xq_1;
-                lane2_control = 5'b00010;
-            end
-            1: begin
-                lane2_a = ga1_2;
-                lane2_b = pp_iq_3;
-                lane2_addend = pp_qq_3;
+                lane2_a = ga0_2;
+                lane2_b = fp_iw_3;
+                lane2_addend = fp_iw_3;
                 lane2_shift = 6'd16;
                 lane2_control = 5'b00111;
             end
-            2: begin
-                lane2_a = gd1_1;
-                lane2_b = h1_2;
+            1: begin
+                lane2_a = gd0_1;
+                lane2_b = h2_2;
                 lane2_control = 5'b00010;
             end
-            3: begin
-                lane2_a = ga2_2;
+            2: begin
+                lane2_a = ga1_2;
                 lane2_b = fp_iw_3;
-                lane2_addend = pp_ww_4;
+                lane2_addend = fp_qw_3;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
+            end
+            3: begin
+                lane2_a = gd1_1;
+                lane2_b = h2_2;
+                lane2_control = 5'b00010;
+            end
+            4: begin
+                lane2_a = ga3_2;
+                lane2_b = fp_ig_3;
+                lane2_addend = pp_gg_4;
                 lane2_shift = 6'd15;
                 lane2_control = 5'b00111;
             end
-            4: begin
-                lane2_a = gd2_1;
-                lane2_b = h2_2;
+            5: begin
+                lane2_a = gd3_1;
+                lane2_b = h3_1;
                 lane2_control = 5'b00010;
             end
             6: begin
                 lane2_a = xpq_0;
-                lane2_b = p02_1;
-                lane2_shift = 6'd17;
+                lane2_b = p22_1;
+                lane2_shift = 6'd18;
                 lane2_control = 5'b00011;
             end
             7: begin
                 lane2_a = ui_0;
-                lane2_b = p03_1;
+                lane2_b = p23_1;
                 lane2_control = 5'b00000;
             end
             8: begin
@@ -866,40 +850,35 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane2_control = 5'b00000;
             end
             10: begin
-                lane2_a = rot_c_0;
-                lane2_b = p00_1;
-                lane2_addend = fpj_ii_0;
+                lane2_a = rot_s_0;
+                lane2_b = p02_1;
+                lane2_addend = fpj_qw_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
             11: begin
-                lane2_a = rot_s_0;
-                lane2_b = p01_1;
-                lane2_control = 5'b00010;
-            end
-            12: begin
-                lane2_a = rot_s_0;
-                lane2_b = p01_1;
-                lane2_addend = fpj_qq_0;
-                lane2_shift = 6'd22;
-                lane2_control = 5'b00101;
-            end
-            13: begin
                 lane2_a = rot_c_0;
-                lane2_b = p11_1;
+                lane2_b = p12_1;
                 lane2_control = 5'b00000;
+            end
+            14: begin
+                lane2_a = fp_iw_0;
+                lane2_b = xpq_0;
+                lane2_addend = qi_1;
+                lane2_shift = 6'd17;
+                lane2_control = 5'b00111;
             end
             15: begin
-                lane2_a = fp_qw_0;
-                lane2_b = xpi_0;
-                lane2_addend = qq_1;
-                lane2_shift = 6'd17;
-                lane2_control = 5'b00101;
+                lane2_a = fp_ig_0;
+                lane2_b = ui_0;
+                lane2_control = 5'b00000;
             end
             16: begin
-                lane2_a = fp_qg_0;
-                lane2_b = uq_0;
-                lane2_control = 5'b00000;
+                lane2_a = h2_1;
+                lane2_b = rd_0;
+                lane2_exponent = rd_exp_0;
+                lane2_shift = 6'd6;
+                lane2_control = 5'b10001;
             end
             17: begin
                 lane2_a = pp_ii_1;
@@ -909,11 +888,11 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane2_control = 5'b10001;
             end
             18: begin
-                lane2_a = fp_ig_1;
-                lane2_b = ra_0;
-                lane2_exponent = ra_exp_0;
-                lane2_shift = 6'd6;
-                lane2_control = 5'b10001;
+                lane2_a = p33_0;
+                lane2_b = 24'sd1;
+                lane2_addend = qg_0;
+                lane2_shift = 6'd0;
+                lane2_control = 5'b00101;
             end
             19: begin
                 lane2_a = fp_qi_0;
@@ -928,22 +907,25 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane2_control = 5'b00000;
             end
             21: begin
-                lane2_a = ga2_1;
-                lane2_b = yi_2;
-                lane2_addend = omega_3;
-                lane2_shift = 6'd12;
-                lane2_control = 5'b00101;
+                lane2_a = link_0;
+                lane2_b = yi_1;
+                lane2_addend = yq_1;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
             end
             22: begin
-                lane2_a = gd2_0;
-                lane2_b = yr_0;
-                lane2_control = 5'b00000;
+                lane2_a = pp_iq_0;
+                lane2_b = 24'sd1;
+                lane2_addend = riq_1;
+                lane2_shift = 6'd0;
+                lane2_control = 5'b00101;
             end
             23: begin
-                lane2_a = cos_0;
-                lane2_b = xi_0;
-                lane2_shift = 6'd26;
-                lane2_control = 5'b00001;
+                lane2_a = gamma_0;
+                lane2_b = cos_0;
+                lane2_addend = cos_0;
+                lane2_shift = 6'd28;
+                lane2_control = 5'b00101;
             end
             default: begin
             end
@@ -959,32 +941,39 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane3_control = 5'd0;
         case (slot)
             0: begin
-                lane3_a = cos_1;
-                lane3_b = xq_1;
-                lane3_control = 5'b00000;
-            end
-            1: begin
-                lane3_a = ga1_2;
-                lane3_b = fp_iw_3;
-                lane3_addend = fp_qw_3;
+                lane3_a = ga0_2;
+                lane3_b = pp_ii_3;
+                lane3_addend = pp_ii_3;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            2: begin
-                lane3_a = gd1_1;
-                lane3_b = h2_2;
+            1: begin
+                lane3_a = gd0_1;
+                lane3_b = h0_2;
                 lane3_control = 5'b00010;
             end
+            2: begin
+                lane3_a = ga1_2;
+                lane3_b = pp_iq_3;
+                lane3_addend = pp_qq_3;
+                lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
             3: begin
+                lane3_a = gd1_1;
+                lane3_b = h1_2;
+                lane3_control = 5'b00010;
+            end
+            4: begin
                 lane3_a = ga2_2;
-                lane3_b = fp_ig_3;
-                lane3_addend = p23_4;
+                lane3_b = fp_iw_3;
+                lane3_addend = pp_ww_4;
                 lane3_shift = 6'd15;
                 lane3_control = 5'b00111;
             end
-            4: begin
+            5: begin
                 lane3_a = gd2_1;
-                lane3_b = h3_1;
+                lane3_b = h2_2;
                 lane3_control = 5'b00010;
             end
             6: begin
@@ -999,9 +988,9 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane3_control = 5'b00000;
             end
             8: begin
-                lane3_a = zi_1;
+                lane3_a = zq_1;
                 lane3_b = 24'sd16;
-                lane3_addend = xpi_0;
+                lane3_addend = xpq_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b01101;
             end
@@ -1018,21 +1007,21 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane3_control = 5'b00010;
             end
             15: begin
+                lane3_a = h0_1;
+                lane3_b = rd_0;
+                lane3_exponent = rd_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            16: begin
                 lane3_a = p22_0;
                 lane3_b = 24'sd1;
                 lane3_addend = qw_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b00101;
             end
-            16: begin
-                lane3_a = h3_0;
-                lane3_b = rd_0;
-                lane3_exponent = rd_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
-            end
             17: begin
-                lane3_a = pp_iq_1;
+                lane3_a = fp_iw_1;
                 lane3_b = ra_0;
                 lane3_exponent = ra_exp_0;
                 lane3_shift = 6'd6;
@@ -1052,8 +1041,8 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             end
             20: begin
                 lane3_a = link_0;
-                lane3_b = pp_iq_1;
-                lane3_addend = pp_qq_1;
+                lane3_b = pp_ii_1;
+                lane3_addend = pp_iq_1;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
@@ -1070,10 +1059,11 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane3_control = 5'b00000;
             end
             23: begin
-                lane3_a = sin_0;
-                lane3_b = xi_0;
-                lane3_shift = 6'd26;
-                lane3_control = 5'b00001;
+                lane3_a = pp_qq_0;
+                lane3_b = 24'sd1;
+                lane3_addend = rqq_1;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b00101;
             end
             default: begin
             end
@@ -1089,28 +1079,27 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane4_control = 5'd0;
         case (slot)
             0: begin
+                lane4_a = sin_1;
+                lane4_b = xq_1;
+                lane4_control = 5'b00010;
+            end
+            1: begin
                 lane4_a = ga0_2;
                 lane4_b = fp_ig_3;
                 lane4_addend = fp_ig_3;
                 lane4_shift = 6'd16;
                 lane4_control = 5'b00111;
             end
-            1: begin
+            2: begin
                 lane4_a = gd0_1;
                 lane4_b = h3_1;
                 lane4_control = 5'b00010;
             end
-            2: begin
-                lane4_a = ga1_2;
-                lane4_b = fp_ig_3;
-                lane4_addend = fp_qg_3;
-                lane4_shift = 6'd16;
-                lane4_control = 5'b00111;
-            end
-            3: begin
-                lane4_a = gd1_1;
-                lane4_b = h3_1;
-                lane4_control = 5'b00010;
+            4: begin
+                lane4_a = omega_0;
+                lane4_b = 24'sd2670177;
+                lane4_shift = 6'd23;
+                lane4_control = 5'b00001;
             end
             6: begin
                 lane4_a = xpi_0;
@@ -1124,33 +1113,54 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane4_control = 5'b00000;
             end
             8: begin
-                lane4_a = zq_1;
-                lane4_b = 24'sd16;
-                lane4_addend = xpq_0;
-                lane4_shift = 6'd0;
-                lane4_control = 5'b01101;
+                lane4_a = xpi_0;
+                lane4_b = p02_1;
+                lane4_shift = 6'd17;
+                lane4_control = 5'b00001;
+            end
+            9: begin
+                lane4_a = uq_0;
+                lane4_b = p03_1;
+                lane4_control = 5'b00000;
             end
             10: begin
-                lane4_a = rot_s_0;
-                lane4_b = p02_1;
-                lane4_addend = fpj_qw_0;
+                lane4_a = rot_c_0;
+                lane4_b = p03_1;
+                lane4_addend = fpj_ig_0;
                 lane4_shift = 6'd22;
                 lane4_control = 5'b00101;
             end
             11: begin
+                lane4_a = rot_s_0;
+                lane4_b = p13_1;
+                lane4_control = 5'b00010;
+            end
+            12: begin
+                lane4_a = rot_s_0;
+                lane4_b = p01_1;
+                lane4_addend = fpj_qq_0;
+                lane4_shift = 6'd22;
+                lane4_control = 5'b00101;
+            end
+            13: begin
                 lane4_a = rot_c_0;
-                lane4_b = p12_1;
+                lane4_b = p11_1;
                 lane4_control = 5'b00000;
             end
             15: begin
-                lane4_a = h0_1;
-                lane4_b = rd_0;
-                lane4_exponent = rd_exp_0;
-                lane4_shift = 6'd6;
-                lane4_control = 5'b10001;
+                lane4_a = fp_qw_0;
+                lane4_b = xpi_0;
+                lane4_addend = qq_1;
+                lane4_shift = 6'd17;
+                lane4_control = 5'b00101;
+            end
+            16: begin
+                lane4_a = fp_qg_0;
+                lane4_b = uq_0;
+                lane4_control = 5'b00000;
             end
             17: begin
-                lane4_a = fp_iw_1;
+                lane4_a = fp_ig_1;
                 lane4_b = ra_0;
                 lane4_exponent = ra_exp_0;
                 lane4_shift = 6'd6;
@@ -1175,24 +1185,18 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane4_shift = 6'd16;
                 lane4_control = 5'b00111;
             end
-            21: begin
-                lane4_a = ga0_1;
-                lane4_b = pp_ii_2;
-                lane4_addend = pp_ii_2;
-                lane4_shift = 6'd16;
-                lane4_control = 5'b00111;
-            end
             22: begin
-                lane4_a = gd0_0;
-                lane4_b = h0_1;
-                lane4_control = 5'b00010;
-            end
-            23: begin
-                lane4_a = pp_qq_0;
+                lane4_a = pp_ii_0;
                 lane4_b = 24'sd1;
-                lane4_addend = rqq_1;
+                lane4_addend = rii_1;
                 lane4_shift = 6'd0;
                 lane4_control = 5'b00101;
+            end
+            23: begin
+                lane4_a = cos_0;
+                lane4_b = xi_0;
+                lane4_shift = 6'd26;
+                lane4_control = 5'b00001;
             end
             default: begin
             end
@@ -1422,61 +1426,61 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_gamma_0;
             end
-            3: begin
+            4: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd4;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p00_0;
             end
-            4: begin
+            5: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd5;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p01_0;
             end
-            5: begin
+            6: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd6;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p02_0;
             end
-            6: begin
+            7: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd7;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p03_0;
             end
-            7: begin
+            8: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd8;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p11_0;
             end
-            8: begin
+            9: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd9;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p12_0;
             end
-            9: begin
+            10: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd10;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p13_0;
             end
-            10: begin
+            11: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd11;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p22_0;
             end
-            11: begin
+            12: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd12;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p23_0;
             end
-            12: begin
+            13: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd13;
                 state_write_stage_slot = 3'd4;
@@ -1498,10 +1502,10 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     assign est_gamma = new_gamma_0;
 end
 else begin : program4
-    reg [23:0] zi_0;
-    reg [23:0] zi_1;
     reg [23:0] zq_0;
     reg [23:0] zq_1;
+    reg [23:0] zi_0;
+    reg [23:0] zi_1;
     reg [23:0] omega_0;
     reg [23:0] omega_1;
     reg [23:0] omega_2;
@@ -1516,9 +1520,10 @@ else begin : program4
     reg [23:0] qq_1;
     reg [23:0] xi_0;
     reg [23:0] qw_0;
-    reg [23:0] theta_0;
     reg [23:0] xq_0;
+    reg [23:0] xq_1;
     reg [23:0] qg_0;
+    reg [23:0] theta_0;
     reg [23:0] p02_0;
     reg [23:0] p02_1;
     reg [23:0] rii_0;
@@ -1545,18 +1550,20 @@ else begin : program4
     reg [23:0] p23_1;
     reg [23:0] p23_2;
     reg [23:0] p23_3;
+    reg [23:0] p23_4;
     reg [23:0] p33_0;
     reg [23:0] p33_1;
     reg [23:0] pp_ww_0;
     reg [23:0] pp_ww_1;
     reg [23:0] pp_ww_2;
     reg [23:0] pp_ww_3;
+    reg [23:0] pp_ww_4;
     reg [23:0] pp_gg_0;
     reg [23:0] pp_gg_1;
     reg [23:0] pp_gg_2;
     reg [23:0] pp_gg_3;
-    reg [23:0] cos_0;
     reg [23:0] sin_0;
+    reg [23:0] cos_0;
     reg [23:0] rot_s_0;
     reg [23:0] rot_s_1;
     reg [23:0] rot_c_0;
@@ -1564,7 +1571,6 @@ else begin : program4
     reg [23:0] ui_0;
     reg [23:0] ui_1;
     reg [23:0] uq_0;
-    reg [23:0] uq_1;
     reg [23:0] xpq_0;
     reg [23:0] xpq_1;
     reg [23:0] xpq_2;
@@ -1572,40 +1578,44 @@ else begin : program4
     reg [23:0] xpi_1;
     reg [23:0] xpi_2;
     reg [23:0] fpj_iw_0;
-    reg [23:0] fpj_ig_0;
-    reg [23:0] fpj_ii_0;
     reg [23:0] fpj_iq_0;
-    reg [23:0] fpj_qw_0;
-    reg [23:0] fpj_qg_0;
     reg [23:0] fpj_qi_0;
-    reg [23:0] fpj_qq_0;
-    reg [23:0] fp_iw_0;
-    reg [23:0] fp_iw_1;
-    reg [23:0] fp_iw_2;
-    reg [23:0] fp_ig_0;
-    reg [23:0] fp_ig_1;
-    reg [23:0] fp_ig_2;
-    reg [23:0] fp_ii_0;
+    reg [23:0] fpj_ii_0;
+    reg [23:0] fpj_ig_0;
+    reg [23:0] fpj_qg_0;
+    reg [23:0] yq_0;
+    reg [23:0] yq_1;
+    reg [23:0] fpj_qw_0;
     reg [23:0] fp_iq_0;
-    reg [23:0] fp_qw_0;
-    reg [23:0] fp_qw_1;
-    reg [23:0] fp_qw_2;
-    reg [23:0] fp_qg_0;
-    reg [23:0] fp_qg_1;
-    reg [23:0] fp_qg_2;
+    reg [23:0] fpj_qq_0;
     reg [23:0] fp_qi_0;
     reg [23:0] yi_0;
     reg [23:0] yi_1;
     reg [23:0] yi_2;
+    reg [23:0] fp_iw_0;
+    reg [23:0] fp_iw_1;
+    reg [23:0] fp_iw_2;
+    reg [23:0] fp_iw_3;
+    reg [23:0] fp_ii_0;
+    reg [23:0] fp_ig_0;
+    reg [23:0] fp_ig_1;
+    reg [23:0] fp_ig_2;
+    reg [23:0] fp_ig_3;
+    reg [23:0] fp_qg_0;
+    reg [23:0] fp_qg_1;
+    reg [23:0] fp_qg_2;
+    reg [23:0] fp_qg_3;
+    reg [23:0] fp_qw_0;
+    reg [23:0] fp_qw_1;
+    reg [23:0] fp_qw_2;
+    reg [23:0] fp_qq_0;
     reg [23:0] fpfj_ii_0;
     reg [23:0] fpfj_iq_0;
-    reg [23:0] fp_qq_0;
-    reg [23:0] yq_0;
-    reg [23:0] yq_1;
     reg [23:0] fpfj_qq_0;
     reg [23:0] pp_ii_0;
     reg [23:0] pp_ii_1;
     reg [23:0] pp_ii_2;
+    reg [23:0] pp_ii_3;
     reg [23:0] pp_iq_0;
     reg [23:0] pp_iq_1;
     reg [23:0] pp_iq_2;
@@ -1614,58 +1624,63 @@ else begin : program4
     reg [23:0] pp_qq_2;
     reg [23:0] s00_0;
     reg [23:0] s01_0;
-    reg [23:0] s01_1;
     reg [23:0] s11_0;
-    reg [23:0] s11_1;
     reg [23:0] ra_0;
     reg [4:0] ra_exp_0;
     reg [23:0] link_0;
-    reg [23:0] d11_0;
-    reg [23:0] h0_0;
-    reg [23:0] h0_1;
-    reg [23:0] h1_0;
-    reg [23:0] h1_1;
-    reg [23:0] h2_0;
-    reg [23:0] h2_1;
-    reg [23:0] h3_0;
-    reg [23:0] h3_1;
-    reg [23:0] yr_0;
-    reg [23:0] yr_1;
-    reg [23:0] ga0_0;
-    reg [23:0] ga0_1;
-    reg [23:0] ga1_0;
-    reg [23:0] ga1_1;
-    reg [23:0] ga2_0;
-    reg [23:0] ga2_1;
     reg [23:0] ga3_0;
     reg [23:0] ga3_1;
+    reg [23:0] ga0_0;
+    reg [23:0] ga0_1;
+    reg [23:0] ga0_2;
+    reg [23:0] ga2_0;
+    reg [23:0] ga2_1;
+    reg [23:0] ga2_2;
+    reg [23:0] ga1_0;
+    reg [23:0] ga1_1;
+    reg [23:0] ga1_2;
+    reg [23:0] d11_0;
+    reg [23:0] h2_0;
+    reg [23:0] h2_1;
+    reg [23:0] h2_2;
+    reg [23:0] yr_0;
+    reg [23:0] yr_1;
+    reg [23:0] h3_0;
+    reg [23:0] h3_1;
+    reg [23:0] h3_2;
+    reg [23:0] h1_0;
+    reg [23:0] h1_1;
+    reg [23:0] h0_0;
+    reg [23:0] h0_1;
+    reg [23:0] h0_2;
     reg [23:0] rd_0;
     reg [4:0] rd_exp_0;
     reg [23:0] gd0_0;
+    reg [23:0] gd0_1;
     reg [23:0] gd1_0;
-    reg [23:0] gd2_0;
+    reg [23:0] gd1_1;
     reg [23:0] gd3_0;
+    reg [23:0] gd2_0;
+    reg [23:0] gd2_1;
     reg [23:0] new_xi_0;
     reg [23:0] new_xq_0;
     reg [23:0] new_omega_0;
     reg [23:0] new_gamma_0;
-    reg [23:0] new_p00_0;
-    reg [23:0] new_p01_0;
-    reg [23:0] new_p02_0;
     reg [23:0] new_p03_0;
     reg [23:0] new_p11_0;
+    reg [23:0] new_p01_0;
+    reg [23:0] new_p33_0;
+    reg [23:0] new_p02_0;
     reg [23:0] new_p12_0;
+    reg [23:0] new_p00_0;
     reg [23:0] new_p13_0;
     reg [23:0] new_p22_0;
     reg [23:0] new_p23_0;
-    reg [23:0] new_p23_1;
-    reg [23:0] new_p33_0;
-    reg [23:0] new_p33_1;
 
     always @(posedge clk) begin
         if (boundary) begin
-            zi_1 <= zi_0;
             zq_1 <= zq_0;
+            zi_1 <= zi_0;
             omega_1 <= omega_0;
             omega_2 <= omega_1;
             omega_3 <= omega_2;
@@ -1674,6 +1689,7 @@ else begin : program4
             gamma_2 <= gamma_1;
             gamma_3 <= gamma_2;
             qq_1 <= qq_0;
+            xq_1 <= xq_0;
             p02_1 <= p02_0;
             rii_1 <= rii_0;
             p03_1 <= p03_0;
@@ -1688,59 +1704,69 @@ else begin : program4
             p23_1 <= p23_0;
             p23_2 <= p23_1;
             p23_3 <= p23_2;
+            p23_4 <= p23_3;
             p33_1 <= p33_0;
             pp_ww_1 <= pp_ww_0;
             pp_ww_2 <= pp_ww_1;
             pp_ww_3 <= pp_ww_2;
+            pp_ww_4 <= pp_ww_3;
             pp_gg_1 <= pp_gg_0;
             pp_gg_2 <= pp_gg_1;
             pp_gg_3 <= pp_gg_2;
             rot_s_1 <= rot_s_0;
             rot_c_1 <= rot_c_0;
             ui_1 <= ui_0;
-            uq_1 <= uq_0;
             xpq_1 <= xpq_0;
             xpq_2 <= xpq_1;
             xpi_1 <= xpi_0;
             xpi_2 <= xpi_1;
-            fp_iw_1 <= fp_iw_0;
-            fp_iw_2 <= fp_iw_1;
-            fp_ig_1 <= fp_ig_0;
-            fp_ig_2 <= fp_ig_1;
-            fp_qw_1 <= fp_qw_0;
-            fp_qw_2 <= fp_qw_1;
-            fp_qg_1 <= fp_qg_0;
-            fp_qg_2 <= fp_qg_1;
+            yq_1 <= yq_0;
             yi_1 <= yi_0;
             yi_2 <= yi_1;
-            yq_1 <= yq_0;
+            fp_iw_1 <= fp_iw_0;
+            fp_iw_2 <= fp_iw_1;
+            fp_iw_3 <= fp_iw_2;
+            fp_ig_1 <= fp_ig_0;
+            fp_ig_2 <= fp_ig_1;
+            fp_ig_3 <= fp_ig_2;
+            fp_qg_1 <= fp_qg_0;
+            fp_qg_2 <= fp_qg_1;
+            fp_qg_3 <= fp_qg_2;
+            fp_qw_1 <= fp_qw_0;
+            fp_qw_2 <= fp_qw_1;
             pp_ii_1 <= pp_ii_0;
             pp_ii_2 <= pp_ii_1;
+            pp_ii_3 <= pp_ii_2;
             pp_iq_1 <= pp_iq_0;
             pp_iq_2 <= pp_iq_1;
             pp_qq_1 <= pp_qq_0;
             pp_qq_2 <= pp_qq_1;
-            s01_1 <= s01_0;
-            s11_1 <= s11_0;
-            h0_1 <= h0_0;
-            h1_1 <= h1_0;
-            h2_1 <= h2_0;
-            h3_1 <= h3_0;
-            yr_1 <= yr_0;
-            ga0_1 <= ga0_0;
-            ga1_1 <= ga1_0;
-            ga2_1 <= ga2_0;
             ga3_1 <= ga3_0;
-            new_p23_1 <= new_p23_0;
-            new_p33_1 <= new_p33_0;
+            ga0_1 <= ga0_0;
+            ga0_2 <= ga0_1;
+            ga2_1 <= ga2_0;
+            ga2_2 <= ga2_1;
+            ga1_1 <= ga1_0;
+            ga1_2 <= ga1_1;
+            h2_1 <= h2_0;
+            h2_2 <= h2_1;
+            yr_1 <= yr_0;
+            h3_1 <= h3_0;
+            h3_2 <= h3_1;
+            h1_1 <= h1_0;
+            h0_1 <= h0_0;
+            h0_2 <= h0_1;
+            gd0_1 <= gd0_0;
+            gd1_1 <= gd1_0;
+            gd2_1 <= gd2_0;
         end
     end
 
     always @(posedge clk) begin
         if (boundary)
-            zi_0 <= queue_i;
-        if (boundary)
             zq_0 <= queue_q;
+        if (boundary)
+            zi_0 <= queue_i;
         if (slot == 3)
             omega_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 3)
@@ -1754,11 +1780,11 @@ else begin : program4
         if (slot == 5)
             qw_0 <= noise_value;
         if (slot == 6)
-            theta_0 <= lane_result[0 +: 24];
-        if (slot == 6)
             xq_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 6)
             qg_0 <= noise_value;
+        if (slot == 7)
+            theta_0 <= lane_result[24 +: 24];
         if (slot == 7)
             p02_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 7)
@@ -1785,146 +1811,146 @@ else begin : program4
             p23_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 16)
             p33_0 <= stage_seeded[0] ? state_value : noise_value;
-        if (slot == 17)
-            pp_ww_0 <= lane_result[24 +: 24];
-        if (slot == 19)
-            pp_gg_0 <= lane_result[0 +: 24];
-        if (slot == 22)
-            cos_0 <= func_result_a;
-        if (slot == 22)
+        if (slot == 20)
+            pp_ww_0 <= lane_result[48 +: 24];
+        if (slot == 21)
+            pp_gg_0 <= lane_result[72 +: 24];
+        if (slot == 23)
             sin_0 <= func_result_b;
-        if (slot == 25)
-            rot_s_0 <= lane_result[24 +: 24];
-        if (slot == 25)
-            rot_c_0 <= lane_result[0 +: 24];
-        if (slot == 26)
+        if (slot == 23)
+            cos_0 <= func_result_a;
+        if (slot == 28)
+            rot_s_0 <= lane_result[72 +: 24];
+        if (slot == 28)
+            rot_c_0 <= lane_result[24 +: 24];
+        if (slot == 28)
             ui_0 <= lane_result[48 +: 24];
-        if (slot == 26)
-            uq_0 <= lane_result[72 +: 24];
         if (slot == 29)
+            uq_0 <= lane_result[0 +: 24];
+        if (slot == 2)
             xpq_0 <= lane_result[0 +: 24];
-        if (slot == 29)
+        if (slot == 2)
             xpi_0 <= lane_result[24 +: 24];
-        if (slot == 3)
-            fpj_iw_0 <= lane_result[0 +: 24];
-        if (slot == 3)
-            fpj_ig_0 <= lane_result[24 +: 24];
-        if (slot == 3)
-            fpj_ii_0 <= lane_result[48 +: 24];
-        if (slot == 3)
-            fpj_iq_0 <= lane_result[72 +: 24];
-        if (slot == 5)
-            fpj_qw_0 <= lane_result[0 +: 24];
-        if (slot == 5)
-            fpj_qg_0 <= lane_result[24 +: 24];
-        if (slot == 5)
-            fpj_qi_0 <= lane_result[48 +: 24];
-        if (slot == 5)
-            fpj_qq_0 <= lane_result[72 +: 24];
+        if (slot == 6)
+            fpj_iw_0 <= lane_result[48 +: 24];
+        if (slot == 6)
+            fpj_iq_0 <= lane_result[24 +: 24];
+        if (slot == 6)
+            fpj_qi_0 <= lane_result[0 +: 24];
         if (slot == 7)
-            fp_iw_0 <= lane_result[24 +: 24];
-        if (slot == 7)
-            fp_ig_0 <= lane_result[48 +: 24];
-        if (slot == 7)
-            fp_ii_0 <= lane_result[72 +: 24];
+            fpj_ii_0 <= lane_result[72 +: 24];
         if (slot == 8)
-            fp_iq_0 <= lane_result[0 +: 24];
-        if (slot == 9)
-            fp_qw_0 <= lane_result[24 +: 24];
-        if (slot == 9)
-            fp_qg_0 <= lane_result[48 +: 24];
-        if (slot == 9)
-            fp_qi_0 <= lane_result[72 +: 24];
-        if (slot == 10)
-            yi_0 <= lane_result[72 +: 24];
-        if (slot == 11)
-            fpfj_ii_0 <= lane_result[0 +: 24];
-        if (slot == 11)
-            fpfj_iq_0 <= lane_result[24 +: 24];
-        if (slot == 11)
-            fp_qq_0 <= lane_result[48 +: 24];
-        if (slot == 11)
+            fpj_ig_0 <= lane_result[48 +: 24];
+        if (slot == 8)
+            fpj_qg_0 <= lane_result[0 +: 24];
+        if (slot == 8)
             yq_0 <= lane_result[72 +: 24];
-        if (slot == 13)
-            fpfj_qq_0 <= lane_result[0 +: 24];
-        if (slot == 15)
-            pp_ii_0 <= lane_result[0 +: 24];
-        if (slot == 15)
-            pp_iq_0 <= lane_result[24 +: 24];
-        if (slot == 17)
-            pp_qq_0 <= lane_result[0 +: 24];
-        if (slot == 18)
-            s00_0 <= lane_result[0 +: 24];
-        if (slot == 18)
-            s01_0 <= lane_result[24 +: 24];
-        if (slot == 20)
-            s11_0 <= lane_result[0 +: 24];
-        if (slot == 4)
-            ra_0 <= func_result_a;
-        if (slot == 4)
-            ra_exp_0 <= func_result_b[4:0];
         if (slot == 9)
-            link_0 <= lane_result[0 +: 24];
+            fpj_qw_0 <= lane_result[24 +: 24];
+        if (slot == 10)
+            fp_iq_0 <= lane_result[72 +: 24];
+        if (slot == 10)
+            fpj_qq_0 <= lane_result[0 +: 24];
+        if (slot == 10)
+            fp_qi_0 <= lane_result[48 +: 24];
+        if (slot == 10)
+            yi_0 <= lane_result[24 +: 24];
         if (slot == 12)
-            d11_0 <= lane_result[24 +: 24];
+            fp_iw_0 <= lane_result[72 +: 24];
         if (slot == 12)
-            h0_0 <= lane_result[48 +: 24];
-        if (slot == 12)
-            h1_0 <= lane_result[72 +: 24];
-        if (slot == 13)
-            h2_0 <= lane_result[24 +: 24];
-        if (slot == 13)
-            h3_0 <= lane_result[48 +: 24];
-        if (slot == 13)
-            yr_0 <= lane_result[72 +: 24];
+            fp_ii_0 <= lane_result[48 +: 24];
         if (slot == 14)
-            ga0_0 <= lane_result[48 +: 24];
+            fp_ig_0 <= lane_result[0 +: 24];
         if (slot == 14)
-            ga1_0 <= lane_result[72 +: 24];
+            fp_qg_0 <= lane_result[24 +: 24];
         if (slot == 15)
-            ga2_0 <= lane_result[48 +: 24];
+            fp_qw_0 <= lane_result[48 +: 24];
         if (slot == 15)
-            ga3_0 <= lane_result[72 +: 24];
-        if (slot == 28)
-            rd_0 <= func_result_a;
-        if (slot == 28)
-            rd_exp_0 <= func_result_b[4:0];
-        if (slot == 1)
-            gd0_0 <= lane_result[0 +: 24];
-        if (slot == 1)
-            gd1_0 <= lane_result[24 +: 24];
-        if (slot == 1)
-            gd2_0 <= lane_result[48 +: 24];
-        if (slot == 1)
-            gd3_0 <= lane_result[72 +: 24];
-        if (slot == 17)
-            new_xi_0 <= lane_result[48 +: 24];
-        if (slot == 17)
-            new_xq_0 <= lane_result[72 +: 24];
+            fp_qq_0 <= lane_result[72 +: 24];
+        if (slot == 18)
+            fpfj_ii_0 <= lane_result[24 +: 24];
         if (slot == 19)
-            new_omega_0 <= lane_result[48 +: 24];
-        if (slot == 19)
-            new_gamma_0 <= lane_result[72 +: 24];
+            fpfj_iq_0 <= lane_result[48 +: 24];
         if (slot == 20)
-            new_p00_0 <= lane_result[24 +: 24];
+            fpfj_qq_0 <= lane_result[0 +: 24];
+        if (slot == 23)
+            pp_ii_0 <= lane_result[0 +: 24];
+        if (slot == 25)
+            pp_iq_0 <= lane_result[24 +: 24];
+        if (slot == 26)
+            pp_qq_0 <= lane_result[72 +: 24];
+        if (slot == 29)
+            s00_0 <= lane_result[24 +: 24];
+        if (slot == 29)
+            s01_0 <= lane_result[72 +: 24];
+        if (slot == 0)
+            s11_0 <= lane_result[48 +: 24];
+        if (slot == 15)
+            ra_0 <= func_result_a;
+        if (slot == 15)
+            ra_exp_0 <= func_result_b[4:0];
+        if (slot == 18)
+            link_0 <= lane_result[72 +: 24];
+        if (slot == 18)
+            ga3_0 <= lane_result[0 +: 24];
+        if (slot == 19)
+            ga0_0 <= lane_result[24 +: 24];
+        if (slot == 19)
+            ga2_0 <= lane_result[72 +: 24];
+        if (slot == 20)
+            ga1_0 <= lane_result[72 +: 24];
         if (slot == 21)
-            new_p01_0 <= lane_result[48 +: 24];
+            d11_0 <= lane_result[48 +: 24];
         if (slot == 21)
-            new_p02_0 <= lane_result[72 +: 24];
+            h2_0 <= lane_result[24 +: 24];
         if (slot == 22)
+            yr_0 <= lane_result[48 +: 24];
+        if (slot == 22)
+            h3_0 <= lane_result[24 +: 24];
+        if (slot == 23)
+            h1_0 <= lane_result[48 +: 24];
+        if (slot == 23)
+            h0_0 <= lane_result[72 +: 24];
+        if (slot == 7)
+            rd_0 <= func_result_a;
+        if (slot == 7)
+            rd_exp_0 <= func_result_b[4:0];
+        if (slot == 11)
+            gd0_0 <= lane_result[0 +: 24];
+        if (slot == 11)
+            gd1_0 <= lane_result[24 +: 24];
+        if (slot == 12)
+            gd3_0 <= lane_result[0 +: 24];
+        if (slot == 12)
+            gd2_0 <= lane_result[24 +: 24];
+        if (slot == 16)
+            new_xi_0 <= lane_result[0 +: 24];
+        if (slot == 16)
+            new_xq_0 <= lane_result[24 +: 24];
+        if (slot == 17)
+            new_omega_0 <= lane_result[72 +: 24];
+        if (slot == 17)
+            new_gamma_0 <= lane_result[48 +: 24];
+        if (slot == 25)
             new_p03_0 <= lane_result[0 +: 24];
-        if (slot == 22)
-            new_p11_0 <= lane_result[24 +: 24];
-        if (slot == 23)
-            new_p12_0 <= lane_result[48 +: 24];
-        if (slot == 23)
-            new_p13_0 <= lane_result[72 +: 24];
-        if (slot == 24)
-            new_p22_0 <= lane_result[0 +: 24];
-        if (slot == 24)
-            new_p23_0 <= lane_result[24 +: 24];
+        if (slot == 25)
+            new_p11_0 <= lane_result[48 +: 24];
         if (slot == 27)
-            new_p33_0 <= lane_result[0 +: 24];
+            new_p01_0 <= lane_result[0 +: 24];
+        if (slot == 27)
+            new_p33_0 <= lane_result[24 +: 24];
+        if (slot == 1)
+            new_p02_0 <= lane_result[72 +: 24];
+        if (slot == 2)
+            new_p12_0 <= lane_result[48 +: 24];
+        if (slot == 3)
+            new_p00_0 <= lane_result[72 +: 24];
+        if (slot == 4)
+            new_p13_0 <= lane_result[0 +: 24];
+        if (slot == 4)
+            new_p22_0 <= lane_result[24 +: 24];
+        if (slot == 4)
+            new_p23_0 <= lane_result[48 +: 24];
     end
 
     reg [23:0] lane0_a;
@@ -1961,181 +1987,164 @@ else begin : program4
         lane0_control = 5'd0;
         case (slot)
             0: begin
-                lane0_a = xpq_0;
-                lane0_b = p22_1;
-                lane0_shift = 6'd18;
-                lane0_control = 5'b00011;
+                lane0_a = rot_c_1;
+                lane0_b = xq_1;
+                lane0_control = 5'b00000;
             end
             1: begin
-                lane0_a = ui_1;
-                lane0_b = p23_1;
-                lane0_control = 5'b00000;
+                lane0_a = ga1_2;
+                lane0_b = fp_ig_3;
+                lane0_addend = fp_qg_3;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
             end
             2: begin
+                lane0_a = gd1_1;
+                lane0_b = h3_2;
+                lane0_control = 5'b00010;
+            end
+            3: begin
                 lane0_a = xpi_0;
-                lane0_b = p22_1;
+                lane0_b = p02_1;
+                lane0_shift = 6'd17;
+                lane0_control = 5'b00001;
+            end
+            4: begin
+                lane0_a = uq_0;
+                lane0_b = p03_1;
+                lane0_control = 5'b00000;
+            end
+            5: begin
+                lane0_a = xpi_0;
+                lane0_b = p23_1;
                 lane0_shift = 6'd18;
                 lane0_control = 5'b00001;
             end
-            3: begin
-                lane0_a = uq_1;
-                lane0_b = p23_1;
+            6: begin
+                lane0_a = uq_0;
+                lane0_b = p33_1;
                 lane0_control = 5'b00000;
             end
-            4: begin
-                lane0_a = omega_0;
-                lane0_b = 24'sd2670177;
-                lane0_shift = 6'd23;
+            7: begin
+                lane0_a = xpi_0;
+                lane0_b = p12_1;
+                lane0_shift = 6'd17;
                 lane0_control = 5'b00001;
             end
-            5: begin
+            8: begin
+                lane0_a = uq_0;
+                lane0_b = p13_1;
+                lane0_control = 5'b00000;
+            end
+            9: begin
+                lane0_a = h0_1;
+                lane0_b = rd_0;
+                lane0_exponent = rd_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
+            end
+            10: begin
+                lane0_a = h3_1;
+                lane0_b = rd_0;
+                lane0_exponent = rd_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
+            end
+            11: begin
                 lane0_a = rot_c_1;
-                lane0_b = p01_1;
-                lane0_addend = fpj_iq_0;
+                lane0_b = p03_1;
+                lane0_addend = fpj_ig_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            6: begin
+            12: begin
                 lane0_a = rot_s_1;
-                lane0_b = p11_1;
+                lane0_b = p13_1;
                 lane0_control = 5'b00010;
             end
-            7: begin
-                lane0_a = s01_1;
+            13: begin
+                lane0_a = ga0_1;
+                lane0_b = yi_2;
+                lane0_addend = xpi_2;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00101;
+            end
+            14: begin
+                lane0_a = gd0_0;
+                lane0_b = yr_1;
+                lane0_control = 5'b00000;
+            end
+            16: begin
+                lane0_a = fp_ig_1;
                 lane0_b = ra_0;
                 lane0_exponent = ra_exp_0;
                 lane0_shift = 6'd6;
                 lane0_control = 5'b10001;
             end
-            8: begin
-                lane0_a = fp_iw_0;
-                lane0_b = xpq_0;
-                lane0_addend = qi_1;
-                lane0_shift = 6'd17;
-                lane0_control = 5'b00111;
-            end
-            9: begin
-                lane0_a = fp_ig_0;
-                lane0_b = ui_1;
-                lane0_control = 5'b00000;
-            end
-            10: begin
+            17: begin
                 lane0_a = fp_qw_0;
                 lane0_b = xpi_0;
                 lane0_addend = qq_1;
                 lane0_shift = 6'd17;
                 lane0_control = 5'b00101;
             end
-            11: begin
+            18: begin
                 lane0_a = fp_qg_0;
-                lane0_b = uq_1;
+                lane0_b = uq_0;
                 lane0_control = 5'b00000;
             end
-            12: begin
+            20: begin
                 lane0_a = fp_ii_0;
                 lane0_b = rot_c_1;
                 lane0_addend = fpfj_ii_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            13: begin
+            21: begin
                 lane0_a = fp_iq_0;
                 lane0_b = rot_s_1;
                 lane0_control = 5'b00010;
             end
-            14: begin
-                lane0_a = fp_qi_0;
-                lane0_b = rot_s_1;
-                lane0_addend = fpfj_qq_0;
-                lane0_shift = 6'd22;
-                lane0_control = 5'b00101;
-            end
-            15: begin
-                lane0_a = fp_qq_0;
-                lane0_b = rot_c_1;
-                lane0_control = 5'b00000;
-            end
-            16: begin
-                lane0_a = pp_ii_0;
-                lane0_b = 24'sd1;
-                lane0_addend = rii_1;
-                lane0_shift = 6'd0;
-                lane0_control = 5'b00101;
-            end
-            17: begin
-                lane0_a = p33_0;
-                lane0_b = 24'sd1;
-                lane0_addend = qg_0;
-                lane0_shift = 6'd0;
-                lane0_control = 5'b00101;
-            end
-            18: begin
-                lane0_a = pp_qq_0;
-                lane0_b = 24'sd1;
-                lane0_addend = rqq_1;
-                lane0_shift = 6'd0;
-                lane0_control = 5'b00101;
-            end
-            19: begin
+            22: begin
                 lane0_a = ga0_1;
                 lane0_b = fp_ig_2;
                 lane0_addend = fp_ig_2;
                 lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
             end
-            20: begin
+            23: begin
                 lane0_a = gd0_0;
                 lane0_b = h3_1;
                 lane0_control = 5'b00010;
             end
-            21: begin
-                lane0_a = ga2_1;
-                lane0_b = fp_iw_2;
-                lane0_addend = pp_ww_3;
-                lane0_shift = 6'd15;
-                lane0_control = 5'b00111;
-            end
-            22: begin
-                lane0_a = gd2_0;
-                lane0_b = h2_1;
-                lane0_control = 5'b00010;
-            end
-            23: begin
-                lane0_a = gamma_0;
-                lane0_b = cos_0;
-                lane0_addend = cos_0;
-                lane0_shift = 6'd28;
-                lane0_control = 5'b00101;
-            end
             24: begin
-                lane0_a = ga3_1;
-                lane0_b = fp_ig_2;
-                lane0_addend = pp_gg_3;
-                lane0_shift = 6'd15;
+                lane0_a = ga0_1;
+                lane0_b = pp_iq_2;
+                lane0_addend = pp_iq_2;
+                lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
             end
             25: begin
-                lane0_a = gd3_0;
-                lane0_b = h3_1;
+                lane0_a = gd0_0;
+                lane0_b = h1_1;
                 lane0_control = 5'b00010;
             end
             26: begin
-                lane0_a = rot_s_0;
+                lane0_a = sin_0;
                 lane0_b = xi_0;
-                lane0_shift = 6'd22;
+                lane0_shift = 6'd26;
                 lane0_control = 5'b00001;
             end
             27: begin
-                lane0_a = rot_c_0;
+                lane0_a = cos_0;
                 lane0_b = xq_0;
                 lane0_control = 5'b00000;
             end
             29: begin
-                lane0_a = h0_0;
-                lane0_b = rd_0;
-                lane0_exponent = rd_exp_0;
-                lane0_shift = 6'd6;
-                lane0_control = 5'b10001;
+                lane0_a = rot_s_0;
+                lane0_b = xi_0;
+                lane0_shift = 6'd22;
+                lane0_control = 5'b00001;
             end
             default: begin
             end
@@ -2151,162 +2160,171 @@ else begin : program4
         lane1_control = 5'd0;
         case (slot)
             0: begin
-                lane1_a = xpq_0;
-                lane1_b = p23_1;
-                lane1_shift = 6'd18;
-                lane1_control = 5'b00011;
+                lane1_a = rot_s_1;
+                lane1_b = xq_1;
+                lane1_control = 5'b00010;
             end
             1: begin
-                lane1_a = ui_1;
-                lane1_b = p33_1;
-                lane1_control = 5'b00000;
+                lane1_a = ga2_2;
+                lane1_b = fp_iw_3;
+                lane1_addend = pp_ww_4;
+                lane1_shift = 6'd15;
+                lane1_control = 5'b00111;
             end
             2: begin
+                lane1_a = gd2_1;
+                lane1_b = h2_2;
+                lane1_control = 5'b00010;
+            end
+            3: begin
+                lane1_a = xpq_0;
+                lane1_b = p12_1;
+                lane1_shift = 6'd17;
+                lane1_control = 5'b00011;
+            end
+            4: begin
+                lane1_a = ui_1;
+                lane1_b = p13_1;
+                lane1_control = 5'b00000;
+            end
+            5: begin
+                lane1_a = omega_0;
+                lane1_b = 24'sd2670177;
+                lane1_shift = 6'd23;
+                lane1_control = 5'b00001;
+            end
+            6: begin
                 lane1_a = xpi_0;
-                lane1_b = p23_1;
+                lane1_b = p22_1;
                 lane1_shift = 6'd18;
                 lane1_control = 5'b00001;
             end
-            3: begin
-                lane1_a = uq_1;
-                lane1_b = p33_1;
-                lane1_control = 5'b00000;
-            end
-            4: begin
-                lane1_a = rot_c_1;
-                lane1_b = p02_1;
-                lane1_addend = fpj_iw_0;
-                lane1_shift = 6'd22;
-                lane1_control = 5'b00101;
-            end
-            5: begin
-                lane1_a = rot_s_1;
-                lane1_b = p12_1;
-                lane1_control = 5'b00010;
-            end
-            6: begin
-                lane1_a = rot_s_1;
-                lane1_b = p02_1;
-                lane1_addend = fpj_qw_0;
-                lane1_shift = 6'd22;
-                lane1_control = 5'b00101;
-            end
             7: begin
-                lane1_a = rot_c_1;
-                lane1_b = p12_1;
+                lane1_a = uq_0;
+                lane1_b = p23_1;
                 lane1_control = 5'b00000;
             end
             8: begin
-                lane1_a = fp_iw_0;
-                lane1_b = xpi_0;
-                lane1_shift = 6'd17;
-                lane1_control = 5'b00001;
+                lane1_a = zi_1;
+                lane1_b = 24'sd16;
+                lane1_addend = xpi_0;
+                lane1_shift = 6'd0;
+                lane1_control = 5'b01101;
             end
             9: begin
-                lane1_a = fp_ig_0;
-                lane1_b = uq_1;
-                lane1_control = 5'b00000;
+                lane1_a = h1_1;
+                lane1_b = rd_0;
+                lane1_exponent = rd_exp_0;
+                lane1_shift = 6'd6;
+                lane1_control = 5'b10001;
             end
             10: begin
-                lane1_a = link_0;
-                lane1_b = s01_1;
-                lane1_addend = s11_1;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
+                lane1_a = h2_1;
+                lane1_b = rd_0;
+                lane1_exponent = rd_exp_0;
+                lane1_shift = 6'd6;
+                lane1_control = 5'b10001;
             end
             11: begin
+                lane1_a = rot_s_1;
+                lane1_b = p03_1;
+                lane1_addend = fpj_qg_0;
+                lane1_shift = 6'd22;
+                lane1_control = 5'b00101;
+            end
+            12: begin
+                lane1_a = rot_c_1;
+                lane1_b = p13_1;
+                lane1_control = 5'b00000;
+            end
+            13: begin
+                lane1_a = ga1_1;
+                lane1_b = yi_2;
+                lane1_addend = xpq_2;
+                lane1_shift = 6'd16;
+                lane1_control = 5'b00101;
+            end
+            14: begin
+                lane1_a = gd1_0;
+                lane1_b = yr_1;
+                lane1_control = 5'b00000;
+            end
+            15: begin
+                lane1_a = fp_iw_0;
+                lane1_b = xpq_0;
+                lane1_addend = qi_1;
+                lane1_shift = 6'd17;
+                lane1_control = 5'b00111;
+            end
+            16: begin
+                lane1_a = fp_ig_0;
+                lane1_b = ui_1;
+                lane1_control = 5'b00000;
+            end
+            17: begin
+                lane1_a = pp_ii_1;
+                lane1_b = ra_0;
+                lane1_exponent = ra_exp_0;
+                lane1_shift = 6'd6;
+                lane1_control = 5'b10001;
+            end
+            19: begin
                 lane1_a = link_0;
                 lane1_b = fp_iw_1;
                 lane1_addend = fp_qw_1;
                 lane1_shift = 6'd16;
                 lane1_control = 5'b00111;
             end
-            12: begin
+            20: begin
+                lane1_a = link_0;
+                lane1_b = fp_ig_1;
+                lane1_addend = fp_qg_1;
+                lane1_shift = 6'd16;
+                lane1_control = 5'b00111;
+            end
+            22: begin
                 lane1_a = fp_ii_0;
                 lane1_b = rot_s_1;
                 lane1_addend = fpfj_iq_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            13: begin
+            23: begin
                 lane1_a = fp_iq_0;
                 lane1_b = rot_c_1;
                 lane1_control = 5'b00000;
             end
-            15: begin
-                lane1_a = p22_0;
-                lane1_b = 24'sd1;
-                lane1_addend = qw_0;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b00101;
-            end
-            16: begin
-                lane1_a = pp_iq_0;
-                lane1_b = 24'sd1;
-                lane1_addend = riq_1;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b00101;
-            end
-            17: begin
-                lane1_a = ga0_1;
-                lane1_b = pp_ii_2;
-                lane1_addend = pp_ii_2;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            18: begin
-                lane1_a = gd0_0;
-                lane1_b = h0_1;
-                lane1_control = 5'b00010;
-            end
-            19: begin
-                lane1_a = ga1_1;
-                lane1_b = pp_iq_2;
-                lane1_addend = pp_qq_2;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            20: begin
-                lane1_a = gd1_0;
-                lane1_b = h1_1;
-                lane1_control = 5'b00010;
-            end
-            21: begin
-                lane1_a = ga2_1;
+            24: begin
+                lane1_a = ga3_1;
                 lane1_b = fp_ig_2;
-                lane1_addend = p23_3;
+                lane1_addend = pp_gg_3;
                 lane1_shift = 6'd15;
                 lane1_control = 5'b00111;
             end
-            22: begin
-                lane1_a = gd2_0;
+            25: begin
+                lane1_a = gd3_0;
                 lane1_b = h3_1;
                 lane1_control = 5'b00010;
             end
-            23: begin
+            26: begin
                 lane1_a = gamma_0;
-                lane1_b = sin_0;
-                lane1_addend = sin_0;
+                lane1_b = cos_0;
+                lane1_addend = cos_0;
                 lane1_shift = 6'd28;
                 lane1_control = 5'b00101;
             end
-            26: begin
+            27: begin
+                lane1_a = pp_ii_0;
+                lane1_b = 24'sd1;
+                lane1_addend = rii_1;
+                lane1_shift = 6'd0;
+                lane1_control = 5'b00101;
+            end
+            29: begin
                 lane1_a = rot_c_0;
                 lane1_b = xi_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00001;
-            end
-            27: begin
-                lane1_a = rot_s_0;
-                lane1_b = xq_0;
-                lane1_control = 5'b00010;
-            end
-            29: begin
-                lane1_a = h1_0;
-                lane1_b = rd_0;
-                lane1_exponent = rd_exp_0;
-                lane1_shift = 6'd6;
-                lane1_control = 5'b10001;
             end
             default: begin
             end
@@ -2322,156 +2340,167 @@ else begin : program4
         lane2_control = 5'd0;
         case (slot)
             0: begin
-                lane2_a = xpq_0;
-                lane2_b = p02_1;
-                lane2_shift = 6'd17;
-                lane2_control = 5'b00011;
-            end
-            1: begin
-                lane2_a = ui_1;
-                lane2_b = p03_1;
-                lane2_control = 5'b00000;
-            end
-            2: begin
-                lane2_a = xpi_0;
-                lane2_b = p02_1;
-                lane2_shift = 6'd17;
-                lane2_control = 5'b00001;
-            end
-            3: begin
-                lane2_a = uq_1;
-                lane2_b = p03_1;
-                lane2_control = 5'b00000;
-            end
-            4: begin
-                lane2_a = rot_c_1;
-                lane2_b = p03_1;
-                lane2_addend = fpj_ig_0;
-                lane2_shift = 6'd22;
-                lane2_control = 5'b00101;
-            end
-            5: begin
-                lane2_a = rot_s_1;
-                lane2_b = p13_1;
+                lane2_a = gd1_1;
+                lane2_b = h2_2;
                 lane2_control = 5'b00010;
             end
-            6: begin
-                lane2_a = rot_s_1;
-                lane2_b = p03_1;
-                lane2_addend = fpj_qg_0;
-                lane2_shift = 6'd22;
-                lane2_control = 5'b00101;
+            1: begin
+                lane2_a = ga2_2;
+                lane2_b = fp_ig_3;
+                lane2_addend = p23_4;
+                lane2_shift = 6'd15;
+                lane2_control = 5'b00111;
             end
-            7: begin
-                lane2_a = rot_c_1;
-                lane2_b = p13_1;
+            2: begin
+                lane2_a = gd2_1;
+                lane2_b = h3_2;
+                lane2_control = 5'b00010;
+            end
+            3: begin
+                lane2_a = xpq_0;
+                lane2_b = p22_1;
+                lane2_shift = 6'd18;
+                lane2_control = 5'b00011;
+            end
+            4: begin
+                lane2_a = ui_1;
+                lane2_b = p23_1;
                 lane2_control = 5'b00000;
             end
-            8: begin
+            5: begin
+                lane2_a = xpq_0;
+                lane2_b = p23_1;
+                lane2_shift = 6'd18;
+                lane2_control = 5'b00011;
+            end
+            6: begin
+                lane2_a = ui_1;
+                lane2_b = p33_1;
+                lane2_control = 5'b00000;
+            end
+            7: begin
                 lane2_a = rot_s_1;
-                lane2_b = p01_1;
-                lane2_addend = fpj_qq_0;
+                lane2_b = p00_1;
+                lane2_addend = fpj_qi_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
+            end
+            8: begin
+                lane2_a = rot_c_1;
+                lane2_b = p01_1;
+                lane2_control = 5'b00000;
             end
             9: begin
                 lane2_a = rot_c_1;
-                lane2_b = p11_1;
-                lane2_control = 5'b00000;
+                lane2_b = p00_1;
+                lane2_addend = fpj_ii_0;
+                lane2_shift = 6'd22;
+                lane2_control = 5'b00101;
             end
             10: begin
-                lane2_a = link_0;
-                lane2_b = pp_ii_1;
-                lane2_addend = pp_iq_1;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            11: begin
-                lane2_a = link_0;
-                lane2_b = fp_ig_1;
-                lane2_addend = fp_qg_1;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
+                lane2_a = rot_s_1;
+                lane2_b = p01_1;
+                lane2_control = 5'b00010;
             end
             12: begin
-                lane2_a = pp_ii_1;
-                lane2_b = ra_0;
-                lane2_exponent = ra_exp_0;
-                lane2_shift = 6'd6;
-                lane2_control = 5'b10001;
+                lane2_a = rot_s_1;
+                lane2_b = p02_1;
+                lane2_addend = fpj_qw_0;
+                lane2_shift = 6'd22;
+                lane2_control = 5'b00101;
             end
             13: begin
-                lane2_a = fp_iw_1;
-                lane2_b = ra_0;
-                lane2_exponent = ra_exp_0;
-                lane2_shift = 6'd6;
-                lane2_control = 5'b10001;
+                lane2_a = rot_c_1;
+                lane2_b = p12_1;
+                lane2_control = 5'b00000;
             end
             14: begin
-                lane2_a = ga0_1;
+                lane2_a = ga3_1;
                 lane2_b = yi_2;
-                lane2_addend = xpi_2;
-                lane2_shift = 6'd16;
+                lane2_addend = gamma_3;
+                lane2_shift = 6'd9;
                 lane2_control = 5'b00101;
             end
             15: begin
-                lane2_a = gd0_0;
+                lane2_a = gd3_0;
                 lane2_b = yr_1;
                 lane2_control = 5'b00000;
             end
             16: begin
-                lane2_a = ga2_1;
-                lane2_b = yi_2;
-                lane2_addend = omega_3;
-                lane2_shift = 6'd12;
-                lane2_control = 5'b00101;
+                lane2_a = fp_iw_0;
+                lane2_b = xpi_0;
+                lane2_shift = 6'd17;
+                lane2_control = 5'b00001;
             end
             17: begin
-                lane2_a = gd2_0;
-                lane2_b = yr_1;
+                lane2_a = fp_ig_0;
+                lane2_b = uq_0;
                 lane2_control = 5'b00000;
             end
             18: begin
-                lane2_a = ga0_1;
-                lane2_b = pp_iq_2;
-                lane2_addend = pp_iq_2;
+                lane2_a = p22_0;
+                lane2_b = 24'sd1;
+                lane2_addend = qw_0;
+                lane2_shift = 6'd0;
+                lane2_control = 5'b00101;
+            end
+            19: begin
+                lane2_a = link_0;
+                lane2_b = s01_0;
+                lane2_addend = s11_0;
                 lane2_shift = 6'd16;
                 lane2_control = 5'b00111;
             end
-            19: begin
-                lane2_a = gd0_0;
-                lane2_b = h1_1;
-                lane2_control = 5'b00010;
-            end
             20: begin
-                lane2_a = ga1_1;
-                lane2_b = fp_iw_2;
-                lane2_addend = fp_qw_2;
+                lane2_a = link_0;
+                lane2_b = yi_1;
+                lane2_addend = yq_1;
                 lane2_shift = 6'd16;
                 lane2_control = 5'b00111;
             end
             21: begin
-                lane2_a = gd1_0;
-                lane2_b = h2_1;
-                lane2_control = 5'b00010;
+                lane2_a = link_0;
+                lane2_b = pp_iq_1;
+                lane2_addend = pp_qq_1;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
+            end
+            22: begin
+                lane2_a = ga1_1;
+                lane2_b = pp_iq_2;
+                lane2_addend = pp_qq_2;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
             end
             23: begin
+                lane2_a = gd1_0;
+                lane2_b = h1_1;
+                lane2_control = 5'b00010;
+            end
+            25: begin
                 lane2_a = cos_0;
                 lane2_b = xi_0;
                 lane2_shift = 6'd26;
                 lane2_control = 5'b00001;
             end
-            24: begin
+            26: begin
                 lane2_a = sin_0;
                 lane2_b = xq_0;
                 lane2_control = 5'b00010;
             end
+            28: begin
+                lane2_a = pp_qq_0;
+                lane2_b = 24'sd1;
+                lane2_addend = rqq_1;
+                lane2_shift = 6'd0;
+                lane2_control = 5'b00101;
+            end
             29: begin
-                lane2_a = h2_0;
-                lane2_b = rd_0;
-                lane2_exponent = rd_exp_0;
-                lane2_shift = 6'd6;
-                lane2_control = 5'b10001;
+                lane2_a = ga1_1;
+                lane2_b = fp_iw_2;
+                lane2_addend = fp_qw_2;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
             end
             default: begin
             end
@@ -2487,158 +2516,155 @@ else begin : program4
         lane3_control = 5'd0;
         case (slot)
             0: begin
+                lane3_a = ga0_2;
+                lane3_b = pp_ii_3;
+                lane3_addend = pp_ii_3;
+                lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
+            1: begin
+                lane3_a = gd0_1;
+                lane3_b = h0_2;
+                lane3_control = 5'b00010;
+            end
+            4: begin
                 lane3_a = xpq_0;
-                lane3_b = p12_1;
+                lane3_b = p02_1;
                 lane3_shift = 6'd17;
                 lane3_control = 5'b00011;
             end
-            1: begin
-                lane3_a = ui_1;
-                lane3_b = p13_1;
-                lane3_control = 5'b00000;
-            end
-            2: begin
-                lane3_a = xpi_0;
-                lane3_b = p12_1;
-                lane3_shift = 6'd17;
-                lane3_control = 5'b00001;
-            end
-            3: begin
-                lane3_a = uq_1;
-                lane3_b = p13_1;
-                lane3_control = 5'b00000;
-            end
-            4: begin
-                lane3_a = rot_c_1;
-                lane3_b = p00_1;
-                lane3_addend = fpj_ii_0;
-                lane3_shift = 6'd22;
-                lane3_control = 5'b00101;
-            end
             5: begin
-                lane3_a = rot_s_1;
-                lane3_b = p01_1;
-                lane3_control = 5'b00010;
+                lane3_a = ui_1;
+                lane3_b = p03_1;
+                lane3_control = 5'b00000;
             end
             6: begin
-                lane3_a = rot_s_1;
-                lane3_b = p00_1;
-                lane3_addend = fpj_qi_0;
-                lane3_shift = 6'd22;
-                lane3_control = 5'b00101;
-            end
-            7: begin
-                lane3_a = rot_c_1;
-                lane3_b = p01_1;
-                lane3_control = 5'b00000;
-            end
-            8: begin
-                lane3_a = zi_1;
-                lane3_b = 24'sd16;
-                lane3_addend = xpi_0;
-                lane3_shift = 6'd0;
-                lane3_control = 5'b01101;
-            end
-            9: begin
                 lane3_a = zq_1;
                 lane3_b = 24'sd16;
                 lane3_addend = xpq_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b01101;
             end
-            10: begin
-                lane3_a = link_0;
-                lane3_b = pp_iq_1;
-                lane3_addend = pp_qq_1;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00111;
+            7: begin
+                lane3_a = rot_c_1;
+                lane3_b = p01_1;
+                lane3_addend = fpj_iq_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00101;
             end
-            11: begin
-                lane3_a = link_0;
-                lane3_b = yi_1;
-                lane3_addend = yq_1;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00111;
+            8: begin
+                lane3_a = rot_s_1;
+                lane3_b = p11_1;
+                lane3_control = 5'b00010;
+            end
+            9: begin
+                lane3_a = rot_c_1;
+                lane3_b = p02_1;
+                lane3_addend = fpj_iw_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00101;
+            end
+            10: begin
+                lane3_a = rot_s_1;
+                lane3_b = p12_1;
+                lane3_control = 5'b00010;
             end
             12: begin
+                lane3_a = rot_s_1;
+                lane3_b = p01_1;
+                lane3_addend = fpj_qq_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00101;
+            end
+            13: begin
+                lane3_a = rot_c_1;
+                lane3_b = p11_1;
+                lane3_control = 5'b00000;
+            end
+            14: begin
+                lane3_a = ga2_1;
+                lane3_b = yi_2;
+                lane3_addend = omega_3;
+                lane3_shift = 6'd12;
+                lane3_control = 5'b00101;
+            end
+            15: begin
+                lane3_a = gd2_0;
+                lane3_b = yr_1;
+                lane3_control = 5'b00000;
+            end
+            16: begin
+                lane3_a = s01_0;
+                lane3_b = ra_0;
+                lane3_exponent = ra_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            17: begin
+                lane3_a = fp_iw_1;
+                lane3_b = ra_0;
+                lane3_exponent = ra_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            18: begin
                 lane3_a = pp_iq_1;
                 lane3_b = ra_0;
                 lane3_exponent = ra_exp_0;
                 lane3_shift = 6'd6;
                 lane3_control = 5'b10001;
             end
-            13: begin
-                lane3_a = fp_ig_1;
-                lane3_b = ra_0;
-                lane3_exponent = ra_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
+            19: begin
+                lane3_a = p33_0;
+                lane3_b = 24'sd1;
+                lane3_addend = qg_0;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b00101;
             end
-            14: begin
-                lane3_a = ga1_1;
-                lane3_b = yi_2;
-                lane3_addend = xpq_2;
+            21: begin
+                lane3_a = link_0;
+                lane3_b = pp_ii_1;
+                lane3_addend = pp_iq_1;
                 lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
+            23: begin
+                lane3_a = fp_qi_0;
+                lane3_b = rot_s_1;
+                lane3_addend = fpfj_qq_0;
+                lane3_shift = 6'd22;
                 lane3_control = 5'b00101;
             end
-            15: begin
-                lane3_a = gd1_0;
-                lane3_b = yr_1;
+            24: begin
+                lane3_a = fp_qq_0;
+                lane3_b = rot_c_1;
                 lane3_control = 5'b00000;
             end
-            16: begin
-                lane3_a = ga3_1;
-                lane3_b = yi_2;
-                lane3_addend = gamma_3;
-                lane3_shift = 6'd9;
+            26: begin
+                lane3_a = gamma_0;
+                lane3_b = sin_0;
+                lane3_addend = sin_0;
+                lane3_shift = 6'd28;
                 lane3_control = 5'b00101;
             end
-            17: begin
-                lane3_a = gd3_0;
-                lane3_b = yr_1;
-                lane3_control = 5'b00000;
+            27: begin
+                lane3_a = pp_iq_0;
+                lane3_b = 24'sd1;
+                lane3_addend = riq_1;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b00101;
             end
-            18: begin
+            28: begin
                 lane3_a = ga0_1;
                 lane3_b = fp_iw_2;
                 lane3_addend = fp_iw_2;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            19: begin
+            29: begin
                 lane3_a = gd0_0;
                 lane3_b = h2_1;
                 lane3_control = 5'b00010;
-            end
-            20: begin
-                lane3_a = ga1_1;
-                lane3_b = fp_ig_2;
-                lane3_addend = fp_qg_2;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00111;
-            end
-            21: begin
-                lane3_a = gd1_0;
-                lane3_b = h3_1;
-                lane3_control = 5'b00010;
-            end
-            23: begin
-                lane3_a = sin_0;
-                lane3_b = xi_0;
-                lane3_shift = 6'd26;
-                lane3_control = 5'b00001;
-            end
-            24: begin
-                lane3_a = cos_0;
-                lane3_b = xq_0;
-                lane3_control = 5'b00000;
-            end
-            29: begin
-                lane3_a = h3_0;
-                lane3_b = rd_0;
-                lane3_exponent = rd_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
             end
             default: begin
             end
@@ -2677,17 +2703,17 @@ else begin : program4
         func_kind_slot = 1'b0;
         func_operand_slot = 24'd0;
         case (slot)
-            7: begin
+            0: begin
+                func_kind_slot = 1'b1;
+                func_operand_slot = s00_0;
+            end
+            8: begin
                 func_kind_slot = 1'b0;
                 func_operand_slot = theta_0;
             end
-            13: begin
+            22: begin
                 func_kind_slot = 1'b1;
                 func_operand_slot = d11_0;
-            end
-            19: begin
-                func_kind_slot = 1'b1;
-                func_operand_slot = s00_0;
             end
             default: begin
             end
@@ -2838,89 +2864,89 @@ else begin : program4
         state_write_stage_slot = 3'd0;
         state_write_value_slot = 24'd0;
         case (slot)
-            18: begin
+            17: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd0;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_xi_0;
             end
-            19: begin
+            18: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd1;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_xq_0;
             end
-            20: begin
+            19: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd2;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_omega_0;
             end
-            21: begin
+            20: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd3;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_gamma_0;
             end
-            22: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd4;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p00_0;
-            end
-            23: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd5;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p01_0;
-            end
-            24: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd6;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p02_0;
-            end
-            25: begin
+            26: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd7;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p03_0;
             end
-            26: begin
+            27: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd8;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p11_0;
             end
-            27: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd9;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p12_0;
-            end
             28: begin
                 state_write_slot = 1'b1;
-                state_write_word_slot = 4'd10;
+                state_write_word_slot = 4'd5;
                 state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p13_0;
+                state_write_value_slot = new_p01_0;
             end
             29: begin
                 state_write_slot = 1'b1;
-                state_write_word_slot = 4'd11;
+                state_write_word_slot = 4'd13;
                 state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_p33_0;
+            end
+            2: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd6;
+                state_write_stage_slot = 3'd4;
+                state_write_value_slot = new_p02_0;
+            end
+            3: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd9;
+                state_write_stage_slot = 3'd4;
+                state_write_value_slot = new_p12_0;
+            end
+            4: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd4;
+                state_write_stage_slot = 3'd4;
+                state_write_value_slot = new_p00_0;
+            end
+            5: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd10;
+                state_write_stage_slot = 3'd4;
+                state_write_value_slot = new_p13_0;
+            end
+            6: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd11;
+                state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p22_0;
             end
-            0: begin
+            7: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd12;
                 state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_p23_1;
-            end
-            1: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd13;
-                state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_p33_1;
+                state_write_value_slot = new_p23_0;
             end
             default: begin
             end
