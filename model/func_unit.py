@@ -16,8 +16,8 @@ CORDIC_ATAN = [int(round(math.atan(2.0 ** -i) / (math.pi / 2) * (1 << ANGLE_FRAC
 CORDIC_GAIN = math.prod(1.0 / math.sqrt(1.0 + 2.0 ** (-2 * i)) for i in range(CORDIC_ITERATIONS))
 CORDIC_START = int(round(CORDIC_GAIN * (1 << CORDIC_FRAC_BITS)))
 
-# reciprocal by normalization and long division
-DIVIDEND_SHIFT = 2 * (WORD_BITS - 2) + 1
+# reciprocal by normalization and long division, truncated
+DIVIDEND_SHIFT = 2 * (WORD_BITS - 2)
 
 
 def wrap(value, bits):
@@ -60,5 +60,4 @@ def reciprocal(value):
         return 1 << RECIPROCAL_FRAC_BITS, 0
     exponent = value.bit_length() - 1
     normalized = value << (WORD_BITS - 2 - exponent)
-    quotient = (1 << DIVIDEND_SHIFT) // normalized
-    return (quotient + 1) >> 1, exponent
+    return (1 << DIVIDEND_SHIFT) // normalized, exponent

@@ -58,15 +58,13 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] pp_ww_2;
     reg [23:0] pp_ww_3;
     reg [23:0] pp_ww_4;
+    reg [23:0] cos_0;
+    reg [23:0] sin_0;
     reg [23:0] pp_gg_0;
     reg [23:0] pp_gg_1;
     reg [23:0] pp_gg_2;
     reg [23:0] pp_gg_3;
     reg [23:0] pp_gg_4;
-    reg [23:0] cos_0;
-    reg [23:0] cos_1;
-    reg [23:0] sin_0;
-    reg [23:0] sin_1;
     reg [23:0] rot_s_0;
     reg [23:0] rot_c_0;
     reg [23:0] ui_0;
@@ -85,11 +83,11 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] yi_0;
     reg [23:0] yi_1;
     reg [23:0] yi_2;
-    reg [23:0] yq_0;
-    reg [23:0] yq_1;
     reg [23:0] fpj_qg_0;
     reg [23:0] fpj_qi_0;
     reg [23:0] fpj_qq_0;
+    reg [23:0] yq_0;
+    reg [23:0] yq_1;
     reg [23:0] fp_iw_0;
     reg [23:0] fp_iw_1;
     reg [23:0] fp_iw_2;
@@ -116,7 +114,6 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] pp_ii_0;
     reg [23:0] pp_ii_1;
     reg [23:0] pp_ii_2;
-    reg [23:0] pp_ii_3;
     reg [23:0] pp_iq_0;
     reg [23:0] pp_iq_1;
     reg [23:0] pp_iq_2;
@@ -127,13 +124,13 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] pp_qq_3;
     reg [23:0] s00_0;
     reg [23:0] s01_0;
+    reg [23:0] s01_1;
     reg [23:0] s11_0;
     reg [23:0] ra_0;
     reg [4:0] ra_exp_0;
     reg [23:0] link_0;
     reg [23:0] ga0_0;
     reg [23:0] ga0_1;
-    reg [23:0] ga0_2;
     reg [23:0] ga1_0;
     reg [23:0] ga1_1;
     reg [23:0] ga1_2;
@@ -146,7 +143,6 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] d11_0;
     reg [23:0] h0_0;
     reg [23:0] h0_1;
-    reg [23:0] h0_2;
     reg [23:0] h1_0;
     reg [23:0] h1_1;
     reg [23:0] h1_2;
@@ -155,7 +151,9 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] h2_2;
     reg [23:0] h3_0;
     reg [23:0] h3_1;
+    reg [23:0] h3_2;
     reg [23:0] yr_0;
+    reg [23:0] yr_1;
     reg [23:0] rd_0;
     reg [4:0] rd_exp_0;
     reg [23:0] gd0_0;
@@ -167,11 +165,10 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     reg [23:0] gd3_0;
     reg [23:0] gd3_1;
     reg [23:0] new_xi_0;
-    reg [23:0] new_xi_1;
     reg [23:0] new_xq_0;
-    reg [23:0] new_xq_1;
     reg [23:0] new_omega_0;
     reg [23:0] new_gamma_0;
+    reg [23:0] new_gamma_1;
     reg [23:0] new_p00_0;
     reg [23:0] new_p01_0;
     reg [23:0] new_p02_0;
@@ -221,8 +218,6 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             pp_gg_2 <= pp_gg_1;
             pp_gg_3 <= pp_gg_2;
             pp_gg_4 <= pp_gg_3;
-            cos_1 <= cos_0;
-            sin_1 <= sin_0;
             xpq_1 <= xpq_0;
             xpq_2 <= xpq_1;
             xpi_1 <= xpi_0;
@@ -244,15 +239,14 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             fp_qg_3 <= fp_qg_2;
             pp_ii_1 <= pp_ii_0;
             pp_ii_2 <= pp_ii_1;
-            pp_ii_3 <= pp_ii_2;
             pp_iq_1 <= pp_iq_0;
             pp_iq_2 <= pp_iq_1;
             pp_iq_3 <= pp_iq_2;
             pp_qq_1 <= pp_qq_0;
             pp_qq_2 <= pp_qq_1;
             pp_qq_3 <= pp_qq_2;
+            s01_1 <= s01_0;
             ga0_1 <= ga0_0;
-            ga0_2 <= ga0_1;
             ga1_1 <= ga1_0;
             ga1_2 <= ga1_1;
             ga2_1 <= ga2_0;
@@ -260,18 +254,18 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             ga3_1 <= ga3_0;
             ga3_2 <= ga3_1;
             h0_1 <= h0_0;
-            h0_2 <= h0_1;
             h1_1 <= h1_0;
             h1_2 <= h1_1;
             h2_1 <= h2_0;
             h2_2 <= h2_1;
             h3_1 <= h3_0;
+            h3_2 <= h3_1;
+            yr_1 <= yr_0;
             gd0_1 <= gd0_0;
             gd1_1 <= gd1_0;
             gd2_1 <= gd2_0;
             gd3_1 <= gd3_0;
-            new_xi_1 <= new_xi_0;
-            new_xq_1 <= new_xq_0;
+            new_gamma_1 <= new_gamma_0;
         end
     end
 
@@ -324,145 +318,145 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             p23_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 16)
             p33_0 <= stage_seeded[0] ? state_value : noise_value;
-        if (slot == 18)
+        if (slot == 17)
             pp_ww_0 <= lane_result[72 +: 24];
         if (slot == 20)
-            pp_gg_0 <= lane_result[48 +: 24];
-        if (slot == 22)
             cos_0 <= func_result_a;
-        if (slot == 22)
+        if (slot == 20)
             sin_0 <= func_result_b;
-        if (slot == 1)
+        if (slot == 21)
+            pp_gg_0 <= lane_result[0 +: 24];
+        if (slot == 23)
             rot_s_0 <= lane_result[0 +: 24];
-        if (slot == 1)
+        if (slot == 23)
             rot_c_0 <= lane_result[48 +: 24];
-        if (slot == 2)
+        if (slot == 0)
             ui_0 <= lane_result[96 +: 24];
-        if (slot == 2)
+        if (slot == 0)
             uq_0 <= lane_result[24 +: 24];
-        if (slot == 5)
+        if (slot == 3)
             xpq_0 <= lane_result[0 +: 24];
-        if (slot == 5)
+        if (slot == 3)
             xpi_0 <= lane_result[24 +: 24];
-        if (slot == 9)
+        if (slot == 7)
             fpj_iw_0 <= lane_result[48 +: 24];
-        if (slot == 9)
+        if (slot == 7)
             fpj_ig_0 <= lane_result[24 +: 24];
-        if (slot == 9)
+        if (slot == 7)
             fpj_ii_0 <= lane_result[0 +: 24];
-        if (slot == 9)
+        if (slot == 7)
             fpj_iq_0 <= lane_result[72 +: 24];
-        if (slot == 9)
+        if (slot == 8)
             fpj_qw_0 <= lane_result[96 +: 24];
-        if (slot == 10)
-            yi_0 <= lane_result[24 +: 24];
-        if (slot == 10)
+        if (slot == 8)
+            yi_0 <= lane_result[72 +: 24];
+        if (slot == 9)
+            fpj_qg_0 <= lane_result[0 +: 24];
+        if (slot == 9)
+            fpj_qi_0 <= lane_result[24 +: 24];
+        if (slot == 9)
+            fpj_qq_0 <= lane_result[48 +: 24];
+        if (slot == 9)
             yq_0 <= lane_result[72 +: 24];
         if (slot == 11)
-            fpj_qg_0 <= lane_result[0 +: 24];
-        if (slot == 11)
-            fpj_qi_0 <= lane_result[96 +: 24];
-        if (slot == 11)
-            fpj_qq_0 <= lane_result[48 +: 24];
-        if (slot == 13)
             fp_iw_0 <= lane_result[0 +: 24];
-        if (slot == 13)
+        if (slot == 11)
             fp_ig_0 <= lane_result[96 +: 24];
-        if (slot == 13)
+        if (slot == 11)
             fp_ii_0 <= lane_result[24 +: 24];
-        if (slot == 13)
+        if (slot == 11)
             fp_iq_0 <= lane_result[72 +: 24];
-        if (slot == 13)
+        if (slot == 12)
             fp_qw_0 <= lane_result[48 +: 24];
-        if (slot == 15)
+        if (slot == 13)
             fp_qg_0 <= lane_result[24 +: 24];
-        if (slot == 15)
+        if (slot == 13)
             fp_qi_0 <= lane_result[0 +: 24];
-        if (slot == 15)
+        if (slot == 13)
             fp_qq_0 <= lane_result[96 +: 24];
-        if (slot == 17)
+        if (slot == 15)
             fpfj_ii_0 <= lane_result[48 +: 24];
-        if (slot == 17)
+        if (slot == 15)
             fpfj_iq_0 <= lane_result[24 +: 24];
-        if (slot == 18)
+        if (slot == 16)
             fpfj_qq_0 <= lane_result[96 +: 24];
-        if (slot == 21)
+        if (slot == 19)
             pp_ii_0 <= lane_result[24 +: 24];
-        if (slot == 21)
+        if (slot == 19)
             pp_iq_0 <= lane_result[0 +: 24];
-        if (slot == 22)
+        if (slot == 20)
             pp_qq_0 <= lane_result[48 +: 24];
-        if (slot == 0)
+        if (slot == 22)
             s00_0 <= lane_result[96 +: 24];
-        if (slot == 0)
+        if (slot == 22)
             s01_0 <= lane_result[48 +: 24];
-        if (slot == 1)
+        if (slot == 23)
             s11_0 <= lane_result[72 +: 24];
-        if (slot == 16)
+        if (slot == 12)
             ra_0 <= func_result_a;
-        if (slot == 16)
+        if (slot == 12)
             ra_exp_0 <= func_result_b[4:0];
-        if (slot == 19)
+        if (slot == 15)
             link_0 <= lane_result[0 +: 24];
-        if (slot == 19)
-            ga0_0 <= lane_result[48 +: 24];
-        if (slot == 19)
-            ga1_0 <= lane_result[24 +: 24];
-        if (slot == 19)
-            ga2_0 <= lane_result[72 +: 24];
-        if (slot == 19)
-            ga3_0 <= lane_result[96 +: 24];
-        if (slot == 22)
-            d11_0 <= lane_result[24 +: 24];
-        if (slot == 22)
+        if (slot == 15)
+            ga0_0 <= lane_result[72 +: 24];
+        if (slot == 16)
+            ga1_0 <= lane_result[0 +: 24];
+        if (slot == 16)
+            ga2_0 <= lane_result[48 +: 24];
+        if (slot == 16)
+            ga3_0 <= lane_result[72 +: 24];
+        if (slot == 18)
+            d11_0 <= lane_result[48 +: 24];
+        if (slot == 18)
             h0_0 <= lane_result[72 +: 24];
-        if (slot == 22)
-            h1_0 <= lane_result[0 +: 24];
-        if (slot == 22)
+        if (slot == 18)
+            h1_0 <= lane_result[96 +: 24];
+        if (slot == 19)
             h2_0 <= lane_result[96 +: 24];
-        if (slot == 23)
-            h3_0 <= lane_result[0 +: 24];
-        if (slot == 23)
-            yr_0 <= lane_result[48 +: 24];
-        if (slot == 14)
+        if (slot == 19)
+            h3_0 <= lane_result[72 +: 24];
+        if (slot == 20)
+            yr_0 <= lane_result[0 +: 24];
+        if (slot == 8)
             rd_0 <= func_result_a;
-        if (slot == 14)
+        if (slot == 8)
             rd_exp_0 <= func_result_b[4:0];
-        if (slot == 17)
+        if (slot == 12)
             gd0_0 <= lane_result[72 +: 24];
-        if (slot == 17)
-            gd1_0 <= lane_result[0 +: 24];
-        if (slot == 18)
+        if (slot == 13)
+            gd1_0 <= lane_result[72 +: 24];
+        if (slot == 13)
             gd2_0 <= lane_result[48 +: 24];
-        if (slot == 18)
+        if (slot == 14)
             gd3_0 <= lane_result[0 +: 24];
-        if (slot == 21)
-            new_xi_0 <= lane_result[72 +: 24];
+        if (slot == 17)
+            new_xi_0 <= lane_result[24 +: 24];
         if (slot == 21)
             new_xq_0 <= lane_result[96 +: 24];
-        if (slot == 0)
+        if (slot == 21)
             new_omega_0 <= lane_result[24 +: 24];
-        if (slot == 0)
+        if (slot == 21)
             new_gamma_0 <= lane_result[72 +: 24];
-        if (slot == 3)
+        if (slot == 1)
             new_p00_0 <= lane_result[72 +: 24];
-        if (slot == 3)
+        if (slot == 1)
             new_p01_0 <= lane_result[0 +: 24];
-        if (slot == 3)
+        if (slot == 1)
             new_p02_0 <= lane_result[48 +: 24];
-        if (slot == 4)
+        if (slot == 2)
             new_p03_0 <= lane_result[96 +: 24];
-        if (slot == 5)
+        if (slot == 3)
             new_p11_0 <= lane_result[72 +: 24];
-        if (slot == 5)
+        if (slot == 3)
             new_p12_0 <= lane_result[48 +: 24];
-        if (slot == 7)
-            new_p13_0 <= lane_result[0 +: 24];
-        if (slot == 7)
+        if (slot == 4)
+            new_p13_0 <= lane_result[96 +: 24];
+        if (slot == 5)
             new_p22_0 <= lane_result[72 +: 24];
-        if (slot == 7)
+        if (slot == 5)
             new_p23_0 <= lane_result[24 +: 24];
-        if (slot == 7)
+        if (slot == 5)
             new_p33_0 <= lane_result[48 +: 24];
     end
 
@@ -506,139 +500,127 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane0_control = 5'd0;
         case (slot)
             0: begin
-                lane0_a = ga0_2;
-                lane0_b = pp_iq_3;
-                lane0_addend = pp_iq_3;
-                lane0_shift = 6'd16;
-                lane0_control = 5'b00111;
-            end
-            1: begin
-                lane0_a = gd0_1;
-                lane0_b = h1_2;
-                lane0_control = 5'b00010;
-            end
-            2: begin
                 lane0_a = rot_s_0;
                 lane0_b = xi_1;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00001;
             end
-            3: begin
+            1: begin
                 lane0_a = rot_c_0;
                 lane0_b = xq_1;
                 lane0_control = 5'b00000;
             end
             4: begin
-                lane0_a = ga1_2;
-                lane0_b = fp_ig_3;
-                lane0_addend = fp_qg_3;
-                lane0_shift = 6'd16;
-                lane0_control = 5'b00111;
-            end
-            5: begin
-                lane0_a = gd1_1;
-                lane0_b = h3_1;
-                lane0_control = 5'b00010;
-            end
-            6: begin
                 lane0_a = xpq_0;
                 lane0_b = p02_1;
                 lane0_shift = 6'd17;
                 lane0_control = 5'b00011;
             end
-            7: begin
+            5: begin
                 lane0_a = ui_0;
                 lane0_b = p03_1;
                 lane0_control = 5'b00000;
             end
-            8: begin
+            6: begin
                 lane0_a = xpi_0;
                 lane0_b = p23_1;
                 lane0_shift = 6'd18;
                 lane0_control = 5'b00001;
             end
-            9: begin
+            7: begin
                 lane0_a = uq_0;
                 lane0_b = p33_1;
                 lane0_control = 5'b00000;
             end
-            10: begin
+            8: begin
                 lane0_a = rot_c_0;
                 lane0_b = p02_1;
                 lane0_addend = fpj_iw_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            11: begin
+            9: begin
                 lane0_a = rot_s_0;
                 lane0_b = p12_1;
                 lane0_control = 5'b00010;
             end
-            12: begin
+            10: begin
                 lane0_a = rot_s_0;
                 lane0_b = p00_1;
                 lane0_addend = fpj_qi_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            13: begin
+            11: begin
                 lane0_a = rot_c_0;
                 lane0_b = p01_1;
                 lane0_control = 5'b00000;
             end
-            15: begin
-                lane0_a = h1_1;
+            12: begin
+                lane0_a = h3_1;
                 lane0_b = rd_0;
                 lane0_exponent = rd_exp_0;
                 lane0_shift = 6'd6;
                 lane0_control = 5'b10001;
             end
-            16: begin
-                lane0_a = h3_0;
-                lane0_b = rd_0;
-                lane0_exponent = rd_exp_0;
-                lane0_shift = 6'd6;
-                lane0_control = 5'b10001;
-            end
-            17: begin
-                lane0_a = s01_0;
+            13: begin
+                lane0_a = s01_1;
                 lane0_b = ra_0;
                 lane0_exponent = ra_exp_0;
                 lane0_shift = 6'd6;
                 lane0_control = 5'b10001;
             end
-            18: begin
+            14: begin
+                lane0_a = pp_iq_1;
+                lane0_b = ra_0;
+                lane0_exponent = ra_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
+            end
+            16: begin
                 lane0_a = fp_ii_0;
                 lane0_b = rot_s_0;
                 lane0_addend = fpfj_iq_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            19: begin
+            17: begin
                 lane0_a = fp_iq_0;
                 lane0_b = rot_c_0;
                 lane0_control = 5'b00000;
             end
-            20: begin
+            18: begin
                 lane0_a = link_0;
-                lane0_b = pp_iq_1;
-                lane0_addend = pp_qq_1;
+                lane0_b = yi_1;
+                lane0_addend = yq_1;
                 lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
+            end
+            19: begin
+                lane0_a = p33_0;
+                lane0_b = 24'sd1;
+                lane0_addend = qg_0;
+                lane0_shift = 6'd0;
+                lane0_control = 5'b00101;
             end
             21: begin
-                lane0_a = link_0;
-                lane0_b = fp_ig_1;
-                lane0_addend = fp_qg_1;
-                lane0_shift = 6'd16;
-                lane0_control = 5'b00111;
-            end
-            23: begin
                 lane0_a = gamma_0;
                 lane0_b = sin_0;
                 lane0_addend = sin_0;
                 lane0_shift = 6'd28;
                 lane0_control = 5'b00101;
+            end
+            22: begin
+                lane0_a = ga0_1;
+                lane0_b = pp_iq_2;
+                lane0_addend = pp_iq_2;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
+            end
+            23: begin
+                lane0_a = gd0_0;
+                lane0_b = h1_1;
+                lane0_control = 5'b00010;
             end
             default: begin
             end
@@ -654,129 +636,131 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane1_control = 5'd0;
         case (slot)
             0: begin
-                lane1_a = cos_1;
-                lane1_b = xq_1;
-                lane1_control = 5'b00000;
-            end
-            2: begin
                 lane1_a = rot_c_0;
                 lane1_b = xi_1;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00001;
             end
-            3: begin
+            1: begin
                 lane1_a = rot_s_0;
                 lane1_b = xq_1;
                 lane1_control = 5'b00010;
             end
-            4: begin
+            2: begin
                 lane1_a = ga2_2;
                 lane1_b = fp_ig_3;
                 lane1_addend = p23_4;
                 lane1_shift = 6'd15;
                 lane1_control = 5'b00111;
             end
-            5: begin
+            3: begin
                 lane1_a = gd2_1;
-                lane1_b = h3_1;
+                lane1_b = h3_2;
                 lane1_control = 5'b00010;
             end
-            6: begin
+            4: begin
                 lane1_a = xpq_0;
                 lane1_b = p23_1;
                 lane1_shift = 6'd18;
                 lane1_control = 5'b00011;
             end
-            7: begin
+            5: begin
                 lane1_a = ui_0;
                 lane1_b = p33_1;
                 lane1_control = 5'b00000;
             end
-            8: begin
-                lane1_a = zi_1;
-                lane1_b = 24'sd16;
-                lane1_addend = xpi_0;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b01101;
+            6: begin
+                lane1_a = xpi_0;
+                lane1_b = p02_1;
+                lane1_shift = 6'd17;
+                lane1_control = 5'b00001;
             end
-            10: begin
+            7: begin
+                lane1_a = uq_0;
+                lane1_b = p03_1;
+                lane1_control = 5'b00000;
+            end
+            8: begin
                 lane1_a = rot_c_0;
                 lane1_b = p00_1;
                 lane1_addend = fpj_ii_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            11: begin
+            9: begin
                 lane1_a = rot_s_0;
                 lane1_b = p01_1;
                 lane1_control = 5'b00010;
             end
-            12: begin
+            10: begin
                 lane1_a = rot_s_0;
                 lane1_b = p03_1;
                 lane1_addend = fpj_qg_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            13: begin
+            11: begin
                 lane1_a = rot_c_0;
                 lane1_b = p13_1;
                 lane1_control = 5'b00000;
             end
-            14: begin
+            12: begin
                 lane1_a = fp_iw_0;
                 lane1_b = xpi_0;
                 lane1_shift = 6'd17;
                 lane1_control = 5'b00001;
             end
-            15: begin
+            13: begin
                 lane1_a = fp_ig_0;
                 lane1_b = uq_0;
                 lane1_control = 5'b00000;
             end
-            17: begin
-                lane1_a = pp_iq_1;
-                lane1_b = ra_0;
-                lane1_exponent = ra_exp_0;
-                lane1_shift = 6'd6;
-                lane1_control = 5'b10001;
+            14: begin
+                lane1_a = ga0_1;
+                lane1_b = yi_2;
+                lane1_addend = xpi_2;
+                lane1_shift = 6'd16;
+                lane1_control = 5'b00101;
             end
-            18: begin
+            15: begin
+                lane1_a = gd0_0;
+                lane1_b = yr_1;
+                lane1_control = 5'b00000;
+            end
+            16: begin
                 lane1_a = fp_ii_0;
                 lane1_b = rot_c_0;
                 lane1_addend = fpfj_ii_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            19: begin
+            17: begin
                 lane1_a = fp_iq_0;
                 lane1_b = rot_s_0;
                 lane1_control = 5'b00010;
             end
-            20: begin
-                lane1_a = link_0;
-                lane1_b = s01_0;
-                lane1_addend = s11_0;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            21: begin
+            18: begin
                 lane1_a = ga2_1;
                 lane1_b = yi_2;
                 lane1_addend = omega_3;
                 lane1_shift = 6'd12;
                 lane1_control = 5'b00101;
             end
-            22: begin
+            19: begin
                 lane1_a = gd2_0;
-                lane1_b = yr_0;
+                lane1_b = yr_1;
                 lane1_control = 5'b00000;
             end
-            23: begin
+            21: begin
                 lane1_a = sin_0;
                 lane1_b = xi_0;
                 lane1_shift = 6'd26;
                 lane1_control = 5'b00001;
+            end
+            22: begin
+                lane1_a = cos_0;
+                lane1_b = xq_0;
+                lane1_control = 5'b00000;
             end
             default: begin
             end
@@ -792,140 +776,133 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane2_control = 5'd0;
         case (slot)
             0: begin
-                lane2_a = ga0_2;
-                lane2_b = fp_iw_3;
-                lane2_addend = fp_iw_3;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            1: begin
-                lane2_a = gd0_1;
-                lane2_b = h2_2;
-                lane2_control = 5'b00010;
-            end
-            2: begin
                 lane2_a = ga1_2;
                 lane2_b = fp_iw_3;
                 lane2_addend = fp_qw_3;
                 lane2_shift = 6'd16;
                 lane2_control = 5'b00111;
             end
-            3: begin
+            1: begin
                 lane2_a = gd1_1;
                 lane2_b = h2_2;
                 lane2_control = 5'b00010;
             end
-            4: begin
+            2: begin
                 lane2_a = ga3_2;
                 lane2_b = fp_ig_3;
                 lane2_addend = pp_gg_4;
                 lane2_shift = 6'd15;
                 lane2_control = 5'b00111;
             end
-            5: begin
+            3: begin
                 lane2_a = gd3_1;
-                lane2_b = h3_1;
+                lane2_b = h3_2;
                 lane2_control = 5'b00010;
             end
-            6: begin
+            4: begin
                 lane2_a = xpq_0;
                 lane2_b = p22_1;
                 lane2_shift = 6'd18;
                 lane2_control = 5'b00011;
             end
-            7: begin
+            5: begin
                 lane2_a = ui_0;
                 lane2_b = p23_1;
                 lane2_control = 5'b00000;
             end
-            8: begin
+            6: begin
                 lane2_a = xpi_0;
                 lane2_b = p12_1;
                 lane2_shift = 6'd17;
                 lane2_control = 5'b00001;
             end
-            9: begin
+            7: begin
                 lane2_a = uq_0;
                 lane2_b = p13_1;
                 lane2_control = 5'b00000;
             end
-            10: begin
+            9: begin
                 lane2_a = rot_s_0;
                 lane2_b = p02_1;
                 lane2_addend = fpj_qw_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
-            11: begin
+            10: begin
                 lane2_a = rot_c_0;
                 lane2_b = p12_1;
                 lane2_control = 5'b00000;
             end
-            14: begin
-                lane2_a = fp_iw_0;
-                lane2_b = xpq_0;
-                lane2_addend = qi_1;
-                lane2_shift = 6'd17;
-                lane2_control = 5'b00111;
-            end
-            15: begin
-                lane2_a = fp_ig_0;
-                lane2_b = ui_0;
-                lane2_control = 5'b00000;
-            end
-            16: begin
+            11: begin
                 lane2_a = h2_1;
                 lane2_b = rd_0;
                 lane2_exponent = rd_exp_0;
                 lane2_shift = 6'd6;
                 lane2_control = 5'b10001;
             end
-            17: begin
-                lane2_a = pp_ii_1;
+            12: begin
+                lane2_a = fp_iw_0;
+                lane2_b = xpq_0;
+                lane2_addend = qi_1;
+                lane2_shift = 6'd17;
+                lane2_control = 5'b00111;
+            end
+            13: begin
+                lane2_a = fp_ig_0;
+                lane2_b = ui_0;
+                lane2_control = 5'b00000;
+            end
+            14: begin
+                lane2_a = fp_iw_1;
                 lane2_b = ra_0;
                 lane2_exponent = ra_exp_0;
                 lane2_shift = 6'd6;
                 lane2_control = 5'b10001;
             end
-            18: begin
-                lane2_a = p33_0;
-                lane2_b = 24'sd1;
-                lane2_addend = qg_0;
-                lane2_shift = 6'd0;
-                lane2_control = 5'b00101;
+            16: begin
+                lane2_a = link_0;
+                lane2_b = s01_1;
+                lane2_addend = s11_0;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
             end
-            19: begin
+            17: begin
                 lane2_a = fp_qi_0;
                 lane2_b = rot_s_0;
                 lane2_addend = fpfj_qq_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
-            20: begin
+            18: begin
                 lane2_a = fp_qq_0;
                 lane2_b = rot_c_0;
                 lane2_control = 5'b00000;
             end
-            21: begin
-                lane2_a = link_0;
-                lane2_b = yi_1;
-                lane2_addend = yq_1;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            22: begin
+            20: begin
                 lane2_a = pp_iq_0;
                 lane2_b = 24'sd1;
                 lane2_addend = riq_1;
                 lane2_shift = 6'd0;
                 lane2_control = 5'b00101;
             end
-            23: begin
+            21: begin
                 lane2_a = gamma_0;
                 lane2_b = cos_0;
                 lane2_addend = cos_0;
                 lane2_shift = 6'd28;
                 lane2_control = 5'b00101;
+            end
+            22: begin
+                lane2_a = ga0_1;
+                lane2_b = fp_iw_2;
+                lane2_addend = fp_iw_2;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
+            end
+            23: begin
+                lane2_a = gd0_0;
+                lane2_b = h2_1;
+                lane2_control = 5'b00010;
             end
             default: begin
             end
@@ -941,129 +918,145 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane3_control = 5'd0;
         case (slot)
             0: begin
-                lane3_a = ga0_2;
-                lane3_b = pp_ii_3;
-                lane3_addend = pp_ii_3;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00111;
-            end
-            1: begin
-                lane3_a = gd0_1;
-                lane3_b = h0_2;
-                lane3_control = 5'b00010;
-            end
-            2: begin
                 lane3_a = ga1_2;
                 lane3_b = pp_iq_3;
                 lane3_addend = pp_qq_3;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            3: begin
+            1: begin
                 lane3_a = gd1_1;
                 lane3_b = h1_2;
                 lane3_control = 5'b00010;
             end
-            4: begin
+            2: begin
                 lane3_a = ga2_2;
                 lane3_b = fp_iw_3;
                 lane3_addend = pp_ww_4;
                 lane3_shift = 6'd15;
                 lane3_control = 5'b00111;
             end
-            5: begin
+            3: begin
                 lane3_a = gd2_1;
                 lane3_b = h2_2;
                 lane3_control = 5'b00010;
             end
-            6: begin
+            4: begin
                 lane3_a = xpq_0;
                 lane3_b = p12_1;
                 lane3_shift = 6'd17;
                 lane3_control = 5'b00011;
             end
-            7: begin
+            5: begin
                 lane3_a = ui_0;
                 lane3_b = p13_1;
                 lane3_control = 5'b00000;
             end
-            8: begin
+            6: begin
+                lane3_a = zi_1;
+                lane3_b = 24'sd16;
+                lane3_addend = xpi_0;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b01101;
+            end
+            7: begin
                 lane3_a = zq_1;
                 lane3_b = 24'sd16;
                 lane3_addend = xpq_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b01101;
             end
-            10: begin
+            8: begin
                 lane3_a = rot_c_0;
                 lane3_b = p01_1;
                 lane3_addend = fpj_iq_0;
                 lane3_shift = 6'd22;
                 lane3_control = 5'b00101;
             end
-            11: begin
+            9: begin
                 lane3_a = rot_s_0;
                 lane3_b = p11_1;
                 lane3_control = 5'b00010;
             end
-            15: begin
+            10: begin
                 lane3_a = h0_1;
                 lane3_b = rd_0;
                 lane3_exponent = rd_exp_0;
                 lane3_shift = 6'd6;
                 lane3_control = 5'b10001;
             end
-            16: begin
+            11: begin
+                lane3_a = h1_1;
+                lane3_b = rd_0;
+                lane3_exponent = rd_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            13: begin
+                lane3_a = pp_ii_1;
+                lane3_b = ra_0;
+                lane3_exponent = ra_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            14: begin
+                lane3_a = fp_ig_1;
+                lane3_b = ra_0;
+                lane3_exponent = ra_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
+            15: begin
                 lane3_a = p22_0;
                 lane3_b = 24'sd1;
                 lane3_addend = qw_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b00101;
             end
-            17: begin
-                lane3_a = fp_iw_1;
-                lane3_b = ra_0;
-                lane3_exponent = ra_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
-            end
-            18: begin
-                lane3_a = ga0_1;
-                lane3_b = yi_2;
-                lane3_addend = xpi_2;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00101;
-            end
-            19: begin
-                lane3_a = gd0_0;
-                lane3_b = yr_0;
-                lane3_control = 5'b00000;
-            end
-            20: begin
+            16: begin
                 lane3_a = link_0;
                 lane3_b = pp_ii_1;
                 lane3_addend = pp_iq_1;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            21: begin
+            17: begin
+                lane3_a = link_0;
+                lane3_b = fp_ig_1;
+                lane3_addend = fp_qg_1;
+                lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
+            18: begin
                 lane3_a = ga3_1;
                 lane3_b = yi_2;
                 lane3_addend = gamma_3;
                 lane3_shift = 6'd9;
                 lane3_control = 5'b00101;
             end
-            22: begin
+            19: begin
                 lane3_a = gd3_0;
-                lane3_b = yr_0;
+                lane3_b = yr_1;
                 lane3_control = 5'b00000;
             end
-            23: begin
+            21: begin
                 lane3_a = pp_qq_0;
                 lane3_b = 24'sd1;
                 lane3_addend = rqq_1;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b00101;
+            end
+            22: begin
+                lane3_a = ga0_1;
+                lane3_b = pp_ii_2;
+                lane3_addend = pp_ii_2;
+                lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
+            23: begin
+                lane3_a = gd0_0;
+                lane3_b = h0_1;
+                lane3_control = 5'b00010;
             end
             default: begin
             end
@@ -1079,20 +1072,20 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         lane4_control = 5'd0;
         case (slot)
             0: begin
-                lane4_a = sin_1;
-                lane4_b = xq_1;
+                lane4_a = gd0_1;
+                lane4_b = h3_2;
                 lane4_control = 5'b00010;
             end
             1: begin
-                lane4_a = ga0_2;
+                lane4_a = ga1_2;
                 lane4_b = fp_ig_3;
-                lane4_addend = fp_ig_3;
+                lane4_addend = fp_qg_3;
                 lane4_shift = 6'd16;
                 lane4_control = 5'b00111;
             end
             2: begin
-                lane4_a = gd0_1;
-                lane4_b = h3_1;
+                lane4_a = gd1_1;
+                lane4_b = h3_2;
                 lane4_control = 5'b00010;
             end
             4: begin
@@ -1101,70 +1094,66 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
                 lane4_shift = 6'd23;
                 lane4_control = 5'b00001;
             end
-            6: begin
+            5: begin
                 lane4_a = xpi_0;
                 lane4_b = p22_1;
                 lane4_shift = 6'd18;
                 lane4_control = 5'b00001;
             end
-            7: begin
+            6: begin
                 lane4_a = uq_0;
                 lane4_b = p23_1;
                 lane4_control = 5'b00000;
             end
             8: begin
-                lane4_a = xpi_0;
-                lane4_b = p02_1;
-                lane4_shift = 6'd17;
-                lane4_control = 5'b00001;
-            end
-            9: begin
-                lane4_a = uq_0;
-                lane4_b = p03_1;
-                lane4_control = 5'b00000;
-            end
-            10: begin
                 lane4_a = rot_c_0;
                 lane4_b = p03_1;
                 lane4_addend = fpj_ig_0;
                 lane4_shift = 6'd22;
                 lane4_control = 5'b00101;
             end
-            11: begin
+            9: begin
                 lane4_a = rot_s_0;
                 lane4_b = p13_1;
                 lane4_control = 5'b00010;
             end
-            12: begin
+            10: begin
                 lane4_a = rot_s_0;
                 lane4_b = p01_1;
                 lane4_addend = fpj_qq_0;
                 lane4_shift = 6'd22;
                 lane4_control = 5'b00101;
             end
-            13: begin
+            11: begin
                 lane4_a = rot_c_0;
                 lane4_b = p11_1;
                 lane4_control = 5'b00000;
             end
-            15: begin
+            13: begin
                 lane4_a = fp_qw_0;
                 lane4_b = xpi_0;
                 lane4_addend = qq_1;
                 lane4_shift = 6'd17;
                 lane4_control = 5'b00101;
             end
-            16: begin
+            14: begin
                 lane4_a = fp_qg_0;
                 lane4_b = uq_0;
                 lane4_control = 5'b00000;
             end
+            16: begin
+                lane4_a = link_0;
+                lane4_b = pp_iq_1;
+                lane4_addend = pp_qq_1;
+                lane4_shift = 6'd16;
+                lane4_control = 5'b00111;
+            end
             17: begin
-                lane4_a = fp_ig_1;
-                lane4_b = ra_0;
-                lane4_exponent = ra_exp_0;
-                lane4_shift = 6'd6;
-                lane4_control = 5'b10001;
+                lane4_a = link_0;
+                lane4_b = fp_iw_1;
+                lane4_addend = fp_qw_1;
+                lane4_shift = 6'd16;
+                lane4_control = 5'b00111;
             end
             18: begin
                 lane4_a = ga1_1;
@@ -1175,28 +1164,33 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
             end
             19: begin
                 lane4_a = gd1_0;
-                lane4_b = yr_0;
+                lane4_b = yr_1;
                 lane4_control = 5'b00000;
             end
             20: begin
-                lane4_a = link_0;
-                lane4_b = fp_iw_1;
-                lane4_addend = fp_qw_1;
-                lane4_shift = 6'd16;
-                lane4_control = 5'b00111;
-            end
-            22: begin
                 lane4_a = pp_ii_0;
                 lane4_b = 24'sd1;
                 lane4_addend = rii_1;
                 lane4_shift = 6'd0;
                 lane4_control = 5'b00101;
             end
-            23: begin
+            21: begin
                 lane4_a = cos_0;
                 lane4_b = xi_0;
                 lane4_shift = 6'd26;
                 lane4_control = 5'b00001;
+            end
+            22: begin
+                lane4_a = sin_0;
+                lane4_b = xq_0;
+                lane4_control = 5'b00010;
+            end
+            23: begin
+                lane4_a = ga0_1;
+                lane4_b = fp_ig_2;
+                lane4_addend = fp_ig_2;
+                lane4_shift = 6'd16;
+                lane4_control = 5'b00111;
             end
             default: begin
             end
@@ -1241,17 +1235,17 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         func_kind_slot = 1'b0;
         func_operand_slot = 24'd0;
         case (slot)
-            1: begin
-                func_kind_slot = 1'b1;
-                func_operand_slot = s00_0;
-            end
             7: begin
                 func_kind_slot = 1'b0;
                 func_operand_slot = theta_0;
             end
-            23: begin
+            19: begin
                 func_kind_slot = 1'b1;
                 func_operand_slot = d11_0;
+            end
+            23: begin
+                func_kind_slot = 1'b1;
+                func_operand_slot = s00_0;
             end
             default: begin
             end
@@ -1402,85 +1396,85 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
         state_write_stage_slot = 3'd0;
         state_write_value_slot = 24'd0;
         case (slot)
-            22: begin
+            18: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd0;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_xi_0;
             end
-            23: begin
+            22: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd1;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_xq_0;
             end
-            1: begin
+            23: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd2;
-                state_write_stage_slot = 3'd4;
+                state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_omega_0;
             end
-            2: begin
+            0: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd3;
                 state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_gamma_0;
+                state_write_value_slot = new_gamma_1;
             end
-            4: begin
+            2: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd4;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p00_0;
             end
-            5: begin
+            3: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd5;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p01_0;
             end
-            6: begin
+            4: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd6;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p02_0;
             end
-            7: begin
+            5: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd7;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p03_0;
             end
-            8: begin
+            6: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd8;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p11_0;
             end
-            9: begin
+            7: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd9;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p12_0;
             end
-            10: begin
+            8: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd10;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p13_0;
             end
-            11: begin
+            9: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd11;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p22_0;
             end
-            12: begin
+            10: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd12;
                 state_write_stage_slot = 3'd4;
                 state_write_value_slot = new_p23_0;
             end
-            13: begin
+            11: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd13;
                 state_write_stage_slot = 3'd4;
@@ -1496,8 +1490,8 @@ if (ENGINE_MULTIPLIERS == 5) begin : program5
     assign state_write_stage = state_write_stage_slot;
     assign state_write_value = state_write_value_slot;
 
-    assign est_xi = new_xi_1;
-    assign est_xq = new_xq_1;
+    assign est_xi = new_xi_0;
+    assign est_xq = new_xq_0;
     assign est_omega = new_omega_0;
     assign est_gamma = new_gamma_0;
 end
@@ -1505,7 +1499,6 @@ else begin : program4
     reg [23:0] zq_0;
     reg [23:0] zq_1;
     reg [23:0] zi_0;
-    reg [23:0] zi_1;
     reg [23:0] omega_0;
     reg [23:0] omega_1;
     reg [23:0] omega_2;
@@ -1515,15 +1508,13 @@ else begin : program4
     reg [23:0] gamma_0;
     reg [23:0] gamma_1;
     reg [23:0] gamma_2;
-    reg [23:0] gamma_3;
     reg [23:0] qq_0;
     reg [23:0] qq_1;
     reg [23:0] xi_0;
     reg [23:0] qw_0;
-    reg [23:0] xq_0;
-    reg [23:0] xq_1;
-    reg [23:0] qg_0;
     reg [23:0] theta_0;
+    reg [23:0] xq_0;
+    reg [23:0] qg_0;
     reg [23:0] p02_0;
     reg [23:0] p02_1;
     reg [23:0] rii_0;
@@ -1550,14 +1541,12 @@ else begin : program4
     reg [23:0] p23_1;
     reg [23:0] p23_2;
     reg [23:0] p23_3;
-    reg [23:0] p23_4;
     reg [23:0] p33_0;
     reg [23:0] p33_1;
     reg [23:0] pp_ww_0;
     reg [23:0] pp_ww_1;
     reg [23:0] pp_ww_2;
     reg [23:0] pp_ww_3;
-    reg [23:0] pp_ww_4;
     reg [23:0] pp_gg_0;
     reg [23:0] pp_gg_1;
     reg [23:0] pp_gg_2;
@@ -1571,125 +1560,117 @@ else begin : program4
     reg [23:0] ui_0;
     reg [23:0] ui_1;
     reg [23:0] uq_0;
+    reg [23:0] uq_1;
     reg [23:0] xpq_0;
     reg [23:0] xpq_1;
     reg [23:0] xpq_2;
+    reg [23:0] xpq_3;
     reg [23:0] xpi_0;
     reg [23:0] xpi_1;
     reg [23:0] xpi_2;
-    reg [23:0] fpj_iw_0;
-    reg [23:0] fpj_iq_0;
-    reg [23:0] fpj_qi_0;
-    reg [23:0] fpj_ii_0;
+    reg [23:0] xpi_3;
     reg [23:0] fpj_ig_0;
-    reg [23:0] fpj_qg_0;
-    reg [23:0] yq_0;
-    reg [23:0] yq_1;
-    reg [23:0] fpj_qw_0;
-    reg [23:0] fp_iq_0;
-    reg [23:0] fpj_qq_0;
-    reg [23:0] fp_qi_0;
+    reg [23:0] fpj_ii_0;
+    reg [23:0] fpj_iq_0;
     reg [23:0] yi_0;
     reg [23:0] yi_1;
     reg [23:0] yi_2;
-    reg [23:0] fp_iw_0;
-    reg [23:0] fp_iw_1;
-    reg [23:0] fp_iw_2;
-    reg [23:0] fp_iw_3;
-    reg [23:0] fp_ii_0;
+    reg [23:0] yq_0;
+    reg [23:0] yq_1;
+    reg [23:0] fpj_iw_0;
+    reg [23:0] fpj_qw_0;
+    reg [23:0] fpj_qg_0;
+    reg [23:0] fpj_qi_0;
+    reg [23:0] fpj_qq_0;
     reg [23:0] fp_ig_0;
     reg [23:0] fp_ig_1;
     reg [23:0] fp_ig_2;
-    reg [23:0] fp_ig_3;
-    reg [23:0] fp_qg_0;
-    reg [23:0] fp_qg_1;
-    reg [23:0] fp_qg_2;
-    reg [23:0] fp_qg_3;
+    reg [23:0] fp_iq_0;
+    reg [23:0] fp_ii_0;
+    reg [23:0] fp_iw_0;
+    reg [23:0] fp_iw_1;
+    reg [23:0] fp_iw_2;
     reg [23:0] fp_qw_0;
     reg [23:0] fp_qw_1;
     reg [23:0] fp_qw_2;
+    reg [23:0] fp_qg_0;
+    reg [23:0] fp_qg_1;
+    reg [23:0] fp_qg_2;
+    reg [23:0] fp_qi_0;
     reg [23:0] fp_qq_0;
     reg [23:0] fpfj_ii_0;
-    reg [23:0] fpfj_iq_0;
     reg [23:0] fpfj_qq_0;
+    reg [23:0] fpfj_iq_0;
     reg [23:0] pp_ii_0;
     reg [23:0] pp_ii_1;
     reg [23:0] pp_ii_2;
-    reg [23:0] pp_ii_3;
-    reg [23:0] pp_iq_0;
-    reg [23:0] pp_iq_1;
-    reg [23:0] pp_iq_2;
     reg [23:0] pp_qq_0;
     reg [23:0] pp_qq_1;
     reg [23:0] pp_qq_2;
     reg [23:0] s00_0;
-    reg [23:0] s01_0;
+    reg [23:0] pp_iq_0;
+    reg [23:0] pp_iq_1;
+    reg [23:0] pp_iq_2;
     reg [23:0] s11_0;
+    reg [23:0] s11_1;
+    reg [23:0] s01_0;
+    reg [23:0] s01_1;
     reg [23:0] ra_0;
     reg [4:0] ra_exp_0;
     reg [23:0] link_0;
     reg [23:0] ga3_0;
     reg [23:0] ga3_1;
-    reg [23:0] ga0_0;
-    reg [23:0] ga0_1;
-    reg [23:0] ga0_2;
-    reg [23:0] ga2_0;
-    reg [23:0] ga2_1;
-    reg [23:0] ga2_2;
-    reg [23:0] ga1_0;
-    reg [23:0] ga1_1;
-    reg [23:0] ga1_2;
     reg [23:0] d11_0;
     reg [23:0] h2_0;
     reg [23:0] h2_1;
-    reg [23:0] h2_2;
     reg [23:0] yr_0;
     reg [23:0] yr_1;
-    reg [23:0] h3_0;
-    reg [23:0] h3_1;
-    reg [23:0] h3_2;
-    reg [23:0] h1_0;
-    reg [23:0] h1_1;
     reg [23:0] h0_0;
     reg [23:0] h0_1;
-    reg [23:0] h0_2;
+    reg [23:0] h3_0;
+    reg [23:0] h3_1;
+    reg [23:0] h1_0;
+    reg [23:0] h1_1;
+    reg [23:0] ga0_0;
+    reg [23:0] ga0_1;
+    reg [23:0] ga2_0;
+    reg [23:0] ga2_1;
+    reg [23:0] ga1_0;
+    reg [23:0] ga1_1;
     reg [23:0] rd_0;
     reg [4:0] rd_exp_0;
     reg [23:0] gd0_0;
     reg [23:0] gd0_1;
-    reg [23:0] gd1_0;
-    reg [23:0] gd1_1;
     reg [23:0] gd3_0;
+    reg [23:0] gd3_1;
     reg [23:0] gd2_0;
     reg [23:0] gd2_1;
+    reg [23:0] gd1_0;
+    reg [23:0] new_gamma_0;
     reg [23:0] new_xi_0;
     reg [23:0] new_xq_0;
     reg [23:0] new_omega_0;
-    reg [23:0] new_gamma_0;
-    reg [23:0] new_p03_0;
     reg [23:0] new_p11_0;
-    reg [23:0] new_p01_0;
-    reg [23:0] new_p33_0;
-    reg [23:0] new_p02_0;
     reg [23:0] new_p12_0;
+    reg [23:0] new_p33_0;
     reg [23:0] new_p00_0;
-    reg [23:0] new_p13_0;
     reg [23:0] new_p22_0;
+    reg [23:0] new_p02_0;
     reg [23:0] new_p23_0;
+    reg [23:0] new_p01_0;
+    reg [23:0] new_p03_0;
+    reg [23:0] new_p13_0;
 
     always @(posedge clk) begin
         if (boundary) begin
             zq_1 <= zq_0;
-            zi_1 <= zi_0;
             omega_1 <= omega_0;
             omega_2 <= omega_1;
             omega_3 <= omega_2;
             qi_1 <= qi_0;
             gamma_1 <= gamma_0;
             gamma_2 <= gamma_1;
-            gamma_3 <= gamma_2;
             qq_1 <= qq_0;
-            xq_1 <= xq_0;
             p02_1 <= p02_0;
             rii_1 <= rii_0;
             p03_1 <= p03_0;
@@ -1704,60 +1685,53 @@ else begin : program4
             p23_1 <= p23_0;
             p23_2 <= p23_1;
             p23_3 <= p23_2;
-            p23_4 <= p23_3;
             p33_1 <= p33_0;
             pp_ww_1 <= pp_ww_0;
             pp_ww_2 <= pp_ww_1;
             pp_ww_3 <= pp_ww_2;
-            pp_ww_4 <= pp_ww_3;
             pp_gg_1 <= pp_gg_0;
             pp_gg_2 <= pp_gg_1;
             pp_gg_3 <= pp_gg_2;
             rot_s_1 <= rot_s_0;
             rot_c_1 <= rot_c_0;
             ui_1 <= ui_0;
+            uq_1 <= uq_0;
             xpq_1 <= xpq_0;
             xpq_2 <= xpq_1;
+            xpq_3 <= xpq_2;
             xpi_1 <= xpi_0;
             xpi_2 <= xpi_1;
-            yq_1 <= yq_0;
+            xpi_3 <= xpi_2;
             yi_1 <= yi_0;
             yi_2 <= yi_1;
-            fp_iw_1 <= fp_iw_0;
-            fp_iw_2 <= fp_iw_1;
-            fp_iw_3 <= fp_iw_2;
+            yq_1 <= yq_0;
             fp_ig_1 <= fp_ig_0;
             fp_ig_2 <= fp_ig_1;
-            fp_ig_3 <= fp_ig_2;
-            fp_qg_1 <= fp_qg_0;
-            fp_qg_2 <= fp_qg_1;
-            fp_qg_3 <= fp_qg_2;
+            fp_iw_1 <= fp_iw_0;
+            fp_iw_2 <= fp_iw_1;
             fp_qw_1 <= fp_qw_0;
             fp_qw_2 <= fp_qw_1;
+            fp_qg_1 <= fp_qg_0;
+            fp_qg_2 <= fp_qg_1;
             pp_ii_1 <= pp_ii_0;
             pp_ii_2 <= pp_ii_1;
-            pp_ii_3 <= pp_ii_2;
-            pp_iq_1 <= pp_iq_0;
-            pp_iq_2 <= pp_iq_1;
             pp_qq_1 <= pp_qq_0;
             pp_qq_2 <= pp_qq_1;
+            pp_iq_1 <= pp_iq_0;
+            pp_iq_2 <= pp_iq_1;
+            s11_1 <= s11_0;
+            s01_1 <= s01_0;
             ga3_1 <= ga3_0;
-            ga0_1 <= ga0_0;
-            ga0_2 <= ga0_1;
-            ga2_1 <= ga2_0;
-            ga2_2 <= ga2_1;
-            ga1_1 <= ga1_0;
-            ga1_2 <= ga1_1;
             h2_1 <= h2_0;
-            h2_2 <= h2_1;
             yr_1 <= yr_0;
-            h3_1 <= h3_0;
-            h3_2 <= h3_1;
-            h1_1 <= h1_0;
             h0_1 <= h0_0;
-            h0_2 <= h0_1;
+            h3_1 <= h3_0;
+            h1_1 <= h1_0;
+            ga0_1 <= ga0_0;
+            ga2_1 <= ga2_0;
+            ga1_1 <= ga1_0;
             gd0_1 <= gd0_0;
-            gd1_1 <= gd1_0;
+            gd3_1 <= gd3_0;
             gd2_1 <= gd2_0;
         end
     end
@@ -1780,11 +1754,11 @@ else begin : program4
         if (slot == 5)
             qw_0 <= noise_value;
         if (slot == 6)
+            theta_0 <= lane_result[72 +: 24];
+        if (slot == 6)
             xq_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 6)
             qg_0 <= noise_value;
-        if (slot == 7)
-            theta_0 <= lane_result[24 +: 24];
         if (slot == 7)
             p02_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 7)
@@ -1811,146 +1785,146 @@ else begin : program4
             p23_0 <= stage_seeded[0] ? state_value : 24'd0;
         if (slot == 16)
             p33_0 <= stage_seeded[0] ? state_value : noise_value;
+        if (slot == 17)
+            pp_ww_0 <= lane_result[72 +: 24];
+        if (slot == 19)
+            pp_gg_0 <= lane_result[24 +: 24];
         if (slot == 20)
-            pp_ww_0 <= lane_result[48 +: 24];
-        if (slot == 21)
-            pp_gg_0 <= lane_result[72 +: 24];
-        if (slot == 23)
             sin_0 <= func_result_b;
-        if (slot == 23)
+        if (slot == 20)
             cos_0 <= func_result_a;
+        if (slot == 23)
+            rot_s_0 <= lane_result[24 +: 24];
+        if (slot == 24)
+            rot_c_0 <= lane_result[72 +: 24];
+        if (slot == 24)
+            ui_0 <= lane_result[0 +: 24];
+        if (slot == 24)
+            uq_0 <= lane_result[48 +: 24];
+        if (slot == 27)
+            xpq_0 <= lane_result[72 +: 24];
         if (slot == 28)
-            rot_s_0 <= lane_result[72 +: 24];
-        if (slot == 28)
-            rot_c_0 <= lane_result[24 +: 24];
-        if (slot == 28)
-            ui_0 <= lane_result[48 +: 24];
-        if (slot == 29)
-            uq_0 <= lane_result[0 +: 24];
-        if (slot == 2)
-            xpq_0 <= lane_result[0 +: 24];
-        if (slot == 2)
             xpi_0 <= lane_result[24 +: 24];
-        if (slot == 6)
-            fpj_iw_0 <= lane_result[48 +: 24];
-        if (slot == 6)
-            fpj_iq_0 <= lane_result[24 +: 24];
-        if (slot == 6)
-            fpj_qi_0 <= lane_result[0 +: 24];
-        if (slot == 7)
-            fpj_ii_0 <= lane_result[72 +: 24];
-        if (slot == 8)
-            fpj_ig_0 <= lane_result[48 +: 24];
-        if (slot == 8)
-            fpj_qg_0 <= lane_result[0 +: 24];
-        if (slot == 8)
-            yq_0 <= lane_result[72 +: 24];
-        if (slot == 9)
-            fpj_qw_0 <= lane_result[24 +: 24];
-        if (slot == 10)
-            fp_iq_0 <= lane_result[72 +: 24];
-        if (slot == 10)
-            fpj_qq_0 <= lane_result[0 +: 24];
-        if (slot == 10)
-            fp_qi_0 <= lane_result[48 +: 24];
-        if (slot == 10)
-            yi_0 <= lane_result[24 +: 24];
-        if (slot == 12)
-            fp_iw_0 <= lane_result[72 +: 24];
-        if (slot == 12)
-            fp_ii_0 <= lane_result[48 +: 24];
-        if (slot == 14)
-            fp_ig_0 <= lane_result[0 +: 24];
-        if (slot == 14)
-            fp_qg_0 <= lane_result[24 +: 24];
-        if (slot == 15)
-            fp_qw_0 <= lane_result[48 +: 24];
-        if (slot == 15)
-            fp_qq_0 <= lane_result[72 +: 24];
-        if (slot == 18)
-            fpfj_ii_0 <= lane_result[24 +: 24];
-        if (slot == 19)
-            fpfj_iq_0 <= lane_result[48 +: 24];
-        if (slot == 20)
-            fpfj_qq_0 <= lane_result[0 +: 24];
-        if (slot == 23)
-            pp_ii_0 <= lane_result[0 +: 24];
-        if (slot == 25)
-            pp_iq_0 <= lane_result[24 +: 24];
-        if (slot == 26)
-            pp_qq_0 <= lane_result[72 +: 24];
-        if (slot == 29)
-            s00_0 <= lane_result[24 +: 24];
-        if (slot == 29)
-            s01_0 <= lane_result[72 +: 24];
-        if (slot == 0)
-            s11_0 <= lane_result[48 +: 24];
-        if (slot == 15)
-            ra_0 <= func_result_a;
-        if (slot == 15)
-            ra_exp_0 <= func_result_b[4:0];
-        if (slot == 18)
-            link_0 <= lane_result[72 +: 24];
-        if (slot == 18)
-            ga3_0 <= lane_result[0 +: 24];
-        if (slot == 19)
-            ga0_0 <= lane_result[24 +: 24];
-        if (slot == 19)
-            ga2_0 <= lane_result[72 +: 24];
-        if (slot == 20)
-            ga1_0 <= lane_result[72 +: 24];
-        if (slot == 21)
-            d11_0 <= lane_result[48 +: 24];
-        if (slot == 21)
-            h2_0 <= lane_result[24 +: 24];
-        if (slot == 22)
-            yr_0 <= lane_result[48 +: 24];
-        if (slot == 22)
-            h3_0 <= lane_result[24 +: 24];
-        if (slot == 23)
-            h1_0 <= lane_result[48 +: 24];
-        if (slot == 23)
-            h0_0 <= lane_result[72 +: 24];
-        if (slot == 7)
-            rd_0 <= func_result_a;
-        if (slot == 7)
-            rd_exp_0 <= func_result_b[4:0];
-        if (slot == 11)
-            gd0_0 <= lane_result[0 +: 24];
-        if (slot == 11)
-            gd1_0 <= lane_result[24 +: 24];
-        if (slot == 12)
-            gd3_0 <= lane_result[0 +: 24];
-        if (slot == 12)
-            gd2_0 <= lane_result[24 +: 24];
-        if (slot == 16)
-            new_xi_0 <= lane_result[0 +: 24];
-        if (slot == 16)
-            new_xq_0 <= lane_result[24 +: 24];
-        if (slot == 17)
-            new_omega_0 <= lane_result[72 +: 24];
-        if (slot == 17)
-            new_gamma_0 <= lane_result[48 +: 24];
-        if (slot == 25)
-            new_p03_0 <= lane_result[0 +: 24];
-        if (slot == 25)
-            new_p11_0 <= lane_result[48 +: 24];
-        if (slot == 27)
-            new_p01_0 <= lane_result[0 +: 24];
-        if (slot == 27)
-            new_p33_0 <= lane_result[24 +: 24];
         if (slot == 1)
-            new_p02_0 <= lane_result[72 +: 24];
+            fpj_ig_0 <= lane_result[0 +: 24];
+        if (slot == 1)
+            fpj_ii_0 <= lane_result[48 +: 24];
+        if (slot == 1)
+            fpj_iq_0 <= lane_result[24 +: 24];
+        if (slot == 1)
+            yi_0 <= lane_result[72 +: 24];
         if (slot == 2)
-            new_p12_0 <= lane_result[48 +: 24];
+            yq_0 <= lane_result[48 +: 24];
         if (slot == 3)
-            new_p00_0 <= lane_result[72 +: 24];
+            fpj_iw_0 <= lane_result[24 +: 24];
+        if (slot == 3)
+            fpj_qw_0 <= lane_result[72 +: 24];
         if (slot == 4)
-            new_p13_0 <= lane_result[0 +: 24];
+            fpj_qg_0 <= lane_result[48 +: 24];
         if (slot == 4)
+            fpj_qi_0 <= lane_result[0 +: 24];
+        if (slot == 5)
+            fpj_qq_0 <= lane_result[72 +: 24];
+        if (slot == 6)
+            fp_ig_0 <= lane_result[24 +: 24];
+        if (slot == 6)
+            fp_iq_0 <= lane_result[0 +: 24];
+        if (slot == 7)
+            fp_ii_0 <= lane_result[48 +: 24];
+        if (slot == 8)
+            fp_iw_0 <= lane_result[0 +: 24];
+        if (slot == 8)
+            fp_qw_0 <= lane_result[24 +: 24];
+        if (slot == 9)
+            fp_qg_0 <= lane_result[48 +: 24];
+        if (slot == 9)
+            fp_qi_0 <= lane_result[72 +: 24];
+        if (slot == 10)
+            fp_qq_0 <= lane_result[24 +: 24];
+        if (slot == 12)
+            fpfj_ii_0 <= lane_result[48 +: 24];
+        if (slot == 13)
+            fpfj_qq_0 <= lane_result[72 +: 24];
+        if (slot == 14)
+            fpfj_iq_0 <= lane_result[0 +: 24];
+        if (slot == 17)
+            pp_ii_0 <= lane_result[48 +: 24];
+        if (slot == 18)
+            pp_qq_0 <= lane_result[24 +: 24];
+        if (slot == 20)
+            s00_0 <= lane_result[0 +: 24];
+        if (slot == 20)
+            pp_iq_0 <= lane_result[72 +: 24];
+        if (slot == 23)
+            s11_0 <= lane_result[72 +: 24];
+        if (slot == 24)
+            s01_0 <= lane_result[24 +: 24];
+        if (slot == 4)
+            ra_0 <= func_result_a;
+        if (slot == 4)
+            ra_exp_0 <= func_result_b[4:0];
+        if (slot == 7)
+            link_0 <= lane_result[72 +: 24];
+        if (slot == 9)
+            ga3_0 <= lane_result[0 +: 24];
+        if (slot == 10)
+            d11_0 <= lane_result[48 +: 24];
+        if (slot == 10)
+            h2_0 <= lane_result[72 +: 24];
+        if (slot == 10)
+            yr_0 <= lane_result[0 +: 24];
+        if (slot == 11)
+            h0_0 <= lane_result[24 +: 24];
+        if (slot == 11)
+            h3_0 <= lane_result[72 +: 24];
+        if (slot == 11)
+            h1_0 <= lane_result[0 +: 24];
+        if (slot == 12)
+            ga0_0 <= lane_result[0 +: 24];
+        if (slot == 13)
+            ga2_0 <= lane_result[48 +: 24];
+        if (slot == 14)
+            ga1_0 <= lane_result[48 +: 24];
+        if (slot == 24)
+            rd_0 <= func_result_a;
+        if (slot == 24)
+            rd_exp_0 <= func_result_b[4:0];
+        if (slot == 27)
+            gd0_0 <= lane_result[48 +: 24];
+        if (slot == 27)
+            gd3_0 <= lane_result[0 +: 24];
+        if (slot == 28)
+            gd2_0 <= lane_result[48 +: 24];
+        if (slot == 29)
+            gd1_0 <= lane_result[24 +: 24];
+        if (slot == 0)
+            new_gamma_0 <= lane_result[72 +: 24];
+        if (slot == 13)
+            new_xi_0 <= lane_result[24 +: 24];
+        if (slot == 15)
+            new_xq_0 <= lane_result[72 +: 24];
+        if (slot == 15)
+            new_omega_0 <= lane_result[24 +: 24];
+        if (slot == 16)
+            new_p11_0 <= lane_result[0 +: 24];
+        if (slot == 18)
+            new_p12_0 <= lane_result[0 +: 24];
+        if (slot == 19)
+            new_p33_0 <= lane_result[48 +: 24];
+        if (slot == 21)
+            new_p00_0 <= lane_result[48 +: 24];
+        if (slot == 21)
             new_p22_0 <= lane_result[24 +: 24];
-        if (slot == 4)
-            new_p23_0 <= lane_result[48 +: 24];
+        if (slot == 22)
+            new_p02_0 <= lane_result[72 +: 24];
+        if (slot == 22)
+            new_p23_0 <= lane_result[0 +: 24];
+        if (slot == 26)
+            new_p01_0 <= lane_result[24 +: 24];
+        if (slot == 26)
+            new_p03_0 <= lane_result[0 +: 24];
+        if (slot == 26)
+            new_p13_0 <= lane_result[48 +: 24];
     end
 
     reg [23:0] lane0_a;
@@ -1986,165 +1960,163 @@ else begin : program4
         lane0_shift = 6'd0;
         lane0_control = 5'd0;
         case (slot)
-            0: begin
-                lane0_a = rot_c_1;
-                lane0_b = xq_1;
-                lane0_control = 5'b00000;
-            end
             1: begin
-                lane0_a = ga1_2;
-                lane0_b = fp_ig_3;
-                lane0_addend = fp_qg_3;
-                lane0_shift = 6'd16;
-                lane0_control = 5'b00111;
-            end
-            2: begin
-                lane0_a = gd1_1;
-                lane0_b = h3_2;
-                lane0_control = 5'b00010;
-            end
-            3: begin
-                lane0_a = xpi_0;
+                lane0_a = xpi_1;
                 lane0_b = p02_1;
                 lane0_shift = 6'd17;
                 lane0_control = 5'b00001;
             end
-            4: begin
-                lane0_a = uq_0;
+            2: begin
+                lane0_a = uq_1;
                 lane0_b = p03_1;
                 lane0_control = 5'b00000;
             end
-            5: begin
-                lane0_a = xpi_0;
-                lane0_b = p23_1;
-                lane0_shift = 6'd18;
-                lane0_control = 5'b00001;
-            end
-            6: begin
-                lane0_a = uq_0;
-                lane0_b = p33_1;
-                lane0_control = 5'b00000;
-            end
-            7: begin
-                lane0_a = xpi_0;
-                lane0_b = p12_1;
-                lane0_shift = 6'd17;
-                lane0_control = 5'b00001;
-            end
-            8: begin
-                lane0_a = uq_0;
-                lane0_b = p13_1;
-                lane0_control = 5'b00000;
-            end
-            9: begin
-                lane0_a = h0_1;
-                lane0_b = rd_0;
-                lane0_exponent = rd_exp_0;
-                lane0_shift = 6'd6;
-                lane0_control = 5'b10001;
-            end
-            10: begin
-                lane0_a = h3_1;
-                lane0_b = rd_0;
-                lane0_exponent = rd_exp_0;
-                lane0_shift = 6'd6;
-                lane0_control = 5'b10001;
-            end
-            11: begin
+            3: begin
                 lane0_a = rot_c_1;
-                lane0_b = p03_1;
-                lane0_addend = fpj_ig_0;
+                lane0_b = p01_1;
+                lane0_addend = fpj_iq_0;
                 lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            12: begin
+            4: begin
                 lane0_a = rot_s_1;
-                lane0_b = p13_1;
+                lane0_b = p11_1;
                 lane0_control = 5'b00010;
             end
-            13: begin
-                lane0_a = ga0_1;
-                lane0_b = yi_2;
-                lane0_addend = xpi_2;
-                lane0_shift = 6'd16;
+            5: begin
+                lane0_a = rot_c_1;
+                lane0_b = p02_1;
+                lane0_addend = fpj_iw_0;
+                lane0_shift = 6'd22;
                 lane0_control = 5'b00101;
             end
-            14: begin
-                lane0_a = gd0_0;
-                lane0_b = yr_1;
-                lane0_control = 5'b00000;
+            6: begin
+                lane0_a = rot_s_1;
+                lane0_b = p12_1;
+                lane0_control = 5'b00010;
             end
-            16: begin
+            7: begin
                 lane0_a = fp_ig_1;
                 lane0_b = ra_0;
                 lane0_exponent = ra_exp_0;
                 lane0_shift = 6'd6;
                 lane0_control = 5'b10001;
             end
-            17: begin
-                lane0_a = fp_qw_0;
-                lane0_b = xpi_0;
-                lane0_addend = qq_1;
-                lane0_shift = 6'd17;
-                lane0_control = 5'b00101;
+            8: begin
+                lane0_a = link_0;
+                lane0_b = yi_1;
+                lane0_addend = yq_1;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
             end
-            18: begin
-                lane0_a = fp_qg_0;
-                lane0_b = uq_0;
+            9: begin
+                lane0_a = link_0;
+                lane0_b = pp_iq_1;
+                lane0_addend = pp_qq_1;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
+            end
+            10: begin
+                lane0_a = pp_ii_1;
+                lane0_b = ra_0;
+                lane0_exponent = ra_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
+            end
+            11: begin
+                lane0_a = fp_iw_0;
+                lane0_b = xpi_1;
+                lane0_shift = 6'd17;
+                lane0_control = 5'b00001;
+            end
+            12: begin
+                lane0_a = fp_ig_0;
+                lane0_b = uq_1;
                 lane0_control = 5'b00000;
             end
-            20: begin
-                lane0_a = fp_ii_0;
-                lane0_b = rot_c_1;
-                lane0_addend = fpfj_ii_0;
-                lane0_shift = 6'd22;
-                lane0_control = 5'b00101;
+            13: begin
+                lane0_a = ga1_1;
+                lane0_b = pp_iq_2;
+                lane0_addend = pp_qq_2;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
             end
-            21: begin
-                lane0_a = fp_iq_0;
-                lane0_b = rot_s_1;
+            14: begin
+                lane0_a = gd1_0;
+                lane0_b = h1_1;
                 lane0_control = 5'b00010;
             end
+            15: begin
+                lane0_a = ga1_1;
+                lane0_b = fp_iw_2;
+                lane0_addend = fp_qw_2;
+                lane0_shift = 6'd16;
+                lane0_control = 5'b00111;
+            end
+            16: begin
+                lane0_a = gd1_0;
+                lane0_b = h2_1;
+                lane0_control = 5'b00010;
+            end
+            18: begin
+                lane0_a = pp_ii_0;
+                lane0_b = 24'sd1;
+                lane0_addend = rii_1;
+                lane0_shift = 6'd0;
+                lane0_control = 5'b00101;
+            end
+            19: begin
+                lane0_a = ga2_1;
+                lane0_b = fp_ig_2;
+                lane0_addend = p23_3;
+                lane0_shift = 6'd15;
+                lane0_control = 5'b00111;
+            end
+            20: begin
+                lane0_a = gd2_1;
+                lane0_b = h3_1;
+                lane0_control = 5'b00010;
+            end
+            21: begin
+                lane0_a = cos_0;
+                lane0_b = xi_0;
+                lane0_shift = 6'd26;
+                lane0_control = 5'b00001;
+            end
             22: begin
+                lane0_a = sin_0;
+                lane0_b = xq_0;
+                lane0_control = 5'b00010;
+            end
+            23: begin
                 lane0_a = ga0_1;
                 lane0_b = fp_ig_2;
                 lane0_addend = fp_ig_2;
                 lane0_shift = 6'd16;
                 lane0_control = 5'b00111;
             end
-            23: begin
-                lane0_a = gd0_0;
+            24: begin
+                lane0_a = gd0_1;
                 lane0_b = h3_1;
                 lane0_control = 5'b00010;
             end
-            24: begin
-                lane0_a = ga0_1;
-                lane0_b = pp_iq_2;
-                lane0_addend = pp_iq_2;
-                lane0_shift = 6'd16;
-                lane0_control = 5'b00111;
-            end
             25: begin
-                lane0_a = gd0_0;
-                lane0_b = h1_1;
-                lane0_control = 5'b00010;
+                lane0_a = h3_0;
+                lane0_b = rd_0;
+                lane0_exponent = rd_exp_0;
+                lane0_shift = 6'd6;
+                lane0_control = 5'b10001;
             end
-            26: begin
-                lane0_a = sin_0;
-                lane0_b = xi_0;
-                lane0_shift = 6'd26;
-                lane0_control = 5'b00001;
-            end
-            27: begin
-                lane0_a = cos_0;
-                lane0_b = xq_0;
-                lane0_control = 5'b00000;
+            28: begin
+                lane0_a = xpq_0;
+                lane0_b = p23_0;
+                lane0_shift = 6'd18;
+                lane0_control = 5'b00011;
             end
             29: begin
-                lane0_a = rot_s_0;
-                lane0_b = xi_0;
-                lane0_shift = 6'd22;
-                lane0_control = 5'b00001;
+                lane0_a = ui_0;
+                lane0_b = p33_0;
+                lane0_control = 5'b00000;
             end
             default: begin
             end
@@ -2160,171 +2132,168 @@ else begin : program4
         lane1_control = 5'd0;
         case (slot)
             0: begin
-                lane1_a = rot_s_1;
-                lane1_b = xq_1;
-                lane1_control = 5'b00010;
-            end
-            1: begin
-                lane1_a = ga2_2;
-                lane1_b = fp_iw_3;
-                lane1_addend = pp_ww_4;
-                lane1_shift = 6'd15;
-                lane1_control = 5'b00111;
-            end
-            2: begin
-                lane1_a = gd2_1;
-                lane1_b = h2_2;
-                lane1_control = 5'b00010;
-            end
-            3: begin
-                lane1_a = xpq_0;
-                lane1_b = p12_1;
-                lane1_shift = 6'd17;
-                lane1_control = 5'b00011;
-            end
-            4: begin
-                lane1_a = ui_1;
-                lane1_b = p13_1;
-                lane1_control = 5'b00000;
-            end
-            5: begin
-                lane1_a = omega_0;
-                lane1_b = 24'sd2670177;
-                lane1_shift = 6'd23;
-                lane1_control = 5'b00001;
-            end
-            6: begin
-                lane1_a = xpi_0;
+                lane1_a = xpq_1;
                 lane1_b = p22_1;
                 lane1_shift = 6'd18;
-                lane1_control = 5'b00001;
+                lane1_control = 5'b00011;
             end
-            7: begin
-                lane1_a = uq_0;
+            1: begin
+                lane1_a = ui_1;
                 lane1_b = p23_1;
                 lane1_control = 5'b00000;
             end
-            8: begin
-                lane1_a = zi_1;
-                lane1_b = 24'sd16;
-                lane1_addend = xpi_0;
-                lane1_shift = 6'd0;
-                lane1_control = 5'b01101;
-            end
-            9: begin
-                lane1_a = h1_1;
-                lane1_b = rd_0;
-                lane1_exponent = rd_exp_0;
-                lane1_shift = 6'd6;
-                lane1_control = 5'b10001;
-            end
-            10: begin
-                lane1_a = h2_1;
-                lane1_b = rd_0;
-                lane1_exponent = rd_exp_0;
-                lane1_shift = 6'd6;
-                lane1_control = 5'b10001;
-            end
-            11: begin
-                lane1_a = rot_s_1;
+            3: begin
+                lane1_a = rot_c_1;
                 lane1_b = p03_1;
-                lane1_addend = fpj_qg_0;
+                lane1_addend = fpj_ig_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            12: begin
-                lane1_a = rot_c_1;
+            4: begin
+                lane1_a = rot_s_1;
                 lane1_b = p13_1;
+                lane1_control = 5'b00010;
+            end
+            5: begin
+                lane1_a = rot_s_1;
+                lane1_b = p02_1;
+                lane1_addend = fpj_qw_0;
+                lane1_shift = 6'd22;
+                lane1_control = 5'b00101;
+            end
+            6: begin
+                lane1_a = rot_c_1;
+                lane1_b = p12_1;
                 lane1_control = 5'b00000;
             end
-            13: begin
-                lane1_a = ga1_1;
+            7: begin
+                lane1_a = rot_s_1;
+                lane1_b = p01_1;
+                lane1_addend = fpj_qq_0;
+                lane1_shift = 6'd22;
+                lane1_control = 5'b00101;
+            end
+            8: begin
+                lane1_a = rot_c_1;
+                lane1_b = p11_1;
+                lane1_control = 5'b00000;
+            end
+            9: begin
+                lane1_a = link_0;
+                lane1_b = pp_ii_1;
+                lane1_addend = pp_iq_1;
+                lane1_shift = 6'd16;
+                lane1_control = 5'b00111;
+            end
+            10: begin
+                lane1_a = ga0_1;
                 lane1_b = yi_2;
-                lane1_addend = xpq_2;
+                lane1_addend = xpi_3;
                 lane1_shift = 6'd16;
                 lane1_control = 5'b00101;
             end
-            14: begin
-                lane1_a = gd1_0;
+            11: begin
+                lane1_a = gd0_1;
+                lane1_b = yr_1;
+                lane1_control = 5'b00000;
+            end
+            12: begin
+                lane1_a = ga2_1;
+                lane1_b = yi_2;
+                lane1_addend = omega_3;
+                lane1_shift = 6'd12;
+                lane1_control = 5'b00101;
+            end
+            13: begin
+                lane1_a = gd2_1;
                 lane1_b = yr_1;
                 lane1_control = 5'b00000;
             end
             15: begin
-                lane1_a = fp_iw_0;
-                lane1_b = xpq_0;
-                lane1_addend = qi_1;
-                lane1_shift = 6'd17;
-                lane1_control = 5'b00111;
-            end
-            16: begin
-                lane1_a = fp_ig_0;
-                lane1_b = ui_1;
-                lane1_control = 5'b00000;
-            end
-            17: begin
-                lane1_a = pp_ii_1;
-                lane1_b = ra_0;
-                lane1_exponent = ra_exp_0;
-                lane1_shift = 6'd6;
-                lane1_control = 5'b10001;
-            end
-            19: begin
-                lane1_a = link_0;
-                lane1_b = fp_iw_1;
-                lane1_addend = fp_qw_1;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            20: begin
-                lane1_a = link_0;
-                lane1_b = fp_ig_1;
-                lane1_addend = fp_qg_1;
-                lane1_shift = 6'd16;
-                lane1_control = 5'b00111;
-            end
-            22: begin
-                lane1_a = fp_ii_0;
+                lane1_a = fp_qi_0;
                 lane1_b = rot_s_1;
-                lane1_addend = fpfj_iq_0;
+                lane1_addend = fpfj_qq_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00101;
             end
-            23: begin
-                lane1_a = fp_iq_0;
+            16: begin
+                lane1_a = fp_qq_0;
                 lane1_b = rot_c_1;
                 lane1_control = 5'b00000;
             end
-            24: begin
-                lane1_a = ga3_1;
-                lane1_b = fp_ig_2;
-                lane1_addend = pp_gg_3;
-                lane1_shift = 6'd15;
-                lane1_control = 5'b00111;
-            end
-            25: begin
-                lane1_a = gd3_0;
-                lane1_b = h3_1;
-                lane1_control = 5'b00010;
-            end
-            26: begin
-                lane1_a = gamma_0;
-                lane1_b = cos_0;
-                lane1_addend = cos_0;
-                lane1_shift = 6'd28;
-                lane1_control = 5'b00101;
-            end
-            27: begin
-                lane1_a = pp_ii_0;
+            17: begin
+                lane1_a = p33_0;
                 lane1_b = 24'sd1;
-                lane1_addend = rii_1;
+                lane1_addend = qg_0;
                 lane1_shift = 6'd0;
                 lane1_control = 5'b00101;
             end
-            29: begin
+            18: begin
+                lane1_a = ga2_1;
+                lane1_b = fp_iw_2;
+                lane1_addend = pp_ww_3;
+                lane1_shift = 6'd15;
+                lane1_control = 5'b00111;
+            end
+            19: begin
+                lane1_a = gd2_1;
+                lane1_b = h2_1;
+                lane1_control = 5'b00010;
+            end
+            21: begin
+                lane1_a = gamma_0;
+                lane1_b = sin_0;
+                lane1_addend = sin_0;
+                lane1_shift = 6'd28;
+                lane1_control = 5'b00101;
+            end
+            22: begin
+                lane1_a = pp_iq_0;
+                lane1_b = 24'sd1;
+                lane1_addend = riq_1;
+                lane1_shift = 6'd0;
+                lane1_control = 5'b00101;
+            end
+            23: begin
+                lane1_a = ga0_1;
+                lane1_b = pp_iq_2;
+                lane1_addend = pp_iq_2;
+                lane1_shift = 6'd16;
+                lane1_control = 5'b00111;
+            end
+            24: begin
+                lane1_a = gd0_1;
+                lane1_b = h1_1;
+                lane1_control = 5'b00010;
+            end
+            25: begin
                 lane1_a = rot_c_0;
                 lane1_b = xi_0;
                 lane1_shift = 6'd22;
                 lane1_control = 5'b00001;
+            end
+            26: begin
+                lane1_a = rot_s_0;
+                lane1_b = xq_0;
+                lane1_control = 5'b00010;
+            end
+            27: begin
+                lane1_a = h1_0;
+                lane1_b = rd_0;
+                lane1_exponent = rd_exp_0;
+                lane1_shift = 6'd6;
+                lane1_control = 5'b10001;
+            end
+            28: begin
+                lane1_a = xpq_0;
+                lane1_b = p12_0;
+                lane1_shift = 6'd17;
+                lane1_control = 5'b00011;
+            end
+            29: begin
+                lane1_a = ui_0;
+                lane1_b = p13_0;
+                lane1_control = 5'b00000;
             end
             default: begin
             end
@@ -2340,167 +2309,163 @@ else begin : program4
         lane2_control = 5'd0;
         case (slot)
             0: begin
-                lane2_a = gd1_1;
-                lane2_b = h2_2;
-                lane2_control = 5'b00010;
+                lane2_a = zq_1;
+                lane2_b = 24'sd16;
+                lane2_addend = xpq_1;
+                lane2_shift = 6'd0;
+                lane2_control = 5'b01101;
             end
             1: begin
-                lane2_a = ga2_2;
-                lane2_b = fp_ig_3;
-                lane2_addend = p23_4;
-                lane2_shift = 6'd15;
-                lane2_control = 5'b00111;
+                lane2_a = xpi_1;
+                lane2_b = p23_1;
+                lane2_shift = 6'd18;
+                lane2_control = 5'b00001;
             end
             2: begin
-                lane2_a = gd2_1;
-                lane2_b = h3_2;
-                lane2_control = 5'b00010;
-            end
-            3: begin
-                lane2_a = xpq_0;
-                lane2_b = p22_1;
-                lane2_shift = 6'd18;
-                lane2_control = 5'b00011;
-            end
-            4: begin
-                lane2_a = ui_1;
-                lane2_b = p23_1;
-                lane2_control = 5'b00000;
-            end
-            5: begin
-                lane2_a = xpq_0;
-                lane2_b = p23_1;
-                lane2_shift = 6'd18;
-                lane2_control = 5'b00011;
-            end
-            6: begin
-                lane2_a = ui_1;
+                lane2_a = uq_1;
                 lane2_b = p33_1;
                 lane2_control = 5'b00000;
             end
-            7: begin
-                lane2_a = rot_s_1;
-                lane2_b = p00_1;
-                lane2_addend = fpj_qi_0;
-                lane2_shift = 6'd22;
-                lane2_control = 5'b00101;
-            end
-            8: begin
-                lane2_a = rot_c_1;
-                lane2_b = p01_1;
-                lane2_control = 5'b00000;
-            end
-            9: begin
+            4: begin
                 lane2_a = rot_c_1;
                 lane2_b = p00_1;
                 lane2_addend = fpj_ii_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
-            10: begin
+            5: begin
                 lane2_a = rot_s_1;
                 lane2_b = p01_1;
                 lane2_control = 5'b00010;
             end
-            12: begin
+            6: begin
                 lane2_a = rot_s_1;
-                lane2_b = p02_1;
-                lane2_addend = fpj_qw_0;
+                lane2_b = p03_1;
+                lane2_addend = fpj_qg_0;
                 lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
-            13: begin
+            7: begin
                 lane2_a = rot_c_1;
-                lane2_b = p12_1;
+                lane2_b = p13_1;
                 lane2_control = 5'b00000;
             end
+            8: begin
+                lane2_a = link_0;
+                lane2_b = s01_1;
+                lane2_addend = s11_1;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
+            end
+            9: begin
+                lane2_a = fp_iw_0;
+                lane2_b = xpq_1;
+                lane2_addend = qi_1;
+                lane2_shift = 6'd17;
+                lane2_control = 5'b00111;
+            end
+            10: begin
+                lane2_a = fp_ig_0;
+                lane2_b = ui_1;
+                lane2_control = 5'b00000;
+            end
+            11: begin
+                lane2_a = fp_iw_1;
+                lane2_b = ra_0;
+                lane2_exponent = ra_exp_0;
+                lane2_shift = 6'd6;
+                lane2_control = 5'b10001;
+            end
+            12: begin
+                lane2_a = pp_iq_1;
+                lane2_b = ra_0;
+                lane2_exponent = ra_exp_0;
+                lane2_shift = 6'd6;
+                lane2_control = 5'b10001;
+            end
             14: begin
-                lane2_a = ga3_1;
-                lane2_b = yi_2;
-                lane2_addend = gamma_3;
-                lane2_shift = 6'd9;
+                lane2_a = fp_ii_0;
+                lane2_b = rot_c_1;
+                lane2_addend = fpfj_ii_0;
+                lane2_shift = 6'd22;
                 lane2_control = 5'b00101;
             end
             15: begin
-                lane2_a = gd3_0;
-                lane2_b = yr_1;
-                lane2_control = 5'b00000;
-            end
-            16: begin
-                lane2_a = fp_iw_0;
-                lane2_b = xpi_0;
-                lane2_shift = 6'd17;
-                lane2_control = 5'b00001;
-            end
-            17: begin
-                lane2_a = fp_ig_0;
-                lane2_b = uq_0;
-                lane2_control = 5'b00000;
-            end
-            18: begin
-                lane2_a = p22_0;
-                lane2_b = 24'sd1;
-                lane2_addend = qw_0;
-                lane2_shift = 6'd0;
-                lane2_control = 5'b00101;
-            end
-            19: begin
-                lane2_a = link_0;
-                lane2_b = s01_0;
-                lane2_addend = s11_0;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            20: begin
-                lane2_a = link_0;
-                lane2_b = yi_1;
-                lane2_addend = yq_1;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            21: begin
-                lane2_a = link_0;
-                lane2_b = pp_iq_1;
-                lane2_addend = pp_qq_1;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            22: begin
-                lane2_a = ga1_1;
-                lane2_b = pp_iq_2;
-                lane2_addend = pp_qq_2;
-                lane2_shift = 6'd16;
-                lane2_control = 5'b00111;
-            end
-            23: begin
-                lane2_a = gd1_0;
-                lane2_b = h1_1;
+                lane2_a = fp_iq_0;
+                lane2_b = rot_s_1;
                 lane2_control = 5'b00010;
             end
-            25: begin
-                lane2_a = cos_0;
+            16: begin
+                lane2_a = ga3_1;
+                lane2_b = fp_ig_2;
+                lane2_addend = pp_gg_3;
+                lane2_shift = 6'd15;
+                lane2_control = 5'b00111;
+            end
+            17: begin
+                lane2_a = gd3_1;
+                lane2_b = h3_1;
+                lane2_control = 5'b00010;
+            end
+            18: begin
+                lane2_a = ga0_1;
+                lane2_b = pp_ii_2;
+                lane2_addend = pp_ii_2;
+                lane2_shift = 6'd16;
+                lane2_control = 5'b00111;
+            end
+            19: begin
+                lane2_a = gd0_1;
+                lane2_b = h0_1;
+                lane2_control = 5'b00010;
+            end
+            21: begin
+                lane2_a = sin_0;
                 lane2_b = xi_0;
                 lane2_shift = 6'd26;
                 lane2_control = 5'b00001;
             end
-            26: begin
-                lane2_a = sin_0;
+            22: begin
+                lane2_a = cos_0;
                 lane2_b = xq_0;
-                lane2_control = 5'b00010;
+                lane2_control = 5'b00000;
             end
-            28: begin
-                lane2_a = pp_qq_0;
-                lane2_b = 24'sd1;
-                lane2_addend = rqq_1;
-                lane2_shift = 6'd0;
-                lane2_control = 5'b00101;
-            end
-            29: begin
+            23: begin
                 lane2_a = ga1_1;
-                lane2_b = fp_iw_2;
-                lane2_addend = fp_qw_2;
+                lane2_b = fp_ig_2;
+                lane2_addend = fp_qg_2;
                 lane2_shift = 6'd16;
                 lane2_control = 5'b00111;
+            end
+            24: begin
+                lane2_a = gd1_0;
+                lane2_b = h3_1;
+                lane2_control = 5'b00010;
+            end
+            25: begin
+                lane2_a = h0_0;
+                lane2_b = rd_0;
+                lane2_exponent = rd_exp_0;
+                lane2_shift = 6'd6;
+                lane2_control = 5'b10001;
+            end
+            26: begin
+                lane2_a = h2_0;
+                lane2_b = rd_0;
+                lane2_exponent = rd_exp_0;
+                lane2_shift = 6'd6;
+                lane2_control = 5'b10001;
+            end
+            28: begin
+                lane2_a = xpq_0;
+                lane2_b = p02_0;
+                lane2_shift = 6'd17;
+                lane2_control = 5'b00011;
+            end
+            29: begin
+                lane2_a = ui_0;
+                lane2_b = p03_0;
+                lane2_control = 5'b00000;
             end
             default: begin
             end
@@ -2516,155 +2481,164 @@ else begin : program4
         lane3_control = 5'd0;
         case (slot)
             0: begin
-                lane3_a = ga0_2;
-                lane3_b = pp_ii_3;
-                lane3_addend = pp_ii_3;
-                lane3_shift = 6'd16;
-                lane3_control = 5'b00111;
+                lane3_a = xpi_1;
+                lane3_b = p22_1;
+                lane3_shift = 6'd18;
+                lane3_control = 5'b00001;
             end
             1: begin
-                lane3_a = gd0_1;
-                lane3_b = h0_2;
-                lane3_control = 5'b00010;
-            end
-            4: begin
-                lane3_a = xpq_0;
-                lane3_b = p02_1;
-                lane3_shift = 6'd17;
-                lane3_control = 5'b00011;
-            end
-            5: begin
-                lane3_a = ui_1;
-                lane3_b = p03_1;
+                lane3_a = uq_1;
+                lane3_b = p23_1;
                 lane3_control = 5'b00000;
             end
+            2: begin
+                lane3_a = xpi_1;
+                lane3_b = p12_1;
+                lane3_shift = 6'd17;
+                lane3_control = 5'b00001;
+            end
+            3: begin
+                lane3_a = uq_1;
+                lane3_b = p13_1;
+                lane3_control = 5'b00000;
+            end
+            4: begin
+                lane3_a = omega_0;
+                lane3_b = 24'sd2670177;
+                lane3_shift = 6'd23;
+                lane3_control = 5'b00001;
+            end
+            5: begin
+                lane3_a = s01_1;
+                lane3_b = ra_0;
+                lane3_exponent = ra_exp_0;
+                lane3_shift = 6'd6;
+                lane3_control = 5'b10001;
+            end
             6: begin
-                lane3_a = zq_1;
-                lane3_b = 24'sd16;
-                lane3_addend = xpq_0;
-                lane3_shift = 6'd0;
-                lane3_control = 5'b01101;
+                lane3_a = rot_s_1;
+                lane3_b = p00_1;
+                lane3_addend = fpj_qi_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00101;
             end
             7: begin
                 lane3_a = rot_c_1;
                 lane3_b = p01_1;
-                lane3_addend = fpj_iq_0;
-                lane3_shift = 6'd22;
-                lane3_control = 5'b00101;
+                lane3_control = 5'b00000;
             end
             8: begin
-                lane3_a = rot_s_1;
-                lane3_b = p11_1;
-                lane3_control = 5'b00010;
-            end
-            9: begin
-                lane3_a = rot_c_1;
-                lane3_b = p02_1;
-                lane3_addend = fpj_iw_0;
-                lane3_shift = 6'd22;
-                lane3_control = 5'b00101;
-            end
-            10: begin
-                lane3_a = rot_s_1;
-                lane3_b = p12_1;
-                lane3_control = 5'b00010;
-            end
-            12: begin
-                lane3_a = rot_s_1;
-                lane3_b = p01_1;
-                lane3_addend = fpj_qq_0;
-                lane3_shift = 6'd22;
-                lane3_control = 5'b00101;
-            end
-            13: begin
-                lane3_a = rot_c_1;
-                lane3_b = p11_1;
-                lane3_control = 5'b00000;
-            end
-            14: begin
-                lane3_a = ga2_1;
-                lane3_b = yi_2;
-                lane3_addend = omega_3;
-                lane3_shift = 6'd12;
-                lane3_control = 5'b00101;
-            end
-            15: begin
-                lane3_a = gd2_0;
-                lane3_b = yr_1;
-                lane3_control = 5'b00000;
-            end
-            16: begin
-                lane3_a = s01_0;
-                lane3_b = ra_0;
-                lane3_exponent = ra_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
-            end
-            17: begin
-                lane3_a = fp_iw_1;
-                lane3_b = ra_0;
-                lane3_exponent = ra_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
-            end
-            18: begin
-                lane3_a = pp_iq_1;
-                lane3_b = ra_0;
-                lane3_exponent = ra_exp_0;
-                lane3_shift = 6'd6;
-                lane3_control = 5'b10001;
-            end
-            19: begin
-                lane3_a = p33_0;
-                lane3_b = 24'sd1;
-                lane3_addend = qg_0;
-                lane3_shift = 6'd0;
-                lane3_control = 5'b00101;
-            end
-            21: begin
                 lane3_a = link_0;
-                lane3_b = pp_ii_1;
-                lane3_addend = pp_iq_1;
+                lane3_b = fp_iw_1;
+                lane3_addend = fp_qw_1;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            23: begin
-                lane3_a = fp_qi_0;
-                lane3_b = rot_s_1;
-                lane3_addend = fpfj_qq_0;
-                lane3_shift = 6'd22;
+            9: begin
+                lane3_a = link_0;
+                lane3_b = fp_ig_1;
+                lane3_addend = fp_qg_1;
+                lane3_shift = 6'd16;
+                lane3_control = 5'b00111;
+            end
+            10: begin
+                lane3_a = fp_qw_0;
+                lane3_b = xpi_1;
+                lane3_addend = qq_1;
+                lane3_shift = 6'd17;
                 lane3_control = 5'b00101;
             end
-            24: begin
-                lane3_a = fp_qq_0;
-                lane3_b = rot_c_1;
+            11: begin
+                lane3_a = fp_qg_0;
+                lane3_b = uq_1;
                 lane3_control = 5'b00000;
             end
-            26: begin
-                lane3_a = gamma_0;
-                lane3_b = sin_0;
-                lane3_addend = sin_0;
-                lane3_shift = 6'd28;
+            12: begin
+                lane3_a = ga1_1;
+                lane3_b = yi_2;
+                lane3_addend = xpq_3;
+                lane3_shift = 6'd16;
                 lane3_control = 5'b00101;
             end
-            27: begin
-                lane3_a = pp_iq_0;
+            13: begin
+                lane3_a = gd1_0;
+                lane3_b = yr_1;
+                lane3_control = 5'b00000;
+            end
+            15: begin
+                lane3_a = p22_0;
                 lane3_b = 24'sd1;
-                lane3_addend = riq_1;
+                lane3_addend = qw_0;
                 lane3_shift = 6'd0;
                 lane3_control = 5'b00101;
             end
-            28: begin
+            17: begin
+                lane3_a = fp_ii_0;
+                lane3_b = rot_s_1;
+                lane3_addend = fpfj_iq_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00101;
+            end
+            18: begin
+                lane3_a = fp_iq_0;
+                lane3_b = rot_c_1;
+                lane3_control = 5'b00000;
+            end
+            19: begin
                 lane3_a = ga0_1;
                 lane3_b = fp_iw_2;
                 lane3_addend = fp_iw_2;
                 lane3_shift = 6'd16;
                 lane3_control = 5'b00111;
             end
-            29: begin
-                lane3_a = gd0_0;
+            20: begin
+                lane3_a = gd0_1;
                 lane3_b = h2_1;
                 lane3_control = 5'b00010;
+            end
+            21: begin
+                lane3_a = pp_qq_0;
+                lane3_b = 24'sd1;
+                lane3_addend = rqq_1;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b00101;
+            end
+            22: begin
+                lane3_a = gamma_0;
+                lane3_b = cos_0;
+                lane3_addend = cos_0;
+                lane3_shift = 6'd28;
+                lane3_control = 5'b00101;
+            end
+            24: begin
+                lane3_a = rot_s_0;
+                lane3_b = xi_0;
+                lane3_shift = 6'd22;
+                lane3_control = 5'b00001;
+            end
+            25: begin
+                lane3_a = rot_c_0;
+                lane3_b = xq_0;
+                lane3_control = 5'b00000;
+            end
+            27: begin
+                lane3_a = ga3_0;
+                lane3_b = yi_1;
+                lane3_addend = gamma_2;
+                lane3_shift = 6'd9;
+                lane3_control = 5'b00101;
+            end
+            28: begin
+                lane3_a = gd3_0;
+                lane3_b = yr_0;
+                lane3_control = 5'b00000;
+            end
+            29: begin
+                lane3_a = zi_0;
+                lane3_b = 24'sd16;
+                lane3_addend = xpi_0;
+                lane3_shift = 6'd0;
+                lane3_control = 5'b01101;
             end
             default: begin
             end
@@ -2703,17 +2677,17 @@ else begin : program4
         func_kind_slot = 1'b0;
         func_operand_slot = 24'd0;
         case (slot)
-            0: begin
-                func_kind_slot = 1'b1;
-                func_operand_slot = s00_0;
-            end
-            8: begin
+            7: begin
                 func_kind_slot = 1'b0;
                 func_operand_slot = theta_0;
             end
-            22: begin
+            11: begin
                 func_kind_slot = 1'b1;
                 func_operand_slot = d11_0;
+            end
+            21: begin
+                func_kind_slot = 1'b1;
+                func_operand_slot = s00_0;
             end
             default: begin
             end
@@ -2864,89 +2838,89 @@ else begin : program4
         state_write_stage_slot = 3'd0;
         state_write_value_slot = 24'd0;
         case (slot)
-            17: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd0;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_xi_0;
-            end
-            18: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd1;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_xq_0;
-            end
-            19: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd2;
-                state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_omega_0;
-            end
-            20: begin
+            1: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd3;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_gamma_0;
             end
-            26: begin
+            14: begin
                 state_write_slot = 1'b1;
-                state_write_word_slot = 4'd7;
+                state_write_word_slot = 4'd0;
                 state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p03_0;
+                state_write_value_slot = new_xi_0;
             end
-            27: begin
+            16: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd1;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_xq_0;
+            end
+            17: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd2;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_omega_0;
+            end
+            18: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd8;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p11_0;
             end
-            28: begin
+            19: begin
                 state_write_slot = 1'b1;
-                state_write_word_slot = 4'd5;
+                state_write_word_slot = 4'd9;
                 state_write_stage_slot = 3'd3;
-                state_write_value_slot = new_p01_0;
+                state_write_value_slot = new_p12_0;
             end
-            29: begin
+            20: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd13;
                 state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p33_0;
             end
-            2: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd6;
-                state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_p02_0;
-            end
-            3: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd9;
-                state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_p12_0;
-            end
-            4: begin
+            22: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd4;
-                state_write_stage_slot = 3'd4;
+                state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p00_0;
             end
-            5: begin
-                state_write_slot = 1'b1;
-                state_write_word_slot = 4'd10;
-                state_write_stage_slot = 3'd4;
-                state_write_value_slot = new_p13_0;
-            end
-            6: begin
+            23: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd11;
-                state_write_stage_slot = 3'd4;
+                state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p22_0;
             end
-            7: begin
+            24: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd6;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_p02_0;
+            end
+            25: begin
                 state_write_slot = 1'b1;
                 state_write_word_slot = 4'd12;
-                state_write_stage_slot = 3'd4;
+                state_write_stage_slot = 3'd3;
                 state_write_value_slot = new_p23_0;
+            end
+            27: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd5;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_p01_0;
+            end
+            28: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd7;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_p03_0;
+            end
+            29: begin
+                state_write_slot = 1'b1;
+                state_write_word_slot = 4'd10;
+                state_write_stage_slot = 3'd3;
+                state_write_value_slot = new_p13_0;
             end
             default: begin
             end

@@ -9,17 +9,7 @@ module func_unit (
 `include "func_unit_tables.vh"
 
     localparam W = 29;
-    localparam ITERATIONS = 24;
     localparam STAGES = 12;
-
-    // input stage
-    reg        kind_q;
-    reg [23:0] operand_q;
-
-    always @(posedge clk) begin
-        kind_q <= kind;
-        operand_q <= operand;
-    end
 
     // sine and cosine: two CORDIC iterations a stage on the angle within the quadrant
     wire [W*(STAGES+1)-1:0] cordic_x;
@@ -29,8 +19,8 @@ module func_unit (
 
     assign cordic_x[W-1:0] = CORDIC_START;
     assign cordic_y[W-1:0] = {W{1'b0}};
-    assign cordic_z[W-1:0] = {3'b000, operand_q[19:0], 6'b000000};
-    assign cordic_quadrant[1:0] = operand_q[21:20];
+    assign cordic_z[W-1:0] = {3'b000, operand[19:0], 6'b000000};
+    assign cordic_quadrant[1:0] = operand[21:20];
 
     genvar s;
     generate
@@ -67,15 +57,13 @@ module func_unit (
     endgenerate
 
     // round to Q22 and unfold the quadrant
-    wire [W-1:0]  x_final = cordic_x[STAGES*W +: W];
-    wire [W-1:0]  y_final = cordic_y[STAGES*W +: W];
-    wire [W-1:0]  x_rounded = x_final + 29'd8;
-    wire [W-1:0]  y_rounded = y_final + 29'd8;
-    wire [23:0]   cosine = x_rounded[27:4];
-    wire [23:0]   sine = y_rounded[27:4];
-    wire [1:0]    quadrant = cordic_quadrant[2*STAGES +: 2];
-    reg  [23:0]   cosine_q;
-    reg  [23:0]   sine_q;
+    wire [W-1:0] x_rounded = cordic_x[STAGES*W +: W] + 29'd8;
+    wire [W-1:0] y_rounded = cordic_y[STAGES*W +: W] + 29'd8;
+    wire [23:0]  cosine = x_rounded[27:4];
+    wire [23:0]  sine = y_rounded[27:4];
+    wire [1:0]   quadrant = cordic_quadrant[2*STAGES +: 2];
+    reg  [23:0]  cosine_q;
+    reg  [23:0]  sine_q;
 
     always @(posedge clk) begin
         case (quadrant)
@@ -98,19 +86,19 @@ module func_unit (
         endcase
     end
 
-    // reciprocal: normalize, then two quotient bits a stage of 2^45 / divisor
+    // reciprocal: normalize, then two quotient bits a stage of 2^44 / divisor
     reg [4:0] lead;
     integer i;
 
     always @(*) begin
         lead = 5'd0;
         for (i = 0; i < 23; i = i + 1)
-            if (operand_q[i])
+            if (operand[i])
                 lead = i[4:0];
     end
 
-    wire        positive = ~operand_q[23] & (|operand_q[22:0]);
-    wire [22:0] normalized = operand_q[22:0] << (5'd22 - lead);
+    wire        positive = ~operand[23] & (|operand[22:0]);
+    wire [22:0] normalized = operand[22:0] << (5'd22 - lead);
 
     reg [22:0] divisor_q;
     reg [4:0]  lead_q;
@@ -122,6 +110,7 @@ module func_unit (
         positive_q <= positive;
     end
 
+    // bit 22 first; the last stage has one bit to find
     wire [25*(STAGES+1)-1:0] remainder;
     wire [24*(STAGES+1)-1:0] quotient;
     wire [23*(STAGES+1)-1:0] divisor;
@@ -151,8 +140,11 @@ module func_unit (
             reg        valid_s;
 
             always @(posedge clk) begin
+                if (s == STAGES - 1)
+                    quotient_q <= {quotient[s*24 +: 23], bit0};
+                else
+                    quotient_q <= {quotient[s*24 +: 22], bit0, bit1};
                 remainder_q <= {r1[23:0], 1'b0};
-                quotient_q <= {quotient[s*24 +: 22], bit0, bit1};
                 divisor_s <= d;
                 exponent_s <= exponent[s*5 +: 5];
                 valid_s <= valid[s];
@@ -166,32 +158,17 @@ module func_unit (
         end
     endgenerate
 
-    wire [23:0] quotient_final = quotient[STAGES*24 +: 24];
-    wire [24:0] rounded = {1'b0, quotient_final} + 25'd1;
-    wire [23:0] mantissa = valid[STAGES] ? rounded[24:1] : 24'd4194304;
+    wire [23:0] mantissa = valid[STAGES] ? quotient[STAGES*24 +: 24] : 24'd4194304;
     wire [4:0]  exponent_final = valid[STAGES] ? exponent[STAGES*5 +: 5] : 5'd0;
 
-    // kind travels with the request; the sine-cosine side has one more stage to match
+    // kind travels with the request to pick the result
     reg [STAGES:0] kind_pipe;
 
     always @(posedge clk) begin
-        kind_pipe <= {kind_pipe[STAGES-1:0], kind_q};
+        kind_pipe <= {kind_pipe[STAGES-1:0], kind};
     end
 
-    reg [23:0] result_a_q;
-    reg [23:0] result_b_q;
-
-    always @(posedge clk) begin
-        if (kind_pipe[STAGES]) begin
-            result_a_q <= mantissa;
-            result_b_q <= {19'd0, exponent_final};
-        end else begin
-            result_a_q <= cosine_q;
-            result_b_q <= sine_q;
-        end
-    end
-
-    assign result_a = result_a_q;
-    assign result_b = result_b_q;
+    assign result_a = kind_pipe[STAGES] ? mantissa : cosine_q;
+    assign result_b = kind_pipe[STAGES] ? {19'd0, exponent_final} : sine_q;
 
 endmodule
