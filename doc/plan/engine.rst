@@ -25,20 +25,20 @@ Omega and gamma are random walks.
 
 .. math::
 
-   \begin{pmatrix} x_I' \\ x_Q' \end{pmatrix} =
-   (1 + \gamma) \begin{pmatrix} \cos\omega & -\sin\omega \\ \sin\omega & \cos\omega \end{pmatrix}
-   \begin{pmatrix} x_I \\ x_Q \end{pmatrix},
+   \left[\begin{matrix} x_I' \\ x_Q' \end{matrix}\right] =
+   (1 + \gamma) \left[\begin{matrix} \cos\omega & -\sin\omega \\ \sin\omega & \cos\omega \end{matrix}\right]
+   \left[\begin{matrix} x_I \\ x_Q \end{matrix}\right],
    \qquad \omega' = \omega, \qquad \gamma' = \gamma
 
 With u = R(omega) [xI, xQ] (the rotated state before growth), the Jacobian is
 
 .. math::
 
-   F = \begin{pmatrix}
+   F = \left[\begin{matrix}
    (1+\gamma)\cos\omega & -(1+\gamma)\sin\omega & -x_Q' & u_I \\
    (1+\gamma)\sin\omega & (1+\gamma)\cos\omega & x_I' & u_Q \\
    0 & 0 & 1 & 0 \\
-   0 & 0 & 0 & 1 \end{pmatrix}
+   0 & 0 & 0 & 1 \end{matrix}\right]
 
 and the predicted covariance is P' = F P F\ :sup:`T` + diag(Q). The
 measurement is z = [xI, xQ] with noise covariance R, so S = P'[0:2, 0:2] + R.
