@@ -1,5 +1,5 @@
 module probe_fifo #(
-    parameter DEPTH = 20
+    parameter DEPTH = 16
 ) (
     input         clk,
     input         rst_n,

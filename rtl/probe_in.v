@@ -1,5 +1,5 @@
 module probe_in #(
-    parameter FIFO_DEPTH = 20
+    parameter FIFO_DEPTH = 16
 ) (
     input             clk,
     input             rst_n,
@@ -63,7 +63,7 @@ module probe_in #(
     wire guard_open = ~pending & (~proj_busy | (proj_cycles_left <= GUARD_CYCLES));
     wire beat_open = first_beat ? (cfg_enable & ~slot_busy[write_slot]) : (~final_beat | guard_open);
 
-    assign probe_ready = active & ~fifo_full & (dropping | beat_open);
+    assign probe_ready = active & (dropping | (~fifo_full & beat_open));
 
     wire take = probe_valid & probe_ready;
     wire take_frame_beat = take & ~dropping;

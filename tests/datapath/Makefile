@@ -9,7 +9,7 @@ FRONT := $(RTL)/probe_in.v $(RTL)/probe_fifo.v $(RTL)/proj_array.v $(RTL)/proj_m
          $(RTL)/clock_gate.v $(RTL)/sram_512x32.v $(RTL)/sram_256x32.v
 OUTPUT := $(RTL)/est_out.v $(RTL)/est_cordic.v $(RTL)/clock_gate.v
 
-BENCHES := proj est_out
+BENCHES := proj probe est_out
 
 .PHONY: all vectors $(BENCHES)
 
@@ -18,7 +18,7 @@ all: $(BENCHES)
 vectors:
 	python3 $(CURDIR)/vectors.py $(OUT)
 
-proj: vectors
+proj probe: vectors
 	mkdir -p $(OUT)/$@
 	$(VERILATOR) $(VFLAGS) --top-module $@_tb -Mdir $(OUT)/$@/obj $(CURDIR)/$@_tb.sv $(MODELS) $(FRONT) > $(OUT)/$@/build.log
 	cd $(OUT) && ./$@/obj/V$@_tb | tee $(OUT)/$@/run.log

@@ -1,6 +1,6 @@
 module est_out_tb;
 
-    localparam FRAMES = 60;
+    localparam FRAMES = 80;
     localparam ENTRIES = FRAMES * 12;
     // cycles from est_in_valid to the unit's drop decision for that estimate
     localparam DECISION_DELAY = 19;
@@ -111,6 +111,14 @@ module est_out_tb;
             est_ready <= 1'b1;
         end else if (phase_of_run == 1) begin
             est_ready <= ($urandom_range(0, 1) == 1);
+        end else if (phase_of_run == 3) begin
+            // hold the last beat of the frame on offer until the next decision,
+            // or the cycle before it, so that both sides of the rule are met
+            if (offer_taken == 11 && decided < FRAMES) begin
+                est_ready <= (decision_cycle[decided] > 0) && (cycle + 1 >= decision_cycle[decided] - (decided % 2));
+            end else begin
+                est_ready <= 1'b1;
+            end
         end else begin
             if (stall_left > 0) begin
                 stall_left <= stall_left - 1;
@@ -162,6 +170,9 @@ module est_out_tb;
             end
             if (n == 40 * 12) begin
                 phase_of_run = 2;
+            end
+            if (n == 60 * 12) begin
+                phase_of_run = 3;
             end
             gap = (n % 12 == 0) ? $urandom_range(24, 200) : $urandom_range(24, 40);
             repeat (gap - 1) @(negedge clk);

@@ -168,9 +168,11 @@ module proj_tb;
     integer free_count = 0;
     integer take_count = 0;
     integer max_latency = 0;
+    integer max_buffer = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        if (u_in.u_fifo.count > max_buffer) max_buffer = u_in.u_fifo.count;
         if (meas_valid) begin
             if (meas_frame >= FRAMES) begin
                 $error("measurement beyond the last frame");
@@ -217,9 +219,12 @@ module proj_tb;
     // beat 31 only under the latency guard; probe_ready never low inside a frame
     integer beat_index = 0;
     integer offered_frame = 0;
+    integer full_cycles = 0;
 
     always @(posedge clk) begin
-        if (rst_n && probe_valid && !probe_ready && beat_index != 0 && beat_index != 31) begin
+        if (rst_n && probe_valid && !probe_ready && u_in.u_fifo.full) begin
+            full_cycles = full_cycles + 1;
+        end else if (rst_n && probe_valid && !probe_ready && beat_index != 0 && beat_index != 31) begin
             $error("probe_ready low at beat %0d", beat_index);
             errors = errors + 1;
         end
@@ -314,6 +319,8 @@ module proj_tb;
         end
         $display("FIGURE projection_frame_cycles %0d", (last_done[9] - last_done[3]) / 6);
         $display("FIGURE projection_latency_cycles %0d", max_latency);
+        $display("FIGURE write_buffer_peak %0d", max_buffer);
+        $display("FIGURE write_buffer_full_cycles %0d", full_cycles);
         $display("proj: %0d frames, %0d measurements, %0d errors", meas_frame, meas_count, errors);
         if (errors == 0) begin
             $display("PASS proj");

@@ -53,7 +53,7 @@ def projection_vectors(folder, rng, frames=40):
     write_hex(os.path.join(folder, "meas_expected.hex"), expected, 12)
 
 
-def output_vectors(folder, rng, frames=60):
+def output_vectors(folder, rng, frames=80):
     corners = [-(1 << 23), -(1 << 23) + 1, -1, 0, 1, (1 << 23) - 1]
     inputs = []
     expected = []
