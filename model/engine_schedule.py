@@ -242,13 +242,11 @@ def verilog_body(schedule):
             emit("reg [%d:0] %s_%d;" % (s.width(name) - 1, name, j))
     emit("")
 
-    # chain shift at every interval boundary
-    emit("always @(posedge clk) begin")
-    emit("    if (boundary) begin")
+    # chain shift at every interval boundary, on the gated chain clock
+    emit("always @(posedge chain_clk) begin")
     for name in names:
         for j in range(1, s.chain_length(name)):
-            emit("        %s_%d <= %s_%d;" % (name, j, name, j - 1))
-    emit("    end")
+            emit("    %s_%d <= %s_%d;" % (name, j, name, j - 1))
     emit("end")
     emit("")
 

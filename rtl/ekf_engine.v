@@ -163,6 +163,16 @@ module ekf_engine #(
         .result_b (func_result_b)
     );
 
+    // the value chains move only at interval boundaries
+    wire chain_clk;
+
+    clock_gate u_chain_gate (
+        .clk     (clk),
+        .en      (boundary),
+        .test_en (scan_en),
+        .gclk    (chain_clk)
+    );
+
     // program: value registers, operand selection and memory requests by slot
     wire        state_read;
     wire [3:0]  state_read_word;

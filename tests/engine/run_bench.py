@@ -17,7 +17,7 @@ WORD_MAX = (1 << 23) - 1
 FRAMES = 26
 RESET_AFTER_FRAME = 12
 RESET_LENGTH = 16
-RTL = ["ekf_engine.v", "engine_lane.v", "engine_mul.v", "func_unit.v"]
+RTL = ["ekf_engine.v", "engine_lane.v", "engine_mul.v", "func_unit.v", "clock_gate.v"]
 
 
 def signed24(value):
@@ -333,7 +333,8 @@ def build(lanes, cycles, folder):
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "engine_tb", "-GENGINE_MULTIPLIERS=%d" % lanes, "-GCYCLES=%d" % cycles,
                "-I" + os.path.join(ROOT, "rtl"), "--Mdir", objects, "-o", "engine_tb",
-               os.path.join(ROOT, "tests", "engine", "engine_tb.sv")]
+               os.path.join(ROOT, "tests", "engine", "engine_tb.sv"),
+               os.path.join(ROOT, "tests", "engine", "clock_gate_cell.v")]
     command += [os.path.join(ROOT, "rtl", name) for name in RTL]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return os.path.join(objects, "engine_tb")
