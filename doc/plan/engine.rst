@@ -295,6 +295,9 @@ t. The adder, the variable right shift of up to 28 bits and the saturation
 all close in that third cycle. A value lives in a chain of registers that
 moves one place at every interval boundary. An operation reads the place that
 matches its own stage, so no register is shared between modes in flight.
+The first place of each chain is loaded in one slot of the interval. The
+later places (1680 bits with 4 lanes, 2016 with 5) are clocked through one
+``clock_gate`` that opens only for the boundary edge.
 
 Ports and flags
 ===============
