@@ -9,7 +9,6 @@ module est_out (
     input      [23:0] est_in_xq,
     input      [23:0] est_in_omega,
     input      [23:0] est_in_gamma,
-    input             est_in_last,
 
     output reg        est_valid,
     input             est_ready,

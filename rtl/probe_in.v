@@ -119,11 +119,11 @@ module probe_in #(
             slot_busy <= 8'd0;
         end else begin
             for (s = 0; s < 8; s = s + 1) begin
-                if (discard & (write_slot == s)) begin
+                if (discard & (write_slot == s[2:0])) begin
                     slot_busy[s] <= 1'b0;
-                end else if (frame_start & (write_slot == s)) begin
+                end else if (frame_start & (write_slot == s[2:0])) begin
                     slot_busy[s] <= 1'b1;
-                end else if (slot_free & (free_slot == s)) begin
+                end else if (slot_free & (free_slot == s[2:0])) begin
                     slot_busy[s] <= 1'b0;
                 end
             end

@@ -173,18 +173,18 @@ module proj_array (
     wire [15:0] sample = data_odd ? odd_sample : ring_rdata[15:0];
 
     // multiply and accumulate
-    reg [2:0] mac_valid;
-    reg [2:0] mac_first;
+    reg [1:0] mac_valid;
+    reg [1:0] mac_first;
     reg [2:0] mac_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mac_valid <= 3'd0;
-            mac_first <= 3'd0;
+            mac_valid <= 2'd0;
+            mac_first <= 2'd0;
             mac_last <= 3'd0;
         end else begin
-            mac_valid <= {mac_valid[1:0], data_valid};
-            mac_first <= {mac_first[1:0], first_pipe[2]};
+            mac_valid <= {mac_valid[0], data_valid};
+            mac_first <= {mac_first[0], first_pipe[2]};
             mac_last <= {mac_last[1:0], last_pipe[2]};
         end
     end

@@ -10,6 +10,8 @@ module proj_mac (
     reg signed [31:0] product;
     reg signed [37:0] sum;
 
+    wire signed [37:0] product_wide = {{6{product[31]}}, product};
+
     wire signed [15:0] sample_s = sample;
 
     // Starting each sum at 2^13 folds the rounding of the final shift into the
@@ -20,9 +22,9 @@ module proj_mac (
         coefficient_q <= coefficient;
         product <= coefficient_q * sample_s;
         if (first) begin
-            sum <= ROUND + product;
+            sum <= ROUND + product_wide;
         end else begin
-            sum <= sum + product;
+            sum <= sum + product_wide;
         end
     end
 

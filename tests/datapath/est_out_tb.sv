@@ -16,7 +16,6 @@ module est_out_tb;
     reg  [23:0] est_in_xq = 24'd0;
     reg  [23:0] est_in_omega = 24'd0;
     reg  [23:0] est_in_gamma = 24'd0;
-    reg         est_in_last = 1'b0;
     reg         est_ready = 1'b0;
     wire        est_valid;
     wire        est_last;
@@ -34,7 +33,6 @@ module est_out_tb;
         .est_in_xq      (est_in_xq),
         .est_in_omega   (est_in_omega),
         .est_in_gamma   (est_in_gamma),
-        .est_in_last    (est_in_last),
         .est_valid      (est_valid),
         .est_ready      (est_ready),
         .est_last       (est_last),
@@ -178,7 +176,6 @@ module est_out_tb;
             repeat (gap - 1) @(negedge clk);
             est_in_valid = 1'b1;
             est_in_mode = n % 12;
-            est_in_last = (n % 12 == 11);
             est_in_xi = inputs[n][23:0];
             est_in_xq = inputs[n][47:24];
             est_in_omega = inputs[n][71:48];
