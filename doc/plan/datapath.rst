@@ -420,9 +420,10 @@ poison value in every cycle without a read.
    * - ``probe``
      - the same units with 90 groups of beats: good frames, ``probe_last``
        early (beats 0 to 30) and missing (with 1 to 6 dropped beats), ENABLE
-       falling inside, between and after frames. ``probe_ready`` in every
-       cycle against the rules above, the ``cfg_regs`` pulses with their sets
-       and banks, and the measurements of the good frames only.
+       falling inside a frame, among dropped beats and between frames.
+       ``probe_ready`` in every cycle against the rules above, the
+       ``cfg_regs`` pulses with their sets and banks, and the measurements of
+       the good frames only.
    * - ``est_out``
      - 80 frames of random and extreme states against the model, with
        ``est_ready`` high, random, stalled for up to 1,500 cycles, and held so
