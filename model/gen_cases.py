@@ -1,5 +1,8 @@
+import filecmp
 import os
+import shutil
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -135,8 +138,35 @@ def framing():
 
 
 def main():
+    global OUTPUT
+    check = "--check" in sys.argv[1:]
+    committed = OUTPUT
+    if check:
+        OUTPUT = tempfile.mkdtemp()
     for build in (nominal, swap, workload, reseed, framing):
         build().write()
+    if not check:
+        return
+
+    # every generated file must equal the committed one, and no committed one may be extra
+    stale = []
+    for folder, _, names in os.walk(OUTPUT):
+        for name in names:
+            fresh = os.path.join(folder, name)
+            kept = os.path.join(committed, os.path.relpath(fresh, OUTPUT))
+            if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                stale.append(os.path.relpath(fresh, OUTPUT))
+    for folder, _, names in os.walk(committed):
+        for name in names:
+            kept = os.path.join(folder, name)
+            if name.endswith(".hex") and not os.path.exists(os.path.join(OUTPUT, os.path.relpath(kept, committed))):
+                stale.append(os.path.relpath(kept, committed))
+    shutil.rmtree(OUTPUT)
+    for name in sorted(stale):
+        print("stale: tests/cases/%s" % name)
+    if stale:
+        sys.exit(1)
+    print("tests/cases match the model")
 
 
 if __name__ == "__main__":
