@@ -1,0 +1,57 @@
+# paths
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+TECH_DIR ?= $(PROJECT_DIR)/build/tech
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# design
+export DESIGN_NAME = ekf_tracker
+export DESIGN_NICKNAME = ekf_tracker
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ekf_tracker.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/ekf_tracker_func.sdc
+export NUM_CORES ?= 8
+
+# technology set-up: cell lists, layers and the run-time SRAM views
+include $(TECH_DIR)/tech.mk
+
+# memories
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(TECH_SRAM_LEFS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TECH_SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TECH_SRAM_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 2810 1405
+export CORE_AREA = 10 10 2800 1395
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+export TIE_SEPARATION = 5
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# setup margin by stage, from the wire estimate correlation
+FLOW_STAGE ?= floorplan
+STAGE_MARGIN_floorplan = 0
+STAGE_MARGIN_place = 1.25
+STAGE_MARGIN_cts = 0.75
+STAGE_MARGIN_grt = 0.375
+export SETUP_SLACK_MARGIN = $(STAGE_MARGIN_$(FLOW_STAGE))

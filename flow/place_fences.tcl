@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] macro_fences.tcl]
+update_fences

@@ -1,0 +1,56 @@
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+-include $(PNR_ROOT)/tools/pnr.mk
+
+PNR_CONFIG = $(PNR_ROOT)/flow/config.mk
+PNR_WORK = $(PNR_ROOT)/build/flow
+PNR_RESULTS = $(PNR_WORK)/results/sky130hd/ekf_tracker/base
+PNR_STAMPS = $(PNR_WORK)/stamps
+PNR_NETLIST ?= $(PNR_ROOT)/build/synth/ekf_tracker.v
+PNR_SDC ?= $(PNR_ROOT)/constraints/ekf_tracker_func.sdc
+PNR_TECH ?= $(PNR_ROOT)/build/tech
+PNR_THREADS = 8
+
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_CONFIG) \
+    WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+    SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TECH_DIR=$(PNR_TECH)
+
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
+    $(wildcard $(PNR_ROOT)/tools/pnr.mk $(PNR_TECH)/tech.mk $(PNR_TECH)/sram/*) \
+    $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
+PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
+    $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_fences.tcl place_padding.tcl place_repair.tcl)
+
+# A stage is redone when the hash of its inputs differs from its stamp.
+define pnr_stage
+.PHONY: $(1)
+$(1): $(3)
+	@mkdir -p $(PNR_STAMPS)
+	@hash=$$$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ "$$$$hash" = "$$$$(cat $(PNR_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(PNR_STAMPS)/$(1) && \
+	    $(MAKE) --no-print-directory -f $(PNR_ROOT)/flow/pnr.mk pnr-run-$(1) && \
+	    echo $$$$hash > $(PNR_STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),))
+$(eval $(call pnr_stage,place,$(PLACE_INPUTS),floorplan))
+
+.PHONY: pnr-run-floorplan pnr-run-place
+pnr-run-floorplan:
+	mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/[1-6]_*
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_MAKE) do-1_synth do-floorplan
+	STAGE_DATABASE=$(PNR_RESULTS)/2_floorplan.odb STAGE_OUTPUT=$(PNR_WORK)/floorplan \
+	    $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+
+pnr-run-place:
+	rm -f $(PNR_RESULTS)/[3-6]_*
+	$(PNR_MAKE) do-place
+	$(PNR_MAKE) FLOW_STAGE=place do-3_6_place_repair_timing
+	STAGE_DATABASE=$(PNR_RESULTS)/3_6_place_repair_timing.odb STAGE_OUTPUT=$(PNR_WORK)/place \
+	    $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl

@@ -1,0 +1,3 @@
+read_db $::env(STAGE_DATABASE)
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
