@@ -1,0 +1,2 @@
+# place and route tool
+PNR_EXE ?= $(shell command -v laypnr)
