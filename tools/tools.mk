@@ -1,0 +1,22 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
+
+# place and route, through the ORFS makefile
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# simulation
+SIM_EXE ?= poppy
+SIM_RUN = $(SIM_EXE) sim
+
+# equivalence
+EQUIV_EXE ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+
+include $(TOOLS_DIR)/eqcheck.mk
