@@ -1,0 +1,359 @@
+===================
+Technology and flow
+===================
+
+The block is built on the sky130A kit with the high-density cells
+(``sky130_fd_sc_hd``) and two SRAM macros from ``sky130_sram_macros``. Nothing
+from the kit is copied into the repository. ``make tech`` runs
+``flow/tech/make_tech.tcl`` on the installed kit and writes the set-up into
+``build/tech``. The generator can only remove cells and layers from what the
+kit offers or tighten its rules, and it stops with an error where a list entry
+matches no kit cell, a low-power cell of the kit is left free, or a view of an
+SRAM does not look as expected. The lists and their reasons are kept in
+``flow/tech/cell_lists.tcl``, so that other blocks of the chip can reuse them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file in ``build/tech``
+     - contents
+   * - ``tech.mk``
+     - make variables: ``DONT_USE_CELLS``, ``HOLD_REPAIR_CELLS``,
+       ``CTS_BUF_LIST``, ``CTS_ROOT_BUF``, routing and supply layers, paths of
+       the SRAM copies and of the slow Liberty
+   * - ``tech.tcl``
+     - the same lists as Tcl variables, for synthesis and layout scripts
+   * - ``<macro>.lef``
+     - the SRAM LEF with ``ANTENNAGATEAREA 0.06`` on every input pin
+   * - ``<macro>_TT_1p8V_25C.lib``
+     - the SRAM Liberty without the 0.04 ns slew limit on address and mask pins
+
+Cell lists
+==========
+
+Barred cells
+------------
+
+No step may place these cells. Each pattern must match at least one kit cell,
+and every cell that the kit's Liberty marks as an isolation cell, a level
+shifter, an always-on cell, a retention cell or a power switch must be barred.
+The hd library has no retention flip-flop and no power switch, so those
+classes are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells
+     - reason
+   * - ``probe_p_8``, ``probec_p_8``
+     - probe points with shapes on every metal layer, which block routing and
+       the met4 and met5 straps
+   * - ``macro_sparecell``
+     - a cluster of spare gates for metal fixes whose only timed output is a
+       constant, so synthesis could take it for a tie cell
+   * - ``lpflow_inputiso*`` (5 cells)
+     - input isolation, which needs a switched domain, and the block has one
+       always-on domain
+   * - ``lpflow_isobufsrc*`` (6 cells)
+     - isolation buffers with a sleep input
+   * - ``lpflow_lsbuf_*`` (7 cells)
+     - level shifters, and the block runs on one 1.8 V supply
+   * - ``lpflow_clkbufkapwr_*``, ``lpflow_clkinvkapwr_*``,
+       ``lpflow_decapkapwr_*`` (15 cells)
+     - cells on the keep-alive rail KAPWR, which the grid does not carry
+   * - ``lpflow_bleeder_1``
+     - discharges a switched rail in sleep, and the block has no power switch
+
+Delay cells
+-----------
+
+The delay cells are barred in synthesis, placement, clock tree synthesis and
+setup repair, and are freed only while hold is repaired. A layout step that
+repairs hold must call ``unset_dont_use`` on ``HOLD_REPAIR_CELLS`` before
+``repair_timing -hold`` and ``set_dont_use`` on them again after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells
+     - reason
+   * - ``dlygate4sd1_1`` to ``dlygate4sd3_1``, ``dlymetal6s2s_1`` to
+       ``dlymetal6s6s_1``
+     - delay gates cost setup time and area on any path that they do not pad
+       for hold
+   * - ``clkdlybuf4s15`` to ``clkdlybuf4s50`` (8 cells)
+     - delay buffers with slow edges, which would break the clock slew limit
+       inside a tree
+
+Clock tree cells
+----------------
+
+The tree builder uses three clock buffers, with ``clkbuf_16`` at the root.
+The smaller two are left out because of the clock slew limit of 150 ps at the
+typical corner. Into 30 fF (about ten registers and 100 um of wire)
+``clkbuf_2`` gives 170 ps and ``clkbuf_1`` 358 ps, where ``clkbuf_4`` gives
+103 ps. The clock gates are the ``sdlclkp`` cells that the ``clock_gate``
+wrapper instantiates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cell
+     - use
+   * - ``clkbuf_16``
+     - root and trunk, across the 2.8 mm die between the macro stacks
+       (53 ps into 30 fF)
+   * - ``clkbuf_8``
+     - branches (69 ps into 30 fF)
+   * - ``clkbuf_4``
+     - leaf clusters and single SRAM clock pins
+
+Layers
+------
+
+Signals are routed on met1 to met4 and clocks on met3 and met4. The supply
+uses met4 for upright straps over the logic and met5 for the horizontal straps
+over the whole core. No signal uses met5. The generator checks that these
+layers are routing layers of the kit's technology LEF, that the top supply
+layer lies above the top signal layer, and that every signal pin of both SRAMs
+lies on a signal layer (their pins are on met3 and met4).
+
+SRAM views
+==========
+
+The macros' Liberty sets a 0.04 ns maximum transition on ``addr0``,
+``wmask0`` and ``addr1``, at the edge of its own tables. No kit cell meets it
+at the slow corner: ``buf_8`` and ``buf_16`` give 47 ps into one pin, a
+flip-flop 141 ps. Left in place, the limit stops design repair at the slow
+corner. The run-time copy drops exactly these three lines and the generator
+checks the count. The pins keep the design-wide limit of the constraints
+(0.75 ns), since the timer sets a maximum transition only on the whole design,
+and the sign-off configuration lists them as macro pins for that reason. Their
+setup and hold constraints do not depend on the slew in the tables (0.103 ns
+and -0.056 ns throughout). The placement strips beside each macro still put a
+strong buffer within a few microns of each such pin.
+
+The macros' LEF has no antenna values, so a net into an SRAM could break the
+antenna rule in the GDS while the router's own check passes. The run-time copy
+gives every input pin a gate area of 0.06 um2, so that antenna repair sees
+these pins. Both copies keep the kit's file names, so that they stand in for
+the originals in the flow.
+
+Layer RC
+========
+
+Placement and global routing estimate wire delay from the per-layer values in
+``flow/tech/layer_rc.tcl``. They come from the kit's nominal extraction rules
+(``rules.openrcx.sky130A.nom.calibre``), which sign-off uses with its minimum
+and maximum siblings for the fast and slow corners. Each rules table gives,
+for an edge spacing s to the neighbour, a coupling capacitance to that
+neighbour Cc(s) and a capacitance to the layers below and above on that side
+Cg(s). A wire with a neighbour at spacing s on each side therefore has
+
+.. math::
+
+   C = 2 \, (C_g(s) + C_c(s))
+
+per um. The estimate takes each layer between full layers below and above
+(the rules' ``OVER n-1 UNDER n+1`` table; li1 over the substrate and met5 over
+met4) and a neighbour two tracks away on each side, s = 2p - w for pitch p and
+width w, which is half of the tracks in use. Resistance is the rules'
+``RESOVER`` value, and vias take the kit LEF's resistance per cut. Both
+readings of the rules were checked by extracting single 200 um wires: a met1
+wire came out at 247.7 ohm (1.238 ohm/um), and the middle one of three met3
+wires at a 1.36 um pitch had 2 x 1.47e-5 pF/um to ground and 5.93e-5 pF/um to
+each neighbour, the table's values at s = 1.06 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20 20 18
+
+   * - layer
+     - p (um)
+     - s (um)
+     - R (kohm/um)
+     - C (pF/um)
+     - C at s = p - w
+   * - li1
+     - 0.46
+     - 0.75
+     - 6.845e-02
+     - 9.68e-05
+     - 1.45e-04
+   * - met1
+     - 0.34
+     - 0.54
+     - 1.238e-03
+     - 1.82e-04
+     - 2.46e-04
+   * - met2
+     - 0.46
+     - 0.78
+     - 1.238e-03
+     - 1.57e-04
+     - 2.03e-04
+   * - met3
+     - 0.68
+     - 1.06
+     - 1.709e-04
+     - 2.16e-04
+     - 2.78e-04
+   * - met4
+     - 0.92
+     - 1.54
+     - 1.709e-04
+     - 1.80e-04
+     - 2.21e-04
+   * - met5
+     - 3.40
+     - 5.20
+     - 1.887e-05
+     - 2.40e-04
+     - 2.81e-04
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - via
+     - R (kohm per cut)
+   * - mcon
+     - 9.30e-03
+   * - via
+     - 4.50e-03
+   * - via2, via3
+     - 3.41e-03
+   * - via4
+     - 3.80e-04
+
+Nets without a route take the mean of met2 and met3 for signals and of met3
+and met4 for clocks. Note that the slow corner is extracted with the maximum
+rules, whose capacitance at the same spacing is 18 to 23% higher than the
+table's and whose resistance is about 35% higher on met1 to met4. The table is
+therefore expected to read wire delay short at the slow corner. The
+correlation against extraction on this block's routing decides the final
+values: over the 1,000 worst setup endpoints, 95% must lie within 8% of the
+extracted arrival and the mean error within 3%. It has not been run yet.
+
+Stage margins
+=============
+
+Each layout stage repairs setup to a margin that covers what its estimate
+does not yet know, and the margin shrinks as the layout firms up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - after
+     - margin
+     - core_clk (ns)
+     - fabric_clk (ns)
+     - test modes (ns)
+   * - placement
+     - 10%
+     - 1.25
+     - 2.00
+     - 5.00
+   * - clock tree
+     - 6%
+     - 0.75
+     - 1.20
+     - 3.00
+   * - global route
+     - 3%
+     - 0.375
+     - 0.60
+     - 1.50
+   * - extraction
+     - 0
+     - 0
+     - 0
+     - 0
+
+After global routing every net has its route, so only the estimate's error
+against extraction is left, and the margin equals the mean error that the
+correlation allows (3%). After the clock tree the routes are still guesses
+from placement, which adds about as much again. At placement the clock is
+still ideal, so the tree's skew and the move from ideal to propagated clocks
+come on top, and 10% also covers the 8% bound that 95% of endpoints must meet.
+
+Repair takes one margin for all clocks, so each stage passes the core clock's
+figure to ``repair_timing -setup_margin`` through ``SETUP_SLACK_MARGIN``,
+because the core clock binds. The stage check then holds the worst setup slack
+of each clock to its own figure. The test modes are not repaired for setup,
+since their 50 ns period is four times the functional one. Once the design is
+extracted the margin is zero and sign-off judges the slack.
+
+Constraints
+===========
+
+Each mode has its own file in ``constraints/``, and the three share the parts
+that do not depend on the mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``ekf_tracker_func.sdc``
+     - core_clk 12.5 ns and fabric_clk 20 ns, ``scan_en`` = 0 and
+       ``scan_mode`` = 0, the port budgets of the spine and the AHB-Lite
+       slave, ``core_rst_n`` as an asynchronous input
+   * - ``ekf_tracker_shift.sdc``
+     - both clocks 50 ns, ``scan_en`` = 1 and ``scan_mode`` = 1, 10 ns on
+       every port
+   * - ``ekf_tracker_capture.sdc``
+     - both clocks 50 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, 10 ns on
+       every port
+   * - ``ekf_tracker_flow.sdc``
+     - the functional file with the test inputs free and ``core_rst_n`` timed
+       as a core input, for the layout flow
+   * - ``ekf_tracker_clocks.sdc``
+     - clocks, 3% setup and 50 ps hold uncertainty, propagated clocks once
+       the tree is built
+   * - ``ekf_tracker_environment.sdc``
+     - ``buf_4`` on every input, 20 fF on every output, 5% derates on cells
+       and nets, 10% on the SRAMs, the design-wide 0.75 ns transition limit
+   * - ``ekf_tracker_crossings.sdc``
+     - the bounds on paths between the clocks
+
+Port delays count from the mean clock arrival at the registers once the clock
+tree is built, through the sign-off helper ``at_mean_arrival``, so the layout
+flow sources its constraints again after clock tree synthesis with
+``::clock_tree_built`` set. In the test modes chains 0 to 6 run on core_clk
+and chain 7 on fabric_clk, and the scan ports are timed against the clock of
+their chain.
+
+No path between core_clk and fabric_clk is timed as a synchronous path.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` at one
+core period (12.5 ns) with its hold check removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - from
+     - to
+   * - ``wr_gray`` of each FIFO
+     - the read side's three-stage synchronizer
+   * - ``rd_gray`` of each FIFO
+     - the write side's three-stage synchronizer
+   * - ``storage`` of each FIFO
+     - read-side registers, qualified by the synchronized write pointer
+   * - ``u_fabric_alive``
+     - ``u_core_ready`` (core reset copy into the fabric domain)
+   * - ``fabric_rst_n`` pin
+     - ``u_fabric_alive`` (fabric reset copy into the core domain), bounded
+       at 22.5 ns from the fabric edge since the pin's own 10 ns budget counts
+       in
+
+The layout flow uses ``ekf_tracker_flow.sdc``, which leaves ``scan_en`` and
+``scan_mode`` free so that scan shift paths get hold repair and the reset
+bypass of the test modes gets removal repair. Sign-off then holds those inputs
+by case analysis in each mode.
