@@ -1,2 +1,0 @@
-# place and route tool
-PNR_EXE ?= $(shell command -v laypnr)
