@@ -11,7 +11,8 @@ export DESIGN_NICKNAME = ekf_tracker
 export PLATFORM = sky130hd
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ekf_tracker.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/ekf_tracker_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth/ekf_tracker.sdc
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tech/layer_rc.tcl
 export NUM_CORES ?= 8
 
 # technology set-up: cell lists, layers and the run-time SRAM views
@@ -42,7 +43,7 @@ export REMOVE_ABC_BUFFERS = 0
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_global.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_fences.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl

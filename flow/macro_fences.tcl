@@ -49,6 +49,14 @@ proc signal_iterms {inst io} {
     return $result
 }
 
+proc is_repeater {inst} {
+    return [regexp {__(clk)?(buf|bufbuf|inv|bufinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_scan_data {iterm} {
+    return [expr {[[$iterm getMTerm] getName] eq "SCD"}]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -68,10 +76,33 @@ proc net_loads {net} {
     return $loads
 }
 
+# functional loads: scan data inputs left out
+proc data_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_scan_data $iterm]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+# driver of a net, looking back through repeaters
+proc source_driver {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_repeater $driver]} {
+            return $driver
+        }
+        set net [[lindex [signal_iterms $driver input] 0] getNet]
+    }
+    return "NULL"
+}
+
 # cells that drive a macro input, back to and including the input register
 proc walk_driver {net macro depth members_name} {
     upvar 1 $members_name members
-    if {$depth > 3 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+    if {$depth > 4 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
         return
     }
     set driver [net_driver $net]
@@ -82,9 +113,11 @@ proc walk_driver {net macro depth members_name} {
         dict set members [$driver getName] $driver
         return
     }
-    foreach load [net_loads $net] {
-        if {$load ne $macro && ![dict exists $members [$load getName]]} {
-            return
+    if {![is_repeater $driver]} {
+        foreach load [data_loads $net] {
+            if {$load ne $macro && ![dict exists $members [$load getName]]} {
+                return
+            }
         }
     }
     dict set members [$driver getName] $driver
@@ -105,7 +138,7 @@ proc walk_loads {net depth members_name} {
         }
         if {[is_register $load]} {
             dict set members [$load getName] $load
-        } elseif {[llength [signal_iterms $load input]] == 1} {
+        } elseif {[is_repeater $load]} {
             dict set members [$load getName] $load
             foreach iterm [signal_iterms $load output] {
                 walk_loads [$iterm getNet] [expr {$depth + 1}] members
@@ -136,11 +169,11 @@ proc fence_members {macro} {
             }
             set feeds_back 0
             foreach input [signal_iterms $driver input] {
-                if {[net_driver [$input getNet]] eq $inst} {
+                if {[source_driver [$input getNet]] eq $inst} {
                     set feeds_back 1
                 }
             }
-            if {$feeds_back && [llength [net_loads [$iterm getNet]]] == 1} {
+            if {$feeds_back && [llength [data_loads [$iterm getNet]]] == 1} {
                 dict set members [$driver getName] $driver
             }
         }
@@ -167,4 +200,148 @@ proc update_fences {} {
     }
     utl::info FLW 911 "$added cells added to the macro fences"
     return $added
+}
+
+# Place the cells that connect straight to a macro pin on free sites next to
+# that pin, just outside the halo, nearest rows first. Legalization leaves
+# them there, so every read net and every input driver stays a few microns
+# long.
+proc snap_to_pins {halo} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gap [expr {round($halo * $dbu)}]
+    set moved 0
+
+    # what each macro pin wants next to it
+    set wanted {}
+    foreach macro [macro_insts] {
+        set region [$block findRegion "fence_[unit_of_macro $macro]"]
+        if {$region eq "NULL"} {
+            continue
+        }
+        set group [lindex [$region getGroups] 0]
+        set frame [$macro getBBox]
+        foreach iterm [concat [signal_iterms $macro input] [signal_iterms $macro output]] {
+            if {[$iterm isInputSignal]} {
+                set cells [list [net_driver [$iterm getNet]]]
+            } else {
+                set cells [net_loads [$iterm getNet]]
+            }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set distances [list [expr {$y - [$frame yMin]}] south [expr {[$frame yMax] - $y}] north \
+                                [expr {$x - [$frame xMin]}] west [expr {[$frame xMax] - $x}] east]
+            set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+            switch $edge {
+                south {set point [list $x [expr {[$frame yMin] - $gap}]]}
+                north {set point [list $x [expr {[$frame yMax] + $gap}]]}
+                west {set point [list [expr {[$frame xMin] - $gap}] $y]}
+                east {set point [list [expr {[$frame xMax] + $gap}] $y]}
+            }
+            foreach cell $cells {
+                if {$cell ne "NULL" && [$cell getGroup] eq $group && ![[$cell getMaster] isBlock]} {
+                    lappend wanted [list $cell $point $region]
+                }
+            }
+        }
+    }
+    set movers [dict create]
+    foreach item $wanted {
+        dict set movers [[lindex $item 0] getName] 1
+    }
+
+    # free sites: rows inside the fences, less every cell that stays
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] $site]
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [dict exists $movers [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    foreach item [lsort -command compare_points $wanted] {
+        lassign $item cell point region
+        lassign $point px py
+        set width [[$cell getMaster] getWidth]
+        set best ""
+        set best_cost ""
+        foreach row $rows {
+            lassign $row ry rx1 rx2 site
+            set height [[$cell getMaster] getHeight]
+            foreach box [$region getBoundaries] {
+                if {$ry < [$box yMin] || $ry + $height > [$box yMax]} {
+                    continue
+                }
+                set low [expr {max($rx1, [$box xMin])}]
+                set high [expr {min($rx2, [$box xMax]) - $width}]
+                if {$high < $low} {
+                    continue
+                }
+                set dy [expr {abs($ry + $height / 2 - $py)}]
+                if {$best_cost ne "" && $dy >= $best_cost} {
+                    continue
+                }
+                set x [free_site $taken $ry $rx1 $site $low $high $width [expr {$px - $width / 2}]]
+                if {$x eq ""} {
+                    continue
+                }
+                set cost [expr {$dy + abs($x + $width / 2 - $px)}]
+                if {$best_cost eq "" || $cost < $best_cost} {
+                    set best [list $x $ry]
+                    set best_cost $cost
+                }
+            }
+        }
+        if {$best ne ""} {
+            lassign $best x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            dict lappend taken $y [list $x [expr {$x + $width}]]
+            incr moved
+        }
+    }
+    utl::info FLW 917 "$moved cells placed next to their macro pins"
+    return $moved
+}
+
+proc compare_points {a b} {
+    set ax [lindex $a 1 0]
+    set bx [lindex $b 1 0]
+    return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
+}
+
+proc free_site {taken y origin site low high width target} {
+    # the site nearest target where width fits between the taken spans of a row
+    set spans {}
+    if {[dict exists $taken $y]} {
+        set spans [dict get $taken $y]
+    }
+    set snap_low [expr {$origin + int(ceil(double($low - $origin) / $site)) * $site}]
+    set start [expr {$origin + int(round(double($target - $origin) / $site)) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+        foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$x < $snap_low || $x > $high} {
+                continue
+            }
+            set free 1
+            foreach span $spans {
+                if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                return $x
+            }
+        }
+    }
+    return ""
 }

@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] macro_fences.tcl]
 update_fences
+snap_to_pins 5.0

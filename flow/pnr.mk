@@ -1,24 +1,26 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
--include $(PNR_ROOT)/tools/pnr.mk
+ifndef OPENROAD_EXE
+include $(PNR_ROOT)/tools/tools.mk
+endif
 
 PNR_CONFIG = $(PNR_ROOT)/flow/config.mk
 PNR_WORK = $(PNR_ROOT)/build/flow
 PNR_RESULTS = $(PNR_WORK)/results/sky130hd/ekf_tracker/base
 PNR_STAMPS = $(PNR_WORK)/stamps
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/ekf_tracker.v
-PNR_SDC ?= $(PNR_ROOT)/constraints/ekf_tracker_func.sdc
+PNR_SDC ?= $(PNR_ROOT)/build/synth/ekf_tracker.sdc
 PNR_TECH ?= $(PNR_ROOT)/build/tech
 PNR_THREADS = 8
 
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PNR_CONFIG) \
-    WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+    WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) \
     SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TECH_DIR=$(PNR_TECH)
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
-    $(wildcard $(PNR_ROOT)/tools/pnr.mk $(PNR_TECH)/tech.mk $(PNR_TECH)/sram/*) \
+    $(wildcard $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk $(PNR_TECH)/*.lib $(PNR_TECH)/*.lef) \
     $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_fences.tcl place_padding.tcl place_repair.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_padding.tcl place_repair.tcl)
 
 # A stage is redone when the hash of its inputs differs from its stamp.
 define pnr_stage
@@ -35,22 +37,32 @@ $(1): $(3)
 	fi
 endef
 
-$(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),))
+# inside the top makefile the netlist and technology set-up come first
+ifdef SYNTH_TOP
+PNR_PREREQUISITES = synth tech
+endif
+
+$(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_PREREQUISITES)))
 $(eval $(call pnr_stage,place,$(PLACE_INPUTS),floorplan))
 
 .PHONY: pnr-run-floorplan pnr-run-place
 pnr-run-floorplan:
-	mkdir -p $(PNR_RESULTS)
+	mkdir -p $(PNR_RESULTS) $(PNR_WORK)/floorplan
 	rm -f $(PNR_RESULTS)/[1-6]_*
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_MAKE) do-1_synth do-floorplan
-	STAGE_DATABASE=$(PNR_RESULTS)/2_floorplan.odb STAGE_OUTPUT=$(PNR_WORK)/floorplan \
-	    $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+	STAGE_DATABASE=$(PNR_RESULTS)/2_floorplan.odb STAGE_OUTPUT=$(PNR_WORK)/floorplan/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
 pnr-run-place:
+	mkdir -p $(PNR_WORK)/place
 	rm -f $(PNR_RESULTS)/[3-6]_*
 	$(PNR_MAKE) do-place
 	$(PNR_MAKE) FLOW_STAGE=place do-3_6_place_repair_timing
-	STAGE_DATABASE=$(PNR_RESULTS)/3_6_place_repair_timing.odb STAGE_OUTPUT=$(PNR_WORK)/place \
-	    $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+	STAGE_DATABASE=$(PNR_RESULTS)/3_6_place_repair_timing.odb STAGE_OUTPUT=$(PNR_WORK)/place/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+
+.PHONY: check-floorplan
+check-floorplan:
+	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan.sh place $(PNR_WORK)/place/ekf_tracker.def

@@ -211,10 +211,10 @@ proc collapse_repeaters {net} {
             }
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv)_[0-9]+$} $cell -> clock kind]} {
+            if {[regexp {__(clk)?(buf|bufbuf|inv|bufinv)_[0-9]+$} $cell -> clock kind]} {
                 lappend repeaters $inst
                 set output [[lindex [signal_iterms $inst output] 0] getNet]
-                lappend queue [list $output [expr {$kind eq "inv" ? 1 - $parity : $parity}]]
+                lappend queue [list $output [expr {$kind in {inv bufinv} ? 1 - $parity : $parity}]]
             } elseif {$parity} {
                 utl::error FLW 943 "[$inst getName] sees an inverted [$net getName]"
             } else {
