@@ -317,6 +317,18 @@ frame, so the last estimate of a frame leaves at most 2 x 30 + 106 = 166
 cycles after them with 4 lanes and 2 x 24 + 94 = 142 with 5, and
 ``frame_done`` 13 cycles later.
 
+Size and timing
+===============
+
+Synthesized alone at the ss, 100 C, 1.60 V corner, with ideal clocks and no
+placement, the engine has about 39,400 cells (6,980 flops) with 4 lanes and
+42,000 cells (7,550 flops) with 5. Of the 4-lane figure, the function unit
+takes 14,200 cells, each lane 2,900, and the value registers with their
+multiplexers and the control the remaining 13,600. The synthesis estimate
+meets 12.5 ns at that corner. Built for speed, the longest stage (two CORDIC
+iterations) would leave 4.7 ns, and a lane's multiply stage 5.7 ns. These
+figures are estimates before placement.
+
 Noise model limits
 ==================
 
