@@ -63,6 +63,9 @@ pnr-run-place:
 	STAGE_DATABASE=$(PNR_RESULTS)/3_6_place_repair_timing.odb STAGE_OUTPUT=$(PNR_WORK)/place/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
+# the placed design against the floorplan targets, then each doctored copy of
+# it against the check
 .PHONY: check-floorplan
 check-floorplan:
 	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan.sh place $(PNR_WORK)/place/ekf_tracker.def
+	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan_cases.sh $(PNR_WORK)/place/ekf_tracker.def

@@ -1,0 +1,2 @@
+# expect: scan_chains
+0,/ SCD )/s/ ( [^()]* SCD )//
