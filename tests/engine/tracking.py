@@ -11,6 +11,7 @@ from model.engine import mode_step, noise_words, state_reals, COVARIANCE_FRAC_BI
 
 FRAMES = 200
 SETTLE = 100
+LIMIT = 2.0
 
 
 def float_step(x, p, z, q, r):
@@ -87,7 +88,9 @@ def main():
                       % (amplitude, omega, gamma, sigma, *fixed, *floating))
                 worst = max(worst, fixed[0] / max(floating[0], 1e-9))
     print("worst phase error ratio fixed/float %.2f" % worst)
+    # the fixed-point filter must track wherever the float filter does
+    return 0 if worst <= LIMIT else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
