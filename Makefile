@@ -1,0 +1,41 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+ENGINE_MULTIPLIERS ?= 4
+export ENGINE_MULTIPLIERS
+
+SIGNOFF_CONFIG := signoff/ekf_tracker.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/pnr.mk
+
+.PHONY: test ci ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+
+# checks on every landing
+test: ci
+
+ci: ci-function ci-flow ci-floorplan ci-equiv ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+ci-flow: place
+
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/place/ekf_tracker.def --out $(SIGNOFF_OUT)/early
+
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv
+
+# quick bench while working
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# generated test cases
+cases:
+	python3 model/gen_cases.py
