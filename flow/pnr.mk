@@ -69,3 +69,12 @@ pnr-run-place:
 check-floorplan:
 	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan.sh place $(PNR_WORK)/place/ekf_tracker.def
 	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan_cases.sh $(PNR_WORK)/place/ekf_tracker.def
+
+# picture of the placed design
+PICTURE_LEFS = $(shell $(PNR_MAKE) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+
+.PHONY: picture
+picture:
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_WORK)/place/ekf_tracker.def \
+	    PICTURE_FILE=$(PNR_WORK)/place/ekf_tracker.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash $(PNR_ROOT)/flow/picture.tcl
