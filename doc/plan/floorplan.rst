@@ -1,0 +1,229 @@
+=========
+Floorplan
+=========
+
+The die is 2810 um by 1405 um, exactly 2:1, with the core rows inset by
+10 um. Bank A of the matrix memories is stacked on the west edge and bank B on
+the east edge. The noise memory and the state memory form a centre column
+100 um east of bank A, and the frame ring sits at the north edge 100 um west
+of bank B. Logic fills the centre below the column and the ring, and the pins
+use the central 1,340 um of the south edge. The scripts find every macro and
+port by name or by connection, so no coordinate is typed for an instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 22 22 20
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - top edge (um)
+     - pins facing
+   * - ``u_mat0``, ``u_mat1``, ``u_mat2``
+     - FN
+     - 10.12, 53.81 / 509.21 / 964.61
+     - 470.35 / 925.75 / 1381.15
+     - east (control), south (data)
+   * - ``u_mat3``, ``u_mat4``, ``u_mat5``
+     - N
+     - 2116.46, same rows
+     - as bank A
+     - west (control), south (data)
+   * - ``u_noise_ram``
+     - N
+     - 793.50, 964.61
+     - 1381.15
+     - west (control), south (data)
+   * - ``u_state_ram``
+     - FS
+     - 793.50, 509.21
+     - 925.75
+     - south (port 1 to the engine), north (port 0), west, east
+   * - ``u_ring_ram``
+     - N
+     - 1536.40, 983.65
+     - 1381.15
+     - west (control), south (data)
+
+Only N, FN, S and FS are used, so that each macro's upright met4 supply ring
+crosses the horizontal met5 straps.
+
+Outline
+=======
+
+The macro arrangement sets the outline. Across the die, two stacks and the
+centre column of 683.1 um each, the ring of 479.78 um, two control strips of
+100 um and a 60 um gap between the column and the ring need 2790 um of core,
+so the die is 2810 um wide. Down each stack, three macros of 416.54 um, two
+channels of 38.86 um, a bottom channel of at least 38 um and a halo and two
+rows for the top macros' port 1 tie cells need 1376 um, which the 1381.76 um
+of rows of a 2:1 die hold. The rows start at 10.12 um and 10.88 um, the first site and row
+boundaries inside the 10 um inset.
+
+The starting utilization target is 44% of the core area that macros and
+their 5 um halos leave. The rows cover 2789.44 um by 1381.76 um (3.854 mm2),
+and the macros with their halos, clipped to the core, take 2.552 mm2, so
+1.302 mm2 is left. At 44% that holds 0.573 mm2 of cells, which is more than
+the architecture estimate of 0.45 mm2. The target therefore acts as a ceiling
+on the synthesized area for this outline. A design that needs less area
+cannot shrink the die, because the macros alone fix both dimensions. The
+floorplan check holds the placed cells under 70% of the free area, which
+leaves room for the clock tree and repair.
+
+Macro placement
+===============
+
+Bank A is flipped (FN) so that the address, clock and chip-select pins of
+each macro, on its original west edge, face the centre. Bank B keeps N for
+the same reason. Both stacks are flush with the core's west and east edges,
+because the rows of a narrow gap beside a macro would get no tap cell.
+
+The router reached the pins of a column of these SRAMs only where each top
+edge lay 0.8 um to 1.5 um above a multiple of 6.9 um, so every top edge is
+placed 1.15 um above one. Stacked macros then need a step of a whole number
+of 6.9 um units, and the smallest step that leaves at least 38 um between
+them is 66 units (455.4 um), a channel of 38.86 um. The top edges lie two
+rows and a halo below the top row, so that each top macro also has rows for
+its port 1 tie cells.
+
+The state memory is placed FS, so its port 1 (the engine's reads and the
+host's reads) faces the engine below it, and port 0 (write-back only) faces
+the channel that it shares with the noise memory.
+
+Channels and fences
+===================
+
+A read net of an SRAM may load its output with at most 27.56 fF. A capture
+flop's data input takes about 2 fF, and met3 wire 0.216 fF/um, so a read net
+may be about 119 um long. With vias and detours this leaves about 100 um,
+which is the limit that the floorplan check applies to each read net.
+
+Every macro has one exclusive fence, made of a strip of rows along each edge
+that has connected pins. A strip spans the edge's pins with 20 um to spare,
+starts at the 5 um halo and is at most 30 um deep, so a cell in it is within
+35 um of its pin's edge. Where two pin edges face each other across a
+channel, the strips share the channel: half each, or all but two rows where
+the other edge holds only tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - gap
+     - width (um)
+     - contents
+   * - between stacked macros
+     - 38.86
+     - halo 5, data strip 23.42, tie rows 5.44, halo 5
+   * - below the lowest macros
+     - 42.93
+     - halo 5, data strip 30, free rows
+   * - noise and state memories
+     - 38.86
+     - halo 5, two data strips of 14.43, halo 5
+   * - control strips beside the stacks
+     - 100
+     - halo 5, two control strips of 30, 30 of free rows
+   * - centre column and ring
+     - 59.80
+     - halo 5, ring control strip 30, free rows, tie rows 5.44, halo 5
+
+A fence holds the cells that drive the macro's inputs back to the input
+register (with its hold multiplexer, the chip-select OR gate and the tie
+cells) and the capture registers with any buffer between them and the
+macro. After global placement, after the first repair and after timing repair,
+new buffers on these nets join the fence, and every cell that connects
+straight to a macro pin is put on the nearest free site beside that pin
+before legalization. The first placement of the host path gave a longest
+read net of 18.8 um.
+
+Soft blockages 50 um long cover the open ends of every channel, where the
+routes out of the channel pass, so that global placement does not fill them.
+
+Pins
+====
+
+The 214 pins follow the spine's order from west to east, each bus least
+significant bit first. They lie on met4 at a pitch of 1340 / 214 = 6.26 um,
+each snapped to the nearest met4 track (0.92 um), starting 735 um from the
+die's west corner, and are 2 um long.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - met1
+     - 0.48
+     - 2.72
+     - cell rails, along every row
+   * - met4
+     - 1.60
+     - 27.14
+     - upright straps over the logic, cut 5 um from every macro
+   * - met5
+     - 1.60
+     - 27.20
+     - horizontal straps over the whole core, macros included, run out to
+       the die's west and east edges
+
+VPWR and VGND alternate within each pitch. Each macro's met4 ring
+(``vccd1``, ``vssd1``) meets every met5 strap of its net that crosses it,
+about 15 of each. Each met5 strap carries a 2 um feed pin at both ends, 100 on VPWR and
+102 on VGND, where the chip's grid continues it.
+
+The drop estimate follows the specification's IR drop section. There are 50
+straps of 1.6 um on each net, 80 um in all, against the 36 um needed for 1%.
+With 66 mA fed from both ends over 2790 um, the met5 drop at the centre is
+0.066 A x 0.0285 ohm/sq x 2790 um / 80 um / 8 = 8.2 mV, or 0.46%. A met1 rail
+between two met4 straps of its net adds well under 1 mV. The full analysis
+is the sign-off drop check, which has not been run yet, so these figures are
+estimates.
+
+Scan
+====
+
+After the floorplan every register is swapped for its scan cell, with the
+test enable on ``scan_en``. After the first global placement the registers
+are stitched by location into eight chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - chains
+     - clock
+     - order
+   * - 0 to 6
+     - ``core_clk``
+     - equal slices from west to east, lengths within one register
+   * - 7
+     - ``fabric_clk``
+     - all fabric registers
+
+Within a slice the chain runs through 60 um bands of rows from south to
+north, each band walked the other way from the last. Chain k starts at
+``scan_in[k]`` and ends at ``scan_out[k]``, each through a buffer at its pin.
+No chain ends on a register of a synchronizer wrapper or on a register whose
+data comes from another clock or from a constant. The test enable gets a tree
+of its own: a root buffer at the pin, a trunk buffer for each 700 um tile (at
+most 16 leaves) and a leaf buffer for each 150 um tile (at most 40 enables).
+Buffers that placement put on ``scan_en`` earlier are taken out first.
+
+Stages
+======
+
+``make floorplan`` and ``make place`` run the flow to the end of placement.
+Each stage is redone only when the hash of its inputs (netlist, constraints,
+technology set-up, settings and scripts) differs from its stamp, and each
+leaves a database and a DEF in ``build/flow/<stage>/``. Placement is
+repaired to a setup margin of 10% of the core period (1.25 ns).
+``make check-floorplan`` holds the placed design to the targets above, and
+then checks that it fails each doctored copy of the DEF in
+``tests/cases/floorplan``.
