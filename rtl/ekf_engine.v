@@ -94,7 +94,8 @@ module ekf_engine #(
     reg  [11:0] held_q;
     reg  [11:0] clear_pending;
 
-    // mode contexts, one per stage of the program
+    // mode contexts, one per stage of the program; an empty queue shifts in zeros
+    // because its head entry is unwritten after reset
     reg [STAGES-1:0]   stage_valid;
     reg [STAGES-1:0]   stage_last;
     reg [STAGES-1:0]   stage_seeded;
@@ -115,11 +116,12 @@ module ekf_engine #(
             noise_base <= 9'd0;
         end else if (boundary) begin
             stage_valid <= {stage_valid[STAGES-2:0], queue_pop};
-            stage_last <= {stage_last[STAGES-2:0], queue_last};
-            stage_seeded <= {stage_seeded[STAGES-2:0], start_seeded};
-            stage_mode <= {stage_mode[4*STAGES-5:0], queue_mode};
-            stage_bank <= {stage_bank[2*STAGES-3:0], queue_bank};
-            noise_base <= bank_144 + {1'b0, queue_mode, 4'd0} - {3'd0, queue_mode, 2'd0};
+            stage_last <= {stage_last[STAGES-2:0], queue_pop & queue_last};
+            stage_seeded <= {stage_seeded[STAGES-2:0], queue_pop & start_seeded};
+            stage_mode <= {stage_mode[4*STAGES-5:0], queue_pop ? queue_mode : 4'd0};
+            stage_bank <= {stage_bank[2*STAGES-3:0], queue_pop ? queue_bank : 2'd0};
+            if (queue_pop)
+                noise_base <= bank_144 + {1'b0, queue_mode, 4'd0} - {3'd0, queue_mode, 2'd0};
         end
     end
 

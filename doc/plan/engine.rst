@@ -369,4 +369,6 @@ replays the log against ``mode_step`` and compares every estimate and every
 state write, the state and noise read addresses, the interval boundary of
 each start, ``modes_held``, the seeded flags in every cycle, ``bank_release``
 and ``frame_done``. Each configuration runs in under a second after a build
-of about 15 seconds.
+of about 12 seconds. With ``--four-state`` the same stimulus also runs in
+Icarus Verilog, and its log must equal the two-state log, with no control
+output unknown in any cycle after reset.

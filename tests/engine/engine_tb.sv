@@ -156,6 +156,10 @@ module engine_tb;
             $fwrite(log, "H %0d %0h\n", cycle, modes_held);
         if (seeded != seeded_seen)
             $fwrite(log, "S %0d %0h\n", cycle, seeded);
+        if (rst_n && ^{state_rd_en, state_rd_addr, noise_en, noise_addr, state_wr_en, state_wr_addr,
+                       est_in_valid, est_in_mode, est_in_last, modes_held, seeded, bank_release,
+                       bank_release_id, frame_done} === 1'bx)
+            $fwrite(log, "X %0d\n", cycle);
         held_seen = modes_held;
         seeded_seen = seeded;
     end

@@ -148,6 +148,7 @@ class Checker:
         self.failed = 0
         self.notes = []
         self.log = {}
+        self.lines = list(log_lines)
         self.coverage = {key: 0 for key in (
             "seeded start", "unseeded start", "interrupted by reset", "clear while held",
             "clear at write-back end", "clear at start", "saturated result", "reciprocal of zero or less",
@@ -340,11 +341,27 @@ def build(lanes, cycles, folder):
     return os.path.join(objects, "engine_tb")
 
 
+def four_state(lanes, cycles, folder):
+    """The same run in Icarus Verilog; returns its log."""
+    binary = os.path.join(folder, "engine_tb.vvp")
+    command = ["iverilog", "-g2012", "-o", binary, "-I", os.path.join(ROOT, "rtl"),
+               "-P", "engine_tb.ENGINE_MULTIPLIERS=%d" % lanes, "-P", "engine_tb.CYCLES=%d" % cycles,
+               os.path.join(ROOT, "tests", "engine", "engine_tb.sv"),
+               os.path.join(ROOT, "tests", "engine", "clock_gate_cell.v")]
+    command += [os.path.join(ROOT, "rtl", name) for name in RTL]
+    subprocess.run(command, check=True)
+    subprocess.run(["vvp", "-n", binary], cwd=folder, check=True, stdout=subprocess.DEVNULL)
+    with open(os.path.join(folder, "engine.log")) as handle:
+        return handle.read().splitlines()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="*", default=[4, 5])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "eng", "bench"))
+    parser.add_argument("--four-state", action="store_true",
+                        help="also run Icarus Verilog and require the same log, with no unknown control output")
     args = parser.parse_args()
     passed = failed = 0
     for lanes in args.lanes:
@@ -370,6 +387,14 @@ def main():
         with open(os.path.join(folder, "engine.log")) as handle:
             checker = Checker(scenario, handle.read().splitlines(), lanes)
         checker.run()
+        if args.four_state:
+            lines = four_state(lanes, scenario.cycles, folder)
+            with open(os.path.join(folder, "engine.log"), "w") as handle:
+                handle.write("\n".join(checker.lines) + "\n")
+            unknown = [line for line in lines if line.startswith("X ")]
+            checker.check(not unknown, "%d cycles with an unknown control output, first %s"
+                          % (len(unknown), unknown[:1]))
+            checker.check(lines == checker.lines, "the four-state log differs from the two-state log")
         print("lanes %d: %d modes, %d cycles in %.1f s, %d checks passed, %d failed"
               % (lanes, len(scenario.measurements), scenario.cycles, seconds, checker.passed, checker.failed))
         if checker.latencies:
