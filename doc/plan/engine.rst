@@ -309,6 +309,9 @@ A clear of a held mode is kept and applied when its write-back ends, also
 when it arrives in the last write-back cycle. ``bank_release`` pulses in the
 cycle after the last noise read of a mode with ``meas_last``, and
 ``frame_done`` in the cycle after the last write-back of such a mode.
+Measurements arrive in mode order, so a mode starts again at least 12
+intervals (360 or 288 cycles) after its previous start, long after its
+write-back, and its state reads always see the written-back words.
 
 From a measurement to its estimate, the latency is the wait for a boundary
 (1 to an interval) and the queue ahead of it, plus 106 cycles (94 with 5
