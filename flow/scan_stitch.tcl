@@ -86,11 +86,12 @@ foreach inst [$block getInsts] {
 }
 
 proc serpentine {insts band_height} {
-    # bands of rows from south to north, each walked the other way from the last
+    # bands of rows from north to south, each walked the other way from the
+    # last, so that a chain ends near the scan pins
     set keyed {}
     foreach inst $insts {
         lassign [location $inst] x y
-        set band [expr {int($y / $band_height)}]
+        set band [expr {-int($y / $band_height)}]
         set key [expr {$band % 2 ? -$x : $x}]
         lappend keyed [list $band $key $inst]
     }

@@ -1,0 +1,24 @@
+foreach lib $::env(REPORT_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(REPORT_DB)
+read_sdc $::env(REPORT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+set line [format "%s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
+    $::env(REPORT_MODE) $::env(REPORT_CORNER) \
+    [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] [expr {$hold_tns * 1e9}]]
+puts $line
+set channel [open $::env(REPORT_OUT).txt w]
+puts $channel $line
+close $channel
+
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+    -format json > $::env(REPORT_OUT).json
+report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} -digits 3 \
+    > $::env(REPORT_OUT).paths
