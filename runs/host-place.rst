@@ -54,4 +54,4 @@ north to south and end near the pins.
 Both runs are placements with estimated wires and ideal clocks. Hold at this
 stage says little, and the clock tree, routing and sign-off have not been
 run. Repair warned that neighbours could disturb ``scan_mode`` on its way to
-set and reset pins (RSZ-9971); that net has no buffer tree of its own yet.
+set and reset pins; that net has no buffer tree of its own yet.
