@@ -4,7 +4,7 @@ include $(PNR_ROOT)/tools/tools.mk
 endif
 
 PNR_CONFIG = $(PNR_ROOT)/flow/config.mk
-PNR_WORK = $(PNR_ROOT)/build/flow
+PNR_WORK ?= $(PNR_ROOT)/build/flow
 PNR_RESULTS = $(PNR_WORK)/results/sky130hd/ekf_tracker/base
 PNR_STAMPS = $(PNR_WORK)/stamps
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/ekf_tracker.v
@@ -100,3 +100,17 @@ place-timing:
 	done
 	cat $(PNR_WORK)/place/timing/*.txt
 	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/place/timing/func_slow.json 50
+
+# The placed design with the functional constraints: a constraint gap, an
+# illegal placement or a broken supply fails, as does any SDC object that
+# matches nothing.
+.PHONY: check-place
+check-place:
+	CHECK_LIBS="$(REPORT_SLOW_LIBS)" CHECK_DB=$(PNR_WORK)/place/ekf_tracker.odb \
+	    CHECK_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/place_checks.tcl \
+	    > $(PNR_WORK)/place/checks.log 2>&1; status=$$?; \
+	grep -A40 -E '^Warning|ERROR|not found' $(PNR_WORK)/place/checks.log | grep -v '^read ' | head -60; \
+	if [ $$status -ne 0 ] || grep -qE '^Warning|ERROR|not found' $(PNR_WORK)/place/checks.log; then \
+	    echo "check-place: failed"; exit 1; fi; \
+	echo "check-place: constraints, placement and supplies clean"
