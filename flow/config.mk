@@ -49,6 +49,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# clock tree: timing repair runs in the hook, after the constraints are read
+# again with the tree built
+export PROJECT_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) -max_skew 0.25
+export PRE_CTS_TCL = $(FLOW_DIR)/place_padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
 # setup margin by stage, from the wire estimate correlation
 FLOW_STAGE ?= floorplan
 STAGE_MARGIN_floorplan = 0

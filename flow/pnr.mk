@@ -22,6 +22,8 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_padding.tcl place_repair.tcl)
 
+CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) $(PNR_ROOT)/flow/cts_repair.tcl
+
 # A stage is redone when the hash of its inputs differs from its stamp.
 define pnr_stage
 .PHONY: $(1)
@@ -44,8 +46,9 @@ endif
 
 $(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_PREREQUISITES)))
 $(eval $(call pnr_stage,place,$(PLACE_INPUTS),floorplan))
+$(eval $(call pnr_stage,cts,$(CTS_INPUTS),place))
 
-.PHONY: pnr-run-floorplan pnr-run-place
+.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts
 pnr-run-floorplan:
 	mkdir -p $(PNR_RESULTS) $(PNR_WORK)/floorplan
 	rm -f $(PNR_RESULTS)/[1-6]_*
@@ -60,7 +63,15 @@ pnr-run-place:
 	rm -f $(PNR_RESULTS)/[3-6]_*
 	$(PNR_MAKE) do-place
 	$(PNR_MAKE) FLOW_STAGE=place do-3_6_place_repair_timing
-	STAGE_DATABASE=$(PNR_RESULTS)/3_6_place_repair_timing.odb STAGE_OUTPUT=$(PNR_WORK)/place/ekf_tracker \
+	cp $(PNR_RESULTS)/3_6_place_repair_timing.odb $(PNR_RESULTS)/3_place.odb
+	STAGE_DATABASE=$(PNR_RESULTS)/3_place.odb STAGE_OUTPUT=$(PNR_WORK)/place/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+
+pnr-run-cts:
+	mkdir -p $(PNR_WORK)/cts
+	rm -f $(PNR_RESULTS)/4_*
+	$(PNR_MAKE) FLOW_STAGE=cts do-cts
+	STAGE_DATABASE=$(PNR_RESULTS)/4_cts.odb STAGE_OUTPUT=$(PNR_WORK)/cts/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
 # the placed design against the floorplan targets, then each doctored copy of
