@@ -14,7 +14,7 @@ rtl="$root/rtl/ekf_tracker.v $root/rtl/ahb_slave.v $root/rtl/cdc_fifo.v $root/rt
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models="$root/tb/sram_models.v $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 
-benches=${BENCHES:-"tb_host_top"}
+benches=${BENCHES:-"tb_host_top tb_mem_host"}
 status=0
 
 for bench in $benches; do
