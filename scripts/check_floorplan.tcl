@@ -632,5 +632,49 @@ check scan_enable_tree {
         "$sinks of $enables test enables through $buffers buffers, $depth_max levels, widest fanout $widest, other loads [llength $others]"
 }
 
+# units near their pins and memories: engine and output unit centre west,
+# projection and probe input centre east, slave and configuration at the east
+# end of the pin row
+check unit_placement {
+    lassign [box_um [$block getDieArea]] dx1 dy1 dx2 dy2
+    set middle [expr {($dx1 + $dx2) / 2.0}]
+    set rules {
+        u_engine west any
+        u_est_out west any
+        u_proj_array east any
+        u_probe_in east any
+        u_ahb_slave east south
+        u_cfg_regs east south
+    }
+    set sums [dict create]
+    foreach cell $cells {
+        set unit [lindex [split [$cell getName] /] 0]
+        lassign [box_um [$cell getBBox]] x1 y1 x2 y2
+        dict lappend sums $unit [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    }
+    set problems {}
+    set found {}
+    foreach {unit side row} $rules {
+        if {![dict exists $sums $unit]} {
+            continue
+        }
+        set points [dict get $sums $unit]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        lappend found [format "%s (%.0f, %.0f)" $unit $x $y]
+        if {($side eq "west") != ($x < $middle)} {
+            lappend problems "$unit not in the $side half"
+        }
+        if {$row eq "south" && $y > ($dy1 + $dy2) / 2.0} {
+            lappend problems "$unit not in the south half, by the pin row"
+        }
+    }
+    if {[llength $found] == 0} {
+        error "none of the datapath and host units found"
+    }
+    result [expr {[llength $problems] == 0}] unit_placement \
+        "centroids [join $found {, }]: [expr {[llength $problems] ? [join $problems {; }] : {as planned}}]"
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
