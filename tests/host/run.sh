@@ -14,16 +14,20 @@ rtl="$root/rtl/ekf_tracker.v $root/rtl/ahb_slave.v $root/rtl/cdc_fifo.v $root/rt
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models="$root/tb/sram_models.v $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 
-benches=${BENCHES:-"tb_host_top tb_mem_host"}
+benches=${BENCHES:-"tb_host_top tb_mem_host tb_cdc_fifo"}
 status=0
 
 for bench in $benches; do
     build="$out/$bench"
+    sources="$rtl"
+    if [ "$bench" = tb_cdc_fifo ]; then
+        sources="${rtl/$root\/rtl\/sync_2ff.v/$root/tests/host/sync_2ff_jitter.sv}"
+    fi
     rm -rf "$build"
     verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
         --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= \
         --top-module "$bench" --Mdir "$build" -o "$bench" \
-        "$root/tests/host/$bench.sv" $rtl $models > "$build.build.log" 2>&1 || {
+        "$root/tests/host/$bench.sv" $sources $models > "$build.build.log" 2>&1 || {
         echo "$bench: build failed, see $build.build.log"
         status=1
         continue
