@@ -57,37 +57,36 @@ module ekf_tracker #(
     );
 
     // datapath requests and events
-    wire [5:0]   dp_mat_en = 6'd0;
-    wire [53:0]  dp_mat_addr = 54'd0;
-    wire         dp_state_en = 1'b0;
-    wire         dp_state_we = 1'b0;
-    wire [8:0]   dp_state_addr = 9'd0;
-    wire [31:0]  dp_state_wdata = 32'd0;
-    wire         dp_state_en1 = 1'b0;
-    wire [8:0]   dp_state_addr1 = 9'd0;
-    wire         dp_noise_en = 1'b0;
-    wire [8:0]   dp_noise_addr = 9'd0;
-    wire         dp_ring_en = 1'b0;
-    wire         dp_ring_we = 1'b0;
-    wire [7:0]   dp_ring_addr = 8'd0;
-    wire [31:0]  dp_ring_wdata = 32'd0;
+    wire [5:0]   dp_mat_en;
+    wire [53:0]  dp_mat_addr;
+    wire         dp_state_en;
+    wire [8:0]   dp_state_addr;
+    wire [31:0]  dp_state_wdata;
+    wire         dp_state_en1;
+    wire [8:0]   dp_state_addr1;
+    wire         dp_noise_en;
+    wire [8:0]   dp_noise_addr;
+    wire         dp_ring_en;
+    wire         dp_ring_we;
+    wire [7:0]   dp_ring_addr;
+    wire [31:0]  dp_ring_wdata;
 
-    wire         frame_start = 1'b0;
-    wire [1:0]   frame_geom = 2'd0;
-    wire [1:0]   frame_bank = 2'd0;
-    wire         frame_discard = 1'b0;
-    wire [1:0]   discard_geom = 2'd0;
-    wire [1:0]   discard_bank = 2'd0;
-    wire         frame_accepted = 1'b0;
-    wire         geom_release = 1'b0;
-    wire [1:0]   release_geom = 2'd0;
-    wire         bank_release = 1'b0;
-    wire [1:0]   release_bank = 2'd0;
-    wire         frame_done = 1'b0;
-    wire         est_drop = 1'b0;
-    wire         est_frame_done = 1'b0;
-    wire [11:0]  seeded = 12'd0;
-    wire [11:0]  modes_held = 12'd0;
+    wire         frame_start;
+    wire [1:0]   frame_geom;
+    wire [1:0]   frame_bank;
+    wire         frame_discard;
+    wire [1:0]   discard_geom;
+    wire [1:0]   discard_bank;
+    wire         frame_accepted;
+    wire         geom_release;
+    wire [1:0]   release_geom;
+    wire         bank_release;
+    wire [1:0]   release_bank;
+    wire         frame_done;
+    wire         est_drop;
+    wire         est_frame_done;
+    wire [11:0]  seeded;
+    wire [11:0]  modes_held;
 
     wire         cfg_enable;
     wire [1:0]   cfg_geom_sel;
@@ -260,7 +259,7 @@ module ekf_tracker #(
         .dp_mat_en      (dp_mat_en),
         .dp_mat_addr    (dp_mat_addr),
         .dp_state_en    (dp_state_en),
-        .dp_state_we    (dp_state_we),
+        .dp_state_we    (dp_state_en),
         .dp_state_addr  (dp_state_addr),
         .dp_state_wdata (dp_state_wdata),
         .dp_state_en1   (dp_state_en1),
@@ -293,6 +292,157 @@ module ekf_tracker #(
         .ring_addr      (ring_addr),
         .ring_wdata     (ring_wdata),
         .ring_rdata     (ring_rdata)
+    );
+
+    // probe input and projection
+    wire         frame_ready;
+    wire [2:0]   ready_slot;
+    wire [1:0]   ready_geom;
+    wire [1:0]   ready_bank;
+    wire         frame_take;
+    wire         proj_busy;
+    wire [8:0]   proj_cycles_left;
+    wire         slot_free;
+    wire [2:0]   free_slot;
+    wire         proj_ring_en;
+    wire [7:0]   proj_ring_addr;
+
+    wire         meas_valid;
+    wire [3:0]   meas_mode;
+    wire [23:0]  meas_i;
+    wire [23:0]  meas_q;
+    wire [1:0]   meas_bank;
+    wire         meas_last;
+
+    probe_in u_probe_in (
+        .clk              (core_clk),
+        .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
+        .probe_valid      (probe_valid),
+        .probe_ready      (probe_ready),
+        .probe_last       (probe_last),
+        .probe_data       (probe_data),
+        .cfg_enable       (cfg_enable),
+        .cfg_geom_sel     (cfg_geom_sel),
+        .cfg_bank_sel     (cfg_bank_sel),
+        .frame_start      (frame_start),
+        .frame_geom       (frame_geom),
+        .frame_bank       (frame_bank),
+        .frame_discard    (frame_discard),
+        .discard_geom     (discard_geom),
+        .discard_bank     (discard_bank),
+        .frame_accepted   (frame_accepted),
+        .frame_ready      (frame_ready),
+        .ready_slot       (ready_slot),
+        .ready_geom       (ready_geom),
+        .ready_bank       (ready_bank),
+        .frame_take       (frame_take),
+        .proj_busy        (proj_busy),
+        .proj_cycles_left (proj_cycles_left),
+        .slot_free        (slot_free),
+        .free_slot        (free_slot),
+        .proj_ring_en     (proj_ring_en),
+        .proj_ring_addr   (proj_ring_addr),
+        .dp_ring_en       (dp_ring_en),
+        .dp_ring_we       (dp_ring_we),
+        .dp_ring_addr     (dp_ring_addr),
+        .dp_ring_wdata    (dp_ring_wdata)
+    );
+
+    proj_array u_proj_array (
+        .clk              (core_clk),
+        .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
+        .frame_ready      (frame_ready),
+        .ready_slot       (ready_slot),
+        .ready_geom       (ready_geom),
+        .ready_bank       (ready_bank),
+        .frame_take       (frame_take),
+        .proj_busy        (proj_busy),
+        .proj_cycles_left (proj_cycles_left),
+        .slot_free        (slot_free),
+        .free_slot        (free_slot),
+        .geom_release     (geom_release),
+        .release_geom     (release_geom),
+        .proj_ring_en     (proj_ring_en),
+        .proj_ring_addr   (proj_ring_addr),
+        .ring_rdata       (ring_rdata),
+        .dp_mat_en        (dp_mat_en),
+        .dp_mat_addr      (dp_mat_addr),
+        .mat0_rdata       (mat_rdata[31:0]),
+        .mat1_rdata       (mat_rdata[63:32]),
+        .mat2_rdata       (mat_rdata[95:64]),
+        .mat3_rdata       (mat_rdata[127:96]),
+        .mat4_rdata       (mat_rdata[159:128]),
+        .mat5_rdata       (mat_rdata[191:160]),
+        .meas_valid       (meas_valid),
+        .meas_mode        (meas_mode),
+        .meas_i           (meas_i),
+        .meas_q           (meas_q),
+        .meas_bank        (meas_bank),
+        .meas_last        (meas_last)
+    );
+
+    // engine and output unit
+    wire         est_in_valid;
+    wire [3:0]   est_in_mode;
+    wire [23:0]  est_in_xi;
+    wire [23:0]  est_in_xq;
+    wire [23:0]  est_in_omega;
+    wire [23:0]  est_in_gamma;
+
+    ekf_engine #(
+        .ENGINE_MULTIPLIERS (ENGINE_MULTIPLIERS)
+    ) u_engine (
+        .clk             (core_clk),
+        .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
+        .meas_valid      (meas_valid),
+        .meas_mode       (meas_mode),
+        .meas_i          (meas_i),
+        .meas_q          (meas_q),
+        .meas_bank       (meas_bank),
+        .meas_last       (meas_last),
+        .noise_en        (dp_noise_en),
+        .noise_addr      (dp_noise_addr),
+        .noise_rdata     (noise_rdata),
+        .state_rd_en     (dp_state_en1),
+        .state_rd_addr   (dp_state_addr1),
+        .state_rdata     (state_rdata1),
+        .state_wr_en     (dp_state_en),
+        .state_wr_addr   (dp_state_addr),
+        .state_wr_data   (dp_state_wdata),
+        .seed_clear      (seed_clear),
+        .seeded          (seeded),
+        .modes_held      (modes_held),
+        .bank_release    (bank_release),
+        .bank_release_id (release_bank),
+        .frame_done      (frame_done),
+        .est_in_valid    (est_in_valid),
+        .est_in_mode     (est_in_mode),
+        .est_in_xi       (est_in_xi),
+        .est_in_xq       (est_in_xq),
+        .est_in_omega    (est_in_omega),
+        .est_in_gamma    (est_in_gamma),
+        .est_in_last     ()
+    );
+
+    est_out u_est_out (
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
+        .est_in_valid   (est_in_valid),
+        .est_in_mode    (est_in_mode),
+        .est_in_xi      (est_in_xi),
+        .est_in_xq      (est_in_xq),
+        .est_in_omega   (est_in_omega),
+        .est_in_gamma   (est_in_gamma),
+        .est_valid      (est_valid),
+        .est_ready      (est_ready),
+        .est_last       (est_last),
+        .est_data       (est_data),
+        .est_drop       (est_drop),
+        .est_frame_done (est_frame_done)
     );
 
     // matrix memories
@@ -416,11 +566,7 @@ module ekf_tracker #(
         .rdata1    ()
     );
 
-    // outputs until the datapath is in place
-    assign est_valid = 1'b0;
-    assign est_last = 1'b0;
-    assign est_data = 64'd0;
-    assign probe_ready = 1'b0;
+    // scan chains are stitched in the layout
     assign scan_out = 8'd0;
 
 endmodule

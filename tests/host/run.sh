@@ -8,9 +8,7 @@ seed=${SEED:-1}
 threads=${THREADS:-4}
 mkdir -p "$out"
 
-rtl="$root/rtl/ekf_tracker.v $root/rtl/ahb_slave.v $root/rtl/cdc_fifo.v $root/rtl/cfg_regs.v
-     $root/rtl/mem_host.v $root/rtl/sram_512x32.v $root/rtl/sram_256x32.v $root/rtl/clock_gate.v
-     $root/rtl/sync_2ff.v $root/rtl/reset_sync.v"
+rtl=$(ls "$root"/rtl/*.v)
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models="$root/tb/sram_models.v $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 
@@ -21,12 +19,12 @@ for bench in $benches; do
     build="$out/$bench"
     sources="$rtl"
     if [ "$bench" = tb_cdc_fifo ]; then
-        sources="${rtl/$root\/rtl\/sync_2ff.v/$root/tests/host/sync_2ff_jitter.sv}"
+        sources="$(echo "$rtl" | grep -v '/sync_2ff.v$') $root/tests/host/sync_2ff_jitter.sv"
     fi
     rm -rf "$build"
     verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
         --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= \
-        --top-module "$bench" --Mdir "$build" -o "$bench" \
+        -I"$root/rtl" --top-module "$bench" --Mdir "$build" -o "$bench" \
         "$root/tests/host/$bench.sv" $sources $models > "$build.build.log" 2>&1 || {
         echo "$bench: build failed, see $build.build.log"
         status=1
