@@ -118,7 +118,8 @@ and each is covered by a testbench run or a flow run.
        800-cycle latency for many frames.
      - high
      - The latency guard holds a frame's last beat until no other frame waits
-       and the projection has at most 256 cycles left.
+       and the projection has at most 192 cycles left, which bounds the
+       latency at 771 cycles with 4 lanes.
      - stall, workload
    * - L3
      - A fabric reset alone clears the core's FIFO halves asynchronously at

@@ -171,7 +171,7 @@ Latency guard
 
 Beat 31 of a frame is taken only in a cycle in which no other complete frame
 waits for the projection and the projection is either idle or working on the
-previous frame with at most 256 cycles of it left. The guard applies to the
+previous frame with at most 192 cycles of it left. The guard applies to the
 32nd beat of every frame, with or without ``probe_last``. With it, every
 accepted frame's last estimate beat follows its beat 31 within 800 core cycles
 while ``est_ready`` is high (Tracker specification, section Latency and the

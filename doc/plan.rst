@@ -49,7 +49,7 @@ synchronizers are used only through the wrappers.
    * - engine
      - ``ekf_engine``, ``ENGINE_MULTIPLIERS`` x ``engine_mul``
      - rotation, covariance propagation, innovation, gain and update per mode
-       on 24 x 24 multipliers with a 48-bit accumulate-and-round
+       on 24 x 24 multipliers with one accumulate-and-round a result
    * - shared function unit
      - ``func_unit``
      - reciprocal of the innovation determinant, sine and cosine of the
@@ -132,31 +132,59 @@ Propagation does not depend on the new measurement and can run ahead. The
 engine starts a mode's program only on an interval boundary, so the
 modulo-scheduled programs of consecutive modes never compete for a
 multiplier. The projection finishes modes in pairs every 64 cycles, and the
-engine takes each pair as it arrives. The schedule is in the engine section.
+engine takes each pair as it arrives. The schedule is given in Engine
+(``ekf_engine``), section Schedule.
 
 Latency and the latency guard
 -----------------------------
 
 The latency is counted from the handshake of a frame's beat 31 to that of its
-last estimate beat, with ``est_ready`` high. The limit is 800 cycles. When
-the projection is idle, the frame starts at once and the latency is about 500
-cycles: 384 for the projection and about 116 for the engine's last two modes,
-the output unit and the hand-offs between units.
+last estimate beat, with ``est_ready`` high. The limit is 800 cycles. A frame
+that finds the projection idle takes:
 
-If the input were only throttled by the ring, a source that had been held
-back could fill the ring, and frames would then wait for up to seven
-projections. The guard bounds that wait instead. Beat 31 is taken only when
-no other complete frame waits and the projection is idle or has at most 256
-cycles of the previous frame left. The frame then waits at most 256 cycles
-and its latency is at most 500 + 256 = 756 cycles, 44 below the limit. 256 is
-the largest power of two below the 300 cycles between the unguarded latency
-and the limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
-The guard costs no throughput. A frame whose beat 31 is held is complete
-apart from that beat, and it starts the moment the projection finishes the
-previous one, so with probes offered as fast as they are taken the
-projection runs without a gap and frames are accepted every 384 cycles. With
-at most one frame waiting, the ring never throttles the input.
+   * - step
+     - 4 lanes
+     - 5 lanes
+   * - hand-over, projection and MAC pipeline, to the last measurement
+     - 392
+     - 392
+   * - wait for an interval boundary, mode 10's interval and mode 11's
+       program, to its estimate
+     - up to 166
+     - up to 142
+   * - output unit
+     - 21
+     - 21
+   * - latency with the projection idle
+     - up to 579
+     - up to 555
+
+If the input were throttled only by the ring, a source that had been held
+back could fill it, and frames would then wait for up to seven projections.
+The guard bounds that wait instead. Beat 31 is taken only when no other
+complete frame waits and the projection is idle or has at most G cycles of
+the previous frame left. A held frame then starts at most G cycles after its
+beat 31, and its latency is at most G + 579. The limit therefore needs G of
+at most 221 with 4 lanes (245 with 5). G is 192, half of a frame's
+projection, which gives at most 771 cycles with 4 lanes and 747 with 5.
+
+The value of 256 that was first planned rested on a latency of about 500
+cycles with the projection idle. Against the engine's schedule it would allow
+up to 835 cycles with 4 lanes and 811 with 5. With probes offered as fast as
+they are taken every frame is held for nearly the full G, so those figures
+would be reached in sustained operation.
+
+The guard costs no throughput. A held frame is complete apart from beat 31,
+and its beats leave the write buffer within about 32 cycles, long before the
+projection finishes the previous frame. The frame starts the moment the
+projection is free, so with probes offered as fast as they are taken the
+projection runs without a gap and frames are accepted every 384 cycles.
+Frames offered one every 400 cycles find the projection idle and are never
+held. With at most one frame waiting, the ring never throttles the input.
 
 The filter never waits on ``est_ready``. A receiver that stops taking
 estimates loses whole frames under the drop rule, and the frames behind them
@@ -191,9 +219,12 @@ contract between the model, the RTL and the testbench. The main widths:
    * - engine operands and results
      - 24
      - signed
-   * - engine accumulator
+   * - engine product
      - 48
-     - exact sum of 24 x 24 products and an optional added term, shifted
+     - exact 24 x 24 product
+   * - engine accumulator
+     - 53
+     - exact sum of up to four products and an optional added term, shifted
        with round half up and saturated to 24 bits
    * - estimate fields
      - 16
@@ -202,8 +233,8 @@ contract between the model, the RTL and the testbench. The main widths:
 Every engine result comes from exactly one accumulate-and-round. The
 multipliers have at most two pipeline stages, and the accumulate, round and
 saturate close in one cycle. The formats and shifts of each operation are
-given in the engine section, and those of the projection and the output unit
-in the datapath section.
+given in Engine (``ekf_engine``), and those of the projection and the output
+unit in Probe input, projection and output.
 
 Memories
 ========
@@ -343,9 +374,10 @@ each period and hold uncertainty 50 ps in every mode.
 Floorplan and power
 ===================
 
-The die is exactly 2:1, about 2810 um by 1405 um, with the core inset by
-10 um. Its size follows from a starting utilization of 44% of the core area
-left by macros and halos, and is fixed at RTL freeze. Bank A (``u_mat0`` to
+The die is exactly 2:1, 2810 um by 1405 um, with the core inset by
+10 um. The macro arrangement sets both dimensions, and the starting
+utilization of 44% of the core area left by macros and halos then bounds the
+cell area. The outline is fixed at RTL freeze. Bank A (``u_mat0`` to
 ``u_mat2``, flipped FN) is stacked on the west edge and bank B (``u_mat3`` to
 ``u_mat5``, N) on the east edge, so that the two banks feed the projection
 from either side. The noise memory (N) and the state memory (FS, its read
@@ -356,8 +388,8 @@ their upright met4 rings cross the horizontal met5 straps. Each macro's pin
 edges face rows that are fenced for its own input and capture flops. The
 engine and output unit lie in the centre west, the projection and probe
 input in the centre east, and the slave and configuration at the east end of
-the pin row. The derivation of the outline and the placement is in the
-floorplan section.
+the pin row. The derivation of the outline and the placement is in
+Floorplan.
 
 The supplies are VPWR and VGND. met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core. The
@@ -404,11 +436,11 @@ derate on every delay. At placement a stage must also keep the 10% margin:
    * - logic and wire in one stage
      - 9.22
 
-The engine's 48-bit accumulate, round and saturate, the projection's MAC
+The engine's accumulate, round and saturate, the projection's MAC
 and the output unit's CORDIC steps are sized to this budget. The margin falls
 to 6% after the clock tree, 3% after global routing and zero after
 extraction, as the correlation of the layer RC estimate with extraction
-allows (technology and flow section).
+allows (Technology and flow).
 
 SRAM read path
 --------------
@@ -456,6 +488,14 @@ for straps of total width W. Keeping this part within 1% (18 mV) needs W of at
 least 0.066 A x 0.0285 x 2790 / (8 x 0.018 V) = 36 um over the core height.
 The other 2% is left to the met4 straps, the vias and the met1 rails within
 one strap pitch. The strap widths and pitches chosen, and the analysed drop,
-are in the floorplan section. The block's 3% counts from its west and east
-edges, and the chip's grid must keep its own drop up to those edges within its
-own share.
+are in Floorplan, section Power grid. The block's 3% counts from its west and
+east edges, and the chip's grid must keep its own drop up to those edges
+within its own share.
+
+.. include:: plan/engine.rst
+
+.. include:: plan/datapath.rst
+
+.. include:: plan/floorplan.rst
+
+.. include:: plan/technology.rst
