@@ -437,10 +437,8 @@ derate on every delay. At placement a stage must also keep the 10% margin:
      - 9.22
 
 The engine's accumulate, round and saturate, the projection's MAC
-and the output unit's CORDIC steps are sized to this budget. The margin falls
-to 6% after the clock tree, 3% after global routing and zero after
-extraction, as the correlation of the layer RC estimate with extraction
-allows (Technology and flow).
+and the output unit's CORDIC steps are sized to this budget. The margin
+shrinks at the later stages (Technology and flow, section Stage margins).
 
 SRAM read path
 --------------
