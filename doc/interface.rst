@@ -153,7 +153,8 @@ is completed.
 
 ``probe_ready`` is low only in these cases:
 
-- while the core domain is in reset (`Resets`_),
+- while the core domain is in reset and in the first cycle after it
+  (`Resets`_),
 - between frames while ENABLE is 0,
 - at the first beat of a frame while its ring slot, the next in turn, is
   still in use,
@@ -162,9 +163,10 @@ is completed.
 
 The ring takes one write in every cycle that the projection does not read it,
 and the projection reads it every other cycle. Beats wait in the write buffer
-for a free cycle, so it fills only when beats arrive back to back for more
-than one frame while the projection runs. This never lowers the frame rate,
-because the projection sets it.
+for a free cycle. It can fill for a few cycles when beats arrive back to back
+across a frame boundary while the projection runs, or through a run of
+framing errors. This never lowers the frame rate, because the projection sets
+it.
 
 Latency guard
 -------------
