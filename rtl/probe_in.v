@@ -39,7 +39,7 @@ module probe_in #(
     output     [31:0] dp_ring_wdata
 );
 
-    localparam GUARD_CYCLES = 9'd256;
+    localparam GUARD_CYCLES = 9'd192;
 
     reg        active;
     reg [4:0]  beat;

@@ -83,12 +83,12 @@ Latency guard
 -------------
 
 Beat 31 is taken only when no complete frame waits in the hand-over register
-and the projection is idle or has at most 256 cycles of its current frame
-left (``proj_cycles_left`` no more than 256). The guard is applied at beat 31
+and the projection is idle or has at most 192 cycles of its current frame
+left (``proj_cycles_left`` no more than 192). The guard is applied at beat 31
 whether or not ``probe_last`` comes with it.
 
-The projection bench measures 648 cycles from a held beat 31 to the last
-measurement of that frame: 256 cycles of the previous frame, 384 of its own
+The projection bench measures 584 cycles from a held beat 31 to the last
+measurement of that frame: 192 cycles of the previous frame, 384 of its own
 and 8 through the pipeline. From the last measurement to the last estimate
 beat the engine adds its own latency for modes 10 and 11 and ``est_out`` adds
 21 cycles. The budget against the 800-cycle limit is in the Tracker
@@ -437,7 +437,7 @@ Figures from these benches:
 figure                                             value
 =================================================  ======
 projection cycles a frame, flooded                 384
-beat 31 to last measurement, worst                 648
+beat 31 to last measurement, worst                 584
 write buffer peak (entries)                        16
 frames dropped in the ``est_out`` bench            21
 =================================================  ======

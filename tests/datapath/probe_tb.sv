@@ -205,7 +205,7 @@ module probe_tb;
                     errors = errors + 1;
                 end
             end else if (ref_beat == 31) begin
-                if (probe_ready !== (!u_in.pending && (!proj_busy || proj_cycles_left <= 256))) begin
+                if (probe_ready !== (!u_in.pending && (!proj_busy || proj_cycles_left <= 192))) begin
                     $error("probe_ready %b at beat 31 against the latency guard", probe_ready);
                     errors = errors + 1;
                 end
