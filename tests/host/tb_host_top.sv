@@ -140,6 +140,10 @@ module tb_host_top;
         logic resp_seen;
         logic [31:0] data_seen;
 
+        // the address must be driven in the high phase, before the negedge sample below
+        if (!fabric_clk && fabric_rst_n) begin
+            check(1'b0, "bench drove an address phase in the low half of the clock");
+        end
         aborted = 1'b0;
         waits = 0;
         resp = OKAY;
@@ -545,6 +549,64 @@ module tb_host_top;
         expect_read(VERSION, 32'h00E4_0001, OKAY, "core side back after its reset");
     endtask
 
+    // Reads SLAVE_STATUS back to back, one per cycle, until CORE_READY equals the wanted
+    // value, and gives the number of cycles from the call.
+    task automatic cycles_until_ready(input bit want, output int cycles);
+        logic [31:0] data;
+        hsel = 1'b1;
+        haddr = SLAVE_STATUS;
+        htrans = NONSEQ;
+        hwrite = 1'b0;
+        hsize = 3'd2;
+        cycles = 0;
+        @(posedge fabric_clk);
+        #1;
+        do begin
+            @(negedge fabric_clk);
+            data = hrdata;
+            @(posedge fabric_clk);
+            #1;
+            cycles++;
+        end while (data[0] != want && cycles < 100);
+        bus_idle();
+        @(posedge fabric_clk);
+        #1;
+    endtask
+
+    task automatic test_core_ready_timing();
+        int resp;
+        logic [31:0] data;
+        int waits;
+        bit aborted;
+        int cycles;
+        int worst_fall = 0;
+        int worst_rise = 0;
+
+        for (int trial = 0; trial < 40; trial++) begin
+            #($urandom_range(0, 199) / 10.0);
+            core_rst_n = 1'b0;
+            cycles_until_ready(1'b0, cycles);
+            if (cycles > worst_fall) worst_fall = cycles;
+            #(200 + $urandom_range(0, 30));
+            @(posedge fabric_clk);
+            #($urandom_range(1, 95) / 10.0);
+            core_rst_n = 1'b1;
+            if (trial % 2 == 0) begin
+                // address phase in the first fabric cycle after the release
+                transfer(VERSION, 1'b0, 32'd0, 3'd2, NONSEQ, resp, data, waits, aborted);
+                check(resp == ERROR, "transfer in the first cycle after a core reset is an ERROR");
+                wait_core_ready();
+            end else begin
+                cycles_until_ready(1'b1, cycles);
+                if (cycles > worst_rise) worst_rise = cycles;
+            end
+        end
+        check(worst_fall <= 3, $sformatf("CORE_READY falls within 3 fabric cycles of core_rst_n (%0d)", worst_fall));
+        check(worst_rise <= 8, $sformatf("CORE_READY rises within 8 fabric cycles of core_rst_n (%0d)", worst_rise));
+        $display("CORE_READY after core_rst_n: falls in %0d, rises in %0d fabric cycles at most", worst_fall, worst_rise);
+        clear_aborted();
+    endtask
+
     // A reset of one or both domains at each offset into a read or write, then a write and
     // read of another word, which must return its own data.
     task automatic test_reset_sweep();
@@ -651,6 +713,7 @@ module tb_host_top;
         test_refusals();
         test_pipelined();
         test_settle();
+        test_core_ready_timing();
         test_reset_sweep();
 
         check(monitor_errors == 0, "AHB-Lite protocol monitor");
