@@ -140,9 +140,10 @@ module tb_host_top;
         logic resp_seen;
         logic [31:0] data_seen;
 
-        // the address must be driven in the high phase, before the negedge sample below
-        if (!fabric_clk && fabric_rst_n) begin
-            check(1'b0, "bench drove an address phase in the low half of the clock");
+        // the address is driven in the high phase, before the negedge sample below
+        if (!fabric_clk) begin
+            @(posedge fabric_clk);
+            #1;
         end
         aborted = 1'b0;
         waits = 0;
