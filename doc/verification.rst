@@ -1,0 +1,276 @@
+============
+Verification
+============
+
+The top-level testbench, ``ekf_tracker_tb`` in ``tb/ekf_tracker_tb.sv``, holds
+one instance of ``ekf_tracker`` named ``dut`` and reaches it through its ports
+only. It was written from the Tracker ports and registers document and the
+model's generated cases, without reference to the RTL. Expected estimates,
+register values and memory images come from ``tests/cases/``, which the
+reference model writes. Constants of the address map live in
+``tb/ekf_tracker_tb_pkg.sv``.
+
+Every run builds and starts the same way. ``core_clk`` runs at the period
+given by ``+period_ns`` (12.5 ns in sign-off) and ``fabric_clk`` at 20 ns,
+started 3 ns late so that no edge of one clock meets an edge of the other.
+Both resets are low from time zero. The bench drives every input 1 ns after
+the clock edge of its domain and samples every output at the falling edge.
+A run is chosen with ``+test=NAME`` and ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. Every run has a watchdog, so a hung design fails the run
+instead of stalling it, and every wait inside the bench has its own bound.
+
+Bench structure
+===============
+
+The bench consists of four agents and a scoreboard.
+
+AHB-Lite master
+  Runs a list of transfers back to back, each address phase in the previous
+  data phase. It issues NONSEQ, SEQ, IDLE and BUSY transfers, transfers to a
+  second slave on the bus whose wait states hold ``ahb_hready`` low while this
+  slave is selected, and on an ERROR either keeps the next transfer or cancels
+  it with an IDLE in the response's second cycle. A fabric reset ends the list
+  and leaves the unfinished transfers without a response, as a real master's
+  reset does.
+
+Probe source
+  Offers the beats of a case's frame groups, with optional gaps, and the
+  bench's own malformed frames (``probe_last`` early, or missing on beat 31).
+  Frames can be sent as fast as they are taken or one every 400 cycles.
+
+Estimate receiver
+  Holds ``est_ready`` high, random (30% low) or low.
+
+Scoreboard
+  Holds one expectation for every frame whose beat 31 was taken with
+  ``probe_last``. Each delivered frame is compared with the model's estimates
+  for that frame, in order. An expectation marked as droppable may be
+  skipped, and each skip counts as a drop.
+
+Checks made in every run
+========================
+
+The following checks run all the time, independent of the run's own steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - check
+   * - estimates
+     - Each delivered frame equals the model's frame bit for bit (all 12
+       modes unless the run masks some). ``est_last`` is high on the 12th beat
+       and on no other. A beat on offer never changes and ``est_valid`` never
+       falls before it is taken. Every frame whose delivery ``est_ready`` did
+       not hold back is delivered within 800 cycles of its beat 31.
+   * - probes
+     - A beat waits more than 2 cycles (a full write buffer) only at beat 0
+       while ENABLE is clear or eight frames may still hold ring slots, and at
+       beat 31. In a stream paced at 400 cycles beat 31 is never held longer.
+       Dropped beats after a missing ``probe_last`` never wait longer.
+   * - core reset
+     - ``probe_ready`` and ``est_valid`` are low at every sample while
+       ``core_rst_n`` is low.
+   * - AHB-Lite
+     - Every ERROR response has exactly two cycles, the first with
+       ``ahb_hreadyout`` low. Every IDLE and BUSY gets a zero-wait OKAY.
+       During a fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+       No transfer waits more than 3000 cycles.
+   * - counters
+     - At every idle point FRAMES and ERRORS equal the bench's own counts,
+       and ERRORS.DROPPED equals the number of accepted frames never
+       delivered.
+   * - all outputs
+     - No control output is unknown once the resets have acted (this matters
+       in the four-state simulator and on netlists).
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - plusargs
+     - case
+     - steps and checks
+   * - ``+test=nominal``
+     - nominal
+     - Register reset values, configuration load and read-back, a first
+       frame held off until ENABLE is written, 6 frames paced at 400 cycles,
+       14 back to back with gaps, ENABLE cleared during the last frame (which
+       completes), STATUS, FRAMES and ERRORS against the model, IN_USE, a beat
+       held off with ENABLE clear, and the last eight frames in their ring
+       slots.
+   * - ``+test=stall``
+     - nominal
+     - Four frames back to back with random ``est_ready``. Then ``est_ready``
+       low for ten frames paced at 400 cycles: the first is delivered whole
+       when ``est_ready`` rises, the other nine are dropped, ERRORS.DROPPED
+       reads 9, and the frames after meet the 800-cycle limit.
+   * - ``+test=config``
+     - swap
+     - Frames 0 to 4 on set 0 and bank 0. SELECT is written while frame 5
+       arrives, so frame 5 keeps set 0 and bank 0 and frame 6 takes set 1 and
+       bank 1. STATUS shows the new set once frame 6 has begun. The host then
+       writes set 0 and bank 0 in every matrix memory and the noise memory
+       until each write lands, reading IN_USE before and after each write.
+       Every frame equals the model's. IN_USE follows SELECT and ENABLE, and a
+       SELECT write with BANK 3 is refused and changes nothing.
+   * - ``+test=responses``
+     - none
+     - Every response kind: IDLE and BUSY, unselected transfers, HREADY held
+       low by another slave, every HSIZE other than a word, unaligned and
+       unmapped addresses, unlisted register offsets, read-only registers,
+       register fields that read 0, BANK 3, the memories with nothing in use,
+       writes refused while a set or bank is selected and enabled, state
+       writes refused with ENABLE set, the ring, errors inside back-to-back
+       sequences with and without cancel, SLAVE_STATUS without wait states,
+       ERROR and ABORTED while the core is in reset, and ABORTED cleared by the
+       host and by a fabric reset.
+   * - ``+test=framing``
+     - framing
+     - The case's two framing errors and four of the bench's own (``probe_last``
+       on beat 0, beat 30 with gaps, beat 31 missing with one and with eight
+       dropped beats), ENABLE cleared during dropped beats, which are still
+       taken, the next frame held off until ENABLE, FRAMES and ERRORS.FRAMING,
+       and a discarded frame that sets LAST_GEOM and LAST_BANK, releases them
+       and leaves its beats in its ring slot.
+   * - ``+test=reset_core``
+     - reseed
+     - The case's core reset between frames 7 and 8. Then 12 core resets at
+       instants from 40 to 535 cycles after a frame's beat 31, across the
+       engine's updates and write-backs, each with host reads waiting: the
+       cut reads are answered ERROR, ABORTED is set, the registers are cleared
+       and the next frames equal the model's from an unseeded start. A write
+       and a read in the first fabric cycle after ``core_rst_n`` rises are
+       answered ERROR, CORE_READY is high within 9 cycles, and ``probe_ready``
+       stays low until ENABLE. A reset inside a frame's beats, the rest of
+       that frame as a framing error, six frames back to back after it, and
+       the first frame after the reset in ring slot 0.
+   * - ``+test=reset_fabric``
+     - nominal
+     - Twenty frames paced at 400 cycles while fabric resets cut reads and
+       writes in every cycle of their round trip and four cycles beyond. In
+       the first cycle after each reset a core-side read (held, then
+       performed), SLAVE_STATUS (no wait state) or an unmapped address (local
+       ERROR), then a write and two reads that return their own addresses'
+       data. Every estimate equals the model's and the core registers are
+       unchanged.
+   * - ``+test=reset_min``
+     - nominal
+     - Both resets for 200 ns at power-up. Then 200 ns resets of five kinds
+       (core alone, fabric alone, both at once, core first, fabric first),
+       each started in every cycle of a transfer's round trip and two beyond,
+       followed by a write and two reads from the first fabric cycle after.
+       Register reset values after each core reset, memory contents kept, and
+       three frames from an unseeded start at the end.
+   * - ``+test=state_access``
+     - nominal
+     - State writes and reads with ENABLE clear. Reads of one mode's state
+       during each of eight frames: each returns the word as it was before or
+       after that frame's update, and a read that waited for the engine
+       returns the update. State writes refused while a frame is in flight
+       with ENABLE clear, checked against STATUS.IN_FLIGHT before and after
+       each write. A SEED_CLEAR of mode 4 at six instants around the start of
+       the engine's hold of that mode.
+   * - ``+test=workload``
+     - workload
+     - The sustained workload. 24 frames back to back, 12 frames paced at 400
+       cycles from an unseeded restart, and the 24 frames back to back again.
+       Prints the two figures below.
+
+Review cases
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - case
+     - run
+     - how it is checked
+   * - R1
+     - reset_core
+     - Core resets swept over a frame's updates and write-backs (some of
+       them land inside a write-back), then frames that must equal the
+       model's from an unseeded start.
+   * - R2
+     - config
+     - Swap with frames in the projection and the engine. Writes to the old
+       set and bank are refused until IN_USE shows them free, and a write is
+       never refused once IN_USE has shown the set free. The first write that
+       lands changes a word that every frame reads, so any frame that read the
+       old set after its release would differ from the model.
+   * - R3
+     - reset_fabric
+     - Fabric reset asserted in every cycle of a read's round trip. The first
+       read after it returns its own address's data.
+   * - R4
+     - reset_core, reset_fabric, reset_min
+     - A write and a read in the first fabric cycle after each reset, and
+       ABORTED after a core reset cuts a waiting transfer.
+   * - R5
+     - stall
+     - ``est_ready`` low for ten frames, then high.
+   * - R9
+     - state_access
+     - Host reads of the state memory during frames.
+   * - refusals
+     - config, state_access
+     - Writes to a set, bank or the state memory are refused exactly while
+       IN_USE or STATUS.IN_FLIGHT shows them in use: a write after a read that
+       showed them free must land, and a write before a read that shows them
+       in use must be refused.
+   * - latency guard
+     - stall, reset_core, workload
+     - Frames queued after a stall or a core reset, and frames offered as
+       fast as they are taken, are delivered within 800 cycles of beat 31.
+   * - fabric reset alone
+     - reset_fabric
+     - The estimates are undisturbed.
+   * - seeded-flag clear
+     - state_access
+     - When the frame in progress still updated the mode from its old state
+       (the clear came after its hold began), STATUS.SEEDED for the mode must
+       be clear afterwards and the next frame must restart it: the bench
+       sends frame 0's beats again and expects the model's frame 0 estimate
+       for that mode.
+   * - drop rule
+     - stall
+     - The frame on offer is delivered whole and unchanged, and the newer
+       frames are dropped whole.
+
+Figures
+=======
+
+The workload run prints two figures in the form ``FIGURE name N``.
+
+``frame_cycles`` is the mean number of core cycles between the last
+estimate beats of consecutive frames, over the 19 intervals after the first
+four frames of a stream of 24 frames offered as fast as they are taken, with
+``est_ready`` high. The limit is 400.
+
+``latency_cycles`` is the largest number of core cycles from a frame's beat
+31 handshake to its last estimate handshake, over 12 frames offered one every
+400 cycles. The limit is 800.
+
+The run also prints ``busy_from_ns`` and ``busy_to_ns``, the window of the
+frame streams, which excludes the configuration load. The datapath is busy
+for most of that window, so it is the one to take for power.
+
+Running the bench
+=================
+
+Sign-off runs every entry of the run list in Verilator. To run one by hand
+from the repository root, with ``CELLS`` set to the kit's
+``sky130_fd_sc_hd/verilog`` folder::
+
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -Irtl \
+      --top-module ekf_tracker_tb -Mdir build/tb/vl -o tb -j 4 \
+      tb/ekf_tracker_tb_pkg.sv tb/ekf_tracker_tb.sv tb/sram_models.v rtl/*.v \
+      $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
+    build/tb/vl/tb +test=nominal +period_ns=12.5
+
+The four-state simulator's command is in ``tools/README.rst``.
