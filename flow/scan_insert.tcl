@@ -9,7 +9,7 @@ set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
         continue
     }
     if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+)_([0-9]+)$} $cell -> prefix family drive]} {

@@ -22,7 +22,7 @@ value() {
 lefs="$(value TECH_LEF) $(value SC_LEF) $(value ADDITIONAL_LEFS)"
 
 log=$(mktemp)
-CHECK_DEF=$def CHECK_STAGE=$stage CHECK_LEFS=$lefs CHECK_SETTINGS=$settings \
+CHECK_DEF=$def CHECK_FLOORPLAN_DEF=${CHECK_FLOORPLAN_DEF:-$(dirname "$def")/../floorplan/ekf_tracker.def} CHECK_STAGE=$stage CHECK_LEFS=$lefs CHECK_SETTINGS=$settings \
     openroad -exit -no_init -no_splash -threads 4 "$root/scripts/check_floorplan.tcl" >"$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|[0-9]+ passed)|ERROR|Error' "$log"

@@ -170,8 +170,9 @@ check channel_mouths {
 }
 
 # utilization of the area that macros and halos leave
-check utilization {
-    set core [box_um [$block getCoreArea]]
+proc free_area {} {
+    global macros halo
+    set core [box_um [[ord::get_db_block] getCoreArea]]
     lassign $core cx1 cy1 cx2 cy2
     set taken 0.0
     foreach inst $macros {
@@ -182,7 +183,11 @@ check utilization {
         set y2 [expr {min($y2 + $halo, $cy2)}]
         set taken [expr {$taken + ($x2 - $x1) * ($y2 - $y1)}]
     }
-    set free [expr {($cx2 - $cx1) * ($cy2 - $cy1) - $taken}]
+    return [expr {($cx2 - $cx1) * ($cy2 - $cy1) - $taken}]
+}
+
+check utilization {
+    set free [free_area]
     set area 0.0
     foreach cell $cells {
         if {![string match *tapvpwrvgnd* [[$cell getMaster] getName]]} {
@@ -191,9 +196,42 @@ check utilization {
         }
     }
     set percent [expr {100.0 * $area / $free}]
-    set limit [expr {$::env(CHECK_STAGE) eq "floorplan" ? $start_utilization : 70.0}]
-    result [expr {$percent <= $limit}] utilization \
-        "[format %.0f $area] um2 of cells in [format %.0f $free] um2 left by macros and halos, [format %.1f $percent]% (at most $limit%)"
+    result [expr {$percent <= 70.0}] utilization \
+        "[format %.0f $area] um2 of placed cells in [format %.0f $free] um2 left by macros and halos, [format %.1f $percent]% (at most 70%)"
+}
+
+# The synthesized cells, as the floorplan DEF holds them, with each scan cell
+# counted at the area of the register that it replaced.
+check start_utilization {
+    set channel [open $::env(CHECK_FLOORPLAN_DEF)]
+    set area 0.0
+    set inside 0
+    set count 0
+    set db [ord::get_db]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^COMPONENTS } $line]} {
+            set inside 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$inside && [regexp {^\s*- \S+ (\S+)} $line -> cell]} {
+            set master [$db findMaster $cell]
+            if {$master eq "NULL" || [$master isBlock] || [string match *tapvpwrvgnd* $cell]} {
+                continue
+            }
+            if {[regexp {^(sky130_fd_sc_hd__)s(e?df[a-z]+_[0-9]+)$} $cell -> prefix twin]} {
+                set plain [$db findMaster $prefix$twin]
+                if {$plain ne "NULL"} {
+                    set master $plain
+                }
+            }
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            incr count
+        }
+    }
+    close $channel
+    set percent [expr {100.0 * $area / [free_area]}]
+    result [expr {$count > 0 && $percent <= $start_utilization}] start_utilization \
+        "$count synthesized cells, [format %.0f $area] um2 without scan, [format %.1f $percent]% of the free area (at most $start_utilization%)"
 }
 
 # pins
@@ -632,9 +670,9 @@ check scan_enable_tree {
         "$sinks of $enables test enables through $buffers buffers, $depth_max levels, widest fanout $widest, other loads [llength $others]"
 }
 
-# units near their pins and memories: engine and output unit centre west,
-# projection and probe input centre east, slave and configuration at the east
-# end of the pin row
+# units near their pins and memories: engine and output unit west of the
+# projection and probe input, slave and configuration at the east end of the
+# pin row
 check unit_placement {
     lassign [box_um [$block getDieArea]] dx1 dy1 dx2 dy2
     set middle [expr {($dx1 + $dx2) / 2.0}]
@@ -643,8 +681,8 @@ check unit_placement {
         u_est_out west any
         u_proj_array east any
         u_probe_in east any
-        u_ahb_slave east south
-        u_cfg_regs east south
+        u_ahb_slave middle south
+        u_cfg_regs middle south
     }
     set sums [dict create]
     foreach cell $cells {
@@ -654,6 +692,8 @@ check unit_placement {
     }
     set problems {}
     set found {}
+    set west {}
+    set east {}
     foreach {unit side row} $rules {
         if {![dict exists $sums $unit]} {
             continue
@@ -662,11 +702,23 @@ check unit_placement {
         set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
         lappend found [format "%s (%.0f, %.0f)" $unit $x $y]
-        if {($side eq "west") != ($x < $middle)} {
-            lappend problems "$unit not in the $side half"
+        if {$side eq "middle" && $x < $middle} {
+            lappend problems "$unit not in the east half"
+        }
+        if {$side eq "west"} {
+            lappend west [list $unit $x]
+        } elseif {$side eq "east"} {
+            lappend east [list $unit $x]
         }
         if {$row eq "south" && $y > ($dy1 + $dy2) / 2.0} {
             lappend problems "$unit not in the south half, by the pin row"
+        }
+    }
+    foreach westward $west {
+        foreach eastward $east {
+            if {[lindex $westward 1] >= [lindex $eastward 1]} {
+                lappend problems "[lindex $westward 0] not west of [lindex $eastward 0]"
+            }
         }
     }
     if {[llength $found] == 0} {

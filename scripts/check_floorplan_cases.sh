@@ -6,6 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 def=${1:-$root/build/flow/place/ekf_tracker.def}
 work=$(mktemp -d)
+export CHECK_FLOORPLAN_DEF=${CHECK_FLOORPLAN_DEF:-$(dirname "$def")/../floorplan/ekf_tracker.def}
 passed=0
 failed=0
 
