@@ -22,28 +22,76 @@
     "rtl/est_out.v",
     "rtl/est_cordic.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": true}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ekf_tracker_tb",
-    "files": ["tb/ekf_tracker_tb_pkg.sv", "tb/ekf_tracker_tb.sv"],
+    "files": [
+      "tb/ekf_tracker_tb_pkg.sv",
+      "tb/ekf_tracker_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=nominal"]
+    "plusargs": [
+      "+test=nominal",
+      "+test=stall",
+      "+test=config",
+      "+test=responses",
+      "+test=framing",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=state_access",
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tracker.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ekf_tracker_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ekf_tracker_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
