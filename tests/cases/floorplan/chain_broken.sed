@@ -1,2 +1,2 @@
 # expect: scan_chains
-0,/ SCD )/s/ ( [^()]* SCD )//
+0,/ SCD )/{/ SCD )/s/ ( [^()]* SCD )//}
