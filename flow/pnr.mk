@@ -87,7 +87,7 @@ PICTURE_LEFS = $(shell $(PNR_MAKE) -s print-TECH_LEF print-SC_LEF print-ADDITION
 .PHONY: picture
 picture:
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_WORK)/place/ekf_tracker.def \
-	    PICTURE_FILE=$(PNR_WORK)/place/ekf_tracker.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_FILE=$(PNR_WORK)/place/ekf_tracker.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash $(PNR_ROOT)/flow/picture.tcl
 
 # placed timing in each mode at each corner, one corner loaded at a time
