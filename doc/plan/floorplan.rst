@@ -63,12 +63,15 @@ boundaries inside the 10 um inset.
 The starting utilization target is 44% of the core area that macros and
 their 5 um halos leave. The rows cover 2789.44 um by 1381.76 um (3.854 mm2),
 and the macros with their halos, clipped to the core, take 2.552 mm2, so
-1.302 mm2 is left. At 44% that holds 0.573 mm2 of cells, which is more than
-the architecture estimate of 0.45 mm2. The target therefore acts as a ceiling
-on the synthesized area for this outline. A design that needs less area
-cannot shrink the die, because the macros alone fix both dimensions. The
-floorplan check holds the placed cells under 70% of the free area, which
-leaves room for the clock tree and repair.
+1.302 mm2 is left. At 44% that holds 0.573 mm2 of cells. The target
+therefore acts as a ceiling on the synthesized area for this outline, and a
+design that needs less area cannot shrink the die, because the macros alone
+fix both dimensions. The start utilization counts the synthesized cells with
+each scan cell at the area of the register that it replaced. With four
+engine multipliers the full design starts at 41.9% (0.546 mm2), and with
+five at 44.7%, over the target. The floorplan check holds the start to 44%
+and the placed cells under 70% of the free area, which leaves room for the
+clock tree and repair.
 
 Macro placement
 ===============
@@ -139,6 +142,12 @@ read net of 18.8 um.
 
 Soft blockages 50 um long cover the open ends of every channel, where the
 routes out of the channel pass, so that global placement does not fill them.
+
+No fence is drawn for the logic units. Placement finds the order that the
+data flow asks for from the connections alone, and the floorplan check holds
+it: the engine and output unit lie west of the projection and probe input,
+and the slave and configuration lie east of the middle in the south half, by
+their pins. The engine, the largest unit, spans the middle of the die.
 
 Pins
 ====
