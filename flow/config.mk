@@ -45,8 +45,8 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_global.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_fences.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree: timing repair runs in the hook, after the constraints are read
@@ -54,7 +54,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) -max_skew 0.25
-export PRE_CTS_TCL = $(FLOW_DIR)/place_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

@@ -90,12 +90,11 @@ if {$ring_x - ($centre_x + $mat_width) < 2 * $halo + 4 * $row_height} {
 }
 utl::info FLW 914 "macro top edge [format %.2f $top_edge] um, channel [format %.2f $channel] um"
 
-# macro boxes with halos, for the strips and blockages below
-proc macro_box {inst {margin 0}} {
+proc macro_box {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$inst getBBox]
-    return [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
-                 [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 proc overlaps {a b} {

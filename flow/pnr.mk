@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.
     $(wildcard $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk $(PNR_TECH)/*.lib $(PNR_TECH)/*.lef) \
     $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_padding.tcl place_repair.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
 CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) $(PNR_ROOT)/flow/cts_repair.tcl
 
@@ -90,27 +90,27 @@ picture:
 	    PICTURE_FILE=$(PNR_WORK)/place/ekf_tracker.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash $(PNR_ROOT)/flow/picture.tcl
 
-# placed timing in each mode at each corner, one corner loaded at a time
+# timing of a stage in each mode at each corner, one corner loaded at a time
 REPORT_SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(TECH_SRAM_LIBS)
 REPORT_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TECH_SRAM_LIBS)
 TECH_SRAM_LIBS ?= $(shell sed -n 's/^export TECH_SRAM_LIBS = //p' $(PNR_TECH)/tech.mk)
 
-.PHONY: place-timing
-place-timing:
-	mkdir -p $(PNR_WORK)/place/timing
-	rm -f $(PNR_WORK)/place/timing/*
+.PHONY: place-timing cts-timing
+place-timing cts-timing: %-timing:
+	mkdir -p $(PNR_WORK)/$*/timing
+	rm -f $(PNR_WORK)/$*/timing/*
 	for mode in func shift capture; do \
 	    for corner in slow fast; do \
 	        libs="$(REPORT_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(REPORT_FAST_LIBS)"; \
-	        REPORT_LIBS="$$libs" REPORT_DB=$(PNR_WORK)/place/ekf_tracker.odb \
+	        REPORT_LIBS="$$libs" REPORT_DB=$(PNR_WORK)/$*/ekf_tracker.odb REPORT_STAGE=$* \
 	        REPORT_SDC=$(PNR_ROOT)/constraints/ekf_tracker_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-	        REPORT_OUT=$(PNR_WORK)/place/timing/$${mode}_$$corner LAYER_PARASITICS_FILE=$(PNR_ROOT)/flow/tech/layer_rc.tcl \
+	        REPORT_OUT=$(PNR_WORK)/$*/timing/$${mode}_$$corner LAYER_PARASITICS_FILE=$(PNR_ROOT)/flow/tech/layer_rc.tcl \
 	        $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/report_timing.tcl \
-	            > $(PNR_WORK)/place/timing/$${mode}_$$corner.log 2>&1 || exit 1; \
+	            > $(PNR_WORK)/$*/timing/$${mode}_$$corner.log 2>&1 || exit 1; \
 	    done; \
 	done
-	cat $(PNR_WORK)/place/timing/*.txt
-	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/place/timing/func_slow.json 50
+	cat $(PNR_WORK)/$*/timing/*.txt
+	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/$*/timing/func_slow.json 50
 
 # The placed design with the functional constraints: a constraint gap, an
 # illegal placement or a broken supply fails, as does any SDC object that

@@ -2,6 +2,9 @@ foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(REPORT_DB)
+if {$::env(REPORT_STAGE) ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
