@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
-CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) $(PNR_ROOT)/flow/cts_repair.tcl
+CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
+    $(addprefix $(PNR_ROOT)/flow/,cts_repair.tcl place_setup.tcl macro_fences.tcl)
 
 # A stage is redone when the hash of its inputs differs from its stamp.
 define pnr_stage

@@ -103,4 +103,18 @@ failed only on the start utilization::
 
     FAIL start_utilization: 57294 synthesized cells, 581607 um2 without scan, 44.7% of the free area (at most 44.0%)
 
-Not run: clock tree, routing and sign-off for these netlists.
+A first clock tree on the four-multiplier placement (run em4-cts-1) gave a
+core tree of 3.07 ns to 3.24 ns latency and 173 ps skew, with 163 ps of
+largest slew at a register at ss. After repair to the 6% margin the func
+worst setup slack at ss was +1.093 ns, with the engine multipliers still
+the worst 45 of 50 paths, and the worst hold at ff +0.120 ns, both with
+estimated wires.
+
+The flow's repair after placement went by a path from ``scan_en`` to the
+test enables of the fabric registers, which the flow constraints time from
+``core_clk`` with 4.6 ns to 6.8 ns of negative slack and which no repair
+can mend. Repair set those ends apart, but it also left 367 ends short of
+the margin. The flow constraints should give ``scan_en`` to the fabric
+registers a bound of its own, as the shift constraints do.
+
+Not run: routing and sign-off for these netlists.
