@@ -11,12 +11,15 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
 
-.PHONY: test ci ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: test ci ci-cases ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-function ci-flow ci-floorplan ci-equiv ci-early
+ci: ci-cases ci-function ci-flow ci-floorplan ci-equiv ci-early
+
+ci-cases:
+	python3 model/gen_cases.py --check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
