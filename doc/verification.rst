@@ -173,8 +173,9 @@ Runs
        after that frame's update, and a read that waited for the engine
        returns the update. State writes refused while a frame is in flight
        with ENABLE clear, checked against STATUS.IN_FLIGHT before and after
-       each write. A SEED_CLEAR of mode 4 at six instants around the start of
-       the engine's hold of that mode.
+       each write. A SEED_CLEAR of mode 4 at seven instants 12 cycles apart
+       around the start of the engine's hold of that mode, found from the
+       reads that waited for it.
    * - ``+test=workload``
      - workload
      - The sustained workload. 24 frames back to back, 12 frames paced at 400
@@ -216,7 +217,11 @@ Review cases
      - ``est_ready`` low for ten frames, then high.
    * - R9
      - state_access
-     - Host reads of the state memory during frames.
+     - Host reads of the state memory during frames. The bench reads the
+       mode's 14 words with no frame in flight before and after each frame,
+       and every read during the frame must return one of the two values. A
+       read that waited more than 32 cycles longer than a quiet read is taken
+       as held by the engine and must return the updated value.
    * - refusals
      - config, state_access
      - Writes to a set, bank or the state memory are refused exactly while
@@ -259,6 +264,118 @@ four frames of a stream of 24 frames offered as fast as they are taken, with
 The run also prints ``busy_from_ns`` and ``busy_to_ns``, the window of the
 frame streams, which excludes the configuration load. The datapath is busy
 for most of that window, so it is the one to take for power.
+
+Results
+=======
+
+Every run passes on the RTL, in Verilator 5.046 and in the four-state
+simulator, also from a random start state of the design. The table gives the
+Verilator figures on a single thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 18 36
+
+   * - run
+     - simulated
+     - wall time
+     - frames compared
+     - notes
+   * - nominal
+     - 340 us
+     - 0.7 s
+     - 20
+     - largest latency 770 cycles
+   * - stall
+     - 291 us
+     - 0.6 s
+     - 11
+     - 9 frames dropped, as expected
+   * - config
+     - 448 us
+     - 0.7 s
+     - 12
+     - 8 writes to the old set and bank refused before release
+   * - responses
+     - 36 us
+     - 0.1 s
+     - 0
+     - 207 transfers
+   * - framing
+     - 204 us
+     - 0.5 s
+     - 3
+     - 6 framing errors
+   * - reset_core
+     - 455 us
+     - 1.0 s
+     - 33
+     - 16 core resets
+   * - reset_fabric
+     - 293 us
+     - 0.6 s
+     - 20
+     - 24 fabric resets, core-side read 8 wait states
+   * - reset_min
+     - 303 us
+     - 0.7 s
+     - 3
+     - 55 reset cases of 200 ns
+   * - state_access
+     - 544 us
+     - 1.2 s
+     - 31
+     - 8 reads held, 6 of 7 clears after the hold began
+   * - workload
+     - 480 us
+     - 1.0 s
+     - 60
+     - figures below
+
+The ten runs take about 7 s together, against the 40 s allowed. The
+workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 594, against
+limits of 400 and 800. The largest latency seen in any run is 771 cycles, in
+config, where frames follow a swap back to back.
+
+Every check was seen to fail once. The early RTL failed the estimate,
+latency, probe wait and state-read checks, and copies of the bench with a
+fault forced onto one port failed as follows:
+
+======================================  ==========  ===================================
+fault                                   run         first failure
+======================================  ==========  ===================================
+``ahb_hresp`` stuck low                 responses   HSIZE 0 write answered OKAY
+``ahb_hreadyout`` high with HRESP       responses   one-cycle ERROR response
+``ahb_hrdata`` bit 3 flipped            responses   CTRL reads 0x00000008
+``probe_ready`` low 3 cycles in 211     nominal     beat 14 waited 3 cycles
+``est_last`` stuck low                  nominal     est_last is 0 on beat 11
+``est_data`` bit 0 flipped at times     nominal     frame 3 mode 2 differs
+``est_valid`` low one cycle in 3        stall       est_valid fell before taken
+======================================  ==========  ===================================
+
+Limits of the bench
+===================
+
+These are not checked, or are checked only in part:
+
+- The state memory is compared with the design's own values before and
+  after each frame, and not with the model's, because the cases carry no
+  state images. The state's x, omega and gamma words reach the estimates,
+  which are compared with the model, but the covariance words are not.
+- A read counts as held only by its wait, so a hold shorter than 32 cycles
+  would go unnoticed.
+- Coincidences that cannot be placed from the ports are not aimed at: a
+  newer frame's mode 0 in the cycle of the last beat's handshake, ABORTED
+  set in the cycle of its clear, and a host write in the cycle in which a
+  frame begins.
+- The 16-bit counters are not run to their wrap.
+- ``ENGINE_MULTIPLIERS`` = 5 is not simulated, since the bench does not
+  override parameters.
+- The scan modes are not exercised (``scan_en`` and ``scan_mode`` stay low).
+- ``probe_ready`` is not checked for independence from ``probe_valid`` and
+  ``probe_last``.
+- Latency is not checked for frames whose delivery was held back by
+  ``est_ready``.
 
 Running the bench
 =================
