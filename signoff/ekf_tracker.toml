@@ -21,6 +21,8 @@ sdc = ["constraints/ekf_tracker_capture.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_models.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram_models.v"]
