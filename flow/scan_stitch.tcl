@@ -297,3 +297,8 @@ foreach leaf $leaves {
 }
 set trunks [buffer_groups $enable_net [cluster $leaf_pins 700.0 16] sky130_fd_sc_hd__buf_12 scan_en_trunk]
 utl::info FLW 942 "scan_en: [llength $sinks] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
+
+# Repair would rebuild the tree for the shift paths of the flow constraints,
+# which it cannot mend; keep the tree as built.
+set_dont_touch [get_cells {scan_en_root scan_en_trunk_* scan_en_leaf_*}]
+set_dont_touch [get_nets {scan_en_root_net scan_en_trunk_net_* scan_en_leaf_net_*}]
