@@ -16,6 +16,7 @@
     "rtl/proj_array.v",
     "rtl/proj_mac.v",
     "rtl/ekf_engine.v",
+    "rtl/engine_select.v",
     "rtl/engine_lane.v",
     "rtl/engine_mul.v",
     "rtl/func_unit.v",

@@ -229,198 +229,207 @@ class Schedule:
         return "\n".join(lines)
 
 
-def verilog_body(schedule):
-    s = schedule
-    interval = s.interval
-    out = []
-    emit = out.append
+# source codes of a chain's first place
+SOURCE_LANE = 0
+SOURCE_FUNC_A = 5
+SOURCE_FUNC_B = 6
+SOURCE_NOISE = 7
+SOURCE_STATE = 8
+SOURCE_STATE_OR_NOISE = 9
+SOURCE_MEASUREMENT_I = 10
+SOURCE_MEASUREMENT_Q = 11
+TABLE_SLOTS = 32
+PLACE_BITS = 8
+NO_PLACE = (1 << PLACE_BITS) - 1
 
-    # value registers
-    names = sorted(s.reads, key=lambda n: s.visible(n))
-    for name in names:
-        for j in range(s.chain_length(name)):
-            emit("reg [%d:0] %s_%d;" % (s.width(name) - 1, name, j))
-    emit("")
 
-    # chain shift at every interval boundary, on the gated chain clock
-    emit("always @(posedge chain_clk) begin")
-    for name in names:
-        for j in range(1, s.chain_length(name)):
-            emit("    %s_%d <= %s_%d;" % (name, j, name, j - 1))
-    emit("end")
-    emit("")
+class Tables:
+    """The schedule as data: value chains, their places, and per slot the
+    operand places, shifts, controls and memory port use."""
 
-    # first register of each chain
-    sources = {}
-    for name, (kind, i) in s.program.loads:
-        if name not in s.reads:
-            continue
-        slot = s.written[name] % interval
-        stage = s.stage_of(s.written[name])
-        if kind == "measurement":
-            sources[name] = ("boundary", ("queue_i", "queue_q")[i])
-        elif kind == "state":
-            if i in STATE_NOISE_PAIRS:
-                value = "stage_seeded[%d] ? state_value : noise_value" % stage
+    def __init__(self, schedule):
+        s = schedule
+        self.schedule = s
+        interval = s.interval
+        self.values = sorted(s.reads, key=lambda n: s.visible(n))
+        self.first_place = {}
+        places = 0
+        for name in self.values:
+            self.first_place[name] = places
+            places += s.chain_length(name)
+        self.places = places
+        self.constant_names = sorted(s.program.constants)
+        self.constant_place = {n: places + k for k, n in enumerate(self.constant_names)}
+
+        # first place of each chain: what loads it, in which slot
+        self.load = {}
+        for name, (kind, i) in s.program.loads:
+            if name not in s.reads:
+                continue
+            slot = s.written[name] % interval
+            stage = s.stage_of(s.written[name])
+            if kind == "measurement":
+                code = (SOURCE_MEASUREMENT_I, SOURCE_MEASUREMENT_Q)[i]
+            elif kind == "state":
+                code = SOURCE_STATE_OR_NOISE if i in STATE_NOISE_PAIRS else SOURCE_STATE
             else:
-                value = "stage_seeded[%d] ? state_value : %d'd0" % (stage, WORD_BITS)
-            sources[name] = ("slot == %d" % slot, value)
-        else:
-            sources[name] = ("slot == %d" % slot, "noise_value")
-    for op in s.program.ops:
-        if isinstance(op, Op):
-            if op.dest in s.reads:
-                lane = s.op_lane[op.dest]
-                slot = s.written[op.dest] % interval
-                sources[op.dest] = ("slot == %d" % slot, "lane_result[%d +: %d]" % (lane * WORD_BITS, WORD_BITS))
-        else:
-            slot = s.written[op.dests[0]] % interval
-            for dest, port in zip(op.dests, ("func_result_a", "func_result_b")):
-                if dest in s.reads:
-                    value = port if s.width(dest) == WORD_BITS else "%s[%d:0]" % (port, s.width(dest) - 1)
-                    sources[dest] = ("slot == %d" % slot, value)
-    emit("always @(posedge clk) begin")
-    for name in names:
-        condition, value = sources[name]
-        emit("    if (%s)" % condition)
-        emit("        %s_0 <= %s;" % (name, value))
-    emit("end")
-    emit("")
+                code = SOURCE_NOISE
+            self.load[name] = (slot, code, max(stage, 0))
+        for op in s.program.ops:
+            slot = s.written[op.dest if isinstance(op, Op) else op.dests[0]] % interval
+            if isinstance(op, Op):
+                if op.dest in s.reads:
+                    self.load[op.dest] = (slot, SOURCE_LANE + s.op_lane[op.dest], 0)
+            else:
+                for dest, code in zip(op.dests, (SOURCE_FUNC_A, SOURCE_FUNC_B)):
+                    if dest in s.reads:
+                        self.load[dest] = (slot, code, 0)
 
-    # lane control by slot
-    for lane in range(s.lanes):
-        emit("reg [%d:0] lane%d_a;" % (WORD_BITS - 1, lane))
-        emit("reg [%d:0] lane%d_b;" % (WORD_BITS - 1, lane))
-        emit("reg [%d:0] lane%d_addend;" % (WORD_BITS - 1, lane))
-        emit("reg [%d:0] lane%d_exponent;" % (EXPONENT_BITS - 1, lane))
-        emit("reg [%d:0] lane%d_shift;" % (SHIFT_BITS - 1, lane))
-        emit("reg [4:0] lane%d_control;" % lane)
-    emit("")
-    for lane in range(s.lanes):
-        emit("always @(*) begin")
-        emit("    lane%d_a = %d'd0;" % (lane, WORD_BITS))
-        emit("    lane%d_b = %d'd0;" % (lane, WORD_BITS))
-        emit("    lane%d_addend = %d'd0;" % (lane, WORD_BITS))
-        emit("    lane%d_exponent = %d'd0;" % (lane, EXPONENT_BITS))
-        emit("    lane%d_shift = %d'd0;" % (lane, SHIFT_BITS))
-        emit("    lane%d_control = 5'd0;" % lane)
-        emit("    case (slot)")
-        for slot in sorted(s.lane_busy[lane]):
-            op, j = s.lane_busy[lane][slot]
-            time = s.op_time[op.dest] + j
-            a, b, sign = op.terms[j]
-            first = int(j == 0)
-            negate = int(sign < 0)
-            add_enable = int(first and op.add is not None)
-            add_negate = int(first and op.add is not None and op.add_sign < 0)
-            use_exponent = int(first and op.exponent is not None)
-            control = use_exponent << 4 | add_negate << 3 | add_enable << 2 | negate << 1 | first
-            emit("        %d: begin" % slot)
-            emit("            lane%d_a = %s;" % (lane, s.register(a, time)))
-            emit("            lane%d_b = %s;" % (lane, s.register(b, time)))
-            if first:
-                if op.add:
-                    emit("            lane%d_addend = %s;" % (lane, s.register(op.add, time)))
-                if op.exponent:
-                    emit("            lane%d_exponent = %s;" % (lane, s.register(op.exponent, time)))
-                emit("            lane%d_shift = %d'd%d;" % (lane, SHIFT_BITS, op.shift))
-            emit("            lane%d_control = 5'b%s;" % (lane, format(control, "05b")))
-            emit("        end")
-        emit("        default: begin")
-        emit("        end")
-        emit("    endcase")
-        emit("end")
-        emit("")
-    for lane in range(s.lanes):
-        emit("assign lane_a[%d +: %d] = lane%d_a;" % (lane * WORD_BITS, WORD_BITS, lane))
-        emit("assign lane_b[%d +: %d] = lane%d_b;" % (lane * WORD_BITS, WORD_BITS, lane))
-        emit("assign lane_addend[%d +: %d] = lane%d_addend;" % (lane * WORD_BITS, WORD_BITS, lane))
-        emit("assign lane_exponent[%d +: %d] = lane%d_exponent;" % (lane * EXPONENT_BITS, EXPONENT_BITS, lane))
-        emit("assign lane_shift[%d +: %d] = lane%d_shift;" % (lane * SHIFT_BITS, SHIFT_BITS, lane))
-        emit("assign lane_control[%d +: 5] = lane%d_control;" % (lane * 5, lane))
-    emit("")
+        # lanes by slot
+        lanes = s.lanes
+        self.lane_a = [[NO_PLACE] * TABLE_SLOTS for _ in range(lanes)]
+        self.lane_b = [[NO_PLACE] * TABLE_SLOTS for _ in range(lanes)]
+        self.lane_addend = [[NO_PLACE] * TABLE_SLOTS for _ in range(lanes)]
+        self.lane_exponent = [[NO_PLACE] * TABLE_SLOTS for _ in range(lanes)]
+        self.lane_shift = [[0] * TABLE_SLOTS for _ in range(lanes)]
+        self.lane_control = [[0] * TABLE_SLOTS for _ in range(lanes)]
+        for lane in range(lanes):
+            for slot, (op, j) in s.lane_busy[lane].items():
+                time = s.op_time[op.dest] + j
+                a, b, sign = op.terms[j]
+                first = int(j == 0)
+                self.lane_a[lane][slot] = self.place(a, time)
+                self.lane_b[lane][slot] = self.place(b, time)
+                if first:
+                    if op.add:
+                        self.lane_addend[lane][slot] = self.place(op.add, time)
+                    if op.exponent:
+                        self.lane_exponent[lane][slot] = self.place(op.exponent, time)
+                    self.lane_shift[lane][slot] = op.shift
+                add_enable = int(first and op.add is not None)
+                add_negate = int(add_enable and op.add_sign < 0)
+                use_exponent = int(first and op.exponent is not None)
+                self.lane_control[lane][slot] = (use_exponent << 4 | add_negate << 3 | add_enable << 2
+                                                 | int(sign < 0) << 1 | first)
 
-    # function unit requests
-    emit("reg func_kind_slot;")
-    emit("reg [%d:0] func_operand_slot;" % (WORD_BITS - 1))
-    emit("")
-    emit("always @(*) begin")
-    emit("    func_kind_slot = 1'b0;")
-    emit("    func_operand_slot = %d'd0;" % WORD_BITS)
-    emit("    case (slot)")
-    for slot in sorted(s.func_busy):
-        op = s.func_busy[slot]
-        time = s.func_time[op.dests[0]]
-        emit("        %d: begin" % slot)
-        emit("            func_kind_slot = 1'b%d;" % int(op.kind == "reciprocal"))
-        emit("            func_operand_slot = %s;" % s.register(op.source, time))
-        emit("        end")
-    emit("        default: begin")
-    emit("        end")
-    emit("    endcase")
-    emit("end")
-    emit("")
-    emit("assign func_kind = func_kind_slot;")
-    emit("assign func_operand = func_operand_slot;")
-    emit("")
+        # function unit requests
+        self.func_kind = [0] * TABLE_SLOTS
+        self.func_source = [NO_PLACE] * TABLE_SLOTS
+        for slot, op in s.func_busy.items():
+            if s.func_time[op.dests[0]] % interval != slot:
+                continue
+            self.func_kind[slot] = int(op.kind == "reciprocal")
+            self.func_source[slot] = self.place(op.source, s.func_time[op.dests[0]])
 
-    # memory requests
-    stage_bits = 3
-    for port, table in (("state_read", s.state_reads), ("noise_read", s.noise_reads)):
-        emit("reg %s_slot;" % port)
-        emit("reg [3:0] %s_word_slot;" % port)
-        emit("")
-        emit("always @(*) begin")
-        emit("    %s_slot = 1'b0;" % port)
-        emit("    %s_word_slot = 4'd0;" % port)
-        emit("    case (slot)")
-        for time in sorted(table):
-            emit("        %d: begin" % (time % interval))
-            emit("            %s_slot = 1'b1;" % port)
-            emit("            %s_word_slot = 4'd%d;" % (port, table[time]))
-            emit("        end")
-        emit("        default: begin")
-        emit("        end")
-        emit("    endcase")
-        emit("end")
-        emit("")
-        emit("assign %s = %s_slot;" % (port, port))
-        emit("assign %s_word = %s_word_slot;" % (port, port))
-        emit("")
+        # memory ports by slot
+        self.state_read = [0] * TABLE_SLOTS
+        self.state_read_word = [0] * TABLE_SLOTS
+        self.noise_read = [0] * TABLE_SLOTS
+        self.noise_read_word = [0] * TABLE_SLOTS
+        for time, word in s.state_reads.items():
+            self.state_read[time % interval] = 1
+            self.state_read_word[time % interval] = word
+        for time, word in s.noise_reads.items():
+            self.noise_read[time % interval] = 1
+            self.noise_read_word[time % interval] = word
+        self.state_write = [0] * TABLE_SLOTS
+        self.state_write_word = [0] * TABLE_SLOTS
+        self.state_write_stage = [0] * TABLE_SLOTS
+        self.state_write_source = [NO_PLACE] * TABLE_SLOTS
+        for time, word in s.writes.items():
+            slot = time % interval
+            self.state_write[slot] = 1
+            self.state_write_word[slot] = word
+            self.state_write_stage[slot] = s.stage_of(time)
+            self.state_write_source[slot] = self.place(s.program.outputs[word], time)
+        self.estimate = [self.place(name, s.est_time) for name in s.program.outputs[:4]]
 
-    emit("reg state_write_slot;")
-    emit("reg [3:0] state_write_word_slot;")
-    emit("reg [%d:0] state_write_stage_slot;" % (stage_bits - 1))
-    emit("reg [%d:0] state_write_value_slot;" % (WORD_BITS - 1))
-    emit("")
-    emit("always @(*) begin")
-    emit("    state_write_slot = 1'b0;")
-    emit("    state_write_word_slot = 4'd0;")
-    emit("    state_write_stage_slot = %d'd0;" % stage_bits)
-    emit("    state_write_value_slot = %d'd0;" % WORD_BITS)
-    emit("    case (slot)")
-    for time in sorted(s.writes):
-        i = s.writes[time]
-        emit("        %d: begin" % (time % interval))
-        emit("            state_write_slot = 1'b1;")
-        emit("            state_write_word_slot = 4'd%d;" % i)
-        emit("            state_write_stage_slot = %d'd%d;" % (stage_bits, s.stage_of(time)))
-        emit("            state_write_value_slot = %s;" % s.register(s.program.outputs[i], time))
-        emit("        end")
-    emit("        default: begin")
-    emit("        end")
-    emit("    endcase")
-    emit("end")
-    emit("")
-    emit("assign state_write = state_write_slot;")
-    emit("assign state_write_word = state_write_word_slot;")
-    emit("assign state_write_stage = state_write_stage_slot;")
-    emit("assign state_write_value = state_write_value_slot;")
-    emit("")
+    def place(self, name, time):
+        s = self.schedule
+        if name in s.program.constants:
+            return self.constant_place[name]
+        index = s.stage_of(time) - s.stage_of(s.visible(name))
+        assert 0 <= index < s.chain_length(name)
+        return self.first_place[name] + index
 
-    # estimate
-    for port, name in zip(("est_xi", "est_xq", "est_omega", "est_gamma"), s.program.outputs[:4]):
-        emit("assign %s = %s;" % (port, s.register(name, s.est_time)))
+
+def packed(name, width, tables, field, fill=0):
+    """A localparam holding one field per entry, entry 0 in the low bits, for
+    both lane counts."""
+    variants = {lanes: list(field(t)) for lanes, t in tables.items()}
+    count = max(len(v) for v in variants.values())
+    total = count * width
+    out = ["localparam [%d:0] %s = (ENGINE_MULTIPLIERS == 5) ? {" % (total - 1, name)]
+    for lanes in (5, 4):
+        entries = variants[lanes] + [fill] * (count - len(variants[lanes]))
+        words = ["%d'd%d" % (width, v) for v in reversed(entries)]
+        for k in range(0, len(words), 16):
+            last = k + 16 >= len(words)
+            out.append("    " + ", ".join(words[k:k + 16]) + ("" if last else ","))
+        out.append("} : {" if lanes == 5 else "};")
+    return out
+
+
+def scalar(name, tables, field):
+    return ["localparam %s = (ENGINE_MULTIPLIERS == 5) ? %d : %d;"
+            % (name, field(tables[5]), field(tables[4]))]
+
+
+def verilog_tables(schedules):
+    tables = {lanes: Tables(s) for lanes, s in schedules.items()}
+    out = []
+    emit = out.extend
+    per_slot = lambda rows: [v for row in rows for v in row]
+
+    emit(["localparam TABLE_SLOTS = %d;" % TABLE_SLOTS,
+          "localparam PLACE_BITS = %d;" % PLACE_BITS,
+          "localparam SOURCE_LANE = %d;" % SOURCE_LANE,
+          "localparam SOURCE_FUNC_A = %d;" % SOURCE_FUNC_A,
+          "localparam SOURCE_FUNC_B = %d;" % SOURCE_FUNC_B,
+          "localparam SOURCE_NOISE = %d;" % SOURCE_NOISE,
+          "localparam SOURCE_STATE = %d;" % SOURCE_STATE,
+          "localparam SOURCE_STATE_OR_NOISE = %d;" % SOURCE_STATE_OR_NOISE,
+          "localparam SOURCE_MEASUREMENT_I = %d;" % SOURCE_MEASUREMENT_I,
+          "localparam SOURCE_MEASUREMENT_Q = %d;" % SOURCE_MEASUREMENT_Q,
+          ""])
+
+    # value chains and constants
+    emit(scalar("VALUES", tables, lambda t: len(t.values)))
+    emit(scalar("PLACES", tables, lambda t: t.places))
+    emit(scalar("CONSTANTS", tables, lambda t: len(t.constant_names)))
+    emit(packed("VALUE_WIDTH", 5, tables, lambda t: [t.schedule.width(n) for n in t.values]))
+    emit(packed("VALUE_LENGTH", 4, tables, lambda t: [t.schedule.chain_length(n) for n in t.values]))
+    emit(packed("VALUE_LOAD_SLOT", 5, tables, lambda t: [t.load[n][0] for n in t.values]))
+    emit(packed("VALUE_SOURCE", 4, tables, lambda t: [t.load[n][1] for n in t.values]))
+    emit(packed("VALUE_LOAD_STAGE", 3, tables, lambda t: [t.load[n][2] for n in t.values]))
+    emit(packed("CONSTANT_VALUE", WORD_BITS, tables,
+                lambda t: [t.schedule.program.constants[n] & ((1 << WORD_BITS) - 1) for n in t.constant_names]))
+    out.append("")
+
+    # lanes, TABLE_SLOTS entries a lane
+    emit(packed("LANE_A_SOURCE", PLACE_BITS, tables, lambda t: per_slot(t.lane_a), NO_PLACE))
+    emit(packed("LANE_B_SOURCE", PLACE_BITS, tables, lambda t: per_slot(t.lane_b), NO_PLACE))
+    emit(packed("LANE_ADDEND_SOURCE", PLACE_BITS, tables, lambda t: per_slot(t.lane_addend), NO_PLACE))
+    emit(packed("LANE_EXPONENT_SOURCE", PLACE_BITS, tables, lambda t: per_slot(t.lane_exponent), NO_PLACE))
+    emit(packed("LANE_SHIFT", SHIFT_BITS, tables, lambda t: per_slot(t.lane_shift)))
+    emit(packed("LANE_CONTROL", 5, tables, lambda t: per_slot(t.lane_control)))
+    out.append("")
+
+    # function unit
+    emit(packed("FUNC_KIND", 1, tables, lambda t: t.func_kind))
+    emit(packed("FUNC_SOURCE", PLACE_BITS, tables, lambda t: t.func_source, NO_PLACE))
+    out.append("")
+
+    # memory ports and estimate
+    emit(packed("STATE_READ", 1, tables, lambda t: t.state_read))
+    emit(packed("STATE_READ_WORD", 4, tables, lambda t: t.state_read_word))
+    emit(packed("NOISE_READ", 1, tables, lambda t: t.noise_read))
+    emit(packed("NOISE_READ_WORD", 4, tables, lambda t: t.noise_read_word))
+    emit(packed("STATE_WRITE", 1, tables, lambda t: t.state_write))
+    emit(packed("STATE_WRITE_WORD", 4, tables, lambda t: t.state_write_word))
+    emit(packed("STATE_WRITE_STAGE", 3, tables, lambda t: t.state_write_stage))
+    emit(packed("STATE_WRITE_SOURCE", PLACE_BITS, tables, lambda t: t.state_write_source, NO_PLACE))
+    emit(packed("ESTIMATE_SOURCE", PLACE_BITS, tables, lambda t: t.estimate))
     return out
 
 
@@ -482,19 +491,12 @@ def best(lanes, trials=400):
 
 def generate():
     schedules = {lanes: best(lanes) for lanes in (4, 5)}
-    header = "// generated by model/engine_schedule.py from the op list in model/engine_program.py"
-    parameters = [header] + verilog_parameters(schedules)
-    body = [header, "generate"]
-    for lanes, keyword in ((5, "if (ENGINE_MULTIPLIERS == 5) begin : program5"),
-                           (4, "else begin : program4")):
-        body.append(keyword)
-        body.extend(("    " + line) if line else "" for line in verilog_body(schedules[lanes]))
-        body.append("end")
-    body.append("endgenerate")
-    with open(os.path.join(ROOT, "rtl", "engine_program_parameters.vh"), "w") as handle:
-        handle.write("\n".join(parameters) + "\n")
+    lines = ["// generated by model/engine_schedule.py from the op list in model/engine_program.py"]
+    lines += verilog_parameters(schedules)
+    lines.append("")
+    lines += verilog_tables(schedules)
     with open(os.path.join(ROOT, "rtl", "engine_program.vh"), "w") as handle:
-        handle.write("\n".join(body) + "\n")
+        handle.write("\n".join(lines) + "\n")
     tables = ["// generated by model/engine_schedule.py from the constants in model/func_unit.py"]
     with open(os.path.join(ROOT, "rtl", "func_unit_tables.vh"), "w") as handle:
         handle.write("\n".join(tables + verilog_func_tables()) + "\n")

@@ -38,10 +38,12 @@ module ekf_engine #(
     output        est_in_last
 );
 
-`include "engine_program_parameters.vh"
+`include "engine_program.vh"
 
     localparam LANES = ENGINE_MULTIPLIERS;
     localparam QUEUE_BITS = 55;
+    localparam PLACE_COUNT = PLACES + CONSTANTS;
+    localparam SLOT_TABLE_BITS = PLACE_BITS * TABLE_SLOTS;
 
     // interval counter
     reg  [4:0] slot;
@@ -125,45 +127,8 @@ module ekf_engine #(
         end
     end
 
-    // lanes and function unit
-    wire [24*LANES-1:0] lane_a;
-    wire [24*LANES-1:0] lane_b;
-    wire [24*LANES-1:0] lane_addend;
-    wire [5*LANES-1:0]  lane_exponent;
-    wire [6*LANES-1:0]  lane_shift;
-    wire [5*LANES-1:0]  lane_control;
-    wire [24*LANES-1:0] lane_result;
-
-    genvar l;
-    generate
-        for (l = 0; l < LANES; l = l + 1) begin : lane
-            engine_lane #(
-                .ACCUMULATOR_BITS (ACCUMULATOR_BITS)
-            ) u_lane (
-                .clk      (clk),
-                .a        (lane_a[24*l +: 24]),
-                .b        (lane_b[24*l +: 24]),
-                .addend   (lane_addend[24*l +: 24]),
-                .exponent (lane_exponent[5*l +: 5]),
-                .shift    (lane_shift[6*l +: 6]),
-                .control  (lane_control[5*l +: 5]),
-                .result   (lane_result[24*l +: 24])
-            );
-        end
-    endgenerate
-
-    wire        func_kind;
-    wire [23:0] func_operand;
-    wire [23:0] func_result_a;
-    wire [23:0] func_result_b;
-
-    func_unit u_func (
-        .clk      (clk),
-        .kind     (func_kind),
-        .operand  (func_operand),
-        .result_a (func_result_a),
-        .result_b (func_result_b)
-    );
+    // slot decode for the operand selects
+    wire [TABLE_SLOTS-1:0] slot_hit = {{(TABLE_SLOTS - 1){1'b0}}, 1'b1} << slot;
 
     // the value chains move only at interval boundaries
     wire chain_clk;
@@ -175,23 +140,202 @@ module ekf_engine #(
         .gclk    (chain_clk)
     );
 
-    // program: value registers, operand selection and memory requests by slot
-    wire        state_read;
-    wire [3:0]  state_read_word;
-    wire        noise_read;
-    wire [3:0]  noise_read_word;
-    wire        state_write;
-    wire [3:0]  state_write_word;
-    wire [2:0]  state_write_stage;
-    wire [23:0] state_write_value;
-    wire [23:0] state_value = state_rdata[23:0];
-    wire [23:0] noise_value = noise_rdata[23:0];
-    wire [23:0] est_xi;
-    wire [23:0] est_xq;
-    wire [23:0] est_omega;
-    wire [23:0] est_gamma;
+    // every place of every value chain, then the constants
+    wire [24*PLACE_COUNT-1:0] place_value;
+    wire [24*LANES-1:0]       lane_result;
+    wire [23:0]               func_result_a;
+    wire [23:0]               func_result_b;
+    wire [23:0]               state_value = state_rdata[23:0];
+    wire [23:0]               noise_value = noise_rdata[23:0];
 
-`include "engine_program.vh"
+    function integer first_place;
+        input integer count;
+        integer n;
+        begin
+            first_place = 0;
+            for (n = 0; n < count; n = n + 1)
+                first_place = first_place + VALUE_LENGTH[4*n +: 4];
+        end
+    endfunction
+
+    genvar v;
+    genvar k;
+    generate
+        for (v = 0; v < VALUES; v = v + 1) begin : value
+            localparam WIDTH = VALUE_WIDTH[5*v +: 5];
+            localparam LENGTH = VALUE_LENGTH[4*v +: 4];
+            localparam LOAD_SLOT = VALUE_LOAD_SLOT[5*v +: 5];
+            localparam SOURCE = VALUE_SOURCE[4*v +: 4];
+            localparam LOAD_STAGE = VALUE_LOAD_STAGE[3*v +: 3];
+            localparam FIRST = first_place(v);
+
+            // what loads the first place
+            wire [23:0] load_value;
+
+            if (SOURCE < SOURCE_LANE + LANES) begin : from_lane
+                assign load_value = lane_result[24*(SOURCE-SOURCE_LANE) +: 24];
+            end else if (SOURCE == SOURCE_FUNC_A) begin : from_func_a
+                assign load_value = func_result_a;
+            end else if (SOURCE == SOURCE_FUNC_B) begin : from_func_b
+                assign load_value = func_result_b;
+            end else if (SOURCE == SOURCE_NOISE) begin : from_noise
+                assign load_value = noise_value;
+            end else if (SOURCE == SOURCE_STATE) begin : from_state
+                assign load_value = stage_seeded[LOAD_STAGE] ? state_value : 24'd0;
+            end else if (SOURCE == SOURCE_STATE_OR_NOISE) begin : from_state_or_noise
+                assign load_value = stage_seeded[LOAD_STAGE] ? state_value : noise_value;
+            end else if (SOURCE == SOURCE_MEASUREMENT_I) begin : from_queue_i
+                assign load_value = queue_i;
+            end else begin : from_queue_q
+                assign load_value = queue_q;
+            end
+
+            wire [WIDTH*LENGTH-1:0] chain;
+
+            for (k = 0; k < LENGTH; k = k + 1) begin : place
+                reg [WIDTH-1:0] q;
+
+                if (k == 0) begin : load
+                    always @(posedge clk) begin
+                        if (slot == LOAD_SLOT)
+                            q <= load_value[WIDTH-1:0];
+                    end
+                end else begin : shift
+                    always @(posedge chain_clk) begin
+                        q <= chain[WIDTH*(k-1) +: WIDTH];
+                    end
+                end
+
+                assign chain[WIDTH*k +: WIDTH] = q;
+
+                if (WIDTH == 24) begin : word
+                    assign place_value[24*(FIRST+k) +: 24] = q;
+                end else begin : narrow
+                    assign place_value[24*(FIRST+k) +: 24] = {{(24 - WIDTH){1'b0}}, q};
+                end
+            end
+        end
+
+        for (v = 0; v < CONSTANTS; v = v + 1) begin : constant
+            assign place_value[24*(PLACES+v) +: 24] = CONSTANT_VALUE[24*v +: 24];
+        end
+    endgenerate
+
+    // lanes, with their operands selected by slot
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            localparam TABLE_BASE = SLOT_TABLE_BITS * l;
+
+            wire [23:0] a;
+            wire [23:0] b;
+            wire [23:0] addend;
+            wire [23:0] exponent;
+            wire [5:0]  shift = LANE_SHIFT[6*(TABLE_SLOTS*l + slot) +: 6];
+            wire [4:0]  control = LANE_CONTROL[5*(TABLE_SLOTS*l + slot) +: 5];
+
+            engine_select #(
+                .SLOTS      (TABLE_SLOTS),
+                .PLACES     (PLACE_COUNT),
+                .PLACE_BITS (PLACE_BITS),
+                .SOURCE     (LANE_A_SOURCE[TABLE_BASE +: SLOT_TABLE_BITS])
+            ) u_select_a (
+                .slot_hit (slot_hit),
+                .places   (place_value),
+                .value    (a)
+            );
+
+            engine_select #(
+                .SLOTS      (TABLE_SLOTS),
+                .PLACES     (PLACE_COUNT),
+                .PLACE_BITS (PLACE_BITS),
+                .SOURCE     (LANE_B_SOURCE[TABLE_BASE +: SLOT_TABLE_BITS])
+            ) u_select_b (
+                .slot_hit (slot_hit),
+                .places   (place_value),
+                .value    (b)
+            );
+
+            engine_select #(
+                .SLOTS      (TABLE_SLOTS),
+                .PLACES     (PLACE_COUNT),
+                .PLACE_BITS (PLACE_BITS),
+                .SOURCE     (LANE_ADDEND_SOURCE[TABLE_BASE +: SLOT_TABLE_BITS])
+            ) u_select_addend (
+                .slot_hit (slot_hit),
+                .places   (place_value),
+                .value    (addend)
+            );
+
+            engine_select #(
+                .SLOTS      (TABLE_SLOTS),
+                .PLACES     (PLACE_COUNT),
+                .PLACE_BITS (PLACE_BITS),
+                .SOURCE     (LANE_EXPONENT_SOURCE[TABLE_BASE +: SLOT_TABLE_BITS])
+            ) u_select_exponent (
+                .slot_hit (slot_hit),
+                .places   (place_value),
+                .value    (exponent)
+            );
+
+            engine_lane #(
+                .ACCUMULATOR_BITS (ACCUMULATOR_BITS)
+            ) u_lane (
+                .clk      (clk),
+                .a        (a),
+                .b        (b),
+                .addend   (addend),
+                .exponent (exponent[4:0]),
+                .shift    (shift),
+                .control  (control),
+                .result   (lane_result[24*l +: 24])
+            );
+        end
+    endgenerate
+
+    // function unit
+    wire        func_kind = FUNC_KIND[slot];
+    wire [23:0] func_operand;
+
+    engine_select #(
+        .SLOTS      (TABLE_SLOTS),
+        .PLACES     (PLACE_COUNT),
+        .PLACE_BITS (PLACE_BITS),
+        .SOURCE     (FUNC_SOURCE)
+    ) u_select_func (
+        .slot_hit (slot_hit),
+        .places   (place_value),
+        .value    (func_operand)
+    );
+
+    func_unit u_func (
+        .clk      (clk),
+        .kind     (func_kind),
+        .operand  (func_operand),
+        .result_a (func_result_a),
+        .result_b (func_result_b)
+    );
+
+    // memory port use by slot
+    wire        state_read = STATE_READ[slot];
+    wire [3:0]  state_read_word = STATE_READ_WORD[4*slot +: 4];
+    wire        noise_read = NOISE_READ[slot];
+    wire [3:0]  noise_read_word = NOISE_READ_WORD[4*slot +: 4];
+    wire        state_write = STATE_WRITE[slot];
+    wire [3:0]  state_write_word = STATE_WRITE_WORD[4*slot +: 4];
+    wire [2:0]  state_write_stage = STATE_WRITE_STAGE[3*slot +: 3];
+    wire [23:0] state_write_value;
+
+    engine_select #(
+        .SLOTS      (TABLE_SLOTS),
+        .PLACES     (PLACE_COUNT),
+        .PLACE_BITS (PLACE_BITS),
+        .SOURCE     (STATE_WRITE_SOURCE)
+    ) u_select_write (
+        .slot_hit (slot_hit),
+        .places   (place_value),
+        .value    (state_write_value)
+    );
 
     // memory requests; every read falls in the first stage
     wire [3:0] write_mode = stage_mode[4*state_write_stage +: 4];
@@ -208,10 +352,10 @@ module ekf_engine #(
     assign est_in_valid = (slot == ESTIMATE_SLOT) & stage_valid[ESTIMATE_STAGE];
     assign est_in_mode = stage_mode[4*ESTIMATE_STAGE +: 4];
     assign est_in_last = stage_last[ESTIMATE_STAGE];
-    assign est_in_xi = est_xi;
-    assign est_in_xq = est_xq;
-    assign est_in_omega = est_omega;
-    assign est_in_gamma = est_gamma;
+    assign est_in_xi = place_value[24*ESTIMATE_SOURCE[0 +: PLACE_BITS] +: 24];
+    assign est_in_xq = place_value[24*ESTIMATE_SOURCE[PLACE_BITS +: PLACE_BITS] +: 24];
+    assign est_in_omega = place_value[24*ESTIMATE_SOURCE[2*PLACE_BITS +: PLACE_BITS] +: 24];
+    assign est_in_gamma = place_value[24*ESTIMATE_SOURCE[3*PLACE_BITS +: PLACE_BITS] +: 24];
 
     // mode start, end of write-back and last noise read of a frame
     wire       write_done = (slot == WRITE_LAST_SLOT) & stage_valid[WRITE_LAST_STAGE];

@@ -14,8 +14,9 @@ writes the new state back and passes it to the output unit.
 The arithmetic is defined bit-exactly by ``model/engine.py``. The operations
 are listed once, as data, in ``model/engine_program.py``. The model executes
 that list in order, and ``model/engine_schedule.py`` schedules the same list
-onto the lanes and writes ``rtl/engine_program.vh``, so the RTL computes the
-model's results by construction.
+onto the lanes and writes the schedule as tables into
+``rtl/engine_program.vh``. The RTL is hand-written and reads those tables, so
+it computes the model's results by construction.
 
 Filter
 ======
@@ -299,6 +300,78 @@ The first place of each chain is loaded in one slot of the interval. The
 later places (1680 bits with 4 lanes, 2016 with 5) are clocked through one
 ``clock_gate`` that opens only for the boundary edge.
 
+Program tables
+==============
+
+The engine's modules (``ekf_engine``, ``engine_select``, ``engine_lane``,
+``engine_mul`` and ``func_unit``) are hand-written Verilog. The schedule
+reaches them only as data: ``rtl/engine_program.vh`` holds nothing but
+localparams, each given for 4 and for 5 lanes and chosen by
+``ENGINE_MULTIPLIERS``, and ``rtl/func_unit_tables.vh`` holds the CORDIC start
+value and arctangent table. Both are written by ``model/engine_schedule.py``
+and are never edited by hand.
+
+Every value that an operation reads lives in a chain of places, one place for
+each stage in which it is read. Places are numbered value by value in the
+order of the value tables, and the constants take the numbers after the last
+place. Each table is a packed vector with entry 0 in the low bits. A slot
+table has 32 entries, one for each slot of the interval, and place 255 in a
+slot table means that nothing is selected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - table
+     - entries
+     - contents
+   * - ``VALUE_WIDTH``, ``VALUE_LENGTH``
+     - one a value
+     - register width (24, or 5 for a reciprocal exponent) and chain length
+   * - ``VALUE_LOAD_SLOT``, ``VALUE_SOURCE``
+     - one a value
+     - slot in which the first place loads, and its source (a lane, either
+       function unit result, a noise word, a state word, or a measurement)
+   * - ``VALUE_LOAD_STAGE``
+     - one a value
+     - stage whose seeded flag chooses between a state word and zero or P0
+   * - ``CONSTANT_VALUE``
+     - one a constant
+     - the constant operands (1, 1.0 in the x format, and 1/2 pi)
+   * - ``LANE_A_SOURCE``, ``LANE_B_SOURCE``
+     - 32 a lane
+     - place of each product operand
+   * - ``LANE_ADDEND_SOURCE``, ``LANE_EXPONENT_SOURCE``
+     - 32 a lane
+     - place of the added term and of the reciprocal exponent, in the slot of
+       an operation's first product
+   * - ``LANE_SHIFT``, ``LANE_CONTROL``
+     - 32 a lane
+     - static shift, and the control bits of ``engine_lane``
+   * - ``FUNC_KIND``, ``FUNC_SOURCE``
+     - 32
+     - function unit request kind and operand place
+   * - ``STATE_READ``, ``STATE_READ_WORD``, ``NOISE_READ``, ``NOISE_READ_WORD``
+     - 32
+     - memory reads of the mode in its first stage
+   * - ``STATE_WRITE``, ``STATE_WRITE_WORD``, ``STATE_WRITE_STAGE``,
+       ``STATE_WRITE_SOURCE``
+     - 32
+     - write-back: word, stage of the mode written, and place of the value
+   * - ``ESTIMATE_SOURCE``
+     - 4
+     - places of xI, xQ, omega and gamma in the estimate slot
+
+``ekf_engine`` builds one register for each place in generate loops. The
+first place of a chain loads from its source in its load slot on the core
+clock, and the later places shift on the gated chain clock. Every operand,
+the function unit operand and the write-back value come from an
+``engine_select`` instance, which takes its slot table as a parameter, lists
+the places that the table names, and builds an and-or multiplexer over those
+places alone from the decoded slot. A lane operand therefore chooses among at
+most 30 places, not all of them. The shift, control and memory tables are
+indexed by the slot counter and become small decoders.
+
 Ports and flags
 ===============
 
@@ -374,4 +447,5 @@ each start, ``modes_held``, the seeded flags in every cycle, ``bank_release``
 and ``frame_done``. Each configuration runs in under a second after a build
 of about 12 seconds. With ``--four-state`` the same stimulus also runs in
 Icarus Verilog, and its log must equal the two-state log, with no control
-output unknown in any cycle after reset.
+output unknown in any cycle after reset. That run takes about a minute for
+each configuration.

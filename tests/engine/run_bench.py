@@ -17,7 +17,7 @@ WORD_MAX = (1 << 23) - 1
 FRAMES = 26
 RESET_AFTER_FRAME = 12
 RESET_LENGTH = 16
-RTL = ["ekf_engine.v", "engine_lane.v", "engine_mul.v", "func_unit.v", "clock_gate.v"]
+RTL = ["ekf_engine.v", "engine_select.v", "engine_lane.v", "engine_mul.v", "func_unit.v", "clock_gate.v"]
 
 
 def signed24(value):
