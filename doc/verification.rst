@@ -361,7 +361,9 @@ These are not checked, or are checked only in part:
 - The state memory is compared with the design's own values before and
   after each frame, and not with the model's, because the cases carry no
   state images. The state's x, omega and gamma words reach the estimates,
-  which are compared with the model, but the covariance words are not.
+  which are compared with the model, but the covariance words are not. For
+  the nominal case the values read after frames 0 to 7 were compared once
+  with the model's state by a script outside the repository, and agreed.
 - A read counts as held only by its wait, so a hold shorter than 32 cycles
   would go unnoticed.
 - Coincidences that cannot be placed from the ports are not aimed at: a
@@ -389,5 +391,8 @@ from the repository root, with ``CELLS`` set to the kit's
       tb/ekf_tracker_tb_pkg.sv tb/ekf_tracker_tb.sv tb/sram_models.v rtl/*.v \
       $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
     build/tb/vl/tb +test=nominal +period_ns=12.5
+
+``+seed=N`` changes the bench's random choices (gaps, ``est_ready`` and the
+write data of reads). Runs with seeds 1 to 5 pass.
 
 The four-state simulator's command is in ``tools/README.rst``.
