@@ -11,7 +11,10 @@ from model.func_unit import CORDIC_WIDTH, CORDIC_ITERATIONS, CORDIC_START, CORDI
 INTERVAL = {4: 30, 5: 24}
 READ_LATENCY = 3
 PRODUCT_LATENCY = 2
-FUNC_LATENCY = 13
+# function unit: cycles from request to result, and cycles that a request
+# holds its datapath before the next request of the same kind
+FUNC_LATENCY = {"sincos": 13, "reciprocal": 9}
+FUNC_OCCUPANCY = {"sincos": 13, "reciprocal": 8}
 EXPONENT_BITS = 5
 SHIFT_BITS = 6
 WORD_BITS = 24
@@ -32,6 +35,7 @@ class Schedule:
         self.interval = INTERVAL[lanes]
         self.lane_busy = [dict() for _ in range(lanes)]
         self.func_busy = {}
+        self.func_port = {}
         self.write_busy = {}
         self.written = {}
         self.reads = {}
@@ -72,7 +76,7 @@ class Schedule:
                 latency = len(op.terms) + PRODUCT_LATENCY
                 dests = [op.dest]
             else:
-                latency = FUNC_LATENCY + 1
+                latency = FUNC_LATENCY[op.kind] + 1
                 dests = op.dests
             tail = 0
             for dest in dests:
@@ -189,14 +193,21 @@ class Schedule:
                 raise Unplaceable(op)
 
     def place_func(self, op):
+        interval = self.interval
+        busy = self.func_busy.setdefault(op.kind, {})
+        occupancy = FUNC_OCCUPANCY[op.kind]
         time = self.visible(op.source)
-        while time % self.interval in self.func_busy:
+        # both kinds share the operand port
+        while (time % interval in self.func_port
+               or any((time + j) % interval in busy for j in range(occupancy))):
             time += 1
-        self.func_busy[time % self.interval] = op
+        self.func_port[time % interval] = op
+        for j in range(occupancy):
+            busy[(time + j) % interval] = op
         self.func_time[op.dests[0]] = time
         self.read(op.source, time)
         for dest in op.dests:
-            self.written[dest] = time + FUNC_LATENCY
+            self.written[dest] = time + FUNC_LATENCY[op.kind]
 
     # register chains
     def stage_of(self, time):
@@ -231,13 +242,17 @@ class Schedule:
 
 # source codes of a chain's first place
 SOURCE_LANE = 0
-SOURCE_FUNC_A = 5
-SOURCE_FUNC_B = 6
-SOURCE_NOISE = 7
-SOURCE_STATE = 8
-SOURCE_STATE_OR_NOISE = 9
-SOURCE_MEASUREMENT_I = 10
-SOURCE_MEASUREMENT_Q = 11
+SOURCE_COSINE = 5
+SOURCE_SINE = 6
+SOURCE_MANTISSA = 7
+SOURCE_EXPONENT = 8
+SOURCE_NOISE = 9
+SOURCE_STATE = 10
+SOURCE_STATE_OR_NOISE = 11
+SOURCE_MEASUREMENT_I = 12
+SOURCE_MEASUREMENT_Q = 13
+FUNC_RESULT_SOURCES = {"sincos": (SOURCE_COSINE, SOURCE_SINE),
+                       "reciprocal": (SOURCE_MANTISSA, SOURCE_EXPONENT)}
 TABLE_SLOTS = 32
 PLACE_BITS = 8
 NO_PLACE = (1 << PLACE_BITS) - 1
@@ -281,7 +296,7 @@ class Tables:
                 if op.dest in s.reads:
                     self.load[op.dest] = (slot, SOURCE_LANE + s.op_lane[op.dest], 0)
             else:
-                for dest, code in zip(op.dests, (SOURCE_FUNC_A, SOURCE_FUNC_B)):
+                for dest, code in zip(op.dests, FUNC_RESULT_SOURCES[op.kind]):
                     if dest in s.reads:
                         self.load[dest] = (slot, code, 0)
 
@@ -313,13 +328,14 @@ class Tables:
                                                  | int(sign < 0) << 1 | first)
 
         # function unit requests
-        self.func_kind = [0] * TABLE_SLOTS
+        self.func_start = {"sincos": [0] * TABLE_SLOTS, "reciprocal": [0] * TABLE_SLOTS}
         self.func_source = [NO_PLACE] * TABLE_SLOTS
-        for slot, op in s.func_busy.items():
-            if s.func_time[op.dests[0]] % interval != slot:
-                continue
-            self.func_kind[slot] = int(op.kind == "reciprocal")
-            self.func_source[slot] = self.place(op.source, s.func_time[op.dests[0]])
+        for op in s.program.ops:
+            if not isinstance(op, Op):
+                time = s.func_time[op.dests[0]]
+                assert self.func_source[time % interval] == NO_PLACE, op
+                self.func_start[op.kind][time % interval] = 1
+                self.func_source[time % interval] = self.place(op.source, time)
 
         # memory ports by slot
         self.state_read = [0] * TABLE_SLOTS
@@ -384,8 +400,10 @@ def verilog_tables(schedules):
     emit(["localparam TABLE_SLOTS = %d;" % TABLE_SLOTS,
           "localparam PLACE_BITS = %d;" % PLACE_BITS,
           "localparam SOURCE_LANE = %d;" % SOURCE_LANE,
-          "localparam SOURCE_FUNC_A = %d;" % SOURCE_FUNC_A,
-          "localparam SOURCE_FUNC_B = %d;" % SOURCE_FUNC_B,
+          "localparam SOURCE_COSINE = %d;" % SOURCE_COSINE,
+          "localparam SOURCE_SINE = %d;" % SOURCE_SINE,
+          "localparam SOURCE_MANTISSA = %d;" % SOURCE_MANTISSA,
+          "localparam SOURCE_EXPONENT = %d;" % SOURCE_EXPONENT,
           "localparam SOURCE_NOISE = %d;" % SOURCE_NOISE,
           "localparam SOURCE_STATE = %d;" % SOURCE_STATE,
           "localparam SOURCE_STATE_OR_NOISE = %d;" % SOURCE_STATE_OR_NOISE,
@@ -416,7 +434,8 @@ def verilog_tables(schedules):
     out.append("")
 
     # function unit
-    emit(packed("FUNC_KIND", 1, tables, lambda t: t.func_kind))
+    emit(packed("FUNC_SINCOS", 1, tables, lambda t: t.func_start["sincos"]))
+    emit(packed("FUNC_RECIPROCAL", 1, tables, lambda t: t.func_start["reciprocal"]))
     emit(packed("FUNC_SOURCE", PLACE_BITS, tables, lambda t: t.func_source, NO_PLACE))
     out.append("")
 

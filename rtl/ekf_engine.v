@@ -143,8 +143,10 @@ module ekf_engine #(
     // every place of every value chain, then the constants
     wire [24*PLACE_COUNT-1:0] place_value;
     wire [24*LANES-1:0]       lane_result;
-    wire [23:0]               func_result_a;
-    wire [23:0]               func_result_b;
+    wire [23:0]               func_cosine;
+    wire [23:0]               func_sine;
+    wire [23:0]               func_mantissa;
+    wire [4:0]                func_exponent;
     wire [23:0]               state_value = state_rdata[23:0];
     wire [23:0]               noise_value = noise_rdata[23:0];
 
@@ -174,10 +176,14 @@ module ekf_engine #(
 
             if (SOURCE < SOURCE_LANE + LANES) begin : from_lane
                 assign load_value = lane_result[24*(SOURCE-SOURCE_LANE) +: 24];
-            end else if (SOURCE == SOURCE_FUNC_A) begin : from_func_a
-                assign load_value = func_result_a;
-            end else if (SOURCE == SOURCE_FUNC_B) begin : from_func_b
-                assign load_value = func_result_b;
+            end else if (SOURCE == SOURCE_COSINE) begin : from_cosine
+                assign load_value = func_cosine;
+            end else if (SOURCE == SOURCE_SINE) begin : from_sine
+                assign load_value = func_sine;
+            end else if (SOURCE == SOURCE_MANTISSA) begin : from_mantissa
+                assign load_value = func_mantissa;
+            end else if (SOURCE == SOURCE_EXPONENT) begin : from_exponent
+                assign load_value = {19'd0, func_exponent};
             end else if (SOURCE == SOURCE_NOISE) begin : from_noise
                 assign load_value = noise_value;
             end else if (SOURCE == SOURCE_STATE) begin : from_state
@@ -294,7 +300,8 @@ module ekf_engine #(
     endgenerate
 
     // function unit
-    wire        func_kind = FUNC_KIND[slot];
+    wire        func_sincos = FUNC_SINCOS[slot];
+    wire        func_reciprocal = FUNC_RECIPROCAL[slot];
     wire [23:0] func_operand;
 
     engine_select #(
@@ -309,11 +316,14 @@ module ekf_engine #(
     );
 
     func_unit u_func (
-        .clk      (clk),
-        .kind     (func_kind),
-        .operand  (func_operand),
-        .result_a (func_result_a),
-        .result_b (func_result_b)
+        .clk              (clk),
+        .sincos_start     (func_sincos),
+        .reciprocal_start (func_reciprocal),
+        .operand          (func_operand),
+        .cosine           (func_cosine),
+        .sine             (func_sine),
+        .mantissa         (func_mantissa),
+        .exponent         (func_exponent)
     );
 
     // memory port use by slot

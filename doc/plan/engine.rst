@@ -223,23 +223,49 @@ import PROGRAM; print(*PROGRAM.ops, sep='\n')"``.
 Function unit
 =============
 
-``func_unit`` takes one request a cycle and returns two words 13 cycles later
-(``FUNC_LATENCY``), whatever the kind.
+``func_unit`` holds two iterative datapaths behind one operand port, a CORDIC
+for sine and cosine and a divider for the reciprocal. A request is a
+one-cycle start of either kind with its operand. The results stay on the
+unit's outputs in the cycle in which the engine loads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * -
+     - sine-cosine
+     - reciprocal
+   * - result cycle after the request (``FUNC_LATENCY``)
+     - 13
+     - 9
+   * - cycles before the next request of the kind (``FUNC_OCCUPANCY``)
+     - 13
+     - 8
+   * - requests a mode
+     - 1
+     - 2
 
 Sine and cosine use rotation-mode CORDIC. The low 22 bits of theta are the
 angle modulo one turn. Bits 21:20 select the quadrant and bits 19:0 give the
 angle within it, which is rotated in 24 iterations of 29-bit arithmetic with
 26 fraction bits. The start vector carries the inverse CORDIC gain. The
-result is rounded to Q22 and turned into the quadrant. Two iterations are
-done a stage. Against the exact values the error is below 1.75 LSB of Q22.
+angle is captured in the request cycle, and the next 12 cycles do two
+iterations each on the same three registers. A one-hot step register, fed by
+the request, chooses each shift and arctangent by an and-or over the steps,
+so the loop has no barrel shifter. The result is rounded to Q22 and turned
+into the quadrant on its way out of the registers. Against the exact values
+the error is below 1.75 LSB of Q22.
 
 The reciprocal finds the leading one of a positive operand at bit n (0 to
-22), shifts it to bit 22 and divides 2\ :sup:`44` by it, two quotient bits a
-stage, keeping the truncated 23-bit quotient as the mantissa m, which is
-within 2 LSB of the exact reciprocal. Then
-1/a = m 2\ :sup:`-(22+n)`, and an operation that uses m adds n to its shift.
-An operand of zero or less returns m = 2\ :sup:`22`, n = 0, the reciprocal of
-one LSB, so a broken noise model saturates rather than stalls.
+22) and shifts it to bit 22 in the request cycle. Eight cycles of three
+restoring steps then give 24 quotient bits of 2\ :sup:`45` divided by the
+normalized operand. Dropping the lowest bit leaves the truncated 23-bit
+quotient of 2\ :sup:`44`, the mantissa m, which is within 2 LSB of the exact
+reciprocal. Then 1/a = m 2\ :sup:`-(22+n)`, and an operation that uses m adds
+n to its shift. The exponent moves on with the quotient at the first step,
+so the next request can be taken in the cycle of the last step. An operand
+of zero or less returns m = 2\ :sup:`22`, n = 0, the reciprocal of one LSB,
+so a broken noise model saturates rather than stalls.
 
 Schedule
 ========
@@ -247,10 +273,12 @@ Schedule
 The engine starts a mode's program only on an interval boundary, when the
 measurement queue (4 entries) is not empty. The program's events sit at fixed
 cycles after that start, and consecutive modes repeat them one interval
-later, so the lanes, the function unit and each memory port are used at most
-once per slot of the interval. The scheduler places each operation's products
-in consecutive slots of one lane, the operations that the estimate waits for
-first, and keeps the best of 400 seeded trials.
+later, so the lanes, the function unit's operand port and each memory port
+are used at most once per slot of the interval. Each request also reserves
+its function unit datapath for ``FUNC_OCCUPANCY`` slots, modulo the interval.
+The scheduler places each operation's products in consecutive slots of one
+lane, the operations that the estimate waits for first, and keeps the best of
+400 seeded trials.
 
 .. list-table::
    :header-rows: 1
@@ -266,27 +294,30 @@ first, and keeps the best of 400 seeded trials.
      - 105 of 120
      - 105 of 120
    * - program length, cycles
-     - 120
+     - 108
      - 108
    * - stages (modes in flight)
      - 4
      - 5
    * - estimate (``est_in_valid``), cycle after start
-     - 106
-     - 94
+     - 87
+     - 91
    * - last state write, cycle after start
-     - 119
      - 107
+     - 107
+   * - function unit requests, cycle after start
+     - 7, 51, 68
+     - 7, 56, 72
    * - value register bits
-     - 3898
-     - 4234
+     - 3586
+     - 4162
 
 Within a mode, the state words are read on port 1 of ``u_state_ram`` in
 cycles 0 to 13 (most urgent first) and the 11 noise words on port 0 of
 ``u_noise_ram`` in cycles 0 to 13. The P0 word of each diagonal entry is read
 in the same cycle as that entry, and a multiplexer takes one or the other by
 the mode's seeded flag. Port 0 of ``u_state_ram`` carries the 14 write-backs,
-the last in cycle 119 (4 lanes) or 107 (5 lanes). The other slots of each port
+the last in cycle 107. The other slots of each port
 are left to the host.
 
 A lane takes its operands in the issue cycle, multiplies in the next, and
@@ -297,7 +328,7 @@ all close in that third cycle. A value lives in a chain of registers that
 moves one place at every interval boundary. An operation reads the place that
 matches its own stage, so no register is shared between modes in flight.
 The first place of each chain is loaded in one slot of the interval. The
-later places (1680 bits with 4 lanes, 2016 with 5) are clocked through one
+later places (1368 bits with 4 lanes, 1944 with 5) are clocked through one
 ``clock_gate`` that opens only for the boundary edge.
 
 Program tables
@@ -387,22 +418,51 @@ intervals (360 or 288 cycles) after its previous start, long after its
 write-back, and its state reads always see the written-back words.
 
 From a measurement to its estimate, the latency is the wait for a boundary
-(1 to an interval) and the queue ahead of it, plus 106 cycles (94 with 5
+(1 to an interval) and the queue ahead of it, plus 87 cycles (91 with 5
 lanes). The projection hands modes 10 and 11 over together at the end of a
-frame, so the last estimate of a frame leaves at most 2 x 30 + 106 = 166
-cycles after them with 4 lanes and 2 x 24 + 94 = 142 with 5, and
-``frame_done`` 13 cycles later.
+frame, so the last estimate of a frame leaves at most 2 x 30 + 87 = 147
+cycles after them with 4 lanes and 2 x 24 + 91 = 139 with 5, and
+``frame_done`` 21 or 17 cycles later.
 
 Size and timing
 ===============
 
-Synthesized alone at the ss, 100 C, 1.60 V corner, with ideal clocks and no
-placement, the engine has about 39,400 cells (6,980 flops) with 4 lanes and
-42,000 cells (7,550 flops) with 5. Of the 4-lane figure, the function unit
-takes 14,200 cells, each lane 2,900, and the value registers with their
-multiplexers and the control the remaining 13,600. The synthesis estimate
-meets 12.5 ns at that corner. Built for speed, the longest stage (two CORDIC
-iterations) would leave 4.7 ns, and a lane's multiply stage 5.7 ns. These
+The engine is synthesized alone with the project's synthesis script at the
+ss, 100 C, 1.60 V corner, with ideal clocks, the layer RC table for wires and
+no placement. A second run at a period of 11.25 ns, the clock less the 10%
+placement margin, with the 3% setup uncertainty on top, shows that every
+stage keeps that margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * -
+     - 4 lanes
+     - 5 lanes
+   * - cells at 12.5 ns
+     - 25,408
+     - 29,232
+   * - registers
+     - 5,087
+     - 5,919
+   * - function unit
+     - 3,584
+     - 3,594
+   * - each lane with its multiplier
+     - about 3,300
+     - about 3,250
+   * - operand and write-back selects
+     - 4,166
+     - 4,174
+   * - value registers, queue and control
+     - 4,611
+     - 5,188
+   * - slack estimate at 11.25 ns
+     - 0.03 ns
+     - 0.04 ns
+
+The latest paths are a lane's multiply stage and the CORDIC loop. These
 figures are estimates before placement.
 
 Noise model limits
@@ -444,8 +504,16 @@ full-scale values) and measurements (random and full scale). The checker
 replays the log against ``mode_step`` and compares every estimate and every
 state write, the state and noise read addresses, the interval boundary of
 each start, ``modes_held``, the seeded flags in every cycle, ``bank_release``
-and ``frame_done``. Each configuration runs in under a second after a build
+and ``frame_done``. It prints the latency from each measurement to its
+estimate, and from mode 11's measurement to its estimate in frames of pair
+traffic. Each configuration runs in under a second after a build
 of about 12 seconds. With ``--four-state`` the same stimulus also runs in
 Icarus Verilog, and its log must equal the two-state log, with no control
 output unknown in any cycle after reset. That run takes about a minute for
 each configuration.
+
+``tests/engine/run_func_unit.py`` checks ``func_unit`` alone against
+``model/func_unit.py`` on 4,096 operands (random words, powers of two and
+their neighbours, zero, negative and full-scale values). Requests of each
+kind come as close as ``FUNC_OCCUPANCY`` allows, and each result is read in
+the cycle given by ``FUNC_LATENCY``.

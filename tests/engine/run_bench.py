@@ -31,6 +31,7 @@ class Scenario:
         self.interval = INTERVAL[lanes]
         self.events = {}
         self.measurements = []
+        self.burst_times = set()
         self.resets = []
         self.noise = [self.rng.getrandbits(32) for _ in range(512)]
         self.state = [self.rng.getrandbits(32) for _ in range(512)]
@@ -102,6 +103,8 @@ class Scenario:
                         at = cycle + 64 * pair + k
                     z = self.measurement(frame, mode)
                     self.event(at)["meas"] = (mode, bank, int(mode == 11), z[0], z[1])
+                    if burst:
+                        self.burst_times.add(at)
                     self.measurements.append((at, mode, bank, mode == 11, z[0], z[1]))
                     # a clear while the mode is likely held, and now and then a random one
                     if rng.random() < 0.08:
@@ -263,6 +266,7 @@ class Checker:
 
         image = [v & 0xFFFFFFFF for v in s.state]
         latencies = []
+        pair_latencies = []
         frame_latencies = []
         released = 0
         for k, (start, mode) in enumerate(starts):
@@ -313,6 +317,8 @@ class Checker:
                     self.check(values == expected[:4] and l == int(last),
                                "start %d: estimate %s last %d, model %s" % (k, values, l, expected[:4]))
                     latencies.append(c - at)
+                    if last and at not in s.burst_times:
+                        pair_latencies.append(c - at)
                 # modes_held from the first state read to the end of the write-back
                 last_write = max(c for c, _, _ in window) if window else None
                 self.check((last_write, mode) in dones, "start %d: held does not end with the write-back" % k)
@@ -326,6 +332,7 @@ class Checker:
                 image[a] = d
         self.check(len(releases) == released, "%d bank releases, %d expected" % (len(releases), released))
         self.latencies = latencies
+        self.pair_latencies = pair_latencies
         self.frame_latencies = frame_latencies
 
 
@@ -401,6 +408,8 @@ def main():
             print("lanes %d: measurement to estimate %d to %d cycles, last measurement to frame_done %d to %d cycles"
                   % (lanes, min(checker.latencies), max(checker.latencies),
                      min(checker.frame_latencies), max(checker.frame_latencies)))
+            print("lanes %d: mode 11 measurement to its estimate with pair traffic %d to %d cycles"
+                  % (lanes, min(checker.pair_latencies), max(checker.pair_latencies)))
         print("lanes %d coverage: %s" % (lanes, ", ".join("%s %d" % kv for kv in checker.coverage.items())))
         for note in checker.notes:
             print("  " + note)
