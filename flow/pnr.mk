@@ -111,7 +111,7 @@ place-timing cts-timing: %-timing:
 	    done; \
 	done
 	cat $(PNR_WORK)/$*/timing/*.txt
-	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/$*/timing/func_slow.json 50
+	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/$*/timing/func_slow.json 50 3
 
 # The placed design with the functional constraints: a constraint gap, an
 # illegal placement or a broken supply fails, as does any SDC object that
