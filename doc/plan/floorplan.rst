@@ -68,8 +68,8 @@ therefore acts as a ceiling on the synthesized area for this outline, and a
 design that needs less area cannot shrink the die, because the macros alone
 fix both dimensions. The start utilization counts the synthesized cells with
 each scan cell at the area of the register that it replaced. With four
-engine multipliers the full design starts at 41.9% (0.546 mm2), and with
-five at 44.7%, over the target. The floorplan check holds the start to 44%
+engine multipliers the full design starts at 42.0% (0.547 mm2), and with
+five at 45.0%, over the target. The floorplan check holds the start to 44%
 and the placed cells under 70% of the free area, which leaves room for the
 clock tree and repair.
 
