@@ -228,11 +228,35 @@ Buffers that placement put on ``scan_en`` earlier are taken out first.
 Stages
 ======
 
-``make floorplan`` and ``make place`` run the flow to the end of placement.
-Each stage is redone only when the hash of its inputs (netlist, constraints,
-technology set-up, settings and scripts) differs from its stamp, and each
-leaves a database and a DEF in ``build/flow/<stage>/``. Placement is
-repaired to a setup margin of 10% of the core period (1.25 ns).
-``make check-floorplan`` holds the placed design to the targets above, and
-then checks that it fails each doctored copy of the DEF in
-``tests/cases/floorplan``.
+Each stage is redone only when the hash of its inputs (netlist,
+constraints, technology set-up, settings and scripts, and the stamp of the
+stage before) differs from its stamp, and each leaves a database and a DEF
+in ``build/flow/<stage>/``. The flow reads the flow constraints, in which the
+test inputs are free so that shift paths are repaired too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - what it does
+   * - ``floorplan``
+     - outline, pins, scan cells, macros and fences, taps, power grid
+   * - ``place``
+     - global placement, fence members to their pins, scan stitching, repair
+       of slew and load, detailed placement, timing repair to 10% of the core
+       period (1.25 ns)
+   * - ``cts``
+     - clock tree, constraints read again with the tree built, timing repair
+       to 6% (0.75 ns), hold repair with the delay cells, legalization
+   * - ``check-floorplan``
+     - the placed design against the targets above, then each doctored copy
+       of its DEF in ``tests/cases/floorplan``, which must fail
+   * - ``check-place``
+     - the placed design in func: constraint gaps, placement legality and
+       supply connection
+   * - ``place-timing``, ``cts-timing``
+     - setup and hold in func, shift and capture at ss and ff, one corner
+       loaded at a time, and the 50 worst func paths at ss by module
+   * - ``picture``
+     - a picture of the placed design with its fences
