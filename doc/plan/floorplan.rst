@@ -223,7 +223,8 @@ No chain ends on a register of a synchronizer wrapper or on a register whose
 data comes from another clock or from a constant. The test enable gets a tree
 of its own: a root buffer at the pin, a trunk buffer for each 700 um tile (at
 most 16 leaves) and a leaf buffer for each 150 um tile (at most 40 enables).
-Buffers that placement put on ``scan_en`` earlier are taken out first.
+Buffers that placement put on ``scan_en`` earlier are taken out first, and
+the tree is kept as built through the later repairs.
 
 Stages
 ======
