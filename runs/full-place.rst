@@ -104,12 +104,13 @@ paths run from ``probe_last`` and ``probe_valid`` at their 5.0 ns input delay
 through the frame counters of ``u_cfg_regs``. The projection MAC has the
 same multiply and add pattern at 16 bits.
 
-A first clock tree on the working-tree four-multiplier placement (run
-em4-cts-1) gave a core tree of 3.07 ns to 3.24 ns latency and 173 ps skew,
-with 163 ps of largest slew at a register at ss. After repair to the 6%
-margin the func worst setup slack at ss was +1.093 ns, with the engine
-multipliers still the worst 45 of 50 paths, and the worst hold at ff
-+0.120 ns, both with estimated wires.
+A clock tree on the committed four-multiplier placement (run em4-cts-2)
+gave a core tree of 3.34 ns to 3.50 ns latency and 158 ps skew, with 162 ps
+of largest slew at a register at ss. After repair to the 6% margin the func
+worst setup slack at ss was +1.143 ns, with the engine multipliers still 41
+of the 50 worst paths, and the worst hold at ff +0.137 ns in every mode, all
+with estimated wires. The working-tree netlist had given +1.093 ns (run
+em4-cts-1).
 
 The flow's repair after placement goes by a path from ``scan_en`` to the
 test enables of the fabric registers, which the flow constraints time from
@@ -119,5 +120,6 @@ of the margin, and before the test enable tree was kept as built it grew
 that tree from 3 to 19 levels. The flow constraints should give ``scan_en``
 to the fabric registers a bound of its own, as the shift constraints do.
 
-Not run: routing and sign-off for these netlists, and the clock tree on the
-committed ones.
+Not run: routing and sign-off for these netlists, and the clock tree with
+five multipliers. The early sign-off run (constraints and taps) passed on
+the four-multiplier placement.

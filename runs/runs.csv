@@ -6,3 +6,4 @@ em5-place-1,8458ee2,place,-0.182,-0.549,0.166,,,722589,69432,as em4-place-1 with
 em4-cts-1,6e5fe37,cts,1.093,0.000,0.120,,,,,em4-place-1 netlist; core_clk latency 3.07 to 3.24 ns and 173 ps skew by the tree builder; func at ss with propagated clocks
 em4-place-2,12cf9dc,place,-0.124,-0.551,0.082,,,674353,64377,clean export of the commit; ENGINE_MULTIPLIERS 4; 53389 synthesized cells; start utilization 42.0%; floorplan check 17 of 17
 em5-place-2,12cf9dc,place,-0.193,-0.649,0.059,,,720670,68920,clean export of the commit; ENGINE_MULTIPLIERS 5; 57615 synthesized cells; start utilization 45.0% over the 44% target
+em4-cts-2,12cf9dc,cts,1.143,0.000,0.137,,,,,em4-place-2 database; core_clk latency 3.34 to 3.50 ns and 158 ps skew by the tree builder; func at ss with propagated clocks
