@@ -62,12 +62,14 @@ set signal_layers {met1 met2 met3 met4}
 
 set macros {}
 set cells {}
+set cell_boxes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE"} {
         lappend cells $inst
+        lappend cell_boxes [box_um [$inst getBBox]]
     }
 }
 
@@ -146,11 +148,13 @@ check macro_halo {
     set example ""
     foreach inst $macros {
         lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-        set keep [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-        foreach cell $cells {
-            lassign [box_um [$cell getBBox]] cx1 cy1 cx2 cy2
-            if {$cx1 < [lindex $keep 2] - 1e-6 && [lindex $keep 0] < $cx2 - 1e-6 &&
-                $cy1 < [lindex $keep 3] - 1e-6 && [lindex $keep 1] < $cy2 - 1e-6} {
+        set kx1 [expr {$x1 - $halo + 1e-6}]
+        set ky1 [expr {$y1 - $halo + 1e-6}]
+        set kx2 [expr {$x2 + $halo - 1e-6}]
+        set ky2 [expr {$y2 + $halo - 1e-6}]
+        foreach cell $cells box $cell_boxes {
+            lassign $box cx1 cy1 cx2 cy2
+            if {$cx1 < $kx2 && $kx1 < $cx2 && $cy1 < $ky2 && $ky1 < $cy2} {
                 incr intruders
                 set example "[$cell getName] at [$inst getName]"
             }
@@ -396,23 +400,23 @@ check fences {
 
 check fence_exclusive {
     set intruders {}
+    set boxes {}
     foreach region [$block getRegions] {
-        set boxes [region_boxes $region]
-        set owners [lindex [$region getGroups] 0]
-        foreach cell $cells {
-            if {[$cell getGroup] ne "NULL" && [[$cell getGroup] getRegion] eq $region} {
-                continue
-            }
-            if {[string match *tapvpwrvgnd* [[$cell getMaster] getName]]} {
-                continue
-            }
-            lassign [box_um [$cell getBBox]] x1 y1 x2 y2
-            foreach box $boxes {
-                lassign $box bx1 by1 bx2 by2
-                if {$x1 < $bx2 - 1e-6 && $bx1 < $x2 - 1e-6 && $y1 < $by2 - 1e-6 && $by1 < $y2 - 1e-6} {
+        foreach box [region_boxes $region] {
+            lappend boxes [concat $box [list $region]]
+        }
+    }
+    foreach cell $cells cell_box $cell_boxes {
+        lassign $cell_box x1 y1 x2 y2
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2 region
+            if {$x1 < $bx2 - 1e-6 && $bx1 < $x2 - 1e-6 && $y1 < $by2 - 1e-6 && $by1 < $y2 - 1e-6} {
+                set group [$cell getGroup]
+                if {($group eq "NULL" || [$group getRegion] ne $region) &&
+                    ![string match *tapvpwrvgnd* [[$cell getMaster] getName]]} {
                     lappend intruders "[$cell getName] in [$region getName]"
-                    break
                 }
+                break
             }
         }
     }
@@ -685,9 +689,9 @@ check unit_placement {
         u_cfg_regs middle south
     }
     set sums [dict create]
-    foreach cell $cells {
+    foreach cell $cells box $cell_boxes {
         set unit [lindex [split [$cell getName] /] 0]
-        lassign [box_um [$cell getBBox]] x1 y1 x2 y2
+        lassign $box x1 y1 x2 y2
         dict lappend sums $unit [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
     }
     set problems {}
