@@ -62,8 +62,9 @@ The following checks run all the time, independent of the run's own steps.
      - Each delivered frame equals the model's frame bit for bit (all 12
        modes unless the run masks some). ``est_last`` is high on the 12th beat
        and on no other. A beat on offer never changes and ``est_valid`` never
-       falls before it is taken. Every frame whose delivery ``est_ready`` did
-       not hold back is delivered within 800 cycles of its beat 31.
+       falls before it is taken. No estimate is offered while no frame is
+       outstanding. Every frame whose delivery ``est_ready`` did not hold
+       back is delivered within 800 cycles of its beat 31.
    * - probes
      - A beat waits more than 2 cycles (a full write buffer) only at beat 0
        while ENABLE is clear or eight frames may still hold ring slots, and at
@@ -180,7 +181,8 @@ Runs
      - workload
      - The sustained workload. 24 frames back to back, 12 frames paced at 400
        cycles from an unseeded restart, and the 24 frames back to back again.
-       Prints the two figures below.
+       Prints the two figures below. Set 2 and bank 2 are then shown free in
+       IN_USE and take writes once SELECT has moved off them.
 
 Review cases
 ============
@@ -352,6 +354,16 @@ fault                                   run         first failure
 ``est_data`` bit 0 flipped at times     nominal     frame 3 mode 2 differs
 ``est_valid`` low one cycle in 3        stall       est_valid fell before taken
 ======================================  ==========  ===================================
+
+Sign-off's coverage check, run on these ten runs, found 99.1% of the RTL's
+lines and 98.4% of its branches covered (limits 90%). Its mutant check
+caught 26 of 30 mutants over all modules and 19 of 20 in control logic
+(limits 85% and 70%). Of the five survivors, two need data that the cases
+do not carry: a saturating result in an engine lane, and one bit of the
+reciprocal's divisor. The other three showed no change at the ports under
+legal stimulus (a noise memory chip select held active, a ring slot freed
+early, which the latency guard never lets a frame reach, and an output-unit
+valid flag without reset, which its reset input clears within a cycle).
 
 Limits of the bench
 ===================
