@@ -271,8 +271,10 @@ Results
 =======
 
 Every run passes on the RTL, in Verilator 5.046 and in the four-state
-simulator, also from a random start state of the design. The table gives the
-Verilator figures on a single thread.
+simulator, also from a random start state of the design. Sign-off's gate
+simulation passes every run on the synthesized netlist from three random
+starts and from all ones. The final netlist was not yet built when these
+runs were made. The table gives the Verilator figures on a single thread.
 
 .. list-table::
    :header-rows: 1
@@ -284,18 +286,18 @@ Verilator figures on a single thread.
      - frames compared
      - notes
    * - nominal
-     - 340 us
-     - 0.7 s
+     - 339 us
+     - 0.4 s
      - 20
-     - largest latency 770 cycles
+     - largest latency 751 cycles
    * - stall
      - 291 us
-     - 0.6 s
+     - 0.4 s
      - 11
      - 9 frames dropped, as expected
    * - config
      - 448 us
-     - 0.7 s
+     - 0.9 s
      - 12
      - 8 writes to the old set and bank refused before release
    * - responses
@@ -305,39 +307,39 @@ Verilator figures on a single thread.
      - 207 transfers
    * - framing
      - 204 us
-     - 0.5 s
+     - 0.3 s
      - 3
      - 6 framing errors
    * - reset_core
      - 455 us
-     - 1.0 s
+     - 0.7 s
      - 33
      - 16 core resets
    * - reset_fabric
      - 293 us
-     - 0.6 s
+     - 0.4 s
      - 20
      - 24 fabric resets, core-side read 8 wait states
    * - reset_min
      - 303 us
-     - 0.7 s
+     - 0.5 s
      - 3
      - 55 reset cases of 200 ns
    * - state_access
-     - 544 us
-     - 1.2 s
-     - 31
-     - 8 reads held, 6 of 7 clears after the hold began
+     - 524 us
+     - 0.8 s
+     - 29
+     - 8 reads held, 4 of 7 clears after the hold began
    * - workload
      - 480 us
-     - 1.0 s
+     - 0.7 s
      - 60
      - figures below
 
-The ten runs take about 7 s together, against the 40 s allowed. The
-workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 594, against
-limits of 400 and 800. The largest latency seen in any run is 771 cycles, in
-config, where frames follow a swap back to back.
+The ten runs take about 5 s together, against the 40 s allowed. The
+workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 569, against
+limits of 400 and 800. The largest latency seen in any run is 752 cycles, in
+config and workload, where frames are offered as fast as they are taken.
 
 Every check was seen to fail once. The early RTL failed the estimate,
 latency, probe wait and state-read checks, and copies of the bench with a
