@@ -196,9 +196,9 @@ Review cases
      - how it is checked
    * - R1
      - reset_core
-     - Core resets swept over a frame's updates and write-backs (some of
-       them land inside a write-back), then frames that must equal the
-       model's from an unseeded start.
+     - Core resets at 12 instants 45 cycles apart, over the part of a frame
+       in which the engine updates and writes back its 12 modes, then frames
+       that must equal the model's from an unseeded start.
    * - R2
      - config
      - Swap with frames in the projection and the engine. Writes to the old
@@ -360,12 +360,11 @@ fault                                   run         first failure
 Sign-off's coverage check, run on these ten runs, found 99.1% of the RTL's
 lines and 98.4% of its branches covered (limits 90%). Its mutant check
 caught 26 of 30 mutants over all modules and 19 of 20 in control logic
-(limits 85% and 70%). Of the five survivors, two need data that the cases
-do not carry: a saturating result in an engine lane, and one bit of the
-reciprocal's divisor. The other three showed no change at the ports under
-legal stimulus (a noise memory chip select held active, a ring slot freed
-early, which the latency guard never lets a frame reach, and an output-unit
-valid flag without reset, which its reset input clears within a cycle).
+(limits 85% and 70%). Two of the five survivors need data that the cases
+do not carry, a saturating result in an engine lane and one bit of the
+reciprocal's divisor. The other three changed nothing at the ports in any
+run. They hold the noise memory's chip select active, free a ring slot
+early, and leave an output-unit valid flag without reset.
 
 Limits of the bench
 ===================
@@ -406,7 +405,8 @@ from the repository root, with ``CELLS`` set to the kit's
       $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
     build/tb/vl/tb +test=nominal +period_ns=12.5
 
-``+seed=N`` changes the bench's random choices (gaps, ``est_ready`` and the
-write data of reads). Runs with seeds 1 to 5 pass.
+``+seed=N`` changes the bench's random choices (gaps, ``est_ready``, and the
+value on ``ahb_hwdata`` outside write data phases). Runs with seeds 1 to 5
+pass.
 
 The four-state simulator's command is in ``tools/README.rst``.
