@@ -1,8 +1,10 @@
-# Proves EQUIV_NETLIST equal to the RTL. The checker refuses inputs through a
-# link or in its own folder, so it runs in the real folder with copies below it.
+# Proves EQUIV_NETLIST equal to the RTL, register by register. The reference is
+# the RTL as synthesis read it (words.v), with the registers of its netlist. The
+# checker refuses inputs through a link or in its own folder, so it runs in the
+# real folder with copies below it.
 EQUIV_DIR ?= build/eqcheck
 EQUIV_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
-EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_REFERENCE ?= $(SYNTH_DIR)/words.v
 EQUIV_CLOCKS ?= core_clk fabric_clk
 EQUIV_CONSTANTS ?= scan_en:0
 EQUIV_REMOVED ?= scan_out
@@ -15,21 +17,18 @@ space := $(empty) $(empty)
 
 .PHONY: equiv
 .SECONDEXPANSION:
-equiv: $$(EQUIV_NETLIST) $$(TECH_SETTINGS)
+equiv: $$(EQUIV_NETLIST) $$(SYNTH_DIR)/$$(SYNTH_TOP).v
 	@test -s $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)"; exit 1; }
+	@test -s $(EQUIV_REFERENCE) || { echo "equiv: no reference $(EQUIV_REFERENCE)"; exit 1; }
 	real=$$(realpath -m $(EQUIV_DIR)) && rm -rf $$real && mkdir -p $$real/in && \
 	cp $(EQUIV_LIBS) $$real/in/ && \
-	$(SYNTH_EXE) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	    $(addprefix -I ,$(SYNTH_INCLUDE)) -G ENGINE_MULTIPLIERS=$(ENGINE_MULTIPLIERS) \
-	    $(addprefix --remove-port ,$(EQUIV_REMOVED)) --hierarchical --findings $$real/in/ref.findings \
-	    -o $$real/in/ref.v $(SYNTH_SOURCES) && \
+	tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(EQUIV_REFERENCE) $$real/in/words.v $(SYNTH_TOP) $(EQUIV_REMOVED) && \
 	tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(EQUIV_NETLIST) $$real/in/net.v $(SYNTH_TOP) $(EQUIV_REMOVED) && \
-	hints= && if [ -d "$(EQUIV_HINTS)" ]; then cp -r $(EQUIV_HINTS) $$real/in/hints && hints="'in/hints'"; fi && \
 	sed -e "s|@TOP@|$(SYNTH_TOP)|" \
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'in/$(notdir $(lib))'))|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))|" \
 	    -e "s|@CONSTANTS@|$(subst :,: ,$(subst $(space),$(comma) ,$(EQUIV_CONSTANTS)))|" \
-	    -e "s|@HINTS@|$$hints|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 	    $(TOOLS_DIR)/eqcheck_job.yaml > $$real/job.yaml && \
 	cd $$real && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; status=$$?; \
 	grep -h "Verdict" $$real/result.txt || tail -5 $$real/result.txt; exit $$status

@@ -28,7 +28,12 @@ set body [string range $text $head_end+1 $body_end-1]
 foreach port $ports {
     set removed [regsub ",\\s*$port\\s*(?=,|\\))" $head "" head]
     if {!$removed} { set removed [regsub "\\(\\s*$port\\s*,?" $head "(" head] }
-    set declared [regsub -line "^(\\s*)output(\\s+(?:\\\[\[^\]\]*\\\]\\s*)?)$port\\s*;" $body "\\1wire\\2$port;" body]
+    set range "(\\s+(?:\\\[\[^\]\]*\\\]\\s*)?)"
+    if {[regexp -line "^\\s*wire$range$port\\s*;" $body]} {
+        set declared [regsub -line "^\\s*output$range$port\\s*;\\s*\n" $body "" body]
+    } else {
+        set declared [regsub -line "^(\\s*)output$range$port\\s*;" $body "\\1wire\\2$port;" body]
+    }
     if {$removed != 1 || $declared != 1} {
         puts stderr "eqcheck_netlist: output $port of $top not found once in the port list and declarations"
         exit 1

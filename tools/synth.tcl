@@ -24,7 +24,10 @@ set_dont_use $tech_dont_use
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
 # Registers keep their names, polarity and count so that the rtl check and the
-# scan scripts can pair them with the source.
+# scan scripts can pair them with the source. The same rules let synthesis write
+# the RTL as read, in words, with these registers (words.v), which is the
+# reference of the equivalence check. Values that the RTL leaves open are fixed
+# when it is read, so that reference and netlist agree on them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -40,13 +43,13 @@ if {[info exists option(parameters)] && $option(parameters) ne ""} {
 }
 set includes {}
 foreach folder [split $option(include) ,] { lappend includes -include $folder }
-read_rtl -top $option(top) {*}$includes {*}$parameters $files
+read_rtl -undefined fixed -top $option(top) {*}$includes {*}$parameters $files
 
 # constraints and wire values
 read_sdc -read_dir /opt/signoff $option(sdc)
 flow_source $option(layer_rc)
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -words $out/words.v
 
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cells.txt

@@ -17,6 +17,6 @@ SIM_RUN = $(SIM_EXE) sim
 # equivalence
 EQUIV_EXE ?= eqcheck
 EQUIV_THREADS ?= 4
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 900
 
 include $(TOOLS_DIR)/eqcheck.mk
