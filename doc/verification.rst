@@ -244,6 +244,11 @@ Review cases
        be clear afterwards and the next frame must restart it: the bench
        sends frame 0's beats again and expects the model's frame 0 estimate
        for that mode.
+   * - full ring
+     - stall, reset_core, workload
+     - The latency guard lets at most three frames hold ring slots, so the
+       ring cannot be filled from the ports. Frames offered as fast as they
+       are taken check instead that beat 0 never waits for a slot.
    * - drop rule
      - stall
      - The frame on offer is delivered whole and unchanged, and the newer
