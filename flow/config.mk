@@ -64,4 +64,25 @@ STAGE_MARGIN_floorplan = 0
 STAGE_MARGIN_place = 1.25
 STAGE_MARGIN_cts = 0.75
 STAGE_MARGIN_grt = 0.375
-export SETUP_SLACK_MARGIN = $(STAGE_MARGIN_$(FLOW_STAGE))
+export SETUP_MARGIN_NS = $(STAGE_MARGIN_$(FLOW_STAGE))
+export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_NS)
+
+# global route: repair to the stage margin with the tree built, then diodes
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route, fill cells and metal fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export USE_FILL = 1
+
+# final report: extraction with the slow corner's rules, no drop analysis
+# (the sign-off drop check feeds the straps at their ends)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1
+
+# The platform's layer file streams metal fill to no kit layer, so the GDS
+# is written with a run-time copy that maps it to the fill datatypes.
+export KLAYOUT_TECH_FILE = $(WORK_HOME)/sky130hd_fill.lyt

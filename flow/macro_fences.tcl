@@ -239,9 +239,10 @@ proc snap_to_pins {halo} {
                 west {set point [list [expr {[$frame xMin] - $gap}] $y]}
                 east {set point [list [expr {[$frame xMax] + $gap}] $y]}
             }
+            set first [regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]
             foreach cell $cells {
                 if {$cell ne "NULL" && [$cell getGroup] eq $group && ![[$cell getMaster] isBlock]} {
-                    lappend wanted [list $cell $point $region]
+                    lappend wanted [list $cell $point $region [expr {!$first}]]
                 }
             }
         }
@@ -256,25 +257,33 @@ proc snap_to_pins {halo} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set site [[$row getSite] getWidth]
-        lappend rows [list [$box yMin] [$box xMin] [$box xMax] $site]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] $site [$row getOrient]]
     }
     set taken [dict create]
+    set fixed [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [dict exists $movers [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        }
     }
 
-    foreach item [lsort -command compare_points $wanted] {
-        lassign $item cell point region
+    # Address and mask drivers take the sites next to their pins first, over
+    # any cell that is not fixed, and are locked there. Legalization then
+    # moves the cells that they cover.
+    foreach item [lsort -integer -index 3 [lsort -command compare_points $wanted]] {
+        lassign $item cell point region later
+        set occupied [expr {$later ? $taken : $fixed}]
         lassign $point px py
         set width [[$cell getMaster] getWidth]
         set best ""
         set best_cost ""
         foreach row $rows {
-            lassign $row ry rx1 rx2 site
+            lassign $row ry rx1 rx2 site orient
             set height [[$cell getMaster] getHeight]
             foreach box [$region getBoundaries] {
                 if {$ry < [$box yMin] || $ry + $height > [$box yMax]} {
@@ -289,22 +298,24 @@ proc snap_to_pins {halo} {
                 if {$best_cost ne "" && $dy >= $best_cost} {
                     continue
                 }
-                set x [free_site $taken $ry $rx1 $site $low $high $width [expr {$px - $width / 2}]]
+                set x [free_site $occupied $ry $rx1 $site $low $high $width [expr {$px - $width / 2}]]
                 if {$x eq ""} {
                     continue
                 }
                 set cost [expr {$dy + abs($x + $width / 2 - $px)}]
                 if {$best_cost eq "" || $cost < $best_cost} {
-                    set best [list $x $ry]
+                    set best [list $x $ry $orient]
                     set best_cost $cost
                 }
             }
         }
         if {$best ne ""} {
-            lassign $best x y
+            lassign $best x y orient
+            $cell setOrient $orient
             $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
+            $cell setPlacementStatus [expr {$later ? "PLACED" : "LOCKED"}]
             dict lappend taken $y [list $x [expr {$x + $width}]]
+            dict lappend fixed $y [list $x [expr {$x + $width}]]
             incr moved
         }
     }
@@ -344,4 +355,37 @@ proc free_site {taken y origin site low high width target} {
         }
     }
     return ""
+}
+
+# Every SRAM address and mask pin that logic drives gets its own buf_8,
+# kept through repair. The pins carry a slew limit that no cell meets at the
+# slow corner, so they are held to the design-wide limit instead, with a
+# strong driver placed next to each pin by snap_to_pins.
+proc buffer_macro_inputs {} {
+    set buffer_cell sky130_fd_sc_hd__buf_8
+    set added 0
+    foreach macro [macro_insts] {
+        foreach iterm [signal_iterms $macro input] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(addr[01]|wmask0)\[[0-9]+\]$} $pin]} {
+                continue
+            }
+            set driver [net_driver [$iterm getNet]]
+            if {$driver eq "NULL" || [llength [signal_iterms $driver input]] == 0} {
+                continue
+            }
+            if {[[$driver getMaster] getName] eq $buffer_cell && [llength [net_loads [$iterm getNet]]] == 1} {
+                continue
+            }
+            set unit [unit_of_macro $macro]
+            regsub -all {[^A-Za-z0-9]} "${unit}_$pin" {_} stem
+            set buffer [insert_buffer -buffer_cell $buffer_cell \
+                -load_pins [get_pins [string map {[ \\[ ] \\]} "[$macro getName]/$pin"]] \
+                -buffer_name "${stem}_drive" -net_name "${stem}_driven"]
+            set_dont_touch $buffer
+            incr added
+        }
+    }
+    utl::info FLW 918 "$added SRAM address and mask pins given a buffer"
+    return $added
 }

@@ -24,6 +24,10 @@ PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
 
 CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,cts_repair.tcl place_setup.tcl macro_fences.tcl)
+GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
+    $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl)
+ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
+FINISH_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp.
 define pnr_stage
@@ -48,8 +52,11 @@ endif
 $(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_PREREQUISITES)))
 $(eval $(call pnr_stage,place,$(PLACE_INPUTS),floorplan))
 $(eval $(call pnr_stage,cts,$(CTS_INPUTS),place))
+$(eval $(call pnr_stage,grt,$(GRT_INPUTS),cts))
+$(eval $(call pnr_stage,route,$(ROUTE_INPUTS),grt))
+$(eval $(call pnr_stage,finish,$(FINISH_INPUTS),route))
 
-.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts
+.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts pnr-run-grt pnr-run-route pnr-run-finish
 pnr-run-floorplan:
 	mkdir -p $(PNR_RESULTS) $(PNR_WORK)/floorplan
 	rm -f $(PNR_RESULTS)/[1-6]_*
@@ -74,6 +81,41 @@ pnr-run-cts:
 	$(PNR_MAKE) FLOW_STAGE=cts do-cts
 	STAGE_DATABASE=$(PNR_RESULTS)/4_cts.odb STAGE_OUTPUT=$(PNR_WORK)/cts/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+
+pnr-run-grt:
+	mkdir -p $(PNR_WORK)/grt
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_MAKE) FLOW_STAGE=grt do-5_1_grt
+	STAGE_DATABASE=$(PNR_RESULTS)/5_1_grt.odb STAGE_OUTPUT=$(PNR_WORK)/grt/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/congestion.rpt $(PNR_WORK)/grt/congestion.rpt
+
+pnr-run-route:
+	mkdir -p $(PNR_WORK)/route
+	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
+	$(PNR_MAKE) do-route
+	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/route/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
+
+# metal fill, final netlist and DEF, then the GDS with its pins drawn
+pnr-run-finish:
+	mkdir -p $(PNR_WORK)/finish
+	rm -f $(PNR_RESULTS)/6_*
+	python3 $(PNR_ROOT)/flow/gds_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(PNR_WORK)/sky130hd_fill.lyt
+	$(PNR_MAKE) do-finish
+	$(PNR_MAKE) do-gds
+	klayout -zz -r $(PNR_ROOT)/flow/gds_pins.py -rd gds=$(PNR_RESULTS)/6_final.gds
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/finish/ekf_tracker.odb
+	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/finish/ekf_tracker.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/finish/ekf_tracker.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/finish/ekf_tracker.v
+
+# the routed design at the paths that sign-off reads
+.PHONY: final
+final: finish
+	mkdir -p $(PNR_WORK)/final
+	cp $(PNR_WORK)/finish/ekf_tracker.def $(PNR_WORK)/finish/ekf_tracker.gds $(PNR_WORK)/final/
 
 # the placed design against the floorplan targets, then each doctored copy of
 # it against the check
