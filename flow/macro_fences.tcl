@@ -239,9 +239,10 @@ proc snap_to_pins {halo} {
                 west {set point [list [expr {[$frame xMin] - $gap}] $y]}
                 east {set point [list [expr {[$frame xMax] + $gap}] $y]}
             }
-            set first [regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]
+            set address [regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]
             foreach cell $cells {
                 if {$cell ne "NULL" && [$cell getGroup] eq $group && ![[$cell getMaster] isBlock]} {
+                    set first [expr {$address && [is_repeater $cell]}]
                     lappend wanted [list $cell $point $region [expr {!$first}]]
                 }
             }
@@ -311,6 +312,7 @@ proc snap_to_pins {halo} {
         }
         if {$best ne ""} {
             lassign $best x y orient
+            $cell setPlacementStatus PLACED
             $cell setOrient $orient
             $cell setLocation $x $y
             $cell setPlacementStatus [expr {$later ? "PLACED" : "LOCKED"}]
