@@ -109,7 +109,10 @@ Runs
      - Four frames back to back with random ``est_ready``. Then ``est_ready``
        low for ten frames paced at 400 cycles: the first is delivered whole
        when ``est_ready`` rises, the other nine are dropped, ERRORS.DROPPED
-       reads 9, and the frames after meet the 800-cycle limit.
+       reads 9, and the frames after meet the 800-cycle limit. Then
+       ``est_ready`` falls after the fifth beat of a frame and stays low past
+       the next frame's estimates: the first frame completes unchanged, the
+       second is dropped whole, and ERRORS.DROPPED reads 10.
    * - ``+test=config``
      - swap
      - Frames 0 to 4 on set 0 and bank 0. SELECT is written while frame 5
@@ -296,10 +299,10 @@ runs were made. The table gives the Verilator figures on a single thread.
      - 20
      - largest latency 751 cycles
    * - stall
-     - 291 us
+     - 300 us
      - 0.4 s
-     - 11
-     - 9 frames dropped, as expected
+     - 10
+     - 10 frames dropped, as expected
    * - config
      - 448 us
      - 0.9 s
