@@ -33,7 +33,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/place/ekf_tracker.def --out $(SIGNOFF_OUT)/early
 
 ci-equiv: place
-	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
 
 # quick bench while working
 bench:
