@@ -235,9 +235,10 @@ foreach inst [macro_insts] {
     utl::info FLW 915 "fence_$unit: [llength [dict get $strips [$inst getName]]] strips, $count cells"
 }
 
-# Soft blockages over the mouths of the channels between stacked macros keep
-# global placement from filling them, where the routes out of the channel
-# must pass.
+# Placement blockages over the mouths of the channels between stacked
+# macros keep every cell out of them, where the routes out of the channels
+# and along the control strips cross. Soft ones let repair and hold buffers
+# in after global placement, and the router then overflowed there.
 set mouth_length 50.0
 set mouths 0
 set obstacles {}
@@ -275,10 +276,9 @@ foreach upper [macro_insts] {
             }
         }
         if {!$blocked} {
-            set blockage [odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]]
-            $blockage setSoft
+            odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
             incr mouths
         }
     }
 }
-utl::info FLW 916 "$mouths soft blockages at channel mouths"
+utl::info FLW 916 "$mouths placement blockages at channel mouths"

@@ -59,6 +59,13 @@ set chain_count 8
 set chain_balance 5.0
 set orientations {R0 MY MX R180}
 set signal_layers {met1 met2 met3 met4}
+set control_strip 100.0
+set ring_gap 60.0
+set min_channel 38.0
+set tie_rows 2
+set address_reach 6.0
+set strong_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set instance_ceiling 76000
 
 set macros {}
 set cells {}
@@ -164,13 +171,25 @@ check macro_halo {
 }
 
 check channel_mouths {
-    set soft 0
+    set mouths {}
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
-            incr soft
+        if {![$blockage isSoft]} {
+            lappend mouths [box_um [$blockage getBBox]]
         }
     }
-    result [expr {$soft >= 8}] channel_mouths "$soft soft blockages"
+    set inside 0
+    foreach cell $cells box $cell_boxes {
+        lassign $box cx1 cy1 cx2 cy2
+        foreach mouth $mouths {
+            lassign $mouth bx1 by1 bx2 by2
+            if {$cx1 < $bx2 - 1e-6 && $bx1 < $cx2 - 1e-6 && $cy1 < $by2 - 1e-6 && $by1 < $cy2 - 1e-6} {
+                incr inside
+                break
+            }
+        }
+    }
+    result [expr {[llength $mouths] >= 8 && $inside == 0}] channel_mouths \
+        "[llength $mouths] placement blockages at channel mouths, $inside cells inside them"
 }
 
 # utilization of the area that macros and halos leave
@@ -234,8 +253,49 @@ check start_utilization {
     }
     close $channel
     set percent [expr {100.0 * $area / [free_area]}]
+    set ::start_percent $percent
     result [expr {$count > 0 && $percent <= $start_utilization}] start_utilization \
         "$count synthesized cells, [format %.0f $area] um2 without scan, [format %.1f $percent]% of the free area (at most $start_utilization%)"
+}
+
+# The smallest 2:1 die that the macro arrangement allows: across, three
+# macro columns, the ring, two control strips and the gap at the ring; down,
+# three stacked macros, two channels, the bottom channel, a halo and the tie
+# rows above the top macros. A start under the target is allowed only on
+# that die.
+check outline {
+    set mat {}
+    set ring {}
+    foreach inst $macros {
+        set master [$inst getMaster]
+        set size [list [um [$master getWidth]] [um [$master getHeight]]]
+        if {[string match *32x512* [$master getName]]} {
+            set mat $size
+        } else {
+            set ring $size
+        }
+    }
+    if {$mat eq "" || $ring eq ""} {
+        error "macro masters not found"
+    }
+    lassign $mat mat_width mat_height
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set stack_step [expr {ceil(($mat_height + $min_channel) / $grid_pitch) * $grid_pitch}]
+    set need_width [expr {3 * $mat_width + [lindex $ring 0] + 2 * $control_strip + $ring_gap + 2 * $core_inset}]
+    set need_height [expr {3 * $mat_height + 2 * ($stack_step - $mat_height) + $min_channel + $halo
+                           + $tie_rows * $row_height + $grid_pitch + 2 * $core_inset}]
+    set least [expr {ceil(max($need_width, $aspect * $need_height))}]
+    lassign [box_um [$block getDieArea]] x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    if {![info exists ::start_percent]} {
+        error "start utilization not computed"
+    }
+    set smallest [expr {abs($width - $least) < 0.5}]
+    set ok [expr {$width >= $least - 0.5 && ($smallest || $::start_percent >= $start_utilization - 0.5)}]
+    result $ok outline \
+        "die [format %.0f $width] um wide, smallest 2:1 die for the macros [format %.0f $least] um\
+         (across [format %.2f $need_width], down [format %.2f $need_height] um),\
+         start utilization [format %.1f $::start_percent]% against $start_utilization%"
 }
 
 # pins
@@ -459,6 +519,56 @@ check read_nets {
     }
     result [expr {$over == 0 && $worst > 0}] read_nets \
         "longest macro read net [format %.1f $worst] um ($worst_net), $over over $read_wire_limit um"
+}
+
+# Every address and mask pin that logic drives has a strong buffer of its
+# own just outside the halo.
+check macro_input_buffers {
+    set problems {}
+    set count 0
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {![regexp {^(addr[01]|wmask0)\[[0-9]+\]$} $pin] || $net eq "NULL"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[$driver getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                continue
+            }
+            incr count
+            set cell [[$driver getMaster] getName]
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            lassign [box_um [$iterm getBBox]] px1 py1 px2 py2
+            set px [expr {($px1 + $px2) / 2.0}]
+            set py [expr {($py1 + $py2) / 2.0}]
+            lassign [box_um [$driver getBBox]] cx1 cy1 cx2 cy2
+            set distance [expr {max(0, $cx1 - $px, $px - $cx2) + max(0, $cy1 - $py, $py - $cy2)}]
+            if {$cell ni $strong_buffers || $loads != 1 || $distance > $halo + $address_reach + 1e-6} {
+                lappend problems "[$inst getName]/$pin: $cell, $loads loads, [format %.2f $distance] um"
+            }
+        }
+    }
+    result [expr {$count > 0 && [llength $problems] == 0}] macro_input_buffers \
+        "$count driven address and mask pins, [llength $problems] without a strong buffer of their own within\
+         [expr {$halo + $address_reach}] um [join [lrange $problems 0 2] {; }]"
+}
+
+# every instance placed, within the instance ceiling
+check placed_instances {
+    set unplaced 0
+    set counted 0
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            incr unplaced
+        }
+        if {![regexp {__(tapvpwrvgnd|fill|decap)_} [[$inst getMaster] getName]]} {
+            incr counted
+        }
+    }
+    result [expr {$unplaced == 0 && $counted > 0 && $counted <= $instance_ceiling}] placed_instances \
+        "$counted instances without taps and fill (at most $instance_ceiling), $unplaced not placed"
 }
 
 # scan chains
