@@ -25,6 +25,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
+	$(MAKE) --no-print-directory check-place
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
