@@ -282,3 +282,86 @@ foreach upper [macro_insts] {
     }
 }
 utl::info FLW 916 "$mouths placement blockages at channel mouths"
+
+# The gaps between the top row of macros reach the logic below only across
+# their own width, on met2 and met4. Logic that placement put in their free
+# rows (engine, host and probe input cells) needed more tracks across the
+# top macros' lower edge than there are, so only the fences are left there
+# and every other row of these gaps is blocked.
+set top_row {}
+foreach inst [macro_insts] {
+    lassign [macro_box $inst] lx ly ux uy
+    if {abs($uy - $top_edge) < 0.01} {
+        lappend top_row [list $lx $ly $ux $uy]
+    }
+}
+set top_row [lsort -real -index 0 $top_row]
+set band_bottom [tcl::mathfunc::min {*}[lmap box $top_row {lindex $box 1}]]
+set fence_boxes {}
+dict for {name boxes} $strips {
+    lappend fence_boxes {*}$boxes
+}
+
+proc free_boxes {area taken} {
+    # the parts of area that no box in taken covers, as grid cells merged along y
+    lassign $area ax1 ay1 ax2 ay2
+    set xs [list $ax1 $ax2]
+    set ys [list $ay1 $ay2]
+    foreach box $taken {
+        lassign $box x1 y1 x2 y2
+        foreach x [list $x1 $x2] {
+            if {$x > $ax1 && $x < $ax2} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $y1 $y2] {
+            if {$y > $ay1 && $y < $ay2} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set free {}
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+        set start ""
+        foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+            set covered 0
+            foreach box $taken {
+                lassign $box bx1 by1 bx2 by2
+                if {$bx1 <= $x1 + 1e-6 && $x2 <= $bx2 + 1e-6 && $by1 <= $y1 + 1e-6 && $y2 <= $by2 + 1e-6} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered && $start eq ""} {
+                set start $y1
+            } elseif {$covered && $start ne ""} {
+                lappend free [list $x1 $start $x2 $y1]
+                set start ""
+            }
+        }
+        if {$start ne ""} {
+            lappend free [list $x1 $start $x2 [lindex $ys end]]
+        }
+    }
+    return $free
+}
+
+set gap_blockages 0
+foreach left [lrange $top_row 0 end-1] right [lrange $top_row 1 end] {
+    set x1 [expr {[lindex $left 2] + $halo}]
+    set x2 [expr {[lindex $right 0] - $halo}]
+    if {$x2 - $x1 < 1.0} {
+        continue
+    }
+    foreach box [free_boxes [list $x1 $band_bottom $x2 $core_uy] $fence_boxes] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx2 - $bx1 < 0.5 || $by2 - $by1 < 0.5} {
+            continue
+        }
+        odb::dbBlockage_create $block [um $bx1] [um $by1] [um $bx2] [um $by2]
+        incr gap_blockages
+    }
+}
+utl::info FLW 921 "$gap_blockages placement blockages between the top macros"
