@@ -32,3 +32,27 @@ equiv: $$(EQUIV_NETLIST) $$(SYNTH_DIR)/$$(SYNTH_TOP).v
 	    $(TOOLS_DIR)/eqcheck_job.yaml > $$real/job.yaml && \
 	cd $$real && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; status=$$?; \
 	grep -h "Verdict" $$real/result.txt || tail -5 $$real/result.txt; exit $$status
+
+# Proves a later netlist of the layout flow equal to the synthesized one. With
+# equiv on the synthesized netlist this carries the proof to the RTL: repair
+# restructures the multipliers far enough that a direct proof against words.v
+# ran out of its budget, while the two netlists still share most of their nets.
+EQUIV_GOLDEN ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
+EQUIV_NETLISTS_DIR ?= build/eqcheck_netlists
+
+.PHONY: equiv-netlists
+equiv-netlists: $$(EQUIV_NETLIST) $$(EQUIV_GOLDEN)
+	@test -s $(EQUIV_NETLIST) || { echo "equiv-netlists: no netlist $(EQUIV_NETLIST)"; exit 1; }
+	@test -s $(EQUIV_GOLDEN) || { echo "equiv-netlists: no golden netlist $(EQUIV_GOLDEN)"; exit 1; }
+	real=$$(realpath -m $(EQUIV_NETLISTS_DIR)) && rm -rf $$real && mkdir -p $$real/in && \
+	cp $(EQUIV_LIBS) $$real/in/ && \
+	tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(EQUIV_GOLDEN) $$real/in/golden.v $(SYNTH_TOP) $(EQUIV_REMOVED) && \
+	tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(EQUIV_NETLIST) $$real/in/net.v $(SYNTH_TOP) $(EQUIV_REMOVED) && \
+	sed -e "s|@TOP@|$(SYNTH_TOP)|" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'in/$(notdir $(lib))'))|" \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))|" \
+	    -e "s|@CONSTANTS@|$(subst :,: ,$(subst $(space),$(comma) ,$(EQUIV_CONSTANTS)))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	    $(TOOLS_DIR)/eqcheck_netlists.yaml > $$real/job.yaml && \
+	cd $$real && $(EQUIV_EXE) --config job.yaml > result.txt 2>&1; status=$$?; \
+	grep -h "Verdict" $$real/result.txt || tail -5 $$real/result.txt; exit $$status
