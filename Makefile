@@ -33,8 +33,10 @@ ci-floorplan: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/place/ekf_tracker.def --out $(SIGNOFF_OUT)/early
 
+# the placed netlist is proved against the synthesized one, which is proved against the RTL
 ci-equiv: place
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
 
 # quick bench while working
 bench:
