@@ -344,7 +344,8 @@ runs were made. The table gives the Verilator figures on a single thread.
      - 60
      - figures below
 
-The ten runs take about 5 s together, against the 40 s allowed. The
+The ten runs take about 6 s together in sign-off's bench check, against the
+40 s allowed. The
 workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 569, against
 limits of 400 and 800. The largest latency seen in any run is 752 cycles, in
 config and workload, where frames are offered as fast as they are taken.
@@ -365,8 +366,8 @@ fault                                   run         first failure
 ``est_valid`` low one cycle in 3        stall       est_valid fell before taken
 ======================================  ==========  ===================================
 
-Sign-off's coverage check, run on these ten runs, found 99.1% of the RTL's
-lines and 98.4% of its branches covered (limits 90%). Its mutant check
+Sign-off's coverage check, run on these ten runs, found 98.7% of the RTL's
+lines and 98.1% of its branches covered (limits 90%). Its mutant check
 caught 26 of 30 mutants over all modules and 19 of 20 in control logic
 (limits 85% and 70%). Two of the five survivors need data that the cases
 do not carry, a saturating result in an engine lane and one bit of the
