@@ -365,3 +365,34 @@ foreach left [lrange $top_row 0 end-1] right [lrange $top_row 1 end] {
     }
 }
 utl::info FLW 921 "$gap_blockages placement blockages between the top macros"
+
+# The channels under the macros leave only across their open ends, on met1
+# and met3. Output unit and clock cells in the free rows of the bottom
+# channel needed more tracks out of the west stack than there are, so the
+# channels too hold nothing but their fences.
+set channel_blockages 0
+foreach upper [macro_insts] {
+    lassign [macro_box $upper] ulx uly uux uuy
+    set floor $core_ly
+    set below 0
+    foreach lower [macro_insts] {
+        lassign [macro_box $lower] llx lly lux luy
+        if {$luy <= $uly && $llx < $uux && $ulx < $lux && $luy > $floor} {
+            set floor $luy
+            set below 1
+        }
+    }
+    if {$uly - $floor > 2 * $min_channel} {
+        continue
+    }
+    set y1 [expr {$below ? $floor + $halo : $floor}]
+    foreach box [free_boxes [list $ulx $y1 $uux [expr {$uly - $halo}]] $fence_boxes] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx2 - $bx1 < 0.5 || $by2 - $by1 < 0.5} {
+            continue
+        }
+        odb::dbBlockage_create $block [um $bx1] [um $by1] [um $bx2] [um $by2]
+        incr channel_blockages
+    }
+}
+utl::info FLW 922 "$channel_blockages placement blockages in the channels under the macros"
