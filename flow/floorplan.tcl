@@ -396,3 +396,28 @@ foreach upper [macro_insts] {
     }
 }
 utl::info FLW 922 "$channel_blockages placement blockages in the channels under the macros"
+
+# The same holds for the control strips between side by side macros lower
+# down (bank A and the state memory): their ends are all that the logic
+# below reaches them through.
+set strip_blockages 0
+foreach left [macro_insts] {
+    lassign [macro_box $left] lx1 ly1 lx2 ly2
+    foreach right [macro_insts] {
+        lassign [macro_box $right] rx1 ry1 rx2 ry2
+        set y1 [expr {max($ly1, $ry1)}]
+        set y2 [expr {min($ly2, $ry2)}]
+        if {$right eq $left || $rx1 <= $lx2 || $rx1 - $lx2 > 2 * $control_strip || $y2 <= $y1} {
+            continue
+        }
+        foreach box [free_boxes [list [expr {$lx2 + $halo}] $y1 [expr {$rx1 - $halo}] $y2] $fence_boxes] {
+            lassign $box bx1 by1 bx2 by2
+            if {$bx2 - $bx1 < 0.5 || $by2 - $by1 < 0.5} {
+                continue
+            }
+            odb::dbBlockage_create $block [um $bx1] [um $by1] [um $bx2] [um $by2]
+            incr strip_blockages
+        }
+    }
+}
+utl::info FLW 923 "$strip_blockages placement blockages in the control strips between macros"
