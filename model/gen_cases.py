@@ -6,9 +6,10 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model.engine import PROGRAM, COVARIANCE_FRAC_BITS, load_values, run
 from model.projection import matrix_images
 from model.signals import Mode, geometry, probe_frames, measurement_rms, noise_model
-from model.tracker import Tracker, MODES, BANK_WORDS
+from model.tracker import Tracker, MODES, BANK_WORDS, STATE_STRIDE, STATE_WORDS
 
 OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 SEED = 20261
@@ -52,6 +53,7 @@ class Scenario:
         self.groups = []
         self.controls = []
         self.expected = []
+        self.states = []
         self.lasts = None
         self.tracker = Tracker()
         self.tracker.matrix = matrix_images(sets)
@@ -72,6 +74,9 @@ class Scenario:
         for beat, last in zip(beats, lasts):
             assert self.tracker.push_beat(beat, last)
         self.expected.extend(w for words in self.tracker.estimates[before:] for w in words)
+        if len(self.tracker.estimates) > before:
+            state = self.tracker.state
+            self.states.append([state[STATE_STRIDE * m + i] for m in range(MODES) for i in range(STATE_WORDS)])
         self.groups.append((beats, lasts))
         self.controls.append(control)
 
@@ -86,6 +91,7 @@ class Scenario:
             write_hex(os.path.join(folder, "last.hex"), [int(l) for _, lasts in self.groups for l in lasts], 1)
         write_hex(os.path.join(folder, "control.hex"), self.controls, 8)
         write_hex(os.path.join(folder, "expected.hex"), self.expected, 16)
+        write_hex(os.path.join(folder, "states.hex"), [w for words in self.states for w in words], 8)
         tracker = self.tracker
         write_hex(os.path.join(folder, "registers.hex"),
                   [tracker.status(), tracker.frames_register(), tracker.errors_register()], 8)
@@ -137,13 +143,90 @@ def framing():
     return scenario
 
 
+# Slot, probe amplitude, omega, gamma and phase of each mode. With the set's
+# gain of 16 the largest modes reach the x format's limit of 2^19 units.
+EXTREME_MODES = [
+    Mode(0, 7400.0, 0.02, 0.015, 0.0),
+    Mode(1, 40.0, 1.6, -0.01, 1.0),
+    Mode(2, 2500.0, -0.9, 0.0, 2.0),
+    Mode(3, 6000.0, 0.35, 0.02, -1.0),
+    Mode(4, 150.0, -1.4, 0.008, 0.5),
+    Mode(5, 3500.0, 0.7, -0.006, -2.5),
+    Mode(6, 800.0, -0.05, 0.01, 3.0),
+    Mode(7, 5000.0, 1.2, 0.0, -0.3),
+    Mode(8, 60.0, 0.1, 0.0, 1.5),
+    Mode(9, 1200.0, -0.6, 0.004, -1.8),
+    Mode(10, 300.0, 0.25, -0.01, 2.2),
+    Mode(11, 7000.0, -0.15, 0.012, 0.9),
+]
+EXTREME_GAIN = 16.0
+
+# Divisors at which one compare of the reciprocal's restoring divider meets a
+# partial remainder just below the divisor, keyed by mode: (S00, d) of the
+# first frame, None where the noise model is left as it is.
+EXTREME_DIVISORS = {
+    1: (0x555556, None),
+    4: (0x2AAAAB, 0x56C7F6),
+    6: (None, 0x7C9165),
+    8: (0x4FEC05, 0x2B63FB),
+}
+
+
+def first_frame_values(words):
+    """Engine values of an unseeded mode's first update, without the measurement."""
+    values = load_values(PROGRAM, [0] * STATE_WORDS, False, 0, 0, words)
+    return run(PROGRAM, values)
+
+
+def aim_divisors(words, s00, pivot):
+    """Set RII and RQQ so that the first update divides by s00 and pivot."""
+    words = list(words)
+    if s00 is not None:
+        words[4] = 0
+        words[4] = s00 - first_frame_values(words)["s00"]
+    if pivot is not None:
+        words[6] = 0
+        words[6] = pivot - first_frame_values(words)["d11"]
+    values = first_frame_values(words)
+    assert s00 is None or values["s00"] == s00
+    assert pivot is None or values["d11"] == pivot
+    return words
+
+
+def extreme_bank():
+    words = []
+    for m in range(MODES):
+        z_rms = measurement_rms(PROBE_NOISE_RMS * (1 + m % 4), EXTREME_GAIN) * (0.25 + 0.5 * (m % 3))
+        peak_z = 4 * EXTREME_GAIN * EXTREME_MODES[m].amplitude
+        mode_words = noise_model(z_rms, max(peak_z, 16 * z_rms), 0.5 + m % 5)
+        # P0(gamma) limited like P0(omega), so that A^2 P33 stays inside the P00 format
+        mode_words[10] = min(mode_words[10], int(2.0 ** (21 + COVARIANCE_FRAC_BITS["gg"]) / peak_z ** 2))
+        if m in EXTREME_DIVISORS:
+            # a smaller P0 leaves room for a positive R below the divisor
+            mode_words[7] = mode_words[8] = 1 << 20
+            mode_words = aim_divisors(mode_words, *EXTREME_DIVISORS[m])
+            assert min(mode_words[4], mode_words[6]) >= 256
+        words.extend(mode_words)
+    # mode 10 with full-scale R and P0, so that S11 saturates in its first update
+    words[12 * 10 + 6] = (1 << 23) - 1
+    words[12 * 10 + 8] = (1 << 23) - 1
+    return words
+
+
+def extremes():
+    scenario = Scenario("extremes", {1: geometry(gain=EXTREME_GAIN, offset=0.1)}, {1: extreme_bank()})
+    for beats in probe_frames(EXTREME_MODES, 12, 4 * PROBE_NOISE_RMS, SEED + 5):
+        scenario.frame(beats, 0x11)
+    return scenario
+
+
 def main():
     global OUTPUT
     check = "--check" in sys.argv[1:]
     committed = OUTPUT
     if check:
         OUTPUT = tempfile.mkdtemp()
-    for build in (nominal, swap, workload, reseed, framing):
+    for build in (nominal, swap, workload, reseed, framing, extremes):
         build().write()
     if not check:
         return
