@@ -10,8 +10,9 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
+-include scripts/checks.mk
 
-.PHONY: test ci ci-cases ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
@@ -45,3 +46,18 @@ bench:
 # generated test cases
 cases:
 	python3 model/gen_cases.py
+
+# every stage from a clean checkout to GDS, the whole sign-off, then the
+# project's own checks; a failure of one does not stop the others
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
