@@ -20,3 +20,4 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 
 include $(TOOLS_DIR)/eqcheck.mk
+include $(TOOLS_DIR)/sim.mk
