@@ -6,8 +6,8 @@ The top-level testbench, ``ekf_tracker_tb`` in ``tb/ekf_tracker_tb.sv``, holds
 one instance of ``ekf_tracker`` named ``dut`` and reaches it through its ports
 only. It was written from the Tracker ports and registers document and the
 model's generated cases, without reference to the RTL. Expected estimates,
-register values and memory images come from ``tests/cases/``, which the
-reference model writes. Constants of the address map live in
+register values, state memory words and memory images come from
+``tests/cases/``, which the reference model writes. Constants of the address map live in
 ``tb/ekf_tracker_tb_pkg.sv``.
 
 Every run builds and starts the same way. ``core_clk`` runs at the period
@@ -97,13 +97,16 @@ Runs
      - case
      - steps and checks
    * - ``+test=nominal``
-     - nominal
+     - nominal, extremes
      - Register reset values, configuration load and read-back, a first
        frame held off until ENABLE is written, 6 frames paced at 400 cycles,
        14 back to back with gaps, ENABLE cleared during the last frame (which
        completes), STATUS, FRAMES and ERRORS against the model, IN_USE, a beat
-       held off with ENABLE clear, and the last eight frames in their ring
-       slots.
+       held off with ENABLE clear, the last eight frames in their ring slots,
+       and all 168 state words of the 12 modes against the model. Then the
+       extremes case from a SEED_CLEAR of every mode: set 1 and bank 1
+       loaded, 12 frames back to back, STATUS and the whole state memory
+       against the model.
    * - ``+test=stall``
      - nominal
      - Four frames back to back with random ``est_ready``. Then ``est_ready``
@@ -173,9 +176,10 @@ Runs
    * - ``+test=state_access``
      - nominal
      - State writes and reads with ENABLE clear. Reads of one mode's state
-       during each of eight frames: each returns the word as it was before or
-       after that frame's update, and a read that waited for the engine
-       returns the update. State writes refused while a frame is in flight
+       during each of eight frames: each returns the model's word as it was
+       before or after that frame's update, and a read that waited for the
+       engine returns the update. The mode's 14 words read before and after
+       each frame equal the model's. State writes refused while a frame is in flight
        with ENABLE clear, checked against STATUS.IN_FLIGHT before and after
        each write. A SEED_CLEAR of mode 4 at seven instants 12 cycles apart
        around the start of the engine's hold of that mode, found from the
@@ -222,11 +226,13 @@ Review cases
      - ``est_ready`` low for ten frames, then high.
    * - R9
      - state_access
-     - Host reads of the state memory during frames. The bench reads the
-       mode's 14 words with no frame in flight before and after each frame,
-       and every read during the frame must return one of the two values. A
-       read that waited more than 32 cycles longer than a quiet read is taken
-       as held by the engine and must return the updated value.
+     - Host reads of the state memory during frames. Every read, covariance
+       words included, must return the model's word for that mode before or
+       after the frame's update (before frame 0, the bench's own fill). The
+       mode's 14 words read with no frame in flight before and after each
+       frame must equal the model's. A read that waited more than 32 cycles
+       longer than a quiet read is taken as held by the engine and must
+       return the model's update.
    * - refusals
      - config, state_access
      - Writes to a set, bank or the state memory are refused exactly while
@@ -280,9 +286,10 @@ Results
 
 Every run passes on the RTL, in Verilator 5.046 and in the four-state
 simulator, also from a random start state of the design. Sign-off's gate
-simulation passes every run on the synthesized netlist from three random
-starts and from all ones. The final netlist was not yet built when these
-runs were made. The table gives the Verilator figures on a single thread.
+simulation passed every run on the synthesized netlist from three random
+starts and from all ones, with the bench as it was before the state checks
+and the extremes case were added. It has not been run on the present bench,
+and the final netlist was not yet built. The table gives the Verilator figures on a single thread.
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +301,10 @@ runs were made. The table gives the Verilator figures on a single thread.
      - frames compared
      - notes
    * - nominal
-     - 339 us
-     - 0.4 s
-     - 20
-     - largest latency 751 cycles
+     - 654 us
+     - 1.2 s
+     - 32
+     - 20 nominal and 12 extremes frames, largest latency 751 cycles
    * - stall
      - 300 us
      - 0.4 s
@@ -345,8 +352,7 @@ runs were made. The table gives the Verilator figures on a single thread.
      - figures below
 
 The ten runs take about 6 s together in sign-off's bench check, against the
-40 s allowed. The
-workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 569, against
+40 s allowed. The workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 569, against
 limits of 400 and 800. The largest latency seen in any run is 752 cycles, in
 config and workload, where frames are offered as fast as they are taken.
 
@@ -366,26 +372,98 @@ fault                                   run         first failure
 ``est_valid`` low one cycle in 3        stall       est_valid fell before taken
 ======================================  ==========  ===================================
 
-Sign-off's coverage check, run on these ten runs, found 98.7% of the RTL's
-lines and 98.1% of its branches covered (limits 90%). Its mutant check
-caught 26 of 30 mutants over all modules and 19 of 20 in control logic
-(limits 85% and 70%). Two of the five survivors need data that the cases
-do not carry, a saturating result in an engine lane and one bit of the
-reciprocal's divisor. The other three changed nothing at the ports in any
-run. They hold the noise memory's chip select active, free a ring slot
-early, and leave an output-unit valid flag without reset.
+The state checks were seen to fail on bad input as well. A copy of the
+cases with one covariance word of the nominal case changed (mode 4, word 9,
+after frame 2) failed state_access at the read after that frame and at a
+read during it. RTL copies outside the repository with single faults gave:
+
+==============================================================  ==========  ==================================
+fault                                                           run         first failure
+==============================================================  ==========  ==================================
+lane 2 of the engine never saturates                            nominal     extremes frame 0, mode 10
+bit 2 of the divisor taken as 0 in the reciprocal's third       nominal     extremes frame 0, mode 1
+compare of each step
+==============================================================  ==========  ==================================
+
+Sign-off's bench, coverage and mutant checks were run together on the
+committed bench and cases, from a clean export. The bench check passed
+every run. Coverage reached 98.7% of the RTL's lines and 98.1% of its
+branches (limits 90%). The mutant check caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic (limits 85% and 70%):
+
+========================  ==========  ==========
+draw                      before      now
+========================  ==========  ==========
+all modules               26 of 30    28 of 30
+control logic             19 of 20    19 of 20
+========================  ==========  ==========
+
+The two survivors that needed data are caught by the extremes case in the
+nominal run: a saturating result in lane 2 of the engine (S11 of modes 6 and
+10) and a reciprocal divisor with bit 2 set at which a compare meets its
+partial remainder (aimed at in modes 1, 4, 6 and 8, of which 1, 4 and 8
+change their first estimate). The three others are described
+below. The mutant draw depends on each expression's text, so the same three
+will be drawn again until the RTL around them changes.
+
+Survivors that the ports cannot show
+------------------------------------
+
+The three survivors below change nothing that can be seen at the ports with
+inputs that keep to the interface rules. Each was also simulated on a copy
+of the RTL with the fault put in by hand, and all ten runs passed.
+
+Noise memory chip select stuck active
+  This is functionally equivalent. With ``csb0`` held low, the macro
+  performs a read of its registered address in every cycle without a
+  request, because ``web0_q`` returns to read whenever ``en0`` is low. A
+  write still happens only in its own cycle. The engine's noise loads and
+  the host's reads through ``mem_host`` take ``rdata0`` only in the cycle in
+  which their own read arrives (three cycles after the request), and in that
+  cycle the capture flop holds the read of their own address, as it does
+  without the fault. The extra
+  reads change only the capture flop between requests, and cost power. The
+  fault also breaks the rule that every chip select is inactive while
+  ``scan_mode`` is high, which no run checks because ``scan_mode`` stays
+  low.
+
+Ring slot freed early in ``probe_in``
+  The inverted condition clears the busy flag of every slot except the one
+  being freed, so a slot is marked free from the cycle after its first beat.
+  The busy flags are read only at the first beat of a frame, for the slot
+  that the frame will be written to. That slot was last used eight good
+  frames earlier. The latency guard takes beat 31 only when no complete
+  frame is waiting and the projection is idle or within 192 cycles of its
+  end, so when a frame begins at most two earlier frames still hold slots.
+  The slot being written next is therefore always free, with or without
+  the fault, and ``probe_ready`` cannot differ. A check would need a full
+  ring, which the ports cannot produce (see the full ring review case), so
+  none was added.
+
+``scaled_valid`` in ``est_out`` without reset
+  Without its reset the flag still loads ``cordic_done`` at every core
+  clock edge, also during a core reset, and ``cordic_done`` is reset. The
+  flag is therefore 0 from the first core clock edge after the reset is
+  asserted. Its only reader, ``formatted_valid``, is held in reset until
+  the reset synchronizer releases the core two edges after ``core_rst_n``
+  rises, so an estimate caught in the output unit's pipeline is gone before
+  the reset ends. A stale estimate could appear only after a core reset
+  shorter than one core cycle in a scan mode, where the synchronizer is
+  bypassed. Such a pulse breaks the 200 ns minimum reset length, so no
+  check was added. The reset_core run asserts 12 resets across the frames'
+  estimates and passes with the fault in place.
 
 Limits of the bench
 ===================
 
 These are not checked, or are checked only in part:
 
-- The state memory is compared with the design's own values before and
-  after each frame, and not with the model's, because the cases carry no
-  state images. The state's x, omega and gamma words reach the estimates,
-  which are compared with the model, but the covariance words are not. For
-  the nominal case the values read after frames 0 to 7 were compared once
-  with the model's state by a script outside the repository, and agreed.
+- The state memory is compared with the model only in nominal (after the
+  last frame of each case) and in state_access (one mode in each of eight
+  frames). Other runs see the covariance words only through the estimates.
+- The reciprocal's divisors are aimed only in the first update of four
+  modes, and only at the third compare of a divider step. Other compares
+  meet a remainder close to the divisor only by chance.
 - A read counts as held only by its wait, so a hold shorter than 32 cycles
   would go unnoticed.
 - Coincidences that cannot be placed from the ports are not aimed at: a
@@ -418,4 +496,8 @@ from the repository root, with ``CELLS`` set to the kit's
 value on ``ahb_hwdata`` outside write data phases). Runs with seeds 1 to 5
 pass.
 
-The four-state simulator's command is in ``tools/README.rst``.
+``make sim-bench`` runs every entry of the run list in the four-state
+simulator and fails unless each run ends with ``BENCH PASS``.
+``SIM_RANDOM=N`` starts the design from random state N. All ten runs pass
+both ways (random start 3 was run). The simulator's command and file list
+are given in ``tools/README.rst``.
