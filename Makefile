@@ -23,7 +23,7 @@ ci-cases:
 	python3 model/gen_cases.py --check
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-place
