@@ -115,8 +115,8 @@ the west and east edges only.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout and the installed
-kit into ``build/handoff/``.
+``make views`` builds every view from a clean checkout and the installed
+kit into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
