@@ -1,0 +1,2 @@
+# expect: FAIL chain
+0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/
