@@ -4,17 +4,23 @@ module scan_shift_tb;
 
     localparam int CHAINS = 8;
     localparam int HALF_PERIOD_NS = 25;
+    localparam int FABRIC_DELAY_NS = 10;
 
     reg        clk = 1'b0;
+    reg        fabric_clk = 1'b0;
     reg  [7:0] scan_in = 8'h00;
     wire [7:0] scan_out;
 
     always #(HALF_PERIOD_NS) clk = ~clk;
 
+    // The fabric clock trails the core clock, so a chain that passes from a
+    // core register to a fabric register skips a stage and comes out short.
+    always @(clk) fabric_clk <= #(FABRIC_DELAY_NS) clk;
+
     ekf_tracker dut (
         .core_clk     (clk),
         .core_rst_n   (1'b1),
-        .fabric_clk   (clk),
+        .fabric_clk   (fabric_clk),
         .fabric_rst_n (1'b1),
         .est_valid    (),
         .est_ready    (1'b0),
