@@ -93,7 +93,7 @@ pnr-run-grt:
 pnr-run-route:
 	mkdir -p $(PNR_WORK)/route
 	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
-	$(PNR_MAKE) do-route
+	$(PNR_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/route/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
@@ -138,14 +138,21 @@ REPORT_SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 REPORT_FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TECH_SRAM_LIBS)
 TECH_SRAM_LIBS ?= $(shell sed -n 's/^export TECH_SRAM_LIBS = //p' $(PNR_TECH)/tech.mk)
 
-.PHONY: place-timing cts-timing
-place-timing cts-timing: %-timing:
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+REPORT_SLOW_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+REPORT_FAST_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# placement and the tree with estimated wires, global route with its routes,
+# the finished design extracted with each corner's rules
+.PHONY: place-timing cts-timing grt-timing finish-timing
+place-timing cts-timing grt-timing finish-timing: %-timing:
 	mkdir -p $(PNR_WORK)/$*/timing
 	rm -f $(PNR_WORK)/$*/timing/*
 	for mode in func shift capture; do \
 	    for corner in slow fast; do \
 	        libs="$(REPORT_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(REPORT_FAST_LIBS)"; \
-	        REPORT_LIBS="$$libs" REPORT_DB=$(PNR_WORK)/$*/ekf_tracker.odb REPORT_STAGE=$* \
+	        rules=$(REPORT_SLOW_RULES); [ $$corner = fast ] && rules=$(REPORT_FAST_RULES); \
+	        REPORT_LIBS="$$libs" REPORT_RC_RULES=$$rules REPORT_DB=$(PNR_WORK)/$*/ekf_tracker.odb REPORT_STAGE=$* \
 	        REPORT_SDC=$(PNR_ROOT)/constraints/ekf_tracker_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	        REPORT_OUT=$(PNR_WORK)/$*/timing/$${mode}_$$corner LAYER_PARASITICS_FILE=$(PNR_ROOT)/flow/tech/layer_rc.tcl \
 	        $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/report_timing.tcl \
@@ -168,3 +175,65 @@ check-place:
 	if [ $$status -ne 0 ] || grep -qE '^Warning|ERROR|not found' $(PNR_WORK)/place/checks.log; then \
 	    echo "check-place: failed"; exit 1; fi; \
 	echo "check-place: constraints, placement and supplies clean"
+
+# worst setup slack of each clock after placement, tree and global route
+# against 10%, 6% and 3% of its period
+.PHONY: check-margins
+check-margins: place-timing cts-timing grt-timing
+	python3 $(PNR_ROOT)/scripts/check_stage_margins.py $(PNR_WORK)
+
+# Arrival at the 1,000 worst setup endpoints of the extracted finished
+# design (func, ss, maximum rules) against the layer table's estimate of the
+# same endpoints on the global routes.
+RC_TABLE ?= $(PNR_ROOT)/flow/tech/layer_rc.tcl
+RC_WORK = $(PNR_WORK)/rc
+
+.PHONY: check-rc
+check-rc:
+	mkdir -p $(RC_WORK)
+	rm -f $(RC_WORK)/*.tsv
+	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(PNR_WORK)/finish/ekf_tracker.odb RC_PARASITICS=extract \
+	    RC_RULES=$(REPORT_SLOW_RULES) RC_COUNT=1000 RC_OUT=$(RC_WORK)/extracted.tsv \
+	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/extracted.log 2>&1
+	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(PNR_WORK)/grt/ekf_tracker.odb RC_PARASITICS=estimate \
+	    RC_ENDPOINTS=$(RC_WORK)/extracted.tsv RC_OUT=$(RC_WORK)/estimated.tsv \
+	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/estimated.log 2>&1
+	python3 $(PNR_ROOT)/scripts/check_rc_correlation.py $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv
+
+# Hand-off views of the finished design: GDS, abstract LEF, final netlist, a
+# timing view and SPEF for each corner, each corner in a session of its own,
+# and the constraints of each mode as read on the final netlist. The timing
+# views are written from a copy of the constraints without the driving cell
+# of the inputs, which would count into every arc.
+VIEWS = $(PNR_ROOT)/build/views
+VIEW_TYPICAL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(TECH_SRAM_LIBS)
+REPORT_TYPICAL_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+
+.PHONY: views
+views: finish
+	mkdir -p $(VIEWS)/sdc
+	rm -f $(VIEWS)/*.*
+	cp $(PNR_ROOT)/constraints/*.sdc $(VIEWS)/sdc/
+	sed -i '/^set_driving_cell /d' $(VIEWS)/sdc/ekf_tracker_environment.sdc
+	! grep -q set_driving_cell $(VIEWS)/sdc/*.sdc
+	cp $(PNR_WORK)/finish/ekf_tracker.gds $(PNR_WORK)/finish/ekf_tracker.v $(VIEWS)/
+	for corner in slow fast typical; do \
+	    case $$corner in \
+	        slow) libs="$(REPORT_SLOW_LIBS)"; rules=$(REPORT_SLOW_RULES);; \
+	        fast) libs="$(REPORT_FAST_LIBS)"; rules=$(REPORT_FAST_RULES);; \
+	        typical) libs="$(VIEW_TYPICAL_LIBS)"; rules=$(REPORT_TYPICAL_RULES);; \
+	    esac; \
+	    VIEW_LIBS="$$libs" VIEW_RULES=$$rules VIEW_CORNER=$$corner VIEW_DB=$(PNR_WORK)/finish/ekf_tracker.odb \
+	    VIEW_SDC=$(VIEWS)/sdc/ekf_tracker_func.sdc VIEW_OUT=$(VIEWS) \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/write_corner_views.tcl \
+	        > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift capture; do \
+	    VIEW_LIBS="$(REPORT_SLOW_LIBS)" VIEW_MODE=$$mode VIEW_DB=$(PNR_WORK)/finish/ekf_tracker.odb \
+	    VIEW_SDC=$(PNR_ROOT)/constraints/ekf_tracker_$$mode.sdc VIEW_OUT=$(VIEWS) \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/write_mode_views.tcl \
+	        > $(VIEWS)/$$mode.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)

@@ -189,7 +189,7 @@ check channel_mouths {
         }
     }
     result [expr {[llength $mouths] >= 8 && $inside == 0}] channel_mouths \
-        "[llength $mouths] placement blockages at channel mouths, $inside cells inside them"
+        "[llength $mouths] placement blockages in the channels and the gaps between macros, $inside cells inside them"
 }
 
 # utilization of the area that macros and halos leave

@@ -63,15 +63,27 @@ boundaries inside the 10 um inset.
 The starting utilization target is 44% of the core area that macros and
 their 5 um halos leave. The rows cover 2789.44 um by 1381.76 um (3.854 mm2),
 and the macros with their halos, clipped to the core, take 2.552 mm2, so
-1.302 mm2 is left. At 44% that holds 0.573 mm2 of cells. The target
-therefore acts as a ceiling on the synthesized area for this outline, and a
-design that needs less area cannot shrink the die, because the macros alone
-fix both dimensions. The start utilization counts the synthesized cells with
-each scan cell at the area of the register that it replaced. With four
-engine multipliers the full design starts at 42.0% (0.547 mm2), and with
-five at 45.0%, over the target. The floorplan check holds the start to 44%
-and the placed cells under 70% of the free area, which leaves room for the
-clock tree and repair.
+1.302 mm2 is left. At 44% that holds 0.573 mm2 of cells. The start
+utilization counts the synthesized cells with each scan cell at the area of
+the register that it replaced.
+
+With the iterative function unit the full design synthesizes to 38,653
+cells, 0.429 mm2 without scan, and starts at 33.0% of the free area. A 2:1
+die sized for 44% would have a core of about 3.53 mm2 (2656 um by 1328 um).
+That core is 48 um too low for the three stacked macros and their channels
+(1376 um) and 133 um too narrow for the three macro columns, the ring, the
+two control strips and the gap at the ring (2789 um). The macros therefore
+set the outline, and 2810 um by 1405 um is the smallest 2:1 die that holds
+them in this arrangement. The start utilization stays at 33.0%, below the
+target, for that reason. The free area is not wasted: the control strips
+and channel mouths are where the macro pins' wires leave, and the logic
+rows between them are what keeps global routing within capacity.
+
+The floorplan check derives the same minimum from the macros' sizes, the
+control strips, the gap at the ring, the channels and the tie rows, and
+fails when the start is over 44%, or when it is under 44% on a die wider
+than that minimum. It also holds the placed cells under 70% of the free
+area, which leaves room for the clock tree and repair.
 
 Macro placement
 ===============
@@ -140,8 +152,19 @@ straight to a macro pin is put on the nearest free site beside that pin
 before legalization. The first placement of the host path gave a longest
 read net of 18.8 um.
 
-Soft blockages 50 um long cover the open ends of every channel, where the
-routes out of the channel pass, so that global placement does not fill them.
+Placement blockages 50 um long cover the open ends of every channel, where
+the routes out of the channel and the routes along the control strips
+cross. They are hard blockages. With soft ones, repair and hold buffers
+filled the west mouth of the channel between the noise and state memories
+after global routing, and the router overflowed there (543% of capacity).
+
+Every SRAM address pin that logic drives gets a ``buf_8`` of its own, after
+the first repair of slew and load. The buffers are kept through every later
+repair, take the free sites next to their pins before any other fence
+member and are locked there, so each lies within 6 um beyond the halo (11 um
+of its pin). This holds the pins to the design-wide transition limit that
+the constraints set in place of the macros' 0.04 ns limit. The mask pins are
+tied high and need none.
 
 No fence is drawn for the logic units. Placement finds the order that the
 data flow asks for from the connections alone, and the floorplan check holds
@@ -250,14 +273,39 @@ test inputs are free so that shift paths are repaired too.
    * - ``cts``
      - clock tree, constraints read again with the tree built, timing repair
        to 6% (0.75 ns), hold repair with the delay cells, legalization
+   * - ``grt``
+     - constraints read again with the tree built, global routing, repair of
+       slew, load, setup to 3% (0.375 ns) and hold on the global routes,
+       antenna diodes with a 30% margin on every ratio
+   * - ``route``
+     - detailed routing, antenna repair on the detailed routes, fill cells
+   * - ``finish``
+     - metal fill, final netlist and DEF, extraction with the slow corner's
+       rules, GDS with the pin shapes also drawn as metal
+   * - ``final``
+     - the finished DEF and GDS at ``build/flow/final/``, where sign-off
+       reads them
+   * - ``views``
+     - hand-off views in ``build/views/``: GDS, abstract LEF, final netlist,
+       a timing view and SPEF for each corner (ss, ff, tt) and the
+       constraints of each mode
+   * - ``check-margins``
+     - the worst setup slack of each clock in func at ss after placement,
+       tree and global route against 10%, 6% and 3% of its period
+   * - ``check-rc``
+     - arrival at the 1,000 worst setup endpoints of the extracted design
+       against the layer table's estimate on the global routes: 95% within
+       8% and a mean error within 3%
    * - ``check-floorplan``
      - the placed design against the targets above, then each doctored copy
        of its DEF in ``tests/cases/floorplan``, which must fail
    * - ``check-place``
      - the placed design in func: constraint gaps, placement legality and
        supply connection
-   * - ``place-timing``, ``cts-timing``
+   * - ``place-timing``, ``cts-timing``, ``grt-timing``, ``finish-timing``
      - setup and hold in func, shift and capture at ss and ff, one corner
-       loaded at a time, and the 50 worst func paths at ss by module
+       loaded at a time, with estimated wires up to global routing and
+       extracted ones after it (maximum rules at ss, minimum at ff), and the
+       50 worst func paths at ss by module
    * - ``picture``
      - a picture of the placed design with its fences
