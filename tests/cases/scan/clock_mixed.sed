@@ -1,2 +1,2 @@
 # expect: FAIL chain
-/u_engine\/lane\[0\]\.u_lane\/accumulator\[0\]\$_DFF_P_ /,/\.CLK(/s/\.CLK(core_clk)/.CLK(fabric_clk)/
+/u_engine\/lane\[0\]\.u_lane\/accumulator\[0\]\$_DFF_P_ /,/\.CLK(/s/\.CLK([^)]*)/.CLK(fabric_clk)/
