@@ -1,4 +1,13 @@
 source [file join [file dirname [info script]] place_setup.tcl]
+source [file join [file dirname [info script]] macro_fences.tcl]
+
+# repair and hold buffers of the global route stage that serve a fence join it
+global_route -start_incremental
+if {[update_fences] + [snap_to_pins 5.0] > 0} {
+    detailed_placement
+    check_placement
+}
+global_route -end_incremental
 
 # Diodes go in with a 30% margin below every antenna ratio, so that the
 # detailed routes, which differ from the global ones, still keep the rule.

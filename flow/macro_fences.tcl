@@ -181,6 +181,44 @@ proc fence_members {macro} {
     return [dict values $members]
 }
 
+# A buffer or delay cell that only links members of one fence, such as a
+# hold buffer on the scan path between two capture registers, joins that
+# fence. Left outside, it drew both wires out of the channel and back.
+proc fence_links {group} {
+    set added 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach member [$group getInsts] {
+            foreach iterm [signal_iterms $member output] {
+                foreach load [net_loads [$iterm getNet]] {
+                    if {[$load getGroup] ne "NULL" || !([is_repeater $load] || [is_delay $load])} {
+                        continue
+                    }
+                    set inside 1
+                    foreach output [signal_iterms $load output] {
+                        foreach next [net_loads [$output getNet]] {
+                            if {[$next getGroup] ne $group} {
+                                set inside 0
+                            }
+                        }
+                    }
+                    if {$inside} {
+                        $group addInst $load
+                        incr added
+                        set changed 1
+                    }
+                }
+            }
+        }
+    }
+    return $added
+}
+
+proc is_delay {inst} {
+    return [regexp {__(dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
 # add cells to each fence that its rule now takes in
 proc update_fences {} {
     set block [ord::get_db_block]
@@ -197,6 +235,7 @@ proc update_fences {} {
                 incr added
             }
         }
+        incr added [fence_links $group]
     }
     utl::info FLW 911 "$added cells added to the macro fences"
     return $added

@@ -25,7 +25,7 @@ PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
 CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,cts_repair.tcl place_setup.tcl macro_fences.tcl)
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
 FINISH_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
