@@ -41,6 +41,10 @@ scan_cells=$(grep -c '\.SCD(' "$netlist")
 [ "$scan_cells" -eq "$total" ] || fail "$scan_cells scan registers in the netlist, $total in the chains"
 echo "chains:$plusargs ($total registers)"
 
+# Verilator builds through make, which must not take the settings of a make
+# that called this script.
+unset MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES
+
 # The run is a few thousand cycles, so the model is compiled without
 # optimization, which takes a fraction of the default build time.
 rm -rf "$work/obj"
