@@ -501,3 +501,159 @@ simulator and fails unless each run ends with ``BENCH PASS``.
 ``SIM_RANDOM=N`` starts the design from random state N. All ten runs pass
 both ways (random start 3 was run). The simulator's command and file list
 are given in ``tools/README.rst``.
+
+Scan shift and unknown-output checks
+====================================
+
+Two checks of the project's own run on netlists, outside sign-off. The scan
+shift check passes a known stream through every scan chain. The
+unknown-output check runs the block from an unknown state through both
+resets and asserts that no control output is X or Z afterwards. Both are
+make targets in ``scripts/checks.mk``. Each target runs its standing broken
+copies after the design itself, and fails unless every copy fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - target
+     - input
+     - runs
+   * - ``check-scan``
+     - ``SCAN_NETLIST`` (default: the placed netlist)
+     - the shift bench on the netlist, then on each case in
+       ``tests/cases/scan/``
+   * - ``check-xprop``
+     - the RTL and ``XPROP_NETLIST`` (default: the placed netlist)
+     - the four-state bench on both, then on each case in
+       ``tests/cases/xprop/``
+   * - ``check-xprop-rtl``
+     - the RTL
+     - the four-state bench on the RTL alone
+
+Scan shift
+----------
+
+``tests/scan/scan_shift_tb.sv`` holds the netlist in shift mode
+(``scan_en`` and ``scan_mode`` high, both resets high). It is built in
+Verilator with the kit's functional cell models and the testbench's SRAM
+models, and every register starts from a random value. Both clocks run at
+50 ns, with ``fabric_clk`` 10 ns behind ``core_clk``. A chain that passes
+from a core register into a fabric register therefore skips a stage.
+
+Each chain is given its own stream: a run of zeros longer than the longest
+chain, a walking one, a counter of 16-bit words that hold the chain number
+and the word index, and a walking zero. A chain passes when its output
+equals its stream delayed by exactly its length, for all 2,562 bits. The
+chain number in the counter makes a connection that crosses into another
+chain fail, even where both chains keep their lengths.
+
+The expected lengths are read from the stitch report in the placement log
+(``chain N: L registers on CLOCK``), not from the netlist. Chains 0 to 6
+must be reported on ``core_clk`` and chain 7 on ``fabric_clk``. The number
+of cells with a scan data pin in the netlist must equal the sum of the
+lengths. The check fails when the netlist or the report is missing, the
+build fails or takes longer than 40 minutes, or the run stops or takes
+longer than 10 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case
+     - change to a copy of the netlist
+     - expected result
+   * - ``chain_cut``
+     - the first scan data input in the file tied low
+     - the chain that holds it fails
+   * - ``chain_crossed``
+     - one core register (``accumulator[0]`` of engine lane 0) takes its
+       scan data from a fabric register
+     - that core chain fails
+   * - ``outputs_swapped``
+     - the output buffers of chains 0 and 1, which have equal lengths,
+       swapped
+     - chains 0 and 1 fail
+   * - ``clock_mixed``
+     - the same core register clocked by ``fabric_clk``
+     - that chain comes out one stage short
+
+Unknown outputs after reset
+---------------------------
+
+``tests/xprop/xprop_tb.sv`` runs in the four-state simulator through the
+hook in ``tools/``. Registers and memories start unknown. The clocks run at
+their functional periods, with ``fabric_clk`` started 3 ns late. Both resets
+are unknown for the first 40 ns and are then held low for 200 ns, the
+specification's minimum. ``core_rst_n`` is released between core edges and
+``fabric_rst_n`` 1 ns after a fabric edge. The block is then left idle for
+400 core cycles with no transfer and no probe beat. ``est_ready`` is low for
+the first half of that time and high for the second, because a stalled
+receiver leaves nothing to load or clear ``est_valid``.
+
+From the third cycle of each domain after the resets are asserted,
+``est_valid``, ``est_last`` and ``probe_ready`` are sampled at every falling
+edge of ``core_clk``, and ``ahb_hreadyout`` and ``ahb_hresp`` at every
+falling edge of ``fabric_clk``. Any X or Z fails the run. The netlist runs
+with the kit's cell models and no timing. The scan inputs are held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - case
+     - change
+     - expected result
+   * - ``est_valid_unreset``
+     - ``est_valid`` keeps its own value in reset, in a copy of
+       ``rtl/est_out.v``
+     - ``est_valid`` unknown
+   * - ``est_valid_reset_cut``
+     - the reset pin of the ``est_valid`` register tied high, in a copy of
+       the netlist
+     - ``est_valid`` unknown
+
+Results
+-------
+
+Both checks were run on commit a5d257d, with the placed netlist built from a
+clean export of that commit (``make tech synth place``, 38,653 synthesized
+cells, 8,793 scan registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - result
+     - time
+   * - scan shift, placed netlist
+     - all 8 chains pass (1,216 or 1,217 registers on chains 0 to 6, 278 on
+       chain 7), 3,779 cycles
+     - 170 s build, 13 s run
+   * - scan cases
+     - 4 of 4 fail on the chain that they change
+     - about 3 minutes each
+   * - unknown outputs, RTL
+     - no unknown in 413 core and 257 fabric samples
+     - under 1 s
+   * - unknown outputs, placed netlist
+     - no unknown in 413 core and 257 fabric samples
+     - 1 s
+   * - unknown-output cases
+     - 2 of 2 fail, ``est_valid`` unknown from the first sample (75 ns)
+     - 1 s each
+
+Limits
+------
+
+A shift cannot tell apart two chains that differ only in the order of their
+registers, as long as each is still one path of the same length between the
+same pins. The flow does not write each chain's register order, so that
+order is not checked. Capture mode, the reset bypass and the clock gates'
+test enable outside shift are not exercised. The unknown-output check covers
+the idle block only, with every input known. On the RTL an unknown ``if``
+condition takes the ``else`` branch, which can hide an unknown that the
+netlist run would show, so the netlist is run as well. Both checks also passed
+on a netlist after the clock tree. Neither has been run on the routed
+netlist.
