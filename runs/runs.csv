@@ -7,3 +7,13 @@ em4-cts-1,6e5fe37,cts,1.093,0.000,0.120,,,,,em4-place-1 netlist; core_clk latenc
 em4-place-2,12cf9dc,place,-0.124,-0.551,0.082,,,674353,64377,clean export of the commit; ENGINE_MULTIPLIERS 4; 53389 synthesized cells; start utilization 42.0%; floorplan check 17 of 17
 em5-place-2,12cf9dc,place,-0.193,-0.649,0.059,,,720670,68920,clean export of the commit; ENGINE_MULTIPLIERS 5; 57615 synthesized cells; start utilization 45.0% over the 44% target
 em4-cts-2,12cf9dc,cts,1.143,0.000,0.137,,,,,em4-place-2 database; core_clk latency 3.34 to 3.50 ns and 158 ps skew by the tree builder; func at ss with propagated clocks
+full-place-3,7b35c8e,place,-0.391,-7.280,0.008,,,543631,,revised engine; 37756 synthesized cells; start utilization 32.5% on the smallest 2:1 die; the flow's repair after placement aimed at zero slack
+full-cts-3,7b35c8e,cts,0.887,0.000,0.139,,,,,full-place-3 database; core_clk latency 3.13 to 3.31 ns and 175 ps skew; func at ss with propagated clocks
+full-grt-1,e98fe2e,grt,,,,16388,,,,38653 synthesized cells; address buffers; failed in global routing at the west mouth of the noise and state channel (543%)
+full-place-4,7654ffa,place,,,,,,,,failed legalization: 251 taps under the new hard mouth blockages
+full-grt-2,8f7f30d,grt,,,,12928,,,,failed in global routing: 715 nets across the top macros' lower edge against 503 tracks
+full-grt-3,05e9071,grt,,,,8265,,,,failed in global routing: 469 nets out of the west stack against 359 tracks
+full-grt-4,77ef835,grt,,,,5778,,,,failed in global routing: 680 nets out of the control strip beside the state memory against 452 tracks
+full-route-1,47fa721,finish,,,,0,0,,,first routed GDS; the route stage routed globally again at the floorplan's zero margin; extracted timing not measured (the report read no wires)
+full-route-2,9de34df,finish,-0.150,-0.150,-0.110,0,0,616243,,flow of 9de34df on the synthesis of 47fa721; extracted ss/ff; 699 slew and load misses at ss on hold buffers outside the channel fences; stage margins: place 0.137 and grt -12.927 fail; RC correlation 99.9% within 8% and +2.55% mean
+signoff-1,47fa721,signoff,-2.429,-22.540,0.129,0,0,592139,54514,whole sign-off on full-route-1 with the sources of b6987ac; fails placement (taps) drc and lvs (fill layers) lvs (VPWR opens) slack clocks electrical record; IR 0.48%; power 166.0 mW (estimate)
