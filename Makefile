@@ -12,12 +12,12 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-flow ci-floorplan ci-equiv ci-early
+ci: ci-cases ci-function ci-flow ci-floorplan ci-xprop ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -30,6 +30,9 @@ ci-flow: place
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
+
+ci-xprop: place
+	$(MAKE) --no-print-directory check-xprop
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/place/ekf_tracker.def --out $(SIGNOFF_OUT)/early
