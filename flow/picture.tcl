@@ -11,6 +11,14 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Regions" visible true
 
+# wires of a routed design, without the metal fill
+if {[info exists ::env(PICTURE_LAYERS)]} {
+    foreach layer $::env(PICTURE_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Blockages/*" visible false
+}
+
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
               [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -124,13 +124,17 @@ check-floorplan:
 	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan.sh place $(PNR_WORK)/place/ekf_tracker.def
 	PNR_TECH=$(PNR_TECH) $(PNR_ROOT)/scripts/check_floorplan_cases.sh $(PNR_WORK)/place/ekf_tracker.def
 
-# picture of the placed design
+# picture of a stage's design, the placed one unless PICTURE_STAGE names another
 PICTURE_LEFS = $(shell $(PNR_MAKE) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+PICTURE_STAGE ?= place
+ifneq ($(filter route finish,$(PICTURE_STAGE)),)
+PICTURE_WIRES = PICTURE_LAYERS="met2 met3 met4"
+endif
 
 .PHONY: picture
 picture:
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_WORK)/place/ekf_tracker.def \
-	    PICTURE_FILE=$(PNR_WORK)/place/ekf_tracker.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_WIRES) PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_WORK)/$(PICTURE_STAGE)/ekf_tracker.def \
+	    PICTURE_FILE=$(PNR_WORK)/$(PICTURE_STAGE)/ekf_tracker.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash $(PNR_ROOT)/flow/picture.tcl
 
 # timing of a stage in each mode at each corner, one corner loaded at a time

@@ -17,3 +17,4 @@ full-grt-4,77ef835,grt,,,,5778,,,,failed in global routing: 680 nets out of the 
 full-route-1,47fa721,finish,,,,0,0,,,first routed GDS; the route stage routed globally again at the floorplan's zero margin; extracted timing not measured (the report read no wires)
 full-route-2,9de34df,finish,-0.150,-0.150,-0.110,0,0,616243,,flow of 9de34df on the synthesis of 47fa721; extracted ss/ff; 699 slew and load misses at ss on hold buffers outside the channel fences; stage margins: place 0.137 and grt -12.927 fail; RC correlation 99.9% within 8% and +2.55% mean
 signoff-1,47fa721,signoff,-2.429,-22.540,0.129,0,0,592139,54514,whole sign-off on full-route-1 with the sources of b6987ac; fails placement (taps) drc and lvs (fill layers) lvs (VPWR opens) slack clocks electrical record; IR 0.48%; power 166.0 mW (estimate)
+full-route-3,e9fd986,finish,-0.082,-0.082,0.062,0,0,633223,57485,extracted ss/ff; 361 slew misses at ss and 35 at ff on long nets near the noise and state memories; stage margins place -0.194 and grt -0.558 fail; RC correlation 100% within 8% and +1.72% mean; floorplan check 19 of 20 (u_cfg_regs north of the middle); 14 min floorplan to GDS

@@ -150,7 +150,18 @@ macro. After global placement, after the first repair and after timing repair,
 new buffers on these nets join the fence, and every cell that connects
 straight to a macro pin is put on the nearest free site beside that pin
 before legalization. The first placement of the host path gave a longest
-read net of 18.8 um.
+read net of 18.8 um. A buffer or delay cell that only links members of one
+fence, such as a hold buffer on the scan path between two capture
+registers, joins that fence too, after the clock tree and again after global
+routing. Outside it, both of its wires would leave the channel and return.
+
+Every gap between macros reaches the logic in the centre only across its
+own width, so the gaps hold their fences and nothing else. Besides the
+channel mouths, the free rows of the gaps between the top macros, of the
+channels under every macro and of the control strip between bank A and the
+state memory are covered by placement blockages, and the taps under them
+are removed. The taps on either side still lie within 14 um along every
+well.
 
 Placement blockages 50 um long cover the open ends of every channel, where
 the routes out of the channel and the routes along the control strips
