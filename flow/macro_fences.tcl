@@ -219,6 +219,41 @@ proc is_delay {inst} {
     return [regexp {__(dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# A clock buffer or inverter that drives only one fence's cells and its
+# macro joins that fence too. The tree builder puts
+# leaves at the middle of their sinks, which in a channel lies under a
+# blockage, and legalization then moved them out of reach: SRAM clock pins
+# came to 200 ps of slew at the typical corner.
+proc fence_drivers {group macro} {
+    set block [ord::get_db_block]
+    set added 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![regexp {__clk(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set loads 0
+            set inside 1
+            foreach output [signal_iterms $inst output] {
+                foreach load [net_loads [$output getNet]] {
+                    incr loads
+                    if {$load ne $macro && [$load getGroup] ne $group} {
+                        set inside 0
+                    }
+                }
+            }
+            if {$inside && $loads > 0} {
+                $group addInst $inst
+                incr added
+                set changed 1
+            }
+        }
+    }
+    return $added
+}
+
 # add cells to each fence that its rule now takes in
 proc update_fences {} {
     set block [ord::get_db_block]
@@ -236,6 +271,7 @@ proc update_fences {} {
             }
         }
         incr added [fence_links $group]
+        incr added [fence_drivers $group $macro]
     }
     utl::info FLW 911 "$added cells added to the macro fences"
     return $added
