@@ -214,7 +214,35 @@ Not run
 Sign-off itself was not run on these layouts, nor KLayout's DRC and LVS on
 the GDS. The flow's own limit report at ss and ff lists no macro pin, so
 every SRAM read net is within its load limit and every address pin within
-the design-wide transition limit at those corners. The SRAM clock pins'
-slew at the typical corner was not read (the tree builder reported at most
-217 ps at a register at ss in full-route-1). The figures rest on the SRAMs'
-typical-only models and are estimates.
+the design-wide transition limit at those corners. The figures rest on the
+SRAMs' typical-only models and are estimates.
+
+Clock slew at the typical corner
+--------------------------------
+
+Read on full-route-3 with nominal extraction, four SRAM clock pins broke
+the 150 ps limit, all in the blocked north-west:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - pin
+     - slew at tt
+   * - ``u_mat2/u_macro/clk0``
+     - 207.0 ps
+   * - ``u_mat1/u_macro/clk0``
+     - 204.0 ps
+   * - ``u_noise_ram/u_macro/clk0``
+     - 197.4 ps
+   * - ``u_state_ram/u_macro/clk0``
+     - 188.6 ps
+   * - the other five ``clk0`` and the state memory's ``clk1``
+     - 69.4 to 87.1 ps
+
+So did 120 register clock pins, the worst at
+``u_noise_ram/din0_q[31]`` with 637 ps. The tree builder puts each leaf at
+the middle of its sinks, which in a channel lies under a blockage, and
+legalization moved the leaves out of the channels, far from their
+registers. A clock buffer that drives only one fence's registers and macro
+now joins that fence (commit 8077f21).
