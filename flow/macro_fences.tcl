@@ -102,11 +102,17 @@ proc source_driver {net} {
 # cells that drive a macro input, back to and including the input register
 proc walk_driver {net macro depth members_name} {
     upvar 1 $members_name members
-    if {$depth > 4 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+    if {$depth > 40 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
         return
     }
     set driver [net_driver $net]
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        return
+    }
+    # Logic is taken in up to four cells back, repeaters as far as they go:
+    # repair strings a dozen or more onto a long macro net, and one left
+    # outside the fence is legalized wherever the blocked gaps leave room.
+    if {$depth > 4 && ![is_repeater $driver]} {
         return
     }
     if {[is_register $driver]} {
@@ -129,7 +135,7 @@ proc walk_driver {net macro depth members_name} {
 # capture registers, with any buffers between them and the macro
 proc walk_loads {net depth members_name} {
     upvar 1 $members_name members
-    if {$depth > 3} {
+    if {$depth > 40} {
         return
     }
     foreach load [net_loads $net] {
