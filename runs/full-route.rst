@@ -246,3 +246,49 @@ the middle of its sinks, which in a channel lies under a blockage, and
 legalization moved the leaves out of the channels, far from their
 registers. A clock buffer that drives only one fence's registers and macro
 now joins that fence (commit 8077f21).
+
+Clock leaves and repair chains in the fences
+--------------------------------------------
+
+With the clock leaves in their fences (full-route-4, commit 8077f21) every
+SRAM clock pin came to 50 to 62 ps at the typical corner, and only 8
+register clock pins stayed over 150 ps (the worst 300 ps, at a ``u_mat2``
+capture register). Slew misses fell to 196 at ss and 3 at ff. The worst
+setup path, however, became a read net of the noise memory::
+
+    u_noise_ram/u_macro/dout0[6] -> u_noise_ram/rdata0_q[6]$_DFF_P_/D   -2.906 ns, 19 cells
+
+Repair on the global routes had strung 17 load buffers onto it. The fence
+rule took in repeaters only three deep, so the later ones stayed outside,
+and legalization put one of them at (927, 471), 480 um south of its pin,
+below the state memory. Every repeater chain on a macro net now joins the
+fence however long it is (commit 4db9f1c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - full-route-3
+     - full-route-4
+   * - func worst setup slack, ss (TNS)
+     - -0.082 (-0.082) ns
+     - -2.906 (-19.647) ns
+   * - worst hold slack, ff
+     - 0.062 ns
+     - 0.106 ns
+   * - slew and load misses, ss / ff
+     - 361 / 35
+     - 196 / 3
+   * - worst SRAM clock pin slew, tt
+     - 207.0 ps
+     - 62.2 ps
+   * - register clock pins over 150 ps, tt
+     - 120
+     - 8
+   * - stage slack, place / cts / grt
+     - -0.194 / 1.047 / -0.558 ns
+     - -0.357 / 0.893 / -3.563 ns
+   * - RC correlation, within 8% / mean
+     - 100.0% / +1.72%
+     - 99.8% / +2.21%
