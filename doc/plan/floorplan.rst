@@ -154,6 +154,11 @@ read net of 18.8 um. A buffer or delay cell that only links members of one
 fence, such as a hold buffer on the scan path between two capture
 registers, joins that fence too, after the clock tree and again after global
 routing. Outside it, both of its wires would leave the channel and return.
+So does a clock buffer that drives only one fence's registers and its
+macro, and every repeater that repair strings onto a macro net, however
+long the chain. The tree builder puts each leaf at the middle of its sinks,
+which in a channel lies under a blockage, and legalization would otherwise
+move it out of reach of its registers.
 
 Every gap between macros reaches the logic in the centre only across its
 own width, so the gaps hold their fences and nothing else. Besides the
