@@ -292,3 +292,59 @@ fence however long it is (commit 4db9f1c).
    * - RC correlation, within 8% / mean
      - 100.0% / +1.72%
      - 99.8% / +2.21%
+
+The chains in their fences (full-route-5, commit 4db9f1c) removed the read
+chain and most of the long nets: 59 slew misses at ss and none at ff, every
+SRAM clock pin at 53 to 57 ps at the typical corner, 4 register clock pins
+over 150 ps (the worst 221 ps, ``u_state_ram/addr0_q[4]``), and detailed
+routing took 2 minutes. Setup got worse, in the paths from the host stage
+and the engine into the enables of the noise memory's input registers::
+
+    u_mem_host/addr_q[6]$_DFFE_PN0P_/Q -> u_noise_ram/din0_q[20]$_DFFE_PP_/DE   -1.991 ns, 42 cells
+    u_engine/slot[1]$_DFF_PN0_/Q -> u_noise_ram/din0_q[15]$_DFFE_PP_/DE          -1.769 ns, 40 cells
+
+These enables fan out to the 32 input registers in the channel between the
+noise and state memories, which the logic now reaches only through the
+channel mouths. The enable tree's buffers drive only fence members, so
+they join the fence and sit at the far end of a long wire. This is open:
+the next step is to keep those buffers out of the fence, or to give the
+input registers their enable from a register inside the fence, which is a
+change to the memory wrapper. No repair runs on the extracted design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - full-route-4
+     - full-route-5
+   * - func worst setup slack, ss (TNS)
+     - -2.906 (-19.647) ns
+     - -1.991 (-34.016) ns
+   * - worst hold slack, ff
+     - 0.106 ns
+     - 0.129 ns
+   * - slew and load misses, ss / ff
+     - 196 / 3
+     - 59 / 0
+   * - worst SRAM clock pin slew, tt
+     - 62.2 ps
+     - 57.3 ps
+   * - register clock pins over 150 ps, tt
+     - 8
+     - 4
+   * - stage slack, place / cts / grt
+     - -0.357 / 0.893 / -3.563 ns
+     - -0.079 / 1.237 / -2.968 ns
+   * - RC correlation, within 8% / mean
+     - 99.8% / +2.21%
+     - 97.5% / +2.09%
+   * - instances without taps and fill
+     - 57,757
+     - 56,127 (138 diodes)
+
+The layout in ``build/flow/final/`` and the views in ``build/views/`` are
+those of full-route-5. The floorplan check passes 19 of 20 items on every
+routed run. It fails ``unit_placement``, because the configuration
+registers' centroid lies north of the die's middle (y = 832 um), away from
+the pin row.
