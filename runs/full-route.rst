@@ -306,10 +306,12 @@ and the engine into the enables of the noise memory's input registers::
 These enables fan out to the 32 input registers in the channel between the
 noise and state memories, which the logic now reaches only through the
 channel mouths. The enable tree's buffers drive only fence members, so
-they join the fence and sit at the far end of a long wire. This is open:
-the next step is to keep those buffers out of the fence, or to give the
-input registers their enable from a register inside the fence, which is a
-change to the memory wrapper. No repair runs on the extracted design yet.
+the link rule takes them into the fence, which may leave the long wire
+ahead of them unbuffered. That was not checked and the miss is open. Two
+fixes would serve: keep buffers whose driver lies outside out of the link
+rule, or give the input registers their enable from a register inside the
+fence, which is a change to the memory wrapper. No repair runs on the
+extracted design yet.
 
 .. list-table::
    :header-rows: 1
