@@ -461,7 +461,12 @@ check fences {
 check fence_exclusive {
     set intruders {}
     set boxes {}
+    set fences {}
     foreach region [$block getRegions] {
+        if {![string match fence_* [$region getName]]} {
+            continue
+        }
+        lappend fences $region
         foreach box [region_boxes $region] {
             lappend boxes [concat $box [list $region]]
         }
@@ -480,8 +485,8 @@ check fence_exclusive {
             }
         }
     }
-    result [expr {[llength $intruders] == 0 && [llength [$block getRegions]] == 9}] fence_exclusive \
-        "[llength [$block getRegions]] fences, [llength $intruders] other cells inside [join [lrange $intruders 0 2] {; }]"
+    result [expr {[llength $intruders] == 0 && [llength $fences] == 9}] fence_exclusive \
+        "[llength $fences] fences, [llength $intruders] other cells inside [join [lrange $intruders 0 2] {; }]"
 }
 
 check read_nets {
