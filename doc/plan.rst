@@ -490,6 +490,28 @@ are in Floorplan, section Power grid. The block's 3% counts from its west and
 east edges, and the chip's grid must keep its own drop up to those edges
 within its own share.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 39694fe, the last change to ``rtl/``. A later
+RTL change needs a reason from a report, a review or a failing test. The
+outline is fixed with it. The nine macros in their arrangement need a core
+of 2789 um by 1376 um, so the die is the smallest 2:1 rectangle that holds
+them:
+
+=====================  ==============  ==============  =============
+outline                width (um)      height (um)     area (mm2)
+=====================  ==============  ==============  =============
+die                    2810.00         1405.00         3.948
+core (rows)            2789.44         1381.76         3.854
+left by macros, halos                                  1.302
+=====================  ==============  ==============  =============
+
+At this commit synthesis gives 38,653 cells, 0.429 mm2 without scan, so
+the starting utilization is 33.0% of the area that macros and halos leave.
+The 44% target would need a core of about 3.53 mm2, which is too small for
+the macros (Floorplan, section Outline), so the start stays below the target.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/datapath.rst
