@@ -20,3 +20,4 @@ signoff-1,47fa721,signoff,-2.429,-22.540,0.129,0,0,592139,54514,whole sign-off o
 full-route-3,e9fd986,finish,-0.082,-0.082,0.062,0,0,633223,57485,extracted ss/ff; 361 slew misses at ss and 35 at ff on long nets near the noise and state memories; stage margins place -0.194 and grt -0.558 fail; RC correlation 100% within 8% and +1.72% mean; floorplan check 19 of 20 (u_cfg_regs north of the middle); 14 min floorplan to GDS
 full-route-4,8077f21,finish,-2.906,-19.647,0.106,0,0,632263,57757,clock leaves join their fences: every SRAM clk0 50 to 62 ps at tt (was up to 207) and 8 register clock pins over 150 ps (was 120); a 17-buffer repair chain on a noise memory read net left its fence (-2.906 ns); 196 slew misses at ss and 3 at ff; margins place -0.357 and grt -3.563 fail; RC correlation 99.8% and +2.21%
 full-route-5,4db9f1c,finish,-1.991,-34.016,0.129,0,0,621887,56127,repeater chains join their fences; every SRAM clk0 53 to 57 ps at tt and 4 register clock pins over 150 ps (worst 221); 59 slew misses at ss and none at ff; worst setup into the noise memory's input register enables (42 cells); margins place -0.079 and grt -2.968 fail; RC correlation 97.5% and +2.09%; detailed route 2 min; 7 min floorplan to GDS
+signoff-2,e9fd986,signoff,-0.003,-0.003,0.056,0,0,614368,57476,whole sign-off with --record on full-route-3 with the sources of c11c969; fails placement (taps) drc and lvs (fill layers) lvs (VPWR opens) slack (1 endpoint) clocks (768.6 ps at tt) electrical (508 slew and 18 load at ss); IR 0.48%; power 167.8 mW (estimate)
