@@ -237,7 +237,13 @@ table's and whose resistance is about 35% higher on met1 to met4. The table is
 therefore expected to read wire delay short at the slow corner. The
 correlation against extraction on this block's routing decides the final
 values: over the 1,000 worst setup endpoints, 95% must lie within 8% of the
-extracted arrival and the mean error within 3%. It has not been run yet.
+extracted arrival and the mean error within 3%. ``make check-rc`` compares
+the arrivals at global routing with those after OpenRCX extraction of the
+routed design. On every routed run the table met both bounds (97.5 to 100%
+within 8%, mean error +1.7% to +2.6%, run full-route-3: 100% and +1.72%),
+so it was kept as it is. It reads arrivals slightly long, not short, because
+the estimate at global routing takes the detour of every route but not the
+shorter spacing to its neighbours.
 
 Stage margins
 =============

@@ -41,7 +41,7 @@ IR drop rest on the SRAMs' typical-only models, so they are estimates.
 | slew, capacitance, fanout | Liberty and SDC limits | 508 slew and 18 load misses at ss | signoff-2 |
 | clock pin slew at tt | 150 ps | 768.6 ps at 125 of 8,793 pins | signoff-2 |
 | placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized, 57,476 placed | signoff-2 |
-| engine multipliers | 4 or 5 | 4 (nearer 38,000 instances) | em4-place-2, em5-place-2 |
+| engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5; placed 64,377 against 68,920 before the function unit was made iterative | synthesis of 39694fe, em4-place-2, em5-place-2 |
 | coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-2 |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 90% | signoff-2 |
 | DRC, LVS | no marker | deck clean; fill on wrong layers; VPWR opens | signoff-2 |
