@@ -241,9 +241,8 @@ extracted arrival and the mean error within 3%. ``make check-rc`` compares
 the arrivals at global routing with those after OpenRCX extraction of the
 routed design. On every routed run the table met both bounds (97.5 to 100%
 within 8%, mean error +1.7% to +2.6%, run full-route-3: 100% and +1.72%),
-so it was kept as it is. It reads arrivals slightly long, not short, because
-the estimate at global routing takes the detour of every route but not the
-shorter spacing to its neighbours.
+so it was kept as it is. It reads arrivals slightly long, not short as
+expected above. The cause of that sign was not studied.
 
 Stage margins
 =============
