@@ -47,6 +47,19 @@ IR drop rest on the SRAMs' typical-only models, so they are estimates.
 | DRC, LVS | no marker | deck clean; fill on wrong layers; VPWR opens | signoff-2 |
 | power (workload, tt) | | 167.8 mW, 99.6 mW of it the macros (estimate) | signoff-2 |
 
+Placed timing of the frozen RTL (run full-route-3, commit e9fd986, after
+placement and repair, estimated wires, ideal clocks, one corner at a time):
+
+| mode | ss setup WNS / TNS (ns) | ss hold WNS (ns) | ff setup WNS (ns) | ff hold WNS (ns) |
+|---|---|---|---|---|
+| func | -0.193 / -1.047 | +0.301 | +4.542 | +0.139 |
+| shift | +8.365 / 0 | +0.119 | +11.379 | +0.051 |
+| capture | +8.365 / 0 | +0.119 | +11.379 | +0.051 |
+
+The placement goal of -0.625 ns is met. Start utilization is 33.0%, and the
+placed cells take 42.1% of the area left by macros and halos (floorplan
+check of the landing flow).
+
 ## What is closed and what is open
 
 Closed:
