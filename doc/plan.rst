@@ -154,27 +154,27 @@ that finds the projection idle takes:
      - 392
    * - wait for an interval boundary, mode 10's interval and mode 11's
        program, to its estimate
-     - up to 166
-     - up to 142
+     - up to 147
+     - up to 139
    * - output unit
      - 21
      - 21
    * - latency with the projection idle
-     - up to 579
-     - up to 555
+     - up to 560
+     - up to 552
 
 If the input were throttled only by the ring, a source that had been held
 back could fill it, and frames would then wait for up to seven projections.
 The guard bounds that wait instead. Beat 31 is taken only when no other
 complete frame waits and the projection is idle or has at most G cycles of
 the previous frame left. A held frame then starts at most G cycles after its
-beat 31, and its latency is at most G + 579. The limit therefore needs G of
-at most 221 with 4 lanes (245 with 5). G is 192, half of a frame's
-projection, which gives at most 771 cycles with 4 lanes and 747 with 5.
+beat 31, and its latency is at most G + 560. The limit therefore needs G of
+at most 240 with 4 lanes (248 with 5). G is 192, half of a frame's
+projection, which gives at most 752 cycles with 4 lanes and 744 with 5.
 
 The value of 256 that was first planned rested on a latency of about 500
 cycles with the projection idle. Against the engine's schedule it would allow
-up to 835 cycles with 4 lanes and 811 with 5. With probes offered as fast as
+up to 816 cycles with 4 lanes and 808 with 5. With probes offered as fast as
 they are taken every frame is held for nearly the full G, so those figures
 would be reached in sustained operation.
 
