@@ -119,7 +119,7 @@ and each is covered by a testbench run or a flow run.
      - high
      - The latency guard holds a frame's last beat until no other frame waits
        and the projection has at most 192 cycles left, which bounds the
-       latency at 771 cycles with 4 lanes.
+       latency at 752 cycles with 4 lanes.
      - stall, workload
    * - L3
      - A fabric reset alone clears the core's FIFO halves asynchronously at
