@@ -225,8 +225,11 @@ proc is_delay {inst} {
     return [regexp {__(dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-# A clock buffer or inverter that drives only one fence's cells and its
-# macro joins that fence too. The tree builder puts
+# A clock buffer or inverter of the tree that drives only one fence's cells
+# and its macro joins that fence too. Only clock nets count: repair also
+# uses clkbuf cells on data nets, and one that drove the enables of the
+# noise memory's input registers, taken into their fence, left the 460 um
+# wire ahead of it unbuffered across the state memory (full-route-5). The tree builder puts
 # leaves at the middle of their sinks, which in a channel lies under a
 # blockage, and legalization then moved them out of reach: SRAM clock pins
 # came to 200 ps of slew at the typical corner.
@@ -243,6 +246,9 @@ proc fence_drivers {group macro} {
             set loads 0
             set inside 1
             foreach output [signal_iterms $inst output] {
+                if {[[$output getNet] getSigType] ne "CLOCK"} {
+                    set inside 0
+                }
                 foreach load [net_loads [$output getNet]] {
                     incr loads
                     if {$load ne $macro && [$load getGroup] ne $group} {
