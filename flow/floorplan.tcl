@@ -421,4 +421,3 @@ foreach left [macro_insts] {
     }
 }
 utl::info FLW 923 "$strip_blockages placement blockages in the control strips between macros"
-source [file join [file dirname [info script]] unit_regions.tcl]
