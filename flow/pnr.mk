@@ -18,7 +18,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
     $(wildcard $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk $(PNR_TECH)/*.lib $(PNR_TECH)/*.lef) \
-    $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl unit_regions.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
@@ -27,7 +27,8 @@ CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
-FINISH_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
+ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_extract.tcl place_setup.tcl)
+FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp.
 define pnr_stage
@@ -54,9 +55,10 @@ $(eval $(call pnr_stage,place,$(PLACE_INPUTS),floorplan))
 $(eval $(call pnr_stage,cts,$(CTS_INPUTS),place))
 $(eval $(call pnr_stage,grt,$(GRT_INPUTS),cts))
 $(eval $(call pnr_stage,route,$(ROUTE_INPUTS),grt))
-$(eval $(call pnr_stage,finish,$(FINISH_INPUTS),route))
+$(eval $(call pnr_stage,eco,$(ECO_INPUTS),route))
+$(eval $(call pnr_stage,finish,$(FINISH_INPUTS),eco))
 
-.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts pnr-run-grt pnr-run-route pnr-run-finish
+.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts pnr-run-grt pnr-run-route pnr-run-eco pnr-run-finish
 pnr-run-floorplan:
 	mkdir -p $(PNR_RESULTS) $(PNR_WORK)/floorplan
 	rm -f $(PNR_RESULTS)/[1-6]_*
@@ -97,6 +99,36 @@ pnr-run-route:
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/route/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
+
+# ECO on the routed database: each corner extracted in a session of its own,
+# then repair against both and routing of the changed nets (flow/eco.tcl).
+# It reads the route stage's saved copy and writes the database that the
+# finish stage reads, so it can run again on the same input.
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.05
+ECO_SLEW_MARGIN = 20
+ECO_CAP_MARGIN = 20
+
+pnr-run-eco:
+	mkdir -p $(PNR_WORK)/eco
+	rm -f $(PNR_RESULTS)/6_* $(PNR_WORK)/eco/*
+	for corner in slow fast; do \
+	    rules=$(REPORT_SLOW_RULES); [ $$corner = fast ] && rules=$(REPORT_FAST_RULES); \
+	    EXTRACT_DB=$(PNR_WORK)/route/ekf_tracker.odb EXTRACT_RULES=$$rules EXTRACT_SPEF=$(PNR_WORK)/eco/$$corner.spef \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/eco_extract.tcl \
+	        > $(PNR_WORK)/eco/extract_$$corner.log 2>&1 || exit 1; \
+	done
+	ECO_DB_IN=$(PNR_WORK)/route/ekf_tracker.odb ECO_DB_OUT=$(PNR_RESULTS)/5_route.odb \
+	ECO_SDC_OUT=$(PNR_RESULTS)/5_route.sdc ECO_DONE=$(PNR_WORK)/eco/done ECO_FUNC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
+	ECO_SPEF_SLOW=$(PNR_WORK)/eco/slow.spef ECO_SPEF_FAST=$(PNR_WORK)/eco/fast.spef \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	    $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(PNR_WORK)/eco/eco.log 2>&1
+	grep -E 'FLW-093[01]' $(PNR_WORK)/eco/eco.log
+	test -f $(PNR_WORK)/eco/done
+	rm -f $(PNR_WORK)/eco/*.spef
+	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/eco/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
 # metal fill, final netlist and DEF, then the GDS with its pins drawn
 pnr-run-finish:
@@ -148,8 +180,8 @@ REPORT_FAST_RULES = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 # placement and the tree with estimated wires, global route with its routes,
 # the finished design extracted with each corner's rules
-.PHONY: place-timing cts-timing grt-timing finish-timing
-place-timing cts-timing grt-timing finish-timing: %-timing:
+.PHONY: place-timing cts-timing grt-timing route-timing finish-timing
+place-timing cts-timing grt-timing route-timing finish-timing: %-timing:
 	mkdir -p $(PNR_WORK)/$*/timing
 	rm -f $(PNR_WORK)/$*/timing/*
 	for mode in func shift capture; do \
