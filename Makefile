@@ -54,7 +54,7 @@ cases:
 # project's own checks; a failure of one does not stop the others
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -2,18 +2,19 @@
 # only what changed.
 #
 # The routed database of the route stage is read with both corners' cells
-# and each corner's extracted SPEF. Slew and load limits are repaired first,
-# then setup and hold to small margins. Cells that repair left alone are
-# locked while the new and resized ones are legalized; only nets with a
-# changed or moved pin lose their wires and are routed again.
+# and each corner's extracted SPEF. Clock leaves far from their sinks are
+# moved, drivers of slew and load misses are resized, and hold is repaired
+# where it fails. Cells that the ECO left alone are locked while the new,
+# resized and moved ones are legalized; only nets with a changed or moved
+# pin lose their wires and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB_IN)
-# Slew, load and setup are repaired against the functional constraints,
-# which sign-off judges at 80 MHz; the flow's own file leaves scan_en free at
+# Slew, load and setup are judged against the functional constraints, which
+# sign-off applies at 80 MHz; the flow's own file leaves scan_en free at
 # that rate, and its shift paths, timed at 20 MHz in the shift mode, would
-# lead the repair. Hold is repaired with the flow's file, so that shift
-# paths keep their hold margin.
+# lead. Hold is judged with the flow's file, so that shift paths keep their
+# hold margin.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -48,21 +49,243 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-eco_summary "after slew, load and setup repair, functional constraints"
+# A leaf of the clock tree that serves one strip of a fence can be legalized
+# in another strip of the same fence, across the macro: leaf wires of 440 to
+# 600 um left register clock pins at 200 ps of slew at the typical corner.
+# Each clock net whose worst sink slew at the slow corner is over the ECO's
+# limit has its driver moved to the middle of its sinks, for legalization
+# to place and the router to wire again. The slow corner's slew is about 1.6
+# times the typical one on these nets.
+proc eco_clock_leaves {limit} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver "NULL"
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_[0-9]+$} [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+            continue
+        }
+        # nets that reach registers, clock gates or macros: a net into tree
+        # buffers alone is left to the tree
+        set leaf 0
+        foreach iterm $sinks {
+            if {![regexp {__clk(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set worst 0.0
+        set x 0
+        set y 0
+        foreach iterm $sinks {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        set count [llength $sinks]
+        set master [$driver getMaster]
+        $driver setPlacementStatus PLACED
+        $driver setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+        lappend moved [$driver getName]
+        utl::info FLW 932 [format "clock driver %s moved to its %d sinks (worst sink slew %.0f ps at the slow corner)" \
+            [$driver getName] $count [expr {$worst * 1e3}]]
+    }
+    return $moved
+}
+# slews here are in the constraints' unit, ns
+set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
+
+# Slew and load misses are mended by resizing their drivers in place, so
+# that the extracted wires stay valid and the timing seen here stays
+# sign-off's. Buffering against the extracted parasitics was tried first:
+# repair_design strung a dozen small buffers onto the 1.9 mm enable of the
+# u_mat2 input registers, and setup fell from +0.860 to -2.130 ns.
+proc eco_resize_drivers {round} {
+    set file [file join $::env(REPORTS_DIR) eco_limits_$round.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set drivers [dict create]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    close $channel
+    set resized 0
+    set stuck {}
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set ref [get_property $cell ref_name]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            lappend stuck $name
+            continue
+        }
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $ref -> family drive]} {
+            lappend stuck $name
+            continue
+        }
+        set best ""
+        set best_drive $drive
+        foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+            set candidate [get_name $lib_cell]
+            if {![regexp "^${family}_(\[0-9\]+)\$" $candidate -> size]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $candidate]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && $size > $best_drive} {
+                set best $lib_cell
+                set best_drive $size
+            }
+        }
+        if {$best eq ""} {
+            lappend stuck $name
+            continue
+        }
+        replace_cell $cell $best
+        incr resized
+    }
+    utl::info FLW 933 "round $round: [dict size $drivers] drivers of slew or load misses, $resized resized, [llength $stuck] without a larger size"
+    return $resized
+}
+for {set round 1} {$round <= 2} {incr round} {
+    if {[eco_resize_drivers $round] == 0} {
+        break
+    }
+}
+eco_summary "after resizing, functional constraints"
+
+# A miss driven by a delay cell, which has no larger size, gets a buf_16
+# next to it that drives all of the net's loads, so that the buffer drives
+# the long wire and the delay cell keeps its hold delay. Splitting the nets
+# of strong drivers half way to their loads was tried as well: legalization
+# moved the buffers off the line between macros, and the misses rose from
+# 27 to 61 after extraction.
+proc eco_split_nets {} {
+    set file [file join $::env(REPORTS_DIR) eco_limits_split.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set nets [dict create]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 0} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $channel
+    set buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_16]
+    set split 0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach name [dict keys $nets] {
+        set net [dict get $nets $name]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+        if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> family drive]} {
+            continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set cx 0.0
+        set cy 0.0
+        foreach load $loads {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+            set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set cx [expr {$cx / [llength $loads]}]
+        set cy [expr {$cy / [llength $loads]}]
+        set box [$driver getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {![regexp {^(dlygate|dlymetal|clkdlybuf)} $family]} {
+            continue
+        }
+        set share 0.1
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+            -location [list [expr {$dx + $share * ($cx - $dx)}] [expr {$dy + $share * ($cy - $dy)}]] \
+            -buffer_name eco_split -net_name eco_split
+        incr split
+    }
+    utl::info FLW 934 "$split nets of delay cells with a slew or load miss split by a buf_16"
+}
+eco_split_nets
+eco_summary "after splitting, functional constraints"
+
+# Hold is judged with the flow's constraints, shift paths included, and
+# repaired only where it now fails.
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-unset_dont_use $::env(HOLD_REPAIR_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
-set_dont_use $::env(HOLD_REPAIR_CELLS)
+if {[sta::worst_slack_cmd min] < 0} {
+    unset_dont_use $::env(HOLD_REPAIR_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use $::env(HOLD_REPAIR_CELLS)
+}
 write_sdc $::env(ECO_SDC_OUT)
 
-# new and resized cells move; every other placed cell is held
+# new cells that serve only a fence's members join that fence, as in the
+# flow's own stages
+source [file join [file dirname [info script]] macro_fences.tcl]
+update_fences
+
+# new, resized and moved clock cells move; every other placed cell is held
 set changed [dict create]
+foreach name $clock_moved {
+    dict set changed $name 1
+}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $changed $name]} {
+        continue
+    }
     if {![dict exists $before $name]} {
         dict set changed $name 1
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {

@@ -27,7 +27,7 @@ CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
-ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_extract.tcl place_setup.tcl)
+ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_extract.tcl place_setup.tcl macro_fences.tcl)
 FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp.
@@ -101,13 +101,12 @@ pnr-run-route:
 	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
 
 # ECO on the routed database: each corner extracted in a session of its own,
-# then repair against both and routing of the changed nets (flow/eco.tcl).
+# then clock leaves moved, drivers resized and hold repaired against both,
+# and the changed nets routed again (flow/eco.tcl).
 # It reads the route stage's saved copy and writes the database that the
 # finish stage reads, so it can run again on the same input.
-ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
-ECO_SLEW_MARGIN = 20
-ECO_CAP_MARGIN = 20
+ECO_CLOCK_SLEW_NS = 0.2
 
 pnr-run-eco:
 	mkdir -p $(PNR_WORK)/eco
@@ -121,8 +120,7 @@ pnr-run-eco:
 	ECO_DB_IN=$(PNR_WORK)/route/ekf_tracker.odb ECO_DB_OUT=$(PNR_RESULTS)/5_route.odb \
 	ECO_SDC_OUT=$(PNR_RESULTS)/5_route.sdc ECO_DONE=$(PNR_WORK)/eco/done ECO_FUNC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
 	ECO_SPEF_SLOW=$(PNR_WORK)/eco/slow.spef ECO_SPEF_FAST=$(PNR_WORK)/eco/fast.spef \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_NS=$(ECO_CLOCK_SLEW_NS) \
 	    $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(PNR_WORK)/eco/eco.log 2>&1
 	grep -E 'FLW-093[01]' $(PNR_WORK)/eco/eco.log
 	test -f $(PNR_WORK)/eco/done
