@@ -2,10 +2,9 @@
 Design review
 =============
 
-Before design work the plan was given, with the statement of work, to
-reviewers who had no part in it. They worked concrete cases through it and
-reported the faults that they could show, R1 to R11 below. L1 to L5 are cases
-found later in the design. Every fault has been fixed in the specification,
+The review of the plan against the statement of work, before design work,
+found the faults R1 to R11 below, each shown by a concrete case. L1 to L5
+are cases found later in the design. Every fault has been fixed in the specification,
 and each is covered by a testbench run or a flow run.
 
 .. list-table::

@@ -17,7 +17,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TECH_DIR=$(PNR_TECH)
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
-    $(wildcard $(PNR_ROOT)/constraints/*.sdc $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk $(PNR_TECH)/*.lib $(PNR_TECH)/*.lef) \
+    $(wildcard $(PNR_ROOT)/constraints/*.sdc) $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk '$(PNR_TECH)'/*.lib '$(PNR_TECH)'/*.lef \
     $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
@@ -30,7 +30,10 @@ ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
 ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_extract.tcl place_setup.tcl macro_fences.tcl)
 FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
-# A stage is redone when the hash of its inputs differs from its stamp.
+# A stage is redone when the hash of its inputs differs from its stamp. The
+# technology set-up's files are globbed by the shell when the stage runs:
+# globbed by make, a clean checkout hashed the floorplan without them, since
+# they did not exist yet, and redid every stage on the next call.
 define pnr_stage
 .PHONY: $(1)
 $(1): $(3)

@@ -21,3 +21,8 @@ full-route-3,e9fd986,finish,-0.082,-0.082,0.062,0,0,633223,57485,extracted ss/ff
 full-route-4,8077f21,finish,-2.906,-19.647,0.106,0,0,632263,57757,clock leaves join their fences: every SRAM clk0 50 to 62 ps at tt (was up to 207) and 8 register clock pins over 150 ps (was 120); a 17-buffer repair chain on a noise memory read net left its fence (-2.906 ns); 196 slew misses at ss and 3 at ff; margins place -0.357 and grt -3.563 fail; RC correlation 99.8% and +2.21%
 full-route-5,4db9f1c,finish,-1.991,-34.016,0.129,0,0,621887,56127,repeater chains join their fences; every SRAM clk0 53 to 57 ps at tt and 4 register clock pins over 150 ps (worst 221); 59 slew misses at ss and none at ff; worst setup into the noise memory's input register enables (42 cells); margins place -0.079 and grt -2.968 fail; RC correlation 97.5% and +2.09%; detailed route 2 min; 7 min floorplan to GDS
 signoff-2,e9fd986,signoff,-0.003,-0.003,0.056,0,0,614368,57476,whole sign-off with --record on full-route-3 with the sources of c11c969; fails placement (taps) drc and lvs (fill layers) lvs (VPWR opens) slack (1 endpoint) clocks (768.6 ps at tt) electrical (508 slew and 18 load at ss); IR 0.48%; power 167.8 mW (estimate)
+full-grt-5,b181f3a,grt,,,,19205,,,,taps in every row stretch and the clock-net fence rule; with the configuration registers' inclusive region global routing failed: 646 nets across the state memory's south edge against 572 tracks
+full-route-6,2c8450c,route,0.860,0.000,0.135,3530,0,,,the flow of b181f3a without the region; extracted ss/ff before any ECO; 166 slew and load misses at ss and 3 at ff; 14 register and gate clock pins over 150 ps at tt (worst 204); routed in 2 min
+eco-1,3240623,finish,-2.130,-41.743,0.135,0,0,,,trial script between 3240623 and fd2555e; ECO on the full-route-6 database by repair_design (20% margins) and repair_timing against both corners' SPEF; a 12-buffer chain on the u_mat2 input register enables; 222 slew and load misses at ss and 8 at ff
+eco-2,fd2555e,finish,0.553,0.000,0.099,0,0,,,trial script before fd2555e (no split; leaves that reach tree buffers left alone); ECO on the full-route-6 database: clock leaves moved, drivers of misses resized in place, hold repaired; 27 slew and load misses at ss and 4 at ff; 5 probe FIFO clock gate pins at 205 ps at tt; tap check passes
+eco-3,fd2555e,finish,0.562,0.000,0.104,0,0,,,trial script before fd2555e: as eco-2 and a buf_16 on every miss without a larger driver size; 61 slew and load misses at ss and 3 at ff (buffers half way along strong drivers' nets left the line)

@@ -154,8 +154,8 @@ read net of 18.8 um. A buffer or delay cell that only links members of one
 fence, such as a hold buffer on the scan path between two capture
 registers, joins that fence too, after the clock tree and again after global
 routing. Outside it, both of its wires would leave the channel and return.
-So does a clock buffer that drives only one fence's registers and its
-macro, and every repeater that repair strings onto a macro net, however
+So does a clock buffer of the tree (on a clock net) that drives only one
+fence's registers and its macro, and every repeater that repair strings onto a macro net, however
 long the chain. The tree builder puts each leaf at the middle of its sinks,
 which in a channel lies under a blockage, and legalization would otherwise
 move it out of reach of its registers.
@@ -165,8 +165,12 @@ own width, so the gaps hold their fences and nothing else. Besides the
 channel mouths, the free rows of the gaps between the top macros, of the
 channels under every macro and of the control strip between bank A and the
 state memory are covered by placement blockages, and the taps under them
-are removed. The taps on either side still lie within 14 um along every
-well.
+are removed. Every stretch of a row between hard blockages and macros is a
+well of its own, cut off from its neighbours, so each stretch then gets
+taps until no site in it lies over 14 um from one along the row. Without
+them, the narrow fence strips in the channels held wells with no tap: their
+tie cells failed the tap check and their n-wells were VPWR opens in layout
+versus schematic (signoff-2).
 
 Placement blockages 50 um long cover the open ends of every channel, where
 the routes out of the channel and the routes along the control strips
@@ -295,6 +299,14 @@ test inputs are free so that shift paths are repaired too.
        antenna diodes with a 30% margin on every ratio
    * - ``route``
      - detailed routing, antenna repair on the detailed routes, fill cells
+   * - ``eco``
+     - on the routed database, with each corner extracted in a session of
+       its own: clock leaves whose sinks see over 200 ps of slew at ss moved
+       to the middle of their sinks, the drivers of slew and load misses
+       resized in place, delay cells on long nets given a ``buf_16``, hold
+       repaired only where it fails; then the changed cells legalized with
+       every other cell held, and only nets with a changed or moved pin
+       routed again, with antenna repair and fill cells
    * - ``finish``
      - metal fill, final netlist and DEF, extraction with the slow corner's
        rules, GDS with the pin shapes also drawn as metal
@@ -318,7 +330,8 @@ test inputs are free so that shift paths are repaired too.
    * - ``check-place``
      - the placed design in func: constraint gaps, placement legality and
        supply connection
-   * - ``place-timing``, ``cts-timing``, ``grt-timing``, ``finish-timing``
+   * - ``place-timing``, ``cts-timing``, ``grt-timing``, ``route-timing``,
+       ``finish-timing``
      - setup and hold in func, shift and capture at ss and ff, one corner
        loaded at a time, with estimated wires up to global routing and
        extracted ones after it (maximum rules at ss, minimum at ff), and the
