@@ -22,11 +22,11 @@ value() {
 lefs="$(value TECH_LEF) $(value SC_LEF) $(value ADDITIONAL_LEFS)"
 
 log=$(mktemp)
-CHECK_DEF=$def CHECK_FLOORPLAN_DEF=${CHECK_FLOORPLAN_DEF:-$(dirname "$def")/../floorplan/ekf_tracker.def} CHECK_STAGE=$stage CHECK_LEFS=$lefs CHECK_SETTINGS=$settings \
+CHECK_PENDING=${CHECK_PENDING:-$root/signoff/pending} CHECK_DEF=$def CHECK_FLOORPLAN_DEF=${CHECK_FLOORPLAN_DEF:-$(dirname "$def")/../floorplan/ekf_tracker.def} CHECK_STAGE=$stage CHECK_LEFS=$lefs CHECK_SETTINGS=$settings \
     openroad -exit -no_init -no_splash -threads 4 "$root/scripts/check_floorplan.tcl" >"$log" 2>&1
 status=$?
-grep -E '^(PASS|FAIL|[0-9]+ passed)|ERROR|Error' "$log"
-if [ $status -eq 0 ] && ! grep -q '^0 failed\|, 0 failed$' "$log"; then
+grep -E '^(PASS|FAIL|OPEN|[0-9]+ passed)|ERROR|Error' "$log"
+if [ $status -eq 0 ] && ! grep -qE '^[0-9]+ passed, 0 failed, [0-9]+ open$' "$log"; then
     echo "FAIL check_floorplan: no summary line"
     status=1
 fi

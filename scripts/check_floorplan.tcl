@@ -3,12 +3,33 @@
 
 set passed 0
 set failed 0
+set open 0
+
+# Items listed open in signoff/pending (rows 'floorplan:NAME  reason') are
+# reported as OPEN with their reason and do not fail the check; a listed
+# item that passes fails, so that the row is taken out.
+set open_items [dict create]
+set pending_file $::env(CHECK_PENDING)
+set channel [open $pending_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^floorplan:(\S+)\s+(.+)$} $line -> item reason]} {
+        dict set open_items $item $reason
+    }
+}
+close $channel
 
 proc result {ok name detail} {
-    global passed failed
-    if {$ok} {
+    global passed failed open open_items
+    set listed [dict exists $open_items $name]
+    if {$ok && !$listed} {
         puts "PASS $name: $detail"
         incr passed
+    } elseif {$ok} {
+        puts "FAIL $name: passes ($detail), but signoff/pending lists it open: take the row out"
+        incr failed
+    } elseif {$listed} {
+        puts "OPEN $name: $detail \[pending: [dict get $open_items $name]\]"
+        incr open
     } else {
         puts "FAIL $name: $detail"
         incr failed
@@ -847,5 +868,5 @@ check unit_placement {
         "centroids [join $found {, }]: [expr {[llength $problems] ? [join $problems {; }] : {as planned}}]"
 }
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open open"
 exit [expr {$failed > 0 ? 1 : 0}]

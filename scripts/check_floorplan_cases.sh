@@ -33,6 +33,18 @@ for case in "$root"/tests/cases/floorplan/*.sed; do
         failed=$((failed + 1))
     fi
 done
+# a pending row for an item that passes must fail that item
+grep -v '^floorplan:' "$root/signoff/pending" > "$work/pending"
+echo 'floorplan:die_aspect  a row for an item that passes' >> "$work/pending"
+CHECK_PENDING=$work/pending "$root/scripts/check_floorplan.sh" place "$def" > "$work/stale_row.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "^FAIL die_aspect: passes" "$work/stale_row.log"; then
+    echo "CAUGHT stale_row: $(grep "^FAIL die_aspect:" "$work/stale_row.log")"
+    passed=$((passed + 1))
+else
+    echo "MISS stale_row: exit $status, no FAIL die_aspect"
+    failed=$((failed + 1))
+fi
 rm -rf "$work"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
