@@ -83,6 +83,4 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export SKIP_REPORT_METRICS = 1
 
-# The platform's layer file streams metal fill to no kit layer, so the GDS
-# is written with a run-time copy that maps it to the fill datatypes.
-export KLAYOUT_TECH_FILE = $(WORK_HOME)/sky130hd_fill.lyt
+# The GDS is written with a run-time layer file (flow/pnr.mk, finish).

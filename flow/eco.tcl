@@ -1,12 +1,17 @@
 # ECO on the routed design: repair against extracted parasitics, then route
 # only what changed.
 #
-# The routed database of the route stage is read with both corners' cells
-# and each corner's extracted SPEF. Clock leaves far from their sinks are
-# moved, drivers of slew and load misses are resized, and hold is repaired
-# where it fails. Cells that the ECO left alone are locked while the new,
-# resized and moved ones are legalized; only nets with a changed or moved
-# pin lose their wires and are routed again.
+# A routed database is read with both corners' cells and each corner's
+# extracted SPEF. The ECO runs in two passes, each on the extraction of the
+# one before: the clock pass moves clock leaves that lie far from their
+# sinks, and the repair pass resizes the drivers of slew and load misses,
+# buffers delay cells on long nets and repairs hold where it fails. The
+# passes are apart because a moved leaf's wires are not known until they
+# are routed: in one pass, hold read -0.524 ns on the moved leaves' old
+# wires, and its repair left 161 slew misses on hold buffers (signoff-3).
+# Cells that the ECO left alone are locked while the new, resized and moved
+# ones are legalized; only nets with a changed or moved pin lose their wires
+# and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB_IN)
@@ -109,7 +114,71 @@ proc eco_clock_leaves {limit} {
     return $moved
 }
 # slews here are in the constraints' unit, ns
-set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
+# The scan enable tree's leaves were placed by the flow's scan stitching at
+# the middle of their clusters and then legalized; those whose sinks see
+# over 80% of the transition limit at ss move to the middle of their sinks
+# in the same pass (42 scan enable pins of the noise and state memories'
+# registers were at up to 0.93 ns against 0.75).
+proc eco_scan_leaves {limit} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_en_leaf_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend sinks $load
+                    }
+                }
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set worst 0.0
+        set x 0
+        set y 0
+        foreach iterm $sinks {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        set count [llength $sinks]
+        set master [$inst getMaster]
+        # kept from repair, but free to move and be routed again here
+        $inst setDoNotTouch 0
+        [[lindex $sinks 0] getNet] setDoNotTouch 0
+        lappend ::eco_untouched $inst [[lindex $sinks 0] getNet]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+        lappend moved [$inst getName]
+        utl::info FLW 935 [format "scan enable leaf %s moved to its %d sinks (worst sink slew %.0f ps at the slow corner)" \
+            [$inst getName] $count [expr {$worst * 1e3}]]
+    }
+    return $moved
+}
+
+set ::eco_untouched {}
+set clock_moved {}
+if {$::env(ECO_PASS) eq "clock"} {
+    set clock_moved [concat [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)] [eco_scan_leaves 0.6]]
+    if {[llength $clock_moved] == 0} {
+        write_db $::env(ECO_DB_OUT)
+        write_sdc $::env(ECO_SDC_OUT)
+        set channel [open $::env(ECO_DONE) w]
+        puts $channel "no clock leaf moved"
+        close $channel
+        exit
+    }
+}
 
 # Slew and load misses are mended by resizing their drivers in place, so
 # that the extracted wires stay valid and the timing seen here stays
@@ -144,7 +213,11 @@ proc eco_resize_drivers {round} {
         set cell [get_cells $name]
         set ref [get_property $cell ref_name]
         set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        # The scan enable tree is kept from the flow's repair, but its buffers
+        # may be resized here: its leaves left 42 scan enable pins of the
+        # noise and state memories' registers at up to 0.93 ns at ss.
+        set scan_tree [regexp {^scan_en_(root|trunk_[0-9]+|leaf_[0-9]+)$} $name]
+        if {$inst eq "NULL" || ([$inst isDoNotTouch] && !$scan_tree)} {
             lappend stuck $name
             continue
         }
@@ -174,99 +247,114 @@ proc eco_resize_drivers {round} {
             lappend stuck $name
             continue
         }
-        replace_cell $cell $best
+        if {$scan_tree} {
+            unset_dont_touch $cell
+            replace_cell $cell $best
+            set_dont_touch $cell
+        } else {
+            replace_cell $cell $best
+        }
         incr resized
     }
     utl::info FLW 933 "round $round: [dict size $drivers] drivers of slew or load misses, $resized resized, [llength $stuck] without a larger size"
     return $resized
 }
-for {set round 1} {$round <= 2} {incr round} {
-    if {[eco_resize_drivers $round] == 0} {
-        break
+if {$::env(ECO_PASS) eq "repair"} {
+    for {set round 1} {$round <= 2} {incr round} {
+        if {[eco_resize_drivers $round] == 0} {
+            break
+        }
     }
-}
-eco_summary "after resizing, functional constraints"
+    eco_summary "after resizing, functional constraints"
 
-# A miss driven by a delay cell, which has no larger size, gets a buf_16
-# next to it that drives all of the net's loads, so that the buffer drives
-# the long wire and the delay cell keeps its hold delay. Splitting the nets
-# of strong drivers half way to their loads was tried as well: legalization
-# moved the buffers off the line between macros, and the misses rose from
-# 27 to 61 after extraction.
-proc eco_split_nets {} {
-    set file [file join $::env(REPORTS_DIR) eco_limits_split.rpt]
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set channel [open $file]
-    set nets [dict create]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-            continue
+    # A miss driven by a delay cell, which has no larger size, gets a buf_16
+    # next to it that drives all of the net's loads, so that the buffer drives
+    # the long wire and the delay cell keeps its hold delay. An SRAM output over
+    # its load limit gets a buf_4 at its pin in the same way. Splitting the nets
+    # of strong drivers half way to their loads was tried as well: legalization
+    # moved the buffers off the line between macros, and the misses rose from
+    # 27 to 61 after extraction.
+    proc eco_split_nets {} {
+        set file [file join $::env(REPORTS_DIR) eco_limits_split.rpt]
+        report_check_types -max_slew -max_capacitance -violators > $file
+        set channel [open $file]
+        set nets [dict create]
+        while {[gets $channel line] >= 0} {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 0} {
+                dict set nets [get_full_name $net] $net
+            }
         }
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] == 0} {
-            continue
+        close $channel
+        set buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_16]
+        set pin_buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_4]
+        set split 0
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        foreach name [dict keys $nets] {
+            set net [dict get $nets $name]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+                continue
+            }
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                continue
+            }
+            set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+            set cell $buffer_cell
+            set share 0.1
+            if {[[$driver getMaster] isBlock]} {
+                # an SRAM read net over the macro's load limit: a small buffer at
+                # the pin takes the whole net (R6)
+                set cell $pin_buffer_cell
+                set share 0.02
+            } elseif {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> family drive]} {
+                continue
+            } elseif {![regexp {^(dlygate|dlymetal|clkdlybuf)} $family]} {
+                continue
+            }
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set cx 0.0
+            set cy 0.0
+            foreach load $loads {
+                set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+                set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            set cx [expr {$cx / [llength $loads]}]
+            set cy [expr {$cy / [llength $loads]}]
+            set box [$driver getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $cell -load_pins $loads \
+                -location [list [expr {$dx + $share * ($cx - $dx)}] [expr {$dy + $share * ($cy - $dy)}]] \
+                -buffer_name eco_split -net_name eco_split
+            incr split
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] != 0} {
-            dict set nets [get_full_name $net] $net
-        }
+        utl::info FLW 934 "$split nets of delay cells or SRAM outputs with a slew or load miss split by a buffer"
     }
-    close $channel
-    set buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_16]
-    set split 0
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach name [dict keys $nets] {
-        set net [dict get $nets $name]
-        set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
-            continue
-        }
-        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $drivers] != 1} {
-            continue
-        }
-        set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-        if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} [[$driver getMaster] getName] -> family drive]} {
-            continue
-        }
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        if {[llength $loads] == 0} {
-            continue
-        }
-        set cx 0.0
-        set cy 0.0
-        foreach load $loads {
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-            set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-        set cx [expr {$cx / [llength $loads]}]
-        set cy [expr {$cy / [llength $loads]}]
-        set box [$driver getBBox]
-        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {![regexp {^(dlygate|dlymetal|clkdlybuf)} $family]} {
-            continue
-        }
-        set share 0.1
-        insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
-            -location [list [expr {$dx + $share * ($cx - $dx)}] [expr {$dy + $share * ($cy - $dy)}]] \
-            -buffer_name eco_split -net_name eco_split
-        incr split
-    }
-    utl::info FLW 934 "$split nets of delay cells with a slew or load miss split by a buf_16"
-}
-eco_split_nets
-eco_summary "after splitting, functional constraints"
+    eco_split_nets
+    eco_summary "after splitting, functional constraints"
 
-# Hold is judged with the flow's constraints, shift paths included, and
-# repaired only where it now fails.
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-if {[sta::worst_slack_cmd min] < 0} {
-    unset_dont_use $::env(HOLD_REPAIR_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    set_dont_use $::env(HOLD_REPAIR_CELLS)
+    # Hold is judged with the flow's constraints, shift paths included, and
+    # repaired only where it now fails.
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+    if {[sta::worst_slack_cmd min] < 0} {
+        unset_dont_use $::env(HOLD_REPAIR_CELLS)
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        set_dont_use $::env(HOLD_REPAIR_CELLS)
+    }
 }
 write_sdc $::env(ECO_SDC_OUT)
 
@@ -275,7 +363,7 @@ write_sdc $::env(ECO_SDC_OUT)
 source [file join [file dirname [info script]] macro_fences.tcl]
 update_fences
 
-# new, resized and moved clock cells move; every other placed cell is held
+# new, resized and moved cells move; every other placed cell is held
 set changed [dict create]
 foreach name $clock_moved {
     dict set changed $name 1
@@ -346,6 +434,9 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+foreach object $::eco_untouched {
+    $object setDoNotTouch 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

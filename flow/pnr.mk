@@ -103,41 +103,59 @@ pnr-run-route:
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
 
-# ECO on the routed database: each corner extracted in a session of its own,
-# then clock leaves moved, drivers resized and hold repaired against both,
-# and the changed nets routed again (flow/eco.tcl).
+# ECO on the routed database in two passes (flow/eco.tcl), each after each
+# corner has been extracted in a session of its own: clock leaves moved, then
+# drivers resized, delay cells buffered and hold repaired, with the changed
+# nets routed again after each pass.
 # It reads the route stage's saved copy and writes the database that the
 # finish stage reads, so it can run again on the same input.
 ECO_HOLD_MARGIN = 0.05
 ECO_CLOCK_SLEW_NS = 0.2
 
+# one corner's parasitics of a routed database: $(call eco_extract,DB,NAME)
+define eco_extract
+	for corner in slow fast; do \
+	    rules=$(REPORT_SLOW_RULES); [ $$corner = fast ] && rules=$(REPORT_FAST_RULES); \
+	    EXTRACT_DB=$(1) EXTRACT_RULES=$$rules EXTRACT_SPEF=$(PNR_WORK)/eco/$(2)_$$corner.spef \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/eco_extract.tcl \
+	        > $(PNR_WORK)/eco/extract_$(2)_$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
+# one pass of the ECO: $(call eco_pass,PASS,DB_IN,DB_OUT,SDC_OUT)
+define eco_pass
+	ECO_PASS=$(1) ECO_DB_IN=$(2) ECO_DB_OUT=$(3) ECO_SDC_OUT=$(4) ECO_DONE=$(PNR_WORK)/eco/$(1).done \
+	ECO_FUNC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
+	ECO_SPEF_SLOW=$(PNR_WORK)/eco/$(1)_slow.spef ECO_SPEF_FAST=$(PNR_WORK)/eco/$(1)_fast.spef \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_NS=$(ECO_CLOCK_SLEW_NS) \
+	    $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) > $(PNR_WORK)/eco/$(1).log 2>&1
+	grep -E 'FLW-093[0-4]' $(PNR_WORK)/eco/$(1).log | grep -v FLW-0932 || true
+	test -f $(PNR_WORK)/eco/$(1).done
+endef
+
 pnr-run-eco:
 	mkdir -p $(PNR_WORK)/eco
 	rm -f $(PNR_RESULTS)/6_* $(PNR_WORK)/eco/*
-	for corner in slow fast; do \
-	    rules=$(REPORT_SLOW_RULES); [ $$corner = fast ] && rules=$(REPORT_FAST_RULES); \
-	    EXTRACT_DB=$(PNR_WORK)/route/ekf_tracker.odb EXTRACT_RULES=$$rules EXTRACT_SPEF=$(PNR_WORK)/eco/$$corner.spef \
-	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/eco_extract.tcl \
-	        > $(PNR_WORK)/eco/extract_$$corner.log 2>&1 || exit 1; \
-	done
-	ECO_DB_IN=$(PNR_WORK)/route/ekf_tracker.odb ECO_DB_OUT=$(PNR_RESULTS)/5_route.odb \
-	ECO_SDC_OUT=$(PNR_RESULTS)/5_route.sdc ECO_DONE=$(PNR_WORK)/eco/done ECO_FUNC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
-	ECO_SPEF_SLOW=$(PNR_WORK)/eco/slow.spef ECO_SPEF_FAST=$(PNR_WORK)/eco/fast.spef \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_NS=$(ECO_CLOCK_SLEW_NS) \
-	    $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(PNR_WORK)/eco/eco.log 2>&1
-	grep -E 'FLW-093[01]' $(PNR_WORK)/eco/eco.log
-	test -f $(PNR_WORK)/eco/done
-	rm -f $(PNR_WORK)/eco/*.spef
+	$(call eco_extract,$(PNR_WORK)/route/ekf_tracker.odb,clock)
+	$(call eco_pass,clock,$(PNR_WORK)/route/ekf_tracker.odb,$(PNR_WORK)/eco/clock.odb,$(PNR_WORK)/eco/clock.sdc)
+	$(call eco_extract,$(PNR_WORK)/eco/clock.odb,repair)
+	$(call eco_pass,repair,$(PNR_WORK)/eco/clock.odb,$(PNR_RESULTS)/5_route.odb,$(PNR_RESULTS)/5_route.sdc)
+	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/eco/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
-# metal fill, final netlist and DEF, then the GDS with its pins drawn
+# metal fill, final netlist and DEF, then the GDS with its pins drawn. The
+# platform's layer file streams metal fill to no kit layer, so the GDS is
+# written with a run-time copy that maps it to the fill datatypes; it is
+# named on the command line, since the platform's settings set the layer
+# file after the design's (the fill of signoff-2 and signoff-3 was streamed
+# by the platform's file).
 pnr-run-finish:
 	mkdir -p $(PNR_WORK)/finish
 	rm -f $(PNR_RESULTS)/6_*
 	python3 $(PNR_ROOT)/flow/gds_layers.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(PNR_WORK)/sky130hd_fill.lyt
 	$(PNR_MAKE) do-finish
-	$(PNR_MAKE) do-gds
+	$(PNR_MAKE) do-gds KLAYOUT_TECH_FILE=$(PNR_WORK)/sky130hd_fill.lyt
 	klayout -zz -r $(PNR_ROOT)/flow/gds_pins.py -rd gds=$(PNR_RESULTS)/6_final.gds
 	cp $(PNR_RESULTS)/6_final.odb $(PNR_WORK)/finish/ekf_tracker.odb
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/finish/ekf_tracker.def
