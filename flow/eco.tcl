@@ -169,7 +169,16 @@ proc eco_scan_leaves {limit} {
 set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
-    set clock_moved [concat [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)] [eco_scan_leaves 0.6]]
+    set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
+    # The scan enable is held at 0 in the functional constraints, which
+    # leaves its slews unpropagated here while sign-off still holds them to
+    # the limit; they are read with the flow's constraints, in which it is
+    # free.
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+    set clock_moved [concat $clock_moved [eco_scan_leaves 0.6]]
+    read_sdc $::env(ECO_FUNC_SDC)
+    set_propagated_clock [all_clocks]
     if {[llength $clock_moved] == 0} {
         write_db $::env(ECO_DB_OUT)
         write_sdc $::env(ECO_SDC_OUT)
@@ -216,7 +225,7 @@ proc eco_resize_drivers {round} {
         # The scan enable tree is kept from the flow's repair, but its buffers
         # may be resized here: its leaves left 42 scan enable pins of the
         # noise and state memories' registers at up to 0.93 ns at ss.
-        set scan_tree [regexp {^scan_en_(root|trunk_[0-9]+|leaf_[0-9]+)$} $name]
+        set scan_tree [regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)$} $name]
         if {$inst eq "NULL" || ([$inst isDoNotTouch] && !$scan_tree)} {
             lappend stuck $name
             continue
@@ -260,12 +269,15 @@ proc eco_resize_drivers {round} {
     return $resized
 }
 if {$::env(ECO_PASS) eq "repair"} {
+    # slew and load misses read with the flow's constraints, as above
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
     for {set round 1} {$round <= 2} {incr round} {
         if {[eco_resize_drivers $round] == 0} {
             break
         }
     }
-    eco_summary "after resizing, functional constraints"
+    eco_summary "after resizing, flow constraints"
 
     # A miss driven by a delay cell, which has no larger size, gets a buf_16
     # next to it that drives all of the net's loads, so that the buffer drives
@@ -344,7 +356,7 @@ if {$::env(ECO_PASS) eq "repair"} {
         utl::info FLW 934 "$split nets of delay cells or SRAM outputs with a slew or load miss split by a buffer"
     }
     eco_split_nets
-    eco_summary "after splitting, functional constraints"
+    eco_summary "after splitting, flow constraints"
 
     # Hold is judged with the flow's constraints, shift paths included, and
     # repaired only where it now fails.

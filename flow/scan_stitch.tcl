@@ -295,10 +295,26 @@ set leaf_pins {}
 foreach leaf $leaves {
     lappend leaf_pins [$leaf findITerm A]
 }
-set trunks [buffer_groups $enable_net [cluster $leaf_pins 700.0 16] sky130_fd_sc_hd__buf_12 scan_en_trunk]
-utl::info FLW 942 "scan_en: [llength $sinks] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
+# Each level's tiles are sized so that a net's Steiner length, about 0.7
+# times the tile squared over the tile below, stays near 1.2 mm. With one
+# level of 700 um tiles above the leaves, the root's net reached 22 trunks
+# across the die and its slew was 1.6 ns at ss against 0.75 (signoff-3,
+# signoff-4).
+set levels {}
+set pins $leaf_pins
+foreach {tile cell prefix} {500.0 sky130_fd_sc_hd__buf_12 scan_en_trunk
+                            1000.0 sky130_fd_sc_hd__buf_16 scan_en_mid
+                            2000.0 sky130_fd_sc_hd__buf_16 scan_en_top} {
+    set buffers [buffer_groups $enable_net [cluster $pins $tile 16] $cell $prefix]
+    lappend levels [llength $buffers]
+    set pins {}
+    foreach buffer $buffers {
+        lappend pins [$buffer findITerm A]
+    }
+}
+utl::info FLW 942 "scan_en: [llength $sinks] loads, [llength $leaves] leaf, [join $levels {, }] trunk, mid and top buffers"
 
 # Repair would rebuild the tree for the shift paths of the flow constraints,
 # which it cannot mend; keep the tree as built.
-set_dont_touch [get_cells {scan_en_root scan_en_trunk_* scan_en_leaf_*}]
-set_dont_touch [get_nets {scan_en_root_net scan_en_trunk_net_* scan_en_leaf_net_*}]
+set_dont_touch [get_cells {scan_en_root scan_en_top_* scan_en_mid_* scan_en_trunk_* scan_en_leaf_*}]
+set_dont_touch [get_nets {scan_en_root_net scan_en_top_net_* scan_en_mid_net_* scan_en_trunk_net_* scan_en_leaf_net_*}]
