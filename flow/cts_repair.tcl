@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] macro_fences.tcl]
+source [file join [file dirname [info script]] scan_tree.tcl]
+
+# the scan enable tree's mid and top levels, legalized with the repair below
+scan_enable_upper_levels
 
 # Time with the tree: the constraints are read again with the tree built, so
 # that port delays follow the registers' mean clock arrival.

@@ -20,10 +20,10 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.
     $(wildcard $(PNR_ROOT)/constraints/*.sdc) $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk '$(PNR_TECH)'/*.lib '$(PNR_TECH)'/*.lef \
     $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl scan_tree.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
 CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,cts_repair.tcl place_setup.tcl macro_fences.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,cts_repair.tcl scan_tree.tcl place_setup.tcl macro_fences.tcl)
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)

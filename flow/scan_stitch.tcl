@@ -3,6 +3,7 @@
 # east, chain 7 takes the fabric_clk registers. A chain never ends on a
 # synchronizer register, so the scan output never samples a crossing.
 source [file join [file dirname [info script]] macro_fences.tcl]
+source [file join [file dirname [info script]] scan_tree.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,11 +11,6 @@ set core_chains 7
 set band_height 60.0
 set buffer_cell sky130_fd_sc_hd__buf_4
 
-proc location {inst} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$inst getLocation] x y
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
 
 proc clock_source {iterm} {
     # port behind a clock pin, through buffers, inverters and clock gates
@@ -122,16 +118,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [list fabric_clk [serpentine [dict get $registers fabric_clk] $band_height]]
 
-proc new_buffer {cell name input output x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 proc port_location {name} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -242,48 +228,7 @@ proc collapse_repeaters {net} {
     return $sinks
 }
 
-proc cluster {pins tile size} {
-    # pins by square tiles, each tile cut into runs of at most size pins
-    set tiles [dict create]
-    foreach pin $pins {
-        lassign [location [$pin getInst]] x y
-        dict lappend tiles "[expr {int($x / $tile)}],[expr {int($y / $tile)}]" [list $x $y $pin]
-    }
-    set groups {}
-    dict for {key members} $tiles {
-        set members [lsort -real -index 0 $members]
-        for {set start 0} {$start < [llength $members]} {incr start $size} {
-            lappend groups [lrange $members $start [expr {$start + $size - 1}]]
-        }
-    }
-    return $groups
-}
 
-proc buffer_groups {net groups cell prefix} {
-    # one buffer at the centre of each group, driving that group's pins
-    set block [ord::get_db_block]
-    set buffers {}
-    set count 0
-    foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach member $group {
-            lassign $member x y pin
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set output [odb::dbNet_create $block "${prefix}_net_$count"]
-        foreach member $group {
-            set pin [lindex $member 2]
-            $pin disconnect
-            $pin connect $output
-        }
-        lappend buffers [new_buffer $cell "${prefix}_$count" $net $output \
-            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        incr count
-    }
-    return $buffers
-}
 
 set sinks [collapse_repeaters $enable_net]
 set root_net [odb::dbNet_create $block scan_en_root_net]
@@ -295,26 +240,10 @@ set leaf_pins {}
 foreach leaf $leaves {
     lappend leaf_pins [$leaf findITerm A]
 }
-# Each level's tiles are sized so that a net's Steiner length, about 0.7
-# times the tile squared over the tile below, stays near 1.2 mm. With one
-# level of 700 um tiles above the leaves, the root's net reached 22 trunks
-# across the die and its slew was 1.6 ns at ss against 0.75 (signoff-3,
-# signoff-4).
-set levels {}
-set pins $leaf_pins
-foreach {tile cell prefix} {500.0 sky130_fd_sc_hd__buf_12 scan_en_trunk
-                            1000.0 sky130_fd_sc_hd__buf_16 scan_en_mid
-                            2000.0 sky130_fd_sc_hd__buf_16 scan_en_top} {
-    set buffers [buffer_groups $enable_net [cluster $pins $tile 16] $cell $prefix]
-    lappend levels [llength $buffers]
-    set pins {}
-    foreach buffer $buffers {
-        lappend pins [$buffer findITerm A]
-    }
-}
-utl::info FLW 942 "scan_en: [llength $sinks] loads, [llength $leaves] leaf, [join $levels {, }] trunk, mid and top buffers"
+set trunks [buffer_groups $enable_net [cluster $leaf_pins 700.0 16] sky130_fd_sc_hd__buf_12 scan_en_trunk]
+utl::info FLW 942 "scan_en: [llength $sinks] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"
 
 # Repair would rebuild the tree for the shift paths of the flow constraints,
 # which it cannot mend; keep the tree as built.
-set_dont_touch [get_cells {scan_en_root scan_en_top_* scan_en_mid_* scan_en_trunk_* scan_en_leaf_*}]
-set_dont_touch [get_nets {scan_en_root_net scan_en_top_net_* scan_en_mid_net_* scan_en_trunk_net_* scan_en_leaf_net_*}]
+set_dont_touch [get_cells {scan_en_root scan_en_trunk_* scan_en_leaf_*}]
+set_dont_touch [get_nets {scan_en_root_net scan_en_trunk_net_* scan_en_leaf_net_*}]
