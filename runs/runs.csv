@@ -26,3 +26,6 @@ full-route-6,2c8450c,route,0.860,0.000,0.135,3530,0,,,the flow of b181f3a withou
 eco-1,3240623,finish,-2.130,-41.743,0.135,0,0,,,trial script between 3240623 and fd2555e; ECO on the full-route-6 database by repair_design (20% margins) and repair_timing against both corners' SPEF; a 12-buffer chain on the u_mat2 input register enables; 222 slew and load misses at ss and 8 at ff
 eco-2,fd2555e,finish,0.553,0.000,0.099,0,0,,,trial script before fd2555e (no split; leaves that reach tree buffers left alone); ECO on the full-route-6 database: clock leaves moved, drivers of misses resized in place, hold repaired; 27 slew and load misses at ss and 4 at ff; 5 probe FIFO clock gate pins at 205 ps at tt; tap check passes
 eco-3,fd2555e,finish,0.562,0.000,0.104,0,0,,,trial script before fd2555e: as eco-2 and a buf_16 on every miss without a larger driver size; 61 slew and load misses at ss and 3 at ff (buffers half way along strong drivers' nets left the line)
+signoff-3,bc29423,signoff,0.381,0.000,0.100,0,0,609611,,make signoff from a clean clone (flow of fd2555e); fails drc and lvs (fill layers) and clocks (port skew 0.538 ns at one register); open electrical (161 slew and 7 load misses at ss); taps and VPWR pass; power 160.3 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns and unit_placement fail
+eco-4,308a6e7,finish,0.668,0.000,0.092,0,0,,,the two-pass ECO on the full-route-6 database: 23 clock leaves and 2 scan enable leaves moved, then 33 drivers resized and 3 delay cell nets split on the new extraction; no hold repair needed (+0.091 ns); 26 slew and load misses at ss and 1 at ff
+full-route-7,414148d,finish,-0.648,-3.509,0.075,0,0,,,scan enable tree with trunk, mid and top levels built before placement (26 trunks, 6 mids, 2 tops); placement moved and setup at the route stage fell to -0.659 ns; after the two-pass ECO -0.648 ns at ss and 104 slew and load misses at ss by the flow's report; not signed off
