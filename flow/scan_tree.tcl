@@ -78,11 +78,17 @@ proc scan_enable_upper_levels {} {
     if {[$block findInst scan_en_top_0] ne "NULL"} {
         return
     }
+    # the tree is kept from repair; it is opened here only to be extended
     set pins {}
+    set kept [list $root_net]
     foreach iterm [$root_net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend pins $iterm
+            lappend kept [$iterm getInst]
         }
+    }
+    foreach object $kept {
+        $object setDoNotTouch 0
     }
     set counts {}
     foreach {tile cell prefix} {1000.0 sky130_fd_sc_hd__buf_16 scan_en_mid
@@ -93,6 +99,9 @@ proc scan_enable_upper_levels {} {
         foreach buffer $buffers {
             lappend pins [$buffer findITerm A]
         }
+    }
+    foreach object $kept {
+        $object setDoNotTouch 1
     }
     set_dont_touch [get_cells {scan_en_top_* scan_en_mid_*}]
     set_dont_touch [get_nets {scan_en_top_net_* scan_en_mid_net_*}]
