@@ -29,3 +29,5 @@ eco-3,fd2555e,finish,0.562,0.000,0.104,0,0,,,trial script before fd2555e: as eco
 signoff-3,bc29423,signoff,0.381,0.000,0.100,0,0,609611,,make signoff from a clean clone (flow of fd2555e); fails drc and lvs (fill layers) and clocks (port skew 0.538 ns at one register); open electrical (161 slew and 7 load misses at ss); taps and VPWR pass; power 160.3 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns and unit_placement fail
 eco-4,308a6e7,finish,0.668,0.000,0.092,0,0,,,the two-pass ECO on the full-route-6 database: 23 clock leaves and 2 scan enable leaves moved, then 33 drivers resized and 3 delay cell nets split on the new extraction; no hold repair needed (+0.091 ns); 26 slew and load misses at ss and 1 at ff
 full-route-7,414148d,finish,-0.648,-3.509,0.075,0,0,,,scan enable tree with trunk, mid and top levels built before placement (26 trunks, 6 mids, 2 tops); placement moved and setup at the route stage fell to -0.659 ns; after the two-pass ECO -0.648 ns at ss and 104 slew and load misses at ss by the flow's report; not signed off
+signoff-4,2335457,signoff,0.895,0.000,0.086,0,0,604621,,make signoff in one call from a clean clone (flow of 308a6e7); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.505 ns at one register) and electrical (147 slew and 1 load misses at ss, 1 and 1 at ff); DRC and LVS pass; power 160.2 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns fails, unit_placement open
+full-route-8,c54d420,finish,0.379,0.000,0.097,0,0,,,scan enable mid and top levels added after the clock tree (3 mids, 2 tops); 18 scan enable leaves moved by the ECO; signoff --only clocks,electrical on its layout: 71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff; port skew 0.507 ns at u_mat2/rdata0_q[3]
