@@ -146,3 +146,14 @@ and each is covered by a testbench run or a flow run.
        dropped whole when any beat of the old one is untaken at the newer
        frame's first estimate.
      - stall
+
+State of the layout findings in the last whole sign-off (signoff-5):
+
+- R6: every SRAM read net but one is within the macro's output load limit.
+  ``u_noise_ram`` ``dout0[9]`` is at 29.7 fF against 27.56 fF at ss and tt,
+  and is listed open in the sign-off's pending list. The ECO buffers a read
+  pin that it finds over its limit at the pin; this one was not mended.
+- R7: every SRAM clock pin, and every other clock pin, is under 150 ps at
+  the typical corner (the sign-off clock slew check passes).
+- R10: the address and mask pins are listed as macro pins held to the
+  constraints' 0.75 ns transition limit, and none is over it.

@@ -267,7 +267,13 @@ data comes from another clock or from a constant. The test enable gets a tree
 of its own: a root buffer at the pin, a trunk buffer for each 700 um tile (at
 most 16 leaves) and a leaf buffer for each 150 um tile (at most 40 enables).
 Buffers that placement put on ``scan_en`` earlier are taken out first, and
-the tree is kept as built through the later repairs.
+the tree is kept as built through the later repairs. After the clock tree, a
+mid buffer for each 1000 um tile and a top buffer for each 2000 um tile are
+added between the root and the trunks: with the root driving every trunk,
+its net spanned the die and its slew was 1.6 ns at ss (signoff-4). Built
+before placement, the same levels moved the placement and cost 1.5 ns of
+setup (full-route-7). The ECO may resize the tree's buffers and move leaves
+that lie far from their enables.
 
 Stages
 ======

@@ -240,7 +240,8 @@ values: over the 1,000 worst setup endpoints, 95% must lie within 8% of the
 extracted arrival and the mean error within 3%. ``make check-rc`` compares
 the arrivals at global routing with those after OpenRCX extraction of the
 routed design. On every routed run the table met both bounds (97.5 to 100%
-within 8%, mean error +1.7% to +2.6%, run full-route-3: 100% and +1.72%),
+within 8%, mean error +1.7% to +2.6%; signoff-5's own check: 100% and
++2.06%),
 so it was kept as it is. It reads arrivals slightly long, not short as
 expected above. The cause of that sign was not studied.
 

@@ -10,55 +10,55 @@ facing the chip's data spine.
 
 ![routed layout](doc/layout_routed.png)
 
-The block is **not signed off**. The last whole sign-off run (signoff-2)
-ended in SIGNOFF FAIL, and every miss is listed in `signoff/pending`.
+The block is **not signed off**. The last whole sign-off run (signoff-5,
+`make signoff` in one call from a clean checkout of commit 98caae1) ended in
+SIGNOFF OPEN: 27 checks pass, including DRC, LVS, setup and hold in every
+mode and corner, and the two that fail, electrical limits and one port skew,
+are listed with their figures in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the whole sign-off run signoff-2 (layout of commit e9fd986,
-sources of commit c11c969; RTL unchanged since the RTL freeze at 39694fe)
-unless another run is named. Every run is in [runs/runs.csv](runs/runs.csv)
-with a record in `runs/`. Slacks on paths through an SRAM, the power and the
-IR drop rest on the SRAMs' typical-only models, so they are estimates.
+Figures from the whole sign-off run signoff-5 (commit 98caae1; RTL unchanged
+since the RTL freeze at 39694fe) unless another run is named. Every run is
+in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
+`runs/signoff.csv` holds the figures that signoff-5 recorded. Slacks on
+paths through an SRAM, the power and the IR drop rest on the SRAMs'
+typical-only models, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack -0.003 ns, 1 of 21,568 endpoints | signoff-2 |
-| hold, ss and ff, every mode | 0 | +0.056 ns (ff) | signoff-2 |
-| fabric clock | 20 ns | met in every mode and corner | signoff-2 |
-| scan shift and capture | 50 ns | setup +8.2 ns or more, hold met | signoff-2 |
-| frame throughput | at most 400 core cycles a frame | 384 | signoff-2 (bench `workload`) |
-| last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-2, bench runs |
-| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-2 |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.682 ns (every mode and corner met) | signoff-5 |
+| hold, ss and ff, every mode | 0 | +0.093 ns (ff) | signoff-5 |
+| fabric clock | 20 ns | met in every mode and corner | signoff-5 |
+| scan shift and capture | 50 ns | met in every corner | signoff-5 |
+| frame throughput | at most 400 core cycles a frame | 384 | signoff-5 (bench `workload`) |
+| last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-5, bench runs |
+| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-5 |
 | 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | floorplan check, CI |
 | starting utilization | 44% of the area left by macros and halos | 33.0% (outline set by the macros) | floorplan check |
-| static IR drop per rail | 3% | 0.48% (estimate) | signoff-2 |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +1.72% | full-route-3 |
-| setup margin after placement | 10% (1.25 ns) | -0.194 ns | full-route-3 |
-| setup margin after clock tree | 6% (0.75 ns) | +1.047 ns | full-route-3 |
-| setup margin after global route | 3% (0.375 ns) | -0.558 ns | full-route-3 |
-| setup after extraction | 0 | -0.003 ns | signoff-2 |
-| slew, capacitance, fanout | Liberty and SDC limits | 508 slew and 18 load misses at ss | signoff-2 |
-| clock pin slew at tt | 150 ps | 768.6 ps at 125 of 8,793 pins | signoff-2 |
-| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized, 57,476 placed | signoff-2 |
+| static IR drop per rail | 3% | 0.43% (estimate) | signoff-5 |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +2.06% | signoff-5 own checks |
+| setup margin after placement | 10% (1.25 ns) | -0.068 ns | signoff-5 own checks |
+| setup margin after clock tree | 6% (0.75 ns) | +0.848 ns | signoff-5 own checks |
+| setup margin after global route | 3% (0.375 ns) | +0.228 ns | signoff-5 own checks |
+| slew, capacitance, fanout | Liberty and SDC limits | 71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff | signoff-5 |
+| clock pin slew at tt | 150 ps | met at every clock pin | signoff-5 |
+| port clock skew | 0.5 ns | 0.507 ns at one of 742 port registers (core clock, ss) | signoff-5 |
+| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized, 48,449 placed without taps and fill | signoff-5, floorplan check |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5; placed 64,377 against 68,920 before the function unit was made iterative | synthesis of 39694fe, em4-place-2, em5-place-2 |
-| coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-2 |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 90% | signoff-2 |
-| DRC, LVS | no marker | deck clean; fill on wrong layers; VPWR opens | signoff-2 |
-| power (workload, tt) | | 167.8 mW, 99.6 mW of it the macros (estimate) | signoff-2 |
+| coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-5 |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 90% | signoff-5 |
+| DRC, LVS | no marker | DRC and LVS pass | signoff-5 |
+| power (workload, tt) | | 159.6 mW (estimate) | signoff-5 |
 
-Placed timing of the frozen RTL (run full-route-3, commit e9fd986, after
-placement and repair, estimated wires, ideal clocks, one corner at a time):
+Sign-off history (records in `runs/`):
 
-| mode | ss setup WNS / TNS (ns) | ss hold WNS (ns) | ff setup WNS (ns) | ff hold WNS (ns) |
+| run | commit | verdict | setup / hold (ns) | slew and load misses, ss |
 |---|---|---|---|---|
-| func | -0.193 / -1.047 | +0.301 | +4.542 | +0.139 |
-| shift | +8.365 / 0 | +0.119 | +11.379 | +0.051 |
-| capture | +8.365 / 0 | +0.119 | +11.379 | +0.051 |
-
-The placement goal of -0.625 ns is met. Start utilization is 33.0%, and the
-placed cells take 42.1% of the area left by macros and halos (floorplan
-check of the landing flow).
+| signoff-2 | c11c969 | FAIL: placement, drc, lvs, slack, clocks, electrical | -0.003 / +0.056 | 508 / 18 |
+| signoff-3 | bc29423 | FAIL: drc, lvs (fill layers), clocks; open electrical | +0.381 / +0.100 | 161 / 7 |
+| signoff-4 | 2335457 | OPEN: clocks (port skew), electrical | +0.895 / +0.086 | 147 / 1 |
+| signoff-5 | 98caae1 | OPEN: clocks (port skew), electrical | +0.682 / +0.093 | 71 / 1 |
 
 ## What is closed and what is open
 
@@ -74,33 +74,35 @@ Closed:
   sign-off's own equivalence and rtl checks on the routed netlist.
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
 - Technology set-up, layer RC table (correlated), floorplan, power grid,
-  scan (eight chains, shift simulated through every chain of the placed
-  netlist), clock tree,
-  routing with no router violation and no antenna violation, GDS and the
-  hand-off views as make targets.
-- IR drop, power, the bench figures and the goals.
+  taps in every row stretch, scan (eight chains, shift simulated through
+  every chain of the placed netlist), clock tree, routing, a two-pass ECO on
+  the routed database as a make stage, GDS and the hand-off views as make
+  targets.
+- Setup and hold in every mode and corner, DRC, LVS, antenna, taps, IR
+  drop, power, clock pin slew, the bench figures and the goals.
+- `make signoff` runs from a clean checkout to the verdict in one call.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Setup at ss misses by 3 ps at one endpoint after extraction. The stage
-  margins after placement and after global routing are missed.
-- Slew and load misses on long nets at the SRAMs' input and capture
-  registers, and clock slew over 150 ps at the input registers of
-  `u_noise_ram`.
-- Seven tie cells in rows without a tap above the top macros, and, in the
-  placed design of the landing flow, cells beside the channel-mouth
-  blockages over 15 um from a tap.
-- Fill streamed to the wrong GDS layers in the signed layout (fixed in the
-  flow since, not yet signed off) and VPWR opens whose cause is not yet
-  found.
+- Slew and load limits at ss and tt (none at ff): 71 slew misses at ss, on
+  the clock tree's heavily loaded trunks (27 pins), the scan enable trunk
+  inputs (13), long nets into the `u_mat2` input registers and a few repair
+  buffers, and one SRAM read pin of `u_noise_ram` at 29.7 fF against
+  27.6 fF (review finding R6).
+- Clock skew at the ports: one `u_mat2` capture register is clocked
+  0.507 ns after the mean of the port registers, against 0.5 ns.
+- The setup margins after placement (-0.068 ns against 1.25 ns) and after
+  global routing (+0.228 ns against 0.375 ns) are missed; the tree's is met.
+- The configuration registers lie north of the die's middle, not by the pin
+  row (floorplan check item `unit_placement`): the region that held them
+  there made global routing fail.
 - The starting utilization is 33.0%, not 44%, because the macros set the
   outline.
-- No ECO has been run on the routed database.
 
 The RTL is frozen at commit 39694fe, with the outline derived in the
 specification, section RTL freeze. The figures above come from the whole
-sign-off run signoff-2 (layout of commit e9fd986, sources of commit c11c969)
-and the flow runs named, all recorded in [runs/](runs/).
+sign-off run signoff-5 (commit 98caae1) and the runs named, all recorded in
+[runs/](runs/).
 
 ## Repository
 
