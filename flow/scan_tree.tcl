@@ -1,4 +1,4 @@
-# Buffer trees for the scan enable: placement helpers shared by the
+# Buffer trees for the scan enable: placement procedures shared by the
 # stitching after global placement (leaves and trunks) and the upper levels
 # added after the clock tree.
 
