@@ -31,3 +31,4 @@ eco-4,308a6e7,finish,0.668,0.000,0.092,0,0,,,the two-pass ECO on the full-route-
 full-route-7,414148d,finish,-0.648,-3.509,0.075,0,0,,,scan enable tree with trunk, mid and top levels built before placement (26 trunks, 6 mids, 2 tops); placement moved and setup at the route stage fell to -0.659 ns; after the two-pass ECO -0.648 ns at ss and 104 slew and load misses at ss by the flow's report; not signed off
 signoff-4,2335457,signoff,0.895,0.000,0.086,0,0,604621,,make signoff in one call from a clean clone (flow of 308a6e7); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.505 ns at one register) and electrical (147 slew and 1 load misses at ss, 1 and 1 at ff); DRC and LVS pass; power 160.2 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns fails, unit_placement open
 full-route-8,c54d420,finish,0.379,0.000,0.097,0,0,,,scan enable mid and top levels added after the clock tree (3 mids, 2 tops); 18 scan enable leaves moved by the ECO; signoff --only clocks,electrical on its layout: 71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff; port skew 0.507 ns at u_mat2/rdata0_q[3]
+signoff-5,98caae1,signoff,0.682,0.000,0.093,0,0,596585,,make signoff in one call from a clean clone (flow of c54d420); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.507 ns at one register) and electrical (71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff); DRC and LVS pass; power 159.6 mW and IR 0.43% (estimates); own checks: margins after placement (-0.068 ns) and global route (+0.228 ns) fail, unit_placement open, floorplan, place, RC (100%, +2.06%), scan and unknown-output checks pass

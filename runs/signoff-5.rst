@@ -53,6 +53,21 @@ trunk buffers each drive 10 to 17 loads across long wires, the same kind of
 trunk that makes the one port register late. The ECO does not touch the
 trunks. None of these misses is over the limit at ff.
 
+The project's own checks in the same call, which ended 75 minutes after it
+began with exit status 2 because check-margins failed:
+
+- check-floorplan: 19 passed, ``unit_placement`` open as listed; its nine
+  doctored cases caught.
+- check-place: constraints, placement and supplies clean.
+- check-margins: placement -0.068 ns against 1.25 ns and global route
+  +0.228 ns against 0.375 ns fail; the tree's +0.848 ns against 0.75 ns
+  passes. The scan enable levels added after the tree took the global-route
+  slack from +0.790 ns (signoff-4) to +0.228 ns.
+- check-rc: 100% of 1,000 endpoints within 8%, mean error +2.06%.
+- check-scan: eight chains shifted on the placed netlist; four doctored
+  netlists caught.
+- check-xprop: no unknown control output on the RTL or the placed netlist;
+  two doctored netlists caught.
+
 Not run: a third ECO pass for the trunk nets, a clock tree with more trunk
-levels, and new tiles for the scan enable mids. The project's own checks of
-the same call are recorded in ``runs/runs.csv``.
+levels, and new tiles for the scan enable mids.
