@@ -512,6 +512,26 @@ the starting utilization is 33.0% of the area that macros and halos leave.
 The 44% target would need a core of about 3.53 mm2, which is too small for
 the macros (Floorplan, section Outline), so the start stays below the target.
 
+The planned size of about 38,000 instances counted synthesized cells only,
+and the layout adds about a quarter to that. The placed design of signoff-5
+(``ENGINE_MULTIPLIERS`` at 4) holds 48,449 instances without tap and fill
+cells, against 38,793 after scan insertion at the floorplan:
+
+===============================================  ===========
+change at placement (signoff-5)                   instances
+===============================================  ===========
+timing repair, buffers and remapped gates         +10,268
+design repair (slew, load) and port buffers       +479
+scan enable tree                                  +292
+synthesis buffers taken out by repair             -1,383
+===============================================  ===========
+
+The engine takes 46% of the timing repair cells, and 37% sit at the top level between units. The
+routed design adds the clock tree (855 buffers), hold and ECO buffers and 138
+antenna diodes, 54,951 instances without taps and fill. The planned size is
+therefore about 48,500 placed and 55,000 routed instances at four
+multipliers, which the design needs as it stands.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/datapath.rst
