@@ -9,6 +9,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(VIEW_RULES)
 write_spef $::env(VIEW_OUT)/ekf_tracker_$::env(VIEW_CORNER).spef
 
-# the timing view of this corner alone, from constraints without a driving cell
 write_timing_model -library_name ekf_tracker_$::env(VIEW_CORNER) -cell_name ekf_tracker \
     $::env(VIEW_OUT)/ekf_tracker_$::env(VIEW_CORNER).lib
