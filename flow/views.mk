@@ -72,3 +72,10 @@ check-views: views
 	python3 $(PNR_ROOT)/scripts/check_views.py $(VIEWS_CHECK_ARGS); views=$$?; \
 	$(PNR_ROOT)/scripts/check_views_cases.sh $(VIEWS_CHECK)/cases $(VIEWS_CHECK_ARGS); cases=$$?; \
 	[ $$views -eq 0 ] && [ $$cases -eq 0 ]
+
+# pin table of the integration notes from the views of the run named by RUN
+.PHONY: pin-table
+pin-table:
+	test -n "$(RUN)"
+	python3 $(PNR_ROOT)/scripts/pin_table.py --run $(RUN) $(VIEWS_DEF) $(VIEWS)/ekf_tracker.lef \
+	    $(PNR_ROOT)/doc/integration_pins.rst
