@@ -1,8 +1,3 @@
-# Hand-off views of the finished design in build/views. Each corner's timing
-# view and SPEF is written in a session with that corner alone loaded, since
-# with several loaded the fast view takes the slow clock-to-output. The timing
-# views are written from a copy of the constraints without set_driving_cell,
-# whose delay the model would count into every arc.
 VIEWS = $(PNR_ROOT)/build/views
 VIEWS_DB = $(PNR_WORK)/finish/ekf_tracker.odb
 VIEWS_DEF = $(PNR_WORK)/finish/ekf_tracker.def
@@ -31,6 +26,10 @@ define view_corner
 	    > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
 endef
 
+# Each corner's timing view and SPEF is written in a session with that corner
+# alone loaded, since with several loaded the fast view takes the slow
+# clock-to-output. The timing views are written from a copy of the constraints
+# without set_driving_cell, whose delay the model would count into every arc.
 .PHONY: views
 views: finish
 	mkdir -p $(VIEWS)/sdc $(VIEWS)/logs

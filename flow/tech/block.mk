@@ -1,7 +1,6 @@
-# Technology set-up, wire estimates and stage margins of a sky130 hd block
-# with sky130 SRAMs. A block includes this file in its own makefiles, which
-# then make the set-up (make tech) and check the stage margins, and in its
-# layout flow's design configuration, which it gives the flow's variables.
+# Included both by a block's own makefiles, where it makes the set-up, and by
+# its layout flow's design configuration (DESIGN_CONFIG set), where it sets the
+# flow's variables.
 TECH_PACK := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TECH_KIT ?= $(PDK_ROOT)/sky130A
 TECH_DIR ?= $(CURDIR)/build/tech
