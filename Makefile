@@ -60,7 +60,7 @@ signoff: final
 
 own-checks:
 	status=0; \
-	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop; do \
+	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop check-views; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

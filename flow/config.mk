@@ -12,11 +12,12 @@ export PLATFORM = sky130hd
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ekf_tracker.v
 export SDC_FILE ?= $(PROJECT_DIR)/build/synth/ekf_tracker.sdc
-export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/tech/layer_rc.tcl
 export NUM_CORES ?= 8
 
-# technology set-up: cell lists, layers and the run-time SRAM views
-include $(TECH_DIR)/tech.mk
+# technology set-up, wire estimates and stage margins; the core clock binds
+# setup repair
+STAGE_MARGIN_PERIOD_NS = 12.5
+include $(FLOW_DIR)/tech/block.mk
 
 # memories
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -57,15 +58,6 @@ export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) -max_ske
 export PRE_CTS_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
-
-# setup margin by stage, from the wire estimate correlation
-FLOW_STAGE ?= floorplan
-STAGE_MARGIN_floorplan = 0
-STAGE_MARGIN_place = 1.25
-STAGE_MARGIN_cts = 0.75
-STAGE_MARGIN_grt = 0.375
-export SETUP_MARGIN_NS = $(STAGE_MARGIN_$(FLOW_STAGE))
-export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_NS)
 
 # global route: repair to the stage margin with the tree built, then diodes
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl

@@ -2,6 +2,7 @@ PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef OPENROAD_EXE
 include $(PNR_ROOT)/tools/tools.mk
 endif
+include $(PNR_ROOT)/flow/tech/block.mk
 
 PNR_CONFIG = $(PNR_ROOT)/flow/config.mk
 PNR_WORK ?= $(PNR_ROOT)/build/flow
@@ -17,7 +18,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) TECH_DIR=$(PNR_TECH)
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
-    $(wildcard $(PNR_ROOT)/constraints/*.sdc) $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_TECH)/tech.mk '$(PNR_TECH)'/*.lib '$(PNR_TECH)'/*.lef \
+    $(wildcard $(PNR_ROOT)/constraints/*.sdc) $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_ROOT)/flow/tech/block.mk $(PNR_TECH)/tech.mk '$(PNR_TECH)'/*.lib '$(PNR_TECH)'/*.lef \
     $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl scan_tree.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
@@ -235,7 +236,7 @@ check-place:
 # against 10%, 6% and 3% of its period
 .PHONY: check-margins
 check-margins: place-timing cts-timing grt-timing
-	python3 $(PNR_ROOT)/scripts/check_stage_margins.py $(PNR_WORK)
+	$(STAGE_MARGIN_CHECK) --clock core_clk --clock fabric_clk $(PNR_WORK)
 
 # Arrival at the 1,000 worst setup endpoints of the extracted finished
 # design (func, ss, maximum rules) against the layer table's estimate of the
