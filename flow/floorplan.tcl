@@ -49,46 +49,52 @@ set control_strip 100.0
 set mat_width [lindex [size_of [macro_of_unit u_mat0]] 0]
 set mat_height [lindex [size_of [macro_of_unit u_mat0]] 1]
 
-# top edges: leave rows above the top macros for their port 1 ties
-set top_limit [expr {$core_uy - $halo - $tie_rows * $row_height}]
-set top_edge [expr {floor(($top_limit - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
+# An arrangement other than the default below is named by
+# FLOORPLAN_ARRANGEMENT and placed by flow/floorplan_NAME.tcl.
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} {
+    source [file join [file dirname [info script]] floorplan_$::env(FLOORPLAN_ARRANGEMENT).tcl]
+} else {
+    # top edges: leave rows above the top macros for their port 1 ties
+    set top_limit [expr {$core_uy - $halo - $tie_rows * $row_height}]
+    set top_edge [expr {floor(($top_limit - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
 
-# stacked macros keep the grid: channel is the least above min_channel that does
-set stack_step [expr {ceil(($mat_height + $min_channel) / $grid_pitch) * $grid_pitch}]
-set channel [expr {$stack_step - $mat_height}]
+    # stacked macros keep the grid: channel is the least above min_channel that does
+    set stack_step [expr {ceil(($mat_height + $min_channel) / $grid_pitch) * $grid_pitch}]
+    set channel [expr {$stack_step - $mat_height}]
 
-# bank A, west edge, address and control pins facing east
-foreach unit {u_mat2 u_mat1 u_mat0} level {0 1 2} {
-    set top [expr {$top_edge - $level * $stack_step}]
-    place_at [macro_of_unit $unit] $core_lx [expr {$top - $mat_height}] MY
+    # bank A, west edge, address and control pins facing east
+    foreach unit {u_mat2 u_mat1 u_mat0} level {0 1 2} {
+        set top [expr {$top_edge - $level * $stack_step}]
+        place_at [macro_of_unit $unit] $core_lx [expr {$top - $mat_height}] MY
+    }
+
+    # bank B, east edge, address and control pins facing west
+    set east_x [snap_site [expr {$core_ux - $mat_width}] down]
+    foreach unit {u_mat5 u_mat4 u_mat3} level {0 1 2} {
+        set top [expr {$top_edge - $level * $stack_step}]
+        place_at [macro_of_unit $unit] $east_x [expr {$top - $mat_height}] R0
+    }
+
+    # centre column, a control strip east of bank A
+    set centre_x [snap_site [expr {$core_lx + $mat_width + $control_strip}] up]
+    place_at [macro_of_unit u_noise_ram] $centre_x [expr {$top_edge - $mat_height}] R0
+    place_at [macro_of_unit u_state_ram] $centre_x [expr {$top_edge - $stack_step - $mat_height}] MX
+
+    # frame ring, north edge, a control strip west of bank B
+    set ring [macro_of_unit u_ring_ram]
+    lassign [size_of $ring] ring_width ring_height
+    set ring_x [snap_site [expr {$east_x - $control_strip - $ring_width}] down]
+    place_at $ring $ring_x [expr {$top_edge - $ring_height}] R0
+
+    set lowest [expr {$top_edge - 2 * $stack_step - $mat_height}]
+    if {$lowest - $core_ly < $min_channel} {
+        utl::error FLW 912 "bottom channel [format %.2f [expr {$lowest - $core_ly}]] um is under $min_channel um"
+    }
+    if {$ring_x - ($centre_x + $mat_width) < 2 * $halo + 4 * $row_height} {
+        utl::error FLW 913 "no rows between the centre column and the frame ring"
+    }
+    utl::info FLW 914 "macro top edge [format %.2f $top_edge] um, channel [format %.2f $channel] um"
 }
-
-# bank B, east edge, address and control pins facing west
-set east_x [snap_site [expr {$core_ux - $mat_width}] down]
-foreach unit {u_mat5 u_mat4 u_mat3} level {0 1 2} {
-    set top [expr {$top_edge - $level * $stack_step}]
-    place_at [macro_of_unit $unit] $east_x [expr {$top - $mat_height}] R0
-}
-
-# centre column, a control strip east of bank A
-set centre_x [snap_site [expr {$core_lx + $mat_width + $control_strip}] up]
-place_at [macro_of_unit u_noise_ram] $centre_x [expr {$top_edge - $mat_height}] R0
-place_at [macro_of_unit u_state_ram] $centre_x [expr {$top_edge - $stack_step - $mat_height}] MX
-
-# frame ring, north edge, a control strip west of bank B
-set ring [macro_of_unit u_ring_ram]
-lassign [size_of $ring] ring_width ring_height
-set ring_x [snap_site [expr {$east_x - $control_strip - $ring_width}] down]
-place_at $ring $ring_x [expr {$top_edge - $ring_height}] R0
-
-set lowest [expr {$top_edge - 2 * $stack_step - $mat_height}]
-if {$lowest - $core_ly < $min_channel} {
-    utl::error FLW 912 "bottom channel [format %.2f [expr {$lowest - $core_ly}]] um is under $min_channel um"
-}
-if {$ring_x - ($centre_x + $mat_width) < 2 * $halo + 4 * $row_height} {
-    utl::error FLW 913 "no rows between the centre column and the frame ring"
-}
-utl::info FLW 914 "macro top edge [format %.2f $top_edge] um, channel [format %.2f $channel] um"
 
 proc macro_box {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -365,6 +371,25 @@ foreach left [lrange $top_row 0 end-1] right [lrange $top_row 1 end] {
     }
 }
 utl::info FLW 921 "$gap_blockages placement blockages between the top macros"
+
+# An arrangement that leaves more than tie rows above its top macros sets
+# top_rows_fenced, so that those rows too hold only fences. Open to logic,
+# they drew engine cells whose nets then had to leave through the gaps.
+if {[info exists top_rows_fenced] && $top_rows_fenced} {
+    set top_blockages 0
+    foreach box $top_row {
+        lassign $box lx ly ux uy
+        foreach free [free_boxes [list $lx $uy $ux $core_uy] $fence_boxes] {
+            lassign $free bx1 by1 bx2 by2
+            if {$bx2 - $bx1 < 0.5 || $by2 - $by1 < 0.5} {
+                continue
+            }
+            odb::dbBlockage_create $block [um $bx1] [um $by1] [um $bx2] [um $by2]
+            incr top_blockages
+        }
+    }
+    utl::info FLW 924 "$top_blockages placement blockages above the top macros"
+}
 
 # The channels under the macros leave only across their open ends, on met1
 # and met3. Output unit and clock cells in the free rows of the bottom
