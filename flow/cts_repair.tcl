@@ -13,11 +13,295 @@ estimate_parasitics -placement
 # clock buffers that serve only a fence's registers join that fence
 update_fences
 
+# buffers of the clock trees and of the scan enable tree
+proc tree_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)(_split_[0-9]+)*$} $name]} {
+            lappend drivers $inst
+            continue
+        }
+        if {![regexp {__clk(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [lindex [signal_iterms $inst output] 0]
+        if {$output ne "" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+# slews in the constraints' unit, ns
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc largest_size {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z]+)_([0-9]+)$} [$master getName] -> family size]} {
+        return $master
+    }
+    set best $master
+    foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $name -> candidate] || $candidate <= $size} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            set best [[ord::get_db] findMaster $name]
+            set size $candidate
+        }
+    }
+    return $best
+}
+
+# Split the loads of a driver into parts along the longer side of their
+# box, each driven by a copy of the driver on the same input net, so that
+# the branch keeps its depth and its delay.
+proc split_loads {driver parts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set input [lindex [signal_iterms $driver input] 0]
+    set output [lindex [signal_iterms $driver output] 0]
+    set net [$output getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [location [$iterm getInst]] x y
+        lappend loads [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set loads [lsort -real -index $axis $loads]
+    set parts [expr {min($parts, [llength $loads])}]
+
+    # cut at the widest gaps along that side, so that far loads get a copy
+    # of their own
+    set gaps {}
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        set step [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+        lappend gaps [list $step $index]
+    }
+    set cuts [lsort -integer [lmap gap [lrange [lsort -real -decreasing -index 0 $gaps] 0 [expr {$parts - 2}]] {lindex $gap 1}]]
+    set groups {}
+    set first 0
+    foreach cut [concat $cuts [llength $loads]] {
+        lappend groups [lrange $loads $first [expr {$cut - 1}]]
+        set first $cut
+    }
+
+    set master [$driver getMaster]
+    set input_pin [[$input getMTerm] getName]
+    set output_pin [[$output getMTerm] getName]
+    set copies {}
+    foreach members [lrange $groups 1 end] {
+        set name "[$driver getName]_split_[incr ::tree_copies]"
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        $copy_net setSigType [$net getSigType]
+        set copy [odb::dbInst_create $block $master $name]
+        set input_net [$input getNet]
+        set kept [$input_net isDoNotTouch]
+        $input_net setDoNotTouch 0
+        [$copy findITerm $input_pin] connect $input_net
+        $input_net setDoNotTouch $kept
+        [$copy findITerm $output_pin] connect $copy_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member x y iterm
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $copy_net
+            $load setDoNotTouch $kept
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $copy setLocation [expr {round($sum_x / [llength $members] * $dbu)}] [expr {round($sum_y / [llength $members] * $dbu)}]
+        $copy setPlacementStatus PLACED
+        lappend copies $copy $copy_net
+    }
+    # the driver moves to the middle of the loads it keeps
+    set sum_x 0.0
+    set sum_y 0.0
+    set kept [lindex $groups 0]
+    foreach member $kept {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    $driver setLocation [expr {round($sum_x / [llength $kept] * $dbu)}] [expr {round($sum_y / [llength $kept] * $dbu)}]
+    $driver setPlacementStatus PLACED
+    return $copies
+}
+
+# A scan enable buffer whose loads all lie in one fence joins that fence,
+# as clock buffers do. Left outside, the leaves of the u_mat2 capture
+# registers were legalized 500 um from their loads, and splitting them
+# only made more such leaves.
+proc join_scan_fences {} {
+    set added 0
+    foreach driver [tree_drivers] {
+        if {![string match scan_en_* [$driver getName]] || [$driver getGroup] ne "NULL"} {
+            continue
+        }
+        set output [lindex [signal_iterms $driver output] 0]
+        set groups [lsort -unique [lmap load [net_loads [$output getNet]] {$load getGroup}]]
+        if {[llength $groups] == 1 && $groups ne "NULL"} {
+            $groups addInst $driver
+            incr added
+        }
+    }
+    return $added
+}
+
+# Trunk buffers of the clock tree, which drive only tree buffers, are kept
+# out of the macro fences, whose rows are for the macro's own registers:
+# they sit in the free rows beside the control strips and in the logic. A
+# group without a region holds them, so that the fence rule, which takes
+# only buffers in no group, leaves them alone in every later stage.
+proc keep_trunks_out {} {
+    set block [ord::get_db_block]
+    set trunks [$block findGroup clock_trunks]
+    if {$trunks eq "NULL"} {
+        set trunks [odb::dbGroup_create $block clock_trunks]
+    }
+    set moved 0
+    foreach driver [tree_drivers] {
+        if {[string match scan_en_* [$driver getName]]} {
+            continue
+        }
+        set output [lindex [signal_iterms $driver output] 0]
+        set trunk 1
+        foreach load [net_loads [$output getNet]] {
+            if {![regexp {__clk(buf|inv)_[0-9]+$} [[$load getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        set group [$driver getGroup]
+        if {$group eq $trunks} {
+            continue
+        }
+        if {$group ne "NULL"} {
+            $group removeInst $driver
+            incr moved
+        }
+        $trunks addInst $driver
+    }
+    return $moved
+}
+
+# Tree nets over their slew aim at ss on the placement estimate are mended
+# by the largest size of the driver's cell, then by splitting its loads, or
+# by moving a driver with one load next to it. Trunk nets, which drive only
+# tree buffers, aim lower than leaf nets, because their wires through the
+# channels extracted at up to 2.1 times the slew estimated after the tree
+# (clknet_6_0_0 of signoff-5, 0.415 against 0.875 ns), and leaf nets at 1.35
+# times.
+proc repair_tree_slews {trunk_aim leaf_aim rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set drivers [tree_drivers]
+        set tree [dict create]
+        foreach driver $drivers {
+            dict set tree $driver 1
+        }
+        set resized 0
+        set split 0
+        set moved 0
+        set worst 0.0
+        set over {}
+        foreach driver $drivers {
+            set output [lindex [signal_iterms $driver output] 0]
+            set net [$output getNet]
+            set loads [net_loads $net]
+            set aim $trunk_aim
+            foreach load $loads {
+                if {![dict exists $tree $load]} {
+                    set aim $leaf_aim
+                }
+            }
+            set slew [worst_load_slew $net]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $aim} {
+                continue
+            }
+            lappend over $driver
+            set kept [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $net setDoNotTouch 0
+            set master [largest_size [$driver getMaster]]
+            if {$master ne [$driver getMaster]} {
+                $driver swapMaster $master
+                incr resized
+            } elseif {[llength $loads] == 1} {
+                # one load: the driver goes next to it
+                $driver setLocation {*}[[lindex $loads 0] getLocation]
+                $driver setPlacementStatus PLACED
+                incr moved
+            } else {
+                set parts [expr {int(ceil($slew / $aim))}]
+                foreach object [split_loads $driver $parts] {
+                    $object setDoNotTouch $kept
+                }
+                incr split
+            }
+            $driver setDoNotTouch $kept
+            $net setDoNotTouch $kept
+        }
+        utl::info FLW 946 [format "tree round %d: worst load slew %.3f ns, %d drivers resized, %d split, %d moved" \
+            $round $worst $resized $split $moved]
+        if {$resized + $split + $moved == 0} {
+            break
+        }
+        if {$round == $rounds} {
+            foreach driver $over {
+                utl::warn FLW 947 "[$driver getName] still drives loads over the aim"
+            }
+        }
+        keep_trunks_out
+        update_fences
+        join_scan_fences
+        detailed_placement
+    }
+}
+# tree repair
+set ::tree_copies 0
+utl::info FLW 948 "[keep_trunks_out] clock trunk buffers taken out of the fences"
+join_scan_fences
+detailed_placement
+repair_tree_slews 0.30 0.40 6
+
+# timing repair
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_REPAIR_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_REPAIR_CELLS)
 
+# legalization
 update_fences
 snap_to_pins 5.0
 detailed_placement

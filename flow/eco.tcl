@@ -123,7 +123,7 @@ proc eco_scan_leaves {limit} {
     set block [ord::get_db_block]
     set moved {}
     foreach inst [$block getInsts] {
-        if {![regexp {^scan_en_leaf_[0-9]+$} [$inst getName]]} {
+        if {![regexp {^scan_en_leaf_[0-9]+(_split_[0-9]+)*$} [$inst getName]]} {
             continue
         }
         set sinks {}
@@ -225,7 +225,7 @@ proc eco_resize_drivers {round} {
         # The scan enable tree is kept from the flow's repair, but its buffers
         # may be resized here: its leaves left 42 scan enable pins of the
         # noise and state memories' registers at up to 0.93 ns at ss.
-        set scan_tree [regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)$} $name]
+        set scan_tree [regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)(_split_[0-9]+)*$} $name]
         if {$inst eq "NULL" || ([$inst isDoNotTouch] && !$scan_tree)} {
             lappend stuck $name
             continue
