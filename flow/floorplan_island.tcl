@@ -1,7 +1,7 @@
 # Every macro of the top row sits against the core's north edge with its
-# data edge facing down, and the state memory stands alone in the logic,
-# so that each of its four pin edges faces cells and every channel of the
-# side stacks opens into the logic beside it.
+# data edge facing down. The state memory stands in the logic below the
+# noise memory, clear of both stacks, so that its other three pin edges
+# face cells and every channel of the side stacks opens into logic.
 
 # Stacking steps on the grid: two data edges share the lower channel, and
 # the top macro's data edge faces the middle macro's tie edge. That strip
@@ -41,11 +41,12 @@ set ring_x [snap_site [expr {$centre_x + $mat_width + 2 * $halo}] up]
 place_at [macro_of_unit u_noise_ram] $centre_x [expr {$top_edge - $mat_height}] R0
 place_at $ring $ring_x [expr {$top_edge - $ring_height}] MY
 
-# The state memory is centred between the stacks, below a band of rows
-# under the top row, so that logic surrounds it.
-set logic_band 60.0
+# The state memory is centred between the stacks, with its port 0 data
+# strip against the noise memory's data strip. A band of logic rows between
+# them drew multiplier operand registers away from their multipliers below
+# the state memory.
 set data_strip 30.0
-set state_limit [expr {$top_edge - $mat_height - 2 * ($halo + $data_strip) - $logic_band}]
+set state_limit [expr {$top_edge - $mat_height - 2 * ($halo + $data_strip)}]
 set state_top [expr {floor(($state_limit - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
 set state_x [snap_site [expr {$core_lx + $mat_width + ($between - $mat_width) / 2.0}] down]
 place_at [macro_of_unit u_state_ram] $state_x [expr {$state_top - $mat_height}] MX
