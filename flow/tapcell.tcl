@@ -1,8 +1,109 @@
-tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 5 -halo_width_y 5
+# The channel mouths and the free rows of the gaps hold no cells, so the rows
+# under the hard blockages are taken out. Left in, they got no tap, and every
+# one counted as a row far from a tap. One row is kept whole at each edge of
+# the core that only blocked rows reach, because the rows set the core area
+# that the power grid and the floorplan check read.
+proc cut_blocked_rows {block} {
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend hard [$blockage getBBox]
+        }
+    }
+    set tap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
 
-# The channel mouths hold no cells, so they need no taps, and a fixed cell
-# under a placement blockage fails the placement check. The taps on either
-# side still lie within 14 um along every well.
+    # rows that hold the core's edges
+    set rows [$block getRows]
+    set boxes [lmap row $rows {$row getBBox}]
+    set edges [dict create \
+        west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+        south [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+        north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+    set kept [dict create]
+
+    set removed 0
+    set added 0
+    foreach row $rows {
+        set box [$row getBBox]
+        set cuts {}
+        foreach area $hard {
+            if {[$area yMin] < [$box yMax] && [$box yMin] < [$area yMax] &&
+                [$area xMin] < [$box xMax] && [$box xMin] < [$area xMax]} {
+                lappend cuts [list [$area xMin] [$area xMax]]
+            }
+        }
+        if {[llength $cuts] == 0} {
+            continue
+        }
+
+        # stretches between the blockages, on whole sites
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] origin y
+        set count [$row getSiteCount]
+        set stretches {}
+        set low 0
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut cut_low cut_high
+            set high [expr {min($count, int(floor(double($cut_low - $origin) / $spacing)))}]
+            if {$high > $low} {
+                lappend stretches [list $low $high]
+            }
+            set low [expr {max($low, int(ceil(double($cut_high - $origin) / $spacing)))}]
+        }
+        if {$low < $count} {
+            lappend stretches [list $low $count]
+        }
+
+        # an edge that only this row would still reach keeps the row
+        set reach [dict create west 0 south 0 east 0 north 0]
+        if {[llength $stretches] > 0} {
+            set first [expr {$origin + [lindex $stretches 0 0] * $spacing}]
+            set last [expr {$origin + [lindex $stretches end 1] * $spacing}]
+            set reach [dict create west [expr {$first == [$box xMin]}] south 1 \
+                east [expr {$last == [$box xMax]}] north 1]
+        }
+        set keep 0
+        foreach {edge value} [list west [$box xMin] south [$box yMin] east [$box xMax] north [$box yMax]] {
+            if {$value == [dict get $edges $edge] && ![dict get $reach $edge] && ![dict exists $kept $edge]} {
+                set keep 1
+            }
+        }
+        if {$keep} {
+            foreach {edge value} [list west [$box xMin] south [$box yMin] east [$box xMax] north [$box yMax]] {
+                if {$value == [dict get $edges $edge]} {
+                    dict set kept $edge $name
+                }
+            }
+            continue
+        }
+
+        odb::dbRow_destroy $row
+        incr removed
+        set part 0
+        foreach stretch $stretches {
+            lassign $stretch first last
+            if {($last - $first) * $spacing < $tap_width} {
+                continue
+            }
+            odb::dbRow_create $block "${name}_$part" $site [expr {$origin + $first * $spacing}] $y \
+                $orient HORIZONTAL [expr {$last - $first}] $spacing
+            incr part
+            incr added
+        }
+    }
+    utl::info FLW 919 "$removed rows cut at hard blockages into $added rows; kept whole for the core edges: [dict values $kept]"
+}
+
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 5 -halo_width_y 5
+cut_blocked_rows [ord::get_db_block]
+
+# A fixed cell under a placement blockage fails the placement check, so the
+# taps of the rows taken out, and those of the rows kept at the core edges,
+# are removed where blocked.
 set block [ord::get_db_block]
 set removed 0
 foreach blockage [$block getBlockages] {
@@ -21,15 +122,15 @@ foreach blockage [$block getBlockages] {
         }
     }
 }
-utl::info FLW 919 "$removed taps removed from the channel mouths"
+utl::info FLW 925 "$removed taps removed from under hard blockages"
 
 # Every stretch of a row between hard blockages and macros needs a tap of its
 # own: its n-well is cut off from its neighbours', so a stretch without one
 # is an untied well (an open VPWR in layout versus schematic) and its cells
 # lie over 15 um from a tap. The checkerboard above leaves such stretches in
-# the narrow fence strips of the channels, where its taps fall under the
-# blockages. Each stretch gets taps until no site in it lies further from
-# one than the checkerboard allows along a row (14 um).
+# the narrow fence strips of the channels. Each stretch gets taps until no
+# site in it lies further from one than the checkerboard allows along a row
+# (14 um).
 proc tap_stretches {block} {
     set dbu [$block getDbUnitsPerMicron]
     set hard {}
