@@ -103,6 +103,10 @@ it 62 um more height. The engine's worst path after global route was then
      - 3,034 on 1,367 gcell edges
      - 9,507 on 5,326 gcell edges
      - 8,379 on 4,247 gcell edges
+   * - tracks over capacity after the stage's repairs
+     - 5,997 on 4,044 gcell edges
+     - 11,598
+     - 9,764
    * - share of the die over 100%, tightest area
      - 0.6%, 126%
      - 3.8%, 133%
