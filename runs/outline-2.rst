@@ -116,12 +116,13 @@ over 61%.
 
 outline-2a left the top rows above the noise memory and the ring open to
 placement, and engine cells went there (``u_engine/lane[2]`` product
-registers at y = 1320 um). Their nets could leave only through the 10 um gap
-between the two macros or the west strip: the router counted 396 nets
+registers at y = 1320 um). Their nets could leave only through the 10 um
+gap between the two macros or the west strip. The router counted 396 nets
 across the edge of the noise memory's area against 194 tracks, and after
 the first repair the tightest gcell near (759, 1283) um asked for 456% of
-what detailed routing can fill. outline-2b keeps those rows to their fences (``top_rows_fenced``
-in ``flow/floorplan.tcl``, which the default arrangement does not set).
+what detailed routing can fill. outline-2b keeps those rows to their
+fences (``top_rows_fenced`` in ``flow/floorplan.tcl``, which the default
+arrangement does not set).
 Placement timing then improved to +0.049 ns, but global routing failed
 earlier, on the top macros of the stacks. The worst gcells of its
 congestion report lie in the rows above ``u_mat2``::
