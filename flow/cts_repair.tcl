@@ -155,63 +155,13 @@ proc split_loads {driver parts} {
     return $copies
 }
 
-# A scan enable buffer whose loads all lie in one fence joins that fence,
-# as clock buffers do. Left outside, the leaves of the u_mat2 capture
-# registers were legalized 500 um from their loads, and splitting them
-# only made more such leaves.
-proc join_scan_fences {} {
-    set added 0
-    foreach driver [tree_drivers] {
-        if {![string match scan_en_* [$driver getName]] || [$driver getGroup] ne "NULL"} {
-            continue
-        }
-        set output [lindex [signal_iterms $driver output] 0]
-        set groups [lsort -unique [lmap load [net_loads [$output getNet]] {$load getGroup}]]
-        if {[llength $groups] == 1 && $groups ne "NULL"} {
-            $groups addInst $driver
-            incr added
+proc fenced {insts} {
+    foreach inst $insts {
+        if {[$inst getGroup] ne "NULL"} {
+            return 1
         }
     }
-    return $added
-}
-
-# Trunk buffers of the clock tree, which drive only tree buffers, are kept
-# out of the macro fences, whose rows are for the macro's own registers:
-# they sit in the free rows beside the control strips and in the logic. A
-# group without a region holds them, so that the fence rule, which takes
-# only buffers in no group, leaves them alone in every later stage.
-proc keep_trunks_out {} {
-    set block [ord::get_db_block]
-    set trunks [$block findGroup clock_trunks]
-    if {$trunks eq "NULL"} {
-        set trunks [odb::dbGroup_create $block clock_trunks]
-    }
-    set moved 0
-    foreach driver [tree_drivers] {
-        if {[string match scan_en_* [$driver getName]]} {
-            continue
-        }
-        set output [lindex [signal_iterms $driver output] 0]
-        set trunk 1
-        foreach load [net_loads [$output getNet]] {
-            if {![regexp {__clk(buf|inv)_[0-9]+$} [[$load getMaster] getName]]} {
-                set trunk 0
-            }
-        }
-        if {!$trunk} {
-            continue
-        }
-        set group [$driver getGroup]
-        if {$group eq $trunks} {
-            continue
-        }
-        if {$group ne "NULL"} {
-            $group removeInst $driver
-            incr moved
-        }
-        $trunks addInst $driver
-    }
-    return $moved
+    return 0
 }
 
 # Tree nets over their slew aim at ss on the placement estimate are mended
@@ -232,6 +182,7 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
         set resized 0
         set split 0
         set moved 0
+        set held 0
         set worst 0.0
         set over {}
         foreach driver $drivers {
@@ -257,6 +208,9 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
             if {$master ne [$driver getMaster]} {
                 $driver swapMaster $master
                 incr resized
+            } elseif {[$driver getGroup] ne "NULL" || [fenced $loads]} {
+                # more wires into a channel would overflow it
+                incr held
             } elseif {[llength $loads] == 1} {
                 # one load: the driver goes next to it
                 $driver setLocation {*}[[lindex $loads 0] getLocation]
@@ -272,8 +226,8 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
             $driver setDoNotTouch $kept
             $net setDoNotTouch $kept
         }
-        utl::info FLW 946 [format "tree round %d: worst load slew %.3f ns, %d drivers resized, %d split, %d moved" \
-            $round $worst $resized $split $moved]
+        utl::info FLW 946 [format "tree round %d: worst load slew %.3f ns, %d drivers resized, %d split, %d moved, %d at fences left" \
+            $round $worst $resized $split $moved $held]
         if {$resized + $split + $moved == 0} {
             break
         }
@@ -282,18 +236,13 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
                 utl::warn FLW 947 "[$driver getName] still drives loads over the aim"
             }
         }
-        keep_trunks_out
         update_fences
-        join_scan_fences
         detailed_placement
     }
 }
 # tree repair
 set ::tree_copies 0
-utl::info FLW 948 "[keep_trunks_out] clock trunk buffers taken out of the fences"
-join_scan_fences
-detailed_placement
-repair_tree_slews 0.30 0.40 6
+repair_tree_slews 0.30 0.40 4
 
 # timing repair
 repair_timing_helper -setup
