@@ -327,10 +327,17 @@ proc snap_to_pins {halo} {
                 east {set point [list [expr {[$frame xMax] + $gap}] $y]}
             }
             set address [regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]
+            set read [$iterm isOutputSignal]
             foreach cell $cells {
                 if {$cell ne "NULL" && [$cell getGroup] eq $group && ![[$cell getMaster] isBlock]} {
-                    set first [expr {$address && [is_repeater $cell]}]
-                    lappend wanted [list $cell $point $region [expr {!$first}]]
+                    if {$address && [is_repeater $cell]} {
+                        set rank 0
+                    } elseif {$read && [is_register $cell]} {
+                        set rank 1
+                    } else {
+                        set rank 2
+                    }
+                    lappend wanted [list $cell $point $region $rank]
                 }
             }
         }
@@ -353,6 +360,11 @@ proc snap_to_pins {halo} {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [dict exists $movers [$inst getName]]} {
             continue
         }
+        # A repeater that repair put in front of a locked cell inherits the
+        # lock, and held the site next to an address pin. It is freed here.
+        if {[$inst getPlacementStatus] eq "LOCKED" && ([is_repeater $inst] || [is_delay $inst])} {
+            $inst setPlacementStatus PLACED
+        }
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
@@ -360,11 +372,14 @@ proc snap_to_pins {halo} {
         }
     }
 
-    # Address and mask drivers take the sites next to their pins first, over
-    # any cell that is not fixed, and are locked there. Legalization then
-    # moves the cells that they cover.
+    # Address and mask drivers, then the capture registers, take the sites
+    # next to their pins first, over any cell that is not fixed, and are
+    # locked there. Legalization then moves the cells that they cover. A
+    # capture register left free was pushed 140 um along a full strip by the
+    # repair buffers of later stages, over the read pin's load limit.
     foreach item [lsort -integer -index 3 [lsort -command compare_points $wanted]] {
-        lassign $item cell point region later
+        lassign $item cell point region rank
+        set later [expr {$rank == 2}]
         set occupied [expr {$later ? $taken : $fixed}]
         lassign $point px py
         set width [[$cell getMaster] getWidth]
