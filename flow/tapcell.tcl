@@ -230,3 +230,45 @@ proc fill_taps {} {
     utl::info FLW 920 "$added taps added to row stretches without one; $narrow stretches too narrow for a tap"
 }
 fill_taps
+
+# configuration registers by the pin row
+#
+# An inclusive region of 200 um by 100 um over the middle of the AHB pins,
+# its top 40 um south of the die's middle, steers global placement. The
+# placer keeps every other cell out of such a region as well, so it is kept
+# small, and it is taken out again after global placement. Over the whole
+# span of the AHB pins and 500 um high it pushed the logic out and global
+# routing overflowed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match ahb_* [$bterm getName]]} {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+if {[llength $pins] == 0} {
+    utl::error FLW 960 "no AHB pins placed before the configuration region"
+}
+set middle [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+set top [expr {([$die yMin] + [$die yMax]) / 2 - round(40 * $dbu)}]
+set region [odb::dbRegion_create $block region_cfg_regs]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$middle - round(100 * $dbu)}] [expr {$top - round(100 * $dbu)}] \
+    [expr {$middle + round(100 * $dbu)}] $top
+set group [odb::dbGroup_create $region region_cfg_regs]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match u_cfg_regs/* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    }
+}
+if {$count == 0} {
+    utl::error FLW 961 "no u_cfg_regs cells for the configuration region"
+}
+utl::info FLW 962 "region_cfg_regs: $count cells around x [expr {$middle / $dbu}] um, up to y [expr {$top / $dbu}] um"
