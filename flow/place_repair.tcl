@@ -89,7 +89,7 @@ proc release_strays {} {
         $inst setPlacementStatus PLACED
         incr moved
     }
-    utl::info FLW 918 "$moved repeaters taken out of the macro fences"
+    utl::info FLW 960 "$moved repeaters taken out of the macro fences"
     return $moved
 }
 
