@@ -13,15 +13,14 @@ estimate_parasitics -placement
 # clock buffers that serve only a fence's registers join that fence
 update_fences
 
-# buffers of the clock trees and of the scan enable tree
+# Buffers of the clock trees. The scan enable tree is left as built: its
+# buffers resized and split here cost 2.6 ns of setup at the finish stage
+# on the enables of the SRAM input registers (trees-8), and its upper
+# levels alone 0.95 ns (trees-9), against the same flow without the repair
+# (trees-10).
 proc tree_drivers {} {
     set drivers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)(_split_[0-9]+)*$} $name]} {
-            lappend drivers $inst
-            continue
-        }
         if {![regexp {__clk(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
             continue
         }
@@ -240,6 +239,7 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
         detailed_placement
     }
 }
+
 # tree repair
 set ::tree_copies 0
 repair_tree_slews 0.30 0.40 4
