@@ -272,11 +272,18 @@ if {$::env(ECO_PASS) eq "repair"} {
     # slew and load misses read with the flow's constraints, as above
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
+
+    # Sign-off's extraction reads up to 18% more slew than this one on long
+    # nets, and 20 scan enable pins of the u_mat2 registers failed there at
+    # 0.750 to 0.757 ns (trees-9), so drivers are resized against 0.64 ns.
+    set_max_transition 0.64 [current_design]
     for {set round 1} {$round <= 2} {incr round} {
         if {[eco_resize_drivers $round] == 0} {
             break
         }
     }
+    read_sdc $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
     eco_summary "after resizing, flow constraints"
 
     # A miss driven by a delay cell, which has no larger size, gets a buf_16
