@@ -196,6 +196,9 @@ net driver                  after the tree        after global route
 ``clkbuf_7_9__f_core_clk``  0.234 pF              0.362 pF
 ==========================  ====================  ===================
 
-The route, ECO and finish stages, the RC correlation check and sign-off
-were not run on any of these layouts. All runs used 4 threads, and the
-flow's results move by about 0.3 ns with the thread count.
+margins-11 alone was taken on to the finished layout. The router ended
+with no violations, the flow's extracted timing gives +0.266 ns func setup
+at ss and +0.105 ns hold at ff, and the RC correlation check passes (1,000
+endpoints, 100.0% within 8%, mean error -0.24%, worst +5.01%). Sign-off was
+not run on any of these layouts. All runs used 4 threads, and the flow's
+results move by about 0.3 ns with the thread count.
