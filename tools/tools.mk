@@ -9,6 +9,7 @@ SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
 
 # place and route, through the ORFS makefile
 OPENROAD_EXE ?= /usr/local/bin/laypnr
+export PLACE_REPAIR_OPTIONS := $(abspath $(TOOLS_DIR)/place_repair_options.tcl)
 
 # simulation
 SIM_EXE ?= poppy
