@@ -10,3 +10,10 @@ unset_path_exceptions -setup -from [get_ports core_rst_n]
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_input_delay {*}$core_side -max 5.0 [get_ports core_rst_n]
 set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
+
+# Freed here, scan_en is a core input and also reaches the scan enables of the
+# fabric_clk registers, which would capture it 2.5 ns after a core edge. That
+# path exists only in shift mode, where sign-off times it with both clocks at
+# 50 ns, so the flow does not repair setup on it: no repair can meet it, and
+# repair that starts from the worst end would stall behind it.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
