@@ -135,3 +135,51 @@ floorplan's input list globbed the technology set-up's files when make read
 the makefile, before they existed in a clean checkout, so the second call
 hashed more files than the first. The shell now globs them when the stage
 runs.
+
+ECO after the tree repair
+-------------------------
+
+In trees-12 (the flow of 5c5f178 on the present placement) the tree hook
+changed no clock buffer and left the scan enable tree as built, so the ECO
+took what the routed, extracted layout still showed. Its repair pass now
+resizes the drivers of pins over 0.64 ns at ss, because sign-off's
+extraction reads up to 18% more slew than the flow's on long nets: in
+trees-9, 20 scan enable pins of the ``u_mat2`` registers failed sign-off at
+0.750 to 0.757 ns that the ECO had read under the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - change (trees-12)
+     - cells
+     - why the ECO
+   * - clock leaves moved to the middle of their sinks
+     - 10, worst sink slew 202 to 516 ps at ss
+     - legalized away from their registers in a fence strip; the tree hook
+       leaves nets at the fences as built, since more cells there
+       overflowed the channels (trees-6, trees-7)
+   * - scan enable leaves moved to the middle of their enables
+     - 16, 600 to 1027 ps
+     - the tree hook leaves the scan enable tree as built (trees-8,
+       trees-9)
+   * - clock trunks ``clkbuf_7_4__f``, ``clkbuf_7_31__f``,
+       ``clkbuf_7_32__f`` from ``clkbuf_8`` to ``clkbuf_16``
+     - 3, 0.69 to 0.81 ns
+     - under the trunk aim on the placement estimate, over 0.64 ns only
+       once routed
+   * - scan enable leaves from ``buf_8`` to ``buf_16``
+     - 6
+     - as above
+   * - repair buffers and inverters on long data nets, to the largest size
+     - 10
+     - added by the global-route repair, over the limit only once routed
+   * - drivers over 0.64 ns without a larger size
+     - 13
+     - left: ``scan_en_mid_0`` (a ``buf_16`` driving 12 trunks), noise
+       memory scan enable leaves already at ``buf_16``, the data nets into
+       the ``u_mat2`` input registers, repair buffers at their largest size
+       and one antenna diode net
+   * - nets split, hold repair
+     - none
+     - no delay cell or SRAM output over its limit; hold +0.105 ns at ff
