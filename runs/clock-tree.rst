@@ -121,7 +121,8 @@ Runs
      - see below
    * - trees-13
      - trees-12 with a scan enable mid for every 6 trunks in place of 16
-     - 4 mids in place of 3; setup -1.365 ns at ss, so not kept
+     - 4 mids in place of 3; 10 slew misses at ss (5 scan enable leaf
+       inputs at 0.79 ns, no mid); setup -1.365 ns at ss, so not kept
 
 The present placement came with another change of the flow (9574c4a). On
 it the tree builder made a different tree (1,427 nets against 869), whose
