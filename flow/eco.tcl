@@ -402,6 +402,36 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+
+# The detailed router's antenna diodes can land in the gap that a tie cell
+# keeps clear, which fails the placement check. Such a diode moves with the
+# changed cells, and its net is routed again.
+set site [[lindex [$block getRows] 0] getSpacing]
+set tie_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        set box [$inst getBBox]
+        dict lappend tie_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+foreach inst $held {
+    if {![string match sky130_fd_sc_hd__diode* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $tie_spans [$box yMin]]} {
+        continue
+    }
+    foreach span [dict get $tie_spans [$box yMin]] {
+        lassign $span tie_left tie_right
+        if {[$box xMax] > $tie_left - $site && [$box xMin] < $tie_right + $site} {
+            $inst setPlacementStatus PLACED
+            dict set changed [$inst getName] 1
+            utl::info FLW 936 "diode [$inst getName] leaves the gap beside a tie cell"
+            break
+        }
+    }
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
