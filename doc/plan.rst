@@ -539,3 +539,5 @@ multipliers, which the design needs as it stands.
 .. include:: plan/floorplan.rst
 
 .. include:: plan/technology.rst
+
+.. include:: plan/clocktree.rst
