@@ -24,11 +24,53 @@ signoff-2,e9fd986,signoff,-0.003,-0.003,0.056,0,0,614368,57476,whole sign-off wi
 full-grt-5,b181f3a,grt,,,,19205,,,,taps in every row stretch and the clock-net fence rule; with the configuration registers' inclusive region global routing failed: 646 nets across the state memory's south edge against 572 tracks
 full-route-6,2c8450c,route,0.860,0.000,0.135,3530,0,,,the flow of b181f3a without the region; extracted ss/ff before any ECO; 166 slew and load misses at ss and 3 at ff; 14 register and gate clock pins over 150 ps at tt (worst 204); routed in 2 min
 eco-1,3240623,finish,-2.130,-41.743,0.135,0,0,,,trial script between 3240623 and fd2555e; ECO on the full-route-6 database by repair_design (20% margins) and repair_timing against both corners' SPEF; a 12-buffer chain on the u_mat2 input register enables; 222 slew and load misses at ss and 8 at ff
-eco-2,fd2555e,finish,0.553,0.000,0.099,0,0,,,trial script before fd2555e (no split; leaves that reach tree buffers left alone); ECO on the full-route-6 database: clock leaves moved, drivers of misses resized in place, hold repaired; 27 slew and load misses at ss and 4 at ff; 5 probe FIFO clock gate pins at 205 ps at tt; tap check passes
+eco-2,fd2555e,finish,0.553,0.000,0.099,0,0,,,"trial script before fd2555e (no split; leaves that reach tree buffers left alone); ECO on the full-route-6 database: clock leaves moved, drivers of misses resized in place, hold repaired; 27 slew and load misses at ss and 4 at ff; 5 probe FIFO clock gate pins at 205 ps at tt; tap check passes"
 eco-3,fd2555e,finish,0.562,0.000,0.104,0,0,,,trial script before fd2555e: as eco-2 and a buf_16 on every miss without a larger driver size; 61 slew and load misses at ss and 3 at ff (buffers half way along strong drivers' nets left the line)
 signoff-3,bc29423,signoff,0.381,0.000,0.100,0,0,609611,,make signoff from a clean clone (flow of fd2555e); fails drc and lvs (fill layers) and clocks (port skew 0.538 ns at one register); open electrical (161 slew and 7 load misses at ss); taps and VPWR pass; power 160.3 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns and unit_placement fail
-eco-4,308a6e7,finish,0.668,0.000,0.092,0,0,,,the two-pass ECO on the full-route-6 database: 23 clock leaves and 2 scan enable leaves moved, then 33 drivers resized and 3 delay cell nets split on the new extraction; no hold repair needed (+0.091 ns); 26 slew and load misses at ss and 1 at ff
-full-route-7,414148d,finish,-0.648,-3.509,0.075,0,0,,,scan enable tree with trunk, mid and top levels built before placement (26 trunks, 6 mids, 2 tops); placement moved and setup at the route stage fell to -0.659 ns; after the two-pass ECO -0.648 ns at ss and 104 slew and load misses at ss by the flow's report; not signed off
-signoff-4,2335457,signoff,0.895,0.000,0.086,0,0,604621,,make signoff in one call from a clean clone (flow of 308a6e7); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.505 ns at one register) and electrical (147 slew and 1 load misses at ss, 1 and 1 at ff); DRC and LVS pass; power 160.2 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns fails, unit_placement open
-full-route-8,c54d420,finish,0.379,0.000,0.097,0,0,,,scan enable mid and top levels added after the clock tree (3 mids, 2 tops); 18 scan enable leaves moved by the ECO; signoff --only clocks,electrical on its layout: 71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff; port skew 0.507 ns at u_mat2/rdata0_q[3]
-signoff-5,98caae1,signoff,0.682,0.000,0.093,0,0,596585,,make signoff in one call from a clean clone (flow of c54d420); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.507 ns at one register) and electrical (71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff); DRC and LVS pass; power 159.6 mW and IR 0.43% (estimates); own checks: margins after placement (-0.068 ns) and global route (+0.228 ns) fail, unit_placement open, floorplan, place, RC (100%, +2.06%), scan and unknown-output checks pass
+eco-4,308a6e7,finish,0.668,0.000,0.092,0,0,,,"the two-pass ECO on the full-route-6 database: 23 clock leaves and 2 scan enable leaves moved, then 33 drivers resized and 3 delay cell nets split on the new extraction; no hold repair needed (+0.091 ns); 26 slew and load misses at ss and 1 at ff"
+full-route-7,414148d,finish,-0.648,-3.509,0.075,0,0,,,"scan enable tree with trunk, mid and top levels built before placement (26 trunks, 6 mids, 2 tops); placement moved and setup at the route stage fell to -0.659 ns; after the two-pass ECO -0.648 ns at ss and 104 slew and load misses at ss by the flow's report; not signed off"
+signoff-4,2335457,signoff,0.895,0.000,0.086,0,0,604621,,"make signoff in one call from a clean clone (flow of 308a6e7); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.505 ns at one register) and electrical (147 slew and 1 load misses at ss, 1 and 1 at ff); DRC and LVS pass; power 160.2 mW and IR 0.43% (estimates); own checks: placement margin -0.068 ns fails, unit_placement open"
+full-route-8,c54d420,finish,0.379,0.000,0.097,0,0,,,"scan enable mid and top levels added after the clock tree (3 mids, 2 tops); 18 scan enable leaves moved by the ECO; signoff --only clocks,electrical on its layout: 71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff; port skew 0.507 ns at u_mat2/rdata0_q[3]"
+signoff-5,98caae1,signoff,0.682,0.000,0.093,0,0,596585,,"make signoff in one call from a clean clone (flow of c54d420); SIGNOFF OPEN: 27 passed; open clocks (port skew 0.507 ns at one register) and electrical (71 slew and 1 load misses at ss, 7 and 1 at tt, none at ff); DRC and LVS pass; power 159.6 mW and IR 0.43% (estimates); own checks: margins after placement (-0.068 ns) and global route (+0.228 ns) fail, unit_placement open, floorplan, place, RC (100%, +2.06%), scan and unknown-output checks pass"
+views-1,465968e,views,,,,,,,,first make views on the signoff-5 finished database; corner views written then the mode script stopped on a return outside a proc; no figures used
+views-2,d873c18,views,,,,,,,,make check-views on the signoff-5 finished database (2 threads); abstract equal to the DEF (214 met4 pins; 50 VPWR and 51 VGND met5 strap pins; met1 to met4 blocked; 102 met5 bands); Liberty against flat timing worst setup/hold/latest/earliest output 0.046/0.001/0.174/0.112% ss 0.140/0.007/0.096/0.140% tt 0.102/0.000/0.122/0.089% ff; nine doctored cases caught; core_rst_n and fabric_rst_n bounded arcs not compared
+views-3,c603248,views,,,,,,,,views-2 repeated from the committed files with identical figures; pin table reproduced; with the layout tool replaced by /bin/false the check fails
+outline-1,465968e,grt,0.228,0.000,0.038,3034,,593579,,first arrangement (2810 x 1405 um) to global route in the outline copy with 4 threads; placement -0.068 ns; 5997 tracks over after the stage's repairs; signoff-5 figures again
+outline-2a,b9ce6a0,place,-0.289,-2.869,,9852,,,,paired side stacks on 2686 x 1343 um without top_rows_fenced; global route stopped after its first repair (18195 tracks over; 396 nets against 194 tracks round the noise memory)
+outline-2b,b9ce6a0,place,0.049,0.000,0.146,11800,,,,paired side stacks with the top rows fenced; global route failed with congestion (339 nets against 248 tracks out of bank A; 641 gcell edges short of tracks)
+outline-3a,b9ce6a0,grt,-2.132,-176.437,0.114,9507,,590895,,state memory in the logic below a 60 um band on 2686 x 1343 um; routes globally; placement -0.265 ns; engine multipliers split across the band
+outline-3b,658af2e,grt,-2.671,-3.664,-0.098,8379,,594674,,state memory against the noise memory's strip; routes globally (9764 tracks over after repairs; 38 gcell edges short); placement -0.202 ns; two SRAM read nets at -2.671 and -0.944 ns; other paths within -0.027 ns
+scan-paths-4,308a6e7,finish,0.678,0.000,,,,,,the flow of signoff-4 again with 2 threads from the same netlist; worst func ss path in the function unit's CORDIC steps; lane multipliers and MACs over +1.13 ns
+scan-paths-5,98caae1,finish,0.379,0.000,,,,,,"the flow of signoff-5 again with 2 threads; same placed DEF as scan-paths-4; the tree stage's scan enable levels change repair and legalization; CORDIC +0.379 ns, lane multipliers +0.470 ns, MAC 3 +0.575 ns"
+margins-1,465968e,grt,0.228,0.000,0.038,95,,,,flow of 465968e repeated at 4 threads; place -0.068 and tree +0.848 ns as in signoff-5
+margins-2,465968e,grt,-2.596,-33.602,0.119,625,,,,trial: placement repair on the ends within reach; place +1.486 tree +0.816; u_mat2 read paths through stray fence repeaters
+margins-3,9574c4a,grt,-0.524,-0.524,0.094,182,,,,trial on 465968e sources: option and stray fence repeaters released; place +1.401 tree +0.987; one noise memory enable under 0
+margins-4,465968e,grt,-4.890,-38.735,0.115,1389,,,,trial: option on every repair; place +1.031 tree +1.056
+margins-5,465968e,grt,-0.524,-0.524,0.094,182,,,,trial: margins-3 with the option at global route too; no change
+margins-7,9574c4a,grt,-0.192,-0.192,0.074,900,,,,option and release on 9574c4a sources; place +1.087 (lane multipliers) tree +1.002
+margins-8,f79b012,grt,-3.426,-30.231,0.100,1114,,,,release without the option; place -0.174 tree +0.911; memory enables from u_engine/slot worst
+margins-10,f79b012,grt,-1.882,-23.804,0.120,334,,,,f79b012 as it stands at 4 threads; place -0.379 tree +0.472
+margins-11,f79b012,finish,0.266,0.000,0.105,648,0,,,f79b012 with place_repair.tcl of 5c11244 and the repair option; place +1.087 tree +0.819 grt +0.045; RC check 100% within 8% mean -0.24%
+items-0,465968e,grt,0.327,0.000,0.322,3291,,,,flow as it stood at 2 threads; early tapped_rows 10.443%; 210 slew misses after global routing (estimate; SRAM pin limits left out)
+items-1,465968e,place,,,,,,,,trial: inclusive region of two boxes for u_cfg_regs; legalization at placement failed (DPL-0036)
+items-2,465968e,cts,,,,,,,,trial: rows cut before the taps (core inset 19.32 um) and a 545 by 672 um region; legalization after the tree failed (DPL-0036 478 sites short)
+items-3,465968e,grt,-1.918,-34.709,0.423,1388,,,,trial: rows cut after the taps; gp-only region; clock buffers moved into strips; tapped_rows 0.378%; 371 slew misses after global routing
+items-4,d6b7c94,grt,-1.868,-14.338,0.044,1682,,,,trial: repeaters with outside loads kept out of fences; floorplan check 20 of 20; detailed route stopped with 523 violations near the state memory's south-west corner
+items-5,d6b7c94,grt,,,,9610,,,,trial: buf_8 at strip ends on 106 long fence nets; global routing failed (644 nets against 573 tracks)
+items-6,f79b012,grt,-0.168,-0.168,0.494,1892,,,,trial: fence repeaters moved into their strips; 260 slew misses after global routing; route-stage electrical 249 slew and 0 load misses at ss; ECO stopped on DPL-0011 padding of 3 route-stage diodes
+items-ctl-1,f79b012,grt,-3.426,-30.231,0.480,2790,,,,reference with no other change; u_cfg_regs at (1814 736); 39 slew misses after global routing; 1114 overflow after the stage's repairs
+items-7,f79b012,grt,-0.432,-7.245,0.504,1774,,,,region only: unit_placement passes; macro_input_buffers fails (13.18 um); 43 slew misses after global routing
+items-8,47ee526,finish,0.731,0.000,0.133,918,0,,,as committed; wns and hold from the flow's extraction before the ECO; grt setup +0.780; floorplan check 20 of 20; tapped_rows 0.378%; signoff electrical after ECO 13 slew and 0 load misses at ss and none at tt or ff; before ECO 108 slew and 0 load misses at ss against 226 and 5 on signoff-5's route stage
+trees-1,465968e,cts,,,,,,,,signoff-5 flow at the tree stage: trunk nets up to 0.575 ns at ss on the placement estimate (0.32 ns before the fence rule)
+trees-2,465968e,route,,,,,,,,first tree repair (all tree nets to 0.30 ns; copies for equal shares of loads); stopped in the ECO; a trunk copy with one leaf 480 um away extracted at 1.10 ns
+trees-3,465968e,cts,0.671,0.000,0.050,,,,,fences opened to the tree builder; builder skew 317 to 575 ps; setup after the tree under its 0.75 ns margin
+trees-4,d6b7c94,route,-3.904,-116.693,0.129,,,,,trunks held out of fences and scan leaves taken in; extracted before the ECO (stopped); noise memory input register enables
+trees-5,f79b012,grt,0.433,0.000,,,,,,no copies at the fences; signoff-5 placement; func ss at global route
+trees-6,f79b012,grt,,,,,,,,copies for each fence's loads: global routing failed on congestion (channel row y 900-1000 um)
+trees-7,f79b012,grt,,,,,,,,copies for trunk nets at fences only: legalization failed in global routing
+trees-8,f79b012,finish,-2.151,-13.940,0.090,,,,,placement of 9574c4a; scan tree repaired at all levels; signoff clocks and electrical: 14 slew misses at ss none on a tree; 1 at tt; no load miss; port skew 0.178 ns; clock pin slew 140 ps at tt
+trees-9,f79b012,finish,-0.517,-4.732,0.080,,,,,uncommitted variant (clock nets and scan root/tops/mids only); 32 slew misses at ss; clock pin slew 173 ps at tt fails; port skew 0.172 ns
+trees-10,f79b012,finish,0.437,0.000,0.105,,,,,tree hook of 465968e on the placement of 9574c4a (reference); not signed off
+trees-11,f79b012,finish,-0.522,-4.782,,,,,,trees-9 with the ECO at 0.64 ns; sign-off stopped unfinished
+trees-12,5c5f178,finish,0.439,0.000,0.105,,,,,tree hook of 3278f1a (no cell changed on this placement) and ECO at 0.64 ns; signoff clocks and electrical: clocks pass (port skew 0.096 ns; clock pin slew 135 ps at tt); 28 slew misses at ss (13 on the scan enable mid net; none on a clock tree); 4 at tt; no load miss
+trees-13,5c5f178,finish,-1.365,-53.455,0.091,,,,,trees-12 with a scan enable mid for every 6 trunks (uncommitted); 10 slew misses at ss none on a mid; setup lost
