@@ -85,6 +85,86 @@ fails when the start is over 44%, or when it is under 44% on a die wider
 than that minimum. It also holds the placed cells under 70% of the free
 area, which leaves room for the clock tree and repair.
 
+Die area goal
+-------------
+
+The die area goal is at most 3,610,000 um2, and the present outline of
+3,948,050 um2 misses it, so the goal stays open. A 2:1 die of 2686 um by
+1343 um (3,607,298 um2) would meet it. Its core has 1321.92 um of rows, of
+which three stacked macros take 1249.62 um, and the 72.3 um left cannot
+hold two channels of 38.86 um that carry data nets, a bottom channel and the
+tie rows. Two arrangements of another kind were therefore tried at that
+size, each with one channel serving two data edges:
+
+paired side stacks
+  The lower two macros of each stack face their data edges across one
+  channel of 38.86 um, and the upper two face their tie edges across
+  11.26 um. The data edge of each top macro faces the top rows of the core.
+
+state memory as an island
+  The noise memory, the ring and both top macros sit against the core's
+  north edge with their data edges facing down, and the state memory stands
+  under the noise memory with logic on its other three sides.
+
+``FLOORPLAN_ARRANGEMENT`` names the arrangement (``paired`` or ``island``,
+placed by ``flow/floorplan_paired.tcl`` and ``flow/floorplan_island.tcl``).
+Without it the floorplan is the first arrangement, which remains the
+floorplan of the block. Each run took the synthesized netlist of signoff-5
+to global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - outline-1 (first arrangement, 2810 um by 1405 um)
+     - outline-2b (paired side stacks)
+     - outline-3b (state memory as an island)
+   * - utilization at global placement
+     - 50.1%
+     - 62.5%
+     - 62.9%
+   * - func setup slack at ss after placement
+     - -0.068 ns
+     - +0.049 ns
+     - -0.202 ns
+   * - tracks over capacity after the router's iterations
+     - 3,034
+     - 11,800
+     - 8,379
+   * - tracks over capacity after the stage's repairs
+     - 5,997
+     - not reached
+     - 9,764
+   * - global route
+     - completes
+     - stopped on congestion
+     - completes, 38 gcell edges with more wires than tracks
+   * - func setup slack at ss after global route
+     - +0.228 ns
+     - not reached
+     - -2.671 ns
+
+Neither arrangement was adopted, because neither routes without overflow.
+The paired stacks leave the 64 data nets of each top macro two ways to the
+logic, the top rows along the die's edge and a control strip of 63 um that
+already holds two control fences. Global routing stopped with 339 nets
+across the edge of bank A against 248 tracks (outline-2b). The island
+routes globally with 2.8 times the overflow of the first arrangement, worst
+at the mouths of the shared channels, and misses setup after global route by
+2.671 ns (outline-3b). Two SRAM read nets make that figure, the worst with
+its capture register in bank B's control strip rather than beside its read
+pin, and the other paths are within -0.027 ns. outline-3b ran before the capture
+registers were locked beside their pins (see Channels and fences) and was
+not run again, and detailed routing was not tried on it.
+
+The height limits the die. Three stacked macros with channels that carry
+their data nets need 1376 um of rows, and at 1321.92 um each shared channel
+must take 128 data nets through one mouth. It cannot be widened, because one
+more 6.9 um step of the top edges does not fit. ``doc/outline_2.png`` shows
+the placed design of outline-2b and ``doc/outline_3.png`` that of
+outline-3b after global route.
+
 Macro placement
 ===============
 
@@ -164,8 +244,19 @@ Every gap between macros reaches the logic in the centre only across its
 own width, so the gaps hold their fences and nothing else. Besides the
 channel mouths, the free rows of the gaps between the top macros, of the
 channels under every macro and of the control strip between bank A and the
-state memory are covered by placement blockages, and the taps under them
-are removed. Every stretch of a row between hard blockages and macros is a
+state memory are covered by placement blockages. After the taps are
+placed, every row that a hard blockage crosses is cut into its stretches
+between the blockages, on whole sites, and the taps under the blockages are
+removed (``flow/tapcell.tcl``). The rows set the core area that the power
+grid and the floorplan check read, so a row that alone still reaches an edge
+of the core is kept whole: the bottom row, and one blocked row in the gap
+east of bank A for the north edge. The core therefore stays 2789.44 um by
+1381.76 um. Cut before the taps, the rows lost the core's edges (an inset of
+up to 25.96 um, items-2). Left whole, the blocked rows held no tap, and the
+early tap check counted 10.443% of the rows over 15 um from one (items-0).
+With the cut it counts 0.378%, which are the two rows kept whole (items-8).
+
+Every stretch of a row between hard blockages and macros is a
 well of its own, cut off from its neighbours, so each stretch then gets
 taps until no site in it lies over 14 um from one along the row. Without
 them, the narrow fence strips in the channels held wells with no tap: their
@@ -179,18 +270,54 @@ filled the west mouth of the channel between the noise and state memories
 after global routing, and the router overflowed there (543% of capacity).
 
 Every SRAM address pin that logic drives gets a ``buf_8`` of its own, after
-the first repair of slew and load. The buffers are kept through every later
-repair, take the free sites next to their pins before any other fence
-member and are locked there, so each lies within 6 um beyond the halo (11 um
-of its pin). This holds the pins to the design-wide transition limit that
+the first repair of slew and load, and the buffers are kept through every
+later repair. Each time the fence members are put next to their pins, the
+address buffers take the free sites next to their pins first and the capture
+registers then take the sites next to their read pins. Both are locked
+there, so each address buffer lies within 6 um beyond the halo (11 um of its
+pin). This holds the address pins to the design-wide transition limit that
 the constraints set in place of the macros' 0.04 ns limit. The mask pins are
 tied high and need none.
+
+The capture registers are locked because the repair buffers of later stages
+pushed a free one along its strip. In signoff-5 ``u_noise_ram``
+``rdata0_q[9]`` stood 12 um from its pin after placement and 139 um after
+global routing, and the read pin carried 29.65 fF at ss against 27.56 fF.
+With the locks every read net is under 100 um after global routing (76 um at
+most), and the worst read pin carries 16.2 fF at ss after the ECO
+(items-8). Repair copies the lock of a cell to the repeater that it puts in
+front of it, so locked repeaters are released before the sites are handed
+out. Held, they took the sites next to two state memory address pins and
+pushed those buffers 13.18 um away (items-7).
+
+Repair also leaves repeaters in a fence that the fence rule does not name
+and that touch neither the macro nor a member, and every path through such a
+repeater runs into the channel and back. A ``u_mat2`` read path went 1 mm
+west into that fence and out again (margins-2). Before and after the repair
+to the placement margin, these repeaters leave the fence and are placed at
+the middle of the cells that they connect (``flow/place_repair.tcl``). In
+margins-3 the two passes released 36 and 16 repeaters.
 
 No fence is drawn for the logic units. Placement finds the order that the
 data flow asks for from the connections alone, and the floorplan check holds
 it: the engine and output unit lie west of the projection and probe input,
 and the slave and configuration lie east of the middle in the south half, by
 their pins. The engine, the largest unit, spans the middle of the die.
+
+The configuration registers alone are steered. The placer pulls
+``u_cfg_regs`` north of the die's middle, towards the datapath that they
+feed, and the floorplan check failed on them (centroid at (1814, 736) um,
+items-ctl-1). An inclusive region of 200 um by 100 um over the middle of the
+AHB pins, its top 40 um south of the die's middle, is made with the
+floorplan and taken out right after global placement
+(``flow/place_global.tcl``), so no later legalization sees it. The registers
+stay where global placement put them (centroid at (1696, 617) um, items-8),
+and the first global route overflows by 918 tracks against 2,790 without
+the region (items-8, items-ctl-1). The region is small because this placer
+keeps every other cell out of an inclusive region as well. One of 545 um by
+672 um held only taps and its members, and legalization after the clock tree
+failed 478 sites short (items-2). An earlier region over the AHB pins,
+500 um high, made global routing fail (full-grt-5).
 
 Pins
 ====
@@ -234,9 +361,9 @@ The drop estimate follows the specification's IR drop section. There are 50
 straps of 1.6 um on each net, 80 um in all, against the 36 um needed for 1%.
 With 66 mA fed from both ends over 2790 um, the met5 drop at the centre is
 0.066 A x 0.0285 ohm/sq x 2790 um / 80 um / 8 = 8.2 mV, or 0.46%. A met1 rail
-between two met4 straps of its net adds well under 1 mV. The full analysis
-is the sign-off drop check, which has not been run yet, so these figures are
-estimates.
+between two met4 straps of its net adds well under 1 mV. Sign-off's static
+drop analysis gave 0.43% in signoff-5. That figure is also an estimate,
+because the SRAM power comes from their typical models.
 
 Scan
 ====
@@ -272,8 +399,15 @@ mid buffer for each 1000 um tile and a top buffer for each 2000 um tile are
 added between the root and the trunks: with the root driving every trunk,
 its net spanned the die and its slew was 1.6 ns at ss (signoff-4). Built
 before placement, the same levels moved the placement and cost 1.5 ns of
-setup (full-route-7). The ECO may resize the tree's buffers and move leaves
-that lie far from their enables.
+setup (full-route-7).
+
+The tree hook leaves the scan enable tree as built, for the reasons given in
+Clock trees, section Scan enable tree. The ECO moves leaves whose enables
+see over 0.6 ns at ss and resizes drivers over 0.64 ns. The net of
+``scan_en_mid_0``, a ``buf_16`` that drives 12 trunks over a box of 745 um by
+645 um, stays over the 0.75 ns limit at ss (0.803 ns, trees-12). A mid for
+every 6 trunks took each mid net under the limit but cost 1.8 ns of setup
+(trees-13), so it was not kept.
 
 Stages
 ======
@@ -291,14 +425,22 @@ test inputs are free so that shift paths are repaired too.
    * - target
      - what it does
    * - ``floorplan``
-     - outline, pins, scan cells, macros and fences, taps, power grid
+     - outline, pins, scan cells, macros in the arrangement that
+       ``FLOORPLAN_ARRANGEMENT`` names and fences, taps, rows cut at the
+       hard blockages, the configuration registers' region, power grid
    * - ``place``
-     - global placement, fence members to their pins, scan stitching, repair
-       of slew and load, detailed placement, timing repair to 10% of the core
-       period (1.25 ns)
+     - global placement, the region taken out, fence members to their pins
+       (address buffers, then capture registers, both locked), scan
+       stitching, repair of slew and load, detailed placement, stray
+       repeaters released from the fences, timing repair to 10% of the core
+       period (1.25 ns) with the repair's option for the ends within its
+       reach, stray repeaters released again
    * - ``cts``
-     - clock tree, constraints read again with the tree built, timing repair
-       to 6% (0.75 ns), hold repair with the delay cells, legalization
+     - clock tree, upper levels of the scan enable tree, the fence rule,
+       clock nets repaired to 0.30 ns on trunks and 0.40 ns on leaves at ss
+       (scan enable tree left as built), constraints read again with the
+       tree built, timing repair to 6% (0.75 ns), hold repair with the delay
+       cells, legalization
    * - ``grt``
      - constraints read again with the tree built, global routing, repair of
        slew, load, setup to 3% (0.375 ns) and hold on the global routes,
@@ -306,13 +448,17 @@ test inputs are free so that shift paths are repaired too.
    * - ``route``
      - detailed routing, antenna repair on the detailed routes, fill cells
    * - ``eco``
-     - on the routed database, with each corner extracted in a session of
-       its own: clock leaves whose sinks see over 200 ps of slew at ss moved
-       to the middle of their sinks, the drivers of slew and load misses
-       resized in place, delay cells on long nets given a ``buf_16``, hold
-       repaired only where it fails; then the changed cells legalized with
-       every other cell held, and only nets with a changed or moved pin
-       routed again, with antenna repair and fill cells
+     - on the routed database in two passes, each on a fresh extraction
+       with every corner in a session of its own. The clock pass moves
+       clock leaves whose sinks see over 200 ps of slew at ss, and scan
+       enable leaves whose enables see over 0.6 ns, to the middle of their
+       sinks. The repair pass resizes in place the drivers of pins over
+       0.64 ns at ss and of load misses, gives delay cells on long nets a
+       ``buf_16`` and repairs hold only where it fails. The changed cells
+       are then legalized with every other cell held, except antenna diodes
+       in the gap beside a tie cell, which move with them. Only nets with a
+       changed or moved pin are routed again, with antenna repair and fill
+       cells
    * - ``finish``
      - metal fill, final netlist and DEF, extraction with the slow corner's
        rules, GDS with the pin shapes also drawn as metal
@@ -323,9 +469,14 @@ test inputs are free so that shift paths are repaired too.
      - hand-off views in ``build/views/``: GDS, abstract LEF, final netlist,
        a timing view and SPEF for each corner (ss, ff, tt) and the
        constraints of each mode
+   * - ``check-views``
+     - the abstract against the finished DEF and each corner's timing view
+       against flat timing of the routed design, then nine doctored copies
+       of the views, which must fail
    * - ``check-margins``
      - the worst setup slack of each clock in func at ss after placement,
-       tree and global route against 10%, 6% and 3% of its period
+       tree and global route against 10%, 6% and 3% of its period, by
+       ``flow/tech/check_stage_margins.py``
    * - ``check-rc``
      - arrival at the 1,000 worst setup endpoints of the extracted design
        against the layer table's estimate on the global routes: 95% within
@@ -344,3 +495,15 @@ test inputs are free so that shift paths are repaired too.
        50 worst func paths at ss by module
    * - ``picture``
      - a picture of the placed design with its fences
+
+The ECO resizes against 0.64 ns rather than the 0.75 ns limit, because
+sign-off's extraction reads up to 18% more slew than the flow's on long
+nets. In trees-9, 20 scan enable pins of the ``u_mat2`` registers that the
+ECO had read under the limit failed sign-off at 0.750 to 0.757 ns. On
+trees-12 the repair pass resized 19 drivers: three clock trunks, six scan
+enable leaves and ten repair buffers on long data nets. The diodes beside
+tie cells are moved because the detailed router's antenna repair can put a
+diode in the one-site gap that a tie cell keeps clear, and the ECO's
+placement check then stops on it. Three diodes beside the noise memory's
+tie cells stopped the ECO of items-6. No recorded run has yet taken the ECO
+with this move to the finished layout.
