@@ -10,7 +10,10 @@ from the kit is copied into the repository. ``make tech`` runs
 kit offers or tighten its rules, and it stops with an error where a list entry
 matches no kit cell, a low-power cell of the kit is left free, or a view of an
 SRAM does not look as expected. The lists and their reasons are kept in
-``flow/tech/cell_lists.tcl``, so that other blocks of the chip can reuse them.
+``flow/tech/cell_lists.tcl``. The set-up, the layer RC table and the stage
+margins form a pack for the chip's other sky130 hd blocks,
+``flow/tech/block.mk``, which this block includes like any other. How a block
+takes it is described in Integration notes, section Reuse set-up.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +242,12 @@ correlation against extraction on this block's routing decides the final
 values: over the 1,000 worst setup endpoints, 95% must lie within 8% of the
 extracted arrival and the mean error within 3%. ``make check-rc`` compares
 the arrivals at global routing with those after OpenRCX extraction of the
-routed design. On every routed run the table met both bounds (97.5 to 100%
-within 8%, mean error +1.7% to +2.6%; signoff-5's own check: 100% and
-+2.06%),
-so it was kept as it is. It reads arrivals slightly long, not short as
-expected above. The cause of that sign was not studied.
+routed design. On every routed run up to signoff-5 the table met both bounds
+(97.5 to 100% within 8%, mean error +1.7% to +2.6%, and 100% and +2.06% in
+signoff-5's own check), so it was kept as it is. There it read arrivals
+slightly long, not short as expected above, and the cause of that sign was
+not studied. On the finished layout of margins-11 it gave 100% within 8%
+and a mean error of -0.24%.
 
 Stage margins
 =============
@@ -290,10 +294,81 @@ come on top, and 10% also covers the 8% bound that 95% of endpoints must meet.
 
 Repair takes one margin for all clocks, so each stage passes the core clock's
 figure to ``repair_timing -setup_margin`` through ``SETUP_SLACK_MARGIN``,
-because the core clock binds. The stage check then holds the worst setup slack
-of each clock to its own figure. The test modes are not repaired for setup,
-since their 50 ns period is four times the functional one. Once the design is
-extracted the margin is zero and sign-off judges the slack.
+because the core clock binds. ``flow/tech/block.mk`` holds the percentages
+and derives that figure for each stage from ``STAGE_MARGIN_PERIOD_NS``, which
+this block sets to 12.5 ns. ``make check-margins`` then holds the worst setup
+slack of each clock in func at ss to its own figure, with
+``flow/tech/check_stage_margins.py``. The test modes are not repaired for
+setup, since their 50 ns period is four times the functional one. Once the
+design is extracted the margin is zero and sign-off judges the slack.
+
+Gain at the clock tree
+----------------------
+
+In signoff-5 the design missed the placement and global route margins, and
+it gained about 0.9 ns between placement and the tree although the tree only
+costs slack:
+
+==============  ===========  ===========
+stage           signoff-5    margin
+==============  ===========  ===========
+placement       -0.068 ns    1.25 ns
+clock tree      +0.848 ns    0.75 ns
+global route    +0.228 ns    0.375 ns
+==============  ===========  ===========
+
+The gain is in the netlist. Timed with ideal clocks on both databases, the
+arrival at ``u_engine/u_func/x_q[19]`` falls from 11.695 ns to 10.526 ns,
+and 29 of the 39 gates of its placed path no longer exist after the tree
+stage, whose repair rebuilt 3,644 cones of logic against 379 and 179 in the
+two repairs after placement. Propagated clocks then take 0.07 to 0.40 ns
+back.
+
+The repairs after placement stopped short because of ends that no repair
+can meet. In the flow's constraints ``scan_en`` is free and timed as a core
+input 5.0 ns after the core edge. It reaches the scan enables of the
+AHB-Lite slave's registers, which capture on fabric_clk 2.5 ns after a core
+edge, so these ends miss by the input delay alone (-6.56 ns at
+``u_ahb_slave/addr_q[11]``). The placement repair works from the worst end,
+and after three rounds it took its further rounds back as not worth their
+area, leaving 362 ends under zero slack. The tree stage's repair went past
+the same ends to the near misses.
+
+Two changes were made. The repair after placement takes the layout tool's
+option to work on the ends within its reach, which
+``flow/place_repair.tcl`` reads through ``PLACE_REPAIR_OPTIONS`` from a file
+kept with the tools. It is set for that repair alone, because on every
+repair of the flow it left -4.890 ns after global route (margins-4), and at
+global route alone it changed nothing (margins-5). It aims at the margin
+itself, because aimed 0.25 ns past it the repair stopped at -0.256 ns after
+placement (on the sources of margins-7). The flow constraints also take
+setup repair off the paths from ``scan_en`` into fabric_clk registers (see
+Constraints). No recorded run has measured that change yet.
+
+Together with the release of stray repeaters from the macro fences
+(Floorplan, section Channels and fences), the option gave the following on
+the sources of f79b012:
+
+==============  ==========  ==========================  ==============================
+stage           margin      margins-10, without either  margins-11, option and release
+==============  ==========  ==========================  ==============================
+placement       1.25 ns     -0.379 ns                   +1.087 ns
+clock tree      0.75 ns     +0.472 ns                   +0.819 ns
+global route    0.375 ns    -1.882 ns                   +0.045 ns
+==============  ==========  ==========================  ==============================
+
+margins-11 was taken to the finished layout. The router ended with no
+violations, and the flow's extracted timing gives +0.266 ns of setup at ss
+and +0.105 ns of hold at ff.
+
+The placement and global route margins are still missed. At placement the
+repair stops at +1.087 ns in the lane multipliers (margins-7 and
+margins-11). After global route the function unit is worst. In margins-3 it
+lost 0.94 ns between the tree and global route, and the loss is in its
+clock, whose launch at ``cordic_step[6]`` arrives 0.98 ns later on the
+global routes because the trunk nets above it carry far more wire. Sign-off
+was not run on any of these layouts. They were run with 4 threads, and the
+flow's results move by about 0.3 ns with the thread count.
 
 Constraints
 ===========
@@ -318,8 +393,9 @@ that do not depend on the mode:
      - both clocks 50 ns, ``scan_en`` = 0 and ``scan_mode`` = 1, 10 ns on
        every port
    * - ``ekf_tracker_flow.sdc``
-     - the functional file with the test inputs free and ``core_rst_n`` timed
-       as a core input, for the layout flow
+     - the functional file with the test inputs free, ``core_rst_n`` timed
+       as a core input and no setup repair from ``scan_en`` into fabric_clk
+       registers, for the layout flow
    * - ``ekf_tracker_clocks.sdc``
      - clocks, 3% setup and 50 ps hold uncertainty, propagated clocks once
        the tree is built
@@ -363,3 +439,11 @@ The layout flow uses ``ekf_tracker_flow.sdc``, which leaves ``scan_en`` and
 ``scan_mode`` free so that scan shift paths get hold repair and the reset
 bypass of the test modes gets removal repair. Sign-off then holds those inputs
 by case analysis in each mode.
+
+Freed this way, ``scan_en`` is a core input that also reaches the scan
+enables of the fabric_clk registers, which would capture it 2.5 ns after a
+core edge. That path exists only in shift mode, where sign-off times it with
+both clocks at 50 ns. The flow file therefore sets a false path for setup
+from ``scan_en`` to fabric_clk, because no repair can meet the path and a
+repair that starts from the worst end stalls behind it (Stage margins).
+Hold on the path is still repaired.
