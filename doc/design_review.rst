@@ -65,8 +65,10 @@ and each is covered by a testbench run or a flow run.
        the capacitance check.
      - high
      - 5 um halos on pin edges, and fenced rows in each channel for that
-       macro's capture flops and input drivers.
+       macro's capture flops and input drivers. The capture flops are
+       locked on the sites next to their read pins.
      - first placement and the floorplan check, sign-off electrical check
+       (no load miss in items-8 and trees-12)
    * - R7
      - The top macro of the west stack faces the noise memory across halos
        and has no cell site within about 500 um, so its clock, address and
@@ -74,7 +76,8 @@ and each is covered by a testbench run or a flow run.
      - high
      - The centre column moves about 100 um east, leaving rows along the west
        stack's control edges. Noise memory N, state memory FS.
-     - first clock tree, first placement and the floorplan check
+     - first clock tree, first placement and the floorplan check, sign-off
+       clocks check (trees-12)
    * - R8
      - The state memory's read port faces the noise memory across a shared
        channel, and each read net runs 570 to 980 um to the engine.
@@ -94,10 +97,11 @@ and each is covered by a testbench run or a flow run.
      - The macros' 0.04 ns slew limit on address and mask pins is met by no
        cell at the slow corner, so repair stops there on 125 pins.
      - medium
-     - A strong buffer within 5 um of each such pin, a maximum transition on
-       those pins in the SDC, and the pins listed as macro pins with that
-       reason.
-     - sign-off electrical check
+     - A strong buffer locked on the sites next to each such pin, at most
+       11 um away, a maximum transition on those pins in the SDC, and the
+       pins listed as macro pins with that reason.
+     - sign-off electrical check, the floorplan check's
+       ``macro_input_buffers`` item (items-8)
    * - R11
      - A 2:1 core inside a 10 um inset gives a 1.986:1 die.
      - low
@@ -147,13 +151,62 @@ and each is covered by a testbench run or a flow run.
        frame's first estimate.
      - stall
 
-State of the layout findings in the last whole sign-off (signoff-5):
+State of the layout findings
+============================
 
-- R6: every SRAM read net but one is within the macro's output load limit.
-  ``u_noise_ram`` ``dout0[9]`` is at 29.7 fF against 27.56 fF at ss and tt,
-  and is listed open in the sign-off's pending list. The ECO buffers a read
-  pin that it finds over its limit at the pin; this one was not mended.
-- R7: every SRAM clock pin, and every other clock pin, is under 150 ps at
-  the typical corner (the sign-off clock slew check passes).
-- R10: the address and mask pins are listed as macro pins held to the
-  constraints' 0.75 ns transition limit, and none is over it.
+No whole sign-off has been run since signoff-5. The states below come from
+runs that took the synthesized netlist of signoff-5 through later versions
+of the flow, judged on the finished layout with sign-off's electrical check
+(items-8) or its clocks and electrical checks (trees-12). These runs hold different parts of the present flow. items-8 holds
+the configuration registers' region and the locked capture registers.
+trees-12 holds the tree hook and the ECO's 0.64 ns aim on the placement of
+f79b012, which has neither. No run has taken all of them together to the
+finished layout, and none holds the flow constraints' exception for
+``scan_en`` or the ECO's move of diodes beside tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - id
+     - signoff-5
+     - now
+   * - R6
+     - ``u_noise_ram`` ``dout0[9]`` at 29.65 fF against 27.56 fF at ss, its
+       capture register pushed 139 um along the strip
+     - no load miss before or after the ECO, worst read pin
+       16.2 fF at ss after the ECO, every read net under 100 um after global
+       routing (items-8), and no load miss at ss in trees-12
+   * - R7
+     - every clock pin under 150 ps at tt (worst 137 ps), clocks check open
+       on the port skew (0.507 ns against 0.5 ns)
+     - every clock pin under 150 ps at tt (worst 135 ps), port skew
+       0.096 ns, and the clocks check passes every item but the pending port
+       skew row, which it asks to remove (trees-12)
+   * - R10
+     - address and mask pins held to 0.75 ns, none over it
+     - ``macro_input_buffers`` passes in items-8 after it failed at
+       13.18 um in items-7, and none of the 13 slew misses at ss after the
+       ECO of items-8 is on an address or mask pin
+
+R6 and R7 are therefore met in those runs, but neither is closed until a
+whole sign-off of the present flow confirms it, and the pending list still
+carries the port skew and ``dout0[9]`` of signoff-5.
+
+The two further outline arrangements at 2686 um by 1343 um (outline-2 and
+outline-3) were not adopted, so no review of a new arrangement was made.
+R6, R7, R8 and R11 refer to the first arrangement, which remains the
+floorplan.
+
+Still open:
+
+- Slew at ss. items-8 leaves 13 misses after the ECO and trees-12 leaves
+  28, of which 13 are on the net of ``scan_en_mid_0`` (0.803 ns). The
+  others are data nets, among them the long nets into the ``u_mat2`` input
+  registers in the bank A channels, for which three means were tried and
+  none kept (items-4 to items-6).
+- The antenna diodes on the write data net of ``u_noise_ram/din0_q[7]``
+  (nine in signoff-5) stay with those long nets.
+- The stage margins after placement and after global route (+1.087 ns
+  against 1.25 ns and +0.045 ns against 0.375 ns, margins-11).
+- The die area goal (Floorplan, section Die area goal).
