@@ -502,14 +502,79 @@ simulator and fails unless each run ends with ``BENCH PASS``.
 both ways (random start 3 was run). The simulator's command and file list
 are given in ``tools/README.rst``.
 
+Project's own checks
+====================
+
+Besides sign-off, the project holds the design to checks of its own. ``make
+signoff`` runs all seven after the sign-off command, and a failure of one
+does not stop the others. ``make test``, the landing checks, runs three of
+them on the placed design, together with the generated cases against the
+model, sign-off's bench, coverage and mutant checks, the equivalence of the
+placed netlist with the RTL and sign-off's early checks on the placed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 22 16
+
+   * - target
+     - what it holds
+     - bad inputs that must fail
+     - ``make test``
+   * - ``check-floorplan``
+     - the placed design against the floorplan targets (Floorplan)
+     - 8 doctored DEFs in ``tests/cases/floorplan`` and a pending row for
+       an item that passes
+     - yes
+   * - ``check-place``
+     - the placed design in func: constraint gaps, placement legality and
+       supply connection
+     - none
+     - yes
+   * - ``check-xprop``
+     - no control output unknown after reset, on the RTL and the placed
+       netlist (below)
+     - 2 doctored copies
+     - yes
+   * - ``check-scan``
+     - a known stream through every scan chain of the placed netlist
+       (below)
+     - 4 doctored netlists
+     - no
+   * - ``check-margins``
+     - the worst setup slack of each clock after placement, tree and global
+       route against its stage margin, by
+       ``flow/tech/check_stage_margins.py`` of the reuse pack (Technology
+       and flow, section Stage margins)
+     - none
+     - no
+   * - ``check-rc``
+     - the layer RC table against extraction of the finished design
+       (Technology and flow, section Layer RC)
+     - none
+     - no
+   * - ``check-views``
+     - the hand-off views against the layout they came from: the abstract
+       against the finished DEF, and each corner's timing view against flat
+       timing of the routed design within 2%
+     - 9 doctored copies of the views
+     - no
+
+The three checks without doctored inputs were seen to fail only as
+follows. ``check-margins`` failed on the timing of signoff-4 and signoff-5
+(placement -0.068 ns against 1.25 ns), and the pack's script gives the same
+verdict on the signoff-5 timing. No record shows
+``check-place`` or ``check-rc`` failing on a bad input. ``check-views``
+caught all nine doctored copies on the signoff-5 layout (views-2) and fails
+when the layout tool cannot run (views-3).
+
 Scan shift and unknown-output checks
 ====================================
 
-Two checks of the project's own run on netlists, outside sign-off. The scan
-shift check passes a known stream through every scan chain. The
-unknown-output check runs the block from an unknown state through both
-resets and asserts that no control output is X or Z afterwards. Both are
-make targets in ``scripts/checks.mk``. Each target runs its standing broken
+Two of the project's own checks run on netlists. The scan shift check
+passes a known stream through every scan chain. The unknown-output check
+runs the block from an unknown state through both resets and asserts that
+no control output is X or Z afterwards. Both are make targets in
+``scripts/checks.mk``. Each target runs its standing broken
 copies after the design itself, and fails unless every copy fails.
 
 .. list-table::
@@ -643,6 +708,9 @@ cells, 8,793 scan registers).
    * - unknown-output cases
      - 2 of 2 fail, ``est_valid`` unknown from the first sample (75 ns)
      - 1 s each
+
+In signoff-5 both checks passed again on the placed netlist, with the eight
+chains shifted and every doctored copy caught.
 
 Limits
 ------
