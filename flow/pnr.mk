@@ -218,19 +218,15 @@ place-timing cts-timing grt-timing route-timing finish-timing: %-timing:
 	cat $(PNR_WORK)/$*/timing/*.txt
 	python3 $(PNR_ROOT)/scripts/path_units.py $(PNR_WORK)/$*/timing/func_slow.json 50 3
 
-# The placed design with the functional constraints: a constraint gap, an
-# illegal placement or a broken supply fails, as does any SDC object that
-# matches nothing.
+# The placed design with the functional constraints, then each doctored copy
+# of the database or the constraints against the same check.
 .PHONY: check-place
 check-place:
-	CHECK_LIBS="$(REPORT_SLOW_LIBS)" CHECK_DB=$(PNR_WORK)/place/ekf_tracker.odb \
-	    CHECK_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc \
-	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/place_checks.tcl \
-	    > $(PNR_WORK)/place/checks.log 2>&1; status=$$?; \
-	grep -A40 -E '^Warning|ERROR|not found' $(PNR_WORK)/place/checks.log | grep -v '^read ' | head -60; \
-	if [ $$status -ne 0 ] || grep -qE '^Warning|ERROR|not found' $(PNR_WORK)/place/checks.log; then \
-	    echo "check-place: failed"; exit 1; fi; \
-	echo "check-place: constraints, placement and supplies clean"
+	export REPORT_SLOW_LIBS="$(REPORT_SLOW_LIBS)" OPENROAD_EXE=$(OPENROAD_EXE) PNR_THREADS=$(PNR_THREADS); \
+	$(PNR_ROOT)/scripts/check_place.sh $(PNR_WORK)/place/ekf_tracker.odb \
+	    $(PNR_ROOT)/constraints/ekf_tracker_func.sdc $(PNR_WORK)/place/checks.log && \
+	$(PNR_ROOT)/scripts/check_place_cases.sh $(PNR_WORK)/place/ekf_tracker.odb \
+	    $(PNR_ROOT)/constraints/ekf_tracker_func.sdc
 
 # worst setup slack of each clock after placement, tree and global route
 # against 10%, 6% and 3% of its period
@@ -257,5 +253,6 @@ check-rc:
 	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/estimated.log 2>&1
 	python3 $(PNR_ROOT)/scripts/check_rc_correlation.py $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv
+	$(PNR_ROOT)/scripts/check_rc_cases.sh $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv
 
 include $(PNR_ROOT)/flow/views.mk
