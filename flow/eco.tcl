@@ -432,11 +432,19 @@ foreach inst $held {
         }
     }
 }
+
+# a resized cell that a fence had locked must still move off its neighbours
+foreach name [dict keys $changed] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] in {LOCKED FIRM}} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-check_placement
+check_placement -verbose
 
 # nets with a new, resized or moved pin are routed again
 set moved 0
