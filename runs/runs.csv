@@ -74,3 +74,9 @@ trees-10,f79b012,finish,0.437,0.000,0.105,,,,,tree hook of 465968e on the placem
 trees-11,f79b012,finish,-0.522,-4.782,,,,,,trees-9 with the ECO at 0.64 ns; sign-off stopped unfinished
 trees-12,5c5f178,finish,0.439,0.000,0.105,,,,,tree hook of 3278f1a (no cell changed on this placement) and ECO at 0.64 ns; signoff clocks and electrical: clocks pass (port skew 0.096 ns; clock pin slew 135 ps at tt); 28 slew misses at ss (13 on the scan enable mid net; none on a clock tree); 4 at tt; no load miss
 trees-13,5c5f178,finish,-1.365,-53.455,0.091,,,,,trees-12 with a scan enable mid for every 6 trunks (uncommitted); 10 slew misses at ss none on a mid; setup lost
+int1,d05a1a7,grt,,,,10107,,,,integration at 4 threads; global routing failed (GRT-0232): 681 nets across the state memory south-west corner against 569 tracks; 28 clock buffers in the band below it
+int2,9574c4a,grt,,,,3822,,,,int3 with the tap script before the row cut; routes globally
+int3,9574c4a,finish,-1.570,-26.088,,2547,,,,integration at 4 threads; margins -0.174 +1.144 -2.643 ns; 26 slew misses at ss; port skew met; first tree hook version
+int4,47ee526,finish,0.726,0.000,,918,,,,integration at 4 threads; margins -0.688 -0.820 +0.780 ns; 13 slew misses at ss and no load miss; port skew 0.741 ns at u_est_out/est_frame_done
+int5,e10ffce,route,,,,,,,,integration at 4 threads; the ECO stopped on a route-stage diode in a tie cell gap (DPL-0011) and then on a resized inverter over a locked capture register (DPL-0005); fixed in c62dc12 and 4c85cd4
+int6,c62dc12,finish,0.481,0.000,0.090,1271,,,,integration at 8 threads with the ECO of 4c85cd4; sign-off timing pass; margins +1.453 +1.268 -0.124 ns; 77 slew misses at ss 13 at tt none at ff; no load miss; port skew 0.693 ns below the engine clock gate
