@@ -11,10 +11,9 @@ nine SRAM macros and one supply domain, and is delivered with
 behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
-The figures below come from the layout of the whole sign-off run signoff-5
-(commit 98caae1) and from the hand-off views that run views-2 wrote from that
-layout. Each table names its run, so that the release run can replace them
-table by table.
+The figures below are those of release 1.0, the whole sign-off run
+signoff-6 (commit d34f343), and of the hand-off views that the same run's
+own checks wrote from its layout.
 
 Hand-off views
 ==============
@@ -65,7 +64,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views of signoff-5 from flat timing (views-2)
+.. list-table:: Largest deviation of the views from flat timing (signoff-6)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -75,20 +74,20 @@ the slow view handed off as the fast one, must fail the check.
      - latest output
      - earliest output
    * - ss_100C_1v60
-     - 0.046%
-     - 0.001%
-     - 0.174%
-     - 0.112%
+     - 0.006%
+     - 0.002%
+     - 0.187%
+     - 0.129%
    * - tt_025C_1v80
-     - 0.140%
-     - 0.007%
+     - 0.048%
+     - 0.012%
      - 0.096%
-     - 0.140%
+     - 0.132%
    * - ff_n40C_1v95
-     - 0.102%
-     - 0.000%
-     - 0.122%
-     - 0.089%
+     - 0.110%
+     - 0.006%
+     - 0.117%
+     - 0.153%
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
 transition) and 218 output arcs, and every doctored copy was caught.
@@ -100,8 +99,8 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-5's layout
-(views-2). ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
+pin's centre and its antenna figures from the abstract of signoff-6.
+``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
 .. include:: integration_pins.rst
@@ -111,11 +110,11 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In views-2 six inputs carry a diode inside the block
-(``core_clk``, ``est_ready``, ``ahb_hwdata[15]``, ``ahb_hwdata[19]``,
-``scan_in[0]`` and ``scan_in[1]``), the largest ratio is 477 on
-``scan_in[1]``, and ``ahb_htrans[0]``, which the slave does not read, has no
-gate at all.
+merged GDS. In signoff-6 eight inputs carry a diode inside the block
+(``est_ready``, ``ahb_hwdata[4]``, ``ahb_hwdata[8]``, ``ahb_hwdata[20]``,
+``ahb_hwdata[22]``, ``ahb_hwdata[24]``, ``ahb_hwdata[26]`` and
+``ahb_hready``), the largest ratio is 393 on ``est_ready``, and
+``ahb_htrans[0]``, which the slave does not read, has no gate at all.
 
 Clocks and resets
 =================
@@ -124,7 +123,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge, ns (views-2)
+.. list-table:: Clock insertion delay at the pins, rising edge, ns (signoff-6)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -133,13 +132,13 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.266 to 4.456
-     - 1.788 to 2.415
-     - 1.182 to 1.557
+     - 2.860 to 4.040
+     - 1.580 to 2.229
+     - 1.056 to 1.460
    * - ``fabric_clk``
-     - 1.052 to 1.085
-     - 0.593 to 0.613
-     - 0.402 to 0.415
+     - 1.400 to 1.448
+     - 0.778 to 0.802
+     - 0.521 to 0.534
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +236,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (views-2)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-6)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -248,61 +247,63 @@ budgets.
      - ff_n40C_1v95
    * - setup, worst
      - ``probe_*``, ``est_ready``
-     - 2.426
-     - 1.058
-     - 0.551
+     - 2.565
+     - 1.057
+     - 0.539
    * - hold, worst
      - ``probe_*``, ``est_ready``
-     - 2.506
-     - 1.382
-     - 0.927
+     - 2.291
+     - 1.349
+     - 0.913
    * - setup, worst
      - ``ahb_*``
-     - 4.202
-     - 2.036
-     - 1.160
+     - 5.015
+     - 2.215
+     - 1.305
    * - hold, worst
      - ``ahb_*``
-     - 0.419
-     - 0.289
-     - 0.225
+     - 0.873
+     - 0.522
+     - 0.368
    * - clock to output, latest
      - ``est_*``
-     - 5.213
-     - 2.809
-     - 1.839
+     - 5.671
+     - 3.061
+     - 1.996
    * - clock to output, latest
      - ``probe_ready``
-     - 8.117
-     - 4.264
-     - 2.733
+     - 7.656
+     - 4.044
+     - 2.562
    * - clock to output, earliest
      - ``probe_ready``
-     - 5.757
-     - 3.082
-     - 2.012
+     - 5.008
+     - 2.694
+     - 1.767
    * - clock to output, latest
      - ``ahb_*``
-     - 3.252
-     - 1.736
-     - 1.122
+     - 3.748
+     - 1.963
+     - 1.256
 
 The large hold figures on the core-clock inputs are the insertion delay of
-``core_clk``, which the chip's tree takes back as described above. In views-2
-the input pins load the spine with at most 80 fF (``ahb_haddr[3]``, ss) and
-must see a transition of at most 0.72 ns, the smallest pin limit of the
-views, and the outputs drive at least 81 fF at ss (``ahb_hreadyout``).
+``core_clk``, which the chip's tree takes back as described above. In
+signoff-6 ``scan_mode`` loads the spine with 203 fF and every other input
+with at most 86 fF (``scan_in[1]``), both at ss. The smallest transition
+limit of the views is 0.70 ns (``scan_mode`` at ss), and every input must be
+driven within it. The outputs drive at least 81 fF at ss (32 outputs, among
+them ``est_data[0]`` and ``ahb_hrdata[24]``).
 
 The views' clock-to-output arcs carry no derate, and the chip's timer applies
 its 5% early and late cell derates to them as to any cell. Their setup and
 hold arcs already contain the block's own 5% derates, so the chip must not
 derate check arcs again.
-With the 5% derate applied, the slow view's outputs lie within 0.17% of flat
-timing with the block's derates (views-2), against 4.8% to 5.3% without it.
+With the 5% derate applied, the slow view's outputs lie within 0.19% of flat
+timing with the block's derates (signoff-6), against 4.8% to 5.3% without it.
 
 The model leaves out the block's delay bounds on its two asynchronous
-inputs. The views therefore time ``core_rst_n`` (setup -0.886 ns at ss) and
-``fabric_rst_n`` into ``core_clk`` (setup -0.687 ns, hold 1.307 ns at ss) as
+inputs. The views therefore time ``core_rst_n`` (setup -2.218 ns at ss) and
+``fabric_rst_n`` into ``core_clk`` (setup 0.268 ns, hold 0.371 ns at ss) as
 one-cycle paths. The chip's constraints should bound them as the block does,
 ``core_rst_n`` to one core period and ``fabric_rst_n`` to 22.5 ns from the
 fabric edge, each without a hold check.
@@ -318,7 +319,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-5 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-6 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -333,14 +334,14 @@ block draws no supply from any other side.
      - value
      - run
    * - static IR drop of the block, worst rail, from its edge pins
-     - 0.43%
-     - signoff-5
+     - 0.44%
+     - signoff-6
    * - left for the chip's grid up to the block's edges, of 3%
-     - 2.57%
-     - signoff-5
+     - 2.56%
+     - signoff-6
    * - power, workload bench, typical corner
-     - 159.6 mW
-     - signoff-5
+     - 160.7 mW
+     - signoff-6
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -386,8 +387,8 @@ its wrapper, so no port arc of the views passes through a macro, and the port
 figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
-- the block's internal setup and hold slack (+0.682 ns and +0.093 ns in
-  signoff-5) and the ``minimum_period`` of each clock in the views,
+- the block's internal setup and hold slack (+0.481 ns and +0.090 ns in
+  signoff-6) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -437,9 +438,9 @@ line ``func slow clock NAME period P setup_wns S`` for each clock, and fails
 on any other line or a missing file.
 
 The RC table and the margins were correlated on this block's routing only.
-In signoff-5's RC check, 100% of the 1,000 worst setup endpoints of the
+In signoff-6's RC check, 100% of the 1,000 worst setup endpoints of the
 extracted design lay within 8% of the table's estimate on the global routes,
-with a mean error of +2.06%. A block that takes the pack must repeat that
+with a mean error of +2.02%. A block that takes the pack must repeat that
 correlation on its own routing (95% within 8% and a mean error within 3%)
 before trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
@@ -451,10 +452,27 @@ the kit alone.
 Open items
 ==========
 
-These items of signoff-5 are open and can change the views of the release
-run:
+Release 1.0 is not signed off. Its run, signoff-6, failed the placement
+check and left the clock, electrical and goal checks open on these items:
 
-- One ``u_mat2`` capture register is clocked 0.507 ns after the mean of the
-  port registers, against 0.5 ns. The timing views carry its real arcs.
-- 71 pins inside the block exceed the slew limit at ss and one SRAM read pin
-  its load limit. None of them is a port.
+- Five tie cells on unused port 1 pins of the noise memory and the ring
+  (``u_noise_ram/u_macro_57710``, ``u_noise_ram/u_macro_57711``,
+  ``u_noise_ram/u_macro_57719``, ``u_ring_ram/u_macro_88`` and
+  ``u_ring_ram/u_macro_96``) fail the region check of the sign-off's
+  placement legality, although they lie inside their fences and the flow's
+  own placement check passes. The cause has not been found.
+- Seven ``core_clk`` port registers below the engine clock gate are clocked
+  up to 0.693 ns after the mean of the 742 port registers at ss, against
+  0.5 ns. The timing views carry their real arcs.
+- 77 pins exceed the slew limit at ss, 13 at tt and none at ff, and no pin
+  exceeds its load limit. One of them is the ``scan_mode`` port, which
+  reaches 0.948 ns at ss against 0.75 ns with the spine's repeater driving
+  it. The others are inside the block, most of them on the scan enable tree
+  and on the input register enable net of ``u_noise_ram``.
+- The block covers 3,948,050 um2 against a goal of at most 3,610,000 um2.
+  Its height is set by three stacked macros with the channels that carry
+  their data nets (Tracker specification, section Outline).
+
+The block's own margin check also fails after global routing (-0.124 ns
+against 0.375 ns at ``core_clk``). That margin concerns the flow alone, and
+the sign-off timing of the routed block is met.
