@@ -77,6 +77,15 @@ check-place         pass    clean; 4 of 4 doctored inputs caught
 check-margins       fail    placement +1.453, tree +1.268, global route -0.124 ns
 check-rc            pass    100% within 8%, mean +2.02%; 5 of 5 doctored tables
                             caught
+check-scan          pass    8 chains shifted through on the placed netlist; 4 of
+                            4 doctored netlists caught
+check-xprop         pass    no unknown control output on the RTL and the placed
+                            netlist; 2 of 2 doctored netlists caught
+check-views         pass    21 of 21 comparisons (worst 0.187%); 9 of 9
+                            doctored views caught
 ==================  ======  ====================================================
+
+The views that check-views built and held to the layout are the release's
+hand-off views (``make views``), not committed.
 
 ``runs/signoff.csv`` holds the 17 figures that this run recorded.
