@@ -154,15 +154,8 @@ and each is covered by a testbench run or a flow run.
 State of the layout findings
 ============================
 
-No whole sign-off has been run since signoff-5. The states below come from
-runs that took the synthesized netlist of signoff-5 through later versions
-of the flow, judged on the finished layout with sign-off's electrical check
-(items-8) or its clocks and electrical checks (trees-12). These runs hold different parts of the present flow. items-8 holds
-the configuration registers' region and the locked capture registers.
-trees-12 holds the tree hook and the ECO's 0.64 ns aim on the placement of
-f79b012, which has neither. No run has taken all of them together to the
-finished layout, and none holds the flow constraints' exception for
-``scan_en`` or the ECO's move of diodes beside tie cells.
+The release run signoff-6 (commit d34f343) is the first whole sign-off of
+the present flow.
 
 .. list-table::
    :header-rows: 1
@@ -170,43 +163,43 @@ finished layout, and none holds the flow constraints' exception for
 
    * - id
      - signoff-5
-     - now
+     - signoff-6
    * - R6
      - ``u_noise_ram`` ``dout0[9]`` at 29.65 fF against 27.56 fF at ss, its
        capture register pushed 139 um along the strip
-     - no load miss before or after the ECO, worst read pin
-       16.2 fF at ss after the ECO, every read net under 100 um after global
-       routing (items-8), and no load miss at ss in trees-12
+     - no load miss at any corner, the capture registers locked next to
+       their read pins, every read net under 100 um (floorplan check)
    * - R7
      - every clock pin under 150 ps at tt (worst 137 ps), clocks check open
        on the port skew (0.507 ns against 0.5 ns)
-     - every clock pin under 150 ps at tt (worst 135 ps), port skew
-       0.096 ns, and the clocks check passes every item but the pending port
-       skew row, which it asks to remove (trees-12)
+     - every clock pin under 150 ps at tt (worst 139 ps), clocks check open
+       on the port skew (0.693 ns against 0.5 ns at seven registers below
+       the engine's clock gate)
    * - R10
      - address and mask pins held to 0.75 ns, none over it
-     - ``macro_input_buffers`` passes in items-8 after it failed at
-       13.18 um in items-7, and none of the 13 slew misses at ss after the
-       ECO of items-8 is on an address or mask pin
+     - address and mask pins held to 0.75 ns, none over it, and
+       ``macro_input_buffers`` passes in the floorplan check
 
-R6 and R7 are therefore met in those runs, but neither is closed until a
-whole sign-off of the present flow confirms it, and the pending list still
-carries the port skew and ``dout0[9]`` of signoff-5.
+R6 and R10 are closed by signoff-6. R7's clock pin slew is met, and its port
+skew is open in the pending list. The runs on the way (items-8, trees-12)
+had reached a port skew of 0.096 ns at 4 threads, so the figure depends on
+where the engine's clock gate lands (runs/integration.rst).
 
 The two further outline arrangements at 2686 um by 1343 um (outline-2 and
 outline-3) were not adopted, so no review of a new arrangement was made.
 R6, R7, R8 and R11 refer to the first arrangement, which remains the
 floorplan.
 
-Still open:
+Still open at signoff-6:
 
-- Slew at ss. items-8 leaves 13 misses after the ECO and trees-12 leaves
-  28, of which 13 are on the net of ``scan_en_mid_0`` (0.803 ns). The
-  others are data nets, among them the long nets into the ``u_mat2`` input
-  registers in the bank A channels, for which three means were tried and
-  none kept (items-4 to items-6).
-- The antenna diodes on the write data net of ``u_noise_ram/din0_q[7]``
-  (nine in signoff-5) stay with those long nets.
-- The stage margins after placement and after global route (+1.087 ns
-  against 1.25 ns and +0.045 ns against 0.375 ns, margins-11).
+- Slew at ss and tt: 77 and 13 pins, about 45 of them on the scan enable
+  tree (the net of ``scan_en_mid_0`` among them) and 16 on the enable net
+  of the noise memory's input registers. The long nets into the ``u_mat2``
+  input registers in the bank A channels, for which three means were tried
+  and none kept (items-4 to items-6), are among the rest.
+- Five tie cells in the top rows of the noise memory's and the ring's east
+  fence strips fail sign-off's region placement check, though they lie
+  inside their fence boxes (runs/signoff-6.rst).
+- The stage margin after global route (-0.124 ns against 0.375 ns); those
+  after placement and the tree are met (+1.453 and +1.268 ns).
 - The die area goal (Floorplan, section Die area goal).
