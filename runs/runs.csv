@@ -81,3 +81,4 @@ int4,47ee526,finish,0.726,0.000,,918,,,,integration at 4 threads; margins -0.688
 int5,e10ffce,route,,,,,,,,integration at 4 threads; the ECO stopped on a route-stage diode in a tie cell gap (DPL-0011) and then on a resized inverter over a locked capture register (DPL-0005); fixed in c62dc12 and 4c85cd4
 int6,c62dc12,finish,0.481,0.000,0.090,1271,,,,integration at 8 threads with the ECO of 4c85cd4; sign-off timing pass; margins +1.453 +1.268 -0.124 ns; 77 slew misses at ss 13 at tt none at ff; no load miss; port skew 0.693 ns below the engine clock gate
 signoff-6,d34f343,signoff,0.481,0.000,0.090,1271,0,676345,,"release run of 1.0: make signoff in one call from a clean clone of d34f343 (same layout as int6); SIGNOFF FAIL: 25 passed; failed placement (5 tie cells in the region placement check); open clocks (port skew 0.693 ns), electrical (77 slew misses at ss, 13 at tt, no load miss), goals (die area); DRC, LVS, antenna pass; IR 0.44% and power 160.7 mW (estimates); own checks: margins place +1.453 tree +1.268 grt -0.124 ns (grt fails); RC 100% within 8% mean +2.02%; floorplan 20 of 20"
+signoff-6-release,d34f343,signoff,0.481,0.000,0.090,,0,676345,,release bars (signoff run --release) on the layout of signoff-6; SIGNOFF FAIL: 26 passed; failed placement clocks electrical goals

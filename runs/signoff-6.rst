@@ -89,3 +89,11 @@ The views that check-views built and held to the layout are the release's
 hand-off views (``make views``), not committed.
 
 ``runs/signoff.csv`` holds the 17 figures that this run recorded.
+
+The release bars were run on the same layout after the sign-off, with
+``signoff run signoff/ekf_tracker.toml --release -j 8`` in the same clone,
+in which no item may be open::
+
+    SIGNOFF FAIL ekf_tracker (not signed off): 26 passed; failed: placement, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 is therefore not signed off.
