@@ -41,19 +41,19 @@ ring's::
 All five lie in the top two rows of their strip, inside their fence's box in
 the database that the check reads, and the flow's own placement check passes
 on the same layout. Two tie cells of the noise memory stood at the same
-places in signoff-5 and passed there. One change between the two runs is
-that the rows under the hard blockages are now cut out, which leaves these
-strips as stacks of 11-site row pieces, but it was not shown to be the
-cause. In a probe on the sign-off's own database, one of the cells moved
-three rows down in the same strip passed the check. After the run, a probe found the likely cause: cutting the rows under the
-hard blockages removed eight whole row levels (four at y 976.48 to
-984.64 um and four at 1379.04 to 1387.20 um, above the top macros), so the
-database holds 500 row levels for 508 row pitches, and the placer's own
-filler names index the row at 1376.32 um as 499 rather than 502. All five
-cells sit in the two rows directly below the upper gap. Keeping at least one
-row on every level should remove the fault. It was not tried, because a
-change to the rows moves the whole placement and needs a new whole run. The item is listed
-in ``signoff/pending``.
+places in signoff-5 and passed there. In a probe on the sign-off's own
+database, one of the cells moved three rows down in the same strip passed
+the check. A later probe found the cause: cutting the rows under the hard
+blockages removed eight whole row levels (four at y 976.48 to 984.64 um and
+four at 1379.04 to 1387.20 um, above the top macros), so the database holds
+500 row levels for 508 row pitches, and the placer's own filler names index
+the row at 1376.32 um as 499 rather than 502. All five cells sit in the two
+rows directly below the upper gap. With a one-site row added on each of the
+eight missing levels in the sign-off's database, check_placement passed with
+no fault. The fix for the flow is to keep a row on every level when the rows
+are cut. It was not made after this run, because a change to the rows moves
+the whole placement and needs a new whole run. The item is listed in
+``signoff/pending``.
 
 The two open checks are those of int6. The port skew of 0.693 ns is on seven
 port registers below the engine's clock gate, whose output net runs 440 um

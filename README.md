@@ -99,9 +99,10 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - Placement legality: five tie cells in the top rows of the noise memory's
   and the ring's east fence strips fail sign-off's region placement check,
-  though they lie inside their fence boxes; the likely cause, eight whole
-  row levels that the cut of the rows under hard blockages removed, is in
-  runs/signoff-6.rst and was not yet tried.
+  though they lie inside their fence boxes. The cause is eight whole row
+  levels that the cut of the rows under hard blockages removed; a row kept
+  on every level is the fix, shown on the sign-off's database but not yet
+  made in the flow (runs/signoff-6.rst).
 - Clock skew at the ports: 0.693 ns at seven registers below the engine's
   clock gate, whose output net reaches its root buffers at 0.99 ns of slew.
 - Slew limits at ss and tt: 77 and 13 pins, about 45 of them on the scan
