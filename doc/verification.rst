@@ -528,7 +528,8 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
    * - ``check-place``
      - the placed design in func: constraint gaps, placement legality and
        supply connection
-     - none
+     - 4 doctored copies (an unmatched constraint object, an unconstrained
+       output, a cell off its site, an unplaced cell)
      - yes
    * - ``check-xprop``
      - no control output unknown after reset, on the RTL and the placed
@@ -550,7 +551,7 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
    * - ``check-rc``
      - the layer RC table against extraction of the finished design
        (Technology and flow, section Layer RC)
-     - none
+     - 5 doctored tables (late, scattered, missing, unparsed, too few)
      - no
    * - ``check-views``
      - the hand-off views against the layout they came from: the abstract
@@ -559,13 +560,14 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
      - 9 doctored copies of the views
      - no
 
-The three checks without doctored inputs were seen to fail only as
-follows. ``check-margins`` failed on the timing of signoff-4 and signoff-5
-(placement -0.068 ns against 1.25 ns), and the pack's script gives the same
-verdict on the signoff-5 timing. No record shows
-``check-place`` or ``check-rc`` failing on a bad input. ``check-views``
-caught all nine doctored copies on the signoff-5 layout (views-2) and fails
-when the layout tool cannot run (views-3).
+``check-margins`` has no doctored input. It was seen to fail on the timing
+of signoff-4 and signoff-5 (placement -0.068 ns against 1.25 ns) and of
+signoff-6 (global route -0.124 ns against 0.375 ns), and the pack's script
+gives the same verdict on the signoff-5 timing. In signoff-6 every doctored
+input of the other checks was caught: 9 of 9 for the floorplan, 4 of 4 for
+placement, 5 of 5 for the RC table, 4 of 4 for scan, 2 of 2 for unknown
+outputs and 9 of 9 for the views. ``check-views`` also fails when the layout
+tool cannot run (views-3).
 
 Scan shift and unknown-output checks
 ====================================
