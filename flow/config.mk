@@ -55,7 +55,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF) -max_skew 0.25
-export PRE_CTS_TCL = $(FLOW_DIR)/place_setup.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
