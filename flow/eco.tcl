@@ -123,7 +123,7 @@ proc eco_scan_leaves {limit} {
     set block [ord::get_db_block]
     set moved {}
     foreach inst [$block getInsts] {
-        if {![regexp {^scan_en_leaf_[0-9]+(_split_[0-9]+)*$} [$inst getName]]} {
+        if {![regexp {^scan_en_leaf_[0-9]+(_split_[0-9]+)*$} [$inst getName]] || [$inst getGroup] ne "NULL"} {
             continue
         }
         set sinks {}
@@ -166,6 +166,7 @@ proc eco_scan_leaves {limit} {
     return $moved
 }
 
+source [file join [file dirname [info script]] eco_trees.tcl]
 set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
@@ -176,7 +177,9 @@ if {$::env(ECO_PASS) eq "clock"} {
     # free.
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
-    set clock_moved [concat $clock_moved [eco_scan_leaves 0.6]]
+    set scan_slews [eco_scan_buffer_slews]
+    set leaf_moves [eco_scan_leaves 0.6]
+    set clock_moved [concat $clock_moved $leaf_moves [eco_fence_leaves] [eco_split_scan_buffers $scan_slews 0.6 0.45]]
     read_sdc $::env(ECO_FUNC_SDC)
     set_propagated_clock [all_clocks]
     if {[llength $clock_moved] == 0} {
@@ -227,6 +230,14 @@ proc eco_resize_drivers {round} {
         # noise and state memories' registers at up to 0.93 ns at ss.
         set scan_tree [regexp {^scan_en_(root|(top|mid|trunk|leaf)_[0-9]+)(_split_[0-9]+)*$} $name]
         if {$inst eq "NULL" || ([$inst isDoNotTouch] && !$scan_tree)} {
+            lappend stuck $name
+            continue
+        }
+        # A register that a fence locked next to its macro pin keeps its
+        # size: resized, it had no room there, and legalization moved a
+        # noise memory capture register 280 um from its read pin (66 fF on
+        # the pin against 27.56, trial closure-2).
+        if {[$inst getPlacementStatus] eq "LOCKED" && [$inst getGroup] ne "NULL"} {
             lappend stuck $name
             continue
         }
@@ -282,9 +293,12 @@ if {$::env(ECO_PASS) eq "repair"} {
             break
         }
     }
+    set file [file join $::env(REPORTS_DIR) eco_limits_far.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set clock_moved [concat $clock_moved [eco_buffer_far_loads $file 150.0 450.0 0.5]]
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
-    eco_summary "after resizing, flow constraints"
+    eco_summary "after resizing and buffering, flow constraints"
 
     # A miss driven by a delay cell, which has no larger size, gets a buf_16
     # next to it that drives all of the net's loads, so that the buffer drives

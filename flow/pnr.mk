@@ -28,7 +28,7 @@ CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
-ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_extract.tcl place_setup.tcl macro_fences.tcl)
+ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_trees.tcl eco_extract.tcl place_setup.tcl macro_fences.tcl)
 FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp. The

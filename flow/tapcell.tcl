@@ -24,7 +24,6 @@ proc cut_blocked_rows {block} {
 
     set removed 0
     set added 0
-    set removed_levels {}
     foreach row $rows {
         set box [$row getBBox]
         set cuts {}
@@ -82,7 +81,6 @@ proc cut_blocked_rows {block} {
             continue
         }
 
-        lappend removed_levels [list $y $name $site $orient $origin $spacing]
         odb::dbRow_destroy $row
         incr removed
         set part 0
@@ -98,27 +96,6 @@ proc cut_blocked_rows {block} {
         }
     }
     utl::info FLW 919 "$removed rows cut at hard blockages into $added rows; kept whole for the core edges: [dict values $kept]"
-
-    # A row level that the cut empties breaks the detailed placer's row
-    # index: with eight levels gone, five tie cells two rows below one such
-    # gap failed the region placement check of sign-off although they lay in
-    # their fences (signoff-6). Each emptied level keeps a row of one site
-    # under its blockage, which no cell can use.
-    set levels [dict create]
-    foreach row [$block getRows] {
-        dict set levels [lindex [$row getOrigin] 1] 1
-    }
-    set stubs 0
-    foreach level $removed_levels {
-        lassign $level y name site orient origin spacing
-        if {[dict exists $levels $y]} {
-            continue
-        }
-        odb::dbRow_create $block "${name}_level" $site $origin $y $orient HORIZONTAL 1 $spacing
-        dict set levels $y 1
-        incr stubs
-    }
-    utl::info FLW 948 "$stubs emptied row levels kept by a row of one site"
 }
 
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 5 -halo_width_y 5

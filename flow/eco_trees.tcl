@@ -1,0 +1,331 @@
+# ECO procedures for the scan enable tree and for long nets, sourced by
+# flow/eco.tcl. Each returns the names of the cells that it added or moved,
+# for legalization and routing in the ECO's common tail.
+
+source [file join [file dirname [info script]] macro_fences.tcl]
+
+set ::eco_copies 0
+
+# input pins on a net, and the centre of their cells in database units
+proc eco_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc eco_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc eco_worst_slew {iterms} {
+    set worst 0.0
+    foreach iterm $iterms {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+proc eco_place_at_centre {inst iterms} {
+    lassign [eco_centre $iterms] x y
+    set master [$inst getMaster]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+}
+
+# the group that holds every cell of these pins, or NULL
+proc eco_common_group {iterms} {
+    set group ""
+    foreach iterm $iterms {
+        set other [[$iterm getInst] getGroup]
+        if {$group eq ""} {
+            set group $other
+        } elseif {$other ne $group} {
+            return "NULL"
+        }
+    }
+    return [expr {$group eq "" ? "NULL" : $group}]
+}
+
+# A copy of a one-input buffer of the scan enable tree on the same input
+# net, driving the given pins from the middle of them. The copy and its net
+# are kept from repair like the rest of the tree.
+proc eco_copy_buffer {driver iterms} {
+    set block [ord::get_db_block]
+    set input [$driver findITerm A]
+    set output [$driver findITerm X]
+    set old_net [$output getNet]
+    set input_net [$input getNet]
+    set name "[$driver getName]_split_[incr ::eco_copies]"
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType [$old_net getSigType]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set kept [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$copy findITerm A] connect $input_net
+    $input_net setDoNotTouch $kept
+    [$copy findITerm X] connect $net
+    $old_net setDoNotTouch 0
+    foreach iterm $iterms {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch $held
+    }
+    eco_place_at_centre $copy $iterms
+    set group [eco_common_group $iterms]
+    if {$group ne "NULL"} {
+        $group addInst $copy
+    }
+    lappend ::eco_untouched $copy $net $old_net
+    return $copy
+}
+
+# Scan enable leaves whose registers lie in macro fences. The stitching puts
+# a leaf at the middle of a cluster of registers, and a cluster in the strip
+# between the noise and state memories took registers of both fences; the
+# leaf, a member of neither, was legalized up to 500 um away, outside them
+# (scan_en_leaf_262 at 500 um from the u_mat2 registers, 0.79 ns at ss in
+# signoff-6, and scan_en_leaf_250 at 350 um, 1.02 ns at its input). Each
+# fence's share of a leaf's registers gets a leaf of its own in that fence,
+# at their middle; the registers outside fences stay with the leaf.
+proc eco_fence_leaves {} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_en_leaf_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set parts [dict create]
+        foreach iterm [eco_sinks $net] {
+            set group [[$iterm getInst] getGroup]
+            dict lappend parts [expr {$group eq "NULL" ? "" : [$group getName]}] $iterm
+        }
+        set fences [lsort [lsearch -all -inline -not -exact [dict keys $parts] ""]]
+        if {[llength $fences] == 0} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        lappend ::eco_untouched $inst
+        # the leaf keeps the registers outside fences, or else the first fence's
+        set keep ""
+        if {![dict exists $parts ""]} {
+            set keep [lindex $fences 0]
+            set fences [lrange $fences 1 end]
+        }
+        foreach fence $fences {
+            set copy [eco_copy_buffer $inst [dict get $parts $fence]]
+            lappend moved [$copy getName]
+            utl::info FLW 951 [format "scan enable leaf %s: %d registers of %s get their own leaf %s" \
+                [$inst getName] [llength [dict get $parts $fence]] $fence [$copy getName]]
+        }
+        set sinks [eco_sinks $net]
+        if {$keep ne ""} {
+            set group [$block findGroup $keep]
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+            }
+            utl::info FLW 951 [format "scan enable leaf %s joins %s with its %d registers" [$inst getName] $keep [llength $sinks]]
+        }
+        eco_place_at_centre $inst $sinks
+        lappend moved [$inst getName]
+    }
+    return $moved
+}
+
+# Scan enable buffers above the leaves whose worst load slew at ss is over
+# the limit: the loads are cut at the widest gaps along the longer side of
+# their box into as many parts as the slew is over the aim, and each part
+# beyond the first gets a copy of the buffer on the same input net. The mid
+# buffer scan_en_mid_0 drove 12 trunks over 745 by 645 um, and they saw
+# 0.84 to 0.90 ns at ss (signoff-6).
+# The slews are read before any edit of the tree: a net whose pins change
+# loses its extracted parasitics, and slews read after were several times
+# too high. The root is left whole: its input is the scan enable port, and a
+# copy of it doubled the port's load (1.67 ns at the root's input, trial closure-2).
+proc eco_scan_buffer_slews {} {
+    set slews [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_en_(top|mid|trunk)_[0-9]+$} [$inst getName]]} {
+            set sinks [eco_sinks [[$inst findITerm X] getNet]]
+            if {[llength $sinks] > 0} {
+                dict set slews [$inst getName] [eco_worst_slew $sinks]
+            }
+        }
+    }
+    return $slews
+}
+
+proc eco_split_scan_buffers {slews limit aim} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach name [lsort [dict keys $slews]] {
+        set inst [$block findInst $name]
+        set worst [dict get $slews $name]
+        set sinks [eco_sinks [[$inst findITerm X] getNet]]
+        if {[llength $sinks] < 2 || $worst <= $limit} {
+            continue
+        }
+        set parts [expr {min([llength $sinks], int(ceil($worst / $aim)))}]
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend loads [list $x $y $iterm]
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set gaps {}
+        for {set index 1} {$index < [llength $loads]} {incr index} {
+            lappend gaps [list [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}] $index]
+        }
+        set cuts [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 [expr {$parts - 2}]] {lindex $gap 1}]]
+        set groups {}
+        set first 0
+        foreach cut [concat $cuts [llength $loads]] {
+            lappend groups [lmap load [lrange $loads $first [expr {$cut - 1}]] {lindex $load 2}]
+            set first $cut
+        }
+        $inst setDoNotTouch 0
+        lappend ::eco_untouched $inst
+        # the buffer stays where it stands, which is legal: moved to the
+        # middle of its part, scan_en_mid_2 was legalized 992 um away
+        # (trial closure-2)
+        foreach group [lrange $groups 1 end] {
+            lappend moved [[eco_copy_buffer $inst $group] getName]
+        }
+        utl::info FLW 952 [format "scan enable buffer %s split into %d parts (worst load slew %.0f ps at the slow corner)" \
+            [$inst getName] [llength $groups] [expr {$worst * 1e3}]]
+    }
+    return $moved
+}
+
+# Long nets with a slew miss that resizing could not mend, whose loads lie
+# far from their driver: a buffer near the loads takes them all, so that the
+# long wire drives one input. Placement put the drivers of the noise memory's
+# input register enables 480 um from the registers, across the state
+# memory, where no buffer can stand (1.05 to 1.09 ns at ss in signoff-6).
+# An input port's long net gets its buffer at the port instead: the scan
+# mode input, under case analysis, is left unbuffered by the flow's port
+# buffering and reached 0.95 ns at the port. Only nets whose loads keep a
+# setup slack of at least min_slack are taken, since the buffer adds its
+# delay to every path through the net.
+proc eco_buffer_far_loads {report reach step min_slack} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $report]
+    set nets [dict create]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 0} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            set port [get_ports -quiet $name]
+            if {[llength $port] == 0} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $port]
+        }
+        if {[llength $net] != 0} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    close $channel
+    set added {}
+    foreach name [dict keys $nets] {
+        set db_net [sta::sta_to_db_net [dict get $nets $name]]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+            continue
+        }
+        set sinks [eco_sinks $db_net]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set driver [net_driver $db_net]
+        set port 0
+        if {$driver ne "NULL"} {
+            if {[[$driver getMaster] isBlock] || [regexp {__(dlygate|dlymetal|clkdlybuf)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set box [$driver getBBox]
+        } elseif {[llength [$db_net getBTerms]] == 1} {
+            set box [[lindex [$db_net getBTerms] 0] getBBox]
+            set port 1
+        } else {
+            continue
+        }
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        lassign [eco_centre $sinks] cx cy
+        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+        if {$distance < $reach} {
+            continue
+        }
+        set slack 1e9
+        foreach iterm $sinks {
+            set value [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {$value ne "" && $value ne "INF"} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+        if {$slack < $min_slack} {
+            utl::info FLW 954 [format "net %s left: its loads keep %.3f ns of setup slack" $name $slack]
+            continue
+        }
+        # a chain from the loads back to the driver, one buffer every
+        # step of the way, the last next to the loads; a port or a
+        # register drives only a short wire to the first
+        set count [expr {max(1, int(ceil($distance / $step)))}]
+        set shares {}
+        for {set index $count} {$index >= 1} {incr index -1} {
+            lappend shares [expr {0.95 * $index / $count}]
+        }
+        if {$port || [regexp {__s?e?df} [[$driver getMaster] getName]]} {
+            lappend shares 0.05
+        }
+        set group [eco_common_group $sinks]
+        set loads [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]
+        set chain {}
+        foreach share $shares {
+            set x [expr {($dx + $share * ($cx - $dx)) / $dbu}]
+            set y [expr {($dy + $share * ($cy - $dy)) / $dbu}]
+            insert_buffer -buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_8] -load_pins $loads \
+                -location [list $x $y] -buffer_name eco_far -net_name eco_far
+            set buffer [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+            if {$group ne "NULL" && [llength $chain] == 0} {
+                $group addInst $buffer
+            }
+            lappend chain [$buffer getName]
+            lappend added [$buffer getName]
+            set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+        }
+        utl::info FLW 953 [format "net %s: %d loads %.0f um from its %s get the buffers %s" \
+            $name [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
+    }
+    return $added
+}
