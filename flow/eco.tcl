@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
 
+source [file join [file dirname [info script]] eco_trees.tcl]
+eco_collect_free
 remove_fillers
 global_route -start_incremental
 
@@ -104,9 +106,7 @@ proc eco_clock_leaves {limit} {
             continue
         }
         set count [llength $sinks]
-        set master [$driver getMaster]
-        $driver setPlacementStatus PLACED
-        $driver setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+        eco_take_spot $driver [expr {$x / $count}] [expr {$y / $count}]
         lappend moved [$driver getName]
         utl::info FLW 932 [format "clock driver %s moved to its %d sinks (worst sink slew %.0f ps at the slow corner)" \
             [$driver getName] $count [expr {$worst * 1e3}]]
@@ -157,8 +157,7 @@ proc eco_scan_leaves {limit} {
         $inst setDoNotTouch 0
         [[lindex $sinks 0] getNet] setDoNotTouch 0
         lappend ::eco_untouched $inst [[lindex $sinks 0] getNet]
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+        eco_take_spot $inst [expr {$x / $count}] [expr {$y / $count}]
         lappend moved [$inst getName]
         utl::info FLW 935 [format "scan enable leaf %s moved to its %d sinks (worst sink slew %.0f ps at the slow corner)" \
             [$inst getName] $count [expr {$worst * 1e3}]]
@@ -166,11 +165,11 @@ proc eco_scan_leaves {limit} {
     return $moved
 }
 
-source [file join [file dirname [info script]] eco_trees.tcl]
 set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
     set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
+    set clock_moved [concat $clock_moved [eco_port_skew 0.4 80.0]]
     # The scan enable is held at 0 in the functional constraints, which
     # leaves its slews unpropagated here while sign-off still holds them to
     # the limit; they are read with the flow's constraints, in which it is
@@ -369,9 +368,20 @@ if {$::env(ECO_PASS) eq "repair"} {
             set box [$driver getBBox]
             set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            insert_buffer -buffer_cell $cell -load_pins $loads \
-                -location [list [expr {$dx + $share * ($cx - $dx)}] [expr {$dy + $share * ($cy - $dy)}]] \
+            set x [expr {$dx + $share * ($cx - $dx)}]
+            set y [expr {$dy + $share * ($cy - $dy)}]
+            set sinks [lmap load $loads {sta::sta_to_db_pin $load}]
+            set group [eco_common_group $sinks]
+            insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
                 -buffer_name eco_split -net_name eco_split
+            # on a free stretch, in the loads' fence if they share one: left
+            # to legalization, a buffer at a noise memory read pin went
+            # 145 um away (36 fF on the pin, trial closure-3)
+            set buffer [net_driver [[lindex $sinks 0] getNet]]
+            if {$group ne "NULL"} {
+                $group addInst $buffer
+            }
+            eco_take_spot $buffer [expr {$x * $dbu}] [expr {$y * $dbu}]
             incr split
         }
         utl::info FLW 934 "$split nets of delay cells or SRAM outputs with a slew or load miss split by a buffer"
@@ -454,9 +464,35 @@ foreach name [dict keys $changed] {
         $inst setPlacementStatus PLACED
     }
 }
+set aims [dict create]
+foreach name [dict keys $changed] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        dict set aims $name [$inst getLocation]
+    }
+}
+# Cells on free stretches are held while the rest is legalized, and then
+# checked: left movable, chain repeaters on free stretches were taken back
+# next to their loads, up to 1,254 um (trial closure-4).
+foreach inst $::eco_spotted {
+    $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $::eco_spotted {
+    $inst setPlacementStatus PLACED
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+# what legalization moved far from where the ECO put it
+set dbu [$block getDbUnitsPerMicron]
+dict for {name aim} $aims {
+    lassign $aim x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    if {$distance > 20.0} {
+        utl::warn FLW 958 [format "%s moved %.1f um by legalization" $name $distance]
+    }
 }
 check_placement -verbose
 

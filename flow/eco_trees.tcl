@@ -39,9 +39,7 @@ proc eco_worst_slew {iterms} {
 
 proc eco_place_at_centre {inst iterms} {
     lassign [eco_centre $iterms] x y
-    set master [$inst getMaster]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    eco_take_spot $inst $x $y
 }
 
 # the group that holds every cell of these pins, or NULL
@@ -85,11 +83,11 @@ proc eco_copy_buffer {driver iterms} {
         $iterm connect $net
         $load setDoNotTouch $held
     }
-    eco_place_at_centre $copy $iterms
     set group [eco_common_group $iterms]
     if {$group ne "NULL"} {
         $group addInst $copy
     }
+    eco_place_at_centre $copy $iterms
     lappend ::eco_untouched $copy $net $old_net
     return $copy
 }
@@ -320,6 +318,7 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             if {$group ne "NULL" && [llength $chain] == 0} {
                 $group addInst $buffer
             }
+            eco_take_spot $buffer [expr {$x * $dbu}] [expr {$y * $dbu}]
             lappend chain [$buffer getName]
             lappend added [$buffer getName]
             set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
@@ -328,4 +327,263 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             $name [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
     }
     return $added
+}
+
+# Free sites of the routed layout, read from the filler cells before they
+# are removed. New and moved cells of the ECO take the free stretch nearest
+# to where they are wanted, inside their fence or outside every fence, so
+# that legalization, with every other cell held, leaves them there: placed
+# at the middle of their loads instead, copies of scan enable buffers and
+# repeaters were legalized up to 1,258 um away, where a macro or a full
+# stretch of rows lay under the point (trials closure-2 and closure-3).
+proc eco_collect_free {} {
+    set ::eco_spotted {}
+    set block [ord::get_db_block]
+    set fill [dict create]
+    foreach name $::env(FILL_CELLS) {
+        dict set fill $name 1
+    }
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $fill [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set ::eco_free [dict create]
+    set stretches 0
+    dict for {y spans} $rows {
+        set merged {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {[llength $merged] > 0 && [lindex $merged end 1] == $low} {
+                lset merged end 1 $high
+            } else {
+                lappend merged [list $low $high]
+            }
+        }
+        dict set ::eco_free $y $merged
+        incr stretches [llength $merged]
+    }
+    set ::eco_orient [dict create]
+    foreach row [$block getRows] {
+        dict set ::eco_orient [[$row getBBox] yMin] [$row getOrient]
+    }
+    set ::eco_site [[[lindex [$block getRows] 0] getSite] getWidth]
+    # hard placement blockages and macros with their halos hold no cell,
+    # though the filler cells may stand there
+    set ::eco_blocked {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend ::eco_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+            lappend ::eco_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set ::eco_regions {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend ::eco_regions [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    utl::info FLW 955 "[dict size $::eco_free] rows hold $stretches free stretches"
+}
+
+proc eco_blocked {lx ly ux uy} {
+    foreach box $::eco_blocked {
+        lassign $box bx1 by1 bx2 by2
+        if {$lx < $bx2 && $bx1 < $ux && $ly < $by2 && $by1 < $uy} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_group_at {x y} {
+    foreach region $::eco_regions {
+        lassign $region name lx ly ux uy
+        if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# puts inst on the free stretch nearest to (x, y), database units
+proc eco_take_spot {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set group [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+    set best ""
+    set best_distance 1e18
+    set ys [lsort -integer [dict keys $::eco_free]]
+    set ys [lsort -real -index 1 [lmap row $ys {list $row [expr {abs($row + $height / 2.0 - $y)}]}]]
+    foreach entry $ys {
+        lassign $entry row dy
+        if {$dy >= $best_distance} {
+            break
+        }
+        set index 0
+        foreach span [dict get $::eco_free $row] {
+            lassign $span low high
+            if {$high - $low >= $width} {
+                set left [expr {min(max(round($x - $width / 2.0), $low), $high - $width)}]
+                set left [expr {$low + (($left - $low) / $::eco_site) * $::eco_site}]
+                set distance [expr {abs($left + $width / 2.0 - $x) + $dy}]
+                if {$distance < $best_distance &&
+                    [eco_group_at [expr {$left + 1}] [expr {$row + 1}]] eq $group &&
+                    [eco_group_at [expr {$left + $width - 1}] [expr {$row + 1}]] eq $group &&
+                    ![eco_blocked $left $row [expr {$left + $width}] [expr {$row + $height}]]} {
+                    set best [list $row $index $left]
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 956 "no free stretch for [$inst getName]; left to legalization"
+        $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+        $inst setPlacementStatus PLACED
+        return
+    }
+    lassign $best row index left
+    set spans [dict get $::eco_free $row]
+    lassign [lindex $spans $index] low high
+    set parts {}
+    if {$left > $low} {
+        lappend parts [list $low $left]
+    }
+    if {$left + $width < $high} {
+        lappend parts [list [expr {$left + $width}] $high]
+    }
+    dict set ::eco_free $row [lreplace $spans $index $index {*}$parts]
+    $inst setOrient [dict get $::eco_orient $row]
+    $inst setLocation $left $row
+    $inst setPlacementStatus PLACED
+    lappend ::eco_spotted $inst
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::info FLW 957 [format "%s on a free stretch at (%.1f, %.1f) um, %.1f um from its aim" \
+        [$inst getName] [expr {$left / double($dbu)}] [expr {$row / double($dbu)}] [expr {$best_distance / $dbu}]]
+}
+
+# Port registers clocked far later than the mean of all port registers are
+# hung on a nearby leaf of the same clock that reaches them earlier. The
+# tree is balanced on estimated wires, and the routed tree clocked seven
+# port registers of u_est_out 0.6 ns after the mean (0.625 ns against 0.5,
+# trial closure-3). A register moves only if its own setup slack can pay
+# for the earlier clock, and hold is repaired afterwards in the repair pass.
+proc eco_port_skew {limit reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    set registers [dict create]
+    # registers at ports: those that a data input reaches or that reach an
+    # output; resets and scan controls, which reach nearly every register,
+    # are left out by their fanout
+    set cells [all_fanin -to [all_outputs] -startpoints_only -only_cells]
+    foreach port [all_inputs -no_clocks] {
+        set reached [all_fanout -from $port -endpoints_only -only_cells]
+        if {[llength $reached] <= 200} {
+            set cells [concat $cells $reached]
+        }
+    }
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        dict set registers [$inst getName] $inst
+    }
+    if {[dict size $registers] == 0} {
+        return $moved
+    }
+    # arrivals by clock net, so that each clock has its own mean
+    set arrivals [dict create]
+    dict for {name inst} $registers {
+        set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set root [get_name [lindex [get_property $pin clocks] 0]]
+        dict lappend arrivals $root [list $name $arrival]
+    }
+    # leaf nets: clock nets whose loads include registers, by their driver's arrival
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set output [sta::db_to_sta_pin [lindex [signal_iterms $driver output] 0]]
+        set arrival [get_property $output arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set box [$driver getBBox]
+        lappend leaves [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [get_name [lindex [get_property $output clocks] 0]]]
+    }
+    dict for {clock entries} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+        foreach entry $entries {
+            lassign $entry name arrival
+            if {$arrival - $mean <= $limit} {
+                continue
+            }
+            set inst [dict get $registers $name]
+            set clock_pin [$inst findITerm CLK]
+            set slack [get_property [sta::db_to_sta_pin [$inst findITerm D]] slack_max]
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            set best_distance [expr {$reach * $dbu}]
+            foreach leaf $leaves {
+                lassign $leaf net leaf_arrival leaf_x leaf_y leaf_clock
+                if {$leaf_clock ne $clock || $net eq [$clock_pin getNet]} {
+                    continue
+                }
+                # about 0.1 ns of wire and load beyond the leaf's output
+                set shift [expr {$arrival - ($leaf_arrival + 0.1)}]
+                if {$arrival - $shift - $mean > $limit - 0.15 || $shift > $slack - 0.3 || $shift <= 0.1} {
+                    continue
+                }
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                utl::info FLW 959 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um" \
+                    $name $arrival $mean $reach]
+                continue
+            }
+            set old [$clock_pin getNet]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $clock_pin disconnect
+            $clock_pin connect $best
+            $inst setDoNotTouch $held
+            lappend moved [$inst getName] [[net_driver $best] getName] [[net_driver $old] getName]
+            utl::info FLW 959 [format "port register %s at %.3f ns against a mean of %.3f: hung on %s, %.0f um away" \
+                $name $arrival $mean [$best getName] [expr {$best_distance / double($dbu)}]]
+        }
+    }
+    return $moved
 }
