@@ -52,6 +52,6 @@ proc centre_clock_gates {reach} {
         utl::info FLW 949 [format "clock gate %s moved %.0f um to the middle of its %d registers" \
             [$inst getName] $distance $count]
     }
-    utl::info FLW 950 "$moved clock gates moved to their registers"
+    utl::info FLW 963 "$moved clock gates moved to their registers"
 }
 centre_clock_gates 50.0

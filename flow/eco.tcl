@@ -169,7 +169,7 @@ set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
     set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
-    set clock_moved [concat $clock_moved [eco_port_skew 0.4 80.0]]
+    set clock_moved [concat $clock_moved [eco_port_skew 0.25 0.2 150.0]]
     # The scan enable is held at 0 in the functional constraints, which
     # leaves its slews unpropagated here while sign-off still holds them to
     # the limit; they are read with the flow's constraints, in which it is
@@ -406,6 +406,23 @@ write_sdc $::env(ECO_SDC_OUT)
 source [file join [file dirname [info script]] macro_fences.tcl]
 update_fences
 
+# A cell put on a free stretch keeps the fence it was put in, or none: the
+# fence rule takes in every repeater ahead of a macro input, and took the
+# repeaters of a long scan mode net into the fence of u_mat0 up to 1,200 um
+# from it (trial closure-5).
+set spotted [dict create]
+foreach entry $::eco_spotted {
+    lassign $entry inst group
+    dict set spotted $inst $group
+}
+dict for {inst group} $spotted {
+    set now [$inst getGroup]
+    if {$now ne "NULL" && [$now getName] ne $group} {
+        $now removeInst $inst
+        utl::info FLW 973 "[$inst getName] kept out of [$now getName]"
+    }
+}
+
 # new, resized and moved cells move; every other placed cell is held
 set changed [dict create]
 foreach name $clock_moved {
@@ -474,12 +491,12 @@ foreach name [dict keys $changed] {
 # Cells on free stretches are held while the rest is legalized, and then
 # checked: left movable, chain repeaters on free stretches were taken back
 # next to their loads, up to 1,254 um (trial closure-4).
-foreach inst $::eco_spotted {
-    $inst setPlacementStatus LOCKED
+foreach entry $::eco_spotted {
+    [lindex $entry 0] setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $::eco_spotted {
-    $inst setPlacementStatus PLACED
+foreach entry $::eco_spotted {
+    [lindex $entry 0] setPlacementStatus PLACED
 }
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -491,7 +508,7 @@ dict for {name aim} $aims {
     lassign [[$block findInst $name] getLocation] new_x new_y
     set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
     if {$distance > 20.0} {
-        utl::warn FLW 958 [format "%s moved %.1f um by legalization" $name $distance]
+        utl::warn FLW 971 [format "%s moved %.1f um by legalization" $name $distance]
     }
 }
 check_placement -verbose

@@ -128,7 +128,7 @@ proc eco_fence_leaves {} {
         foreach fence $fences {
             set copy [eco_copy_buffer $inst [dict get $parts $fence]]
             lappend moved [$copy getName]
-            utl::info FLW 951 [format "scan enable leaf %s: %d registers of %s get their own leaf %s" \
+            utl::info FLW 964 [format "scan enable leaf %s: %d registers of %s get their own leaf %s" \
                 [$inst getName] [llength [dict get $parts $fence]] $fence [$copy getName]]
         }
         set sinks [eco_sinks $net]
@@ -137,7 +137,7 @@ proc eco_fence_leaves {} {
             if {[$inst getGroup] eq "NULL"} {
                 $group addInst $inst
             }
-            utl::info FLW 951 [format "scan enable leaf %s joins %s with its %d registers" [$inst getName] $keep [llength $sinks]]
+            utl::info FLW 964 [format "scan enable leaf %s joins %s with its %d registers" [$inst getName] $keep [llength $sinks]]
         }
         eco_place_at_centre $inst $sinks
         lappend moved [$inst getName]
@@ -214,7 +214,7 @@ proc eco_split_scan_buffers {slews limit aim} {
         foreach group [lrange $groups 1 end] {
             lappend moved [[eco_copy_buffer $inst $group] getName]
         }
-        utl::info FLW 952 [format "scan enable buffer %s split into %d parts (worst load slew %.0f ps at the slow corner)" \
+        utl::info FLW 965 [format "scan enable buffer %s split into %d parts (worst load slew %.0f ps at the slow corner)" \
             [$inst getName] [llength $groups] [expr {$worst * 1e3}]]
     }
     return $moved
@@ -292,7 +292,7 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             }
         }
         if {$slack < $min_slack} {
-            utl::info FLW 954 [format "net %s left: its loads keep %.3f ns of setup slack" $name $slack]
+            utl::info FLW 967 [format "net %s left: its loads keep %.3f ns of setup slack" $name $slack]
             continue
         }
         # a chain from the loads back to the driver, one buffer every
@@ -323,7 +323,7 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             lappend added [$buffer getName]
             set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
         }
-        utl::info FLW 953 [format "net %s: %d loads %.0f um from its %s get the buffers %s" \
+        utl::info FLW 966 [format "net %s: %d loads %.0f um from its %s get the buffers %s" \
             $name [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
     }
     return $added
@@ -351,6 +351,16 @@ proc eco_collect_free {} {
         set box [$inst getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
     }
+    # a tie cell keeps one free site on each side (flow/place_setup.tcl)
+    set ties [dict create]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            set box [$inst getBBox]
+            dict set ties [$box yMin],[$box xMax] 1
+            dict set ties [$box yMin],[$box xMin] 1
+        }
+    }
     set ::eco_free [dict create]
     set stretches 0
     dict for {y spans} $rows {
@@ -363,8 +373,21 @@ proc eco_collect_free {} {
                 lappend merged [list $low $high]
             }
         }
-        dict set ::eco_free $y $merged
-        incr stretches [llength $merged]
+        set kept {}
+        foreach span $merged {
+            lassign $span low high
+            if {[dict exists $ties $y,$low]} {
+                incr low $site
+            }
+            if {[dict exists $ties $y,$high]} {
+                incr high -$site
+            }
+            if {$high > $low} {
+                lappend kept [list $low $high]
+            }
+        }
+        dict set ::eco_free $y $kept
+        incr stretches [llength $kept]
     }
     set ::eco_orient [dict create]
     foreach row [$block getRows] {
@@ -395,7 +418,7 @@ proc eco_collect_free {} {
             lappend ::eco_regions [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    utl::info FLW 955 "[dict size $::eco_free] rows hold $stretches free stretches"
+    utl::info FLW 968 "[dict size $::eco_free] rows hold $stretches free stretches"
 }
 
 proc eco_blocked {lx ly ux uy} {
@@ -442,6 +465,8 @@ proc eco_take_spot {inst x y} {
                 if {$distance < $best_distance &&
                     [eco_group_at [expr {$left + 1}] [expr {$row + 1}]] eq $group &&
                     [eco_group_at [expr {$left + $width - 1}] [expr {$row + 1}]] eq $group &&
+                    [eco_group_at [expr {$left + 1}] [expr {$row + $height - 1}]] eq $group &&
+                    [eco_group_at [expr {$left + $width - 1}] [expr {$row + $height - 1}]] eq $group &&
                     ![eco_blocked $left $row [expr {$left + $width}] [expr {$row + $height}]]} {
                     set best [list $row $index $left]
                     set best_distance $distance
@@ -451,7 +476,7 @@ proc eco_take_spot {inst x y} {
         }
     }
     if {$best eq ""} {
-        utl::warn FLW 956 "no free stretch for [$inst getName]; left to legalization"
+        utl::warn FLW 969 "no free stretch for [$inst getName]; left to legalization"
         $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
         $inst setPlacementStatus PLACED
         return
@@ -470,19 +495,43 @@ proc eco_take_spot {inst x y} {
     $inst setOrient [dict get $::eco_orient $row]
     $inst setLocation $left $row
     $inst setPlacementStatus PLACED
-    lappend ::eco_spotted $inst
+    lappend ::eco_spotted [list $inst $group]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    utl::info FLW 957 [format "%s on a free stretch at (%.1f, %.1f) um, %.1f um from its aim" \
+    utl::info FLW 970 [format "%s on a free stretch at (%.1f, %.1f) um, %.1f um from its aim" \
         [$inst getName] [expr {$left / double($dbu)}] [expr {$row / double($dbu)}] [expr {$best_distance / $dbu}]]
+}
+
+# The first driver up a clock net's tree that is no clock buffer or
+# inverter: a clock gate, or the port for a free branch. A register may
+# move only between leaves of one source, so that its clock keeps its gate.
+proc eco_clock_source {net} {
+    set seen 0
+    while {$seen < 64} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return "port:[$net getName]"
+        }
+        if {![regexp {__clk(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+            return "cell:[$driver getName]"
+        }
+        set input [lindex [signal_iterms $driver input] 0]
+        set net [$input getNet]
+        incr seen
+    }
+    return ""
 }
 
 # Port registers clocked far later than the mean of all port registers are
 # hung on a nearby leaf of the same clock that reaches them earlier. The
+# set of port registers here is wider than sign-off's, and its mean was
+# 0.19 ns later than sign-off's (trial closure-5), so a register moves when
+# it is over limit after the mean here, and only to a leaf that brings it
+# within aim of it. The
 # tree is balanced on estimated wires, and the routed tree clocked seven
 # port registers of u_est_out 0.6 ns after the mean (0.625 ns against 0.5,
 # trial closure-3). A register moves only if its own setup slack can pay
 # for the earlier clock, and hold is repaired afterwards in the repair pass.
-proc eco_port_skew {limit reach} {
+proc eco_port_skew {limit aim reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set moved {}
@@ -490,14 +539,17 @@ proc eco_port_skew {limit reach} {
     # registers at ports: those that a data input reaches or that reach an
     # output; resets and scan controls, which reach nearly every register,
     # are left out by their fanout
-    set cells [all_fanin -to [all_outputs] -startpoints_only -only_cells]
+    set cells [get_fanin -to [all_outputs] -startpoints_only -only_cells]
     foreach port [all_inputs -no_clocks] {
-        set reached [all_fanout -from $port -endpoints_only -only_cells]
+        set reached [get_fanout -from $port -endpoints_only -only_cells]
         if {[llength $reached] <= 200} {
             set cells [concat $cells $reached]
         }
     }
     foreach cell $cells {
+        if {[get_full_name $cell] eq ""} {
+            continue
+        }
         set inst [sta::sta_to_db_inst $cell]
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} {
@@ -529,6 +581,15 @@ proc eco_port_skew {limit reach} {
         if {$driver eq "NULL" || ![regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
             continue
         }
+        set leaf 1
+        foreach load [net_loads $net] {
+            if {[regexp {__clk(buf|inv)_[0-9]+$} [[$load getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
         set output [sta::db_to_sta_pin [lindex [signal_iterms $driver output] 0]]
         set arrival [get_property $output arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} {
@@ -536,10 +597,11 @@ proc eco_port_skew {limit reach} {
         }
         set box [$driver getBBox]
         lappend leaves [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-            [get_name [lindex [get_property $output clocks] 0]]]
+            [eco_clock_source $net]]
     }
     dict for {clock entries} $arrivals {
         set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+        utl::info FLW 974 [format "%s: %d port registers, mean clock arrival %.3f ns" $clock [llength $entries] $mean]
         foreach entry $entries {
             lassign $entry name arrival
             if {$arrival - $mean <= $limit} {
@@ -553,14 +615,15 @@ proc eco_port_skew {limit reach} {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set best ""
             set best_distance [expr {$reach * $dbu}]
+            set source [eco_clock_source [$clock_pin getNet]]
             foreach leaf $leaves {
-                lassign $leaf net leaf_arrival leaf_x leaf_y leaf_clock
-                if {$leaf_clock ne $clock || $net eq [$clock_pin getNet]} {
+                lassign $leaf net leaf_arrival leaf_x leaf_y leaf_source
+                if {$source eq "" || $leaf_source ne $source || $net eq [$clock_pin getNet]} {
                     continue
                 }
                 # about 0.1 ns of wire and load beyond the leaf's output
                 set shift [expr {$arrival - ($leaf_arrival + 0.1)}]
-                if {$arrival - $shift - $mean > $limit - 0.15 || $shift > $slack - 0.3 || $shift <= 0.1} {
+                if {$arrival - $shift - $mean > $aim || $shift > $slack - 0.3 || $shift <= 0.05} {
                     continue
                 }
                 set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -570,8 +633,20 @@ proc eco_port_skew {limit reach} {
                 }
             }
             if {$best eq ""} {
-                utl::info FLW 959 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um" \
-                    $name $arrival $mean $reach]
+                # no earlier leaf of the same source near it: its own leaf
+                # driver takes the largest clock buffer, once
+                set driver [net_driver [$clock_pin getNet]]
+                set largest [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+                if {$driver ne "NULL" && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]] &&
+                    [$driver getMaster] ne $largest} {
+                    utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um; its leaf %s from %s to the largest clock buffer" \
+                        $name $arrival $mean $reach [$driver getName] [[$driver getMaster] getName]]
+                    $driver swapMaster $largest
+                    lappend moved [$driver getName]
+                } else {
+                    utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um" \
+                        $name $arrival $mean $reach]
+                }
                 continue
             }
             set old [$clock_pin getNet]
@@ -581,7 +656,7 @@ proc eco_port_skew {limit reach} {
             $clock_pin connect $best
             $inst setDoNotTouch $held
             lappend moved [$inst getName] [[net_driver $best] getName] [[net_driver $old] getName]
-            utl::info FLW 959 [format "port register %s at %.3f ns against a mean of %.3f: hung on %s, %.0f um away" \
+            utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: hung on %s, %.0f um away" \
                 $name $arrival $mean [$best getName] [expr {$best_distance / double($dbu)}]]
         }
     }
