@@ -279,11 +279,6 @@ proc eco_buffer_far_loads {report reach step min_slack} {
         }
         set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        lassign [eco_centre $sinks] cx cy
-        set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
-        if {$distance < $reach} {
-            continue
-        }
         set slack 1e9
         foreach iterm $sinks {
             set value [get_property [sta::db_to_sta_pin $iterm] slack_max]
@@ -295,36 +290,70 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             utl::info FLW 967 [format "net %s left: its loads keep %.3f ns of setup slack" $name $slack]
             continue
         }
-        # a chain from the loads back to the driver, one buffer every
-        # step of the way, the last next to the loads; a port or a
-        # register drives only a short wire to the first
-        set count [expr {max(1, int(ceil($distance / $step)))}]
-        set shares {}
-        for {set index $count} {$index >= 1} {incr index -1} {
-            lappend shares [expr {0.95 * $index / $count}]
+        # Loads that lie apart are taken in groups, cut where they stand
+        # more than half a step apart along the longer side of their box: a
+        # driver amid loads on both sides has its loads' middle next to it,
+        # and such nets were passed over at 1.17 to 1.33 ns (trial
+        # closure-5).
+        set points {}
+        foreach iterm $sinks {
+            set sink_box [[$iterm getInst] getBBox]
+            lappend points [list [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}] \
+                [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}] $iterm]
         }
-        if {$port || [regexp {__s?e?df} [[$driver getMaster] getName]]} {
-            lappend shares 0.05
-        }
-        set group [eco_common_group $sinks]
-        set loads [lmap iterm $sinks {sta::db_to_sta_pin $iterm}]
-        set chain {}
-        foreach share $shares {
-            set x [expr {($dx + $share * ($cx - $dx)) / $dbu}]
-            set y [expr {($dy + $share * ($cy - $dy)) / $dbu}]
-            insert_buffer -buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_8] -load_pins $loads \
-                -location [list $x $y] -buffer_name eco_far -net_name eco_far
-            set buffer [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
-            if {$group ne "NULL" && [llength $chain] == 0} {
-                $group addInst $buffer
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set groups {}
+        set members {}
+        set last ""
+        foreach point $points {
+            if {$last ne "" && [lindex $point $axis] - $last > $step * $dbu / 2} {
+                lappend groups $members
+                set members {}
             }
-            eco_take_spot $buffer [expr {$x * $dbu}] [expr {$y * $dbu}]
-            lappend chain [$buffer getName]
-            lappend added [$buffer getName]
-            set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+            lappend members [lindex $point 2]
+            set last [lindex $point $axis]
         }
-        utl::info FLW 966 [format "net %s: %d loads %.0f um from its %s get the buffers %s" \
-            $name [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
+        lappend groups $members
+        foreach members $groups {
+            lassign [eco_centre $members] cx cy
+            set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+            if {$distance < $reach} {
+                continue
+            }
+            # a chain from the loads back to the driver, one buffer every
+            # step of the way, the last next to the loads; a port or a
+            # register drives only a short wire to the first
+            set count [expr {max(1, int(ceil($distance / $step)))}]
+            set shares {}
+            for {set index $count} {$index >= 1} {incr index -1} {
+                lappend shares [expr {0.95 * $index / $count}]
+            }
+            if {$port || [regexp {__s?e?df} [[$driver getMaster] getName]]} {
+                lappend shares 0.05
+            }
+            set group [eco_common_group $members]
+            set loads [lmap iterm $members {sta::db_to_sta_pin $iterm}]
+            set chain {}
+            foreach share $shares {
+                set x [expr {($dx + $share * ($cx - $dx)) / $dbu}]
+                set y [expr {($dy + $share * ($cy - $dy)) / $dbu}]
+                insert_buffer -buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_8] -load_pins $loads \
+                    -location [list $x $y] -buffer_name eco_far -net_name eco_far
+                set buffer [net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]
+                if {$group ne "NULL" && [llength $chain] == 0} {
+                    $group addInst $buffer
+                }
+                eco_take_spot $buffer [expr {$x * $dbu}] [expr {$y * $dbu}]
+                lappend chain [$buffer getName]
+                lappend added [$buffer getName]
+                set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+            }
+            utl::info FLW 966 [format "net %s: %d of its %d loads %.0f um from its %s get the buffers %s" \
+                $name [llength $members] [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
+        }
     }
     return $added
 }
@@ -532,6 +561,7 @@ proc eco_clock_source {net} {
 # trial closure-3). A register moves only if its own setup slack can pay
 # for the earlier clock, and hold is repaired afterwards in the repair pass.
 proc eco_port_skew {limit aim reach} {
+    set ::eco_lifted [dict create]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set moved {}
@@ -637,12 +667,55 @@ proc eco_port_skew {limit aim reach} {
                 # driver takes the largest clock buffer, once
                 set driver [net_driver [$clock_pin getNet]]
                 set largest [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+                set parent "NULL"
+                if {$driver ne "NULL"} {
+                    set parent [net_driver [[lindex [signal_iterms $driver input] 0] getNet]]
+                }
                 if {$driver ne "NULL" && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]] &&
                     [$driver getMaster] ne $largest} {
                     utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um; its leaf %s from %s to the largest clock buffer" \
                         $name $arrival $mean $reach [$driver getName] [[$driver getMaster] getName]]
                     $driver swapMaster $largest
                     lappend moved [$driver getName]
+                } elseif {$driver ne "NULL" && ![dict exists $::eco_lifted [$driver getName]] &&
+                          $parent ne "NULL" && [regexp {__clkbuf_[0-9]+$} [[$parent getMaster] getName]]} {
+                    # the leaf already has the largest size: it is hung one
+                    # level up the tree, ahead of its parent buffer, if that
+                    # brings its registers within aim of the mean and no
+                    # further than the limit before it
+                    set parent_in [lindex [signal_iterms $parent input] 0]
+                    set parent_out [lindex [signal_iterms $parent output] 0]
+                    set lift [expr {[get_property [sta::db_to_sta_pin $parent_out] arrival_max_rise] - \
+                                    [get_property [sta::db_to_sta_pin $parent_in] arrival_max_rise]}]
+                    set worst_slack 1e9
+                    foreach load [net_loads [$clock_pin getNet]] {
+                        set data [$load findITerm D]
+                        if {$data ne "NULL"} {
+                            set value [get_property [sta::db_to_sta_pin $data] slack_max]
+                            if {$value ne "" && $value ne "INF"} {
+                                set worst_slack [expr {min($worst_slack, $value)}]
+                            }
+                        }
+                    }
+                    set after [expr {$arrival - $lift - $mean}]
+                    if {$after <= $aim && $after >= -$limit && $lift <= $worst_slack - 0.3} {
+                        dict set ::eco_lifted [$driver getName] 1
+                        set input [lindex [signal_iterms $driver input] 0]
+                        set held [$driver isDoNotTouch]
+                        $driver setDoNotTouch 0
+                        $input disconnect
+                        $input connect [$parent_in getNet]
+                        $driver setDoNotTouch $held
+                        lappend moved [$driver getName] [$parent getName]
+                        utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: its leaf %s hung ahead of %s, %.3f ns earlier" \
+                            $name $arrival $mean [$driver getName] [$parent getName] $lift]
+                    } else {
+                        utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um, and one level up (%.3f ns earlier) does not serve" \
+                            $name $arrival $mean $reach $lift]
+                    }
+                } elseif {$driver ne "NULL" && [dict exists $::eco_lifted [$driver getName]]} {
+                    utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: its leaf was hung one level up" \
+                        $name $arrival $mean]
                 } else {
                     utl::info FLW 972 [format "port register %s at %.3f ns against a mean of %.3f: no earlier leaf within %.0f um" \
                         $name $arrival $mean $reach]
