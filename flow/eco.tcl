@@ -292,10 +292,6 @@ if {$::env(ECO_PASS) eq "repair"} {
             break
         }
     }
-    # Long nets are buffered against a lower aim than the resizing's:
-    # sign-off read up to 1.33 ns on nets that this extraction put under
-    # 0.64 ns (trial closure-5).
-    set_max_transition 0.5 [current_design]
     set file [file join $::env(REPORTS_DIR) eco_limits_far.rpt]
     report_check_types -max_slew -max_capacitance -violators > $file
     set clock_moved [concat $clock_moved [eco_buffer_far_loads $file 150.0 450.0 0.5]]

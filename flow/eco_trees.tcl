@@ -697,8 +697,23 @@ proc eco_port_skew {limit aim reach} {
                             }
                         }
                     }
+                    # the leaf's registers launch earlier by the lift, so
+                    # their paths' hold slack must pay for it: lifted
+                    # unchecked, leaves 0.62 ns earlier left hold at
+                    # -0.062 ns and its repair added 800 cells (trial
+                    # closure-7)
+                    set hold_slack 1e9
+                    foreach load [net_loads [$clock_pin getNet]] {
+                        set output [$load findITerm Q]
+                        if {$output ne "NULL"} {
+                            set value [get_property [sta::db_to_sta_pin $output] slack_min]
+                            if {$value ne "" && $value ne "INF"} {
+                                set hold_slack [expr {min($hold_slack, $value)}]
+                            }
+                        }
+                    }
                     set after [expr {$arrival - $lift - $mean}]
-                    if {$after <= $aim && $after >= -$limit && $lift <= $worst_slack - 0.3} {
+                    if {$after <= $aim && $after >= -$limit && $lift <= $worst_slack - 0.3 && $lift <= $hold_slack - 0.05} {
                         dict set ::eco_lifted [$driver getName] 1
                         set input [lindex [signal_iterms $driver input] 0]
                         set held [$driver isDoNotTouch]
