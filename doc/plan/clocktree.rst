@@ -57,7 +57,13 @@ The core clock's tree has nine levels below the port. Levels 1 to 6 form
 the trunk that spreads the clock over the die, level 7 feeds the leaf
 clusters and levels 8 and 9 are the leaves. The clock gate cells of the
 engine, the probe FIFO and the output unit sit at levels 4 to 6, each with
-a subtree of its own. The figures below are those of the routed layout of
+a subtree of its own. Each gate is moved to the middle of its registers
+before the tree is built (``flow/cts_setup.tcl``): left where placement
+put it, the engine's gate stood at the west end of its 1,369 registers, its
+output net reached the subtree's root buffers 440 and 870 um away at 0.99
+ns of slew at ss, and its registers were the port skew's worst in
+signoff-6. The gates' enables had over 4 ns of setup slack there. The
+figures below are those of the routed layout of
 run trees-12, extracted by sign-off at ss. The wire of a net is given as
 the half perimeter of the box round its pins.
 

@@ -256,6 +256,16 @@ up to 25.96 um, items-2). Left whole, the blocked rows held no tap, and the
 early tap check counted 10.443% of the rows over 15 um from one (items-0).
 With the cut it counts 0.378%, which are the two rows kept whole (items-8).
 
+The cut empties eight row levels (four at 976.48 to 984.64 um and four at
+1379.04 to 1387.20 um), and a row level with no row breaks the detailed
+placer's row index: in signoff-6 five tie cells two rows below one such gap
+failed sign-off's region placement check though they lay in their fences.
+Every empty level therefore gets back a row of one site at the core's west
+edge, under the first macro, where no cell can stand. The rows are added
+after the power grid, which removes rows that no strap reaches and took
+out the same rows added in the tap step (closure-1 and closure-2,
+runs/closure.rst). From closure-3 on the region placement check passes.
+
 Every stretch of a row between hard blockages and macros is a
 well of its own, cut off from its neighbours, so each stretch then gets
 taps until no site in it lies over 14 um from one along the row. Without

@@ -1,0 +1,154 @@
+Closure runs after release 1.0
+==============================
+
+These runs followed the release run signoff-6 (commit d34f343), which
+failed placement on five tie cells and left the port skew, 77 slew misses
+at ss and the global route margin open. Each run took the synthesized
+netlist of the RTL freeze through the flow of the commit named, with 8
+threads unless another count is given. Runs named "on the route of" reused
+the routed database of an earlier run and redid only the ECO and the
+finish stage; the flow is deterministic at a fixed thread count, so such a
+run gives the same layout as a whole run of its commit at 8 threads.
+Sign-off figures come from ``signoff run --only clocks,electrical`` (and
+``placement`` where named) on the finished layout, the margins from ``make
+check-margins`` and setup and hold from ``make finish-timing``.
+
+Row levels
+----------
+
+closure-1 (0ffc79c) added a one-site row on each of the eight row levels
+that the cut under hard blockages empties, in the tap cell step. The
+placement check of closure-2, on its layout, still failed with the same
+region fault on five tie cells, and the saved databases showed why: the
+power grid step removes rows that no strap can reach, and it took out the
+eight one-site rows again, so the final layout had 500 row levels for 508
+row pitches as before. Since 785c5a9 the rows are added after the power
+grid (``flow/pdn_pins.tcl``), at the core's west edge under the first
+macro, and in closure-3 sign-off's placement check passed with no fault
+(``signoff run --only placement``: 4 of 5 items, the fifth asking to remove
+the pending row). The early sign-off on the placed design of closure-3
+passed as well (tap rows, constraints, exceptions, sdc). The row in
+``signoff/pending`` is removed.
+
+The extra rows changed the detailed placer's grid, so the placement moved:
+the setup margin after placement fell from +1.453 ns (signoff-6) to +1.075
+ns and after the tree from +1.268 to +0.511 ns, while the global route
+margin rose from -0.124 to +0.389 ns. The worst path after placement and
+after the tree is now an input port path, ``probe_last`` into the counters
+of ``u_cfg_regs`` (13 cells, four of them full adders of 0.73 to 1.10 ns
+each at ss); it was not the worst path in signoff-6.
+
+Clock gates
+-----------
+
+In signoff-6 the engine's clock gate stood at the west end of its 1,369
+registers, 440 and 870 um from the root buffers of its branch, and its
+output net reached them at 0.99 ns of slew at ss; the registers below it
+were the port skew's worst. Since 0ffc79c the tree step moves each clock
+gate to the middle of its registers before the tree is built
+(``flow/cts_setup.tcl``); the engine's gate moved 666 um, the twelve
+entry gates of ``u_est_out`` 340 to 391 um. The gates' enables had over
+4 ns of setup slack at ss in signoff-6. In closure-2 and later the gate's
+output net and the engine's registers are no longer among the slew misses
+or the port skew's worst.
+
+Port skew
+---------
+
+With the engine's branch mended, the port skew's worst moved to free
+branches: in closure-3 0.625 ns at ``u_est_out/est_valid`` (clocked at
+4.105 ns against a mean of 3.48 ns), seven of 742 port registers over. The
+ECO's clock pass now looks at every port register clocked over 0.25 ns
+after the mean of its clock's port registers (its own set of port
+registers is wider than sign-off's, and its mean was 0.19 ns later), and
+in this order: hangs it on a nearby leaf of the same clock source (the
+same gate, or none) that brings it within 0.2 ns of the mean; else gives
+its leaf driver the largest clock buffer; else hangs its leaf one level up
+the tree, ahead of its parent buffer, where that brings it within 0.2 ns
+and no more than 0.25 ns before the mean, and where its registers' setup
+slack pays for the earlier clock. A register moves only between leaves of
+one source, so that no register changes its gate: a first version that
+compared clocks by name alone hung six free registers of ``u_est_out`` on
+a leaf behind one of its gates (trial closure-5, stopped before routing).
+
+ECO on the routed database
+--------------------------
+
+The scan enable tree's leaves of fence registers were the largest group of
+slew misses in signoff-6: a leaf serves the registers of a cluster, a
+cluster in the strip between two macros takes registers of both fences,
+and the leaf, a member of neither, was legalized outside them up to 500
+um away (``scan_en_leaf_262`` for the ``u_mat2`` registers, 0.79 ns at
+ss). The ECO now gives each fence's share of a leaf's registers a leaf of
+its own inside that fence. Scan enable buffers above the leaves whose
+load slew is over 0.6 ns get copies on the same input net, as many as the
+slew is over 0.3 ns; the root is left whole, since a copy of it doubled the
+scan enable port's load (1.67 ns at the root's input, closure-2). Long
+nets that resizing cannot mend get chains of repeaters, one about every
+450 um, the last next to their loads and, for a port or a register, the
+first next to the driver; loads that stand apart are taken in groups.
+
+Every new or moved cell takes the free stretch of row nearest to where it
+is wanted, read from the filler cells before they are removed, inside its
+fence or outside all fences, clear of hard blockages, macros and the free
+site kept beside each tie cell. Left to legalization on the routed layout,
+copies and repeaters went up to 1,254 um from where they were put (trial
+closure-4). Two causes were found: the fence rule takes every repeater
+ahead of a macro input into that macro's fence, and took the repeaters of
+the long scan mode net into the fence of ``u_mat0``; and cells put in the
+same stretch as resized cells were moved aside by them. The cells on free
+stretches now keep the fence they were put in, or none, and are held while
+the rest is legalized. A register that a fence locked next to its macro
+pin is no longer resized: resized, a noise memory capture register had no
+room there and was legalized 280 um from its read pin (66 fF on the pin
+against 27.56, closure-2).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - run
+     - commit
+     - what changed
+     - result
+   * - closure-1
+     - 0ffc79c
+     - one-site rows in the tap step; clock gates to their registers
+     - flow to routing; the ECO's detailed routing of 261 nets did not
+       close in 35 minutes (14 to 20 violations near (786, 469) to (797,
+       510) um, the state memory's south-west corner); stopped
+   * - closure-2
+     - on the route of closure-1, 4 threads
+     - ECO: fence leaves, scan enable splits (root included), long-net
+       buffers
+     - placement still fails (rows removed by the power grid); slew 40
+       at ss, 4 at tt; 1 load miss (66 fF); port skew 0.655 ns; clock pin
+       slew 361 ps at tt on three ``u_mat2`` registers; setup +0.483 ns
+   * - closure-3
+     - 785c5a9
+     - rows after the power grid; root not split; locked registers not
+       resized; repeater chains
+     - placement passes; slew 20 at ss, 1 at tt; 1 load miss (36 fF,
+       an SRAM read net's buffer legalized 145 um away); port skew 0.625
+       ns, every other clock item passes; setup +0.403 ns, hold +0.048 ns;
+       margins +1.075 / +0.511 / +0.389 ns
+   * - closure-4
+     - on the route of closure-3
+     - new cells on free stretches
+     - stopped: repeaters legalized up to 1,254 um away
+   * - closure-5
+     - on the route of closure-3
+     - cells on free stretches held, fence of each kept, tie padding,
+       port registers re-hung by clock source
+     - slew 17 at ss, 2 at tt; 1 load miss (31.7 fF); setup +0.406 ns,
+       hold +0.049 ns; no port register re-hung (no earlier leaf of the same source
+       within 150 um)
+   * - closure-6
+     - 303173a
+     - whole flow; late port registers' leaves resized
+     - slew 20 at ss, 2 at tt; 1 load miss (31.7 fF); port skew 0.623 ns
+       at ``u_mat2/addr0_q[2]``; setup +0.391 ns, hold +0.048 ns; margins
+       as closure-3
