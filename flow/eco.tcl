@@ -562,6 +562,36 @@ foreach object $::eco_untouched {
     $object setDoNotTouch 1
 }
 filler_placement $::env(FILL_CELLS)
+
+# The one-site rows that keep the empty row levels (flow/pdn_pins.tcl) lie
+# where no strap reaches, and filler cells there were cut off from both
+# supplies in sign-off's grid check (trial signoff-7a), so they are removed.
+set stub_rows {}
+foreach row [$block getRows] {
+    if {[string match ROW_level_* [$row getName]]} {
+        lappend stub_rows [$row getBBox]
+    }
+}
+set fill_masters [dict create]
+foreach name $::env(FILL_CELLS) {
+    dict set fill_masters $name 1
+}
+set removed_fill 0
+foreach inst [$block getInsts] {
+    if {![dict exists $fill_masters [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach row $stub_rows {
+        if {[$box xMin] < [$row xMax] && [$row xMin] < [$box xMax] &&
+            [$box yMin] < [$row yMax] && [$row yMin] < [$box yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed_fill
+            break
+        }
+    }
+}
+utl::info FLW 975 "$removed_fill filler cells taken off the one-site rows"
 global_connect
 check_placement
 
