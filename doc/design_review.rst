@@ -154,52 +154,67 @@ and each is covered by a testbench run or a flow run.
 State of the layout findings
 ============================
 
-The release run signoff-6 (commit d34f343) is the first whole sign-off of
-the present flow.
+The release run signoff-6 (commit d34f343) was the first whole sign-off of
+the present flow; the closing run signoff-7 (commit ab83f48) is the second
+(runs/signoff-7.rst, runs/closure.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 8 30 31 31
 
    * - id
      - signoff-5
      - signoff-6
+     - signoff-7
    * - R6
      - ``u_noise_ram`` ``dout0[9]`` at 29.65 fF against 27.56 fF at ss, its
        capture register pushed 139 um along the strip
      - no load miss at any corner, the capture registers locked next to
        their read pins, every read net under 100 um (floorplan check)
+     - one load miss: ``u_noise_ram`` ``dout0[8]`` at 30.85 fF at ss and
+       29.08 fF at tt, the read net's buffer that the ECO added standing
+       130 um from the pin, the nearest free stretch of the fence
    * - R7
      - every clock pin under 150 ps at tt (worst 137 ps), clocks check open
        on the port skew (0.507 ns against 0.5 ns)
      - every clock pin under 150 ps at tt (worst 139 ps), clocks check open
        on the port skew (0.693 ns against 0.5 ns at seven registers below
        the engine's clock gate)
+     - every clock pin under 150 ps at tt, clocks check open on the port
+       skew (0.615 ns at seven port registers on free branches; the
+       engine's gated branch is no longer among them)
    * - R10
      - address and mask pins held to 0.75 ns, none over it
      - address and mask pins held to 0.75 ns, none over it, and
        ``macro_input_buffers`` passes in the floorplan check
+     - as signoff-6
 
-R6 and R10 are closed by signoff-6. R7's clock pin slew is met, and its port
-skew is open in the pending list. The runs on the way (items-8, trees-12)
-had reached a port skew of 0.096 ns at 4 threads, so the figure depends on
-where the engine's clock gate lands (runs/integration.rst).
+R10 stays closed. R6 is open again at one read pin, and R7's port skew stays
+open in the pending list. The port skew's worst registers moved with each
+change of the tree (0.096 to 0.741 ns in runs on the way), so the figure
+depends on where the branches land rather than on one net.
 
 The two further outline arrangements at 2686 um by 1343 um (outline-2 and
 outline-3) were not adopted, so no review of a new arrangement was made.
 R6, R7, R8 and R11 refer to the first arrangement, which remains the
 floorplan.
 
-Still open at signoff-6:
+Closed between signoff-6 and signoff-7:
 
-- Slew at ss and tt: 77 and 13 pins, about 45 of them on the scan enable
-  tree (the net of ``scan_en_mid_0`` among them) and 16 on the enable net
-  of the noise memory's input registers. The long nets into the ``u_mat2``
-  input registers in the bank A channels, for which three means were tried
-  and none kept (items-4 to items-6), are among the rest.
-- Five tie cells in the top rows of the noise memory's and the ring's east
-  fence strips fail sign-off's region placement check, though they lie
-  inside their fence boxes (runs/signoff-6.rst).
-- The stage margin after global route (-0.124 ns against 0.375 ns); those
-  after placement and the tree are met (+1.453 and +1.268 ns).
+- The region placement fault of five tie cells: every row level keeps a
+  row (Floorplan, section on the rows under hard blockages).
+- The scan enable tree's slew misses, the noise memory's enable net, the
+  engine clock gate's output net and the ``scan_mode`` input: none is over
+  the limit in closure-8.
+- The stage margin after global route (+0.389 ns against 0.375 ns).
+
+Still open at signoff-7:
+
+- Slew at ss: six inputs of repeaters that the ECO put on long nets (0.75
+  to 0.90 ns); none at tt or ff.
+- The load miss of R6 above and the port skew of R7.
+- The stage margins after placement (+1.075 ns against 1.25) and after the
+  tree (+0.511 ns against 0.75), on an input port path into the
+  configuration counters; met in signoff-6, they moved with the placement
+  when the row levels were kept.
 - The die area goal (Floorplan, section Die area goal).

@@ -121,7 +121,8 @@ Runs
        close in 35 minutes (14 to 20 violations near (786, 469) to (797,
        510) um, the state memory's south-west corner); stopped
    * - closure-2
-     - on the route of closure-1, 4 threads
+     - on the route of closure-1, 4 threads, the ECO of 785c5a9 before
+       its last changes
      - ECO: fence leaves, scan enable splits (root included), long-net
        buffers
      - placement still fails (rows removed by the power grid); slew 40
@@ -136,11 +137,13 @@ Runs
        ns, every other clock item passes; setup +0.403 ns, hold +0.048 ns;
        margins +1.075 / +0.511 / +0.389 ns
    * - closure-4
-     - on the route of closure-3
+     - on the route of closure-3, 4 and 8 threads, the ECO on its way to
+       26c54ca
      - new cells on free stretches
      - stopped: repeaters legalized up to 1,254 um away
    * - closure-5
-     - on the route of closure-3
+     - on the route of closure-3, the ECO of 303173a without the resizing
+       of late leaves
      - cells on free stretches held, fence of each kept, tie padding,
        port registers re-hung by clock source
      - slew 17 at ss, 2 at tt; 1 load miss (31.7 fF); setup +0.406 ns,
@@ -152,3 +155,46 @@ Runs
      - slew 20 at ss, 2 at tt; 1 load miss (31.7 fF); port skew 0.623 ns
        at ``u_mat2/addr0_q[2]``; setup +0.391 ns, hold +0.048 ns; margins
        as closure-3
+   * - closure-7
+     - 6f4f192, on the route of closure-6
+     - long nets buffered against 0.5 ns, in groups; scan enable splits
+       against 0.3 ns; late leaves hung one level up
+     - worse: the leaves hung 0.62 ns earlier left hold at -0.062 ns and
+       its repair changed 869 cells (46 moved by legalization); slew 38 at
+       ss, 17 at tt, 8 at ff; 7 load misses; setup +0.371 ns; not kept
+   * - closure-8
+     - b9991e6, on the route of closure-6
+     - long nets against the resizing's aim again, in groups; a leaf hung
+       one level up only where hold pays for it (none here)
+     - placement passes; slew 6 at ss, none at tt or ff; 1 load miss
+       (30.85 fF at ss); port skew 0.615 ns at ``u_mat2/addr0_q[2]``;
+       setup +0.391 ns, hold +0.049 ns; margins +1.075 / +0.511 / +0.389 ns
+
+The closing run signoff-7 (f961166) has the layout of closure-8 but for
+three filler cells. A first start of it at ab83f48 (signoff-7a, stopped
+after the grid check) failed the grid check: the filler placement of the
+ECO had put three filler cells on the one-site rows of the empty row
+levels at the top of the core, where no strap reaches, and their supply
+pins were cut off. Since f961166 the ECO takes filler cells off those rows;
+on the layout of closure-8 redone so, sign-off's grid check passed (7 of 7
+items).
+
+What stays open
+---------------
+
+- Port skew, 0.615 ns against 0.5 at seven port registers on free branches
+  0.6 ns later than the mean: their nearest earlier leaves of the same
+  source lie over 150 um away, and one level up is 0.62 ns earlier, more
+  than their paths' hold slack allows. A tree that balances port registers
+  against the others, built rather than mended, is the way left.
+- Six slew misses at ss on repeaters' inputs: the chains are planned one
+  repeater every 450 um in a straight line, and where the line crosses a
+  macro the repeater stands at the nearest free stretch, so some wires
+  between repeaters are longer. A second repair pass on the routed and
+  extracted chains was not tried.
+- One load miss on the noise memory's read pin ``dout0[8]`` (30.85 fF
+  against 27.56): the fence strip at that pin holds no free site, and the
+  nearest free stretch of the fence is 130 um away.
+- The setup margins after placement (+1.075 ns against 1.25) and after the
+  tree (+0.511 against 0.75), on the input port path into the counters of
+  ``u_cfg_regs``; the global route margin is met.

@@ -183,3 +183,61 @@ trees-9, 20 scan enable pins of the ``u_mat2`` registers failed sign-off at
    * - nets split, hold repair
      - none
      - no delay cell or SRAM output over its limit; hold +0.105 ns at ff
+
+ECO of the closing run (signoff-7)
+----------------------------------
+
+The ECO of f961166 on the routed database of the closing run, read from its
+two passes' logs (``build/flow/eco/clock.log`` and ``repair.log``). The
+construction of the trees and of the scan enable levels in the placement
+and tree hooks is unchanged since signoff-6; what follows is what was left
+to the ECO, and why. The runs on the way are in runs/closure.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - change
+     - count
+     - why the ECO
+   * - clock leaves moved to free stretches next to their sinks
+     - 14
+     - legalized away from their registers in fence strips at the tree
+       stage; over 0.2 ns at ss only once routed
+   * - scan enable leaves of fence registers: a leaf of their own in each
+       fence, or the leaf taken into its fence
+     - 26 new leaves, 35 leaves taken in
+     - the stitching after global placement clusters registers across
+       fences, and a leaf that belongs to no fence is legalized outside
+       them; the fences exist only as placed
+   * - scan enable leaves moved to free stretches next to their enables
+     - 19
+     - as in signoff-6
+   * - scan enable buffers copied on their input net
+     - 2 (``scan_en_mid_0`` in 4 parts, ``scan_en_trunk_21`` in 3)
+     - over 0.6 ns at ss only once routed; building the levels in the tree
+       hook cost 0.95 to 1.8 ns of setup (trees-9, trees-13)
+   * - port registers' leaves to the largest clock buffer
+     - 2 (``clkbuf_leaf_685``, ``clkbuf_leaf_599``)
+     - their registers were clocked 0.4 to 0.46 ns after the port
+       registers' mean once routed
+   * - drivers of slew or load misses resized
+     - 46 in two rounds; 17 left without a larger size
+     - over the limit only once routed and extracted
+   * - long nets given chains of repeaters
+     - 16 nets
+     - loads 580 to 1,600 um from a driver at its largest size, among them
+       the ``scan_mode`` input, whose port the flow's port buffering leaves
+       alone under case analysis
+   * - SRAM read net split by a buffer
+     - 1 (``u_noise_ram`` ``dout0[8]``)
+     - over the load limit once routed; the buffer stands 130 um from the
+       pin, at the nearest free site of the fence, and the pin stays over
+       (30.85 fF)
+   * - cells moved over 20 um by legalization
+     - 25, up to 124 um
+     - resized repair buffers that no longer fit in place; every new cell
+       stayed where it was put
+   * - filler cells taken off the one-site rows
+     - 3
+     - they stand where no strap reaches

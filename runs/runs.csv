@@ -82,3 +82,12 @@ int5,e10ffce,route,,,,,,,,integration at 4 threads; the ECO stopped on a route-s
 int6,c62dc12,finish,0.481,0.000,0.090,1271,,,,integration at 8 threads with the ECO of 4c85cd4; sign-off timing pass; margins +1.453 +1.268 -0.124 ns; 77 slew misses at ss 13 at tt none at ff; no load miss; port skew 0.693 ns below the engine clock gate
 signoff-6,d34f343,signoff,0.481,0.000,0.090,1271,0,676345,,"release run of 1.0: make signoff in one call from a clean clone of d34f343 (same layout as int6); SIGNOFF FAIL: 25 passed; failed placement (5 tie cells in the region placement check); open clocks (port skew 0.693 ns), electrical (77 slew misses at ss, 13 at tt, no load miss), goals (die area); DRC, LVS, antenna pass; IR 0.44% and power 160.7 mW (estimates); own checks: margins place +1.453 tree +1.268 grt -0.124 ns (grt fails); RC 100% within 8% mean +2.02%; floorplan 20 of 20"
 signoff-6-release,d34f343,signoff,0.481,0.000,0.090,,0,676345,,release bars (signoff run --release) on the layout of signoff-6; SIGNOFF FAIL: 26 passed; failed placement clocks electrical goals
+closure-1,0ffc79c,route,,,,,,,,"one-site rows in the tap step, clock gates moved to their registers; the ECO's detailed routing did not close in 35 minutes near the state memory's south-west corner; stopped"
+closure-2,785c5a9,finish,0.483,0.000,,,,,,"on the route of closure-1 at 4 threads with the ECO on its way to 785c5a9; placement still fails (the power grid removed the added rows); 40 slew misses at ss 4 at tt; 1 load miss; port skew 0.655 ns; margins +1.453 +1.093 +0.012 ns"
+closure-3,785c5a9,finish,0.403,0.000,0.048,,,592750,,"rows after the power grid; placement check passes; 20 slew misses at ss 1 at tt; 1 load miss (36 fF); port skew 0.625 ns; margins +1.075 +0.511 +0.389 ns; early sign-off passes"
+closure-4,26c54ca,eco,,,,,,,,"on the route of closure-3 with the ECO on its way to 26c54ca; repeaters legalized up to 1254 um away; stopped"
+closure-5,303173a,finish,0.406,0.000,0.049,,,,,"on the route of closure-3 with the ECO of 303173a less the resizing of late leaves; 17 slew misses at ss 2 at tt; 1 load miss (31.7 fF)"
+closure-6,303173a,finish,0.391,0.000,0.048,,,,,"whole flow; 20 slew misses at ss 2 at tt; 1 load miss (31.7 fF); port skew 0.623 ns; margins +1.075 +0.511 +0.389 ns"
+closure-7,6f4f192,finish,0.371,0.000,,,,,,"on the route of closure-6; leaves hung one level up broke hold and its repair changed 869 cells; 38 slew misses at ss 17 at tt 8 at ff; 7 load misses; not kept"
+closure-8,b9991e6,finish,0.391,0.000,0.049,,,,,"on the route of closure-6; 6 slew misses at ss none at tt or ff; 1 load miss (30.85 fF); port skew 0.615 ns; placement passes; margins +1.075 +0.511 +0.389 ns"
+signoff-7a,ab83f48,signoff,,,,,,,,"first start of the closing run; stopped after the grid check failed on three filler cells on the one-site rows of the empty row levels (cut off from both supplies); electrical and clocks as closure-8"
