@@ -8,54 +8,55 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-6](doc/layout_routed.png)
+![routed layout of signoff-7](doc/layout_routed.png)
 
-The block is **not signed off**. Release 1.0 is commit d34f343, and its
-whole sign-off run (signoff-6, `make signoff` in one call from a clean
-checkout of that commit) ended in SIGNOFF FAIL: 25 checks pass, including
-setup and hold in every mode and corner, DRC, LVS, antenna, IR drop and the
-bench; placement fails on five tie cells in the region placement check;
-clock skew at the ports, slew limits and the die area goal are open with
-their figures in `signoff/pending`. The release bars (`signoff run
---release`) were run on the same layout and are not met (section Release
-1.0).
+The block is **not signed off**. Its closing run, signoff-7 (`make signoff`
+in one call from a clean checkout of commit f961166), ended in
+SIGNOFF OPEN: 26 checks pass, none fails, and clocks, electrical and goals are open. Placement legality, which failed in the release run signoff-6,
+now passes, as do setup and hold in every mode and corner, DRC, LVS,
+antenna, IR drop and the bench. Open with their figures in
+`signoff/pending`: the clock skew at seven port registers, six slew misses
+and one load miss, the setup margins after placement and after the clock
+tree, and the die area goal. Release 1.0 (commit d34f343, signoff-6) is
+described in its own section below.
 
 ## Targets and results
 
-Figures from the release run signoff-6 (commit d34f343; RTL unchanged since
-the RTL freeze at 39694fe) unless another run is named. Every run is in
+Figures from the closing run signoff-7 (commit f961166; RTL unchanged since
+the RTL freeze at 39694fe) unless another run is named; its layout is that
+of closure-8 (runs/closure.rst) but for three filler cells. Every run is in
 [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-6 recorded. Slacks on
+`runs/signoff.csv` holds the figures that signoff-7 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
 typical-only models, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.481 ns (every mode and corner met) | signoff-6 |
-| hold, ss and ff, every mode | 0 | +0.090 ns (ff) | signoff-6 |
-| fabric clock | 20 ns | met in every mode and corner | signoff-6 |
-| scan shift and capture | 50 ns | met in every corner | signoff-6 |
-| frame throughput | at most 400 core cycles a frame | 384 | signoff-6 (bench `workload`) |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.558 ns (func, ss) (every mode and corner met) | signoff-7 |
+| hold, ss and ff, every mode | 0 | +0.076 ns | signoff-7 |
+| fabric clock | 20 ns | met in every mode and corner | signoff-7 |
+| scan shift and capture | 50 ns | met in every corner | signoff-7 |
+| frame throughput | at most 400 core cycles a frame | 384 | signoff-7 (bench `workload`) |
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-6, bench runs |
-| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-6 |
-| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-6 floorplan check |
+| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-7 |
+| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-7 floorplan check |
 | die area goal | at most 3,610,000 um2 | 3,948,050 um2; two smaller arrangements did not route without overflow | outline-2b, outline-3b |
-| starting utilization | 44% of the area left by macros and halos | 33.0% (outline set by the macros) | signoff-6 floorplan check |
-| static IR drop per rail | 3% | 0.44% (estimate) | signoff-6 |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +2.02% | signoff-6 own checks |
-| setup margin after placement | 10% (1.25 ns) | +1.453 ns | signoff-6 own checks |
-| setup margin after clock tree | 6% (0.75 ns) | +1.268 ns | signoff-6 own checks |
-| setup margin after global route | 3% (0.375 ns) | -0.124 ns | signoff-6 own checks |
-| slew, capacitance, fanout | Liberty and SDC limits | 77 slew misses at ss, 13 at tt, none at ff; no load miss | signoff-6 |
-| clock pin slew at tt | 150 ps | 139 ps at worst | signoff-6 |
-| port clock skew | 0.5 ns | 0.693 ns at 7 of 742 port registers (core clock, ss) | signoff-6 |
-| placement legality | no fault | 5 tie cells fail the region placement check | signoff-6 |
-| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized, 51,721 placed without taps and fill | signoff-6 |
+| starting utilization | 44% of the area left by macros and halos | 33.0% (outline set by the macros) | signoff-7 floorplan check |
+| static IR drop per rail | 3% | 0.44% (estimate) | signoff-7 |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +0.99% | signoff-7 own checks |
+| setup margin after placement | 10% (1.25 ns) | +1.075 ns | signoff-7 own checks |
+| setup margin after clock tree | 6% (0.75 ns) | +0.511 ns | signoff-7 own checks |
+| setup margin after global route | 3% (0.375 ns) | +0.389 ns | signoff-7 own checks |
+| slew, capacitance, fanout | Liberty and SDC limits | 6 slew misses at ss, none at tt or ff; one load miss at ss and tt (`u_noise_ram` `dout0[8]`, 30.85 fF at ss) | signoff-7 |
+| clock pin slew at tt | 150 ps | 137 ps at worst | signoff-7 |
+| port clock skew | 0.5 ns | 0.615 ns at 7 of 742 port registers (core clock, ss) | signoff-7 |
+| placement legality | no fault | pass | signoff-7 |
+| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized; 51,111 placed without taps and fill (floorplan check), 55,298 in the finished layout | signoff-7 |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5 | synthesis of 39694fe, em4-place-2, em5-place-2 |
-| coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-6 |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-6 |
-| DRC, LVS, antenna | no marker | pass | signoff-6 |
-| power (workload, tt) | | 160.7 mW (estimate) | signoff-6 |
+| coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-7 |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-7 |
+| DRC, LVS, antenna | no marker | pass | signoff-7 |
+| power (workload, tt) | | 159.5 mW (estimate) | signoff-7 |
 
 The planned size of about 38,000 instances counted synthesized cells only;
 the specification (section RTL freeze) gives the size that the layout needs.
@@ -69,10 +70,11 @@ Sign-off history (records in `runs/`):
 | signoff-4 | 2335457 | OPEN: clocks (port skew), electrical | +0.895 / +0.086 | 147 / 1 |
 | signoff-5 | 98caae1 | OPEN: clocks (port skew), electrical | +0.682 / +0.093 | 71 / 1 |
 | signoff-6 (release 1.0) | d34f343 | FAIL: placement (5 tie cells); open: clocks (port skew), electrical, goals (die area) | +0.481 / +0.090 | 77 / 0 |
+| signoff-7 | f961166 | OPEN: clocks (port skew), electrical, goals (die area) | +0.558 / +0.076 | 6 / 1 |
 
 ## What is closed and what is open
 
-Closed at the release commit:
+Closed at commit f961166:
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
   trees and the derivation of the main sizes and margins, the interface
@@ -84,12 +86,19 @@ Closed at the release commit:
 - Equivalence of the synthesized and the placed netlist with the RTL, and
   sign-off's own equivalence and rtl checks on the routed netlist.
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
-- Setup and hold in every mode and corner, DRC, LVS, antenna, taps, IR drop,
-  power, clock pin slew and the bench figures.
-- The floorplan check (20 of 20 items, `unit_placement` among them), the
-  early tap check (the rows under hard blockages are cut out), the setup
-  margins after placement and after the tree, the RC correlation, the scan
-  and unknown-output checks.
+- Setup and hold in every mode and corner, DRC, LVS, antenna, taps, the
+  power grid's connection, IR drop, power, clock pin slew and the bench
+  figures.
+- Placement legality: every row level keeps a row, so the region placement
+  fault of signoff-6 is gone (runs/closure.rst).
+- The scan enable tree, the clock gates' output nets, the noise memory's
+  input register enables and the `scan_mode` input are within the slew
+  limit; the ECO on the routed database gives fence registers' scan enable
+  leaves their own leaves inside the fences, splits long scan enable nets,
+  buffers long nets with chains of repeaters and puts every new cell on a
+  free stretch of row (runs/closure.rst).
+- The setup margin after global route (+0.389 ns), the RC correlation, the
+  floorplan check, the early tap check, the scan and unknown-output checks.
 - Hand-off views from `make views` with their own check (`make
   check-views`), and the technology set-up, wire table and stage margins
   packed for other blocks (`flow/tech/block.mk`).
@@ -97,18 +106,18 @@ Closed at the release commit:
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Placement legality: five tie cells in the top rows of the noise memory's
-  and the ring's east fence strips fail sign-off's region placement check,
-  though they lie inside their fence boxes. The cause is eight whole row
-  levels that the cut of the rows under hard blockages removed; a row kept
-  on every level is the fix, shown on the sign-off's database but not yet
-  made in the flow (runs/signoff-6.rst).
-- Clock skew at the ports: 0.693 ns at seven registers below the engine's
-  clock gate, whose output net reaches its root buffers at 0.99 ns of slew.
-- Slew limits at ss and tt: 77 and 13 pins, about 45 of them on the scan
-  enable tree and 16 on the noise memory's input register enable net.
-- The setup margin after global routing (-0.124 ns against 0.375 ns, at the
-  `u_mat2` input register enables).
+- Clock skew at the ports: 0.615 ns at seven port registers on free
+  branches of the core clock tree, 0.6 ns later than the port registers'
+  mean; the ECO found no earlier leaf near them, and one level up the tree
+  is more than their paths' hold slack allows.
+- Six slew misses at ss (0.75 to 0.90 ns), at inputs of repeaters that the
+  ECO put on long nets, none at tt or ff; and one load miss on the noise
+  memory's read pin `dout0[8]` (30.85 fF against 27.56), whose buffer
+  stands 130 um away at the nearest free site of its fence.
+- The setup margins after placement (+1.075 ns against 1.25 ns) and after
+  the clock tree (+0.511 ns against 0.75 ns), on the input port path into
+  the configuration counters. They were met in signoff-6 and moved with the
+  placement when the row levels were kept.
 - The die area goal: 3,948,050 um2 against 3,610,000 after three
   arrangements; the height of the stacked macros and their channels limits
   it.
@@ -122,18 +131,20 @@ specification, section RTL freeze.
 
 Release 1.0 is commit d34f343. Its whole sign-off run is signoff-6
 (runs/signoff-6.rst), `make signoff` in one call from a clean checkout of
-that commit, with the verdict SIGNOFF FAIL given above. The release bars
-(`signoff run signoff/ekf_tracker.toml --release`, in which nothing may be
-open) were run on the same layout and ended in SIGNOFF FAIL: 26 passed;
-failed: placement, clocks, electrical, goals. Release 1.0 is therefore
-handed over as not signed off, with every open item named above and in
-`signoff/pending`.
+that commit, which ended in SIGNOFF FAIL (25 passed; failed: placement;
+open: clocks, electrical, goals). The release bars (`signoff run
+signoff/ekf_tracker.toml --release`, in which nothing may be open) were run
+on the same layout and ended in SIGNOFF FAIL: 26 passed; failed: placement,
+clocks, electrical, goals. Release 1.0 is therefore handed over as not
+signed off. The closing run signoff-7 above is of a later commit, which
+changes only the layout flow, the pending list and the documents; its
+release bars were not run.
 
-Every view is rebuilt from the release commit with:
+Every view is rebuilt from a commit with:
 
-    git checkout d34f343
-    make views          # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
-    make check-views    # the views against the layout they came from
+    git checkout f961166   # or d34f343 for release 1.0
+    make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
+    make check-views       # the views against the layout they came from
 
 The views and how to use them are described in
 [doc/integration.rst](doc/integration.rst).
