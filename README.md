@@ -12,7 +12,8 @@ facing the chip's data spine.
 
 The block is **not signed off**. Its closing run, signoff-7 (`make signoff`
 in one call from a clean checkout of commit f961166), ended in
-SIGNOFF OPEN: 26 checks pass, none fails, and clocks, electrical and goals are open. Placement legality, which failed in the release run signoff-6,
+SIGNOFF OPEN: 26 checks pass, none fails, and clocks, electrical and goals
+are open. Placement legality, which failed in the release run signoff-6,
 now passes, as do setup and hold in every mode and corner, DRC, LVS,
 antenna, IR drop and the bench. Open with their figures in
 `signoff/pending`: the clock skew at seven port registers, six slew misses
@@ -33,7 +34,7 @@ typical-only models, so they are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.558 ns (func, ss) (every mode and corner met) | signoff-7 |
-| hold, ss and ff, every mode | 0 | +0.076 ns | signoff-7 |
+| hold, ss and ff, every mode | 0 | +0.076 ns (reset removal in the test modes at ff; +0.098 ns in the functional mode) | signoff-7 |
 | fabric clock | 20 ns | met in every mode and corner | signoff-7 |
 | scan shift and capture | 50 ns | met in every corner | signoff-7 |
 | frame throughput | at most 400 core cycles a frame | 384 | signoff-7 (bench `workload`) |
@@ -51,7 +52,7 @@ typical-only models, so they are estimates.
 | clock pin slew at tt | 150 ps | 137 ps at worst | signoff-7 |
 | port clock skew | 0.5 ns | 0.615 ns at 7 of 742 port registers (core clock, ss) | signoff-7 |
 | placement legality | no fault | pass | signoff-7 |
-| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized; 51,111 placed without taps and fill (floorplan check), 55,298 in the finished layout | signoff-7 |
+| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized; 51,111 placed without taps and fill (floorplan check), 55,298 in the finished DEF without taps, fill and macros | signoff-7 |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5 | synthesis of 39694fe, em4-place-2, em5-place-2 |
 | coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-7 |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-7 |
