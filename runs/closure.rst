@@ -179,6 +179,15 @@ pins were cut off. Since f961166 the ECO takes filler cells off those rows;
 on the layout of closure-8 redone so, sign-off's grid check passed (7 of 7
 items).
 
+After the closing run one more trial ran, closure-9: the flow of f961166
+with a second repair pass of the ECO on the extraction of the first (in a
+scratch copy, not committed). The second pass found 6 slew and load
+misses, resized 10 drivers and put repeaters on two nets, but its
+legalization check failed: the fence rule, applied again in that pass,
+took seven repeaters of the first pass's chains into a macro's fence, far
+from where they stand. A second pass therefore needs the fence rule to
+leave the ECO's earlier repeaters alone; it is not part of the flow.
+
 What stays open
 ---------------
 
@@ -191,7 +200,7 @@ What stays open
   repeater every 450 um in a straight line, and where the line crosses a
   macro the repeater stands at the nearest free stretch, so some wires
   between repeaters are longer. A second repair pass on the routed and
-  extracted chains was not tried.
+  extracted chains stopped on the fence rule (closure-9 above).
 - One load miss on the noise memory's read pin ``dout0[8]`` (30.85 fF
   against 27.56): the fence strip at that pin holds no free site, and the
   nearest free stretch of the fence is 130 um away.

@@ -92,3 +92,4 @@ closure-7,6f4f192,finish,0.371,0.000,,,,,,"on the route of closure-6; leaves hun
 closure-8,b9991e6,finish,0.391,0.000,0.049,,,,,"on the route of closure-6; 6 slew misses at ss none at tt or ff; 1 load miss (30.85 fF); port skew 0.615 ns; placement passes; margins +1.075 +0.511 +0.389 ns"
 signoff-7a,ab83f48,signoff,,,,,,,,"first start of the closing run; stopped after the grid check failed on three filler cells on the one-site rows of the empty row levels (cut off from both supplies); electrical and clocks as closure-8"
 signoff-7,f961166,signoff,0.558,0.000,0.076,,0,592886,,"closing run: make signoff in one call from a clean clone of f961166 (the layout of closure-8 but three filler cells); SIGNOFF OPEN: 26 passed; open clocks (port skew 0.615 ns), electrical (6 slew misses at ss, 1 load miss 30.85 fF), goals (die area); placement, grid, DRC, LVS, antenna pass; IR 0.44% and power 159.5 mW (estimates); own checks: margins place +1.075 tree +0.511 grt +0.389 ns (place and tree fail); RC 100% within 8% mean +0.99%; floorplan 20 of 20"
+closure-9,f961166,eco,,,,,,,,"after the closing run: f961166 with a second ECO repair pass (scratch copy, not committed); the second pass's legalization check failed on seven repeaters of the first pass that the fence rule took into a macro's fence; stopped"
