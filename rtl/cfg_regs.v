@@ -117,6 +117,26 @@ module cfg_regs (
     assign cfg_bank_sel = bank_sel;
     assign seed_clear = seed_clear_q;
 
+    // A count steps by up - down_a - down_b each cycle, modulo 32. Up and
+    // down_a come from the probe stream's valid and last inputs, late in the
+    // cycle, so the three stepped values are formed from the count alone and
+    // the steps only choose among them; as one sum, the late inputs ran
+    // through four full adders (stage margin after placement).
+    function [4:0] step_count;
+        input [4:0] count;
+        input       up;
+        input       down_a;
+        input       down_b;
+        begin
+            case ({up, down_a, down_b})
+                3'b100: step_count = count + 5'd1;
+                3'b010, 3'b001, 3'b111: step_count = count - 5'd1;
+                3'b011: step_count = count - 5'd2;
+                default: step_count = count;
+            endcase
+        end
+    endfunction
+
     // frames in flight
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,7 +144,7 @@ module cfg_regs (
             last_geom <= 2'd0;
             last_bank <= 2'd0;
         end else begin
-            in_flight <= in_flight + {4'd0, frame_start} - {4'd0, frame_discard} - {4'd0, frame_done};
+            in_flight <= step_count(in_flight, frame_start, frame_discard, frame_done);
             if (frame_start) begin
                 last_geom <= frame_geom;
                 last_bank <= frame_bank;
@@ -148,7 +168,7 @@ module cfg_regs (
                 if (!rst_n) begin
                     count <= 5'd0;
                 end else begin
-                    count <= count + {4'd0, take} - {4'd0, drop} - {4'd0, release_now};
+                    count <= step_count(count, take, drop, release_now);
                 end
             end
 
@@ -166,7 +186,7 @@ module cfg_regs (
                 if (!rst_n) begin
                     count <= 5'd0;
                 end else begin
-                    count <= count + {4'd0, take} - {4'd0, drop} - {4'd0, release_now};
+                    count <= step_count(count, take, drop, release_now);
                 end
             end
 
