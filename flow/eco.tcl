@@ -178,7 +178,7 @@ if {$::env(ECO_PASS) eq "clock"} {
     set_propagated_clock [all_clocks]
     set scan_slews [eco_scan_buffer_slews]
     set leaf_moves [eco_scan_leaves 0.6]
-    set clock_moved [concat $clock_moved $leaf_moves [eco_fence_leaves] [eco_split_scan_buffers $scan_slews 0.6 0.3]]
+    set clock_moved [concat $clock_moved $leaf_moves [eco_fence_leaves] [eco_split_scan_buffers $scan_slews 0.6 0.3 150.0]]
     read_sdc $::env(ECO_FUNC_SDC)
     set_propagated_clock [all_clocks]
     if {[llength $clock_moved] == 0} {

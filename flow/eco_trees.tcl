@@ -168,7 +168,7 @@ proc eco_scan_buffer_slews {} {
     return $slews
 }
 
-proc eco_split_scan_buffers {slews limit aim} {
+proc eco_split_scan_buffers {slews limit aim reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set moved {}
@@ -206,16 +206,35 @@ proc eco_split_scan_buffers {slews limit aim} {
             lappend groups [lmap load [lrange $loads $first [expr {$cut - 1}]] {lindex $load 2}]
             set first $cut
         }
+        # A part whose middle has no free stretch within reach stays with
+        # the buffer: the copy of scan_en_trunk_19 stood 433 um from its
+        # part, and the longer input net took both copies' inputs to
+        # 0.80 ns at ss (trial closure-10).
+        set kept {}
+        foreach group [lrange $groups 1 end] {
+            set common [eco_common_group $group]
+            lassign [eco_centre $group] cx cy
+            set spot [eco_find_spot [$inst getMaster] [expr {$common eq "NULL" ? "" : [$common getName]}] $cx $cy]
+            if {$spot eq "" || [lindex $spot 3] > $reach * $dbu} {
+                utl::info FLW 978 [format "a part of %d loads of %s stays with it: no free stretch within %.0f um of their middle" \
+                    [llength $group] $name $reach]
+                continue
+            }
+            lappend kept $group
+        }
+        if {[llength $kept] == 0} {
+            continue
+        }
         $inst setDoNotTouch 0
         lappend ::eco_untouched $inst
         # the buffer stays where it stands, which is legal: moved to the
         # middle of its part, scan_en_mid_2 was legalized 992 um away
         # (trial closure-2)
-        foreach group [lrange $groups 1 end] {
+        foreach group $kept {
             lappend moved [[eco_copy_buffer $inst $group] getName]
         }
         utl::info FLW 965 [format "scan enable buffer %s split into %d parts (worst load slew %.0f ps at the slow corner)" \
-            [$inst getName] [llength $groups] [expr {$worst * 1e3}]]
+            [$inst getName] [expr {[llength $kept] + 1}] [expr {$worst * 1e3}]]
     }
     return $moved
 }
@@ -353,7 +372,99 @@ proc eco_buffer_far_loads {report reach step min_slack} {
             }
             utl::info FLW 966 [format "net %s: %d of its %d loads %.0f um from its %s get the buffers %s" \
                 $name [llength $members] [llength $sinks] $distance [expr {$port ? "port" : "driver"}] [join $chain]]
+            lappend added {*}[eco_mend_chain $chain $dx $dy [expr {1.25 * $step * $dbu}]]
         }
+    }
+    return $added
+}
+
+proc eco_cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# A chain's repeaters take the free stretches nearest to their aims, and
+# where a macro lies under an aim that stretch lies at the macro's edge, off
+# the straight line: in signoff-7 six repeaters' inputs saw 0.75 to 0.90 ns
+# at ss at the ends of segments of 710 to 794 um (eco_far83541, its driver
+# 355 um from its aim). A segment longer than limit (database units, from the
+# driver at (dx, dy) or a repeater to the next repeater) gets one more
+# repeater, on the free stretch that halves it best among its middle, the
+# middles of the two L-shaped routes between its ends and their corners;
+# one that would not shorten the segment by a sixth is not added. The chain
+# runs from the repeater next to the loads to the one next to the driver.
+proc eco_mend_chain {chain dx dy limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set added {}
+    set passed {}
+    for {set round 0} {$round < 8} {incr round} {
+        set found -1
+        for {set index 0} {$index < [llength $chain]} {incr index} {
+            set name [lindex $chain $index]
+            if {$name in $passed} {
+                continue
+            }
+            lassign [eco_cell_centre [$block findInst $name]] x y
+            if {$index + 1 < [llength $chain]} {
+                lassign [eco_cell_centre [$block findInst [lindex $chain $index+1]]] ux uy
+            } else {
+                set ux $dx
+                set uy $dy
+            }
+            set length [expr {abs($x - $ux) + abs($y - $uy)}]
+            if {$length > $limit} {
+                set found $index
+                break
+            }
+        }
+        if {$found < 0} {
+            break
+        }
+        set half [expr {$length / 2.0}]
+        set sx [expr {$x >= $ux ? 1 : -1}]
+        set sy [expr {$y >= $uy ? 1 : -1}]
+        set wide [expr {abs($x - $ux)}]
+        set tall [expr {abs($y - $uy)}]
+        set points [list [list [expr {($x + $ux) / 2.0}] [expr {($y + $uy) / 2.0}]] \
+            [list $x $uy] [list $ux $y]]
+        lappend points [expr {$wide >= $half ? [list [expr {$ux + $sx * $half}] $uy] : [list $x [expr {$uy + $sy * ($half - $wide)}]]}]
+        lappend points [expr {$tall >= $half ? [list $ux [expr {$uy + $sy * $half}]] : [list [expr {$ux + $sx * ($half - $tall)}] $y]}]
+        set best ""
+        set best_longest $length
+        foreach point $points {
+            lassign $point px py
+            set spot [eco_find_spot $master "" $px $py]
+            if {$spot eq ""} {
+                continue
+            }
+            lassign $spot row index left
+            set cx [expr {$left + [$master getWidth] / 2.0}]
+            set cy [expr {$row + [$master getHeight] / 2.0}]
+            set longest [expr {max(abs($cx - $ux) + abs($cy - $uy), abs($x - $cx) + abs($y - $cy))}]
+            if {$longest < $best_longest} {
+                set best $point
+                set best_longest $longest
+            }
+        }
+        set name [lindex $chain $found]
+        if {$best eq "" || $best_longest > 5.0 / 6.0 * $length} {
+            utl::info FLW 977 [format "segment of %.0f um ahead of %s left: no free stretch shortens it" \
+                [expr {$length / $dbu}] $name]
+            lappend passed $name
+            continue
+        }
+        lassign $best px py
+        set load [sta::db_to_sta_pin [[$block findInst $name] findITerm A]]
+        insert_buffer -buffer_cell [get_lib_cells */sky130_fd_sc_hd__buf_8] -load_pins [list $load] \
+            -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] -buffer_name eco_far -net_name eco_far
+        set buffer [net_driver [[[$block findInst $name] findITerm A] getNet]]
+        eco_take_spot $buffer $px $py
+        set chain [linsert $chain [expr {$found + 1}] [$buffer getName]]
+        lappend added [$buffer getName]
+        utl::info FLW 976 [format "segment of %.0f um ahead of %s split by %s, the longer part %.0f um" \
+            [expr {$length / $dbu}] $name [$buffer getName] [expr {$best_longest / $dbu}]]
     }
     return $added
 }
@@ -470,11 +581,11 @@ proc eco_group_at {x y} {
     return ""
 }
 
-# puts inst on the free stretch nearest to (x, y), database units
-proc eco_take_spot {inst x y} {
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set group [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+# the free stretch nearest to (x, y), database units, for a cell of this
+# master in this group ("" for none): {row index left distance}, or ""
+proc eco_find_spot {master group x y} {
+    set width [$master getWidth]
+    set height [$master getHeight]
     set best ""
     set best_distance 1e18
     set ys [lsort -integer [dict keys $::eco_free]]
@@ -505,12 +616,24 @@ proc eco_take_spot {inst x y} {
         }
     }
     if {$best eq ""} {
+        return ""
+    }
+    return [list {*}$best $best_distance]
+}
+
+# puts inst on the free stretch nearest to (x, y), database units
+proc eco_take_spot {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set group [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+    set best [eco_find_spot [$inst getMaster] $group $x $y]
+    if {$best eq ""} {
         utl::warn FLW 969 "no free stretch for [$inst getName]; left to legalization"
         $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
         $inst setPlacementStatus PLACED
         return
     }
-    lassign $best row index left
+    lassign $best row index left best_distance
     set spans [dict get $::eco_free $row]
     lassign [lindex $spans $index] low high
     set parts {}
