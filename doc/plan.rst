@@ -493,9 +493,9 @@ within its own share.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 39694fe, the last change to ``rtl/``. A later
-RTL change needs a reason from a report, a review or a failing test. The
-outline is fixed with it. The nine macros in their arrangement need a core
+The RTL was frozen at commit 39694fe. A later RTL change needs a reason
+from a report, a review or a failing test; the one change since is below
+(Change after the freeze). The outline is fixed with the freeze. The nine macros in their arrangement need a core
 of 2789 um by 1376 um, so the die is the smallest 2:1 rectangle that holds
 them:
 
@@ -531,6 +531,28 @@ routed design adds the clock tree (855 buffers), hold and ECO buffers and 138
 antenna diodes, 54,951 instances without taps and fill. The planned size is
 therefore about 48,500 placed and 55,000 routed instances at four
 multipliers, which the design needs as it stands.
+
+Change after the freeze
+-----------------------
+
+The stage margins' check (requirement 3) reported the setup margin after
+placement missed on the input port paths from ``probe_valid`` and
+``probe_last`` into the frame counts of ``cfg_regs``: +1.075 ns against
+1.25 ns, and +0.511 ns against 0.75 ns after the tree (closure-3 to
+closure-8). Each count took a five-bit sum of itself and three one-bit
+steps, and the late inputs ran through four full adders of 0.73 to
+1.10 ns each at ss. Since commit ca211d4 the stepped values (plus one,
+minus one, minus two) are formed from the count alone and the steps only
+choose among them (``step_count`` in ``rtl/cfg_regs.v``). The function is
+unchanged: the bench (14 of 14 items), coverage and mutants pass on it
+(``signoff run --only bench,coverage,mutants``), and the equivalence and
+gate-level checks of the next whole sign-off run compare the netlist with
+it. In closure-10 these paths left the margins' worst lists; the margins
+after the tree and after global routing rose to +1.065 ns and +0.805 ns.
+Synthesis now gives 38,222 cells and 8,794 registers: the counts' registers
+take an enable, and synthesis keeps bit 4 of the probe FIFO's read index,
+which it had dropped at the freeze. The outline stays as fixed at the
+freeze.
 
 .. include:: plan/engine.rst
 
