@@ -57,9 +57,10 @@ proc eco_common_group {iterms} {
 }
 
 # A copy of a one-input buffer of the scan enable tree on the same input
-# net, driving the given pins from the middle of them. The copy and its net
+# net, driving the given pins from the middle of them, or from the free
+# stretch nearest to the point at (database units). The copy and its net
 # are kept from repair like the rest of the tree.
-proc eco_copy_buffer {driver iterms} {
+proc eco_copy_buffer {driver iterms {at ""}} {
     set block [ord::get_db_block]
     set input [$driver findITerm A]
     set output [$driver findITerm X]
@@ -87,7 +88,11 @@ proc eco_copy_buffer {driver iterms} {
     if {$group ne "NULL"} {
         $group addInst $copy
     }
-    eco_place_at_centre $copy $iterms
+    if {$at eq ""} {
+        eco_place_at_centre $copy $iterms
+    } else {
+        eco_take_spot $copy {*}$at
+    }
     lappend ::eco_untouched $copy $net $old_net
     return $copy
 }
@@ -206,35 +211,35 @@ proc eco_split_scan_buffers {slews limit aim reach} {
             lappend groups [lmap load [lrange $loads $first [expr {$cut - 1}]] {lindex $load 2}]
             set first $cut
         }
-        # A part whose middle has no free stretch within reach stays with
-        # the buffer: the copy of scan_en_trunk_19 stood 433 um from its
-        # part, and the longer input net took both copies' inputs to
-        # 0.80 ns at ss (trial closure-10).
-        set kept {}
+        # A part whose middle has no free stretch within reach gets its copy
+        # beside the buffer, so that their input net stays short: placed at
+        # the free stretch nearest the part's middle, the copy of
+        # scan_en_trunk_19 stood 433 um from it, and the longer input net
+        # took both copies' inputs to 0.80 ns at ss (trial closure-10); left
+        # whole, the buffer drove its leaves at 0.77 to 0.79 ns (trial
+        # closure-12).
+        $inst setDoNotTouch 0
+        lappend ::eco_untouched $inst
+        set box [$inst getBBox]
+        set beside [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        # the buffer stays where it stands, which is legal: moved to the
+        # middle of its part, scan_en_mid_2 was legalized 992 um away
+        # (trial closure-2)
         foreach group [lrange $groups 1 end] {
             set common [eco_common_group $group]
             lassign [eco_centre $group] cx cy
             set spot [eco_find_spot [$inst getMaster] [expr {$common eq "NULL" ? "" : [$common getName]}] $cx $cy]
             if {$spot eq "" || [lindex $spot 3] > $reach * $dbu} {
-                utl::info FLW 978 [format "a part of %d loads of %s stays with it: no free stretch within %.0f um of their middle" \
-                    [llength $group] $name $reach]
-                continue
+                set copy [eco_copy_buffer $inst $group $beside]
+                utl::info FLW 978 [format "%s drives a part of %d loads of %s from beside it: no free stretch within %.0f um of their middle" \
+                    [$copy getName] [llength $group] $name $reach]
+            } else {
+                set copy [eco_copy_buffer $inst $group]
             }
-            lappend kept $group
-        }
-        if {[llength $kept] == 0} {
-            continue
-        }
-        $inst setDoNotTouch 0
-        lappend ::eco_untouched $inst
-        # the buffer stays where it stands, which is legal: moved to the
-        # middle of its part, scan_en_mid_2 was legalized 992 um away
-        # (trial closure-2)
-        foreach group $kept {
-            lappend moved [[eco_copy_buffer $inst $group] getName]
+            lappend moved [$copy getName]
         }
         utl::info FLW 965 [format "scan enable buffer %s split into %d parts (worst load slew %.0f ps at the slow corner)" \
-            [$inst getName] [expr {[llength $kept] + 1}] [expr {$worst * 1e3}]]
+            [$inst getName] [llength $groups] [expr {$worst * 1e3}]]
     }
     return $moved
 }
