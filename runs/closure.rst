@@ -188,8 +188,8 @@ took seven repeaters of the first pass's chains into a macro's fence, far
 from where they stand. A second pass therefore needs the fence rule to
 leave the ECO's earlier repeaters alone; it is not part of the flow.
 
-What stays open
----------------
+What stayed open after signoff-7
+--------------------------------
 
 - Port skew, 0.615 ns against 0.5 at seven port registers on free branches
   0.6 ns later than the mean: their nearest earlier leaves of the same
@@ -207,3 +207,83 @@ What stays open
 - The setup margins after placement (+1.075 ns against 1.25) and after the
   tree (+0.511 against 0.75), on the input port path into the counters of
   ``u_cfg_regs``; the global route margin is met.
+
+Closure runs after signoff-7
+============================
+
+Each of these runs took the RTL of the commit named through the whole flow
+with 8 threads (synthesis included), or, where named "on the route of",
+redid the ECO and the finish stage on an earlier run's routed database.
+The figures come from the same commands as above: ``signoff run --only
+clocks,electrical,placement``, ``make check-margins`` and ``make
+finish-timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - run
+     - commit
+     - what changed
+     - result
+   * - closure-10
+     - ca211d4
+     - the frame counts of ``cfg_regs`` choose among stepped values
+       formed from the count alone (RTL)
+     - margins +1.244 / +1.065 / +0.805 ns (placement 6 ps short of
+       1.25, on a multiplier path of the engine); port skew 0.216 ns,
+       no port register over; slew 2 at ss (the inputs of two copies of
+       ``scan_en_trunk_19``, one of them 433 um from its part); no load
+       miss; placement passes
+   * - closure-11
+     - 5eec268, on the route of closure-10, 6 threads
+     - repeater chain segments over 1.25 steps split; a scan enable part
+       with no free stretch within 150 um of its middle stays with its
+       buffer
+     - no slew or load miss at any corner; port skew 0.216 ns; clock pin
+       slew 137.1 ps at tt; setup +0.685 ns, hold +0.113 ns
+   * - closure-12
+     - eaf6cf0
+     - setup repair after placement may spend more area on slack
+     - margins +1.375 / +1.211 / +0.453 ns, all met; port skew 0.266 ns;
+       slew 5 at ss, all inputs of scan enable leaves below
+       ``scan_en_trunk_19``, whose two parts had stayed with it; cell
+       area 602,670 um2 against 595,480
+   * - closure-13
+     - 3e89b44, on the route of closure-12
+     - such a part gets its copy beside the buffer
+     - no slew or load miss at any corner; port skew 0.271 ns (0 of 741
+       port registers over); clock pin slew 135.7 ps at tt; setup
+       +0.540 ns, hold +0.127 ns; placement passes; margins as closure-12
+
+The RTL change (Specification, section RTL freeze) took the input port
+paths from ``probe_valid`` and ``probe_last`` off the worst lists of every
+stage: they had run through four full adders of the counts' sums. The
+placement margin then rested on the engine's multiplier paths, which the
+setup repair after placement left 6 ps short at its default trade of area
+for slack; with the core's room spent more freely it met the margin by
+0.125 ns, for 1.2% more cell area.
+
+The port skew passed in closure-10 and every later run without a change
+to the tree step: the ECO's own reading found no port register more than
+0.25 ns after its clock's mean (FLW-0974 and no FLW-0972), against seven
+late registers of ``u_est_out`` and ``u_mat2`` in signoff-7. The tree is
+balanced by the tree builder's skew bound, not built to balance port
+registers against the rest, so a later layout change can bring the miss
+back; the ECO's port skew pass stays in the flow for that case.
+
+The electrical misses of signoff-7 were the ends of repeater chains whose
+repeaters stood at the macros' edges, off their planned line. The ECO now
+measures each segment of a chain after its repeaters have taken their
+free stretches, and a segment over 1.25 steps (562 um) gets one more
+repeater at the free stretch that halves it best, among the segment's
+middle, the middles of the two L-shaped routes between its ends and their
+corners (closure-11: one segment of 760 um split into 380 and 380 um).
+The copies of scan enable buffers that split a buffer's loads had been
+put at the free stretch nearest the middle of their part, which could lie
+far away and lengthen the input net that they share with the buffer; a
+part whose middle has no free stretch within 150 um now gets its copy
+beside the buffer (closure-13). The load miss on the noise memory's read
+pin did not recur on the new placement: the worst pin load is 16.06 fF
+(``u_mat3`` ``dout0[13]``) against 27.56.
+

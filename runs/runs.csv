@@ -93,3 +93,7 @@ closure-8,b9991e6,finish,0.391,0.000,0.049,,,,,"on the route of closure-6; 6 sle
 signoff-7a,ab83f48,signoff,,,,,,,,"first start of the closing run; stopped after the grid check failed on three filler cells on the one-site rows of the empty row levels (cut off from both supplies); electrical and clocks as closure-8"
 signoff-7,f961166,signoff,0.558,0.000,0.076,,0,592886,,"closing run: make signoff in one call from a clean clone of f961166 (the layout of closure-8 but three filler cells); SIGNOFF OPEN: 26 passed; open clocks (port skew 0.615 ns), electrical (6 slew misses at ss, 1 load miss 30.85 fF), goals (die area); placement, grid, DRC, LVS, antenna pass; IR 0.44% and power 159.5 mW (estimates); own checks: margins place +1.075 tree +0.511 grt +0.389 ns (place and tree fail); RC 100% within 8% mean +0.99%; floorplan 20 of 20"
 closure-9,f961166,eco,,,,,,,,"after the closing run: f961166 with a second ECO repair pass (scratch copy, not committed); the second pass's legalization check failed on seven repeaters of the first pass that the fence rule took into a macro's fence; stopped"
+closure-10,ca211d4,finish,,,,,,595490,,"RTL: cfg_regs counts choose among stepped values; margins place +1.244 (6 ps short) tree +1.065 grt +0.805 ns; port skew 0.216 ns; 2 slew misses at ss (copies of scan_en_trunk_19); no load miss"
+closure-11,5eec268,finish,0.685,0.000,0.113,,,595480,,"on the route of closure-10, 6 threads; chain segments over 1.25 steps split; no slew or load miss at any corner; port skew 0.216 ns"
+closure-12,eaf6cf0,finish,0.539,0.000,0.127,,,602670,,"setup repair after placement spends more area on slack; margins +1.375 +1.211 +0.453 ns all met; port skew 0.266 ns; 5 slew misses at ss on scan enable leaves"
+closure-13,3e89b44,finish,0.540,0.000,0.127,,,602710,,"on the route of closure-12; scan enable copies with no free stretch near their part stand beside their buffer; no slew or load miss; port skew 0.271 ns; placement passes"
