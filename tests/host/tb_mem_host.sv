@@ -584,6 +584,34 @@ module tb_mem_host;
         expect_host(1'b0, IN_USE, 32'd0, 1'b0, 32'h0000_0000, 1'b1, "frame begun and discarded in one cycle holds nothing");
         expect_host(1'b0, STATUS, 32'd0, 1'b0, 32'h0013_0000, 1'b1, "and is not in flight");
 
+        // Two frames hold set 2 and bank 1; in one cycle one is discarded and
+        // the other releases both and is done, so each count steps by minus
+        // two. The top-level bench never brings these together (coverage of
+        // step_count's minus-two case).
+        pulse_frame_start(2, 1);
+        pulse_frame_start(2, 1);
+        expect_host(1'b0, IN_USE, 32'd0, 1'b0, 32'h0000_0204, 1'b1, "two frames hold set 2 and bank 1");
+        expect_host(1'b0, STATUS, 32'd0, 1'b0, 32'h0112_0000, 1'b1, "two frames in flight");
+        @(posedge clk);
+        #1;
+        frame_discard = 1'b1;
+        discard_geom = 2'd2;
+        discard_bank = 2'd1;
+        geom_release = 1'b1;
+        release_geom = 2'd2;
+        bank_release = 1'b1;
+        release_bank = 2'd1;
+        frame_done = 1'b1;
+        @(posedge clk);
+        #1;
+        frame_discard = 1'b0;
+        geom_release = 1'b0;
+        bank_release = 1'b0;
+        frame_done = 1'b0;
+        expect_host(1'b0, IN_USE, 32'd0, 1'b0, 32'h0000_0000, 1'b1, "a discard and a release in one cycle free set 2 and bank 1");
+        expect_host(1'b0, STATUS, 32'd0, 1'b0, 32'h0012_0000, 1'b1, "a discard and a frame done in one cycle leave nothing in flight");
+        expect_host(1'b1, 16'h3000, 32'h4, 1'b0, 32'd0, 1'b0, "state write with nothing in flight after both");
+
         // ENABLE with the selected set and bank
         expect_host(1'b1, SELECT, 32'h0000_0002, 1'b0, 32'd0, 1'b0, "select set 2, bank 0");
         expect_host(1'b1, CTRL, 32'h1, 1'b0, 32'd0, 1'b0, "enable");
@@ -680,7 +708,7 @@ module tb_mem_host;
         repeat (2) pulse(est_frame_done);
         repeat (5) pulse(est_drop);
         expect_host(1'b0, FRAMES, 32'd0, 1'b0, 32'h0002_0003, 1'b1, "FRAMES counts");
-        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0002_0005, 1'b1, "ERRORS counts, framing errors from the earlier discards");
+        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0003_0005, 1'b1, "ERRORS counts, framing errors from the earlier discards");
 
         @(posedge clk);
         #1;
@@ -691,7 +719,7 @@ module tb_mem_host;
         est_drop = 1'b0;
         frame_accepted = 1'b0;
         expect_host(1'b0, FRAMES, 32'd0, 1'b0, 32'h0002_0003, 1'b1, "ACCEPTED wraps at 16 bits");
-        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0002_0005, 1'b1, "DROPPED wraps at 16 bits");
+        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0003_0005, 1'b1, "DROPPED wraps at 16 bits");
 
         seeded = 12'hA5C;
         expect_host(1'b0, STATUS, 32'd0, 1'b0, {20'h00130, 12'hA5C} | 32'h0010_0000, 1'b0, "STATUS shows the seeded flags");
