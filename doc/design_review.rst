@@ -155,44 +155,46 @@ State of the layout findings
 ============================
 
 The release run signoff-6 (commit d34f343) was the first whole sign-off of
-the present flow; the closing run signoff-7 (commit ab83f48) is the second
-(runs/signoff-7.rst, runs/closure.rst).
+the present flow; the closing runs signoff-7 (commit f961166) and
+signoff-8 (commit a4735b6) are the second and third (runs/signoff-7.rst,
+runs/signoff-8.rst, runs/closure.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 8 30 31 31
 
    * - id
-     - signoff-5
      - signoff-6
      - signoff-7
+     - signoff-8
    * - R6
-     - ``u_noise_ram`` ``dout0[9]`` at 29.65 fF against 27.56 fF at ss, its
-       capture register pushed 139 um along the strip
      - no load miss at any corner, the capture registers locked next to
        their read pins, every read net under 100 um (floorplan check)
      - one load miss: ``u_noise_ram`` ``dout0[8]`` at 30.85 fF at ss and
        29.08 fF at tt, the read net's buffer that the ECO added standing
        130 um from the pin, the nearest free stretch of the fence
+     - no load miss at any corner; the worst read pin carries 16.06 fF at
+       ss (``u_mat3`` ``dout0[13]``)
    * - R7
-     - every clock pin under 150 ps at tt (worst 137 ps), clocks check open
-       on the port skew (0.507 ns against 0.5 ns)
      - every clock pin under 150 ps at tt (worst 139 ps), clocks check open
        on the port skew (0.693 ns against 0.5 ns at seven registers below
        the engine's clock gate)
      - every clock pin under 150 ps at tt, clocks check open on the port
        skew (0.615 ns at seven port registers on free branches; the
        engine's gated branch is no longer among them)
+     - every clock pin under 150 ps at tt (worst 135.7 ps); clocks check
+       passes, the port skew 0.271 ns with no port register over
    * - R10
-     - address and mask pins held to 0.75 ns, none over it
      - address and mask pins held to 0.75 ns, none over it, and
        ``macro_input_buffers`` passes in the floorplan check
      - as signoff-6
+     - as signoff-6
 
-R10 stays closed. R6 is open again at one read pin, and R7's port skew stays
-open in the pending list. The port skew's worst registers moved with each
-change of the tree (0.096 to 0.741 ns in runs on the way), so the figure
-depends on where the branches land rather than on one net.
+R6, R7 and R10 are closed at signoff-8. The port skew's worst registers
+moved with each change of the tree (0.096 to 0.741 ns in runs on the way),
+so the figure depends on where the branches land rather than on one net;
+it passed in signoff-8 without a change aimed at it, and a later layout
+change can bring it back (runs/closure.rst, Closure runs after signoff-7).
 
 The two further outline arrangements at 2686 um by 1343 um (outline-2 and
 outline-3) were not adopted, so no review of a new arrangement was made.
@@ -208,13 +210,16 @@ Closed between signoff-6 and signoff-7:
   the limit in closure-8.
 - The stage margin after global route (+0.389 ns against 0.375 ns).
 
-Still open at signoff-7:
+Closed between signoff-7 and signoff-8:
 
-- Slew at ss: six inputs of repeaters that the ECO put on long nets (0.75
-  to 0.90 ns); none at tt or ff.
-- The load miss of R6 above and the port skew of R7.
-- The stage margins after placement (+1.075 ns against 1.25) and after the
-  tree (+0.511 ns against 0.75), on an input port path into the
-  configuration counters; met in signoff-6, they moved with the placement
-  when the row levels were kept.
+- The slew misses at the inputs of the ECO's repeaters and scan enable
+  copies, and the load miss of R6.
+- The port skew of R7.
+- The stage margins after placement (+1.375 ns against 1.25) and after the
+  tree (+1.211 ns against 0.75), with an RTL change of the configuration
+  counters (Specification, section RTL freeze) and a setup repair after
+  placement that spends more area on slack.
+
+Still open at signoff-8:
+
 - The die area goal (Floorplan, section Die area goal).

@@ -545,8 +545,8 @@ steps, and the late inputs ran through four full adders of 0.73 to
 minus one, minus two) are formed from the count alone and the steps only
 choose among them (``step_count`` in ``rtl/cfg_regs.v``). The function is
 unchanged: the bench (14 of 14 items), coverage and mutants pass on it
-(``signoff run --only bench,coverage,mutants``), and the equivalence and
-gate-level checks of the next whole sign-off run compare the netlist with
+(``signoff run --only bench,coverage,mutants``), and in signoff-8 the
+equivalence, rtl and gate-level checks passed on the netlists built from
 it. In closure-10 these paths left the margins' worst lists; the margins
 after the tree and after global routing rose to +1.065 ns and +0.805 ns.
 Synthesis now gives 38,222 cells and 8,794 registers: the counts' registers

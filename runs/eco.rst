@@ -241,3 +241,57 @@ to the ECO, and why. The runs on the way are in runs/closure.rst.
    * - filler cells taken off the one-site rows
      - 3
      - they stand where no strap reaches
+
+ECO of the closing run (signoff-8)
+----------------------------------
+
+The ECO of a4735b6 on the routed database of signoff-8, whose layout is
+that of closure-13 (runs/closure.rst), read from its two passes' logs. The
+RTL change of the frame counts (ca211d4) and the setup repair's trade
+after placement (eaf6cf0) changed the placement and the tree, so the
+counts differ from signoff-7's; the construction of the trees and of the
+scan enable levels in the hooks is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - change
+     - count
+     - why the ECO
+   * - clock leaves moved to free stretches next to their sinks
+     - 12
+     - legalized away from their registers in fence strips at the tree
+       stage; 203 to 450 ps at ss only once routed
+   * - scan enable leaves of fence registers: a leaf of their own in each
+       fence, or the leaf taken into its fence
+     - 25 new leaves, 37 leaves taken in
+     - as in signoff-7: the fences exist only as placed
+   * - scan enable leaves moved to free stretches next to their enables
+     - 21
+     - 601 to 658 ps at ss at their enables once routed
+   * - scan enable buffers copied on their input net
+     - 2 (``scan_en_mid_0`` in 3 parts; ``scan_en_trunk_19`` in 3, both
+       copies beside it)
+     - over 0.6 ns at ss only once routed; the middles of the two parts
+       of ``scan_en_trunk_19`` had no free stretch within 150 um
+   * - port registers re-hung or their leaves strengthened
+     - none
+     - no port register was clocked over 0.25 ns after its clock's mean
+   * - drivers of slew or load misses resized
+     - 6 in the first round; 4, then 5, left without a larger size
+     - over the limit only once routed and extracted
+   * - long nets given chains of repeaters
+     - 3 nets (``scan_mode`` with 4 repeaters, two data nets with 2
+       each); one net left, its loads at 0.455 ns of setup slack
+     - loads 880 to 1,325 um from a driver at its largest size; no
+       segment of a chain was over 562 um, so none was split
+   * - SRAM read nets split by a buffer
+     - none
+     - no read pin over its load limit
+   * - cells moved over 20 um by legalization
+     - 2 (44.0 and 45.5 um)
+     - resized repair buffers that no longer fit in place
+   * - filler cells taken off the one-site rows
+     - 3
+     - they stand where no strap reaches

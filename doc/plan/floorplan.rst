@@ -462,10 +462,20 @@ test inputs are free so that shift paths are repaired too.
        with every corner in a session of its own. The clock pass moves
        clock leaves whose sinks see over 200 ps of slew at ss, and scan
        enable leaves whose enables see over 0.6 ns, to the middle of their
-       sinks. The repair pass resizes in place the drivers of pins over
-       0.64 ns at ss and of load misses, gives delay cells on long nets a
-       ``buf_16`` and repairs hold only where it fails. The changed cells
-       are then legalized with every other cell held, except antenna diodes
+       sinks; re-hangs or strengthens the leaves of port registers clocked
+       over 0.25 ns after their clock's mean; gives fence registers' scan
+       enable leaves leaves of their own inside the fences; and splits
+       scan enable buffers whose loads see over 0.6 ns among copies on the
+       same input net, each at its part's middle or, with no free stretch
+       within 150 um of it, beside the buffer. The repair pass resizes in
+       place the drivers of pins over 0.64 ns at ss and of load misses,
+       buffers long nets that resizing cannot mend with chains of
+       ``buf_8`` repeaters about every 450 um, splitting any segment that
+       the free stretches made longer than 562 um, gives delay cells and
+       SRAM outputs on long nets a buffer and repairs hold only where it
+       fails. New and moved cells take the free stretch of row nearest to
+       where they are wanted and are held there; the changed cells are
+       then legalized with every other cell held, except antenna diodes
        in the gap beside a tie cell, which move with them. Only nets with a
        changed or moved pin are routed again, with antenna repair and fill
        cells
@@ -515,5 +525,7 @@ enable leaves and ten repair buffers on long data nets. The diodes beside
 tie cells are moved because the detailed router's antenna repair can put a
 diode in the one-site gap that a tie cell keeps clear, and the ECO's
 placement check then stops on it. Three diodes beside the noise memory's
-tie cells stopped the ECO of items-6. No recorded run has yet taken the ECO
-with this move to the finished layout.
+tie cells stopped the ECO of items-6. The closing runs signoff-7 and
+signoff-8 took the ECO with this move to the finished layout, and their
+placement checks passed. What the ECO of each closing run changed is
+listed in runs/eco.rst.

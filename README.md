@@ -8,56 +8,57 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-7](doc/layout_routed.png)
+![routed layout of signoff-8](doc/layout_routed.png)
 
-The block is **not signed off**. Its closing run, signoff-7 (`make signoff`
-in one call from a clean checkout of commit f961166), ended in
-SIGNOFF OPEN: 26 checks pass, none fails, and clocks, electrical and goals
-are open. Placement legality, which failed in the release run signoff-6,
-now passes, as do setup and hold in every mode and corner, DRC, LVS,
-antenna, IR drop and the bench. Open with their figures in
-`signoff/pending`: the clock skew at seven port registers, six slew misses
-and one load miss, the setup margins after placement and after the clock
-tree, and the die area goal. Release 1.0 (commit d34f343, signoff-6) is
-described in its own section below.
+The block is **not signed off**: one goal of the specification is missed.
+Its closing run, signoff-8 (`make signoff` in one call from a clean
+checkout of commit a4735b6), ended in SIGNOFF OPEN: 28 checks pass, none
+fails, and only the goals check is open, on the die area goal, which three
+arrangements of the floorplan have not met (listed in `signoff/pending`).
+Setup and hold in every mode and corner, clocks (port skew and clock pin
+slew), electrical limits, placement, DRC, LVS, antenna, IR drop and the
+bench pass, and so do the project's own checks, the stage margins and the
+RC correlation among them. Release 1.0 (commit d34f343, signoff-6) is
+described in its own section below. The pictures are of signoff-8's
+layout, placed (`doc/layout_placed.png`) and routed, made by `make picture`
+(`flow/picture.tcl`).
 
 ## Targets and results
 
-Figures from the closing run signoff-7 (commit f961166; RTL unchanged since
-the RTL freeze at 39694fe) unless another run is named; its layout is that
-of closure-8 (runs/closure.rst) but for three filler cells. Every run is in
-[runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-7 recorded. Slacks on
+Figures from the closing run signoff-8 (commit a4735b6) unless another run
+is named; its layout is that of closure-13 (runs/closure.rst). Every run is
+in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
+`runs/signoff.csv` holds the figures that signoff-8 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
 typical-only models, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.558 ns (func, ss) (every mode and corner met) | signoff-7 |
-| hold, ss and ff, every mode | 0 | +0.076 ns (reset removal in the test modes at ff; +0.098 ns in the functional mode) | signoff-7 |
-| fabric clock | 20 ns | met in every mode and corner | signoff-7 |
-| scan shift and capture | 50 ns | met in every corner | signoff-7 |
-| frame throughput | at most 400 core cycles a frame | 384 | signoff-7 (bench `workload`) |
-| last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-6, bench runs |
-| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-7 |
-| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-7 floorplan check |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.795 ns (func, ss) (every mode and corner met) | signoff-8 |
+| hold, ss and ff, every mode | 0 | +0.125 ns (a scan shift path between engine registers at ff, in every mode) | signoff-8 |
+| fabric clock | 20 ns | met in every mode and corner | signoff-8 |
+| scan shift and capture | 50 ns | met in every corner | signoff-8 |
+| frame throughput | at most 400 core cycles a frame | 384 | signoff-8 (bench `workload`) |
+| last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-8; signoff-6, bench runs |
+| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-8 |
+| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-8 floorplan check |
 | die area goal | at most 3,610,000 um2 | 3,948,050 um2; two smaller arrangements did not route without overflow | outline-2b, outline-3b |
-| starting utilization | 44% of the area left by macros and halos | 33.0% (outline set by the macros) | signoff-7 floorplan check |
-| static IR drop per rail | 3% | 0.44% (estimate) | signoff-7 |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +0.99% | signoff-7 own checks |
-| setup margin after placement | 10% (1.25 ns) | +1.075 ns | signoff-7 own checks |
-| setup margin after clock tree | 6% (0.75 ns) | +0.511 ns | signoff-7 own checks |
-| setup margin after global route | 3% (0.375 ns) | +0.389 ns | signoff-7 own checks |
-| slew, capacitance, fanout | Liberty and SDC limits | 6 slew misses at ss, none at tt or ff; one load miss at ss and tt (`u_noise_ram` `dout0[8]`, 30.85 fF at ss) | signoff-7 |
-| clock pin slew at tt | 150 ps | 137 ps at worst | signoff-7 |
-| port clock skew | 0.5 ns | 0.615 ns at 7 of 742 port registers (core clock, ss) | signoff-7 |
-| placement legality | no fault | pass | signoff-7 |
-| placed instances | about 38,000 (ceiling 76,000) | 38,644 synthesized; 51,111 placed without taps and fill (floorplan check), 55,298 in the finished DEF without taps, fill and macros | signoff-7 |
+| starting utilization | 44% of the area left by macros and halos | 32.9% (outline set by the macros) | signoff-8 floorplan check |
+| static IR drop per rail | 3% | 0.44% (estimate) | signoff-8 |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +2.01% | signoff-8 own checks |
+| setup margin after placement | 10% (1.25 ns) | +1.375 ns | signoff-8 own checks |
+| setup margin after clock tree | 6% (0.75 ns) | +1.211 ns | signoff-8 own checks |
+| setup margin after global route | 3% (0.375 ns) | +0.453 ns | signoff-8 own checks |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner (worst read pin load 16.06 fF against 27.56) | signoff-8 |
+| clock pin slew at tt | 150 ps | 135.7 ps at worst | signoff-8 |
+| port clock skew | 0.5 ns | 0.271 ns (core clock, ss); no port register over | signoff-8 |
+| placement legality | no fault | pass | signoff-8 |
+| placed instances | about 38,000 (ceiling 76,000) | 38,213 synthesized; 53,495 placed without taps and fill (floorplan check), 57,261 placed in the finished design (sign-off's count) | signoff-8 |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5 | synthesis of 39694fe, em4-place-2, em5-place-2 |
-| coverage | 90% of lines and branches | 98.7% and 98.1% | signoff-7 |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-7 |
-| DRC, LVS, antenna | no marker | pass | signoff-7 |
-| power (workload, tt) | | 159.5 mW (estimate) | signoff-7 |
+| coverage | 90% of lines and branches | 98.6% and 97.9% | signoff-8 |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-8 |
+| DRC, LVS, antenna | no marker | pass | signoff-8 |
+| power (workload, tt) | | 159.9 mW (estimate) | signoff-8 |
 
 The planned size of about 38,000 instances counted synthesized cells only;
 the specification (section RTL freeze) gives the size that the layout needs.
@@ -72,10 +73,11 @@ Sign-off history (records in `runs/`):
 | signoff-5 | 98caae1 | OPEN: clocks (port skew), electrical | +0.682 / +0.093 | 71 / 1 |
 | signoff-6 (release 1.0) | d34f343 | FAIL: placement (5 tie cells); open: clocks (port skew), electrical, goals (die area) | +0.481 / +0.090 | 77 / 0 |
 | signoff-7 | f961166 | OPEN: clocks (port skew), electrical, goals (die area) | +0.558 / +0.076 | 6 / 1 |
+| signoff-8 | a4735b6 | OPEN: goals (die area) | +0.795 / +0.125 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit f961166:
+Closed at commit a4735b6 (signoff-8):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
   trees and the derivation of the main sizes and margins, the interface
@@ -88,18 +90,20 @@ Closed at commit f961166:
   sign-off's own equivalence and rtl checks on the routed netlist.
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
 - Setup and hold in every mode and corner, DRC, LVS, antenna, taps, the
-  power grid's connection, IR drop, power, clock pin slew and the bench
-  figures.
-- Placement legality: every row level keeps a row, so the region placement
-  fault of signoff-6 is gone (runs/closure.rst).
-- The scan enable tree, the clock gates' output nets, the noise memory's
-  input register enables and the `scan_mode` input are within the slew
-  limit; the ECO on the routed database gives fence registers' scan enable
-  leaves their own leaves inside the fences, splits long scan enable nets,
-  buffers long nets with chains of repeaters and puts every new cell on a
-  free stretch of row (runs/closure.rst).
-- The setup margin after global route (+0.389 ns), the RC correlation, the
-  floorplan check, the early tap check, the scan and unknown-output checks.
+  power grid's connection, IR drop, power and the bench figures.
+- Clocks: every port register within 0.271 ns of its clock's mean (limit
+  0.5 ns) and every clock pin under 150 ps at tt.
+- Electrical limits: no slew, load or fanout miss at any corner. The ECO on
+  the routed database gives fence registers' scan enable leaves leaves of
+  their own inside the fences, splits long scan enable nets, buffers long
+  nets with chains of repeaters whose segments it keeps under 562 um, and
+  puts every new cell on a free stretch of row (runs/closure.rst,
+  runs/eco.rst).
+- The stage margins after placement (+1.375 ns), after the clock tree
+  (+1.211 ns) and after global route (+0.453 ns), and the RC correlation
+  (100% within 8%, mean +2.01%).
+- Placement legality, the floorplan check, the early tap check, the scan
+  and unknown-output checks.
 - Hand-off views from `make views` with their own check (`make
   check-views`), and the technology set-up, wire table and stage margins
   packed for other blocks (`flow/tech/block.mk`).
@@ -107,26 +111,29 @@ Closed at commit f961166:
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Clock skew at the ports: 0.615 ns at seven port registers on free
-  branches of the core clock tree, 0.6 ns later than the port registers'
-  mean; the ECO found no earlier leaf near them, and one level up the tree
-  is more than their paths' hold slack allows.
-- Six slew misses at ss (0.75 to 0.90 ns), at inputs of repeaters that the
-  ECO put on long nets, none at tt or ff; and one load miss on the noise
-  memory's read pin `dout0[8]` (30.85 fF against 27.56), whose buffer
-  stands 130 um away at the nearest free site of its fence.
-- The setup margins after placement (+1.075 ns against 1.25 ns) and after
-  the clock tree (+0.511 ns against 0.75 ns), on the input port path into
-  the configuration counters. They were met in signoff-6 and moved with the
-  placement when the row levels were kept.
 - The die area goal: 3,948,050 um2 against 3,610,000 after three
   arrangements; the height of the stacked macros and their channels limits
-  it.
-- The starting utilization is 33.0%, not 44%, because the macros set the
+  it (runs/outline-2.rst, runs/outline-3.rst).
+- The starting utilization is 32.9%, not 44%, because the macros set the
   outline.
 
-The RTL is frozen at commit 39694fe, with the outline derived in the
-specification, section RTL freeze.
+Known weaknesses, not failures:
+
+- The port skew passed without a change aimed at it: the tree is balanced
+  by the tree builder's skew bound, not built to balance the port
+  registers against the rest, so a later layout change can bring the miss
+  of signoff-7 back (runs/closure.rst).
+- The top-level bench does not reach one case of the frame counts, a
+  discard and a release in the same cycle; only a unit bench does
+  (doc/verification.rst, section Limits of the bench).
+- The release bars have not been run on the closing layout; with the die
+  area goal open they cannot pass.
+
+The RTL was frozen at commit 39694fe, with the outline derived in the
+specification, section RTL freeze. One change followed, at ca211d4, for
+the stage margins' report: the frame counts of `cfg_regs` keep their
+function and take the late stream inputs through a choice rather than a
+sum (specification, section RTL freeze, Change after the freeze).
 
 ## Release 1.0
 
@@ -137,13 +144,13 @@ open: clocks, electrical, goals). The release bars (`signoff run
 signoff/ekf_tracker.toml --release`, in which nothing may be open) were run
 on the same layout and ended in SIGNOFF FAIL: 26 passed; failed: placement,
 clocks, electrical, goals. Release 1.0 is therefore handed over as not
-signed off. The closing run signoff-7 above is of a later commit, which
-changes only the layout flow, the pending list and the documents; its
-release bars were not run.
+signed off. The closing run signoff-8 above is of a later commit, which
+also changes the RTL of the frame counts; no release has been made of it,
+and its release bars were not run.
 
 Every view is rebuilt from a commit with:
 
-    git checkout f961166   # or d34f343 for release 1.0
+    git checkout a4735b6   # or d34f343 for release 1.0
     make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
     make check-views       # the views against the layout they came from
 
