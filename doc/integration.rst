@@ -11,9 +11,11 @@ nine SRAM macros and one supply domain, and is delivered with
 behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
-The figures below are those of release 1.0, the whole sign-off run
-signoff-6 (commit d34f343), and of the hand-off views that the same run's
-own checks wrote from its layout.
+The figures below are those of release 1.1, the whole sign-off run
+signoff-8 (commit a4735b6), and of the hand-off views that the same run's
+own checks wrote from its layout, unless another run is named. Release 1.0
+(signoff-6, commit d34f343) was handed over before the closing runs; its
+sign-off figures are in runs/signoff-6.rst.
 
 Hand-off views
 ==============
@@ -64,7 +66,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views from flat timing (signoff-6)
+.. list-table:: Largest deviation of the views from flat timing (signoff-8)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -74,20 +76,20 @@ the slow view handed off as the fast one, must fail the check.
      - latest output
      - earliest output
    * - ss_100C_1v60
-     - 0.006%
-     - 0.002%
-     - 0.187%
-     - 0.129%
+     - 0.034%
+     - 0.001%
+     - 0.175%
+     - 0.142%
    * - tt_025C_1v80
-     - 0.048%
-     - 0.012%
-     - 0.096%
-     - 0.132%
+     - 0.068%
+     - 0.001%
+     - 0.095%
+     - 0.131%
    * - ff_n40C_1v95
-     - 0.110%
-     - 0.006%
-     - 0.117%
-     - 0.153%
+     - 0.126%
+     - 0.000%
+     - 0.120%
+     - 0.160%
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
 transition) and 218 output arcs, and every doctored copy was caught.
@@ -99,7 +101,7 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-6.
+pin's centre and its antenna figures from the abstract of signoff-8.
 ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
@@ -110,11 +112,11 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In signoff-6 eight inputs carry a diode inside the block
-(``est_ready``, ``ahb_hwdata[4]``, ``ahb_hwdata[8]``, ``ahb_hwdata[20]``,
-``ahb_hwdata[22]``, ``ahb_hwdata[24]``, ``ahb_hwdata[26]`` and
-``ahb_hready``), the largest ratio is 393 on ``est_ready``, and
-``ahb_htrans[0]``, which the slave does not read, has no gate at all.
+merged GDS. In signoff-8 seven inputs carry a diode inside the block
+(``est_ready``, ``probe_data[17]``, ``probe_data[19]``, ``probe_data[20]``,
+``probe_data[21]``, ``probe_data[23]`` and ``ahb_hwdata[25]``), the largest
+ratio is 164 on ``probe_data[20]``, and ``ahb_htrans[0]``, which the slave
+does not read, has no gate at all.
 
 Clocks and resets
 =================
@@ -123,7 +125,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge, ns (signoff-6)
+.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-8)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -132,13 +134,13 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 2.860 to 4.040
-     - 1.580 to 2.229
-     - 1.056 to 1.460
+     - 3.024 to 3.957
+     - 1.666 to 2.136
+     - 1.108 to 1.389
    * - ``fabric_clk``
-     - 1.400 to 1.448
-     - 0.778 to 0.802
-     - 0.521 to 0.534
+     - 1.703 to 1.727
+     - 0.933 to 0.954
+     - 0.617 to 0.635
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-6)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-8)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -247,52 +249,53 @@ budgets.
      - ff_n40C_1v95
    * - setup, worst
      - ``probe_*``, ``est_ready``
-     - 2.565
-     - 1.057
-     - 0.539
+     - 1.700
+     - 0.710
+     - 0.416
    * - hold, worst
      - ``probe_*``, ``est_ready``
-     - 2.291
-     - 1.349
-     - 0.913
+     - 2.406
+     - 1.363
+     - 0.933
    * - setup, worst
      - ``ahb_*``
-     - 5.015
-     - 2.215
-     - 1.305
+     - 4.374
+     - 1.863
+     - 1.035
    * - hold, worst
      - ``ahb_*``
-     - 0.873
-     - 0.522
-     - 0.368
+     - 0.984
+     - 0.596
+     - 0.424
    * - clock to output, latest
      - ``est_*``
-     - 5.671
-     - 3.061
-     - 1.996
+     - 4.885
+     - 2.626
+     - 1.725
    * - clock to output, latest
      - ``probe_ready``
-     - 7.656
-     - 4.044
-     - 2.562
+     - 7.751
+     - 4.136
+     - 2.662
    * - clock to output, earliest
      - ``probe_ready``
-     - 5.008
-     - 2.694
-     - 1.767
+     - 5.459
+     - 2.928
+     - 1.924
    * - clock to output, latest
      - ``ahb_*``
-     - 3.748
-     - 1.963
-     - 1.256
+     - 3.946
+     - 2.071
+     - 1.346
 
 The large hold figures on the core-clock inputs are the insertion delay of
 ``core_clk``, which the chip's tree takes back as described above. In
-signoff-6 ``scan_mode`` loads the spine with 203 fF and every other input
-with at most 86 fF (``scan_in[1]``), both at ss. The smallest transition
-limit of the views is 0.70 ns (``scan_mode`` at ss), and every input must be
-driven within it. The outputs drive at least 81 fF at ss (32 outputs, among
-them ``est_data[0]`` and ``ahb_hrdata[24]``).
+signoff-8 no input loads the spine with more than 63 fF (``scan_in[0]``;
+``scan_mode``, 203 fF in signoff-6, now 18 fF behind its own buffer), at
+ss. The smallest transition limit of the views is 0.74 ns
+(``probe_data[25]`` at ss), and every input must be driven within it. The
+outputs drive at least 81 fF at ss (49 outputs, among them ``est_data[0]``
+and ``ahb_hrdata[14]``).
 
 The views' clock-to-output arcs carry no derate, and the chip's timer applies
 its 5% early and late cell derates to them as to any cell. Their setup and
@@ -302,8 +305,8 @@ With the 5% derate applied, the slow view's outputs lie within 0.19% of flat
 timing with the block's derates (signoff-6), against 4.8% to 5.3% without it.
 
 The model leaves out the block's delay bounds on its two asynchronous
-inputs. The views therefore time ``core_rst_n`` (setup -2.218 ns at ss) and
-``fabric_rst_n`` into ``core_clk`` (setup 0.268 ns, hold 0.371 ns at ss) as
+inputs. The views therefore time ``core_rst_n`` (setup -1.767 ns at ss) and
+``fabric_rst_n`` into ``core_clk`` (setup 1.969 ns, hold -0.797 ns at ss) as
 one-cycle paths. The chip's constraints should bound them as the block does,
 ``core_rst_n`` to one core period and ``fabric_rst_n`` to 22.5 ns from the
 fabric edge, each without a hold check.
@@ -319,7 +322,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-6 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-8 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -335,13 +338,13 @@ block draws no supply from any other side.
      - run
    * - static IR drop of the block, worst rail, from its edge pins
      - 0.44%
-     - signoff-6
+     - signoff-8
    * - left for the chip's grid up to the block's edges, of 3%
      - 2.56%
-     - signoff-6
+     - signoff-8
    * - power, workload bench, typical corner
-     - 160.7 mW
-     - signoff-6
+     - 159.9 mW
+     - signoff-8
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -387,8 +390,8 @@ its wrapper, so no port arc of the views passes through a macro, and the port
 figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
-- the block's internal setup and hold slack (+0.481 ns and +0.090 ns in
-  signoff-6) and the ``minimum_period`` of each clock in the views,
+- the block's internal setup and hold slack (+0.795 ns and +0.125 ns in
+  signoff-8) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -438,9 +441,9 @@ line ``func slow clock NAME period P setup_wns S`` for each clock, and fails
 on any other line or a missing file.
 
 The RC table and the margins were correlated on this block's routing only.
-In signoff-6's RC check, 100% of the 1,000 worst setup endpoints of the
+In signoff-8's RC check, 100% of the 1,000 worst setup endpoints of the
 extracted design lay within 8% of the table's estimate on the global routes,
-with a mean error of +2.02%. A block that takes the pack must repeat that
+with a mean error of +2.01%. A block that takes the pack must repeat that
 correlation on its own routing (95% within 8% and a mean error within 3%)
 before trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
@@ -452,27 +455,17 @@ the kit alone.
 Open items
 ==========
 
-Release 1.0 is not signed off. Its run, signoff-6, failed the placement
-check and left the clock, electrical and goal checks open on these items:
+Release 1.1 is not signed off. Its run, signoff-8, ended in SIGNOFF OPEN
+with one item open, the die area goal: the block covers 3,948,050 um2
+against a goal of at most 3,610,000 um2. Its height is set by three stacked
+macros with the channels that carry their data nets (Tracker
+specification, section Outline); two smaller arrangements did not route
+without overflow. Every other check of the sign-off passes, among them
+setup and hold in every mode and corner, the clock checks (port skew
+0.271 ns against 0.5 ns, clock pin slew 135.7 ps against 150 ps at tt),
+the electrical limits at every corner, placement legality, DRC, LVS and
+antenna, and so do the block's own checks, the stage margins among them.
 
-- Five tie cells on unused port 1 pins of the noise memory and the ring
-  (``u_noise_ram/u_macro_57710``, ``u_noise_ram/u_macro_57711``,
-  ``u_noise_ram/u_macro_57719``, ``u_ring_ram/u_macro_88`` and
-  ``u_ring_ram/u_macro_96``) fail the region check of the sign-off's
-  placement legality, although they lie inside their fences and the flow's
-  own placement check passes. The cause has not been found.
-- Seven ``core_clk`` port registers below the engine clock gate are clocked
-  up to 0.693 ns after the mean of the 742 port registers at ss, against
-  0.5 ns. The timing views carry their real arcs.
-- 77 pins exceed the slew limit at ss, 13 at tt and none at ff, and no pin
-  exceeds its load limit. One of them is the ``scan_mode`` port, which
-  reaches 0.948 ns at ss against 0.75 ns with the spine's repeater driving
-  it. The others are inside the block, most of them on the scan enable tree
-  and on the input register enable net of ``u_noise_ram``.
-- The block covers 3,948,050 um2 against a goal of at most 3,610,000 um2.
-  Its height is set by three stacked macros with the channels that carry
-  their data nets (Tracker specification, section Outline).
-
-The block's own margin check also fails after global routing (-0.124 ns
-against 0.375 ns at ``core_clk``). That margin concerns the flow alone, and
-the sign-off timing of the routed block is met.
+The block's RTL differs from release 1.0's in the frame counts of
+``cfg_regs`` only, which keep their function (Tracker specification,
+section RTL freeze); the ports, registers and behaviour are unchanged.

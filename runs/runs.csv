@@ -98,3 +98,4 @@ closure-11,5eec268,finish,0.685,0.000,0.113,,,595480,,"on the route of closure-1
 closure-12,eaf6cf0,finish,0.539,0.000,0.127,,,602670,,"setup repair after placement spends more area on slack; margins +1.375 +1.211 +0.453 ns all met; port skew 0.266 ns; 5 slew misses at ss on scan enable leaves"
 closure-13,3e89b44,finish,0.540,0.000,0.127,,,602710,,"on the route of closure-12; scan enable copies with no free stretch near their part stand beside their buffer; no slew or load miss; port skew 0.271 ns; placement passes"
 signoff-8,a4735b6,signoff,0.795,0.000,0.125,,0,602708,,"closing run: make signoff in one call from a clean clone of a4735b6 (the layout of closure-13); SIGNOFF OPEN: 28 passed; open goals (die area) only; clocks (port skew 0.271 ns), electrical (no miss), placement, grid, DRC, LVS, antenna pass; IR 0.44% and power 159.9 mW (estimates); own checks all pass: margins place +1.375 tree +1.211 grt +0.453 ns; RC 100% within 8% mean +2.01%; floorplan 20 of 20; views 21 of 21"
+signoff-8-release,a4735b6,signoff,0.795,0.000,0.125,,0,602708,,release bars (signoff run --release) on the layout of signoff-8; SIGNOFF FAIL: 29 passed; failed goals (die area) only

@@ -83,5 +83,11 @@ check-views         pass    21 of 21 comparisons (worst 0.175%); 9 of 9
 
 ``runs/signoff.csv`` holds the 17 figures that this run recorded.
 
-The release bars (``signoff run --release``) were not run on this layout:
-with the die area goal open they cannot pass.
+The release bars (``signoff run signoff/ekf_tracker.toml --release -j 8``,
+in which nothing may be open) were then run on the same build in 28
+minutes and ended::
+
+    SIGNOFF FAIL ekf_tracker (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The die area goal is the only failure; release 1.1 (README, section
+Releases) is handed over as not signed off.

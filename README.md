@@ -18,8 +18,8 @@ arrangements of the floorplan have not met (listed in `signoff/pending`).
 Setup and hold in every mode and corner, clocks (port skew and clock pin
 slew), electrical limits, placement, DRC, LVS, antenna, IR drop and the
 bench pass, and so do the project's own checks, the stage margins and the
-RC correlation among them. Release 1.0 (commit d34f343, signoff-6) is
-described in its own section below. The pictures are of signoff-8's
+RC correlation among them. Release 1.1 is this layout, handed over as not
+signed off (section Releases below). The pictures are of signoff-8's
 layout, placed (`doc/layout_placed.png`) and routed, made by `make picture`
 (`flow/picture.tcl`).
 
@@ -109,13 +109,15 @@ Closed at commit a4735b6 (signoff-8):
   packed for other blocks (`flow/tech/block.mk`).
 - `make signoff` runs from a clean checkout to the verdict in one call.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open (the first two in [signoff/pending](signoff/pending) with their figures):
 
 - The die area goal: 3,948,050 um2 against 3,610,000 after three
   arrangements; the height of the stacked macros and their channels limits
   it (runs/outline-2.rst, runs/outline-3.rst).
 - The starting utilization is 32.9%, not 44%, because the macros set the
   outline.
+- The release bars, run on the closing layout, fail on the die area goal
+  alone (section Releases).
 
 Known weaknesses, not failures:
 
@@ -126,8 +128,6 @@ Known weaknesses, not failures:
 - The top-level bench does not reach one case of the frame counts, a
   discard and a release in the same cycle; only a unit bench does
   (doc/verification.rst, section Limits of the bench).
-- The release bars have not been run on the closing layout; with the die
-  area goal open they cannot pass.
 
 The RTL was frozen at commit 39694fe, with the outline derived in the
 specification, section RTL freeze. One change followed, at ca211d4, for
@@ -135,18 +135,21 @@ the stage margins' report: the frame counts of `cfg_regs` keep their
 function and take the late stream inputs through a choice rather than a
 sum (specification, section RTL freeze, Change after the freeze).
 
-## Release 1.0
+## Releases
+
+Release 1.1 is the layout of commit a4735b6, the closing run signoff-8
+above; later commits change only documents and records, among them the
+integration notes, which describe release 1.1. Its release bars
+(`signoff run signoff/ekf_tracker.toml --release`, in which nothing may be
+open) were run on the layout of signoff-8 and ended in SIGNOFF FAIL: 29
+passed; failed: goals (the die area goal alone). Release 1.1 is therefore
+handed over as not signed off.
 
 Release 1.0 is commit d34f343. Its whole sign-off run is signoff-6
 (runs/signoff-6.rst), `make signoff` in one call from a clean checkout of
 that commit, which ended in SIGNOFF FAIL (25 passed; failed: placement;
-open: clocks, electrical, goals). The release bars (`signoff run
-signoff/ekf_tracker.toml --release`, in which nothing may be open) were run
-on the same layout and ended in SIGNOFF FAIL: 26 passed; failed: placement,
-clocks, electrical, goals. Release 1.0 is therefore handed over as not
-signed off. The closing run signoff-8 above is of a later commit, which
-also changes the RTL of the frame counts; no release has been made of it,
-and its release bars were not run.
+open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
+26 passed; failed: placement, clocks, electrical, goals.
 
 Every view is rebuilt from a commit with:
 
