@@ -530,7 +530,11 @@ The engine takes 46% of the timing repair cells, and 37% sit at the top level be
 routed design adds the clock tree (855 buffers), hold and ECO buffers and 138
 antenna diodes, 54,951 instances without taps and fill. The planned size is
 therefore about 48,500 placed and 55,000 routed instances at four
-multipliers, which the design needs as it stands.
+multipliers, which the design needs as it stands. The closing run
+signoff-8, after the change below and a setup repair after placement that
+spends more area on slack, holds 53,495 placed instances without taps and
+fill (floorplan check) and 57,261 in the finished design (sign-off's
+count).
 
 Change after the freeze
 -----------------------
