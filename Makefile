@@ -12,18 +12,23 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-flow ci-floorplan ci-xprop ci-equiv ci-early
+ci: ci-cases ci-function ci-host ci-flow ci-floorplan ci-xprop ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+
+# unit benches of the host path, among them the frame counts' minus-two
+# step that the top-level bench does not reach
+ci-host:
+	tests/host/run.sh
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-place

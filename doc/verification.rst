@@ -475,9 +475,10 @@ These are not checked, or are checked only in part:
   a frame done) in the same cycle, with no frame beginning, is not reached:
   the minus-two step of ``step_count`` in ``cfg_regs`` is the one line and
   branch of that module that coverage lists as missed (signoff-8). Only the
-  unit bench ``tests/host/tb_mem_host.sv`` drives it (run by
-  ``tests/host/run.sh``, which neither ``make test`` nor sign-off runs); it
-  caught that step changed to minus one on a copy of the RTL.
+  unit bench ``tests/host/tb_mem_host.sv`` drives it. ``make test`` runs
+  it with the other host benches (``tests/host/run.sh``, target
+  ``ci-host``), sign-off does not, and it caught that step changed to minus
+  one on a copy of the RTL.
 - ``ENGINE_MULTIPLIERS`` = 5 is not simulated, since the bench does not
   override parameters.
 - The scan modes are not exercised (``scan_en`` and ``scan_mode`` stay low).

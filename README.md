@@ -126,8 +126,9 @@ Known weaknesses, not failures:
   registers against the rest, so a later layout change can bring the miss
   of signoff-7 back (runs/closure.rst).
 - The top-level bench does not reach one case of the frame counts, a
-  discard and a release in the same cycle; only a unit bench does
-  (doc/verification.rst, section Limits of the bench).
+  discard and a release in the same cycle; only a unit bench does, which
+  `make test` runs but sign-off does not (doc/verification.rst, section
+  Limits of the bench).
 
 The RTL was frozen at commit 39694fe, with the outline derived in the
 specification, section RTL freeze. One change followed, at ca211d4, for
@@ -201,7 +202,8 @@ Results go to `build/`, which starts empty.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 The test command is `make test`. It checks that the committed cases match the
-model; runs the bench, coverage and mutants under sign-off; takes the design
+model; runs the bench, coverage and mutants under sign-off; runs the unit
+benches of the host path (`tests/host/run.sh`); takes the design
 through placement and holds it to its constraints, legality and supply
 connection; holds the placed design to the floorplan and scan targets; checks
 that no control output is unknown after reset; proves the placed netlist
