@@ -114,7 +114,9 @@ proc overlaps {a b} {
 # and half where two such edges face each other, and spanning the pins. The
 # fence holds only the capture registers and input drivers of that macro, so
 # every read net stays within the macro's output load limit.
-set strip_depth 30.0
+if {![info exists strip_depth]} {
+    set strip_depth 30.0
+}
 set pin_margin 20.0
 set tie_depth [expr {$tie_rows * $row_height}]
 
@@ -209,7 +211,8 @@ foreach inst [macro_insts] {
                 set usable [expr {$usable / 2.0}]
             }
         }
-        set depth [expr {min($tie_only ? $tie_depth : $strip_depth, $usable)}]
+        set full [expr {$edge in {west east} && [info exists side_strip_depth] ? $side_strip_depth : $strip_depth}]
+        set depth [expr {min($tie_only ? $tie_depth : $full, $usable)}]
         if {$depth < $tie_depth - 1e-6} {
             continue
         }
@@ -261,6 +264,9 @@ foreach upper [macro_insts] {
         }
     }
     if {$uly - $floor > 2 * $min_channel} {
+        continue
+    }
+    if {$floor == $core_ly && [info exists core_edge_mouths] && !$core_edge_mouths} {
         continue
     }
     foreach side {west east} {

@@ -19,7 +19,7 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_ROOT)/flow/pnr.mk \
     $(wildcard $(PNR_ROOT)/constraints/*.sdc) $(PNR_ROOT)/flow/tech/layer_rc.tcl $(PNR_ROOT)/flow/tech/block.mk $(PNR_TECH)/tech.mk '$(PNR_TECH)'/*.lib '$(PNR_TECH)'/*.lef \
-    $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl $(notdir $(wildcard $(PNR_ROOT)/flow/floorplan_*.tcl)) macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,pins.tcl scan_insert.tcl floorplan.tcl outline_turned.tcl $(notdir $(wildcard $(PNR_ROOT)/flow/floorplan_*.tcl)) macro_fences.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) $(PLACE_REPAIR_OPTIONS) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl scan_tree.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
