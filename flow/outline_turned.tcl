@@ -29,9 +29,10 @@ proc turned_outline {} {
     set back_gap 22.0
 
     # south band: data edges face the gaps, control edges face the strip
-    # The band's lower edge puts the outer (ground) ring of each turned
-    # macro under a met5 ground strap of the core grid, which keeps the
-    # macros' own met5 pairs clear of the other core straps.
+    # The band's lower edge puts the outer (ground) ring side of each
+    # turned macro under a met5 ground strap of the core grid, with its
+    # power side 1.66 um above that strap, so that a met5 strap laid over
+    # the power side keeps its spacing from the core straps.
     set south_y [expr {$ly + 11.44}]
     set gap_widths {175.0 140.0}
     set x [expr {$lx + $tie_gap}]

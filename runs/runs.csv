@@ -99,3 +99,7 @@ closure-12,eaf6cf0,finish,0.539,0.000,0.127,,,602670,,"setup repair after placem
 closure-13,3e89b44,finish,0.540,0.000,0.127,,,602710,,"on the route of closure-12; scan enable copies with no free stretch near their part stand beside their buffer; no slew or load miss; port skew 0.271 ns; placement passes"
 signoff-8,a4735b6,signoff,0.795,0.000,0.125,,0,602708,,"closing run: make signoff in one call from a clean clone of a4735b6 (the layout of closure-13); SIGNOFF OPEN: 28 passed; open goals (die area) only; clocks (port skew 0.271 ns), electrical (no miss), placement, grid, DRC, LVS, antenna pass; IR 0.44% and power 159.9 mW (estimates); own checks all pass: margins place +1.375 tree +1.211 grt +0.453 ns; RC 100% within 8% mean +2.01%; floorplan 20 of 20; views 21 of 21"
 signoff-8-release,a4735b6,signoff,0.795,0.000,0.125,,0,602708,,release bars (signoff run --release) on the layout of signoff-8; SIGNOFF FAIL: 29 passed; failed goals (die area) only
+outline-4a,124e701,place,-1.076,-31.668,0.586,,,,,"turned arrangement (five turned 512x32 on the south edge) on 2686 x 1343 um with the first arrangement's 30 um fences, 8 threads; global placement at 70.1%; repair left 2932 slew, load and fanout misses for want of free sites; stopped in the tree stage"
+outline-4b,124e701,place,,,,,,,,"as outline-4a with fences of four rows on every edge; global placement at 59.1%; legalization failed (2135 um2 of fence cells without a place in the upright fences)"
+outline-4c,124e701,place,0.879,0.000,0.585,69873,,,,"as committed (fences four rows across, 20 um along upright edges), 6 threads; global placement at 61.4%; start utilization 44.6%; worst paths in the engine multipliers; global route failed: 69873 tracks over, 19.1% of the die over 100%, nearly all in the 187 um strip and gap 3"
+outline-4d,124e701,place,,,,,,,,"as outline-4c with the engine steered west of 1449 um for global placement (64.7% in its region); output unit pulled to x = 2077 um from its pins; repair after placement ended at -19.87 ns; stopped before the tree"

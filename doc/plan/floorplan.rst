@@ -106,8 +106,9 @@ state memory as an island
   north edge with their data edges facing down, and the state memory stands
   under the noise memory with logic on its other three sides.
 
-``FLOORPLAN_ARRANGEMENT`` names the arrangement (``paired`` or ``island``,
-placed by ``flow/floorplan_paired.tcl`` and ``flow/floorplan_island.tcl``).
+``FLOORPLAN_ARRANGEMENT`` names the arrangement (``paired``, ``island`` or
+``turned``, placed by ``flow/floorplan_paired.tcl``,
+``flow/floorplan_island.tcl`` and ``flow/floorplan_turned.tcl``).
 Without it the floorplan is the first arrangement, which remains the
 floorplan of the block. Each run took the synthesized netlist of signoff-5
 to global route:
@@ -158,12 +159,90 @@ pin, and the other paths are within -0.027 ns. outline-3b ran before the capture
 registers were locked beside their pins (see Channels and fences) and was
 not run again, and detailed routing was not tried on it.
 
-The height limits the die. Three stacked macros with channels that carry
-their data nets need 1376 um of rows, and at 1321.92 um each shared channel
-must take 128 data nets through one mouth. It cannot be widened, because one
-more 6.9 um step of the top edges does not fit. ``doc/outline_2.png`` shows
-the placed design of outline-2b and ``doc/outline_3.png`` that of
-outline-3b after global route.
+Three stacked macros with channels that carry their data nets need
+1376 um of rows, and at 1321.92 um each shared channel must take 128 data
+nets through one mouth. It cannot be widened, because one more 6.9 um step
+of the top edges does not fit. ``doc/outline_2.png`` shows the placed
+design of outline-2b and ``doc/outline_3.png`` that of outline-3b after
+global route.
+
+Turned macros
+-------------
+
+The fourth arrangement (``turned``, placed by ``flow/floorplan_turned.tcl``
+from the geometry in ``flow/outline_turned.tcl``) frees height by turning
+five 512x32 macros, which their LEF allows. They stand in a band on the
+south edge, 683.1 um high, and three unturned 512x32 and the ring hang from
+the north edge. A turned macro's data edge is upright, so each faces one of
+three gaps of logic rows, two data edges to a gap, and the gaps hold the pin
+row in three clusters. The port 0 control pins face the strip between the
+bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - data edge faces
+   * - ``u_mat0``
+     - FE
+     - 20.70, 22.32
+     - east, gap 1
+   * - ``u_state_ram``
+     - E
+     - 612.26, 22.32
+     - west, gap 1 (port 0), and east, gap 2 (port 1)
+   * - ``u_mat1``
+     - E
+     - 1168.86, 22.32
+     - west, gap 2
+   * - ``u_mat3``
+     - FE
+     - 1607.24, 22.32
+     - east, gap 3
+   * - ``u_mat4``
+     - E
+     - 2248.48, 22.32
+     - west, gap 3
+   * - ``u_mat2``, ``u_noise_ram``
+     - FN, N
+     - 20.70 / 750.72, 902.51
+     - south, the strip
+   * - ``u_ring_ram``, ``u_mat5``
+     - FN, N
+     - 1455.90 / 1982.60, 921.55 / 902.51
+     - south, the strip
+
+The gaps are 175, 140 and 224.7 um wide. A mouth offers about 2.39 upright
+tracks per um on met2 and met4, and each 512x32 macro sends about 80 nets
+through it, the state memory about 120, so each mouth holds its data nets
+and pins with a third or more of its tracks to spare. The pins keep met4 and
+the spine's order: ``est_valid`` to ``core_rst_n`` in gap 1 (69 pins at
+2.246 um pitch), ``probe_valid`` to ``fabric_rst_n`` in gap 2 (37 at
+3.243 um) and the AHB and scan pins in gap 3 (108 at 1.895 um). The start
+utilization is 44.6% of the free area. The strip between the bands has
+187.1 um of rows and is the only east-west path, about 550 horizontal
+tracks on met1 and met3.
+
+It was not adopted, because it does not route (outline-4, runs/outline-4.rst).
+Placement spread the engine, 0.31 mm2 of the 0.48 mm2 of cells, along the
+strip and into the gaps, since no free area holds it whole, and 650 to
+830 nets crossed each upright cut of the strip against its 550 tracks.
+Global routing failed with 69,873 tracks over capacity, nearly all in the
+strip and in the gap that holds the host logic, after a placement 0.371 ns
+short of its setup margin. Steering the engine west pulled the output unit
+away from its pins and failed setup by 19.9 ns after placement. The turned
+macros' supply hook-up (met5 straps over the ring sides of their short
+edges) was not built.
+
+The four attempts show the limit. A 2:1 die of 3,610,000 um2 leaves
+1,321.92 um of rows. Three unturned macros stacked in that height leave
+72.3 um for every channel of data nets, while a band of turned macros
+leaves a strip of 187 um as the only east-west path and cuts the rest of
+the free area into gaps of 140 to 225 um, in which the engine cannot be
+placed whole. ``doc/outline_4.png`` shows outline-4c after the tree stage.
 
 Macro placement
 ===============
