@@ -223,3 +223,74 @@ Closed between signoff-7 and signoff-8:
 Still open at signoff-8:
 
 - The die area goal (Floorplan, section Die area goal).
+
+Review of the turned arrangement
+================================
+
+The plan for a fourth outline at 2686 um by 1343 um turns five 512x32
+macros. One review of that plan by reading, against the macro LEFs and the
+released floorplan, found T1 to T5. The arrangement was built and judged
+at placement and global route (outline-4, runs/outline-4.rst). It failed
+global routing, so it was not adopted and no review of an adopted
+arrangement followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A band of turned macros on the south edge leaves at most about
+       583 um of that edge free, and the released pin row is 1,340 um long
+       at 6.26 um pitch.
+     - high
+     - The pins keep met4 and the spine's order, in three clusters, one in
+       each gap of the band (69 pins at 2.246 um, 37 at 3.243 um, 108 at
+       1.895 um pitch), each gap sized for its cluster and two data edges.
+     - outline-4c: the mouths of the gaps hold their nets and pins with a
+       third or more of their tracks to spare; the rows under the band
+       carried pin nets between gaps 2 and 3 at up to 371 tracks over in a
+       100 um square
+   * - T2
+     - Turned, a macro's met4 ring sides run along its short edges,
+       parallel to the met5 straps, so the stock grid cannot reach both
+       nets.
+     - high
+     - The band rests where each turned macro's outer ground ring side lies
+       under a core ground strap and its power side 1.66 um above it, for a
+       met5 strap of its own. The grid generator drew no such strap from
+       the script tried, which was taken out again.
+     - not covered: the turned macros had one via on ground and none on
+       power in outline-4c, and no drop analysis was run, since the
+       arrangement failed global routing first
+   * - T3
+     - Two data edges across a vertical channel with one mouth repeat
+       outline-2.
+     - high
+     - Every turned data edge faces a gap of logic rows (175, 140 and
+       224.7 um) rather than a channel, sized from the nets through its
+       mouth at about 2.39 upright tracks per um.
+     - outline-4c: the lower parts of gaps 1 and 2 carry little over
+       capacity; their upper 200 um carry 450 to 730 tracks over per
+       100 um square, where engine cells in the gaps reach the strip
+   * - T4
+     - The start utilization at this die depends on how the halos are
+       clipped at the core edge (44.1% to 44.7%).
+     - medium
+     - Computed by the floorplan check on the arrangement before routing.
+     - outline-4c: 44.6% of 959,178 um2 (427,998 um2 of cells without
+       scan), against 44%
+   * - T5
+     - The strip between the bands becomes the only east-west path and
+       holds most of the logic.
+     - medium
+     - The nets across upright cuts of the strip were counted on the
+       placement, and the memories were placed with their data towards
+       the host and projection logic.
+     - outline-4c: 650 to 830 nets across each cut against about 550
+       tracks; global route failed with 69,873 tracks over, nearly all in
+       the strip. This is the limit that keeps the die area goal open.
