@@ -289,8 +289,8 @@ arrangement followed.
        holds most of the logic.
      - medium
      - The nets across upright cuts of the strip were counted on the
-       placement, and the memories were placed with their data towards
-       the host and projection logic.
+       placement. Every data edge faces the strip or a gap that opens
+       into it.
      - outline-4c: 650 to 830 nets across each cut against about 550
        tracks; global route failed with 69,873 tracks over, nearly all in
        the strip. This is the limit that keeps the die area goal open.
