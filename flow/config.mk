@@ -29,9 +29,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TECH_SRAM_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TECH_SRAM_LIBS)
 
-# floorplan
+# floorplan: the first arrangement, or one of those tried at the die area
+# goal's outline (paired, island, turned)
+export FLOORPLAN_ARRANGEMENT ?=
+ifeq ($(FLOORPLAN_ARRANGEMENT),)
 export DIE_AREA = 0 0 2810 1405
 export CORE_AREA = 10 10 2800 1395
+else
+export DIE_AREA = 0 0 2686 1343
+export CORE_AREA = 10 10 2676 1333
+endif
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
