@@ -11,7 +11,7 @@ signoff-8 (commit a4735b6) through the flow of 124e701 in a private copy
 with 6 or 8 threads, with the die, core and arrangement set in the copy's
 ``flow/config.mk``. Since then ``flow/config.mk`` takes the die and core
 from ``FLOORPLAN_ARRANGEMENT``, so ``make grt FLOORPLAN_ARRANGEMENT=turned``
-in a clean checkout repeats outline-4c.
+in a clean checkout builds this arrangement.
 
 Arrangement
 -----------
