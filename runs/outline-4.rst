@@ -261,10 +261,11 @@ against the 550 tracks of the strip.
 Limits
 ------
 
-The same netlist asked the router for 437,769 tracks in the first
-arrangement (signoff-8, 45% of 971,084) and 438,413 in outline-3b (60%
-of 724,634), but 565,644 in outline-4c (77% of 735,842): the detours
-along the strip and between the gaps raised the wiring by 29%.
+Global routing asked for 437,769 tracks in the first arrangement
+(signoff-8, 45% of 971,084) and 438,413 in outline-3b (signoff-5's
+netlist, 60% of 724,634), but 565,644 in outline-4c (77% of 735,842) with
+the netlist of signoff-8: the detours along the strip and between the
+gaps raised the wiring by 29%.
 
 The turned band frees height only by leaving a strip of 187 um between
 the bands as the one east-west path and cutting the rest of the free area
