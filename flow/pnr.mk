@@ -24,7 +24,7 @@ PLACE_INPUTS = $(PNR_STAMPS)/floorplan $(PNR_CONFIG) $(PLACE_REPAIR_OPTIONS) \
     $(addprefix $(PNR_ROOT)/flow/,place_global.tcl scan_stitch.tcl scan_tree.tcl place_fences.tcl place_setup.tcl place_repair.tcl)
 
 CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
-    $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl scan_tree.tcl place_setup.tcl macro_fences.tcl)
+    $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl cts_ports.tcl scan_tree.tcl place_setup.tcl macro_fences.tcl)
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
