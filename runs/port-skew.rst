@@ -1,0 +1,144 @@
+Port skew at the tree stage
+===========================
+
+Sign-off holds every register on a port path within 0.5 ns of its clock's
+mean arrival at every corner (0.6 ns for the fabric clock). That mean is
+taken over all registers of the clock, and the port delays count from it.
+The tree builder balances all sinks against its skew bound and does not
+single out port registers, so until these runs only the ECO's clock pass
+acted on them, after routing. Every run here took the netlist and
+placement of signoff-8 (the released arrangement) through the tree stage
+and global routing in a private copy with 4 threads.
+
+What the tree stage does
+------------------------
+
+The tree stage measures the port registers twice, once the tree is built
+and at the end of the stage, on estimated wires at ss, and writes
+``4_port_skew.rpt`` into the stage's reports (``flow/cts_ports.tcl``). A
+port register is one that a data input reaches or that reaches an output.
+Inputs with more than 200 endpoints (resets and test controls) and clock
+gates are left out, and a scan input counts, since it reaches only the
+first register of its chain. This finds 742 core clock and 218 fabric
+clock registers under the flow's constraints, against 741 and 218 in
+sign-off's functional mode. The offsets are read from late arrivals, which
+carry the 5% late derate, so they read about 5% above sign-off's figure,
+which lies midway between early and late. For each clock the report gives
+the count, the mean of all registers and of the port registers, the spread,
+and the latest and earliest port register::
+
+    after the tree
+    core_clk    742 ports  mean 3.303 (ports 3.311)  spread 0.438  late +0.321 u_mat2/addr0_q\[7\]$_DFFE_PP_  early -0.117 ...
+    end of the stage
+    core_clk    742 ports  mean 3.305 (ports 3.314)  spread 0.461  late +0.319 u_mat2/addr0_q\[7\]$_DFFE_PP_  early -0.141 ...
+
+Where ``CTS_PORT_SKEW_AIM`` is set (in ns), the stage also moves every port
+register that lies further than that from its clock's mean, on the
+legalized stage after repair. It tries the register on up to four leaves of
+the same source (the same clock gate, or none) within 150 um that promise
+to bring it closer, each timed in place on fresh estimates, and then on a
+clock buffer of its own beside it, fed ahead of its leaf buffer for a late
+register and behind it for an early one. The first place within the aim is
+kept, or else the best one if it gains 50 ps. A register is clocked earlier
+only where the setup slack at its inputs keeps the stage margin after the
+shift, and later only where the slack at its output does. A leaf buffer
+left without loads is removed. Hold is repaired after global routing.
+
+The variable is not set in the released flow, because no run with moves
+reached a finished layout (see below). Unset, the stage only reports: the
+tree and global route databases of skew-5 have the same DEF checksums as
+those of the unchanged flow (skew-0), and the same timing as signoff-8.
+
+Cause
+-----
+
+In the tree of the released arrangement every port register but one lies
+within 0.15 ns of the mean at ss. The exception is ``u_mat2/addr0_q[7]``,
+the first register of a scan chain, 0.319 ns late at the end of the stage.
+Its leaf buffer ``clkbuf_leaf_86_core_clk``, a ``clkbuf_16`` at (712, 1088),
+drives this register alone, 325 um away at (524, 952) in the ``u_mat2``
+fence. The other registers of that fence also hang on leaves of their own,
+0.20 to 0.53 ns late, but none of them is on a port path. The earliest
+leaves within 150 um of the register are about 0.2 ns late themselves, so a
+move gains about 0.1 ns. On signoff-8's tree database a clock buffer of its
+own fed from the trunk ahead of its leaf made it later, not earlier (+0.40
+ns), because the 325 um wire then hangs on a weaker driver. Hung straight on that trunk it would
+take the trunk's slew at the end of the same wire.
+
+Moving the register ahead of the setup repair (skew-1) chose a leaf 35 um
+away, but the placement of memory input registers next to their macro pins
+at the end of the stage moved the register and took 36 ps back (0.219 to
+0.255 ns). The later runs therefore move registers after legalization.
+
+Port registers against the mean at ss, end of the tree stage:
+
+========  =========  =====  ==========  ========  ========  ========
+run       clock      count  mean (ns)   latest    earliest  spread
+========  =========  =====  ==========  ========  ========  ========
+skew-5    core_clk   742    3.305       +0.319    -0.141    0.461
+skew-5    fabric     218    1.817       +0.004    -0.009    0.013
+skew-1    core_clk   742    3.305       +0.255    -0.141    0.396
+skew-2    core_clk   742    3.305       +0.262    -0.142    0.404
+skew-3    core_clk   742    3.305       +0.200    -0.141    0.341
+skew-4    core_clk   742    3.305       +0.205    -0.141    0.346
+========  =========  =====  ==========  ========  ========  ========
+
+The latest register is ``u_mat2/addr0_q[7]`` in every run and the earliest
+``u_engine/lane[1].u_lane/u_mul/product[42]``, the last register of a scan
+chain. The fabric clock's figures are the same in every run, and no fabric
+register was moved.
+
+Runs
+----
+
+==========  ===============================================  ===============  =========  ==========  ====================
+run         tree stage                                       addr0_q[7]       tree       global      routed layout
+                                                             at the end       margin     route
+==========  ===============================================  ===============  =========  ==========  ====================
+skew-0      unchanged flow                                   (+0.319)         +1.211     +0.453      not routed
+skew-1      moves ahead of setup repair, aim 0.2 ns          +0.255           +1.210     +0.305      not routed
+skew-2      moves between setup and hold repair              +0.262           +1.209     +0.103      not routed
+skew-3      as skew-1, and again after legalization          +0.200           +1.210     +0.350      two shorts
+skew-4      moves after legalization only, aim 0.2 ns        +0.205           +1.211     +0.732      two shorts
+skew-5      report only (the committed flow)                 +0.319           +1.211     +0.453      not routed
+==========  ===============================================  ===============  =========  ==========  ====================
+
+skew-0 wrote no report, and its figure is that of skew-5, whose database is
+the same. Margins are the worst func setup slack of the core clock at ss, against
+0.75 ns after the tree and 0.375 ns after global routing. The worst hold at
+ff after global routing was +0.114 to +0.141 ns (+0.141 ns unchanged).
+
+The tree stage's margin moved by 2 ps at most, but after global routing the
+worst slack ranged from +0.103 to +0.732 ns, on engine paths
+(``u_engine/u_func/y_q``, a lane multiplier) far from the one register
+moved. The repair after global routing started from 34 to 296 failing ends
+in these runs (133 unchanged), so a change of one clock pin at the tree
+stage changes its outcome by several hundred picoseconds either way. The
+stage margin check failed in skew-1 to skew-3.
+
+In skew-3 and skew-4 the router finished with no violations, but the ECO's
+extraction found two nets that touch another net's metal and kept no
+parasitics, which stopped the ECO (skew-4)::
+
+    [WARNING RCX-0572] Net net99558 touches metal of another net.
+    [WARNING RCX-0572] Net net99740 touches metal of another net.
+    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+
+All four nets end in the rows just south of ``u_mat2``. In skew-3 they are
+the tie-offs of the memory's unused port (``addr1[1]`` and ``clk1``), and in
+skew-4 a ``buf_12`` net that runs 550 um along those rows and the data
+input of ``u_mat2/din0_q[30]``. In both runs, and not in signoff-8, the
+router's antenna repair reported two nets routed again on other layers.
+These are probably the faulty nets, but which nets it rerouted was not
+read from the database.
+
+Not checked
+-----------
+
+No run with moves reached the finish stage, so sign-off's port skew, clock
+pin slew, setup and hold were not measured for any of them, and they
+cannot be compared with signoff-8 (port skew 0.271 ns, setup +0.795 ns,
+hold +0.125 ns, clock pin slew 135.7 ps at tt). No sign-off check was run
+in this series. The port registers were measured at ss alone; the fast
+corner was not. The hold repair that the moved register needed after
+global routing was not separated from the rest of that repair.
