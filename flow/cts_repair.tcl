@@ -263,12 +263,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Port registers are moved to within CTS_PORT_SKEW_AIM (ns at ss) of their
-# clock's mean only where that variable is set. The moves are made on the
-# legalized stage: made ahead of repair, the leaf chosen for u_mat2/addr0_q[7]
-# was left 36 ps behind when that register was placed next to its macro pin
-# above (skew-1). Hold is then repaired after global routing. In skew-3 and
-# skew-4 the routed layout kept two shorts that stopped the ECO, so the
-# moves are not yet part of the released flow.
+# clock's mean only where that variable is set. The moves come after
+# legalization, because the leaf chosen ahead of repair for u_mat2/addr0_q[7]
+# was left 36 ps behind once that register was placed next to its macro pin
+# above (skew-1). Hold is then repaired after global routing. In skew-3,
+# skew-4 and skew-6 data nets into the u_mat2 input registers were routed
+# round the macro and kept shorts that stopped the ECO, so the moves are not
+# yet part of the released flow.
 set port_skew_before [port_skew_lines $port_registers]
 set port_moves {}
 if {[info exists ::env(CTS_PORT_SKEW_AIM)]} {

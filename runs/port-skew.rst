@@ -45,9 +45,9 @@ shift, and later only where the slack at its output does. A leaf buffer
 left without loads is removed. Hold is repaired after global routing.
 
 The variable is not set in the released flow, because no run with moves
-reached a finished layout (see below). Unset, the stage only reports: the
-tree and global route databases of skew-5 have the same DEF checksums as
-those of the unchanged flow (skew-0), and the same timing as signoff-8.
+reached a finished layout (see below). Unset, the stage only reports, and
+the tree and global route databases of skew-5 have the same DEF checksums
+as those of the unchanged flow (skew-0) and the same timing as signoff-8.
 
 Cause
 -----
@@ -57,18 +57,19 @@ within 0.15 ns of the mean at ss. The exception is ``u_mat2/addr0_q[7]``,
 the first register of a scan chain, 0.319 ns late at the end of the stage.
 Its leaf buffer ``clkbuf_leaf_86_core_clk``, a ``clkbuf_16`` at (712, 1088),
 drives this register alone, 325 um away at (524, 952) in the ``u_mat2``
-fence. The other registers of that fence also hang on leaves of their own,
-0.20 to 0.53 ns late, but none of them is on a port path. The earliest
+fence. Most registers around it also hang on leaves of their own, 0.19 to
+0.53 ns late, but no other late register is on a port path. The earliest
 leaves within 150 um of the register are about 0.2 ns late themselves, so a
 move gains about 0.1 ns. On signoff-8's tree database a clock buffer of its
 own fed from the trunk ahead of its leaf made it later, not earlier (+0.40
-ns), because the 325 um wire then hangs on a weaker driver. Hung straight on that trunk it would
-take the trunk's slew at the end of the same wire.
+ns), because the 325 um wire then hangs on a weaker driver. Hung straight
+on that trunk, the register would take the trunk's slew at the end of the
+same wire.
 
 Moving the register ahead of the setup repair (skew-1) chose a leaf 35 um
 away, but the placement of memory input registers next to their macro pins
 at the end of the stage moved the register and took 36 ps back (0.219 to
-0.255 ns). The later runs therefore move registers after legalization.
+0.255 ns). skew-3 and skew-4 therefore move registers after legalization.
 
 Port registers against the mean at ss, end of the tree stage:
 
@@ -101,6 +102,7 @@ skew-2      moves between setup and hold repair              +0.262           +1
 skew-3      as skew-1, and again after legalization          +0.200           +1.210     +0.350      two shorts
 skew-4      moves after legalization only, aim 0.2 ns        +0.205           +1.211     +0.732      two shorts
 skew-5      report only (the committed flow)                 +0.319           +1.211     +0.453      not routed
+skew-6      skew-1 again, taken to routing                   +0.255           +1.210     +0.305      three shorts
 ==========  ===============================================  ===============  =========  ==========  ====================
 
 skew-0 wrote no report, and its figure is that of skew-5, whose database is
@@ -114,28 +116,38 @@ worst slack ranged from +0.103 to +0.732 ns, on engine paths
 moved. The repair after global routing started from 34 to 296 failing ends
 in these runs (133 unchanged), so a change of one clock pin at the tree
 stage changes its outcome by several hundred picoseconds either way. The
-stage margin check failed in skew-1 to skew-3.
+stage margin check failed in skew-1, skew-2, skew-3 and skew-6.
 
-In skew-3 and skew-4 the router finished with no violations, but the ECO's
-extraction found two nets that touch another net's metal and kept no
-parasitics, which stopped the ECO (skew-4)::
+In skew-3, skew-4 and skew-6 the router finished with no violations, but
+the ECO's extraction found two or three nets that touch another net's
+metal and kept no parasitics, which stopped the ECO (skew-6)::
 
-    [WARNING RCX-0572] Net net99558 touches metal of another net.
-    [WARNING RCX-0572] Net net99740 touches metal of another net.
-    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+    [WARNING RCX-0572] Net u_mat2/net96942 touches metal of another net.
+    [WARNING RCX-0572] Net net99645 touches metal of another net.
+    [WARNING RCX-0572] Net net99718 touches metal of another net.
+    [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
 
-All four nets end in the rows just south of ``u_mat2``. In skew-3 they are
-the tie-offs of the memory's unused port (``addr1[1]`` and ``clk1``), and in
-skew-4 a ``buf_12`` net that runs 550 um along those rows and the data
-input of ``u_mat2/din0_q[30]``. In both runs, and not in signoff-8, the
-router's antenna repair reported two nets routed again on other layers.
-These are probably the faulty nets, but which nets it rerouted was not
-read from the database.
+Every faulty net runs between ``u_mat2`` and the west edge of the die. In
+signoff-8 four nets take that strip, all of them tie-offs of the memory's
+unused port, which run up to its pins near the top of the core. In skew-6
+thirteen do: three such tie-offs (``addr1[0]`` is among the faulty nets)
+and ten nets of 0.5 to 2.6 mm, seven of them from buffers near (750, 495)
+to the data input registers of ``u_mat2``. The net into
+``u_mat2/din0_q[6]`` runs 2,534 um up the west edge, where signoff-8 routed
+it 1,010 um straight north. skew-4's faulty nets were of the same kind (a
+``buf_12`` net along the rows south of ``u_mat2`` and the net into
+``u_mat2/din0_q[30]``), and skew-3's were the tie-offs of ``addr1[1]`` and
+``clk1``. These nets would cross the most congested gcells of the global
+route, near (590, 930) at the south-east corner of ``u_mat2``, which head
+the congestion report in every run, signoff-8's included. Small changes of
+the netlist at the tree stage decide whether they are routed straight
+through or round the macro.
 
 Not checked
 -----------
 
-No run with moves reached the finish stage, so sign-off's port skew, clock
+No run with moves reached the finish stage (three of three routed runs
+stopped at the ECO), so sign-off's port skew, clock
 pin slew, setup and hold were not measured for any of them, and they
 cannot be compared with signoff-8 (port skew 0.271 ns, setup +0.795 ns,
 hold +0.125 ns, clock pin slew 135.7 ps at tt). No sign-off check was run
