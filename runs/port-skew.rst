@@ -47,7 +47,9 @@ left without loads is removed. Hold is repaired after global routing.
 The variable is not set in the released flow, because no run with moves
 reached a finished layout (see below). Unset, the stage only reports, and
 the tree and global route databases of skew-5 have the same DEF checksums
-as those of the unchanged flow (skew-0) and the same timing as signoff-8.
+as those of the unchanged flow (skew-0) and the same timing as signoff-8. skew-7
+repeated this with the committed flow, and skew-8, the committed flow with
+``CTS_PORT_SKEW_AIM`` at 0.2, wrote the same tree database as skew-4.
 
 Cause
 -----
