@@ -260,32 +260,12 @@ set_dont_use $::env(HOLD_REPAIR_CELLS)
 update_fences
 snap_to_pins 5.0
 detailed_placement
+check_placement
 estimate_parasitics -placement
 
-# Port registers are moved to within CTS_PORT_SKEW_AIM (ns at ss) of their
-# clock's mean only where that variable is set. The moves come after
-# legalization, because the leaf chosen ahead of repair for u_mat2/addr0_q[7]
-# was left 36 ps behind once that register was placed next to its macro pin
-# above (skew-1). Hold is then repaired after global routing. In skew-3,
-# skew-4 and skew-6 data nets into the u_mat2 input registers were routed
-# round the macro and kept shorts that stopped the ECO, so the moves are not
-# yet part of the released flow.
-set port_skew_before [port_skew_lines $port_registers]
-set port_moves {}
-if {[info exists ::env(CTS_PORT_SKEW_AIM)]} {
-    set ::port_skew_buffers 0
-    set port_moves [balance_port_registers $port_registers $::env(CTS_PORT_SKEW_AIM) 150.0 \
-        $::env(SETUP_MARGIN_NS) sky130_fd_sc_hd__clkbuf_4 4]
-    foreach line $port_moves {
-        utl::info FLW 981 $line
-    }
-    if {$::port_skew_buffers > 0} {
-        update_fences
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
-check_placement
-write_port_skew_report $::env(REPORTS_DIR)/4_port_skew.rpt $port_skew_tree $port_skew_before $port_moves [port_skew_lines $port_registers]
+# Port registers are measured here, not moved. Moving the one late register
+# (u_mat2/addr0_q[7], +0.319 ns at ss) swung the margin after global routing
+# from +0.103 to +0.732 ns and left shorts at u_mat2 in every routed trial.
+write_port_skew_report $::env(REPORTS_DIR)/4_port_skew.rpt $port_skew_tree [port_skew_lines $port_registers]
 report_worst_slack -max
 report_worst_slack -min

@@ -32,24 +32,22 @@ and the latest and earliest port register::
     end of the stage
     core_clk    742 ports  mean 3.305 (ports 3.314)  spread 0.461  late +0.319 u_mat2/addr0_q\[7\]$_DFFE_PP_  early -0.141 ...
 
-Where ``CTS_PORT_SKEW_AIM`` is set (in ns), the stage also moves every port
-register that lies further than that from its clock's mean, on the
-legalized stage after repair. It tries the register on up to four leaves of
-the same source (the same clock gate, or none) within 150 um that promise
-to bring it closer, each timed in place on fresh estimates, and then on a
-clock buffer of its own beside it, fed ahead of its leaf buffer for a late
-register and behind it for an early one. The first place within the aim is
-kept, or else the best one if it gains 50 ps. A register is clocked earlier
-only where the setup slack at its inputs keeps the stage margin after the
-shift, and later only where the slack at its output does. A leaf buffer
-left without loads is removed. Hold is repaired after global routing.
+The moves tried in skew-1 to skew-4 and skew-6 (in the flow of 0de1ab4,
+where ``CTS_PORT_SKEW_AIM`` in ns set the aim) took every port register
+that lay further than the aim from its clock's mean. Each was tried on up
+to four leaves of the same source (the same clock gate, or none) within
+150 um that promised to bring it closer, each timed in place on fresh
+estimates, and then on a clock buffer of its own beside it, fed ahead of
+its leaf buffer for a late register and behind it for an early one. The
+first place within the aim was kept, or else the best one if it gained
+50 ps. A register was clocked earlier only where the setup slack at its
+inputs kept the stage margin after the shift, and later only where the
+slack at its output did. Hold was repaired after global routing.
 
-The variable is not set in the released flow, because no run with moves
-reached a finished layout (see below). Unset, the stage only reports, and
-the tree and global route databases of skew-5 have the same DEF checksums
-as those of the unchanged flow (skew-0) and the same timing as signoff-8. skew-7
-repeated this with the committed flow, and skew-8, the committed flow with
-``CTS_PORT_SKEW_AIM`` at 0.2, wrote the same tree database as skew-4.
+No run with moves reached a finished layout (see below), so the moves were
+taken out of the flow again, and the tree stage only reports. The tree and
+global route databases of skew-5 (report only) have the same DEF checksums
+as those of the unchanged flow (skew-0) and the same timing as signoff-8.
 
 Cause
 -----
@@ -103,7 +101,7 @@ skew-1      moves ahead of setup repair, aim 0.2 ns          +0.255           +1
 skew-2      moves between setup and hold repair              +0.262           +1.209     +0.103      not routed
 skew-3      as skew-1, and again after legalization          +0.200           +1.210     +0.350      two shorts
 skew-4      moves after legalization only, aim 0.2 ns        +0.205           +1.211     +0.732      two shorts
-skew-5      report only (the committed flow)                 +0.319           +1.211     +0.453      not routed
+skew-5      report only                                      +0.319           +1.211     +0.453      not routed
 skew-6      skew-1 again, taken to routing                   +0.255           +1.210     +0.305      three shorts
 ==========  ===============================================  ===============  =========  ==========  ====================
 
