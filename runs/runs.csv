@@ -103,3 +103,12 @@ outline-4a,124e701,place,-1.076,-31.668,0.586,,,,,"turned arrangement (five turn
 outline-4b,124e701,place,,,,,,,,"as outline-4a with fences of four rows on every edge; global placement at 59.1%; legalization failed (2135 um2 of fence cells without a place in the upright fences)"
 outline-4c,124e701,place,0.879,0.000,0.585,69873,,,,"as committed (fences four rows across, 20 um along upright edges), 6 threads; global placement at 61.4%; start utilization 44.6%; worst paths in the engine multipliers; global route failed: 69873 tracks over, 19.1% of the die over 100%, nearly all in the 187 um strip and gap 3"
 outline-4d,124e701,place,,,,,,,,"as outline-4c with the engine steered west of 1449 um for global placement (64.7% in its region); output unit pulled to x = 2077 um from its pins; repair after placement ended at -19.87 ns; stopped before the tree"
+skew-0,124e701,grt,0.453,0.000,0.141,,,,,"unchanged flow in a private copy, 4 threads; tree +1.211 and grt as signoff-8"
+skew-1,124e701,grt,0.305,0.000,0.114,,,,,"tree hook variant, not committed: port registers moved ahead of setup repair (aim 0.2 ns); u_mat2/addr0_q[7] +0.321 to +0.255 ns at the end of the tree stage; grt margin fails"
+skew-2,124e701,grt,0.103,0.000,0.121,,,,,"variant, not committed: moves between setup and hold repair; addr0_q[7] +0.262 ns; grt margin fails"
+skew-3,124e701,grt,0.350,0.000,0.137,,,,,"variant, not committed: moves ahead of repair and again after legalization; addr0_q[7] +0.200 ns; grt margin fails; routed layout 2 shorts (u_mat2 tie-offs), ECO stopped at extraction"
+skew-4,124e701,grt,0.732,0.000,0.141,,,,,"variant as CTS_PORT_SKEW_AIM = 0.2 of 0de1ab4: moves after legalization; addr0_q[7] +0.319 to +0.205 ns; routed layout 2 shorts near u_mat2, ECO stopped at extraction"
+skew-5,0de1ab4,grt,0.453,0.000,0.141,,,,,"tree stage reports port skew only; tree and grt DEFs identical to skew-0"
+skew-6,124e701,grt,0.305,0.000,0.114,,,,,"skew-1 taken to routing (same tree and grt DEFs); 3 shorts, data nets into u_mat2 input registers routed round the macro; ECO stopped"
+skew-7,eb27738,grt,0.453,0.000,0.141,,,,,"flow with the moves off: DEFs identical to skew-0"
+skew-8,eb27738,cts,1.211,0.000,0.126,,,,,"flow with CTS_PORT_SKEW_AIM=0.2 (cts stamp removed): tree DEF identical to skew-4; the moves were taken out at 05f0fb3"
