@@ -48,6 +48,8 @@ No run with moves reached a finished layout (see below), so the moves were
 taken out of the flow again, and the tree stage only reports. The tree and
 global route databases of skew-5 (report only) have the same DEF checksums
 as those of the unchanged flow (skew-0) and the same timing as signoff-8.
+skew-7 and skew-8 checked the flow of eb27738 with the moves off and on
+(aim 0.2 ns): they wrote the same databases as skew-0 and skew-4.
 
 Cause
 -----
