@@ -459,8 +459,9 @@ Release 1.1 is not signed off. Its run, signoff-8, ended in SIGNOFF OPEN
 with one item open, the die area goal: the block covers 3,948,050 um2
 against a goal of at most 3,610,000 um2. Its height is set by three stacked
 macros with the channels that carry their data nets (Tracker
-specification, section Outline); two smaller arrangements did not route
-without overflow. Every other check of the sign-off passes, among them
+specification, section Outline); three arrangements at 2686 um by 1343 um,
+one of them with five turned macros, did not route. The later closing run
+signoff-10 rebuilt this layout unchanged. Every other check of the sign-off passes, among them
 setup and hold in every mode and corner, the clock checks (port skew
 0.271 ns against 0.5 ns, clock pin slew 135.7 ps against 150 ps at tt),
 the electrical limits at every corner, placement legality, DRC, LVS and

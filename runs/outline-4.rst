@@ -188,9 +188,10 @@ then failed with congestion::
 The router's tightest area is (1987.2, 676.2) to (2014.8, 703.8) um, at
 the mouth of gap 3 beside ``u_mat3``'s control edge, at 355% of what
 detailed routing can fill. The congestion report, summed over 100 um
-squares (tracks over capacity; rows from the north edge, columns from the
-west edge), puts nearly all of it in the strip between the bands and in
-gap 3::
+squares (tracks over capacity; each square named by its lower west
+corner; the squares above y = 1000 um, under the north band, and east of
+x = 2400 um hold none), puts nearly all of it in the strip between the
+bands and in gap 3::
 
    y \ x    0  100  200  300  400  500  600  700  800  900 1000 1100 1200 1300 1400 1500 1600 1700 1800 1900 2000 2100 2200 2300
      900    .    .   21  102   56   47  101  125  104  114  106  105  121  136  201  442  350  388  297  290   93    6   23    .

@@ -112,3 +112,5 @@ skew-5,0de1ab4,grt,0.453,0.000,0.141,,,,,"tree stage reports port skew only; tre
 skew-6,124e701,grt,0.305,0.000,0.114,,,,,"skew-1 taken to routing (same tree and grt DEFs); 3 shorts, data nets into u_mat2 input registers routed round the macro; ECO stopped"
 skew-7,eb27738,grt,0.453,0.000,0.141,,,,,"flow with the moves off: DEFs identical to skew-0"
 skew-8,eb27738,cts,1.211,0.000,0.126,,,,,"flow with CTS_PORT_SKEW_AIM=0.2 (cts stamp removed): tree DEF identical to skew-4; the moves were taken out at 05f0fb3"
+signoff-9,331a67d,signoff,0.795,0.000,0.125,,0,602708,,"make signoff from a clean clone of 331a67d (turned arrangement's scripts added, first arrangement unchanged): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass"
+signoff-10,dd72aa5,signoff,0.795,0.000,0.125,,0,602708,,"closing run: make signoff from a clean clone of dd72aa5 (tree stage reports the port registers): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass; u_mat2/addr0_q[7] +0.319 ns at the end of the tree stage"

@@ -11,10 +11,12 @@ facing the chip's data spine.
 ![routed layout of signoff-8](doc/layout_routed.png)
 
 The block is **not signed off**: one goal of the specification is missed.
-Its closing run, signoff-8 (`make signoff` in one call from a clean
-checkout of commit a4735b6), ended in SIGNOFF OPEN: 28 checks pass, none
-fails, and only the goals check is open, on the die area goal, which three
-arrangements of the floorplan have not met (listed in `signoff/pending`).
+Its closing run, signoff-10 (`make signoff` in one call from a clean
+checkout of commit dd72aa5), rebuilt the layout of signoff-8 (commit
+a4735b6) bit for bit and ended, as signoff-8 did, in SIGNOFF OPEN: 28
+checks pass, none fails, and only the goals check is open, on the die area
+goal, which four arrangements of the floorplan have not met (listed in
+`signoff/pending` with the limit that they show).
 Setup and hold in every mode and corner, clocks (port skew and clock pin
 slew), electrical limits, placement, DRC, LVS, antenna, IR drop and the
 bench pass, and so do the project's own checks, the stage margins and the
@@ -25,8 +27,10 @@ layout, placed (`doc/layout_placed.png`) and routed, made by `make picture`
 
 ## Targets and results
 
-Figures from the closing run signoff-8 (commit a4735b6) unless another run
-is named; its layout is that of closure-13 (runs/closure.rst). Every run is
+Figures from signoff-8 (commit a4735b6) unless another run is named; its
+layout is that of closure-13 (runs/closure.rst). signoff-9 (331a67d) and
+the closing run signoff-10 (dd72aa5) rebuilt the same finished DEF and
+gave the same figures (runs/signoff-9.rst). Every run is
 in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
 `runs/signoff.csv` holds the figures that signoff-8 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
@@ -42,7 +46,7 @@ typical-only models, so they are estimates.
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-8; signoff-6, bench runs |
 | uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-8 |
 | 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-8 floorplan check |
-| die area goal | at most 3,610,000 um2 | 3,948,050 um2; two smaller arrangements did not route without overflow | outline-2b, outline-3b |
+| die area goal | at most 3,610,000 um2 | 3,948,050 um2; three arrangements at 2686 x 1343 um, one with turned macros, did not route | outline-2b, outline-3b, outline-4c |
 | starting utilization | 44% of the area left by macros and halos | 32.9% (outline set by the macros) | signoff-8 floorplan check |
 | static IR drop per rail | 3% | 0.44% (estimate) | signoff-8 |
 | RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +2.01% | signoff-8 own checks |
@@ -74,10 +78,13 @@ Sign-off history (records in `runs/`):
 | signoff-6 (release 1.0) | d34f343 | FAIL: placement (5 tie cells); open: clocks (port skew), electrical, goals (die area) | +0.481 / +0.090 | 77 / 0 |
 | signoff-7 | f961166 | OPEN: clocks (port skew), electrical, goals (die area) | +0.558 / +0.076 | 6 / 1 |
 | signoff-8 | a4735b6 | OPEN: goals (die area) | +0.795 / +0.125 | 0 / 0 |
+| signoff-9 | 331a67d | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
+| signoff-10 | dd72aa5 | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit a4735b6 (signoff-8):
+Closed at commit a4735b6 (signoff-8), and rebuilt unchanged at dd72aa5
+(signoff-10):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
   trees and the derivation of the main sizes and margins, the interface
@@ -111,9 +118,13 @@ Closed at commit a4735b6 (signoff-8):
 
 Open (the first two in [signoff/pending](signoff/pending) with their figures):
 
-- The die area goal: 3,948,050 um2 against 3,610,000 after three
-  arrangements; the height of the stacked macros and their channels limits
-  it (runs/outline-2.rst, runs/outline-3.rst).
+- The die area goal: 3,948,050 um2 against 3,610,000 after four
+  arrangements. In the goal's 1321.92 um of rows, three stacked macros
+  leave 72.3 um for every channel of data nets, and a band of five turned
+  macros leaves a 187 um strip as the only east-west path, which 650 to 830
+  nets cross against 550 tracks, so global routing failed (runs/outline-2.rst,
+  runs/outline-3.rst, runs/outline-4.rst, and the specification, section
+  Outline). The first arrangement stays the floorplan of the block.
 - The starting utilization is 32.9%, not 44%, because the macros set the
   outline.
 - The release bars, run on the closing layout, fail on the die area goal
@@ -121,10 +132,14 @@ Open (the first two in [signoff/pending](signoff/pending) with their figures):
 
 Known weaknesses, not failures:
 
-- The port skew passed without a change aimed at it: the tree is balanced
-  by the tree builder's skew bound, not built to balance the port
-  registers against the rest, so a later layout change can bring the miss
-  of signoff-7 back (runs/closure.rst).
+- The port skew passes without a change aimed at it. The tree stage now
+  reports the port registers against their clock's mean: at ss on
+  estimated wires every one but `u_mat2/addr0_q[7]` (+0.319 ns) lies
+  within 0.15 ns of it. Moving that register at the tree stage made the
+  margin after global routing swing between +0.103 and +0.732 ns and left
+  shorts at `u_mat2` in every routed trial, so the tree is still not built
+  to balance the port registers, and a later layout change can bring the
+  miss of signoff-7 back (runs/port-skew.rst).
 - The top-level bench does not reach one case of the frame counts, a
   discard and a release in the same cycle; only a unit bench does, which
   `make test` runs but sign-off does not (doc/verification.rst, section
@@ -138,9 +153,13 @@ sum (specification, section RTL freeze, Change after the freeze).
 
 ## Releases
 
-Release 1.1 is the layout of commit a4735b6, the closing run signoff-8
-above; later commits change only documents and records, among them the
-integration notes, which describe release 1.1. Its release bars
+Release 1.1 is the layout of commit a4735b6, signoff-8 above. Later
+commits leave that layout unchanged (signoff-9 and signoff-10 rebuilt the
+same finished DEF). They add the scripts of the turned arrangement that
+was tried and not adopted, the tree stage's report of the port registers,
+the host path's unit benches in `make test`, and documents and records,
+among them the integration notes, which describe release 1.1. No release
+2.0 was made, because no arrangement in the goal's outline routes. The release bars of release 1.1
 (`signoff run signoff/ekf_tracker.toml --release`, in which nothing may be
 open) were run on the layout of signoff-8 and ended in SIGNOFF FAIL: 29
 passed; failed: goals (the die area goal alone). Release 1.1 is therefore
