@@ -177,17 +177,21 @@ outline-4c placed legally with the worst func path at +0.879 ns at ss,
 0.371 ns short of the stage margin; all 50 worst paths run inside the
 engine's multipliers (``u_engine/lane[3].u_lane/u_mul/b_q[3]`` to
 ``product[46]``), which placement spread along the strip. Global routing
-then failed with congestion::
+then failed on congestion, with these tracks at the end:
 
-   met1            169959        142110           83.61%            11 /  0 / 39179
-   met2            184507        158216           85.75%             0 / 14 / 17094
-   met3            198261        144139           72.70%             5 /  0 / 9884
-   met4            183115        121179           66.18%             0 /  4 / 3716
-   Total           735842        565644           76.87%            16 / 18 / 69873
+======  ==========  ==========  =======  =============
+layer   capacity    demand      usage    over capacity
+======  ==========  ==========  =======  =============
+met1    169,959     142,110     83.6%    39,179
+met2    184,507     158,216     85.8%    17,094
+met3    198,261     144,139     72.7%    9,884
+met4    183,115     121,179     66.2%    3,716
+total   735,842     565,644     76.9%    69,873
+======  ==========  ==========  =======  =============
 
-The router's tightest area is (1987.2, 676.2) to (2014.8, 703.8) um, at
-the mouth of gap 3 beside ``u_mat3``'s control edge, at 355% of what
-detailed routing can fill. The congestion report, summed over 100 um
+The most crowded gcells, (1987.2, 676.2) to (2014.8, 703.8) um, lie at the
+mouth of gap 3 beside ``u_mat3``'s control edge and ask for 3.55 times
+what they can route. The congestion report, summed over 100 um
 squares (tracks over capacity; each square named by its lower west
 corner; the squares above y = 1000 um, under the north band, and east of
 x = 2400 um hold none), puts nearly all of it in the strip between the

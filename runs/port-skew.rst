@@ -122,12 +122,8 @@ stage margin check failed in skew-1, skew-2, skew-3 and skew-6.
 
 In skew-3, skew-4 and skew-6 the router finished with no violations, but
 the ECO's extraction found two or three nets that touch another net's
-metal and kept no parasitics, which stopped the ECO (skew-6)::
-
-    [WARNING RCX-0572] Net u_mat2/net96942 touches metal of another net.
-    [WARNING RCX-0572] Net net99645 touches metal of another net.
-    [WARNING RCX-0572] Net net99718 touches metal of another net.
-    [ERROR RCX-0577] 3 faults of the layout; no parasitics are kept.
+metal and kept no parasitics, which stopped the ECO. In skew-6 these were
+``u_mat2/net96942``, ``net99645`` and ``net99718``.
 
 Every faulty net runs between ``u_mat2`` and the west edge of the die. In
 signoff-8 four nets take that strip, all of them tie-offs of the memory's
