@@ -490,6 +490,21 @@ are in Floorplan, section Power grid. The block's 3% counts from its west and
 east edges, and the chip's grid must keep its own drop up to those edges
 within its own share.
 
+Power
+-----
+
+The block must draw at most 140 mW on the workload at the typical corner,
+with the activity of the gate-level simulation and extracted parasitics.
+Of that, 78 mW is fixed, because each 512x32 macro is counted at 9 mW and
+the ring at 6 mW on top of its Liberty power. The macros' Liberty power
+follows their clock pins, since the model charges the same energy for each
+clock edge whether the port is selected or not (13.8 pJ for a 512x32 port,
+9.6 pJ for the ring). Each used macro clock is therefore gated to the
+cycles in which its registered chip select is low, and registers that hold
+most cycles are clocked through gates. Every gate is the kit's scan clock
+gate (``sky130_fd_sc_hd__sdlclkp``) with its test enable on ``scan_en``.
+The figures rest on the macros' typical-only models and are estimates.
+
 RTL freeze
 ==========
 

@@ -82,3 +82,8 @@ reason = "the SRAM's 0.04 ns slew limit on address and mask pins lies below what
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "SEQ and NONSEQ both start a transfer, so the low bit of HTRANS carries nothing for this slave"
+
+# workload power at tt, at most 140 mW (Specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 140
