@@ -1,16 +1,10 @@
 #!/usr/bin/env python3
-"""Power breakdown of a signed-off layout, as tables for a run record.
-
-usage: power_breakdown.py --signoff DIR --netlist FILE --limits FILE
-                          --liberty FILE [--liberty FILE ...]
-                          [--accesses LOG --program FILE]
-"""
+"""Power breakdown of a signed-off layout, as tables for a run record."""
 
 import argparse
 import collections
 import csv
 import json
-import math
 import os
 import re
 import sys
