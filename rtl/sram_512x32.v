@@ -3,6 +3,7 @@ module sram_512x32 #(
 ) (
     input             clk,
     input             scan_mode,
+    input             scan_en,
     input             en0,
     input             we0,
     input      [8:0]  addr0,
@@ -38,10 +39,36 @@ module sram_512x32 #(
     wire        clk1;
     wire [8:0]  addr1_pin;
 
-    // capture stage
+    // Port 0 of a two-port macro is also clocked for every port 1 access. The
+    // macro checks a port 1 read against the port 0 inputs that it took at its
+    // last port 0 edge, and a stale write of the same word would spoil the read.
+    wire port0_active;
+    wire clk0;
+
+    clock_gate u_clk0_gate (
+        .clk     (clk),
+        .en      (port0_active),
+        .test_en (scan_en),
+        .gclk    (clk0)
+    );
+
+    // capture stage, loaded only after a read
+    reg        read0_q;
+    wire       capture0_clk;
     reg [31:0] rdata0_q;
 
     always @(posedge clk) begin
+        read0_q <= ~csb0 & web0_q;
+    end
+
+    clock_gate u_capture0_gate (
+        .clk     (clk),
+        .en      (read0_q),
+        .test_en (scan_en),
+        .gclk    (capture0_clk)
+    );
+
+    always @(posedge capture0_clk) begin
         rdata0_q <= dout0;
     end
 
@@ -51,6 +78,8 @@ module sram_512x32 #(
         if (USE_PORT1) begin : g_port1
             reg        csb1_q;
             reg [8:0]  addr1_q;
+            reg        read1_q;
+            wire       capture1_clk;
             reg [31:0] rdata1_q;
 
             always @(posedge clk) begin
@@ -60,16 +89,36 @@ module sram_512x32 #(
                 end
             end
 
+            assign csb1 = csb1_q | scan_mode;
+            assign port0_active = ~csb0_q | ~csb1_q;
+
+            clock_gate u_clk1_gate (
+                .clk     (clk),
+                .en      (~csb1_q),
+                .test_en (scan_en),
+                .gclk    (clk1)
+            );
+
             always @(posedge clk) begin
+                read1_q <= ~csb1;
+            end
+
+            clock_gate u_capture1_gate (
+                .clk     (clk),
+                .en      (read1_q),
+                .test_en (scan_en),
+                .gclk    (capture1_clk)
+            );
+
+            always @(posedge capture1_clk) begin
                 rdata1_q <= dout1;
             end
 
-            assign csb1 = csb1_q | scan_mode;
-            assign clk1 = clk;
             assign addr1_pin = addr1_q;
             assign rdata1 = rdata1_q;
         end else begin : g_no_port1
             assign csb1 = 1'b1;
+            assign port0_active = ~csb0_q;
             assign clk1 = 1'b0;
             assign addr1_pin = 9'd0;
             assign rdata1 = 32'd0;
@@ -78,7 +127,7 @@ module sram_512x32 #(
 
     (* keep *)
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (clk0),
         .csb0   (csb0),
         .web0   (web0_q),
         .wmask0 (4'hF),
