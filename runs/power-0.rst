@@ -182,9 +182,10 @@ The monitor counts the cycles in which each port's registered chip select
 (``csb0_q``, and ``csb1_q`` of the state RAM) is low, which are the cycles
 whose closing edge the macro samples as an access. It is compiled beside
 the locked bench as a second top and reaches into it by hierarchical
-names. In that run the workload gave BENCH PASS, frame cycles 384 and
-latency 569, and the monitor counted 38,382 core cycles, the same length as
-sign-off's power run (479,774 ns). The power figure averages over the whole
+names. It ran on the RTL of dd72aa5, and the gated wrappers of e03ec3e
+give the same counts. In that run the workload gave BENCH PASS, frame
+cycles 384 and latency 569, and the monitor counted 38,382 core cycles,
+the same length as sign-off's power run (479,774 ns). The power figure averages over the whole
 run, which starts with 179 us in which the host loads the tables and no
 frame is offered, so the saving is taken at the duty over the run. The
 per-frame columns are the mean over the 23 frames of the longest
