@@ -23,7 +23,9 @@ like rows merged in a few of them::
         --liberty build/tech/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
         --accesses build/power/macro_access.log --program rtl/engine_program.vh
 
-The finished netlist leaves out fill, tap and diode cells. The script
+The netlist is the one that the finishing stage wrote beside its DEF,
+which has the same SHA-256 as the DEF of ``build/flow/final``. It leaves
+out fill, tap and diode cells. The script
 accepts only those as missing, and their power in the table is zero.
 
 The figure
