@@ -59,23 +59,39 @@ module ekf_engine #(
     end
 
     // measurement queue
-    reg [QUEUE_BITS-1:0] queue_entry [0:3];
-    reg [1:0]            queue_read;
-    reg [1:0]            queue_write;
-    reg [2:0]            queue_count;
+    wire [4*QUEUE_BITS-1:0] queue_entries;
+    reg  [1:0]              queue_read;
+    reg  [1:0]              queue_write;
+    reg  [2:0]              queue_count;
 
     wire                  queue_pop = boundary & (queue_count != 3'd0);
-    wire [QUEUE_BITS-1:0] queue_head = queue_entry[queue_read];
+    wire [QUEUE_BITS-1:0] queue_head = queue_entries[QUEUE_BITS*queue_read +: QUEUE_BITS];
     wire [23:0]           queue_i = queue_head[23:0];
     wire [23:0]           queue_q = queue_head[47:24];
     wire [3:0]            queue_mode = queue_head[51:48];
     wire [1:0]            queue_bank = queue_head[53:52];
     wire                  queue_last = queue_head[54];
 
-    always @(posedge clk) begin
-        if (meas_valid)
-            queue_entry[queue_write] <= {meas_last, meas_bank, meas_mode, meas_q, meas_i};
-    end
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : queue
+            wire                  entry_clk;
+            reg  [QUEUE_BITS-1:0] entry;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      (meas_valid & (queue_write == e)),
+                .test_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= {meas_last, meas_bank, meas_mode, meas_q, meas_i};
+            end
+
+            assign queue_entries[QUEUE_BITS*e +: QUEUE_BITS] = entry;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -349,6 +365,7 @@ module ekf_engine #(
 
     func_unit u_func (
         .clk              (clk),
+        .scan_en          (scan_en),
         .sincos_start     (func_sincos),
         .reciprocal_start (func_reciprocal),
         .operand          (func_operand),

@@ -41,9 +41,22 @@ module engine_lane #(
 
     always @(posedge clk) begin
         control_issue <= control;
+        shift_issue <= shift;
+    end
+
+    // the added term and the exponent count only where the control word asks
+    wire term_clk;
+
+    clock_gate u_term_gate (
+        .clk     (clk),
+        .en      (control[ADD_ENABLE] | control[USE_EXPONENT]),
+        .test_en (scan_en),
+        .gclk    (term_clk)
+    );
+
+    always @(posedge term_clk) begin
         addend_issue <= addend;
         exponent_issue <= exponent;
-        shift_issue <= shift;
     end
 
     // bias stage: added term and rounding constant at the products' binary point

@@ -1,5 +1,6 @@
 module func_unit (
     input         clk,
+    input         scan_en,
     input         sincos_start,
     input         reciprocal_start,
     input  [23:0] operand,
@@ -81,13 +82,22 @@ module func_unit (
         z2 = z1[W-1] ? z1 + atan_odd : z1 - atan_odd;
     end
 
-    always @(posedge clk) begin
+    wire cordic_clk;
+
+    clock_gate u_cordic_gate (
+        .clk     (clk),
+        .en      (sincos_start | (|cordic_step)),
+        .test_en (scan_en),
+        .gclk    (cordic_clk)
+    );
+
+    always @(posedge cordic_clk) begin
         if (sincos_start) begin
             x_q <= CORDIC_START;
             y_q <= {W{1'b0}};
             z_q <= {3'b000, operand[19:0], 6'b000000};
             quadrant_q <= operand[21:20];
-        end else if (|cordic_step) begin
+        end else begin
             x_q <= x2;
             y_q <= y2;
             z_q <= z2;
@@ -143,13 +153,19 @@ module func_unit (
     reg [22:0] divisor_q;
     reg [4:0]  lead_q;
     reg        positive_q;
+    wire       divisor_clk;
 
-    always @(posedge clk) begin
-        if (reciprocal_start) begin
-            divisor_q <= normalized;
-            lead_q <= lead;
-            positive_q <= positive;
-        end
+    clock_gate u_divisor_gate (
+        .clk     (clk),
+        .en      (reciprocal_start),
+        .test_en (scan_en),
+        .gclk    (divisor_clk)
+    );
+
+    always @(posedge divisor_clk) begin
+        divisor_q <= normalized;
+        lead_q <= lead;
+        positive_q <= positive;
     end
 
     // The loop finds one quotient bit more than the mantissa needs and drops

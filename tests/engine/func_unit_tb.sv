@@ -19,6 +19,7 @@ module func_unit_tb;
 
     func_unit dut (
         .clk              (clk),
+        .scan_en          (1'b0),
         .sincos_start     (sincos_start),
         .reciprocal_start (reciprocal_start),
         .operand          (operand),

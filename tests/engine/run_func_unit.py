@@ -52,6 +52,8 @@ def main():
                     "-GSINCOS_EVERY=%d" % sincos_every, "-GRECIPROCAL_EVERY=%d" % reciprocal_every,
                     "-I" + os.path.join(ROOT, "rtl"), "--Mdir", objects, "-o", "func_unit_tb",
                     os.path.join(ROOT, "tests", "engine", "func_unit_tb.sv"),
+                    os.path.join(ROOT, "tests", "engine", "clock_gate_cell.v"),
+                    os.path.join(ROOT, "rtl", "clock_gate.v"),
                     os.path.join(ROOT, "rtl", "func_unit.v")],
                    check=True, stdout=subprocess.DEVNULL)
     subprocess.run([os.path.join(objects, "func_unit_tb")], cwd=folder, check=True, stdout=subprocess.DEVNULL)
