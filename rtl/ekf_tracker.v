@@ -449,6 +449,7 @@ module ekf_tracker #(
     sram_512x32 u_mat0 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[0]),
         .we0       (mat_we[0]),
         .addr0     (mat_addr[8:0]),
@@ -462,6 +463,7 @@ module ekf_tracker #(
     sram_512x32 u_mat1 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[1]),
         .we0       (mat_we[1]),
         .addr0     (mat_addr[17:9]),
@@ -475,6 +477,7 @@ module ekf_tracker #(
     sram_512x32 u_mat2 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[2]),
         .we0       (mat_we[2]),
         .addr0     (mat_addr[26:18]),
@@ -488,6 +491,7 @@ module ekf_tracker #(
     sram_512x32 u_mat3 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[3]),
         .we0       (mat_we[3]),
         .addr0     (mat_addr[35:27]),
@@ -501,6 +505,7 @@ module ekf_tracker #(
     sram_512x32 u_mat4 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[4]),
         .we0       (mat_we[4]),
         .addr0     (mat_addr[44:36]),
@@ -514,6 +519,7 @@ module ekf_tracker #(
     sram_512x32 u_mat5 (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (mat_en[5]),
         .we0       (mat_we[5]),
         .addr0     (mat_addr[53:45]),
@@ -530,6 +536,7 @@ module ekf_tracker #(
     ) u_state_ram (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (state_en0),
         .we0       (state_we0),
         .addr0     (state_addr0),
@@ -543,6 +550,7 @@ module ekf_tracker #(
     sram_512x32 u_noise_ram (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (noise_en),
         .we0       (noise_we),
         .addr0     (noise_addr),
@@ -556,6 +564,7 @@ module ekf_tracker #(
     sram_256x32 u_ring_ram (
         .clk       (core_clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .en0       (ring_en),
         .we0       (ring_we),
         .addr0     (ring_addr),
