@@ -114,3 +114,4 @@ skew-7,eb27738,grt,0.453,0.000,0.141,,,,,"flow with the moves off: DEFs identica
 skew-8,eb27738,cts,1.211,0.000,0.126,,,,,"flow with CTS_PORT_SKEW_AIM=0.2 (cts stamp removed): tree DEF identical to skew-4; the moves were taken out at 05f0fb3"
 signoff-9,331a67d,signoff,0.795,0.000,0.125,,0,602708,,"make signoff from a clean clone of 331a67d (turned arrangement's scripts added, first arrangement unchanged): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass"
 signoff-10,dd72aa5,signoff,0.795,0.000,0.125,,0,602708,,"closing run: make signoff from a clean clone of dd72aa5 (tree stage reports the port registers): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass; u_mat2/addr0_q[7] +0.319 ns at the end of the tree stage"
+power-0,dd72aa5,power,,,,,,,,"breakdown of signoff-10's layout (signoff-8's): 159.90 mW = 78.00 fixed + 21.61 macro Liberty + 60.29 logic; clock tree 17.38, value-chain first places 9.33; macro ports selected in 20-42% of the workload's cycles; planned gating fixes estimated at 34.84 mW (16.18 macro clocks, 18.66 logic), to about 125 mW; runs/power-0.rst"
