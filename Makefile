@@ -12,12 +12,12 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-host ci-flow ci-floorplan ci-xprop ci-equiv ci-early
+ci: ci-cases ci-function ci-host ci-sram ci-flow ci-floorplan ci-xprop ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -29,6 +29,10 @@ ci-function:
 # step that the top-level bench does not reach
 ci-host:
 	tests/host/run.sh
+
+# unit bench of the SRAM wrappers' clock gates
+ci-sram:
+	tests/sram/run.sh
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-place
