@@ -156,36 +156,6 @@ module ekf_engine #(
         .gclk    (chain_clk)
     );
 
-    // one load gate for each slot in which a first place loads
-    function slot_loads;
-        input integer index;
-        integer n;
-        begin
-            slot_loads = 1'b0;
-            for (n = 0; n < VALUES; n = n + 1)
-                if (VALUE_LOAD_SLOT[5*n +: 5] == index)
-                    slot_loads = 1'b1;
-        end
-    endfunction
-
-    wire [TABLE_SLOTS-1:0] load_clk;
-
-    genvar s;
-    generate
-        for (s = 0; s < TABLE_SLOTS; s = s + 1) begin : load_slot
-            if (s < INTERVAL && slot_loads(s)) begin : gate
-                clock_gate u_gate (
-                    .clk     (clk),
-                    .en      (slot == s),
-                    .test_en (scan_en),
-                    .gclk    (load_clk[s])
-                );
-            end else begin : idle
-                assign load_clk[s] = 1'b0;
-            end
-        end
-    endgenerate
-
     // every place of every value chain, then the constants
     wire [24*PLACE_COUNT-1:0] place_value;
     wire [24*LANES-1:0]       lane_result;
@@ -248,7 +218,18 @@ module ekf_engine #(
                 reg [WIDTH-1:0] q;
 
                 if (k == 0) begin : load
-                    always @(posedge load_clk[LOAD_SLOT]) begin
+                    wire load_clk;
+
+                    // one gate a value, beside its own flops: a gate shared by
+                    // the values of one slot spread its tree over the engine
+                    clock_gate u_gate (
+                        .clk     (clk),
+                        .en      (slot == LOAD_SLOT),
+                        .test_en (scan_en),
+                        .gclk    (load_clk)
+                    );
+
+                    always @(posedge load_clk) begin
                         q <= load_value[WIDTH-1:0];
                     end
                 end else begin : shift
