@@ -52,23 +52,10 @@ module sram_256x32 #(
         .gclk    (clk0)
     );
 
-    // capture stage, loaded only after a read
-    reg        read0_q;
-    wire       capture0_clk;
+    // capture stage
     reg [31:0] rdata0_q;
 
     always @(posedge clk) begin
-        read0_q <= ~csb0 & web0_q;
-    end
-
-    clock_gate u_capture0_gate (
-        .clk     (clk),
-        .en      (read0_q),
-        .test_en (scan_en),
-        .gclk    (capture0_clk)
-    );
-
-    always @(posedge capture0_clk) begin
         rdata0_q <= dout0;
     end
 
@@ -78,8 +65,6 @@ module sram_256x32 #(
         if (USE_PORT1) begin : g_port1
             reg        csb1_q;
             reg [7:0]  addr1_q;
-            reg        read1_q;
-            wire       capture1_clk;
             reg [31:0] rdata1_q;
 
             always @(posedge clk) begin
@@ -100,17 +85,6 @@ module sram_256x32 #(
             );
 
             always @(posedge clk) begin
-                read1_q <= ~csb1;
-            end
-
-            clock_gate u_capture1_gate (
-                .clk     (clk),
-                .en      (read1_q),
-                .test_en (scan_en),
-                .gclk    (capture1_clk)
-            );
-
-            always @(posedge capture1_clk) begin
                 rdata1_q <= dout1;
             end
 
