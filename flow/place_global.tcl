@@ -1,9 +1,12 @@
-# The configuration registers' region only steers global placement. It is
-# taken out here, because legalization after the repairs of the clock tree
-# stage failed with it (DPL-0036).
+# The configuration registers' and the probe FIFO's regions only steer
+# global placement. They are taken out here, because legalization after the
+# repairs of the clock tree stage failed with them (DPL-0036).
 set block [ord::get_db_block]
-set region [$block findRegion region_cfg_regs]
-if {$region ne "NULL"} {
+foreach name {region_cfg_regs region_probe_fifo} {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        continue
+    }
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             $group removeInst $inst

@@ -272,3 +272,34 @@ if {$count == 0} {
     utl::error FLW 961 "no u_cfg_regs cells for the configuration region"
 }
 utl::info FLW 962 "region_cfg_regs: $count cells around x [expr {$middle / $dbu}] um, up to y [expr {$top / $dbu}] um"
+
+# probe FIFO under the frame ring
+#
+# An inclusive region of 240 um by 150 um under the west half of the ring,
+# 55 um below it (halo and capture strip), steers global placement of the
+# probe FIFO, and is taken out with the configuration region. Without it the
+# FIFO went to the south-east corner by the probe pins, 700 um from the ring
+# and the memory host, and the path from its count through the memory host
+# to the noise memory's select missed setup by 1.69 ns after routing.
+set ring [$block findInst u_ring_ram/u_macro]
+if {$ring eq "NULL"} {
+    utl::error FLW 980 "no frame ring macro for the probe FIFO region"
+}
+set ring_box [$ring getBBox]
+set fifo_top [expr {[$ring_box yMin] - round(55 * $dbu)}]
+set region [odb::dbRegion_create $block region_probe_fifo]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$ring_box xMin] - round(10 * $dbu)}] [expr {$fifo_top - round(150 * $dbu)}] \
+    [expr {[$ring_box xMin] + round(230 * $dbu)}] $fifo_top
+set group [odb::dbGroup_create $region region_probe_fifo]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match u_probe_in/u_fifo/* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    }
+}
+if {$count == 0} {
+    utl::error FLW 981 "no probe FIFO cells for its region"
+}
+utl::info FLW 982 "region_probe_fifo: $count cells, top at y [expr {$fifo_top / $dbu}] um"
