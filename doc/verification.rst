@@ -510,6 +510,35 @@ simulator and fails unless each run ends with ``BENCH PASS``.
 both ways (random start 3 was run). The simulator's command and file list
 are given in ``tools/README.rst``.
 
+SRAM wrapper bench
+==================
+
+Each used macro clock pin is gated to the cycles in which its registered
+chip select is low, and port 0 of the two-port state memory is also
+clocked for every port 1 access (Specification, section Power). The unit
+bench ``tests/sram/tb_sram.sv`` holds the wrappers to that. It runs the
+four variants (512x32 with and without port 1, 256x32 with and without
+port 1) against the SRAM model of the sign-off configuration and a
+reference memory, with random enables, writes and reads on both ports,
+port 1 reads of the word that port 0 has just written, and a scan shift.
+
+=============================================  ==============================
+check, every cycle                             fails on
+=============================================  ==============================
+every read returns the reference word, no X    a wrong or unknown word
+an edge reaches a macro clock pin exactly when  an edge without a select, or a
+its select is low (port 0 of a two-port macro:  select without an edge
+either select)
+a shift leaves the array unchanged             any write during shift
+=============================================  ==============================
+
+``make test`` runs it (``tests/sram/run.sh``, target ``ci-sram``), about ten
+seconds. It fails on each of four doctored copies of the 512x32 wrapper:
+the gate enable taken from the unit's request instead of the registered
+select, the two-port macro's port 0 gated on its own select alone, the
+gate's test enable tied low (153 failures, all in the shift), and the scan
+term dropped from the port 0 select (56 wrong reads after the shift).
+
 Project's own checks
 ====================
 
