@@ -28,7 +28,7 @@ CTS_INPUTS = $(PNR_STAMPS)/place $(PNR_CONFIG) \
 GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
-ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_trees.tcl eco_extract.tcl place_setup.tcl macro_fences.tcl)
+ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_trees.tcl eco_extract.tcl route_mend.tcl place_setup.tcl macro_fences.tcl)
 FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp. The
@@ -134,14 +134,29 @@ define eco_pass
 	test -f $(PNR_WORK)/eco/$(1).done
 endef
 
+# Nets that extraction finds touching another net's metal are routed again
+# (flow/route_mend.tcl), up to three rounds, before the ECO starts.
 pnr-run-eco:
 	mkdir -p $(PNR_WORK)/eco
 	rm -f $(PNR_RESULTS)/6_* $(PNR_WORK)/eco/*
-	$(call eco_extract,$(PNR_WORK)/route/ekf_tracker.odb,clock)
-	$(call eco_pass,clock,$(PNR_WORK)/route/ekf_tracker.odb,$(PNR_WORK)/eco/clock.odb,$(PNR_WORK)/eco/clock.sdc)
+	cp $(PNR_WORK)/route/ekf_tracker.odb $(PNR_WORK)/eco/routed.odb
+	for round in 1 2 3 4; do \
+	    EXTRACT_DB=$(PNR_WORK)/eco/routed.odb EXTRACT_RULES=$(REPORT_SLOW_RULES) EXTRACT_SPEF=$(PNR_WORK)/eco/mend.spef \
+	        $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/eco_extract.tcl \
+	        > $(PNR_WORK)/eco/extract_mend_$$round.log 2>&1 && break; \
+	    nets=$$(sed -n 's/.*RCX-0572\] Net \(.*\) touches metal of another net.*/\1/p' $(PNR_WORK)/eco/extract_mend_$$round.log | sort -u); \
+	    if [ -z "$$nets" ] || [ $$round = 4 ]; then tail -5 $(PNR_WORK)/eco/extract_mend_$$round.log; exit 1; fi; \
+	    echo "round $$round: routing again $$nets"; \
+	    MEND_DB_IN=$(PNR_WORK)/eco/routed.odb MEND_DB_OUT=$(PNR_WORK)/eco/routed.odb MEND_NETS="$$nets" \
+	        $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/flow/route_mend.tcl RUN_LOG_NAME_STEM=5_4_mend_$$round \
+	        > $(PNR_WORK)/eco/mend_$$round.log 2>&1 || { tail -20 $(PNR_WORK)/eco/mend_$$round.log; exit 1; }; \
+	done
+	rm -f $(PNR_WORK)/eco/mend.spef
+	$(call eco_extract,$(PNR_WORK)/eco/routed.odb,clock)
+	$(call eco_pass,clock,$(PNR_WORK)/eco/routed.odb,$(PNR_WORK)/eco/clock.odb,$(PNR_WORK)/eco/clock.sdc)
 	$(call eco_extract,$(PNR_WORK)/eco/clock.odb,repair)
 	$(call eco_pass,repair,$(PNR_WORK)/eco/clock.odb,$(PNR_RESULTS)/5_route.odb,$(PNR_RESULTS)/5_route.sdc)
-	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb
+	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb $(PNR_WORK)/eco/routed.odb
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/eco/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
