@@ -327,9 +327,17 @@ t. The adder, the variable right shift of up to 28 bits and the saturation
 all close in that third cycle. A value lives in a chain of registers that
 moves one place at every interval boundary. An operation reads the place that
 matches its own stage, so no register is shared between modes in flight.
-The first place of each chain is loaded in one slot of the interval. The
-later places (1368 bits with 4 lanes, 1944 with 5) are clocked through one
-``clock_gate`` that opens only for the boundary edge.
+The first place of each chain is loaded in one slot of the interval,
+through a ``clock_gate`` of its own that the decode of that slot opens (94
+gates). The later places (1368 bits with 4 lanes, 1944 with 5) are clocked
+through one ``clock_gate`` that opens only for the boundary edge. A lane's
+operand registers load only in slots where the lane's multiplier is used
+(``LANE_USED``), and the schedule generator refuses a schedule in which a
+value chain loads a lane result that rests on an idle slot's product. The
+measurement queue entries, each lane's added term and exponent, and the
+function unit's CORDIC state and divisor are clocked through gates that
+open exactly when they load. Every gate is the kit's scan clock gate with
+its test enable on ``scan_en``.
 
 Program tables
 ==============
@@ -379,6 +387,9 @@ slot table means that nothing is selected.
    * - ``LANE_SHIFT``, ``LANE_CONTROL``
      - 32 a lane
      - static shift, and the control bits of ``engine_lane``
+   * - ``LANE_USED``
+     - 32 a lane
+     - 1 where the lane's multiplier is used
    * - ``FUNC_KIND``, ``FUNC_SOURCE``
      - 32
      - function unit request kind and operand place
@@ -394,8 +405,8 @@ slot table means that nothing is selected.
      - places of xI, xQ, omega and gamma in the estimate slot
 
 ``ekf_engine`` builds one register for each place in generate loops. The
-first place of a chain loads from its source in its load slot on the core
-clock, and the later places shift on the gated chain clock. Every operand,
+first place of a chain loads from its source on its own gated clock, and
+the later places shift on the gated chain clock. Every operand,
 the function unit operand and the write-back value come from an
 ``engine_select`` instance, which takes its slot table as a parameter, lists
 the places that the table names, and builds an and-or multiplexer over those
