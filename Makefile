@@ -12,12 +12,12 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-host ci-sram ci-flow ci-floorplan ci-xprop ci-equiv ci-early
+ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -33,6 +33,13 @@ ci-host:
 # unit bench of the SRAM wrappers' clock gates
 ci-sram:
 	tests/sram/run.sh
+
+# the schedule generator's lane check on doctored schedules, then the
+# engine's and the function unit's unit benches
+ci-engine:
+	python3 tests/engine/check_lane_results.py
+	python3 tests/engine/run_bench.py --four-state
+	python3 tests/engine/run_func_unit.py
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-place
