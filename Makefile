@@ -34,10 +34,8 @@ ci-host:
 ci-sram:
 	tests/sram/run.sh
 
-# the schedule generator's lane check on doctored schedules, then the
-# engine's and the function unit's unit benches
+# the engine's and the function unit's unit benches
 ci-engine:
-	python3 tests/engine/check_lane_results.py
 	python3 tests/engine/run_bench.py --four-state
 	python3 tests/engine/run_func_unit.py
 

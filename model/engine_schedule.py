@@ -26,10 +26,6 @@ class Unplaceable(Exception):
     pass
 
 
-class StaleLaneResult(Exception):
-    pass
-
-
 class Schedule:
     def __init__(self, program, lanes, seed=0):
         self.rng = random.Random(seed)
@@ -312,13 +308,11 @@ class Tables:
         self.lane_exponent = [[NO_PLACE] * TABLE_SLOTS for _ in range(lanes)]
         self.lane_shift = [[0] * TABLE_SLOTS for _ in range(lanes)]
         self.lane_control = [[0] * TABLE_SLOTS for _ in range(lanes)]
-        self.lane_used = [[0] * TABLE_SLOTS for _ in range(lanes)]
         for lane in range(lanes):
             for slot, (op, j) in s.lane_busy[lane].items():
                 time = s.op_time[op.dest] + j
                 a, b, sign = op.terms[j]
                 first = int(j == 0)
-                self.lane_used[lane][slot] = 1
                 self.lane_a[lane][slot] = self.place(a, time)
                 self.lane_b[lane][slot] = self.place(b, time)
                 if first:
@@ -375,39 +369,6 @@ class Tables:
         return self.first_place[name] + index
 
 
-def stale_sums(tables, lane):
-    """The slots whose accumulator sum in a lane may rest on a product of
-    operands that an idle slot left in place. The sum of slot s takes the
-    product issued at s - PRODUCT_LATENCY, and the previous sum unless that
-    issue starts an op."""
-    interval = tables.schedule.interval
-    used = tables.lane_used[lane]
-    first = [control & 1 for control in tables.lane_control[lane]]
-    stale = [True] * interval
-    for _ in range(2):
-        for slot in range(interval):
-            issue = (slot - PRODUCT_LATENCY) % interval
-            stale[slot] = not used[issue] or (not first[issue] and stale[(slot - 1) % interval])
-    return {slot for slot in range(interval) if stale[slot]}
-
-
-def check_lane_results(tables):
-    """Operand registers hold while their lane is idle, so every lane result
-    that a value chain loads must come from a run of used slots that begins
-    with the op's first term."""
-    for lane in range(tables.schedule.lanes):
-        stale = stale_sums(tables, lane)
-        for name in tables.values:
-            slot, code, _ = tables.load[name]
-            if code == SOURCE_LANE + lane and slot in stale:
-                raise StaleLaneResult("lane %d result loaded into %s in slot %d rests on an idle slot"
-                                      % (lane, name, slot))
-        for slot in range(tables.schedule.interval):
-            if not tables.lane_used[lane][slot] and (tables.lane_control[lane][slot]
-                                                      or tables.lane_shift[lane][slot]):
-                raise StaleLaneResult("lane %d is idle in slot %d but has a control word" % (lane, slot))
-
-
 def packed(name, width, tables, field, fill=0):
     """A localparam holding one field per entry, entry 0 in the low bits, for
     both lane counts."""
@@ -432,8 +393,6 @@ def scalar(name, tables, field):
 
 def verilog_tables(schedules):
     tables = {lanes: Tables(s) for lanes, s in schedules.items()}
-    for t in tables.values():
-        check_lane_results(t)
     out = []
     emit = out.extend
     per_slot = lambda rows: [v for row in rows for v in row]
@@ -472,7 +431,6 @@ def verilog_tables(schedules):
     emit(packed("LANE_EXPONENT_SOURCE", PLACE_BITS, tables, lambda t: per_slot(t.lane_exponent), NO_PLACE))
     emit(packed("LANE_SHIFT", SHIFT_BITS, tables, lambda t: per_slot(t.lane_shift)))
     emit(packed("LANE_CONTROL", 5, tables, lambda t: per_slot(t.lane_control)))
-    emit(packed("LANE_USED", 1, tables, lambda t: per_slot(t.lane_used)))
     out.append("")
 
     # function unit

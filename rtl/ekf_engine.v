@@ -265,7 +265,6 @@ module ekf_engine #(
             wire [23:0] exponent;
             wire [5:0]  shift = LANE_SHIFT[6*(TABLE_SLOTS*l + slot) +: 6];
             wire [4:0]  control = LANE_CONTROL[5*(TABLE_SLOTS*l + slot) +: 5];
-            wire        used = LANE_USED[TABLE_SLOTS*l + slot];
 
             engine_select #(
                 .SLOTS      (TABLE_SLOTS),
@@ -316,7 +315,6 @@ module ekf_engine #(
             ) u_lane (
                 .clk      (clk),
                 .scan_en  (scan_en),
-                .used     (used),
                 .a        (a),
                 .b        (b),
                 .addend   (addend),

@@ -3,7 +3,6 @@ module engine_lane #(
 ) (
     input         clk,
     input         scan_en,
-    input         used,
     input  [23:0] a,
     input  [23:0] b,
     input  [23:0] addend,
@@ -26,8 +25,6 @@ module engine_lane #(
 
     engine_mul u_mul (
         .clk     (clk),
-        .scan_en (scan_en),
-        .used    (used),
         .a       (a),
         .b       (b),
         .product (product)

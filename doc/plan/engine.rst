@@ -330,10 +330,7 @@ matches its own stage, so no register is shared between modes in flight.
 The first place of each chain is loaded in one slot of the interval,
 through a ``clock_gate`` of its own that the decode of that slot opens (94
 gates). The later places (1368 bits with 4 lanes, 1944 with 5) are clocked
-through one ``clock_gate`` that opens only for the boundary edge. A lane's
-operand registers load only in slots where the lane's multiplier is used
-(``LANE_USED``), and the schedule generator refuses a schedule in which a
-value chain loads a lane result that rests on an idle slot's product. The
+through one ``clock_gate`` that opens only for the boundary edge. The
 measurement queue entries, each lane's added term and exponent, and the
 function unit's CORDIC state and divisor are clocked through gates that
 open exactly when they load. Every gate is the kit's scan clock gate with
@@ -387,9 +384,6 @@ slot table means that nothing is selected.
    * - ``LANE_SHIFT``, ``LANE_CONTROL``
      - 32 a lane
      - static shift, and the control bits of ``engine_lane``
-   * - ``LANE_USED``
-     - 32 a lane
-     - 1 where the lane's multiplier is used
    * - ``FUNC_KIND``, ``FUNC_SOURCE``
      - 32
      - function unit request kind and operand place
