@@ -545,11 +545,51 @@ foreach name [dict keys $changed] {
 utl::info FLW 931 "[dict size $changed] cells new, resized or moved ($moved moved by legalization); $rerouted nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_time_limit 600]
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+
+# A few violations in one crowded spot beside the state memory kept the
+# router at work through restarts for over 20 minutes (gate4). The route is
+# held to 10 minutes, and the nets of any violation left lose their wires
+# and are routed again, up to three rounds.
+proc eco_violation_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set nets $name 1
+                }
+            }
+        }
+    }
+    close $channel
+    return [dict keys $nets]
+}
+set mend_rounds 0
+set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
+while {[llength $violation_nets] > 0 && $mend_rounds < 3} {
+    incr mend_rounds
+    global_route -start_incremental
+    foreach name $violation_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    utl::info FLW 985 "round $mend_rounds: [llength $violation_nets] nets of the route's violations routed again"
+    detailed_route {*}$route_args
+    set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
+}
+
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
