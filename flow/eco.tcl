@@ -389,6 +389,20 @@ if {$::env(ECO_PASS) eq "repair"} {
     eco_split_nets
     eco_summary "after splitting, flow constraints"
 
+    # Setup is repaired against the functional constraints on the extracted
+    # wires, by sizing and buffering only: a swapped pin, a removed buffer or
+    # a copied gate changes nets whose cells stay as they were, and those
+    # nets would keep their old wires. The gated value chains and macro
+    # clocks left 0.23 to 1.43 ns of setup misses on the CORDIC steps after
+    # routing, which repair before routing did not see (gate5, gate6).
+    read_sdc $::env(ECO_FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    if {[sta::worst_slack_cmd max] < 0.05e-9} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+            -skip_gate_cloning -skip_remap
+    }
+    eco_summary "after setup repair, functional constraints"
+
     # Hold is judged with the flow's constraints, shift paths included, and
     # repaired only where it now fails.
     read_sdc $::env(PROJECT_SDC)
