@@ -573,6 +573,53 @@ take an enable, and synthesis keeps bit 4 of the probe FIFO's read index,
 which it had dropped at the freeze. The outline stays as fixed at the
 freeze.
 
+Clock gating after the freeze
+-----------------------------
+
+The power breakdown of release 1.1 (runs/power-0.rst) gave the reason for
+a second set of RTL changes: 159.9 mW on the workload against the goal of
+140 mW (section Power), of which 21.6 mW was macro clock energy and 9.3 mW
+the value chains' first places, enable flops that took every clock edge
+and loaded once in 30 slots. Every gate below is a ``clock_gate``
+instance (the kit's ``sdlclkp``) with its test enable on ``scan_en``. The
+ports, registers and cycle behaviour at the ports are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - run on it
+   * - each used SRAM clock pin gated to the cycles in which its
+       registered chip select is low; port 0 of the state memory also for
+       port 1 accesses (``sram_512x32``, ``sram_256x32``)
+     - the macro model charges its clock energy on every edge, selected
+       or not; the state memory's collision check reads port 0's
+       registered inputs
+     - SRAM wrapper bench; macro1: 99.61 to 83.41 mW of macro power
+   * - each value's first place clocked through a gate that its load
+       slot's decode opens, 94 gates (``ekf_engine``)
+     - 2,218 enable flops, 9.33 mW
+     - engine bench; gate2: 125.89 mW in all
+   * - the measurement queue entries, each lane's added term and
+       exponent, the function unit's CORDIC state and divisor behind gates
+       that open exactly when they load
+     - registers that hold in most cycles
+     - engine and function unit benches
+   * - tried and taken out: capture flops behind a read gate, one gate per
+       load slot, the lanes' operand registers behind a gate
+     - trees of about 40 buffers per macro, a tree across the engine for
+       each slot, and an undecided equivalence proof
+     - macro1, gate1 to gate4, eq5 and eq6 (runs/clock-gating.rst)
+
+On the RTL of 0c09f12 the top-level bench passes every run with 384 frame
+cycles and a latency of 569 in ``workload``, coverage reaches 98.6% of
+lines and 97.9% of branches, the mutant check catches 27 of 30 mutants
+and 19 of 20 in control logic (limits 85% and 70%), and the synthesized
+netlist proves equal to the RTL (eq7). The layout's closure with these
+changes is in runs/clock-gating.rst and the closing run's record.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/datapath.rst

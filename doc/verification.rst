@@ -406,10 +406,22 @@ change their first estimate). The three others are described
 below. The mutant draw depends on each expression's text, so the same three
 will be drawn again until the RTL around them changes.
 
+The clock gating changes after the freeze (Specification, section Clock
+gating after the freeze) changed the draw. On the RTL of 0c09f12 (run
+eq7) coverage reached 98.6% of lines and 97.9% of branches, and the
+mutant check caught 27 of 30 over all modules and 19 of 20 in control
+logic. Three survivors are the three below. The fourth is new and is
+described with them (load gate clock inverted). On the RTL between
+74aa12d and 0c09f12 a fifth survived, ``proj_busy`` stuck at 1 in the
+latency guard of ``probe_in``, which is read only while
+``proj_cycles_left`` is zero, and that count is zero whenever
+``proj_busy`` is low. It was not drawn on 0c09f12, and no check was
+added for it.
+
 Survivors that the ports cannot show
 ------------------------------------
 
-The three survivors below change nothing that can be seen at the ports with
+The four survivors below change nothing that can be seen at the ports with
 inputs that keep to the interface rules. Each was also simulated on a copy
 of the RTL with the fault put in by hand, and all ten runs passed.
 
@@ -439,6 +451,16 @@ Ring slot freed early in ``probe_in``
   the fault, and ``probe_ready`` cannot differ. A check would need a full
   ring, which the ports cannot produce (see the full ring review case), so
   none was added.
+
+Load gate clock inverted
+  The mutant feeds one value's load gate (``value[11]``) an inverted
+  clock. The gate then opens on the falling edge in the middle of the
+  load slot instead of the rising edge at its end. The value loaded is
+  the same, because its source settles after the rising edge that starts
+  the slot and holds until the next one, and the place is read only in
+  later slots. No simulation without cell delays can show it. Timing
+  would: the load then has half a cycle, and the value's source paths
+  take up to 11 ns at ss. No check was added, and it stays a survivor.
 
 ``scaled_valid`` in ``est_out`` without reset
   Without its reset the flag still loads ``cordic_done`` at every core

@@ -115,3 +115,16 @@ skew-8,eb27738,cts,1.211,0.000,0.126,,,,,"flow with CTS_PORT_SKEW_AIM=0.2 (cts s
 signoff-9,331a67d,signoff,0.795,0.000,0.125,,0,602708,,"make signoff from a clean clone of 331a67d (turned arrangement's scripts added, first arrangement unchanged): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass"
 signoff-10,dd72aa5,signoff,0.795,0.000,0.125,,0,602708,,"closing run: make signoff from a clean clone of dd72aa5 (tree stage reports the port registers): finished DEF identical to signoff-8's; SIGNOFF OPEN: 28 passed; open goals (die area) only; every figure as signoff-8; own checks all pass; u_mat2/addr0_q[7] +0.319 ns at the end of the tree stage"
 power-0,dd72aa5,power,,,,,,,,"breakdown of signoff-10's layout (signoff-8's): 159.90 mW = 78.00 fixed + 21.61 macro Liberty + 60.29 logic; clock tree 17.38, value-chain first places 9.33; macro ports selected in 20-42% of the workload's cycles; planned gating fixes estimated at 34.84 mW (16.18 macro clocks, 18.66 logic), to about 125 mW; runs/power-0.rst"
+macro1,703e721,route,,,,,0,,,"macro clocks and capture flops gated, engine of d745eab: power 140.21 mW on the route stage's DEF (macro 83.41 mW, from 99.61); ECO extraction stopped at a short into u_mat2; runs/clock-gating.rst"
+gate1,703e721,route,,,,10075,1003,,,"29 load-slot gates, capture gates: core clock tree 1,730 buffers (884 in signoff-10), noise_ram capture flops +2.78 ns from the mean; detailed route stopped at 1,003 violations after seven iterations"
+gate2,a738659,finish,-1.690,,,1138,0,,,"one load gate per value and gates joined to macro fences (uncommitted, later 74aa12d): power 125.89 mW; port skew spread 0.223 ns; 27 slew misses; probe FIFO in the south-east corner"
+gate3,a738659,route,,,,,,,,"gate2 with the probe FIFO region: capture trees of about 40 buffers a macro; extraction stopped at a short into u_mat2 after routing"
+gate4,ffb49f8,eco,,,,,4,,,"capture gates out, region in: tree 1,795 buffers, latency 2.97-3.36 ns; one short mended by routing again; the ECO's route kept four violations beside the state memory for over 20 minutes, stopped"
+gate5,942bda0,finish,-0.228,,0.023,5800,0,,,"lane operand gates out: finish setup -0.228 ns (CORDIC, launch 0.71 ns after a gated capture); 45 slew misses at ss on ECO chains into u_mat2; grt margin -0.390 ns; clocks check passed"
+gate6,942bda0,finish,-1.433,,,5919,0,,,"gate5 with the CORDIC gate out and -clone_clock_gates: no gate was copied (1,443 buffers); CORDIC -1.433 ns; stopped"
+gate7,942bda0,finish,,,,5488,,,,"load places as enable flops, CORDIC gate out: tree 1,033 buffers, 276,626 um; a second flow wrote into the same build folder after a restart, so its figures are not used"
+gate7e,62b6872,finish,0.007,,,,0,,,"gate7's routed database, ECO with setup repair: extracted setup -0.452 to +0.053 ns in the ECO, finish +0.007 ns; 26 slew misses at ss on ECO chains with no free stretch; place and grt margins missed; clocks check failed one item"
+gate8,942bda0,grt,,,,,,,,"gate6 with -apply_ndr root_only: global route stopped, congestion too high"
+eq5,74aa12d,synth,,,,,,,,"equivalence of the synthesized netlist with the lanes' operand gates: 76 product bits of lane 0 undecided in 900 s; with the synthesis stages as hints 4,866 points undecided"
+eq6,74aa12d,synth,,,,,,,,"eq5 without the operand gates: equivalent"
+eq7,0c09f12,synth,,,,,,,,"equivalent; bench 14 of 14 (384 frame cycles, latency 569), lines 98.58%, branches 97.87%, mutants 27 of 30 and 19 of 20 in control"
