@@ -32,6 +32,12 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TECH_
 # floorplan: the first arrangement, or one of those tried at the die area
 # goal's outline (paired, island, turned)
 export FLOORPLAN_ARRANGEMENT ?=
+# The turned arrangement's five turned macros have no supply hook-up
+# (runs/outline-4.rst, section Not done), so the flow stops before it can
+# carry unpowered macros into placement. Its scripts stay with the record.
+ifeq ($(FLOORPLAN_ARRANGEMENT),turned)
+$(error FLOORPLAN_ARRANGEMENT = turned stops here: its five turned macros have no supply hook-up (runs/outline-4.rst, section Not done))
+endif
 ifeq ($(FLOORPLAN_ARRANGEMENT),)
 export DIE_AREA = 0 0 2810 1405
 export CORE_AREA = 10 10 2800 1395

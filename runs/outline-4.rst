@@ -298,3 +298,11 @@ script was taken out again, and no drop analysis was run. Detailed
 routing, extraction and sign-off checks were not run. No second
 arrangement with turned macros was run, since the strip's count holds for
 every split of the five turned macros into gaps.
+
+Since this was found, the flow's configuration stops any build with
+``FLOORPLAN_ARRANGEMENT = turned`` at the floorplan stage, with this
+section named as the reason, so that unpowered macros cannot reach
+placement; the arrangement's scripts stay with this record. Run on the
+commit that added the stop, ``make floorplan FLOORPLAN_ARRANGEMENT=turned``
+ended with make's error 2 and the message "FLOORPLAN_ARRANGEMENT = turned
+stops here: its five turned macros have no supply hook-up".

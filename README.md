@@ -140,11 +140,11 @@ Known weaknesses, not failures:
   shorts at `u_mat2` in every routed trial, so the tree is still not built
   to balance the port registers, and a later layout change can bring the
   miss of signoff-7 back (runs/port-skew.rst).
-- The turned arrangement kept beside the first (`FLOORPLAN_ARRANGEMENT =
-  turned`) has no supply hook-up for its turned macros: the met5 straps
-  over their ring sides were not drawn by the grid script tried, which was
-  taken out again, so its turned macros are not connected to the grid
-  (runs/outline-4.rst, section Not done).
+- The turned arrangement (`FLOORPLAN_ARRANGEMENT = turned`) has no supply
+  hook-up for its turned macros: the met5 straps over their ring sides were
+  not drawn by the grid script tried, which was taken out again
+  (runs/outline-4.rst, section Not done). The flow stops at the floorplan
+  when that arrangement is chosen; its scripts are kept with the record.
 - The top-level bench does not reach one case of the frame counts, a
   discard and a release in the same cycle; only a unit bench does, which
   `make test` runs but sign-off does not (doc/verification.rst, section
