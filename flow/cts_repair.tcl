@@ -244,8 +244,99 @@ proc repair_tree_slews {trunk_aim leaf_aim rounds} {
 set ::tree_copies 0
 repair_tree_slews 0.30 0.40 4
 
-# port registers as the tree leaves them
 source [file join [file dirname [info script]] cts_ports.tcl]
+
+# The tree builder balances a gate's branch against the rest only coarsely.
+# The 65 output registers behind u_est_out/u_out_gate, a short branch, were
+# clocked 0.41 ns before the core clock's mean after the tree and 0.55 ns
+# at sign-off, over the 0.5 ns that port registers are held to (trials
+# gate9 and gate14). A gate whose port registers are clocked more than
+# 0.2 ns early on average gets clock buffers in front of it, one at a time
+# and measured again, up to four.
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        if {[regexp {__s?dlclkp_[0-9]+$} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[lindex [signal_iterms $driver input] 0] getNet]
+    }
+    return "NULL"
+}
+
+proc early_gates {registers limit} {
+    set means [register_means]
+    set offsets [dict create]
+    dict for {name inst} $registers {
+        set gate [gate_of $inst]
+        set found [clock_arrival $inst]
+        if {$gate eq "NULL" || $found eq ""} {
+            continue
+        }
+        lassign $found clock arrival
+        dict lappend offsets [$gate getName] [expr {$arrival - [dict get $means $clock]}]
+    }
+    set early {}
+    dict for {gate values} $offsets {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean < -$limit} {
+            lappend early $gate $mean
+        }
+    }
+    return $early
+}
+
+proc delay_early_gates {limit rounds} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set registers [port_registers]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set early [early_gates $registers $limit]
+        if {[llength $early] == 0} {
+            break
+        }
+        foreach {name offset} $early {
+            set gate [$block findInst $name]
+            set clock_pin [$gate findITerm CLK]
+            set net [$clock_pin getNet]
+            set buffer [odb::dbInst_create $block $master "${name}_delay_$round"]
+            set delayed [odb::dbNet_create $block "${name}_delay_${round}_net"]
+            $delayed setSigType CLOCK
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $net
+            $net setDoNotTouch $kept
+            [$buffer findITerm X] connect $delayed
+            $clock_pin connect $delayed
+            if {[$gate getGroup] ne "NULL"} {
+                [$gate getGroup] addInst $buffer
+            }
+            $buffer setLocation {*}[$gate getLocation]
+            $buffer setPlacementStatus PLACED
+            incr added
+            utl::info FLW 991 [format "clock gate %s: port registers %.3f ns before the mean, a clock buffer added in front" \
+                $name [expr {-$offset}]]
+        }
+        global_connect
+        detailed_placement
+    }
+    utl::info FLW 992 "$added clock buffers added in front of early gates"
+}
+delay_early_gates 0.2 4
+
+# port registers as the tree leaves them
 estimate_parasitics -placement
 set port_registers [port_registers]
 set port_skew_tree [port_skew_lines $port_registers]
