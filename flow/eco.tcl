@@ -278,7 +278,11 @@ proc eco_resize_drivers {round} {
     utl::info FLW 933 "round $round: [dict size $drivers] drivers of slew or load misses, $resized resized, [llength $stuck] without a larger size"
     return $resized
 }
-if {$::env(ECO_PASS) eq "repair"} {
+# The resize pass runs on the extraction of the repair pass's routing and
+# only resizes drivers and repairs setup and hold: the repair pass's own
+# buffers and reroutes, in the crowded channels beside the macros, left 68
+# slew misses at ss after its routing (trial gate9).
+if {$::env(ECO_PASS) in {repair resize}} {
     # slew and load misses read with the flow's constraints, as above
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
@@ -292,9 +296,11 @@ if {$::env(ECO_PASS) eq "repair"} {
             break
         }
     }
-    set file [file join $::env(REPORTS_DIR) eco_limits_far.rpt]
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set clock_moved [concat $clock_moved [eco_buffer_far_loads $file 150.0 450.0 0.5]]
+    if {$::env(ECO_PASS) eq "repair"} {
+        set file [file join $::env(REPORTS_DIR) eco_limits_far.rpt]
+        report_check_types -max_slew -max_capacitance -violators > $file
+        set clock_moved [concat $clock_moved [eco_buffer_far_loads $file 150.0 450.0 0.5]]
+    }
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
     eco_summary "after resizing and buffering, flow constraints"
@@ -386,8 +392,10 @@ if {$::env(ECO_PASS) eq "repair"} {
         }
         utl::info FLW 934 "$split nets of delay cells or SRAM outputs with a slew or load miss split by a buffer"
     }
-    eco_split_nets
-    eco_summary "after splitting, flow constraints"
+    if {$::env(ECO_PASS) eq "repair"} {
+        eco_split_nets
+        eco_summary "after splitting, flow constraints"
+    }
 
     # Setup is repaired against the functional constraints on the extracted
     # wires, by sizing and buffering only: a swapped pin, a removed buffer or
@@ -418,7 +426,11 @@ write_sdc $::env(ECO_SDC_OUT)
 # new cells that serve only a fence's members join that fence, as in the
 # flow's own stages
 source [file join [file dirname [info script]] macro_fences.tcl]
-update_fences
+# The resize pass adds no cell, and the fence rule applied again would take
+# the repair pass's repeaters, kept out of the fences, back into them.
+if {$::env(ECO_PASS) ne "resize"} {
+    update_fences
+}
 
 # A cell put on a free stretch keeps the fence it was put in, or none: the
 # fence rule takes in every repeater ahead of a macro input, and took the
