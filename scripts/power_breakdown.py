@@ -28,7 +28,7 @@ UNITS = [
     (r"u_engine/lane\[\d+\]\.u_lane/", "engine: lanes, other"),
     (r"u_engine/(lane\[\d+\]\.)?u_select_", "engine: operand selects"),
     (r"u_engine/u_func/", "engine: function unit"),
-    (r"u_engine/queue_entry", "engine: measurement queue"),
+    (r"u_engine/queue(_entry|\[\d+\]\.)", "engine: measurement queue"),
     (r"u_engine/", "engine: the rest"),
     (r"u_ahb_slave/", "host: AHB slave"),
     (r"u_(req|rsp)_fifo/", "host: FIFOs"),
@@ -45,6 +45,30 @@ UNITS = [
 ]
 UNIT_PATTERNS = [(re.compile(pattern), label) for pattern, label in UNITS]
 CLOCK_TREE = "clock tree buffers"
+
+# clock gate families, matched against the gate's instance without /u_cell
+GATE_FAMILIES = [
+    (r"u_mat\d+/u_clk0_gate", "u_mat*/u_clk0_gate"),
+    (r"u_(state|noise|ring)_ram/u_clk0_gate", "u_{state,noise,ring}_ram/u_clk0_gate"),
+    (r"u_state_ram/g_port1\.u_clk1_gate", "u_state_ram/g_port1.u_clk1_gate"),
+    (r"u_engine/value\[\d+\]\.place\[0\]\.load\.u_gate", "u_engine/value[*].place[0].load.u_gate"),
+    (r"u_engine/u_chain_gate", "u_engine/u_chain_gate"),
+    (r"u_engine/queue\[\d+\]\.u_gate", "u_engine/queue[*].u_gate"),
+    (r"u_engine/lane\[\d+\]\.u_lane/u_term_gate", "u_engine/lane[*].u_lane/u_term_gate"),
+    (r"u_engine/u_func/u_(cordic|divisor)_gate", "u_engine/u_func/u_{cordic,divisor}_gate"),
+    (r"u_proj_array/u_mac_gate", "u_proj_array/u_mac_gate"),
+    (r"u_est_out/g_entry\[\d+\]\.u_gate", "u_est_out/g_entry[*].u_gate"),
+    (r"u_est_out/u_out_gate", "u_est_out/u_out_gate"),
+    (r"u_probe_in/u_fifo/g_entry\[\d+\]\.u_gate", "u_probe_in/u_fifo/g_entry[*].u_gate"),
+]
+FAMILY_PATTERNS = [(re.compile(pattern), family) for pattern, family in GATE_FAMILIES]
+FAMILY_ORDER = [family for _, family in GATE_FAMILIES]
+
+# The released layout's ungated macros drew 0.5 to 1.1% over the every-edge
+# figure, and gated macros match their duty to within a cycle, so 2% passes
+# both and fails a port charged at the wrong select or count.
+MACRO_TOLERANCE = 0.02
+MACRO_FLOOR_MW = 0.002
 
 
 def fail(message):
@@ -216,6 +240,8 @@ def read_accesses(path):
             if not line.startswith("MACRO_ACCESS "):
                 continue
             words = line.split()
+            if len(words) < 3:
+                fail("%s:%d: cannot parse %r" % (path, number, line.strip()))
             if words[1] == "ports":
                 ports = words[2:]
                 continue
@@ -225,6 +251,8 @@ def read_accesses(path):
                 fail("%s:%d: cannot parse %r" % (path, number, line.strip()))
             if ports is None or len(counts) != len(ports) + 1:
                 fail("%s:%d: counts do not match the port list" % (path, number))
+            if any(count < 0 or count > counts[0] for count in counts[1:]):
+                fail("%s:%d: a count outside 0 to %d cycles" % (path, number, counts[0]))
             if words[1] == "frame":
                 frames.append(counts)
             elif words[1] == "total":
@@ -353,7 +381,11 @@ def gate_label(gate):
 
 
 def gate_family(gate):
-    return re.sub(r"\[\d+\]", "[*]", gate_label(gate))
+    label = gate_label(gate)
+    for pattern, family in FAMILY_PATTERNS:
+        if pattern.fullmatch(label):
+            return family
+    return "other: " + re.sub(r"\[\d+\]", "[*]", label)
 
 
 def main():
@@ -363,8 +395,12 @@ def main():
     parser.add_argument("--limits", required=True, help="sign-off limits with power.macro_mw")
     parser.add_argument("--liberty", action="append", required=True, help="macro Liberty, once each")
     parser.add_argument("--accesses", help="log of the macro access monitor on the workload")
-    parser.add_argument("--program", help="the engine's generated program tables")
+    parser.add_argument("--program", help="the engine's generated program tables, for --planned")
+    parser.add_argument("--planned", action="store_true",
+                        help="estimate the planned clock gating fixes (layout without macro clock gates)")
     args = parser.parse_args()
+    if args.planned and not (args.accesses and args.program):
+        fail("--planned needs --accesses and --program")
 
     figures, periods = read_report(os.path.join(args.signoff, "report.json"))
     power = read_instances(os.path.join(args.signoff, "power", "instances.tsv"))
@@ -377,10 +413,23 @@ def main():
     missing = [n for n in power if n not in netlist and not PHYSICAL_KINDS.match(kind_of(power[n][0]))]
     if missing:
         fail("%d instances of the power table are not in the netlist, such as %s" % (len(missing), missing[0]))
+    unpowered = [n for n in netlist if n not in power]
+    if unpowered:
+        fail("%d instances of the netlist have no power, such as %s" % (len(unpowered), unpowered[0]))
 
     core_mhz = 1e3 / periods["core_clk"]
     total_mw = figures["power_mw"]
     listed_mw = sum(p[4] for p in power.values())
+
+    # access counts
+    duty = None
+    if args.accesses:
+        names, frames, total = read_accesses(args.accesses)
+        cycles = total[0]
+        run_cycles = figures["workload_ns"] / periods["core_clk"]
+        if abs(cycles - run_cycles) > 2:
+            fail("the monitor counted %d cycles, the power run %.0f" % (cycles, run_cycles))
+        duty = {name: total[index + 1] / cycles for index, name in enumerate(names)}
 
     # macros
     macros = sorted(n for n, p in power.items() if p[0] in fixed_mw)
@@ -400,47 +449,79 @@ def main():
         ["report: power_mw", mw(total_mw)],
         ["report: macro_power_mw", mw(figures["macro_power_mw"])],
     ])
-
-    print("Macros, Liberty part")
+    print("The SRAM models are typical only, so the macro figures are estimates.")
     print()
+
+    # Each clocked macro port is charged its every-edge energy times the share
+    # of cycles its gate passes. Port 0 of a two-port macro is enabled by
+    # either select, which the monitor counts as its own column.
     port_mw = {}
+    gated = []
     rows = []
+    off = []
+    sums = [0.0, 0.0, 0.0, 0.0]
     for name in macros:
-        cell, internal, switching, leakage, total = power[name]
+        cell, internal, switching, leakage, total_w = power[name]
+        wrapper = name.split("/")[0]
         pins = netlist[name][1]
-        parts = []
-        clocked = 0.0
-        for pin in MACRO_CLOCK_PINS:
-            if pins.get(pin) in network.clock_of:
-                value = 2 * energy[(cell, pin)] * core_mhz * 1e-3
-                port_mw[(name.split("/")[0], pin[-1])] = value
-                clocked += value
-                parts.append("%s %.2f pJ, %.3f mW" % (pin, energy[(cell, pin)], value))
-        if abs(clocked - internal) > 0.01 * max(internal, 1e-9):
-            fail("%s: internal %.3f mW is not its clock ports' %.3f mW" % (name, internal, clocked))
-        rows.append([name.split("/")[0], "%.0f" % fixed_mw[cell], ", ".join(parts) or "none",
-                     "%.3f" % switching, "%.3f" % leakage, "%.3f" % total])
-    rows.append(["all", mw(fixed), "", "", "", mw(macro_liberty)])
-    table(["macro", "fixed mW", "clock ports (an edge, at two edges a cycle)", "switching", "leakage",
+        clocked = [pin for pin in MACRO_CLOCK_PINS if pins.get(pin) in network.clock_of]
+        expected = 0.0
+        duties = []
+        for pin in clocked:
+            if network.clock_of[pins[pin]] != "core_clk":
+                fail("%s.%s is not on core_clk" % (name, pin))
+            every_edge = 2 * energy[(cell, pin)] * core_mhz * 1e-3
+            port_mw[(wrapper, pin[-1])] = every_edge
+            gate, _ = network.trace(pins[pin])
+            if gate is None:
+                share = 1.0
+            else:
+                if not gate.startswith(wrapper + "/"):
+                    fail("%s.%s is gated by %s, outside its wrapper, whose duty is not counted" % (name, pin, gate))
+                gated.append((name, pin))
+                if duty is None:
+                    fail("%s.%s is clocked through %s, so its clock power depends on the access duty; "
+                         "the macro check needs --accesses" % (name, pin, gate_label(gate)))
+                column = wrapper + (".either" if pin == "clk0" and len(clocked) == 2 else "." + pin[-1])
+                if column not in duty:
+                    fail("%s: no count for %s" % (args.accesses, column))
+                share = duty[column]
+            expected += every_edge * share
+            duties.append("%s %.1f" % (pin, 100 * share))
+        limit = max(MACRO_TOLERANCE * expected, MACRO_FLOOR_MW)
+        if abs(internal - expected) > limit:
+            off.append("%s internal %.3f mW, expected %.3f mW" % (wrapper, internal, expected))
+        sums = [a + b for a, b in zip(sums, [fixed_mw[cell], expected, internal, total_w])]
+        rows.append([wrapper, "%.0f" % fixed_mw[cell], ", ".join(duties) or "none", "%.3f" % expected,
+                     "%.3f" % internal, "%+.1f" % (100 * (internal - expected) / expected) if expected else "",
+                     "%.3f" % total_w])
+    rows.append(["all", mw(sums[0]), "", "%.3f" % sums[1], "%.3f" % sums[2],
+                 "%+.1f" % (100 * (sums[2] - sums[1]) / sums[1]) if sums[1] else "", mw(sums[3])])
+    print("Macros: clock pin power at the clocked duty against Liberty internal power (within %.0f%%, "
+          "at least %.3f mW)" % (100 * MACRO_TOLERANCE, MACRO_FLOOR_MW))
+    print()
+    table(["macro", "fixed mW", "clocked duty %", "expected clock pin mW", "Liberty internal mW", "off %",
            "Liberty mW"], rows)
+    if off:
+        fail("macro internal power is not its clock pins' at the clocked duty: " + "; ".join(off))
 
     # logic by unit and group
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     tree = {}
-    for name, (cell, internal, switching, leakage, total) in power.items():
+    for name, (cell, internal, switching, leakage, total_w) in power.items():
         if cell in fixed_mw:
             continue
         kind = kind_of(cell)
         clock = name in netlist and network.is_clock_cell(name)
         if clock and BUFFER_KINDS.match(kind):
             unit = CLOCK_TREE
-            tree[name] = total
+            tree[name] = total_w
         else:
             unit = unit_of(name)
         entry = groups[unit]
         entry[0] += 1
         column = 1 if clock else 2 if SEQUENTIAL_KINDS.match(kind) else 3
-        entry[column] += total
+        entry[column] += total_w
 
     print("Logic by unit and group (mW)")
     print()
@@ -470,14 +551,15 @@ def main():
                    and netlist[n][1].get("CLK") in network.clock_of)
     sink_nets = set(net for _, _, net in sinks)
     gate_clock_nets = set(netlist[g][1].get("CLK") for g in gates)
+    above = {}
 
     def tree_part(name):
-        cell, pins = netlist[name]
-        out = pins.get("X", pins.get("Y"))
-        gate, _ = network.trace(pins.get("A"))
+        if name not in above:
+            above[name] = network.trace(netlist[name][1].get("A"))[0]
+        out = netlist[name][1].get("X", netlist[name][1].get("Y"))
         clock = network.clock_of[out]
-        if gate:
-            return clock, "under " + gate_family(gate)
+        if above[name]:
+            return clock, "under gates"
         if out in sink_nets or out in gate_clock_nets:
             return clock, "leaves"
         return clock, "root and trunk"
@@ -495,7 +577,8 @@ def main():
     print("Clock tree buffers by part")
     print()
     rows = []
-    for key in sorted(parts, key=lambda k: (k[0], k[1] != "root and trunk", k[1] != "leaves", k[1])):
+    ranks = {"root and trunk": 0, "leaves": 1, "under gates": 2}
+    for key in sorted(parts, key=lambda k: (k[0], ranks[k[1]])):
         count, value, driven = parts[key]
         rows.append([key[0], key[1], count, driven, "%.3f" % value,
                      "%.1f" % (100 * value / total_mw)])
@@ -528,20 +611,42 @@ def main():
         rows.append([clock, count, min(counter), max(counter), "%.2f" % mean, spread])
     table(["clock", "sinks", "fewest", "most", "mean", "sinks by level"], rows)
 
-    print("Clock gates")
-    print()
+    # gates by family; a gate that no rule names keeps a family of its own
     behind = collections.Counter(gate for gate, _ in traced.values() if gate)
-    families = collections.defaultdict(list)
+    families = collections.defaultdict(lambda: [[], 0, 0.0])
     for gate in gates:
-        families[gate_family(gate)].append(gate)
+        key = (network.clock_of[netlist[gate][1]["CLK"]], gate_family(gate))
+        families[key][0].append(gate)
+    family_key = {gate: key for key, (members, _, _) in families.items() for gate in members}
+    for name in tree:
+        gate = above[name]
+        if gate:
+            families[family_key[gate]][1] += 1
+            families[family_key[gate]][2] += tree[name]
+
+    def family_rank(key):
+        clock, family = key
+        rank = FAMILY_ORDER.index(family) if family in FAMILY_ORDER else len(FAMILY_ORDER)
+        return clock, rank, family
+
+    print("Clock gates by family (sinks are the clock pins whose nearest gate is in the family)")
+    print()
     rows = []
-    for family, members in sorted(families.items()):
+    sums = [0, 0, 0, 0.0, 0.0]
+    for key in sorted(families, key=family_rank):
+        members, buffers, buffer_mw = families[key]
         counts = sorted(behind[g] for g in members)
         cells = collections.Counter(netlist[g][0].split("__", 1)[-1] for g in members)
-        rows.append([family, len(members), ", ".join("%s %d" % i for i in sorted(cells.items())),
+        gate_mw = sum(power[g][4] for g in members)
+        sums = [a + b for a, b in zip(sums, [len(members), buffers, sum(counts), gate_mw, buffer_mw])]
+        rows.append([key[0], key[1], len(members), ", ".join("%s %d" % i for i in sorted(cells.items())),
+                     buffers, sum(counts),
                      "%d" % counts[0] if counts[0] == counts[-1] else "%d to %d" % (counts[0], counts[-1]),
-                     "%.4f" % sum(power[g][4] for g in members)])
-    table(["gate", "gates", "cells", "sinks each", "mW"], rows)
+                     "%.4f" % gate_mw, "%.3f" % buffer_mw, "%.3f" % (gate_mw + buffer_mw)])
+    rows.append(["all", "", sums[0], "", sums[1], sums[2], "", "%.4f" % sums[3], "%.3f" % sums[4],
+                 "%.3f" % (sums[3] + sums[4])])
+    table(["clock", "family", "gates", "cells", "buffers under", "sinks", "sinks each", "gate mW",
+           "buffer mW", "mW"], rows)
 
     # flops behind a gate, by unit
     print("Flops behind a clock gate, by unit")
@@ -562,22 +667,15 @@ def main():
     for label in order:
         if label not in share:
             continue
-        flops, gated, flop_mw, gated_mw = share[label]
+        flops, gated_flops, flop_mw, gated_mw = share[label]
         sums = [a + b for a, b in zip(sums, share[label])]
-        rows.append([label, flops, gated, "%.0f" % (100.0 * gated / flops), "%.2f" % flop_mw,
+        rows.append([label, flops, gated_flops, "%.0f" % (100.0 * gated_flops / flops), "%.2f" % flop_mw,
                      "%.2f" % gated_mw])
     rows.append(["all", sums[0], sums[1], "%.0f" % (100.0 * sums[1] / sums[0]), mw(sums[2]), mw(sums[3])])
     table(["unit", "flops", "gated", "% gated", "flop mW", "gated flop mW"], rows)
 
-    if not args.accesses:
+    if duty is None:
         return
-    if not args.program:
-        fail("--accesses needs --program")
-    names, frames, total = read_accesses(args.accesses)
-    cycles = total[0]
-    run_cycles = figures["workload_ns"] / periods["core_clk"]
-    if abs(cycles - run_cycles) > 2:
-        fail("the monitor counted %d cycles, the power run %.0f" % (cycles, run_cycles))
 
     # the longest run of consecutive frames closer than 400 cycles is the sustained stream
     best = (0, 0)
@@ -599,7 +697,6 @@ def main():
     for index, port in enumerate(names):
         macro, which = port.split(".")
         count = total[index + 1]
-        duty = count / cycles
         per_frame = (last[index + 1] - first[index + 1]) / stream_frames
         clock_mw = port_mw.get((macro, which))
         if macro == "u_engine":
@@ -608,22 +705,29 @@ def main():
             clock_mw = port_mw[(macro, "0")]
             label = macro + ".0 clocked on either"
         elif macro == "u_state_ram" and which == "0":
-            rows.append([port, count, "%.1f" % (100 * duty), "%.1f" % per_frame,
+            rows.append([port, count, "%.1f" % (100 * duty[port]), "%.1f" % per_frame,
                          "%.1f" % (100 * per_frame / frame_cycles), "%.3f" % clock_mw, "(below)"])
             continue
         else:
             label = port
         if clock_mw is None:
             fail("port %s has no clock power" % port)
-        cut = clock_mw * (1 - duty)
+        cut = clock_mw * (1 - duty[port])
         saving += cut
-        rows.append([label, count, "%.1f" % (100 * duty), "%.1f" % per_frame,
+        rows.append([label, count, "%.1f" % (100 * duty[port]), "%.1f" % per_frame,
                      "%.1f" % (100 * per_frame / frame_cycles), "%.3f" % clock_mw, "%.3f" % cut])
     rows.append(["all", "", "", "", "", "%.3f" % sum(port_mw.values()), "%.2f" % saving])
     table(["port", "accesses", "duty %", "a frame", "frame duty %", "clock mW", "saving mW"], rows)
 
+    if not args.planned:
+        return
+
+    # The fixes are estimated against every-edge macro clocks and the released
+    # gates, so a layout that already gates its macros would count them twice.
+    if gated:
+        fail("--planned needs a layout without macro clock gates, and %s.%s is gated" % gated[0])
+
     # planned fixes: the power behind each group times the share of edges removed
-    duty = {name: total[index + 1] / cycles for index, name in enumerate(names)}
     lanes = len(set(re.findall(r"u_engine/lane\[(\d+)\]", " ".join(power))))
     interval, load_slots, used = read_program(args.program, lanes)
     leaf_mw, leaf_sinks = 0.0, 0
@@ -681,7 +785,7 @@ def main():
     fixes += cut
     writes = duty["u_engine.meas_valid"] / 4
     row, cut = fix("(e) measurement queue, a gate per entry",
-                   flops_of(r"(u_engine/queue_entry)"), lambda key: writes, 4)
+                   flops_of(r"(u_engine/queue)(?:_entry|\[\d+\]\.)"), lambda key: writes, 4)
     rows.append(row)
     fixes += cut
     row, cut = fix("(e) wrappers' address and data registers",
