@@ -30,8 +30,24 @@ gate3     gate2 and a steering region for the probe FIFO              stopped at
 gate4     gate3 without the capture gates and without the fence       a short mended by routing
           rule for gates                                              again; the ECO's route did
                                                                       not close in 20 minutes
-gate5     gate4 without the lanes' operand gates, with the ECO's      see runs/power-1.rst
-          route held to 10 minutes and its violations routed again
+gate5     gate4 without the lanes' operand gates, with the ECO's      power 134.99 mW; setup
+          route held to 10 minutes and its violations routed again    -0.228 ns; 45 slew misses
+gate9     gate5 on 203dd7f (ECO setup repair), design repair in the   see Closure of the gated
+          ECO                                                         design below
+gate10    gate5 with gates split by their registers' places           global route failed
+gate11    gate10 with smaller groups                                  detailed route stopped
+gate12    gate9 without the value load gates                          power 145.25 mW
+gate13    value gates split, copies driving without a tree            global route failed
+gate14    gate5 with a third ECO pass that resizes only               29 slew misses
+gate15    gate14 with a buffer for tree loads across a macro          ECO stopped
+gate16    gate15 with buffers in front of early gates                 global route failed
+gate17    gate15 without the value load gates                         power 145.19 mW
+gate18    gate17 with more area for setup after global route          as gate17
+gate19    gate16 with more area for setup after global route          global route failed
+gate20    gate14 with buffers in front of early gates                 power 133.73 mW; 19 slew
+                                                                      misses; grt margin short
+gate21    gate20 with root and fence trunk copies beside their        grt margin -0.100 ns;
+          drivers                                                     stopped in the ECO
 ========  ==========================================================  ==========================
 
 Macro clocks
@@ -99,6 +115,97 @@ extraction still found one net touching another (a data net into
 ECO's own route then kept four violations beside the state memory through
 restarts for over 20 minutes. Since 942bda0 the ECO's route is held to
 10 minutes, and the nets of any violation left are routed again.
+
+Closure of the gated design
+---------------------------
+
+The trials gate9 to gate21 ran on a rebuilt machine, after the build
+folders of the earlier trials were lost. Each took the whole flow at 8
+threads, or at 4 or 6 where two ran side by side; release 1.1 rebuilt at 6
+threads (rel11) gave signoff-8's margins and power to the last digit, so
+the thread count does not move the results. Each was judged by the stage
+margins, sign-off's power check and its slack, clocks and electrical checks
+on the finished DEF (``signoff run ... --only slack,clocks,electrical``).
+
+Global routing carries more than in release 1.1. The demand on the
+global route grid was 437,769 tracks in rel11, 452,847 without the value
+load gates (gate12) and 471,893 with them (gate9), and the overflow after
+global routing 1,130, 2,533 and 5,567 tracks. With the value gates the
+core clock tree holds 1,899 buffers against 918, 683 of them under the 94
+value gates. A value's 24 first places lie in the engine's bit slices,
+600 to 1,000 um from end to end, so each gate needs a tree across the
+engine::
+
+    clock gate family                         gates  buffers under  sinks
+    u_engine/value[*].place[0].load.u_gate    94     683            2218
+    u_engine/u_chain_gate                     1      124            1368
+
+Splitting each gate before the tree into copies for groups of nearby
+registers did not shorten the wires. With groups within 200 um (gate10)
+the copies' registers still lay 280 to 430 um apart and the tree kept
+1,864 buffers, and global routing stopped on congestion. With groups within
+100 um (gate11) the tree fell to 1,518 buffers, but detailed routing did
+not converge. Copies that drive their few registers without a tree (gate13)
+took the tree to 570 buffers and added more enable and clock wire than
+they saved (4,644 mm of global route against 4,341 mm). The split was
+taken out.
+
+The margin after global routing was missed in every trial with the value
+gates. In gate9, 285 of the 300 paths under the margin launched from the
+registers under one trunk buffer of the core clock. Its net drove one
+buffer 17 um away and one 487 um away across the state memory, and its
+wire rose from 0.18 pF on the placement estimate to 0.77 pF on the global
+routes::
+
+    clkbuf_6_3_0_core_clk/X (clkbuf_16)  0.78 pF  slew 1.16  1.01 ns   after global route
+    clkbuf_6_3_0_core_clk/X (clkbuf_16)  0.19 pF  slew 0.30  0.49 ns   after the tree
+
+A buffer of its own, beside the driver, for loads across a macro (gate15)
+took that margin from -0.390 to +0.317 ns, but cost the tree stage's
+margin (+0.451 ns against 0.75) and, without the value gates (gate17), put
+41 register clock pins over the clock slew limit. It was taken out. The
+setup repair after global routing with the placement's area trade (gate18)
+changed nothing.
+
+The port skew failed sign-off at 0.548 ns in gate9 and gate14: the 65
+output registers behind ``u_est_out/u_out_gate`` were clocked 0.55 ns
+before the core clock's mean. A clock buffer in front of a gate whose port
+registers are more than 0.2 ns early (gate20) passed the clocks check.
+
+The ECO's repair pass buffers and reroutes long nets in the channels beside
+the macros, and its own new wires detour there. In gate9, 68 slew misses at
+ss were left, on ECO chain buffers and on nets into ``u_mat2``, whose
+routes ran 2.6 mm for a distance of 0.8 mm. A third pass that resizes
+drivers on the repair pass's extraction (gate14) left 29, and gate20 19.
+The resize pass takes no cell into a fence, since the fence rule applied
+again moved the repair pass's repeaters into the fences and legalization
+failed (gate15).
+
+The global route is close to its limit: adding one clock buffer (gate16),
+or more repair area after global routing (gate19), made it stop on
+congestion in the next run.
+
+In gate20 the slew misses left were the clock port's net, which a copy of
+the root buffer at the middle of its loads had taken to 962 um, a trunk
+net that fed 12 leaves of the ``u_mat1`` and ``u_mat2`` fences over
+1,888 um and that the tree repair holds back from splitting into the
+channels, and two ECO chains from ``u_mat2``'s channel whose routes ran
+2.8 mm. Copies of the root and of such trunk drivers kept beside their
+drivers (gate21) made the tree deeper elsewhere: 239 slew misses before
+the ECO against 120, and -0.100 ns after global routing. It was stopped
+and taken out.
+
+========  ======  ==========  ==========  ============  ==========  ========
+trial     power   grt margin  ss slews    port skew     setup       hold
+========  ======  ==========  ==========  ============  ==========  ========
+gate9     135.12  -0.390      68          0.549 (fail)  +0.052      +0.027
+gate14    135.04  -0.390      29          0.548 (fail)  +0.129      +0.026
+gate17    145.19  +0.264      7           0.563 (fail)  +0.519      +0.107
+gate20    133.73  +0.162      19          pass          +0.446      +0.064
+========  ======  ==========  ==========  ============  ==========  ========
+
+Power is in mW, margins and slack in ns at ss on the stage's or sign-off's
+timing. The SRAMs have typical models only, so the power is an estimate.
 
 Not checked
 -----------

@@ -128,3 +128,17 @@ gate8,942bda0,grt,,,,,,,,"gate6 with -apply_ndr root_only: global route stopped,
 eq5,74aa12d,synth,,,,,,,,"equivalence of the synthesized netlist with the lanes' operand gates: 76 product bits of lane 0 undecided in 900 s; with the synthesis stages as hints 4,866 points undecided"
 eq6,74aa12d,synth,,,,,,,,"eq5 without the operand gates: equivalent"
 eq7,0c09f12,synth,,,,,,,,"equivalent; bench 14 of 14 (384 frame cycles, latency 569), lines 98.58%, branches 97.87%, mutants 27 of 30 and 19 of 20 in control"
+gate9,203dd7f,finish,,,,5800,0,,,"gate5 with the ECO taking design repair before its setup repair (uncommitted): sign-off slack passes in every mode and corner, 68 slew misses at ss (ECO chains, antenna buffers); grt margin -0.390 ns (launch latency 6.14 ns at a lane register after a trunk net of 0.78 pF detoured around congestion, 0.19 pF after the tree); power 135.12 mW; 145 gates with 1,120 buffers under them, value gates 7 to 14 each"
+gate10,203dd7f,grt,,,,16511,,,,"gate5 with each clock gate split before the tree into copies for groups of its registers within 200 um (groups of at least 4; 418 copies): still 1,864 tree buffers, value gate copies at 280 to 430 um each; global route stopped on congestion"
+gate11,203dd7f,route,,,,1449,,,,"gate10 with groups within 100 um (at least 2; 1,149 copies): tree 1,518 buffers, value copies of 3 registers still 146 um apart with 0.8 buffers each; grt setup -3.140 ns into u_mat2; detailed route at 345 violations after 19 iterations, stopped"
+gate12,203dd7f,finish,,,,2533,0,,,"HEAD without the value load gates (first places as enable flops, trial only): power 145.25 mW; grt demand 452,847 tracks (437,769 released); grt margin -0.501 ns at the function unit, launch clock 1.08 ns late through trunk nets of 0.4 to 0.5 pF"
+gate13,203dd7f,grt,,,,14239,,,,"value gates alone split into 575 copies of sdlclkp_4 driving their registers without a tree (-clk_nets): 570 core tree buffers, but global route wire 4,644 mm (4,341 in gate9) from the copies' enable and clock wiring; global route stopped on congestion"
+gate14,203dd7f,finish,,,,5567,0,,,"gate5 with a third ECO pass that only resizes on the repair pass's extraction: 29 slew misses at ss (worst 3.23 ns at an ECO chain buffer, 13 drivers without a larger size), grt margin -0.390 ns; power 135.04 mW"
+rel11,a4735b6,finish,0.795,,0.125,1130,0,,,"release 1.1 rebuilt at 6 threads as a reference: margins +1.375/+1.211/+0.453 ns and power 159.90 mW as in signoff-8; grt first-route overflow 41,306, demand 437,769 tracks"
+gate15,203dd7f,eco,,,,1415,,,,"gate14 with a buffer beside the driver for tree loads across a macro (4 added): grt margin +0.317 ns (from -0.390), tree stage margin +0.451 ns (from +1.406); the resize pass stopped at a placement check after the fence rule took the repair pass's repeaters into fences"
+gate16,203dd7f,grt,,,,,,,,"gate15 with a clock buffer in front of u_est_out/u_out_gate (port registers 0.40 ns early): global route stopped on congestion"
+gate17,203dd7f,finish,,,,,0,,,"gate15 without the value load gates: power 145.19 mW; margins +1.399/+0.947/+0.264 ns; 7 slew misses at ss; port skew 0.563 ns at u_mat2/addr0_q[3]; clock slew 224.9 ps at tt on 41 pins under the moved buffers"
+gate18,203dd7f,finish,,,,,0,,,"gate17 with the placement's repair area trade after global route: grt margin +0.264 ns, unchanged"
+gate19,203dd7f,grt,,,,,,,,"gate16 with the placement's repair area trade after global route: global route stopped on congestion"
+gate20,203dd7f,finish,,,,,0,,,"gate14 with a clock buffer in front of gates whose port registers are over 0.2 ns early (u_est_out/u_out_gate): power 133.73 mW; slack and clocks pass; 19 slew misses at ss (1 at tt): core_clk port net 962 um after a root copy, a fence trunk net of 1,888 um, two ECO chains; margins +1.259/+1.352/+0.162 ns"
+gate21,203dd7f,eco,,,,5786,,,,"gate20 with copies of the root buffer and of trunk drivers into fences kept beside their drivers: grt margin -0.100 ns, 239 slew and load misses before the ECO (120 in gate20); stopped"
