@@ -561,6 +561,21 @@ select, the two-port macro's port 0 gated on its own select alone, the
 gate's test enable tied low (153 failures, all in the shift), and the scan
 term dropped from the port 0 select (56 wrong reads after the shift).
 
+Power breakdown
+===============
+
+``scripts/power_breakdown.py`` splits sign-off's workload power into the
+configured macro power, the macros' Liberty part and the logic by unit
+(runs/power-0.rst, runs/power-1.rst). It stops on any line of its inputs
+that it cannot read, on an instance of the netlist without power, and on a
+macro whose Liberty internal power is more than 2% from its clock pins'
+energy at the clocked duty that the access monitor of ``tests/power``
+counted on the same workload. On the layout of trial gate20, an access log
+with every port count doubled made it stop with all nine macros 50% below
+their expected clock power, and a gated netlist without an access log
+made it stop as well. It is run by hand on a closing run's folder, not by
+``make test``.
+
 Project's own checks
 ====================
 

@@ -63,6 +63,12 @@ put it, the engine's gate stood at the west end of its 1,369 registers, its
 output net reached the subtree's root buffers 440 and 870 um away at 0.99
 ns of slew at ss, and its registers were the port skew's worst in
 signoff-6. The gates' enables had over 4 ns of setup slack there. The
+tree builder balances a gate's branch against the rest only coarsely, so
+after the tree a gate whose port registers arrive more than 0.2 ns before
+the clock's mean gets clock buffers in front of it, one at a time, until
+they do not (``flow/cts_repair.tcl``). With the clock gating of the power
+recovery, the 65 output registers behind ``u_est_out/u_out_gate`` were
+0.55 ns early at sign-off without that buffer (trial gate14). The
 figures below are those of the routed layout of
 run trees-12, extracted by sign-off at ss. The wire of a net is given as
 the half perimeter of the box round its pins.
