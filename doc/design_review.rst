@@ -294,3 +294,73 @@ arrangement followed.
      - outline-4c: 650 to 830 nets across each cut against about 550
        tracks; global route failed with 69,873 tracks over, nearly all in
        the strip. This is the limit that keeps the die area goal open.
+
+Review of the power recovery
+============================
+
+The plan to bring the workload power to the 140 mW goal (Specification,
+section Power) gates the macro clocks and the registers that hold most
+cycles. One review of that plan by reading found P1 to P5. Each is answered
+by a bench or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The wrappers register the chip selects, so a macro samples
+       ``csb0_q`` one cycle after the unit's enable. A gate enabled by the
+       unit's enable passes the edge before the access and blocks the
+       access itself.
+     - high
+     - Each macro clock gate takes its enable from the registered select,
+       a full cycle from flop to gate.
+     - the SRAM wrapper bench: an edge exactly when the select is low, and
+       every read right; it fails on the wrapper with the enable taken from
+       the unit's request
+   * - P2
+     - The SRAM model's collision test reads port 0's registered inputs,
+       which change only on a port 0 edge. With port 0 gated on its own
+       select, a port 1 read of the last word written on port 0 returns X.
+     - high
+     - Port 0 of the two-port state memory is clocked whenever either port
+       is selected.
+     - the SRAM wrapper bench: port 1 reads of the word just written on
+       port 0; the copy gated on port 0's select alone fails it
+   * - P3
+     - Gated branches shift the registers' clock arrivals, and the port
+       registers are held within 0.5 ns of their clock's mean.
+       ``u_mat2/addr0_q[7]`` was already the latest (+0.319 ns, signoff-10),
+       driven by a leaf over 325 um away.
+     - medium
+     - The tree stage reports the port registers against the mean
+       (``4_port_skew.rpt``), and a gate whose port registers are more than
+       0.2 ns early gets clock buffers in front of it.
+     - sign-off's clocks check: with the gating the port skew failed at
+       0.548 ns, the 65 output registers behind ``u_est_out/u_out_gate``
+       0.55 ns early (trial gate14); with one buffer in front of that gate
+       it passed (gate20), and in signoff-11 at 0.499 ns against 0.5, the
+       earliest register ``u_est_out/est_frame_done``
+   * - P4
+     - A gate that closes on scan data stops the chains, and synthesis
+       could insert gates without a test enable.
+     - high
+     - Every gate is ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``) with its
+       test enable on ``scan_en`` in the RTL; synthesis inserts none.
+     - the scan shift check (``make check-scan``) in the closing run
+       signoff-11: a known stream through each of the eight chains of the
+       placed netlist (8,793 registers), with every gate's test enable on
+       ``scan_en``, matched all 2,562 bits, and the doctored chains were
+       caught
+   * - P5
+     - The 159.9 mW holds a fixed 78 mW that no change moves, so the
+       saving must come from the other 82 mW.
+     - medium
+     - The breakdown splits the figure before any change (power-0), and
+       the new figure is split the same way (power-1).
+     - power-0 and power-1
