@@ -152,3 +152,26 @@ hold +0.125 ns, clock pin slew 135.7 ps at tt). No sign-off check was run
 in this series. The port registers were measured at ss alone; the fast
 corner was not. The hold repair that the moved register needed after
 global routing was not separated from the rest of that repair.
+
+With the clock gating (signoff-11)
+----------------------------------
+
+With the gating of the power recovery, sign-off's port skew failed at
+0.548 ns in trials gate9 and gate14: the 65 output registers behind
+``u_est_out/u_out_gate`` were clocked 0.55 ns before the core clock's mean,
+and ``u_mat2/addr0_q[7]``, the late register of release 1.1, was no longer
+the worst. The tree stage now puts clock buffers in front of a gate whose
+port registers are more than 0.2 ns early on average (one, in front of
+``u_out_gate``). Its report in signoff-11, at ss on estimated wires::
+
+    after the tree
+    core_clk    742 ports  mean 3.920 (ports 3.957)  spread 0.570  late +0.217 u_probe_in/active$_DFF_PN0_  early -0.353 u_est_out/sent\[3\]$_DFFE_PN1P_
+
+    end of the stage
+    core_clk    742 ports  mean 3.921 (ports 3.957)  spread 0.614  late +0.263 u_ring_ram/din0_q\[9\]$_DFFE_PP_  early -0.351 u_est_out/sent\[3\]$_DFFE_PN1P_
+
+Sign-off then read 0.499 ns at ss (limit 0.5), the earliest register
+``u_est_out/est_frame_done`` at 3.630 ns against a mean of 4.129 ns, and
+0.281 ns at tt. The check passes by 1.4 ps. The late side is within
+0.3 ns, so no late register was moved. The early single registers of the
+output unit that no gate covers are not balanced.

@@ -8,64 +8,66 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-8](doc/layout_routed.png)
+![routed layout of signoff-11](doc/layout_routed.png)
 
-The block is **not signed off**: one goal of the specification is missed.
-Its closing run, signoff-10 (`make signoff` in one call from a clean
-checkout of commit dd72aa5), rebuilt the layout of signoff-8 (commit
-a4735b6) bit for bit and ended, as signoff-8 did, in SIGNOFF OPEN: 28
-checks pass, none fails, and only the goals check is open, on the die area
-goal, which four arrangements of the floorplan have not met (listed in
-`signoff/pending` with the limit that they show).
-Setup and hold in every mode and corner, clocks (port skew and clock pin
-slew), electrical limits, placement, DRC, LVS, antenna, IR drop and the
-bench pass, and so do the project's own checks, the stage margins and the
-RC correlation among them. Release 1.1 is this layout, handed over as not
-signed off (section Releases below). The pictures are of signoff-8's
-layout, placed (`doc/layout_placed.png`) and routed, made by `make picture`
-(`flow/picture.tcl`).
+The block is **not signed off**. The design on this branch gates its SRAM
+clocks and the registers that hold most cycles, which takes the workload
+power from 159.9 mW to 133.7 mW, under the 140 mW goal (estimates on the
+SRAMs' typical models). Its closing run, signoff-11 (`make signoff` in one
+call from a clean checkout of commit 8cefeb3), ended in SIGNOFF OPEN: 26
+checks pass, and two are open and listed in `signoff/pending` with their
+figures, the electrical check (19 pins over the slew limit at ss, 1 at tt)
+and the die area goal. Two of the project's own checks fail on it, the
+setup margin after global routing (+0.162 ns against 0.375) and the mean
+error of the RC correlation (+3.29% against 3%), so `make signoff` exits
+with an error. This layout is not released.
+
+Release 1.1 (commit a4735b6, run signoff-8) stays the released layout: it
+draws 159.9 mW and misses only the die area goal (section Releases). The
+pictures are of signoff-11's layout, placed (`doc/layout_placed.png`) and
+routed, made by `make picture` (`flow/picture.tcl`); those of release 1.1
+are in its commit.
 
 ## Targets and results
 
-Figures from signoff-8 (commit a4735b6) unless another run is named; its
-layout is that of closure-13 (runs/closure.rst). signoff-9 (331a67d) and
-the closing run signoff-10 (dd72aa5) rebuilt the same finished DEF and
-gave the same figures (runs/signoff-9.rst). Every run is
-in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-8 recorded. Slacks on
+Figures of signoff-11 (commit 8cefeb3) and, for comparison, of signoff-8
+(commit a4735b6, release 1.1), unless another run is named. Every run is in
+[runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
+`runs/signoff.csv` holds the figures that signoff-11 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
 typical-only models, so they are estimates.
 
-| target | specification | measured | run |
+| target | specification | signoff-11 | signoff-8 (release 1.1) |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | worst setup slack +0.795 ns (func, ss) (every mode and corner met) | signoff-8 |
-| hold, ss and ff, every mode | 0 | +0.125 ns (a scan shift path between engine registers at ff, in every mode) | signoff-8 |
-| fabric clock | 20 ns | met in every mode and corner | signoff-8 |
-| scan shift and capture | 50 ns | met in every corner | signoff-8 |
-| frame throughput | at most 400 core cycles a frame | 384 | signoff-8 (bench `workload`) |
-| last probe to last estimate | at most 800 core cycles | 569 in `workload`, 752 in any run | signoff-8; signoff-6, bench runs |
-| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | signoff-8 |
-| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | signoff-8 floorplan check |
-| die area goal | at most 3,610,000 um2 | 3,948,050 um2; three arrangements at 2686 x 1343 um, one with turned macros, did not route | outline-2b, outline-3b, outline-4c |
-| starting utilization | 44% of the area left by macros and halos | 32.9% (outline set by the macros) | signoff-8 floorplan check |
-| static IR drop per rail | 3% | 0.44% (estimate) | signoff-8 |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean +2.01% | signoff-8 own checks |
-| setup margin after placement | 10% (1.25 ns) | +1.375 ns | signoff-8 own checks |
-| setup margin after clock tree | 6% (0.75 ns) | +1.211 ns | signoff-8 own checks |
-| setup margin after global route | 3% (0.375 ns) | +0.453 ns | signoff-8 own checks |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner (worst read pin load 16.06 fF against 27.56) | signoff-8 |
-| clock pin slew at tt | 150 ps | 135.7 ps at worst | signoff-8 |
-| port clock skew | 0.5 ns | 0.271 ns (core clock, ss); no port register over | signoff-8 |
-| placement legality | no fault | pass | signoff-8 |
-| placed instances | about 38,000 (ceiling 76,000) | 38,213 synthesized; 53,495 placed without taps and fill (floorplan check), 57,261 placed in the finished design (sign-off's count) | signoff-8 |
-| engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4: 38,653 synthesized cells against 43,175 with 5 | synthesis of 39694fe, em4-place-2, em5-place-2 |
-| coverage | 90% of lines and branches | 98.6% and 97.9% | signoff-8 |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 95% | signoff-8 |
-| DRC, LVS, antenna | no marker | pass | signoff-8 |
-| power (workload, tt) | | 159.9 mW (estimate) | signoff-8 |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.446 ns (func, ss), every mode and corner met | +0.795 ns |
+| hold, ss and ff, every mode | 0 | +0.064 ns (ff) | +0.125 ns |
+| fabric clock | 20 ns | met in every mode and corner | met |
+| scan shift and capture | 50 ns | met in every corner | met |
+| frame throughput | at most 400 core cycles a frame | 384 (bench `workload`) | 384 |
+| last probe to last estimate | at most 800 core cycles | 569 in `workload`, at most 752 in any run | 569 |
+| workload power at tt | at most 140 mW | **133.73 mW** (estimate; runs/power-1.rst) | 159.90 mW |
+| uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | pass |
+| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | same |
+| die area goal | at most 3,610,000 um2 | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) | same |
+| starting utilization | 44% of the area left by macros and halos | **31.2%** (outline set by the macros) | 32.9% |
+| static IR drop per rail | 3% | 0.36% (estimate) | 0.44% |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, **mean +3.29%** | 100%, +2.01% |
+| setup margin after placement | 10% (1.25 ns) | +1.259 ns | +1.375 ns |
+| setup margin after clock tree | 6% (0.75 ns) | +1.352 ns | +1.211 ns |
+| setup margin after global route | 3% (0.375 ns) | **+0.162 ns** | +0.453 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | **19 slew misses at ss, 1 at tt** (worst 1.399 ns against 0.75) | no miss |
+| clock pin slew at tt | 150 ps | 138.2 ps | 135.7 ps |
+| port clock skew | 0.5 ns | 0.499 ns (core clock, ss) | 0.271 ns |
+| placement legality | no fault | pass | pass |
+| placed instances | about 38,000 (ceiling 76,000) | 38,784 synthesized; 52,374 placed without taps and fill, 59,381 in the finished design | 38,213; 53,495; 57,261 |
+| engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) | 4 |
+| coverage | 90% of lines and branches | 98.6% and 97.9% | same |
+| mutants | 85% of 30, 70% of 20 | 90% and 95% | 93.3% and 95% |
+| DRC, LVS, antenna | no marker | pass | pass |
 
-The planned size of about 38,000 instances counted synthesized cells only;
-the specification (section RTL freeze) gives the size that the layout needs.
+Figures in bold miss their target. The planned size of about 38,000
+instances counted synthesized cells only; the specification (section RTL
+freeze) gives the size that the layout needs.
 
 Sign-off history (records in `runs/`):
 
@@ -77,47 +79,54 @@ Sign-off history (records in `runs/`):
 | signoff-5 | 98caae1 | OPEN: clocks (port skew), electrical | +0.682 / +0.093 | 71 / 1 |
 | signoff-6 (release 1.0) | d34f343 | FAIL: placement (5 tie cells); open: clocks (port skew), electrical, goals (die area) | +0.481 / +0.090 | 77 / 0 |
 | signoff-7 | f961166 | OPEN: clocks (port skew), electrical, goals (die area) | +0.558 / +0.076 | 6 / 1 |
-| signoff-8 | a4735b6 | OPEN: goals (die area) | +0.795 / +0.125 | 0 / 0 |
+| signoff-8 (release 1.1) | a4735b6 | OPEN: goals (die area) | +0.795 / +0.125 | 0 / 0 |
 | signoff-9 | 331a67d | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 | signoff-10 | dd72aa5 | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
+| signoff-11 | 8cefeb3 | OPEN: electrical, goals (die area); own checks fail: grt margin, RC mean | +0.446 / +0.064 | 19 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit a4735b6 (signoff-8), and rebuilt unchanged at dd72aa5
-(signoff-10):
+Closed at commit 8cefeb3 (signoff-11):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
-  trees and the derivation of the main sizes and margins, the interface
-  reference, the design review table, the verification plan and the
-  integration notes.
-- The bit-exact model, the RTL, and a bench of ten runs that passes on the
-  RTL, on the synthesized and the final netlist from random starts, and in
-  the simulator in four states. Coverage and mutants meet their bars.
+  trees, power goal and the derivation of the main sizes and margins, the
+  interface reference, the design review table, the verification plan and
+  the integration notes (which describe release 1.1).
+- The bit-exact model, the RTL with the clock gating of the power recovery
+  (specification, section Clock gating after the freeze), and a bench of
+  ten runs that passes on the RTL, on the synthesized and the final netlist
+  from random starts, and in the simulator in four states. Coverage and
+  mutants meet their bars. The SRAM wrappers' clock gates have a unit bench
+  of their own, which `make test` runs.
 - Equivalence of the synthesized and the placed netlist with the RTL, and
   sign-off's own equivalence and rtl checks on the routed netlist.
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
 - Setup and hold in every mode and corner, DRC, LVS, antenna, taps, the
-  power grid's connection, IR drop, power and the bench figures.
-- Clocks: every port register within 0.271 ns of its clock's mean (limit
+  power grid's connection, IR drop and the bench figures.
+- The power goal: 133.73 mW against 140 (estimate). The breakdown before
+  and after the gating is in runs/power-0.rst and runs/power-1.rst.
+- Clocks: every port register within 0.499 ns of its clock's mean (limit
   0.5 ns) and every clock pin under 150 ps at tt.
-- Electrical limits: no slew, load or fanout miss at any corner. The ECO on
-  the routed database gives fence registers' scan enable leaves leaves of
-  their own inside the fences, splits long scan enable nets, buffers long
-  nets with chains of repeaters whose segments it keeps under 562 um, and
-  puts every new cell on a free stretch of row (runs/closure.rst,
-  runs/eco.rst).
-- The stage margins after placement (+1.375 ns), after the clock tree
-  (+1.211 ns) and after global route (+0.453 ns), and the RC correlation
-  (100% within 8%, mean +2.01%).
+- The stage margins after placement and after the clock tree.
 - Placement legality, the floorplan check, the early tap check, the scan
-  and unknown-output checks.
-- Hand-off views from `make views` with their own check (`make
-  check-views`), and the technology set-up, wire table and stage margins
-  packed for other blocks (`flow/tech/block.mk`).
-- `make signoff` runs from a clean checkout to the verdict in one call.
+  and unknown-output checks, and the hand-off views' own check on this
+  layout (21 of 21, worst 0.150%).
 
-Open (the first two in [signoff/pending](signoff/pending) with their figures):
+Open (in [signoff/pending](signoff/pending) with their figures):
 
+- Electrical: 19 pins over the 0.75 ns slew limit at ss and 1 at tt. They
+  are the core clock port's net, which the tree repair's copy of the root
+  buffer took to 962 um, a trunk net that feeds 12 leaves of the `u_mat1`
+  and `u_mat2` fences over 1,888 um, and two ECO repeater chains out of the
+  `u_mat2` channel. The value load gates' trees raise global route demand
+  from 437,769 to 471,893 tracks, and the channels beside the macros
+  overflow (runs/clock-gating.rst, section Closure of the gated design).
+- The setup margin after global routing, +0.162 ns against 0.375: launch
+  clocks arrive late through trunk nets whose wire doubles between the
+  placement estimate and the global routes.
+- The RC correlation's mean error, +3.29% against 3% on this routing. The
+  wire table was calibrated on release 1.1's routing (+2.01%) and not
+  changed, since a change moves every stage of the layout.
 - The die area goal: 3,948,050 um2 against 3,610,000 after four
   arrangements. In the goal's 1321.92 um of rows, three stacked macros
   leave 72.3 um for every channel of data nets, and a band of five turned
@@ -125,21 +134,29 @@ Open (the first two in [signoff/pending](signoff/pending) with their figures):
   nets cross against 550 tracks, so global routing failed (runs/outline-2.rst,
   runs/outline-3.rst, runs/outline-4.rst, and the specification, section
   Outline). The first arrangement stays the floorplan of the block.
-- The starting utilization is 32.9%, not 44%, because the macros set the
+- The starting utilization is 31.2%, not 44%, because the macros set the
   outline.
-- The release bars, run on the closing layout, fail on the die area goal
-  alone (section Releases).
+- No release 1.2 was made, so its release bars, views and integration
+  notes were not produced (section Releases).
 
 Known weaknesses, not failures:
 
-- The port skew passes without a change aimed at it. The tree stage now
-  reports the port registers against their clock's mean: at ss on
-  estimated wires every one but `u_mat2/addr0_q[7]` (+0.319 ns) lies
-  within 0.15 ns of it. Moving that register at the tree stage made the
-  margin after global routing swing between +0.103 and +0.732 ns and left
-  shorts at `u_mat2` in every routed trial, so the tree is still not built
-  to balance the port registers, and a later layout change can bring the
-  miss of signoff-7 back (runs/port-skew.rst).
+- The port skew passes by 1.4 ps: `u_est_out/est_frame_done` is clocked
+  0.499 ns before the core clock's mean at ss. The tree stage puts clock
+  buffers in front of a gate whose port registers are early on average,
+  which moved the 65 output registers behind `u_est_out/u_out_gate` from
+  0.55 ns early to the mean, but it does not balance single registers.
+- The global route is close to its limit with the gating: one clock buffer
+  more (trial gate16), or more repair area after global routing (gate19),
+  made it stop on congestion, so small changes upstream can break the flow
+  (runs/clock-gating.rst).
+- The lanes' operand registers still take every edge in the 15 unused of
+  120 lane slots: gated, the equivalence check left 76 product bits
+  undecided (eq5), and the saving was estimated at 0.16 mW. The capture
+  registers of the SRAM wrappers are not gated either: their gates grew
+  trees of about 40 buffers a macro in the channels (runs/clock-gating.rst).
+- One mutant of the engine's load gates survives: the load gate's clock
+  inverted, which the bench does not tell apart (doc/verification.rst).
 - The turned arrangement (`FLOORPLAN_ARRANGEMENT = turned`) has no supply
   hook-up for its turned macros: the met5 straps over their ring sides were
   not drawn by the grid script tried, which was taken out again
@@ -151,24 +168,24 @@ Known weaknesses, not failures:
   Limits of the bench).
 
 The RTL was frozen at commit 39694fe, with the outline derived in the
-specification, section RTL freeze. One change followed, at ca211d4, for
-the stage margins' report: the frame counts of `cfg_regs` keep their
-function and take the late stream inputs through a choice rather than a
-sum (specification, section RTL freeze, Change after the freeze).
+specification, section RTL freeze. The changes after the freeze are listed
+there with their reasons: the frame counts of `cfg_regs` (ca211d4, for the
+stage margins) and the clock gating of the power recovery (up to 0c09f12,
+for the power goal).
 
 ## Releases
 
-Release 1.1 is the layout of commit a4735b6, signoff-8 above. Later
-commits leave that layout unchanged (signoff-9 and signoff-10 rebuilt the
-same finished DEF). They add the scripts of the turned arrangement that
-was tried and not adopted, the tree stage's report of the port registers,
-the host path's unit benches in `make test`, and documents and records,
-among them the integration notes, which describe release 1.1. No release
-2.0 was made, because no arrangement in the goal's outline routes. The release bars of release 1.1
-(`signoff run signoff/ekf_tracker.toml --release`, in which nothing may be
-open) were run on the layout of signoff-8 and ended in SIGNOFF FAIL: 29
-passed; failed: goals (the die area goal alone). Release 1.1 is therefore
-handed over as not signed off.
+No release 1.2 was made. The gated layout of signoff-11 meets the power
+goal but misses the slew limit on 19 pins at ss, so it is not handed over;
+release 1.1 stays the released layout.
+
+Release 1.1 is the layout of commit a4735b6, signoff-8 in the table above.
+signoff-9 and signoff-10 rebuilt the same finished DEF from later commits.
+Its release bars (`signoff run signoff/ekf_tracker.toml --release`, in
+which nothing may be open) were run on the layout of signoff-8 and ended in
+SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone). Release
+1.1 is therefore handed over as not signed off, and the integration notes
+describe it.
 
 Release 1.0 is commit d34f343. Its whole sign-off run is signoff-6
 (runs/signoff-6.rst), `make signoff` in one call from a clean checkout of
@@ -227,7 +244,9 @@ Results go to `build/`, which starts empty.
 
 The test command is `make test`. It checks that the committed cases match the
 model; runs the bench, coverage and mutants under sign-off; runs the unit
-benches of the host path (`tests/host/run.sh`); takes the design
+benches of the host path (`tests/host/run.sh`), of the SRAM wrappers'
+clock gates (`tests/sram/run.sh`) and of the engine and its function unit
+(`tests/engine/`); takes the design
 through placement and holds it to its constraints, legality and supply
 connection; holds the placed design to the floorplan and scan targets; checks
 that no control output is unknown after reset; proves the placed netlist
