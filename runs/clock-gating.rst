@@ -48,6 +48,8 @@ gate20    gate14 with buffers in front of early gates                 power 133.
                                                                       misses; grt margin short
 gate21    gate20 with root and fence trunk copies beside their        grt margin -0.100 ns;
           drivers                                                     stopped in the ECO
+gate22    signoff-11 with trunk buffers added in the ECO              7 slew misses; port skew
+                                                                      0.504 ns
 ========  ==========================================================  ==========================
 
 Macro clocks
@@ -193,7 +195,12 @@ channels, and two ECO chains from ``u_mat2``'s channel whose routes ran
 2.8 mm. Copies of the root and of such trunk drivers kept beside their
 drivers (gate21) made the tree deeper elsewhere: 239 slew misses before
 the ECO against 120, and -0.100 ns after global routing. It was stopped
-and taken out.
+and taken out. A buffer beside each trunk driver whose loads' slew was over 0.6 ns at
+ss in the ECO (gate22, on signoff-11's layout) took the misses from 19 to
+7, but moved the clock's mean so that two output registers of
+``u_est_out`` came 0.504 ns early, over the port skew limit; it was not
+kept. The core clock port's net, which sign-off reads at 0.95 ns, read
+under 0.6 ns on the ECO's own extraction and was not touched.
 
 ========  ======  ==========  ==========  ============  ==========  ========
 trial     power   grt margin  ss slews    port skew     setup       hold

@@ -143,3 +143,4 @@ gate19,203dd7f,grt,,,,,,,,"gate16 with the placement's repair area trade after g
 gate20,203dd7f,finish,,,,,0,,,"gate14 with a clock buffer in front of gates whose port registers are over 0.2 ns early (u_est_out/u_out_gate): power 133.73 mW; slack and clocks pass; 19 slew misses at ss (1 at tt): core_clk port net 962 um after a root copy, a fence trunk net of 1,888 um, two ECO chains; margins +1.259/+1.352/+0.162 ns"
 gate21,203dd7f,eco,,,,5786,,,,"gate20 with copies of the root buffer and of trunk drivers into fences kept beside their drivers: grt margin -0.100 ns, 239 slew and load misses before the ECO (120 in gate20); stopped"
 signoff-11,8cefeb3,finish,0.446,0.000,0.064,,0,601091,59381,"make signoff from a clean clone: SIGNOFF OPEN (26 passed; open: electrical with 19 slew misses at ss and 1 at tt, goals with the die area); power 133.73 mW (estimate); port skew 0.499 ns; own checks: grt margin +0.162 ns and RC mean error +3.29% fail, the rest pass; finished DEF as gate20's"
+gate22,d4a9a87,finish,0.436,,0.049,,0,,,"signoff-11's flow with an ECO clock pass that puts a buffer beside trunk drivers over 0.6 ns of load slew (4 added) and keeps unchanged cells out of fences: 7 slew misses at ss (19 in signoff-11), but port skew 0.504 ns (2 registers over 0.5) fails clocks; power 133.80 mW; not kept"
