@@ -188,19 +188,19 @@ or more repair area after global routing (gate19), made it stop on
 congestion in the next run.
 
 In gate20 the slew misses left were the clock port's net, which a copy of
-the root buffer at the middle of its loads had taken to 962 um, a trunk
-net that fed 12 leaves of the ``u_mat1`` and ``u_mat2`` fences over
-1,888 um and that the tree repair holds back from splitting into the
-channels, and two ECO chains from ``u_mat2``'s channel whose routes ran
-2.8 mm. Copies of the root and of such trunk drivers kept beside their
-drivers (gate21) made the tree deeper elsewhere: 239 slew misses before
-the ECO against 120, and -0.100 ns after global routing. It was stopped
-and taken out. A buffer beside each trunk driver whose loads' slew was over 0.6 ns at
-ss in the ECO (gate22, on signoff-11's layout) took the misses from 19 to
-7, but moved the clock's mean so that two output registers of
-``u_est_out`` came 0.504 ns early, over the port skew limit; it was not
-kept. The core clock port's net, which sign-off reads at 0.95 ns, read
-under 0.6 ns on the ECO's own extraction and was not touched.
+the root buffer at the middle of its loads had taken to 962 um, a trunk net
+that fed 12 leaves of the ``u_mat1`` and ``u_mat2`` fences over 1,888 um
+and that the tree repair holds back from splitting into the channels, and
+two ECO chains from ``u_mat2``'s channel whose routes ran 2.8 mm. Copies of
+the root and of such trunk drivers kept beside their drivers (gate21) made
+the tree deeper elsewhere: 239 slew misses before the ECO against 120, and
+-0.100 ns after global routing. It was stopped and taken out. A buffer
+beside each trunk driver whose loads' slew was over 0.6 ns at ss in the ECO
+(gate22, on signoff-11's layout) took the misses from 19 to 7, but moved
+the clock's mean so that two output registers of ``u_est_out`` came 0.504
+ns early, over the port skew limit; it was not kept. The core clock port's
+net, which sign-off reads at 0.95 ns, read under 0.6 ns on the ECO's own
+extraction and was not touched.
 
 ========  ======  ==========  ==========  ============  ==========  ========
 trial     power   grt margin  ss slews    port skew     setup       hold
