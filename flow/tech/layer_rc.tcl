@@ -1,13 +1,16 @@
-# wire values for placement and global-route estimates, per um in kohm and pF
-# from the kit's nominal extraction rules, derived in doc/plan/technology.rst
+# wire values for placement and global-route estimates, per um in kohm and pF,
+# derived from the kit's nominal extraction rules (Technology and flow,
+# section Layer RC); the capacitances are 90% of the derived values, the
+# share that the correlation against extraction of the routed block set
+# (same section)
 
 # routing layers
-set_layer_rc -layer li1 -resistance 6.845e-02 -capacitance 9.68e-05
-set_layer_rc -layer met1 -resistance 1.238e-03 -capacitance 1.82e-04
-set_layer_rc -layer met2 -resistance 1.238e-03 -capacitance 1.57e-04
-set_layer_rc -layer met3 -resistance 1.709e-04 -capacitance 2.16e-04
-set_layer_rc -layer met4 -resistance 1.709e-04 -capacitance 1.80e-04
-set_layer_rc -layer met5 -resistance 1.887e-05 -capacitance 2.40e-04
+set_layer_rc -layer li1 -resistance 6.845e-02 -capacitance 8.712e-05
+set_layer_rc -layer met1 -resistance 1.238e-03 -capacitance 1.638e-04
+set_layer_rc -layer met2 -resistance 1.238e-03 -capacitance 1.413e-04
+set_layer_rc -layer met3 -resistance 1.709e-04 -capacitance 1.944e-04
+set_layer_rc -layer met4 -resistance 1.709e-04 -capacitance 1.620e-04
+set_layer_rc -layer met5 -resistance 1.887e-05 -capacitance 2.160e-04
 
 # vias, per cut
 set_layer_rc -via mcon -resistance 9.30e-03
