@@ -46,9 +46,11 @@ set block [ord::get_db_block]
 
 # what each instance was before repair: master and location
 set before [dict create]
+set fence_before [dict create]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    dict set fence_before [$inst getName] [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
 }
 
 source [file join [file dirname [info script]] eco_trees.tcl]
@@ -165,10 +167,230 @@ proc eco_scan_leaves {limit} {
     return $moved
 }
 
+# Trunk nets of the clock trees carry no registers, so the leaf moves above
+# leave them alone. A trunk net over the slew aim at ss whose driver has no
+# larger size gets a buffer beside its driver that takes the loads beyond
+# the widest gap between them: in signoff-11 a trunk net that fed 12 leaves
+# of the u_mat1 and u_mat2 fences over 1,888 um left them at up to 0.79 ns.
+# The clock ports' nets are taken with the other inputs (eco_input_ports).
+proc eco_clock_trunks {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set changed {}
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads {}
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0 || $driver eq "NULL" || $driver in $changed || [$driver getMaster] ne $master} {
+            continue
+        }
+        set leaf 0
+        set worst 0.0
+        foreach iterm $loads {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![regexp {__(clkbuf|clkinv|diode)_[0-9]+$} $cell]} {
+                set leaf 1
+            } elseif {![regexp {__diode_[0-9]+$} $cell]} {
+                set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+            }
+        }
+        if {$leaf || $worst <= $limit} {
+            continue
+        }
+        # the loads beyond the widest gap along the longer side
+        set placed {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            lappend placed [list $load_x $load_y $iterm]
+        }
+        set xs [lsort -integer [lmap entry $placed {lindex $entry 0}]]
+        set ys [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set placed [lsort -integer -index $axis $placed]
+        set cut 1
+        set widest -1
+        for {set index 1} {$index < [llength $placed]} {incr index} {
+            set step [expr {[lindex $placed $index $axis] - [lindex $placed [expr {$index - 1}] $axis]}]
+            if {$step > $widest} {
+                set widest $step
+                set cut $index
+            }
+        }
+        lassign [$driver getLocation] x y
+        set near [lrange $placed 0 [expr {$cut - 1}]]
+        set far [lrange $placed $cut end]
+        if {abs([lindex $near 0 $axis] - [expr {$axis ? $y : $x}]) > abs([lindex $far 0 $axis] - [expr {$axis ? $y : $x}])} {
+            set far $near
+        }
+        set moving [lmap entry $far {lindex $entry 2}]
+        lappend changed $driver
+        set name "eco_clock_trunk_[incr count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set trunk_net [odb::dbNet_create $block "${name}_net"]
+        $trunk_net setSigType CLOCK
+        [$buffer findITerm A] connect [[lindex [signal_iterms $driver input] 0] getNet]
+        [$buffer findITerm X] connect $trunk_net
+        foreach iterm $moving {
+            $iterm disconnect
+            $iterm connect $trunk_net
+        }
+        eco_take_spot $buffer $x $y
+        lappend changed $buffer
+        utl::info FLW 993 [format "%s takes %d loads of %s (worst load slew %.0f ps at the slow corner)" \
+            $name [llength $moving] [$net getName] [expr {$worst * 1e3}]]
+    }
+    return [lmap inst $changed {$inst getName}]
+}
+
+# Port registers that the routed tree clocks far before the mean of the
+# port registers' clock arrivals get a clock buffer in front of their leaf
+# driver, beside it. Sign-off takes each register's arrival as the middle of
+# its early and late arrival at one corner, and the mean of those over the
+# port registers of that clock. This session holds two corners, whose early
+# arrival is the fast corner's, so the late arrival at ss stands in: with
+# the 5% derates it reads each offset 5% larger than sign-off does. In
+# signoff-11 the tree stage's buffer in front of u_est_out/u_out_gate passed
+# the port skew at 0.499 ns against 0.5, and ungated output registers of
+# u_est_out on three leaves were the earliest: est_frame_done 0.498 ns
+# before the mean on trial e1's routing.
+source [file join [file dirname [info script]] cts_ports.tcl]
+proc eco_early_leaves {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set arrivals [dict create]
+    dict for {name inst} [port_registers] {
+        set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq "" || $late eq "INF"} {
+            continue
+        }
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        dict lappend arrivals $clock [list $inst $late]
+    }
+    set leaves [dict create]
+    dict for {clock entries} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+        lassign [lindex [lsort -real -index 1 $entries] 0] first first_arrival
+        utl::info FLW 995 [format "%s: %d port registers, mean arrival %.3f ns, earliest %s %.3f ns before it" \
+            $clock [llength $entries] $mean [$first getName] [expr {$mean - $first_arrival}]]
+        foreach entry $entries {
+            lassign $entry inst arrival
+            set offset [expr {$arrival - $mean}]
+            if {$offset >= -$limit} {
+                continue
+            }
+            set leaf [net_driver [[$inst findITerm CLK] getNet]]
+            if {$leaf eq "NULL" || ![regexp {__clkbuf_[0-9]+$} [[$leaf getMaster] getName]]} {
+                continue
+            }
+            if {![dict exists $leaves [$leaf getName]] || $offset < [dict get $leaves [$leaf getName]]} {
+                dict set leaves [$leaf getName] $offset
+            }
+            utl::info FLW 995 [format "port register %s of %s %.3f ns before the mean" [$inst getName] $clock [expr {-$offset}]]
+        }
+    }
+    set added {}
+    dict for {name offset} $leaves {
+        set leaf [$block findInst $name]
+        set input [lindex [signal_iterms $leaf input] 0]
+        set net [$input getNet]
+        set buffer [odb::dbInst_create $block $master "${name}_eco_delay"]
+        set delayed [odb::dbNet_create $block "${name}_eco_delay_net"]
+        $delayed setSigType CLOCK
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        $net setDoNotTouch $kept
+        [$buffer findITerm X] connect $delayed
+        $input connect $delayed
+        lassign [$leaf getLocation] x y
+        eco_take_spot $buffer $x $y
+        lappend added [$buffer getName]
+        utl::info FLW 995 "leaf $name: a clock buffer added in front"
+    }
+    return $added
+}
+
+# An input port whose loads lie more than reach (um) from its pin gets a
+# buffer beside the pin that takes over all of them, a clock buffer for a
+# clock: the tree repair's copies of the root buffers took the clock ports'
+# nets to 962 um (core_clk, signoff-11) and 974 um (fabric_clk, trial r1),
+# which sign-off, driving each port with the specification's buf_4, read at
+# 0.95 ns at ss, and the flow's repair left the scan mode input, under case
+# analysis in its constraints, driving one buffer 1,325 um away (0.95 ns,
+# trial r1). Antenna diodes on these nets move with the loads.
+proc eco_input_ports {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads {}
+        set far 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set far [expr {max($far, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+            }
+        }
+        if {[llength $loads] == 0 || $far <= $reach * $dbu} {
+            continue
+        }
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set master [[ord::get_db] findMaster [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_16"}]]
+        set name "eco_port_[$bterm getName]"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set buffer [odb::dbInst_create $block $master $name]
+        set port_net [odb::dbNet_create $block "${name}_net"]
+        $port_net setSigType [$net getSigType]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set load_kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $port_net
+            $load setDoNotTouch $load_kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+        $net setDoNotTouch $kept
+        $port_net setDoNotTouch $kept
+        eco_take_spot $buffer $pin_x $pin_y
+        lappend added $name
+        utl::info FLW 996 [format "input %s: %d loads up to %.0f um from the pin taken by %s beside it" \
+            [$bterm getName] [llength $loads] [expr {$far / double($dbu)}] $name]
+    }
+    return $added
+}
+
 set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
-    set clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]
+    # the early leaves are judged first, on the extracted tree as it stands
+    set clock_moved [eco_early_leaves 0.42]
+    set clock_moved [concat $clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]]
+    set clock_moved [concat $clock_moved [eco_input_ports 400.0]]
+    set clock_moved [concat $clock_moved [eco_clock_trunks 0.6]]
     set clock_moved [concat $clock_moved [eco_port_skew 0.25 0.2 150.0]]
     # The scan enable is held at 0 in the functional constraints, which
     # leaves its slews unpropagated here while sign-off still holds them to
@@ -278,10 +500,11 @@ proc eco_resize_drivers {round} {
     utl::info FLW 933 "round $round: [dict size $drivers] drivers of slew or load misses, $resized resized, [llength $stuck] without a larger size"
     return $resized
 }
-# The resize pass runs on the extraction of the repair pass's routing and
-# only resizes drivers and repairs setup and hold: the repair pass's own
-# buffers and reroutes, in the crowded channels beside the macros, left 68
-# slew misses at ss after its routing (trial gate9).
+# The resize pass runs on the extraction of the repair pass's routing. It
+# resizes drivers, cuts long detoured nets by buffers along their routes
+# (eco_route_buffers) and repairs setup and hold, and buffers nothing else:
+# the repair pass's own buffers and reroutes, in the crowded channels beside
+# the macros, left 68 slew misses at ss after its routing (trial gate9).
 if {$::env(ECO_PASS) in {repair resize}} {
     # slew and load misses read with the flow's constraints, as above
     read_sdc $::env(PROJECT_SDC)
@@ -300,6 +523,11 @@ if {$::env(ECO_PASS) in {repair resize}} {
         set file [file join $::env(REPORTS_DIR) eco_limits_far.rpt]
         report_check_types -max_slew -max_capacitance -violators > $file
         set clock_moved [concat $clock_moved [eco_buffer_far_loads $file 150.0 450.0 0.5]]
+    }
+    if {$::env(ECO_PASS) eq "resize"} {
+        set file [file join $::env(REPORTS_DIR) eco_limits_route.rpt]
+        report_check_types -max_slew -violators > $file
+        set clock_moved [concat $clock_moved [eco_route_buffers $file 1000.0 600.0]]
     }
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
@@ -426,8 +654,9 @@ write_sdc $::env(ECO_SDC_OUT)
 # new cells that serve only a fence's members join that fence, as in the
 # flow's own stages
 source [file join [file dirname [info script]] macro_fences.tcl]
-# The resize pass adds no cell, and the fence rule applied again would take
-# the repair pass's repeaters, kept out of the fences, back into them.
+# The resize pass adds only buffers along detoured routes, each on a free
+# stretch, and the fence rule applied again would take the repair pass's
+# repeaters, kept out of the fences, back into them.
 if {$::env(ECO_PASS) ne "resize"} {
     update_fences
 }
@@ -447,6 +676,22 @@ dict for {inst group} $spotted {
         $now removeInst $inst
         utl::info FLW 973 "[$inst getName] kept out of [$now getName]"
     }
+}
+
+# A cell that this pass neither added nor resized keeps out of the fences
+# if it was out: the fence rule took the clock pass's trunk buffers, beside
+# their drivers outside the fences, into the fences of their leaves, and
+# the region check failed (trial gate22).
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [$inst getGroup]
+    if {$now eq "NULL" || ![dict exists $before $name] || [dict exists $spotted $inst]
+            || [dict get $fence_before $name] ne ""
+            || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    $now removeInst $inst
+    utl::info FLW 994 "[$inst getName] kept out of [$now getName]"
 }
 
 # new, resized and moved cells move; every other placed cell is held

@@ -199,17 +199,15 @@ proc eco_split_scan_buffers {slews limit aim reach} {
         set xs [lsort -integer $xs]
         set ys [lsort -integer $ys]
         set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        # parts of equal count along the longer side: cut at the widest gaps
+        # instead, scan_en_mid_0 kept one trunk, a copy took another, and the
+        # last copy drove the other 12 over 1,797 um (0.91 ns at ss, trial r1)
         set loads [lsort -integer -index $axis $loads]
-        set gaps {}
-        for {set index 1} {$index < [llength $loads]} {incr index} {
-            lappend gaps [list [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}] $index]
-        }
-        set cuts [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 [expr {$parts - 2}]] {lindex $gap 1}]]
         set groups {}
-        set first 0
-        foreach cut [concat $cuts [llength $loads]] {
-            lappend groups [lmap load [lrange $loads $first [expr {$cut - 1}]] {lindex $load 2}]
-            set first $cut
+        for {set part 0} {$part < $parts} {incr part} {
+            set first [expr {$part * [llength $loads] / $parts}]
+            set last [expr {($part + 1) * [llength $loads] / $parts - 1}]
+            lappend groups [lmap load [lrange $loads $first $last] {lindex $load 2}]
         }
         # A part whose middle has no free stretch within reach gets its copy
         # beside the buffer, so that their input net stays short: placed at
@@ -877,4 +875,293 @@ proc eco_port_skew {limit aim reach} {
         }
     }
     return $moved
+}
+
+# The router detours a long net round a crowded channel, which neither the
+# placement nor the repair pass's chains foresee: in signoff-11 two nets
+# from the channel between u_mat2 and u_mat1 into the logic, 800 um apart
+# end to end, were routed down the die's west edge and along its bottom
+# over 2.75 and 2.81 mm, and their loads saw 1.40 and 1.05 ns at ss. The
+# routed wire is read here as a graph of its segments, so that buffers can
+# stand on points of the old route (eco_route_buffers).
+#
+# eco_wire_path: points along a routed net, from the node nearest one place
+# to the node nearest another, as {length {x y} ...} in database units, or
+# {} if the wire does not join them.
+proc eco_wire_path {net from to} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set nodes [dict create]
+    set previous ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set previous ""
+        } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set previous [lrange [$decoder getPoint] 0 1]
+            dict set nodes $previous 1
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            dict set nodes $point 1
+            if {$previous ne "" && $previous ne $point} {
+                lappend segments [list $previous $point]
+            }
+            set previous $point
+        }
+    }
+    # segments are cut at every node that lies on them
+    set edges [dict create]
+    set points [dict keys $nodes]
+    foreach segment $segments {
+        lassign $segment a b
+        lassign $a ax ay
+        lassign $b bx by
+        set on [list $a $b]
+        foreach point $points {
+            lassign $point px py
+            if {$ax == $bx && $px == $ax && $py > min($ay, $by) && $py < max($ay, $by)} {
+                lappend on $point
+            } elseif {$ay == $by && $py == $ay && $px > min($ax, $bx) && $px < max($ax, $bx)} {
+                lappend on $point
+            }
+        }
+        set axis [expr {$ax == $bx ? 1 : 0}]
+        set on [lsort -integer -index $axis $on]
+        for {set index 1} {$index < [llength $on]} {incr index} {
+            set p [lindex $on [expr {$index - 1}]]
+            set q [lindex $on $index]
+            set length [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+            dict lappend edges $p [list $q $length]
+            dict lappend edges $q [list $p $length]
+        }
+    }
+    set start ""
+    set end ""
+    set start_distance -1
+    set end_distance -1
+    foreach point [dict keys $edges] {
+        lassign $point px py
+        set distance [expr {abs($px - [lindex $from 0]) + abs($py - [lindex $from 1])}]
+        if {$start_distance < 0 || $distance < $start_distance} {
+            set start $point
+            set start_distance $distance
+        }
+        set distance [expr {abs($px - [lindex $to 0]) + abs($py - [lindex $to 1])}]
+        if {$end_distance < 0 || $distance < $end_distance} {
+            set end $point
+            set end_distance $distance
+        }
+    }
+    if {$start eq "" || $end eq ""} {
+        return {}
+    }
+    # shortest way along the wire
+    set best [dict create $start 0]
+    set back [dict create]
+    set open [list $start]
+    set done [dict create]
+    while {[llength $open] > 0} {
+        set current ""
+        foreach point $open {
+            if {$current eq "" || [dict get $best $point] < [dict get $best $current]} {
+                set current $point
+            }
+        }
+        set open [lsearch -all -inline -not -exact $open $current]
+        dict set done $current 1
+        if {$current eq $end} {
+            break
+        }
+        foreach edge [dict get $edges $current] {
+            lassign $edge next length
+            if {[dict exists $done $next]} {
+                continue
+            }
+            set through [expr {[dict get $best $current] + $length}]
+            if {![dict exists $best $next] || $through < [dict get $best $next]} {
+                if {![dict exists $best $next]} {
+                    lappend open $next
+                }
+                dict set best $next $through
+                dict set back $next $current
+            }
+        }
+    }
+    if {![dict exists $done $end]} {
+        return {}
+    }
+    set path [list $end]
+    set point $end
+    while {$point ne $start} {
+        set point [dict get $back $point]
+        set path [linsert $path 0 $point]
+    }
+    return [list [dict get $best $end] {*}$path]
+}
+
+# the point at a distance along a path of points
+proc eco_path_point {points distance} {
+    set walked 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] ax ay
+        lassign [lindex $points $index] bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$walked + $length >= $distance && $length > 0} {
+            set share [expr {($distance - $walked) / double($length)}]
+            return [list [expr {round($ax + $share * ($bx - $ax))}] [expr {round($ay + $share * ($by - $ay))}]]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    return [lindex $points end]
+}
+
+# The worst load with a slew miss of each signal net whose routed wire is
+# longer than limit (um) gets buffers along the route from the driver to it,
+# at most step (um) apart where free stretches allow: each on a point of the
+# route, between a tenth and nine tenths of its length, that has a free
+# stretch within 30 um, the furthest such point within step of the last
+# cut. Where the route has no such point, one buffer goes to the corner of
+# an L-shaped route between the driver and the load that has a free stretch
+# within 100 um: in trial e2 the chain from the engine into the u_mat2
+# fence ran up the channel east of the macros, along the die's north edge
+# and down its west edge, 2,489 um for a distance of 886 um, over rows that
+# are full all the way.
+proc eco_route_buffers {report limit step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    set lib_cell [get_lib_cells */sky130_fd_sc_hd__buf_16]
+    set channel [open $report]
+    set worst [dict create]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        if {![dict exists $worst [$net getName]] || $slew > [lindex [dict get $worst [$net getName]] 1]} {
+            dict set worst [$net getName] [list $iterm $slew]
+        }
+    }
+    close $channel
+    set added {}
+    dict for {name entry} $worst {
+        lassign $entry load_pin slew
+        set net [$load_pin getNet]
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire getLength] <= $limit * $dbu} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set load [$load_pin getInst]
+        set route [eco_wire_path $net [eco_cell_centre $driver] [eco_cell_centre $load]]
+        if {[llength $route] == 0} {
+            utl::info FLW 978 [format "net %s: its wire does not join its driver and %s; left" $name [$load getName]]
+            continue
+        }
+        set points [lrange $route 1 end]
+        set length [lindex $route 0]
+        # points of the route, every 20 um, with a free stretch within 30 um
+        set candidates {}
+        for {set at [expr {0.1 * $length}]} {$at < 0.9 * $length} {set at [expr {$at + 20 * $dbu}]} {
+            lassign [eco_path_point $points $at] px py
+            set found [eco_find_spot $master "" $px $py]
+            if {$found ne "" && [lindex $found 3] <= 30 * $dbu} {
+                lappend candidates [list $at $px $py]
+            }
+        }
+        # from the driver on, the furthest of them within step of the last
+        # cut, or the nearest beyond it where none is
+        set cuts {}
+        set last 0
+        while {$length - $last > $step * $dbu} {
+            set pick ""
+            foreach candidate $candidates {
+                set at [lindex $candidate 0]
+                if {$at <= $last} {
+                    continue
+                }
+                if {$at <= $last + $step * $dbu} {
+                    set pick $candidate
+                } else {
+                    if {$pick eq ""} {
+                        set pick $candidate
+                    }
+                    break
+                }
+            }
+            if {$pick eq ""} {
+                break
+            }
+            lappend cuts $pick
+            set last [lindex $pick 0]
+        }
+        set how "along its route"
+        if {[llength $cuts] == 0} {
+            lassign [eco_cell_centre $driver] dx dy
+            lassign [eco_cell_centre $load] lx ly
+            set best ""
+            foreach corner [list [list $dx $ly] [list $lx $dy]] {
+                lassign $corner cx cy
+                set found [eco_find_spot $master "" $cx $cy]
+                if {$found eq "" || [lindex $found 3] > 100 * $dbu} {
+                    continue
+                }
+                set longer [expr {max(abs($cx - $dx) + abs($cy - $dy), abs($lx - $cx) + abs($ly - $cy))}]
+                if {$best eq "" || $longer < [lindex $best 3]} {
+                    set best [list 0 $cx $cy $longer]
+                }
+            }
+            if {$best eq ""} {
+                utl::info FLW 978 [format "net %s: %.0f um routed, no free stretch along its route or at the corners of an L-shaped route; left" \
+                    $name [expr {$length / double($dbu)}]]
+                continue
+            }
+            set cuts [list [lrange $best 0 2]]
+            set how "at the corner of an L-shaped route"
+        }
+        # from the load back to the driver, each new buffer driving the last
+        set kept_net [$net isDoNotTouch]
+        set kept_load [$load isDoNotTouch]
+        $net setDoNotTouch 0
+        $load setDoNotTouch 0
+        set names {}
+        foreach cut [lreverse $cuts] {
+            lassign $cut at px py
+            insert_buffer -buffer_cell $lib_cell -load_pins [list [sta::db_to_sta_pin $load_pin]] \
+                -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+                -buffer_name eco_route -net_name eco_route
+            set buffer [net_driver [$load_pin getNet]]
+            eco_take_spot $buffer $px $py
+            set load_pin [$buffer findITerm A]
+            set names [linsert $names 0 [$buffer getName]]
+            lappend added [$buffer getName]
+        }
+        $net setDoNotTouch $kept_net
+        $load setDoNotTouch $kept_load
+        utl::info FLW 979 [format "net %s: %.0f um routed from %s to %s (%.2f ns), cut %s by %s" $name \
+            [expr {$length / double($dbu)}] [$driver getName] [$load getName] $slew $how [join $names " "]]
+    }
+    return $added
 }

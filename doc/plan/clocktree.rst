@@ -176,6 +176,27 @@ leaves (trees-6), and legalization failed with copies for the trunks above
 them (trees-7). What is left there goes to the ECO, which moves leaves that
 lie far from their sinks.
 
+With the clock gating, the routed trees left slews that the tree stage
+cannot see, and the ECO's clock pass, on the extraction of the routed
+design, adds three kinds of clock buffer:
+
+#. a trunk net over 0.6 ns at ss whose driver is a ``clkbuf_16`` gets a
+   second ``clkbuf_16`` beside the driver for the loads beyond the widest
+   gap between them (a trunk into the ``u_mat1`` and ``u_mat2`` fence
+   leaves, 1,888 um, left 12 leaves at up to 0.79 ns in signoff-11),
+#. an input port whose loads lie more than 400 um from its pin gets a
+   buffer beside the pin for all of them, a ``clkbuf_16`` for a clock: the
+   tree repair's copy of the root buffer, at the middle of its loads, had
+   taken each clock port's net to about 960 um, which sign-off, driving the
+   port with the specification's ``buf_4``, read at 0.95 ns at ss,
+#. a leaf whose port registers are clocked more than 0.42 ns before the
+   port registers' mean at ss gets a ``clkbuf_8`` in front of it, to keep
+   the port skew inside 0.5 ns after the tree stage's buffers in front of
+   early gates.
+
+The port buffers add the same delay to every register of the clock, which
+the port budgets, counted from the mean, do not see.
+
 On the signoff-5 placement the repair took the ``clkbuf_8`` trunks there to
 ``clkbuf_16``, and the trunks that feed fence leaves stayed at up to 0.55 ns
 on the global-route estimate (trees-5, not routed). On the placement of the
@@ -199,4 +220,8 @@ enables of the SRAM input registers, and setup at the finish stage fell by
 one more mid (a mid for every 6 trunks) cost 1.8 ns (trees-13). The ECO
 moves leaves whose enables see over 0.6 ns at ss and resizes the drivers of
 pins over 0.64 ns. The net of the mid that drives 12 trunks stays at
-0.80 ns at ss (trees-12).
+0.80 ns at ss (trees-12). A top, mid or trunk whose loads see over 0.6 ns
+is split into parts of equal count along the longer side of its loads;
+cut at the widest gaps, as before trial e2, a mid kept one trunk, a copy
+took one more and the last copy drove the other 12 over 1,797 um
+(0.91 ns at ss, trial r1).

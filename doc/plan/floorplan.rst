@@ -608,3 +608,13 @@ tie cells stopped the ECO of items-6. The closing runs signoff-7 and
 signoff-8 took the ECO with this move to the finished layout, and their
 placement checks passed. What the ECO of each closing run changed is
 listed in runs/eco.rst.
+
+The router can detour a long net round a crowded channel mouth: in
+signoff-11 two nets from the ``u_mat2`` read registers into the logic, 800
+um apart end to end, ran down the die's west edge and along its bottom over
+2.75 and 2.81 mm, and their loads saw 1.40 and 1.05 ns at ss. The ECO's
+last pass reads the route of each net longer than 1,000 um whose worst load
+is over 0.64 ns, and puts ``buf_16`` repeaters on points of that route that
+have a free stretch within 30 um, at most 600 um apart, or one at the corner
+of an L-shaped route between driver and load where a free stretch lies
+within 100 um. Where neither exists the net is left as routed.
