@@ -5,7 +5,8 @@ The clock gating of the power recovery takes the workload figure from
 159.9 mW (release 1.1, runs/power-0.rst) to 133.73 mW at tt, under the goal
 of at most 140 mW. The layout that draws it is not closed: it misses the
 slew limit on 19 pins at ss and the margin after global routing
-(runs/clock-gating.rst, section Closure of the gated design). Every figure
+(runs/clock-gating.rst, section Closure of the gated design); the closed
+layout, signoff-12, draws 131.60 mW (last section). Every figure
 here comes from the closing run signoff-11 (``make signoff`` on a clean
 clone of 8cefeb3): its ``power/instances.tsv`` and ``report.json``, the
 finished netlist and the SRAM Liberty files of ``build/tech``. The macro
@@ -140,3 +141,33 @@ each gate. With one gate per value the leaves still reach most engine
 registers, and the gates' own trees cost what the estimate left out.
 Fixes (b) and (d) were tried and taken out (runs/clock-gating.rst), and the
 wrappers' address and data registers were not gated.
+
+On the closing layout (signoff-12)
+----------------------------------
+
+signoff-12 is the closing run of the same RTL with the layer table at 90%
+of the derived capacitance and the ECO rules of runs/gated-closure.rst.
+The same command on its build gives:
+
+==============================  ===========  ===========  ========
+part                            signoff-11   signoff-12   change
+==============================  ===========  ===========  ========
+fixed macro power (9 macros)    78.00        78.00        0.00
+macros, Liberty                 5.41         5.41         0.00
+logic                           50.32        48.19        -2.13
+total                           133.73       131.60       -2.13
+==============================  ===========  ===========  ========
+
+==================================  ===========  ===========
+logic part (mW)                     signoff-11   signoff-12
+==================================  ===========  ===========
+clock tree buffers                  18.21        16.36
+top level: repair and port buffers  4.44         4.36
+engine: value chains, first places  0.70         0.70
+==================================  ===========  ===========
+
+The clock tree holds 1,457 buffers against 1,900: 90 on the core clock's
+root and trunks (180), 434 leaves (575) and 904 under gates (1,120). The
+macro duties and the gated flops are those of signoff-11, since the RTL is
+the same. The figure is an estimate, as above.
+

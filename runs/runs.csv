@@ -144,3 +144,12 @@ gate20,203dd7f,finish,,,,,0,,,"gate14 with a clock buffer in front of gates whos
 gate21,203dd7f,eco,,,,5786,,,,"gate20 with copies of the root buffer and of trunk drivers into fences kept beside their drivers: grt margin -0.100 ns, 239 slew and load misses before the ECO (120 in gate20); stopped"
 signoff-11,8cefeb3,finish,0.446,0.000,0.064,,0,601091,59381,"make signoff from a clean clone: SIGNOFF OPEN (26 passed; open: electrical with 19 slew misses at ss and 1 at tt, goals with the die area); power 133.73 mW (estimate); port skew 0.499 ns; own checks: grt margin +0.162 ns and RC mean error +3.29% fail, the rest pass; finished DEF as gate20's"
 gate22,d4a9a87,finish,0.436,,0.049,,0,,,"signoff-11's flow with an ECO clock pass that puts a buffer beside trunk drivers over 0.6 ns of load slew (4 added) and keeps unchanged cells out of fences: 7 slew misses at ss (19 in signoff-11), but port skew 0.504 ns (2 registers over 0.5) fails clocks; power 133.80 mW; not kept"
+cal,1f7d4f1,grt,,,,,,,,"signoff-11's global-route database estimated with the layer table's capacitances at 100%, 90% and 80% against signoff-11's extraction: RC mean error +3.29%, -0.02%, -3.30% (100%, 100%, 99.7% within 8%); worst setup among the endpoints +0.162, +0.528, +0.748 ns; 90% taken"
+r1,1f7d4f1,finish,0.548,0.000,0.039,863,0,,,"the whole flow with the table at 90%: margins +1.369/+0.980/+0.521 ns pass; RC check -1.67%, 100% within 8%; power 131.46 mW; port skew 0.333 ns; 20 slew misses at ss: fabric_clk port net 974 um after a root copy, scan_mode to one buffer 1,325 um away, 14 scan enable pins under a mid split at the widest gaps"
+e1,1f7d4f1,finish,0.452,,0.041,,0,,,"signoff-11's route with ECO buffers beside the core clock pin and beside trunk drivers over 0.6 ns, and repeaters on the free stretches nearest to equal parts of detoured routes: 4 slew misses at ss (worst 1.59 ns, repeaters 1,075 to 1,528 um from their points); port skew 0.498 ns; power 133.90 mW"
+e2,1f7d4f1,finish,0.545,,0.036,,0,,,"r1's route with the ECO rules (input pins over 400 um from their loads, trunk buffers, scan enable splits of equal count, repeaters only where a free stretch lies within 30 um of the route): 3 slew misses at ss (two chain hops of 2,489 and 2,584 um, the scan enable root net); port skew 0.326 ns; power 131.60 mW"
+e3,1f7d4f1,finish,0.545,,0.035,,0,,,"as e2 with route repeaters between a tenth and nine tenths of the route, multi-load nets cut towards their worst load, and an L-route corner within 30 um as the fallback: slack, clocks and electrical pass; port skew 0.327 ns; power 131.60 mW; DEF 2f61982214c5"
+e4,1f7d4f1,finish,0.545,,0.035,,0,,,"as e3 with the corner within 100 um: the same finished DEF as e3"
+e6,f6b7dde,finish,,,,,,,,"the committed flow of f6b7dde from the floorplan (the ECO's early-leaf rule reading late arrivals at ss): global-route and finished DEFs the same as r1's and e4's"
+e5,f6b7dde,finish,0.448,,0.054,,0,,,"signoff-11's route with the ECO of f6b7dde: the early-leaf rule put clock buffers in front of two leaves of u_est_out (port skew 0.498 to 0.438 ns); 1 slew miss at ss (a repeater at 0.805 ns on a detoured chain net; 19 in signoff-11); power 133.89 mW"
+signoff-12,5a203e3,finish,0.545,0.000,0.035,,0,584780,56192,"make signoff from a clean clone: SIGNOFF OPEN (27 passed; open: goals with the die area); electrical passes; power 131.60 mW (estimate); port skew 0.232 ns; own checks all pass (margins +1.369/+0.980/+0.521 ns, RC mean -1.53%, views 21 of 21, worst 0.839%); make signoff exit 0; finished DEF as e4 and e6"
