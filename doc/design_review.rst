@@ -345,18 +345,21 @@ by a bench or a run.
        0.548 ns, the 65 output registers behind ``u_est_out/u_out_gate``
        0.55 ns early (trial gate14); with one buffer in front of that gate
        it passed (gate20), and in signoff-11 at 0.499 ns against 0.5, the
-       earliest register ``u_est_out/est_frame_done``
+       earliest register ``u_est_out/est_frame_done``; with the ECO's
+       buffer in front of leaves whose port registers are over 0.42 ns
+       early, 0.438 ns on the same routing (trial e5), and 0.232 ns in
+       signoff-12
    * - P4
      - A gate that closes on scan data stops the chains, and synthesis
        could insert gates without a test enable.
      - high
      - Every gate is ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``) with its
        test enable on ``scan_en`` in the RTL; synthesis inserts none.
-     - the scan shift check (``make check-scan``) in the closing run
-       signoff-11: a known stream through each of the eight chains of the
-       placed netlist (8,793 registers), with every gate's test enable on
-       ``scan_en``, matched all 2,562 bits, and the doctored chains were
-       caught
+     - the scan shift check (``make check-scan``) in the closing runs
+       signoff-11 and signoff-12: a known stream through each of the eight
+       chains of the placed netlist (8,793 registers), with every gate's
+       test enable on ``scan_en``, matched all 2,562 bits, and the doctored
+       chains were caught
    * - P5
      - The 159.9 mW holds a fixed 78 mW that no change moves, so the
        saving must come from the other 82 mW.

@@ -11,11 +11,13 @@ nine SRAM macros and one supply domain, and is delivered with
 behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
-The figures below are those of release 1.1, the whole sign-off run
-signoff-8 (commit a4735b6), and of the hand-off views that the same run's
-own checks wrote from its layout, unless another run is named. Release 1.0
-(signoff-6, commit d34f343) was handed over before the closing runs; its
-sign-off figures are in runs/signoff-6.rst.
+The figures below are those of release 1.2, the whole sign-off run
+signoff-12 (commit 5a203e3), and of the hand-off views that the same run's
+own checks wrote from its layout, unless another run is named. Release 1.1
+(signoff-8, commit a4735b6) and release 1.0 (signoff-6, commit d34f343)
+were handed over before; their sign-off figures are in runs/signoff-8.rst
+and runs/signoff-6.rst, and what changed for the chip since release 1.1 is
+in section Changes from release 1.1.
 
 Hand-off views
 ==============
@@ -66,7 +68,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views from flat timing (signoff-8)
+.. list-table:: Largest deviation of the views from flat timing (signoff-12)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -76,23 +78,25 @@ the slow view handed off as the fast one, must fail the check.
      - latest output
      - earliest output
    * - ss_100C_1v60
-     - 0.034%
-     - 0.001%
+     - 0.009%
+     - 0.839%
      - 0.175%
-     - 0.142%
+     - 0.098%
    * - tt_025C_1v80
-     - 0.068%
-     - 0.001%
-     - 0.095%
-     - 0.131%
+     - 0.052%
+     - 0.141%
+     - 0.108%
+     - 0.122%
    * - ff_n40C_1v95
-     - 0.126%
-     - 0.000%
-     - 0.120%
-     - 0.160%
+     - 0.098%
+     - 0.002%
+     - 0.112%
+     - 0.102%
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
-transition) and 218 output arcs, and every doctored copy was caught.
+transition) and 218 output arcs, and every doctored copy was caught. The
+largest deviation, 0.839%, is the hold arc of ``ahb_haddr[0]`` at ss, 0.0240
+ns in the view against 0.0238 ns flat.
 
 Pins
 ====
@@ -101,7 +105,7 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-8.
+pin's centre and its antenna figures from the abstract of signoff-12.
 ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
@@ -112,11 +116,9 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In signoff-8 seven inputs carry a diode inside the block
-(``est_ready``, ``probe_data[17]``, ``probe_data[19]``, ``probe_data[20]``,
-``probe_data[21]``, ``probe_data[23]`` and ``ahb_hwdata[25]``), the largest
-ratio is 164 on ``probe_data[20]``, and ``ahb_htrans[0]``, which the slave
-does not read, has no gate at all.
+merged GDS. In signoff-12 no input carries a diode inside the block (seven
+did in release 1.1), the largest ratio is 112.5 on ``probe_data[4]``, and
+``ahb_htrans[0]``, which the slave does not read, has no gate at all.
 
 Clocks and resets
 =================
@@ -125,7 +127,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-8)
+.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-12)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -134,13 +136,18 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.024 to 3.957
-     - 1.666 to 2.136
-     - 1.108 to 1.389
+     - 3.298 to 4.130
+     - 1.807 to 2.202
+     - 1.197 to 1.429
    * - ``fabric_clk``
-     - 1.703 to 1.727
-     - 0.933 to 0.954
-     - 0.617 to 0.635
+     - 1.708 to 2.018
+     - 0.944 to 1.104
+     - 0.629 to 0.732
+
+Each clock pin drives one ``clkbuf_16`` beside it, which the layout's ECO
+put there (Tracker specification, Clock trees, section Slew repair in the
+tree hook), so the pin carries 10 fF (``core_clk``) and 16 fF
+(``fabric_clk``) at ss.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +245,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-8)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-12)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -249,53 +256,53 @@ budgets.
      - ff_n40C_1v95
    * - setup, worst
      - ``probe_*``, ``est_ready``
-     - 1.700
-     - 0.710
-     - 0.416
+     - 2.263
+     - 0.975
+     - 0.508
    * - hold, worst
      - ``probe_*``, ``est_ready``
-     - 2.406
-     - 1.363
-     - 0.933
+     - 2.656
+     - 1.513
+     - 1.027
    * - setup, worst
      - ``ahb_*``
-     - 4.374
-     - 1.863
-     - 1.035
+     - 5.033
+     - 2.341
+     - 1.343
    * - hold, worst
      - ``ahb_*``
-     - 0.984
-     - 0.596
-     - 0.424
+     - 1.262
+     - 0.746
+     - 0.526
    * - clock to output, latest
      - ``est_*``
-     - 4.885
-     - 2.626
-     - 1.725
+     - 5.111
+     - 2.761
+     - 1.814
    * - clock to output, latest
      - ``probe_ready``
-     - 7.751
-     - 4.136
-     - 2.662
+     - 8.265
+     - 4.356
+     - 2.796
    * - clock to output, earliest
      - ``probe_ready``
-     - 5.459
-     - 2.928
-     - 1.924
+     - 5.695
+     - 3.085
+     - 2.015
    * - clock to output, latest
      - ``ahb_*``
-     - 3.946
-     - 2.071
-     - 1.346
+     - 4.433
+     - 2.329
+     - 1.475
 
 The large hold figures on the core-clock inputs are the insertion delay of
 ``core_clk``, which the chip's tree takes back as described above. In
-signoff-8 no input loads the spine with more than 63 fF (``scan_in[0]``;
-``scan_mode``, 203 fF in signoff-6, now 18 fF behind its own buffer), at
-ss. The smallest transition limit of the views is 0.74 ns
-(``probe_data[25]`` at ss), and every input must be driven within it. The
-outputs drive at least 81 fF at ss (49 outputs, among them ``est_data[0]``
-and ``ahb_hrdata[14]``).
+signoff-12 no input loads the spine with more than 35 fF at ss
+(``probe_data[25]``; ``scan_mode`` 18 fF and each clock 16 fF at most,
+behind their own buffers). The smallest transition limit of the views is
+0.744 ns (``probe_data[25]`` at ss), and every input must be driven within
+it. The outputs drive at least 81 fF at ss (51 outputs, among them
+``est_data[0]``, ``ahb_hreadyout`` and ``ahb_hresp``).
 
 The views' clock-to-output arcs carry no derate, and the chip's timer applies
 its 5% early and late cell derates to them as to any cell. Their setup and
@@ -305,8 +312,8 @@ With the 5% derate applied, the slow view's outputs lie within 0.19% of flat
 timing with the block's derates (signoff-6), against 4.8% to 5.3% without it.
 
 The model leaves out the block's delay bounds on its two asynchronous
-inputs. The views therefore time ``core_rst_n`` (setup -1.767 ns at ss) and
-``fabric_rst_n`` into ``core_clk`` (setup 1.969 ns, hold -0.797 ns at ss) as
+inputs. The views therefore time ``core_rst_n`` (setup -1.705 ns at ss) and
+``fabric_rst_n`` into ``core_clk`` (setup 1.726 ns, hold -0.852 ns at ss) as
 one-cycle paths. The chip's constraints should bound them as the block does,
 ``core_rst_n`` to one core period and ``fabric_rst_n`` to 22.5 ns from the
 fabric edge, each without a hold check.
@@ -322,7 +329,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-8 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-12 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -336,15 +343,15 @@ block draws no supply from any other side.
    * - figure
      - value
      - run
-   * - static IR drop of the block, worst rail, from its edge pins
-     - 0.44%
-     - signoff-8
+   * - static IR drop of the block, worst rail (VGND), from its edge pins
+     - 0.36% (6.5 mV)
+     - signoff-12
    * - left for the chip's grid up to the block's edges, of 3%
-     - 2.56%
-     - signoff-8
+     - 2.64%
+     - signoff-12
    * - power, workload bench, typical corner
-     - 159.9 mW
-     - signoff-8
+     - 131.6 mW
+     - signoff-12
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -390,8 +397,8 @@ its wrapper, so no port arc of the views passes through a macro, and the port
 figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
-- the block's internal setup and hold slack (+0.795 ns and +0.125 ns in
-  signoff-8) and the ``minimum_period`` of each clock in the views,
+- the block's internal setup and hold slack (+0.545 ns and +0.035 ns in
+  signoff-12) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -441,9 +448,11 @@ line ``func slow clock NAME period P setup_wns S`` for each clock, and fails
 on any other line or a missing file.
 
 The RC table and the margins were correlated on this block's routing only.
-In signoff-8's RC check, 100% of the 1,000 worst setup endpoints of the
-extracted design lay within 8% of the table's estimate on the global routes,
-with a mean error of +2.01%. A block that takes the pack must repeat that
+Its capacitances are 90% of the values derived from the kit's rules
+(Technology and flow, section Layer RC). In signoff-12's RC check, 100% of
+the 1,000 worst setup endpoints of the extracted design lay within 8% of the
+table's estimate on the global routes, with a mean error of -1.53% (+2.01%
+in signoff-8 with the derived values). Synthesis reads the table too. A block that takes the pack must repeat that
 correlation on its own routing (95% within 8% and a mean error within 3%)
 before trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
@@ -452,21 +461,52 @@ the 150 ps clock slew limit at the typical corner, so a block of another size
 must check its clock slew again. The cell lists and the SRAM views depend on
 the kit alone.
 
+Changes from release 1.1
+========================
+
+The ports, pins, outline, registers and behaviour are those of release 1.1.
+For the chip, release 1.2 changes:
+
+- power: 131.6 mW on the workload at tt against 159.9 mW, from the clock
+  gating of the SRAM macros and of the registers that hold most cycles
+  (Tracker specification, section Clock gating after the freeze); the
+  static drop is 0.36% against 0.44%,
+- clock insertion delay: ``core_clk`` 3.298 to 4.130 ns at ss against
+  3.024 to 3.957, and ``fabric_clk`` 1.708 to 2.018 ns against 1.703 to
+  1.727, so the chip's tree must reach the pins earlier by the new figures,
+- port arcs: the core-clock inputs' worst setup rose from 1.700 to 2.263 ns
+  at ss and their hold from 2.406 to 2.656 ns, the AHB inputs' worst setup
+  from 4.374 to 5.033 ns and hold from 0.984 to 1.262 ns, and the latest
+  clock-to-output of ``probe_ready`` from 7.751 to 8.265 ns; every arc still
+  counts from the pin and contains the insertion delay, and the budgets of
+  section Port budgets hold,
+- input loads: each clock pin and ``scan_mode`` drive a buffer beside the
+  pin; no input carries a diode inside the block, and the largest antenna
+  ratio is 112.5 against 164,
+- scan: every new clock gate is a scan gate whose test enable is
+  ``scan_en``, so shift and capture work as before, on the same 8 chains.
+
 Open items
 ==========
 
-Release 1.1 is not signed off. Its run, signoff-8, ended in SIGNOFF OPEN
+Release 1.2 is not signed off. Its run, signoff-12, ended in SIGNOFF OPEN
 with one item open, the die area goal: the block covers 3,948,050 um2
 against a goal of at most 3,610,000 um2. Its height is set by three stacked
 macros with the channels that carry their data nets (Tracker
 specification, section Outline); three arrangements at 2686 um by 1343 um,
-one of them with five turned macros, did not route. The later closing run
-signoff-10 rebuilt this layout unchanged. Every other check of the sign-off passes, among them
-setup and hold in every mode and corner, the clock checks (port skew
-0.271 ns against 0.5 ns, clock pin slew 135.7 ps against 150 ps at tt),
-the electrical limits at every corner, placement legality, DRC, LVS and
-antenna, and so do the block's own checks, the stage margins among them.
+one of them with five turned macros, did not route. Every other check of
+the sign-off passes, among them setup and hold in every mode and corner,
+the clock checks (port skew 0.232 ns against 0.5 ns, clock pin slew
+137.7 ps against 150 ps at tt), the electrical limits at every corner,
+placement legality, DRC, LVS, antenna and the power goal (131.6 mW against
+140 mW), and so do the block's own checks, the stage margins and the RC
+correlation among them.
+The release bars (``signoff run signoff/ekf_tracker.toml --release``, in
+which nothing may be open) ran on the same layout and ended in SIGNOFF
+FAIL: 28 passed; failed: goals, the die area goal alone. Release 1.2 is
+therefore handed over as not signed off.
 
 The block's RTL differs from release 1.0's in the frame counts of
-``cfg_regs`` only, which keep their function (Tracker specification,
-section RTL freeze); the ports, registers and behaviour are unchanged.
+``cfg_regs``, which keep their function, and from release 1.1's in the clock
+gating of the power recovery (Tracker specification, section RTL freeze);
+the ports, registers and behaviour are unchanged.

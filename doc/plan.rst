@@ -618,12 +618,15 @@ cycles and a latency of 569 in ``workload``, coverage reaches 98.6% of
 lines and 97.9% of branches, the mutant check catches 27 of 30 mutants
 and 19 of 20 in control logic (limits 85% and 70%), and the synthesized
 netlist proves equal to the RTL (eq7). With these changes the closing run
-signoff-11 draws 133.73 mW on the workload (an estimate), under the goal,
-and its bench, equivalence, coverage and mutant checks pass on the routed
-netlist. Its layout misses the slew limit on 19 pins at ss and the setup
-margin after global routing, because the value gates' trees crowd the
-channels beside the macros (runs/clock-gating.rst, runs/signoff-11.rst),
-so it is not released.
+signoff-11 drew 133.73 mW on the workload (an estimate), under the goal,
+and its bench, equivalence, coverage and mutant checks passed on the routed
+netlist, but its layout missed the slew limit on 19 pins at ss and the
+setup margin after global routing, because the value gates' trees crowd
+the channels beside the macros (runs/clock-gating.rst, runs/signoff-11.rst).
+With the layer table recalibrated and the ECO's new rules, and the same
+RTL, the closing run signoff-12 draws 131.60 mW, meets every limit but the
+die area goal, and is release 1.2 (runs/gated-closure.rst,
+runs/signoff-12.rst).
 
 .. include:: plan/engine.rst
 

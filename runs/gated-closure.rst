@@ -69,8 +69,10 @@ Floorplan, the section on the ECO):
 - ``buf_16`` repeaters along the route of long nets whose worst load is over
   0.64 ns.
 
-The flow's extraction gives the nets of the input ports no wire in the
-ECO's sessions, so the input rule is by distance, not slew. Sign-off's port
+The input rule goes by distance, not slew: gate22's slew rule for trunks
+passed over the core clock's port net, one of whose loads is an antenna
+diode, and in r1 the repair pass read the scan mode net's load at 0.92 ns
+at ss and left it. Sign-off's port
 skew takes each register's arrival as the middle of its early and late
 arrival at one corner; the ECO session holds the slow and the fast corner,
 whose early arrivals are the fast corner's, so the leaf rule reads the late

@@ -84,5 +84,18 @@ finished design.
 Not checked
 -----------
 
-Nothing of sign-off was left out. The release bars were run on the same
-layout afterwards (runs/release-1.2.rst).
+Nothing of sign-off was left out.
+
+Release bars
+------------
+
+The release bars (``signoff run signoff/ekf_tracker.toml --release -j 8``,
+in which nothing may be open) ran afterwards in the same clone on the same
+layout, and took 19 minutes::
+
+    SIGNOFF FAIL ekf_tracker (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    fail die_area_um2: 3.948e+06 (at most 3.61e+06)
+
+The die area goal alone fails, as in release 1.1's bars, and the record
+check passes on signoff-12's figures. The layout of this run is release
+1.2, handed over as not signed off.

@@ -8,66 +8,65 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-11](doc/layout_routed.png)
+![routed layout of signoff-12](doc/layout_routed.png)
 
-The block is **not signed off**. The design on this branch gates its SRAM
-clocks and the registers that hold most cycles, which takes the workload
-power from 159.9 mW to 133.7 mW, under the 140 mW goal (estimates on the
-SRAMs' typical models). Its closing run, signoff-11 (`make signoff` in one
-call from a clean checkout of commit 8cefeb3), ended in SIGNOFF OPEN: 26
-checks pass, and two are open and listed in `signoff/pending` with their
-figures, the electrical check (19 pins over the slew limit at ss, 1 at tt)
-and the die area goal. Two of the project's own checks fail on it, the
-setup margin after global routing (+0.162 ns against 0.375) and the mean
-error of the RC correlation (+3.29% against 3%), so `make signoff` exits
-with an error. This layout is not released.
+The block is **not signed off**: one goal is open. Release 1.2 is the
+layout of commit 5a203e3, whose closing run, signoff-12 (`make signoff` in
+one call from a clean checkout), ended in SIGNOFF OPEN: 27 checks pass and
+the goals check is open on the die area goal alone, which is listed in
+`signoff/pending` with its figures. Every one of the project's own checks
+passes on it, so `make signoff` exits 0. Release 1.2 gates the SRAM clocks
+and the registers that hold most cycles, which takes the workload power
+from 159.9 mW (release 1.1) to 131.6 mW, under the 140 mW goal (estimates on
+the SRAMs' typical models). Its release bars are in section Releases.
 
-Release 1.1 (commit a4735b6, run signoff-8) stays the released layout: it
-draws 159.9 mW and misses only the die area goal (section Releases). The
-pictures are of signoff-11's layout, placed (`doc/layout_placed.png`) and
-routed, made by `make picture` (`flow/picture.tcl`); those of release 1.1
-are in its commit.
+The pictures are of signoff-12's layout, placed (`doc/layout_placed.png`)
+and routed, made by `make picture` (`flow/picture.tcl`); those of earlier
+releases are in their commits.
 
 ## Targets and results
 
-Figures of signoff-11 (commit 8cefeb3) and, for comparison, of signoff-8
-(commit a4735b6, release 1.1), unless another run is named. Every run is in
-[runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-11 recorded. Slacks on
+Figures of signoff-12 (commit 5a203e3, release 1.2) and, for comparison, of
+signoff-8 (commit a4735b6, release 1.1), unless another run is named. Every
+run is in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
+`runs/signoff.csv` holds the figures that signoff-12 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
 typical-only models, so they are estimates.
 
-| target | specification | signoff-11 | signoff-8 (release 1.1) |
+| target | specification | signoff-12 (release 1.2) | signoff-8 (release 1.1) |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.446 ns (func, ss), every mode and corner met | +0.795 ns |
-| hold, ss and ff, every mode | 0 | +0.064 ns (ff) | +0.125 ns |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.545 ns (func, ss), every mode and corner met | +0.795 ns |
+| hold, ss and ff, every mode | 0 | +0.035 ns (ff) | +0.125 ns |
 | fabric clock | 20 ns | met in every mode and corner | met |
 | scan shift and capture | 50 ns | met in every corner | met |
 | frame throughput | at most 400 core cycles a frame | 384 (bench `workload`) | 384 |
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, at most 752 in any run | 569 |
-| workload power at tt | at most 140 mW | **133.73 mW** (estimate; runs/power-1.rst) | 159.90 mW |
+| workload power at tt | at most 140 mW | 131.60 mW (estimate; runs/power-1.rst) | **159.90 mW** |
 | uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | pass |
 | 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | same |
 | die area goal | at most 3,610,000 um2 | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) | same |
-| starting utilization | 44% of the area left by macros and halos | **31.2%** (outline set by the macros) | 32.9% |
+| starting utilization | 44% of the area left by macros and halos | **30.8%** (outline set by the macros) | 32.9% |
 | static IR drop per rail | 3% | 0.36% (estimate) | 0.44% |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, **mean +3.29%** | 100%, +2.01% |
-| setup margin after placement | 10% (1.25 ns) | +1.259 ns | +1.375 ns |
-| setup margin after clock tree | 6% (0.75 ns) | +1.352 ns | +1.211 ns |
-| setup margin after global route | 3% (0.375 ns) | **+0.162 ns** | +0.453 ns |
-| slew, capacitance, fanout | Liberty and SDC limits | **19 slew misses at ss, 1 at tt** (worst 1.399 ns against 0.75) | no miss |
-| clock pin slew at tt | 150 ps | 138.2 ps | 135.7 ps |
-| port clock skew | 0.5 ns | 0.499 ns (core clock, ss) | 0.271 ns |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean -1.53% | 100%, +2.01% |
+| setup margin after placement | 10% (1.25 ns) | +1.369 ns | +1.375 ns |
+| setup margin after clock tree | 6% (0.75 ns) | +0.980 ns | +1.211 ns |
+| setup margin after global route | 3% (0.375 ns) | +0.521 ns | +0.453 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
+| clock pin slew at tt | 150 ps | 137.7 ps | 135.7 ps |
+| port clock skew | 0.5 ns | 0.232 ns (core clock, func, ss) | 0.271 ns |
 | placement legality | no fault | pass | pass |
-| placed instances | about 38,000 (ceiling 76,000) | 38,784 synthesized; 52,374 placed without taps and fill, 59,381 in the finished design | 38,213; 53,495; 57,261 |
+| placed instances | about 38,000 (ceiling 76,000) | 38,101 synthesized; 50,535 placed without taps and fill, 56,192 in the finished design | 38,213; 53,495; 57,261 |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) | 4 |
 | coverage | 90% of lines and branches | 98.6% and 97.9% | same |
 | mutants | 85% of 30, 70% of 20 | 90% and 95% | 93.3% and 95% |
 | DRC, LVS, antenna | no marker | pass | pass |
+| hand-off views against flat timing | 2% | 21 of 21, worst 0.839% | 21 of 21 |
 
 Figures in bold miss their target. The planned size of about 38,000
 instances counted synthesized cells only; the specification (section RTL
-freeze) gives the size that the layout needs.
+freeze) gives the size that the layout needs. Synthesis reads the layer RC
+table, so the table's recalibration for release 1.2 moved the synthesized
+count from 38,784 (signoff-11) to 38,101 with the RTL unchanged.
 
 Sign-off history (records in `runs/`):
 
@@ -83,15 +82,16 @@ Sign-off history (records in `runs/`):
 | signoff-9 | 331a67d | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 | signoff-10 | dd72aa5 | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 | signoff-11 | 8cefeb3 | OPEN: electrical, goals (die area); own checks fail: grt margin, RC mean | +0.446 / +0.064 | 19 / 0 |
+| signoff-12 (release 1.2) | 5a203e3 | OPEN: goals (die area); every own check passes | +0.545 / +0.035 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit 8cefeb3 (signoff-11):
+Closed at commit 5a203e3 (signoff-12, release 1.2):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
   trees, power goal and the derivation of the main sizes and margins, the
   interface reference, the design review table, the verification plan and
-  the integration notes (which describe release 1.1).
+  the integration notes (which describe release 1.2).
 - The bit-exact model, the RTL with the clock gating of the power recovery
   (specification, section Clock gating after the freeze), and a bench of
   ten runs that passes on the RTL, on the synthesized and the final netlist
@@ -103,30 +103,23 @@ Closed at commit 8cefeb3 (signoff-11):
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
 - Setup and hold in every mode and corner, DRC, LVS, antenna, taps, the
   power grid's connection, IR drop and the bench figures.
-- The power goal: 133.73 mW against 140 (estimate). The breakdown before
+- The power goal: 131.60 mW against 140 (estimate). The breakdown before
   and after the gating is in runs/power-0.rst and runs/power-1.rst.
-- Clocks: every port register within 0.499 ns of its clock's mean (limit
+- The electrical limits: no slew, capacitance or fanout miss at any corner.
+  The ECO now buffers input pins whose loads lie far away, long clock
+  trunks, and long detoured routes, and splits scan enable buffers evenly
+  (runs/gated-closure.rst).
+- Clocks: every port register within 0.232 ns of its clock's mean (limit
   0.5 ns) and every clock pin under 150 ps at tt.
-- The stage margins after placement and after the clock tree.
+- The stage margins after placement, clock tree and global route, and the
+  RC correlation, with the layer table's capacitances at 90% of the derived
+  values (specification, Technology and flow, section Layer RC).
 - Placement legality, the floorplan check, the early tap check, the scan
   and unknown-output checks, and the hand-off views' own check on this
-  layout (21 of 21, worst 0.150%).
+  layout (21 of 21, worst 0.839%).
 
 Open (in [signoff/pending](signoff/pending) with their figures):
 
-- Electrical: 19 pins over the 0.75 ns slew limit at ss and 1 at tt. They
-  are the core clock port's net, which the tree repair's copy of the root
-  buffer took to 962 um, a trunk net that feeds 12 leaves of the `u_mat1`
-  and `u_mat2` fences over 1,888 um, and two ECO repeater chains out of the
-  `u_mat2` channel. The value load gates' trees raise global route demand
-  from 437,769 to 471,893 tracks, and the channels beside the macros
-  overflow (runs/clock-gating.rst, section Closure of the gated design).
-- The setup margin after global routing, +0.162 ns against 0.375: launch
-  clocks arrive late through trunk nets whose wire doubles between the
-  placement estimate and the global routes.
-- The RC correlation's mean error, +3.29% against 3% on this routing. The
-  wire table was calibrated on release 1.1's routing (+2.01%) and not
-  changed, since a change moves every stage of the layout.
 - The die area goal: 3,948,050 um2 against 3,610,000 after four
   arrangements. In the goal's 1321.92 um of rows, three stacked macros
   leave 72.3 um for every channel of data nets, and a band of five turned
@@ -134,22 +127,26 @@ Open (in [signoff/pending](signoff/pending) with their figures):
   nets cross against 550 tracks, so global routing failed (runs/outline-2.rst,
   runs/outline-3.rst, runs/outline-4.rst, and the specification, section
   Outline). The first arrangement stays the floorplan of the block.
-- The starting utilization is 31.2%, not 44%, because the macros set the
+- The starting utilization is 30.8%, not 44%, because the macros set the
   outline.
-- No release 1.2 was made, so its release bars, views and integration
-  notes were not produced (section Releases).
+- The release bars fail on the die area goal (section Releases).
 
 Known weaknesses, not failures:
 
-- The port skew passes by 1.4 ps: `u_est_out/est_frame_done` is clocked
-  0.499 ns before the core clock's mean at ss. The tree stage puts clock
-  buffers in front of a gate whose port registers are early on average,
-  which moved the 65 output registers behind `u_est_out/u_out_gate` from
-  0.55 ns early to the mean, but it does not balance single registers.
+- Hold at ff passes by 35 ps, the smallest margin of any closing run
+  (+0.125 ns in release 1.1).
 - The global route is close to its limit with the gating: one clock buffer
   more (trial gate16), or more repair area after global routing (gate19),
   made it stop on congestion, so small changes upstream can break the flow
-  (runs/clock-gating.rst).
+  (runs/clock-gating.rst). The channel between `u_mat2` and `u_mat1` is
+  over capacity at global routing, and the router detours some of its nets
+  round the die's edges: three ECO chain nets of up to 2,584 um had no free
+  stretch for a repeater along their routes and passed only after the last
+  ECO pass routed them again (runs/signoff-12.rst).
+- The ECO's rule for early port registers reads the late arrival at ss,
+  not sign-off's middle of early and late, because its session holds two
+  corners; on the released layout it added nothing, and on signoff-11's
+  layout it took the port skew from 0.498 to 0.438 ns (trial e5).
 - The lanes' operand registers still take every edge in the 15 unused of
   120 lane slots: gated, the equivalence check left 76 product bits
   undecided (eq5), and the saving was estimated at 0.16 mW. The capture
@@ -175,17 +172,23 @@ for the power goal).
 
 ## Releases
 
-No release 1.2 was made. The gated layout of signoff-11 meets the power
-goal but misses the slew limit on 19 pins at ss, so it is not handed over;
-release 1.1 stays the released layout.
+Release 1.2 is the layout of commit 5a203e3, signoff-12 in the table
+above. Its release bars (`signoff run signoff/ekf_tracker.toml --release`,
+in which nothing may be open) were run on the layout of signoff-12 and
+ended in SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone).
+Release 1.2 is therefore handed over as not signed off, and the integration
+notes describe it. For the chip it changes the power (131.6 mW against
+159.9), the clock insertion delays and some port arcs, and the loads of the
+clock and scan mode pins, which now drive a buffer beside the pin; the
+ports, pins, outline and behaviour are those of release 1.1 (integration
+notes, section Changes from release 1.1).
 
 Release 1.1 is the layout of commit a4735b6, signoff-8 in the table above.
 signoff-9 and signoff-10 rebuilt the same finished DEF from later commits.
-Its release bars (`signoff run signoff/ekf_tracker.toml --release`, in
-which nothing may be open) were run on the layout of signoff-8 and ended in
-SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone). Release
-1.1 is therefore handed over as not signed off, and the integration notes
-describe it.
+Its release bars were run on the layout of signoff-8 and ended in SIGNOFF
+FAIL: 29 passed; failed: goals (the die area goal alone). It was handed
+over as not signed off; the integration notes that describe it are those
+of commit 1f7d4f1.
 
 Release 1.0 is commit d34f343. Its whole sign-off run is signoff-6
 (runs/signoff-6.rst), `make signoff` in one call from a clean checkout of
@@ -195,7 +198,7 @@ open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
 
 Every view is rebuilt from a commit with:
 
-    git checkout a4735b6   # or d34f343 for release 1.0
+    git checkout 5a203e3   # release 1.2; a4735b6 for release 1.1, d34f343 for release 1.0
     make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
     make check-views       # the views against the layout they came from
 
