@@ -153,3 +153,4 @@ e4,1f7d4f1,finish,0.545,,0.035,,0,,,"as e3 with the corner within 100 um: the sa
 e6,f6b7dde,finish,,,,,,,,"the committed flow of f6b7dde from the floorplan (the ECO's early-leaf rule reading late arrivals at ss): global-route and finished DEFs the same as r1's and e4's"
 e5,f6b7dde,finish,0.448,,0.054,,0,,,"signoff-11's route with the ECO of f6b7dde: the early-leaf rule put clock buffers in front of two leaves of u_est_out (port skew 0.498 to 0.438 ns); 1 slew miss at ss (a repeater at 0.805 ns on a detoured chain net; 19 in signoff-11); power 133.89 mW"
 signoff-12,5a203e3,finish,0.545,0.000,0.035,,0,584780,56192,"make signoff from a clean clone: SIGNOFF OPEN (27 passed; open: goals with the die area); electrical passes; power 131.60 mW (estimate); port skew 0.232 ns; own checks all pass (margins +1.369/+0.980/+0.521 ns, RC mean -1.53%, views 21 of 21, worst 0.839%); make signoff exit 0; finished DEF as e4 and e6"
+signoff-12-release,5a203e3,signoff,0.545,0.000,0.035,,0,584780,56192,release bars (signoff run --release) on the layout of signoff-12; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.2 handed over as not signed off
