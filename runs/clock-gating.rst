@@ -214,6 +214,9 @@ gate20    133.73  +0.162      19          pass          +0.446      +0.064
 Power is in mW, margins and slack in ns at ss on the stage's or sign-off's
 timing. The SRAMs have typical models only, so the power is an estimate.
 
+The misses left in signoff-11 were closed afterwards with a recalibrated
+layer table and new ECO rules (runs/gated-closure.rst, runs/signoff-12.rst).
+
 Not checked
 -----------
 
