@@ -49,7 +49,7 @@ read_rtl -undefined fixed -top $option(top) {*}$includes {*}$parameters $files
 read_sdc -read_dir /opt/signoff $option(sdc)
 flow_source $option(layer_rc)
 
-synthesize -stages $out/stages -words $out/words.v
+synthesize -provable -stages $out/stages -words $out/words.v
 
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cells.txt
