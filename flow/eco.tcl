@@ -12,6 +12,13 @@
 # Cells that the ECO left alone are locked while the new, resized and moved
 # ones are legalized; only nets with a changed or moved pin lose their wires
 # and are routed again.
+# The last pass runs twice, the second time on the first one's routing:
+# the routing of a pass can take nets that it did not touch round a crowded
+# channel, and in trial p1 four nets into u_mat2 came out of the last pass
+# at up to 1.41 ns at ss, where its extraction had found no miss.
+if {$::env(ECO_PASS) eq "resize_again"} {
+    set ::env(ECO_PASS) resize
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB_IN)
@@ -107,7 +114,75 @@ proc eco_clock_leaves {limit} {
         if {$worst <= $limit} {
             continue
         }
+        # A driver smaller than clkbuf_8 takes clkbuf_8: in trial p3 a
+        # clkbuf_4 leaf at the middle of its 7 registers, 178 um of wire,
+        # left them at 151.8 ps at tt against 150. Taking clkbuf_8 leaves to
+        # clkbuf_16 as well loaded their trunks, and 32 registers under other
+        # leaves came to 155.9 ps (trial p4).
+        set size [regsub {^.*__clkbuf_([0-9]+)$} [[$driver getMaster] getName] {\1}]
+        if {[string is integer -strict $size] && $size < 8} {
+            set larger [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $driver swapMaster $larger
+            $driver setDoNotTouch $held
+            lappend moved [$driver getName]
+            utl::info FLW 932 [format "clock driver %s takes %s (worst sink slew %.0f ps at the slow corner)" \
+                [$driver getName] [$larger getName] [expr {$worst * 1e3}]]
+        }
         set count [llength $sinks]
+        # Sinks more than 300 um apart along the longer side are cut at the
+        # widest gap, and the part away from the driver gets a copy of it:
+        # moved to the middle of three sinks spread over 615 um, a leaf of
+        # trial p1 found its nearest free stretch 475 um away and left its
+        # registers at 251 ps at tt.
+        set placed {}
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+        set xs [lsort -integer [lmap entry $placed {lindex $entry 0}]]
+        set ys [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set span [expr {$axis ? [lindex $ys end] - [lindex $ys 0] : [lindex $xs end] - [lindex $xs 0]}]
+        set dbu [$block getDbUnitsPerMicron]
+        if {$count >= 2 && $span > 300 * $dbu} {
+            set placed [lsort -integer -index $axis $placed]
+            set cut 1
+            set widest -1
+            for {set index 1} {$index < $count} {incr index} {
+                set step [expr {[lindex $placed $index $axis] - [lindex $placed [expr {$index - 1}] $axis]}]
+                if {$step > $widest} {
+                    set widest $step
+                    set cut $index
+                }
+            }
+            set near [lmap entry [lrange $placed 0 [expr {$cut - 1}]] {lindex $entry 2}]
+            set far [lmap entry [lrange $placed $cut end] {lindex $entry 2}]
+            lassign [$driver getLocation] dx dy
+            lassign [eco_centre $near] nx ny
+            lassign [eco_centre $far] fx fy
+            if {abs($nx - $dx) + abs($ny - $dy) > abs($fx - $dx) + abs($fy - $dy)} {
+                lassign [list $far $near] near far
+            }
+            set copy [eco_copy_buffer $driver $far]
+            lappend moved [$driver getName] [$copy getName]
+            utl::info FLW 937 [format "clock driver %s: %d of its %d sinks, %.0f um apart, get the copy %s (worst sink slew %.0f ps at the slow corner)" \
+                [$driver getName] [llength $far] $count [expr {$span / double($dbu)}] [$copy getName] [expr {$worst * 1e3}]]
+            set sinks $near
+            set count [llength $near]
+            lassign [eco_centre $near] x y
+            set x [expr {$x * $count}]
+            set y [expr {$y * $count}]
+        }
+        # the driver moves only to a free stretch within 100 um of the
+        # middle of its sinks
+        set group [expr {[$driver getGroup] eq "NULL" ? "" : [[$driver getGroup] getName]}]
+        set spot [eco_find_spot [$driver getMaster] $group [expr {$x / $count}] [expr {$y / $count}]]
+        if {$spot eq "" || [lindex $spot 3] > 100 * $dbu} {
+            utl::info FLW 932 [format "clock driver %s left: no free stretch within 100 um of its %d sinks" [$driver getName] $count]
+            continue
+        }
         eco_take_spot $driver [expr {$x / $count}] [expr {$y / $count}]
         lappend moved [$driver getName]
         utl::info FLW 932 [format "clock driver %s moved to its %d sinks (worst sink slew %.0f ps at the slow corner)" \
@@ -383,12 +458,156 @@ proc eco_input_ports {reach} {
     return $added
 }
 
+# A load that a tie cell reaches through repeaters from over reach (um) away
+# gets a tie cell of its own beside it, and repeaters left without a load
+# are removed. The flow's timing holds tie nets constant and reads no slew on
+# them, while sign-off does: in trial p2 the tie cells of u_mat2's unused
+# port 1 address pins stood 565 um from the macro, and the repair's buffers
+# on those nets, routed round the channel over 1,839 um, left four pins at up
+# to 1.41 ns at ss.
+proc eco_tie_loads {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set added {}
+    set chains {}
+    set touched {}
+    foreach tie [$block getInsts] {
+        if {[$tie getMaster] ne $master} {
+            continue
+        }
+        lassign [eco_cell_centre $tie] tx ty
+        foreach output {HI LO} {
+            set net [[$tie findITerm $output] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            # loads through buffers and inverters, with the value they see
+            set frontier [list [list $net $output]]
+            set ends {}
+            while {[llength $frontier] > 0} {
+                lassign [lindex $frontier 0] current value
+                set frontier [lrange $frontier 1 end]
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {[is_repeater $load] && [llength [signal_iterms $load output]] == 1} {
+                        set next [[lindex [signal_iterms $load output] 0] getNet]
+                        if {$next ne "NULL"} {
+                            set flipped [expr {[regexp {inv_[0-9]+$} [[$load getMaster] getName]] ? ($value eq "HI" ? "LO" : "HI") : $value}]
+                            lappend frontier [list $next $flipped]
+                            lappend chains $load
+                        }
+                    } else {
+                        lappend ends [list $iterm $value]
+                    }
+                }
+            }
+            foreach end $ends {
+                lassign $end iterm value
+                set load [$iterm getInst]
+                if {[$load getMaster] eq $master} {
+                    continue
+                }
+                # beside the pin, which for a macro is far from its middle
+                set pin_box [$iterm getBBox]
+                set lx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set ly [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                if {abs($lx - $tx) + abs($ly - $ty) <= $reach * $dbu} {
+                    continue
+                }
+                set name "[$tie getName]_eco_[incr ::eco_ties]"
+                set copy [odb::dbInst_create $block $master $name]
+                set tie_net [odb::dbNet_create $block "${name}_net"]
+                set held [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                [$iterm getNet] setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $tie_net
+                $load setDoNotTouch $held
+                [$copy findITerm $value] connect $tie_net
+                set fence [eco_group_at [expr {round($lx)}] [expr {round($ly)}]]
+                if {$fence ne ""} {
+                    [$block findGroup $fence] addInst $copy
+                }
+                # left to legalization, which keeps the tie cells' padding
+                $copy setLocation [expr {round($lx)}] [expr {round($ly)}]
+                $copy setPlacementStatus PLACED
+                lappend added $name
+                lappend touched $tie
+                utl::info FLW 938 [format "%s/%s, %.0f um from tie cell %s, gets %s beside it" [$load getName] \
+                    [[$iterm getMTerm] getName] [expr {(abs($lx - $tx) + abs($ly - $ty)) / double($dbu)}] [$tie getName] $name]
+            }
+        }
+    }
+    # Repeaters of tie nets left without a load go, from the far end back,
+    # with their nets and wires, and so do tie cells left without one. A net
+    # that loses some of its loads keeps the others, and its driver is
+    # returned as changed, so that the net is routed again without the
+    # branch to the loads that went.
+    set removed 0
+    set lost {}
+    foreach load [lreverse $chains] {
+        if {[lsearch -exact $lost $load] >= 0} {
+            continue
+        }
+        set outputs [signal_iterms $load output]
+        if {[llength $outputs] != 1 || [llength [net_loads [[lindex $outputs 0] getNet]]] > 0} {
+            continue
+        }
+        set inputs [signal_iterms $load input]
+        set input_net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+        odb::dbNet_destroy [[lindex $outputs 0] getNet]
+        odb::dbInst_destroy $load
+        lappend lost $load
+        incr removed
+        if {$input_net ne "NULL"} {
+            set driver [net_driver $input_net]
+            if {[llength [net_loads $input_net]] == 0} {
+                if {$driver ne "NULL" && [$driver getMaster] eq $master} {
+                    odb::dbNet_destroy $input_net
+                }
+            } elseif {$driver ne "NULL"} {
+                lappend added [$driver getName]
+            }
+        }
+    }
+    set ties 0
+    foreach tie [lsort -unique $touched] {
+        set used 0
+        foreach output {HI LO} {
+            set net [[$tie findITerm $output] getNet]
+            if {$net ne "NULL" && [llength [net_loads $net]] > 0} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            foreach output {HI LO} {
+                set net [[$tie findITerm $output] getNet]
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $tie
+            incr ties
+        }
+    }
+    if {[llength $added] > 0 || $removed > 0} {
+        utl::info FLW 939 "tie cells beside far loads: $::eco_ties added, $removed repeaters and $ties tie cells without a load removed"
+    }
+    return [lsort -unique [lmap name $added {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]]
+}
+
+set ::eco_ties 0
 set ::eco_untouched {}
 set clock_moved {}
 if {$::env(ECO_PASS) eq "clock"} {
     # the early leaves are judged first, on the extracted tree as it stands
     set clock_moved [eco_early_leaves 0.42]
     set clock_moved [concat $clock_moved [eco_clock_leaves $::env(ECO_CLOCK_SLEW_NS)]]
+    set clock_moved [concat $clock_moved [eco_tie_loads 50.0]]
     set clock_moved [concat $clock_moved [eco_input_ports 400.0]]
     set clock_moved [concat $clock_moved [eco_clock_trunks 0.6]]
     set clock_moved [concat $clock_moved [eco_port_skew 0.25 0.2 150.0]]

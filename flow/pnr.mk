@@ -104,11 +104,11 @@ pnr-run-route:
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 	cp $(PNR_WORK)/reports/sky130hd/ekf_tracker/base/5_route_drc.rpt $(PNR_WORK)/route/drc.rpt
 
-# ECO on the routed database in three passes (flow/eco.tcl), each after each
+# ECO on the routed database in four passes (flow/eco.tcl), each after each
 # corner has been extracted in a session of its own: clock leaves moved, then
 # drivers resized, delay cells buffered and hold repaired, then drivers
-# resized again on the new routes, with the changed nets routed again after
-# each pass.
+# resized again on the new routes, twice, with the changed nets routed again
+# after each pass.
 # It reads the route stage's saved copy and writes the database that the
 # finish stage reads, so it can run again on the same input.
 ECO_HOLD_MARGIN = 0.05
@@ -158,8 +158,10 @@ pnr-run-eco:
 	$(call eco_extract,$(PNR_WORK)/eco/clock.odb,repair)
 	$(call eco_pass,repair,$(PNR_WORK)/eco/clock.odb,$(PNR_WORK)/eco/repair.odb,$(PNR_WORK)/eco/repair.sdc)
 	$(call eco_extract,$(PNR_WORK)/eco/repair.odb,resize)
-	$(call eco_pass,resize,$(PNR_WORK)/eco/repair.odb,$(PNR_RESULTS)/5_route.odb,$(PNR_RESULTS)/5_route.sdc)
-	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb $(PNR_WORK)/eco/routed.odb $(PNR_WORK)/eco/repair.odb
+	$(call eco_pass,resize,$(PNR_WORK)/eco/repair.odb,$(PNR_WORK)/eco/resize.odb,$(PNR_WORK)/eco/resize.sdc)
+	$(call eco_extract,$(PNR_WORK)/eco/resize.odb,resize_again)
+	$(call eco_pass,resize_again,$(PNR_WORK)/eco/resize.odb,$(PNR_RESULTS)/5_route.odb,$(PNR_RESULTS)/5_route.sdc)
+	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb $(PNR_WORK)/eco/routed.odb $(PNR_WORK)/eco/repair.odb $(PNR_WORK)/eco/resize.odb
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/eco/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 

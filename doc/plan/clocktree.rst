@@ -197,6 +197,16 @@ design, adds three kinds of clock buffer:
 The port buffers add the same delay to every register of the clock, which
 the port budgets, counted from the mean, do not see.
 
+A leaf whose sinks see over 0.2 ns at ss takes a larger clock buffer
+(``clkbuf_8`` for a smaller one, ``clkbuf_16`` for ``clkbuf_8``); if its
+sinks lie more than 300 um apart along the longer side, the part beyond the
+widest gap, away from the driver, gets a copy of the driver; and the driver
+moves to the middle of its sinks only where a free stretch lies within
+100 um of it. Moved to a free stretch 475 um from the middle of three
+sinks spread over 615 um, a leaf of trial p1 left its registers at 251 ps
+at tt, and a ``clkbuf_4`` leaf at the middle of its seven registers left
+them at 151.8 ps in trial p3.
+
 On the signoff-5 placement the repair took the ``clkbuf_8`` trunks there to
 ``clkbuf_16``, and the trunks that feed fence leaves stayed at up to 0.55 ns
 on the global-route estimate (trees-5, not routed). On the placement of the

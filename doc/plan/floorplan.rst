@@ -618,3 +618,14 @@ is over 0.64 ns, and puts ``buf_16`` repeaters on points of that route that
 have a free stretch within 30 um, at most 600 um apart, or one at the corner
 of an L-shaped route between driver and load where a free stretch lies
 within 100 um. Where neither exists the net is left as routed.
+
+The last pass runs twice, the second time on the first one's routing,
+since routing can take untouched nets round a crowded channel as well. The
+flow's timing holds tie nets constant and reads no slew on them, while
+sign-off reads one: in trial p1 the tie cells of ``u_mat2``'s unused port 1
+address pins stood 565 um from the macro, and the repair's buffers on those
+nets, routed round the channel over 1,839 um, left four pins at up to
+1.41 ns at ss. The ECO's first pass gives every load that a tie cell
+reaches from more than 50 um away, through buffers or inverters, a tie cell
+of its own beside it, left to legalization so that the tie cell's padding
+holds, and removes the repeaters and tie cells left without a load.
