@@ -126,6 +126,61 @@ the detoured chain nets) against 19 in signoff-11, setup +0.448 ns, hold
 +0.054 ns, power 133.89 mW. Trial e6 is the flow of f6b7dde from the
 floorplan: its global-route and finished DEFs are those of r1 and e4.
 
+Synthesis and the table
+-----------------------
+
+Synthesis reads the layer table for its wire estimates, so the table at
+90% also changed the synthesized netlist (38,101 cells in sign-off's count
+against 38,784), with the RTL unchanged. Sign-off's equivalence and rtl
+checks passed on it in signoff-12. The project's own proof of the
+synthesized netlist against the RTL (``make equiv``, 4 threads and 900 s)
+did not decide it in CI on 4c011f0: 38 product bits of lane 3's multiplier
+stayed open, each a cone of 1,292 gates over 35 inputs and registers; the
+proofs of lanes 0 to 2 closed. With the synthesis stages given as hints,
+as the synthesizer's reference job suggests, the same budget left 4,873
+points open.
+
+Trial s1 kept synthesis on the derived table, so that the netlist stayed
+that of signoff-11 (the same SHA-256), with the 90% table in layout and the
+ECO of f6b7dde. Its global-route margin failed at +0.032 ns against 0.375
+(placement +1.581 and tree +1.164 ns passed), so it was stopped there.
+
+The same job with 8 threads and 2,400 s (trial eqh3) still left 37
+product bits of lane 3 open. A job on the synthesizer's independent
+reference with the stages as hints (eqr) stopped on registers without a
+partner, as the paired claim requires. Synthesis with ``-provable``, which
+leaves out the rewrites that are hardest to prove (trial p1), gave a
+netlist that the paired job proved equal to the RTL in 6 s, and its placed
+netlist equal to it in 4 s. That netlist (37,995 cells in synthesis's own
+count) took the layout through every stage margin (+1.266, +1.274 and
++0.463 ns), but the ECO of f6b7dde left it open:
+
+========  ==========================================================  ======  ==================================
+trial     ECO                                                         power   sign-off's slack, clocks, electrical
+========  ==========================================================  ======  ==================================
+p1        f6b7dde                                                     128.72  5 slews at ss (tie nets into
+                                                                              ``u_mat2``); clock pin slew 251.4 ps
+p2        leaves split at 300 um, moved only within 100 um, last      128.86  the same 5 slews
+          pass twice
+p3        p2 with a tie cell beside each far load of a tie cell       128.84  electrical passes; clock pin slew
+                                                                              151.8 ps on 7 pins
+p4        p3 with leaves over 0.2 ns at ss up one size, to            128.89  clock pin slew 155.9 ps on 32 pins
+          ``clkbuf_16`` at most
+p5        p3 with leaves smaller than ``clkbuf_8`` taking it          128.84  all pass; clock pin slew 149.5 ps
+========  ==========================================================  ======  ==================================
+
+Power in mW at tt (estimate). In p1 a leaf of three registers spread over
+615 um was moved to a free stretch 475 um from their middle, and a port
+register was then hung on it; the tie nets of ``u_mat2``'s unused port 1
+address pins ran from tie cells 565 um away through repair buffers, routed
+over 1,839 um. The flow's timing holds a tie net constant and reads no
+slew on it, so no pass saw them. In p4 the larger leaves loaded their
+trunks, and registers under other leaves went over the limit. p5 passed
+slack (+0.249 ns setup, +0.046 ns hold), clocks (port skew of the core
+clock 0.159 ns in func at ss, clock pin slew 149.5 ps at tt, 0.5 ps
+inside the limit) and electrical; its finished DEF has the SHA-256
+``9d6a90e66e37...``. Its flow is that of 0d92a0b.
+
 Not checked
 -----------
 

@@ -154,3 +154,10 @@ e6,f6b7dde,finish,,,,,,,,"the committed flow of f6b7dde from the floorplan (the 
 e5,f6b7dde,finish,0.448,,0.054,,0,,,"signoff-11's route with the ECO of f6b7dde: the early-leaf rule put clock buffers in front of two leaves of u_est_out (port skew 0.498 to 0.438 ns); 1 slew miss at ss (a repeater at 0.805 ns on a detoured chain net; 19 in signoff-11); power 133.89 mW"
 signoff-12,5a203e3,finish,0.545,0.000,0.035,,0,584780,56192,"make signoff from a clean clone: SIGNOFF OPEN (27 passed; open: goals with the die area); electrical passes; power 131.60 mW (estimate); port skew 0.232 ns; own checks all pass (margins +1.369/+0.980/+0.521 ns, RC mean -1.53%, views 21 of 21, worst 0.839%); make signoff exit 0; finished DEF as e4 and e6"
 signoff-12-release,5a203e3,signoff,0.545,0.000,0.035,,0,584780,56192,release bars (signoff run --release) on the layout of signoff-12; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.2 handed over as not signed off
+s1,5a203e3,grt,,,,,,,,"synthesis on the derived table (the netlist of signoff-11), layout on the 90% table with the ECO of f6b7dde: margins +1.581/+1.164 ns pass, global route +0.032 ns against 0.375 fails; stopped"
+eqh3,4c011f0,synth,,,,,,,,"the equivalence job of make equiv on the synthesized netlist of the 90% table with 8 threads and 2,400 s: 37 product bits of lane 3 undecided (38 after 900 s at 4 threads in CI)"
+p1,8f3163d,finish,,,,,,,,"synthesis with -provable (netlist proved equal to the RTL in 6 s, placed netlist in 4 s); margins +1.266/+1.274/+0.463 ns; ECO of f6b7dde: 5 slew misses at ss on tie nets into u_mat2, clock pin slew 251.4 ps at tt; power 128.72 mW"
+p2,8f3163d,finish,,,,,,,,"p1 with clock leaves split at 300 um and moved only within 100 um of their sinks, and the last ECO pass run twice: the same 5 slew misses; power 128.86 mW"
+p3,8f3163d,finish,,,,,,,,"p2 with a tie cell beside each load over 50 um from its tie cell: electrical passes; clock pin slew 151.8 ps at tt on 7 pins; power 128.84 mW"
+p4,8f3163d,finish,,,,,,,,"p3 with clock leaves over 0.2 ns at ss one size up, to clkbuf_16 at most: clock pin slew 155.9 ps on 32 pins; power 128.89 mW"
+p5,8f3163d,finish,0.249,,0.046,,0,,,"p3 with leaves smaller than clkbuf_8 taking clkbuf_8: slack, clocks (clock pin slew 149.5 ps) and electrical pass; margins as p1; power 128.84 mW; DEF 9d6a90e66e37"
