@@ -347,8 +347,8 @@ by a bench or a run.
        it passed (gate20), and in signoff-11 at 0.499 ns against 0.5, the
        earliest register ``u_est_out/est_frame_done``; with the ECO's
        buffer in front of leaves whose port registers are over 0.42 ns
-       early, 0.438 ns on the same routing (trial e5), and 0.232 ns in
-       signoff-12
+       early, 0.438 ns on the same routing (trial e5), and 0.159 ns in
+       signoff-13
    * - P4
      - A gate that closes on scan data stops the chains, and synthesis
        could insert gates without a test enable.
@@ -356,7 +356,7 @@ by a bench or a run.
      - Every gate is ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``) with its
        test enable on ``scan_en`` in the RTL; synthesis inserts none.
      - the scan shift check (``make check-scan``) in the closing runs
-       signoff-11 and signoff-12: a known stream through each of the eight
+       signoff-11 to signoff-13: a known stream through each of the eight
        chains of the placed netlist (8,793 registers), with every gate's
        test enable on ``scan_en``, matched all 2,562 bits, and the doctored
        chains were caught

@@ -12,7 +12,7 @@ behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
 The figures below are those of release 1.2, the whole sign-off run
-signoff-12 (commit 5a203e3), and of the hand-off views that the same run's
+signoff-13 (commit 0d92a0b), and of the hand-off views that the same run's
 own checks wrote from its layout, unless another run is named. Release 1.1
 (signoff-8, commit a4735b6) and release 1.0 (signoff-6, commit d34f343)
 were handed over before; their sign-off figures are in runs/signoff-8.rst
@@ -68,7 +68,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views from flat timing (signoff-12)
+.. list-table:: Largest deviation of the views from flat timing (signoff-13)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -78,25 +78,23 @@ the slow view handed off as the fast one, must fail the check.
      - latest output
      - earliest output
    * - ss_100C_1v60
-     - 0.009%
-     - 0.839%
+     - 0.017%
+     - 0.010%
      - 0.175%
-     - 0.098%
+     - 0.114%
    * - tt_025C_1v80
-     - 0.052%
-     - 0.141%
-     - 0.108%
-     - 0.122%
+     - 0.044%
+     - 0.001%
+     - 0.092%
+     - 0.116%
    * - ff_n40C_1v95
-     - 0.098%
-     - 0.002%
-     - 0.112%
-     - 0.102%
+     - 0.070%
+     - 0.000%
+     - 0.125%
+     - 0.108%
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
-transition) and 218 output arcs, and every doctored copy was caught. The
-largest deviation, 0.839%, is the hold arc of ``ahb_haddr[0]`` at ss, 0.0240
-ns in the view against 0.0238 ns flat.
+transition) and 218 output arcs, and every doctored copy was caught.
 
 Pins
 ====
@@ -105,7 +103,7 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-12.
+pin's centre and its antenna figures from the abstract of signoff-13.
 ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
@@ -116,9 +114,11 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In signoff-12 no input carries a diode inside the block (seven
-did in release 1.1), the largest ratio is 112.5 on ``probe_data[4]``, and
-``ahb_htrans[0]``, which the slave does not read, has no gate at all.
+merged GDS. In signoff-13 four inputs carry a diode inside the block
+(``est_ready``, ``ahb_hwdata[3]``, ``ahb_hwdata[12]`` and
+``ahb_hwdata[17]``; seven did in release 1.1), the largest ratio is 431.7
+on ``est_ready``, which carries a diode, and ``ahb_htrans[0]``, which the
+slave does not read, has no gate at all.
 
 Clocks and resets
 =================
@@ -127,7 +127,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-12)
+.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-13)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -136,17 +136,17 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.298 to 4.130
-     - 1.807 to 2.202
-     - 1.197 to 1.429
+     - 3.072 to 3.930
+     - 1.689 to 2.140
+     - 1.118 to 1.410
    * - ``fabric_clk``
-     - 1.708 to 2.018
-     - 0.944 to 1.104
-     - 0.629 to 0.732
+     - 1.447 to 1.577
+     - 0.801 to 0.874
+     - 0.535 to 0.580
 
 Each clock pin drives one ``clkbuf_16`` beside it, which the layout's ECO
 put there (Tracker specification, Clock trees, section Slew repair in the
-tree hook), so the pin carries 10 fF (``core_clk``) and 16 fF
+tree hook), so the pin carries 14 fF (``core_clk``) and 16 fF
 (``fabric_clk``) at ss.
 
 .. list-table::
@@ -245,7 +245,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-12)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-13)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -256,53 +256,53 @@ budgets.
      - ff_n40C_1v95
    * - setup, worst
      - ``probe_*``, ``est_ready``
-     - 2.263
-     - 0.975
-     - 0.508
+     - 2.271
+     - 0.942
+     - 0.496
    * - hold, worst
      - ``probe_*``, ``est_ready``
-     - 2.656
-     - 1.513
-     - 1.027
+     - 2.568
+     - 1.445
+     - 0.976
    * - setup, worst
      - ``ahb_*``
-     - 5.033
-     - 2.341
-     - 1.343
+     - 3.707
+     - 1.841
+     - 1.102
    * - hold, worst
      - ``ahb_*``
-     - 1.262
-     - 0.746
-     - 0.526
+     - 0.844
+     - 0.513
+     - 0.361
    * - clock to output, latest
      - ``est_*``
-     - 5.111
-     - 2.761
-     - 1.814
+     - 5.339
+     - 2.850
+     - 1.865
    * - clock to output, latest
      - ``probe_ready``
-     - 8.265
-     - 4.356
-     - 2.796
+     - 8.392
+     - 4.478
+     - 2.823
    * - clock to output, earliest
      - ``probe_ready``
-     - 5.695
-     - 3.085
-     - 2.015
+     - 5.467
+     - 2.934
+     - 1.916
    * - clock to output, latest
      - ``ahb_*``
-     - 4.433
-     - 2.329
-     - 1.475
+     - 3.767
+     - 1.995
+     - 1.285
 
 The large hold figures on the core-clock inputs are the insertion delay of
 ``core_clk``, which the chip's tree takes back as described above. In
-signoff-12 no input loads the spine with more than 35 fF at ss
-(``probe_data[25]``; ``scan_mode`` 18 fF and each clock 16 fF at most,
-behind their own buffers). The smallest transition limit of the views is
-0.744 ns (``probe_data[25]`` at ss), and every input must be driven within
-it. The outputs drive at least 81 fF at ss (51 outputs, among them
-``est_data[0]``, ``ahb_hreadyout`` and ``ahb_hresp``).
+signoff-13 no input loads the spine with more than 60 fF at ss
+(``est_ready``, with its diode; ``scan_mode`` 16 fF and each clock 16 fF
+at most, behind their own buffers). The smallest transition limit of the
+views is 0.746 ns (``est_ready`` at ss), and every input must be driven
+within it. The outputs drive at least 81 fF at ss (36 outputs, among them
+``est_data[0]`` and ``ahb_hrdata[27]``).
 
 The views' clock-to-output arcs carry no derate, and the chip's timer applies
 its 5% early and late cell derates to them as to any cell. Their setup and
@@ -312,8 +312,8 @@ With the 5% derate applied, the slow view's outputs lie within 0.19% of flat
 timing with the block's derates (signoff-6), against 4.8% to 5.3% without it.
 
 The model leaves out the block's delay bounds on its two asynchronous
-inputs. The views therefore time ``core_rst_n`` (setup -1.705 ns at ss) and
-``fabric_rst_n`` into ``core_clk`` (setup 1.726 ns, hold -0.852 ns at ss) as
+inputs. The views therefore time ``core_rst_n`` (setup -1.657 ns at ss) and
+``fabric_rst_n`` into ``core_clk`` (setup -1.096 ns, hold 1.699 ns at ss) as
 one-cycle paths. The chip's constraints should bound them as the block does,
 ``core_rst_n`` to one core period and ``fabric_rst_n`` to 22.5 ns from the
 fabric edge, each without a hold check.
@@ -329,7 +329,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-12 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-13 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -344,14 +344,14 @@ block draws no supply from any other side.
      - value
      - run
    * - static IR drop of the block, worst rail (VGND), from its edge pins
-     - 0.36% (6.5 mV)
-     - signoff-12
+     - 0.34% (6.2 mV)
+     - signoff-13
    * - left for the chip's grid up to the block's edges, of 3%
-     - 2.64%
-     - signoff-12
+     - 2.66%
+     - signoff-13
    * - power, workload bench, typical corner
-     - 131.6 mW
-     - signoff-12
+     - 128.8 mW
+     - signoff-13
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -397,8 +397,8 @@ its wrapper, so no port arc of the views passes through a macro, and the port
 figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
-- the block's internal setup and hold slack (+0.545 ns and +0.035 ns in
-  signoff-12) and the ``minimum_period`` of each clock in the views,
+- the block's internal setup and hold slack (+0.249 ns and +0.046 ns in
+  signoff-13) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -449,9 +449,9 @@ on any other line or a missing file.
 
 The RC table and the margins were correlated on this block's routing only.
 Its capacitances are 90% of the values derived from the kit's rules
-(Technology and flow, section Layer RC). In signoff-12's RC check, 100% of
+(Technology and flow, section Layer RC). In signoff-13's RC check, 100% of
 the 1,000 worst setup endpoints of the extracted design lay within 8% of the
-table's estimate on the global routes, with a mean error of -1.53% (+2.01%
+table's estimate on the global routes, with a mean error of -0.99% (+2.01%
 in signoff-8 with the derived values). Synthesis reads the table too. A block that takes the pack must repeat that
 correlation on its own routing (95% within 8% and a mean error within 3%)
 before trusting the table, and must compare its own slack after placement,
@@ -467,40 +467,43 @@ Changes from release 1.1
 The ports, pins, outline, registers and behaviour are those of release 1.1.
 For the chip, release 1.2 changes:
 
-- power: 131.6 mW on the workload at tt against 159.9 mW, from the clock
+- power: 128.8 mW on the workload at tt against 159.9 mW, from the clock
   gating of the SRAM macros and of the registers that hold most cycles
   (Tracker specification, section Clock gating after the freeze); the
-  static drop is 0.36% against 0.44%,
-- clock insertion delay: ``core_clk`` 3.298 to 4.130 ns at ss against
-  3.024 to 3.957, and ``fabric_clk`` 1.708 to 2.018 ns against 1.703 to
-  1.727, so the chip's tree must reach the pins earlier by the new figures,
-- port arcs: the core-clock inputs' worst setup rose from 1.700 to 2.263 ns
-  at ss and their hold from 2.406 to 2.656 ns, the AHB inputs' worst setup
-  from 4.374 to 5.033 ns and hold from 0.984 to 1.262 ns, and the latest
-  clock-to-output of ``probe_ready`` from 7.751 to 8.265 ns; every arc still
-  counts from the pin and contains the insertion delay, and the budgets of
-  section Port budgets hold,
+  static drop is 0.34% against 0.44%,
+- clock insertion delay: ``core_clk`` 3.072 to 3.930 ns at ss against
+  3.024 to 3.957, and ``fabric_clk`` 1.447 to 1.577 ns against 1.703 to
+  1.727, so the chip's tree must reach the fabric clock's pin later and the
+  core clock's about as before,
+- port arcs: the core-clock inputs' worst setup rose from 1.700 to 2.271 ns
+  at ss and their hold from 2.406 to 2.568 ns, the AHB inputs' worst setup
+  fell from 4.374 to 3.707 ns and their hold from 0.984 to 0.844 ns, and the
+  latest clock-to-output of ``probe_ready`` rose from 7.751 to 8.392 ns;
+  every arc still counts from the pin and contains the insertion delay, and
+  the budgets of section Port budgets hold,
 - input loads: each clock pin and ``scan_mode`` drive a buffer beside the
-  pin; no input carries a diode inside the block, and the largest antenna
-  ratio is 112.5 against 164,
+  pin; four inputs carry a diode inside the block (seven in release 1.1),
+  and the largest antenna ratio is 431.7 on ``est_ready``, which carries
+  one, against 164,
 - scan: every new clock gate is a scan gate whose test enable is
   ``scan_en``, so shift and capture work as before, on the same 8 chains.
 
 Open items
 ==========
 
-Release 1.2 is not signed off. Its run, signoff-12, ended in SIGNOFF OPEN
+Release 1.2 is not signed off. Its run, signoff-13, ended in SIGNOFF OPEN
 with one item open, the die area goal: the block covers 3,948,050 um2
 against a goal of at most 3,610,000 um2. Its height is set by three stacked
 macros with the channels that carry their data nets (Tracker
 specification, section Outline); three arrangements at 2686 um by 1343 um,
 one of them with five turned macros, did not route. Every other check of
 the sign-off passes, among them setup and hold in every mode and corner,
-the clock checks (port skew 0.232 ns against 0.5 ns, clock pin slew
-137.7 ps against 150 ps at tt), the electrical limits at every corner,
-placement legality, DRC, LVS, antenna and the power goal (131.6 mW against
-140 mW), and so do the block's own checks, the stage margins and the RC
-correlation among them.
+the clock checks (port skew 0.159 ns against 0.5 ns, clock pin slew
+149.5 ps against 150 ps at tt), the electrical limits at every corner,
+placement legality, DRC, LVS, antenna and the power goal (128.8 mW against
+140 mW), and so do the block's own checks, the stage margins, the RC
+correlation and the proof of the synthesized and placed netlists against
+the RTL among them.
 The release bars (``signoff run signoff/ekf_tracker.toml --release``, in
 which nothing may be open) ran on the same layout and ended in SIGNOFF
 FAIL: 28 passed; failed: goals, the die area goal alone. Release 1.2 is

@@ -623,10 +623,10 @@ and its bench, equivalence, coverage and mutant checks passed on the routed
 netlist, but its layout missed the slew limit on 19 pins at ss and the
 setup margin after global routing, because the value gates' trees crowd
 the channels beside the macros (runs/clock-gating.rst, runs/signoff-11.rst).
-With the layer table recalibrated and the ECO's new rules, and the same
-RTL, the closing run signoff-12 draws 131.60 mW, meets every limit but the
-die area goal, and is release 1.2 (runs/gated-closure.rst,
-runs/signoff-12.rst).
+With the layer table recalibrated, synthesis with ``-provable`` and the
+ECO's new rules, and the same RTL, the closing run signoff-13 draws
+128.84 mW, meets every limit but the die area goal, and is release 1.2
+(runs/gated-closure.rst, runs/signoff-13.rst).
 
 .. include:: plan/engine.rst
 

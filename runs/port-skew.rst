@@ -176,27 +176,29 @@ Sign-off then read 0.499 ns at ss (limit 0.5), the earliest register
 0.3 ns, so no late register was moved. The early single registers of the
 output unit that no gate covers are not balanced.
 
-With the calibrated table and the ECO's leaf rule (signoff-12)
----------------------------------------------------------------
+With the calibrated table and the ECO's leaf rule (signoff-12, signoff-13)
+-------------------------------------------------------------------------
 
-With the layer table at 90% of the derived capacitance the tree stage
-built a tighter tree at the ports. Its report in signoff-12, at ss on
-estimated wires::
+With the layer table at 90% of the derived capacitance, the tree stage's
+report in signoff-13, at ss on estimated wires, reads::
 
     after the tree
-    core_clk    742 ports  mean 3.411 (ports 3.404)  spread 0.197  late +0.136 u_engine/value\[19\].place\[0\].q\[17\]$_DFF_P_  early -0.061 u_cfg_regs/last_geom\[0\]$_DFFE_PN0P_
+    core_clk    742 ports  mean 3.375 (ports 3.359)  spread 0.407  late +0.338 u_est_out/est_frame_done$_DFF_PN0_  early -0.070 u_cfg_regs/g_geom\[2\].count\[0\]$_DFFE_PN0P_
 
     end of the stage
-    core_clk    742 ports  mean 3.411 (ports 3.405)  spread 0.197  late +0.136 u_engine/value\[19\].place\[0\].q\[17\]$_DFF_P_  early -0.060 u_cfg_regs/last_geom\[0\]$_DFFE_PN0P_
+    core_clk    742 ports  mean 3.375 (ports 3.359)  spread 0.407  late +0.338 u_est_out/est_frame_done$_DFF_PN0_  early -0.070 u_cfg_regs/g_geom\[2\].count\[0\]$_DFFE_PN0P_
 
-Sign-off read 0.232 ns at ss in func (limit 0.5), the latest register
-``u_engine/value[30].place[0].q[21]`` at 3.822 ns against a mean of
-3.591 ns; 0.090 ns at tt and 0.061 ns at ff. The fabric clock's port
-registers are within 0.202 ns of their mean at ss (limit 0.6).
+(spread 0.197 ns in signoff-12).
+
+Sign-off read 0.159 ns at ss in func (limit 0.5), the earliest register
+``u_est_out/est_valid`` at 3.373 ns against a mean of 3.532 ns; 0.106 ns
+at tt and 0.077 ns at ff. The fabric clock's port registers are within
+0.080 ns of their mean at ss (limit 0.6). In signoff-12, on the netlist
+synthesized without ``-provable``, it read 0.232 ns.
 
 The ECO now also puts a clock buffer in front of a leaf whose port
 registers it reads more than 0.42 ns before the port registers' mean
-(runs/gated-closure.rst). On signoff-12's routing no register was that
+(runs/gated-closure.rst). On the routing of signoff-12 and signoff-13 no register was that
 early, so it added none. On signoff-11's routing (trial e5) it delayed the
 two leaves of ``u_est_out``'s early output registers, and sign-off's port
 skew went from 0.498 to 0.438 ns.

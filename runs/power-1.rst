@@ -6,7 +6,7 @@ The clock gating of the power recovery takes the workload figure from
 of at most 140 mW. The layout that draws it is not closed: it misses the
 slew limit on 19 pins at ss and the margin after global routing
 (runs/clock-gating.rst, section Closure of the gated design); the closed
-layout, signoff-12, draws 131.60 mW (last section). Every figure
+layout of release 1.2, signoff-13, draws 128.84 mW (last section). Every figure
 here comes from the closing run signoff-11 (``make signoff`` on a clean
 clone of 8cefeb3): its ``power/instances.tsv`` and ``report.json``, the
 finished netlist and the SRAM Liberty files of ``build/tech``. The macro
@@ -142,32 +142,35 @@ registers, and the gates' own trees cost what the estimate left out.
 Fixes (b) and (d) were tried and taken out (runs/clock-gating.rst), and the
 wrappers' address and data registers were not gated.
 
-On the closing layout (signoff-12)
+On the closing layout (signoff-13)
 ----------------------------------
 
-signoff-12 is the closing run of the same RTL with the layer table at 90%
-of the derived capacitance and the ECO rules of runs/gated-closure.rst.
-The same command on its build gives:
+signoff-13 is the closing run of the same RTL, synthesized with
+``-provable``, with the layer table at 90% of the derived capacitance and
+the ECO rules of runs/gated-closure.rst; it is release 1.2. The same
+command on its build gives (signoff-12, the earlier closing run whose
+synthesized netlist the project's own equivalence proof did not decide,
+beside it):
 
-==============================  ===========  ===========  ========
-part                            signoff-11   signoff-12   change
-==============================  ===========  ===========  ========
-fixed macro power (9 macros)    78.00        78.00        0.00
-macros, Liberty                 5.41         5.41         0.00
-logic                           50.32        48.19        -2.13
-total                           133.73       131.60       -2.13
-==============================  ===========  ===========  ========
+==============================  ===========  ===========  ===========
+part                            signoff-11   signoff-12   signoff-13
+==============================  ===========  ===========  ===========
+fixed macro power (9 macros)    78.00        78.00        78.00
+macros, Liberty                 5.41         5.41         5.41
+logic                           50.32        48.19        45.43
+total                           133.73       131.60       128.84
+==============================  ===========  ===========  ===========
 
-==================================  ===========  ===========
-logic part (mW)                     signoff-11   signoff-12
-==================================  ===========  ===========
-clock tree buffers                  18.21        16.36
-top level: repair and port buffers  4.44         4.36
-engine: value chains, first places  0.70         0.70
-==================================  ===========  ===========
+==================================  ===========  ===========  ===========
+logic part (mW)                     signoff-11   signoff-12   signoff-13
+==================================  ===========  ===========  ===========
+clock tree buffers                  18.21        16.36        14.35
+top level: repair and port buffers  4.44         4.36         4.15
+engine: value chains, first places  0.70         0.70         0.70
+==================================  ===========  ===========  ===========
 
-The clock tree holds 1,457 buffers against 1,900: 90 on the core clock's
-root and trunks (180), 434 leaves (575) and 904 under gates (1,120). The
-macro duties and the gated flops are those of signoff-11, since the RTL is
-the same. The figure is an estimate, as above.
-
+The clock tree of signoff-13 holds 1,150 buffers against 1,900 in
+signoff-11: 115 on the core clock's root and trunks (180), 333 leaves (575)
+and 677 under gates (1,120), and 25 on the fabric clock (25). The macro
+duties and the gated flops are those of signoff-11, since the RTL is the
+same. The figures are estimates, as above.

@@ -161,3 +161,5 @@ p2,8f3163d,finish,,,,,,,,"p1 with clock leaves split at 300 um and moved only wi
 p3,8f3163d,finish,,,,,,,,"p2 with a tie cell beside each load over 50 um from its tie cell: electrical passes; clock pin slew 151.8 ps at tt on 7 pins; power 128.84 mW"
 p4,8f3163d,finish,,,,,,,,"p3 with clock leaves over 0.2 ns at ss one size up, to clkbuf_16 at most: clock pin slew 155.9 ps on 32 pins; power 128.89 mW"
 p5,8f3163d,finish,0.249,,0.046,,0,,,"p3 with leaves smaller than clkbuf_8 taking clkbuf_8: slack, clocks (clock pin slew 149.5 ps) and electrical pass; margins as p1; power 128.84 mW; DEF 9d6a90e66e37"
+signoff-13,0d92a0b,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone (synthesis with -provable, ECO of 0d92a0b): SIGNOFF OPEN (27 passed; open: goals with the die area); electrical and clocks pass (clock pin slew 149.5 ps); power 128.84 mW (estimate); port skew 0.159 ns; own checks all pass (margins +1.266/+1.274/+0.463 ns, RC mean -0.99%, views 21 of 21, worst 0.175%); make signoff exit 0; finished DEF as p5; release 1.2"
+signoff-13-release,0d92a0b,signoff,0.249,0.000,0.046,,0,572889,52959,release bars (signoff run --release) on the layout of signoff-13; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.2 handed over as not signed off

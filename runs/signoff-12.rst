@@ -97,5 +97,18 @@ layout, and took 19 minutes::
     fail die_area_um2: 3.948e+06 (at most 3.61e+06)
 
 The die area goal alone fails, as in release 1.1's bars, and the record
-check passes on signoff-12's figures. The layout of this run is release
-1.2, handed over as not signed off.
+check passes on signoff-12's figures. This layout was first taken as
+release 1.2 (commit 3db6388).
+
+Superseded
+----------
+
+CI on 4c011f0, the flow of this run, failed: the project's own proof of the
+synthesized netlist against the RTL (``make equiv``) left 38 product bits
+of lane 3's multiplier undecided after its 900 s budget, where sign-off's
+equivalence check had passed with 296 compare points resting on random
+cycles rather than a proof. The layer table at 90% had changed the
+synthesized netlist, and the proof of the new one did not close in 2,400 s
+either (runs/gated-closure.rst, section Synthesis and the table). Synthesis
+now runs with ``-provable``, the layout was closed again on that netlist,
+and release 1.2 is the layout of signoff-13 (runs/signoff-13.rst).

@@ -8,65 +8,66 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-12](doc/layout_routed.png)
+![routed layout of signoff-13](doc/layout_routed.png)
 
 The block is **not signed off**: one goal is open. Release 1.2 is the
-layout of commit 5a203e3, whose closing run, signoff-12 (`make signoff` in
+layout of commit 0d92a0b, whose closing run, signoff-13 (`make signoff` in
 one call from a clean checkout), ended in SIGNOFF OPEN: 27 checks pass and
 the goals check is open on the die area goal alone, which is listed in
 `signoff/pending` with its figures. Every one of the project's own checks
 passes on it, so `make signoff` exits 0. Release 1.2 gates the SRAM clocks
 and the registers that hold most cycles, which takes the workload power
-from 159.9 mW (release 1.1) to 131.6 mW, under the 140 mW goal (estimates on
+from 159.9 mW (release 1.1) to 128.8 mW, under the 140 mW goal (estimates on
 the SRAMs' typical models). Its release bars are in section Releases.
 
-The pictures are of signoff-12's layout, placed (`doc/layout_placed.png`)
+The pictures are of signoff-13's layout, placed (`doc/layout_placed.png`)
 and routed, made by `make picture` (`flow/picture.tcl`); those of earlier
 releases are in their commits.
 
 ## Targets and results
 
-Figures of signoff-12 (commit 5a203e3, release 1.2) and, for comparison, of
+Figures of signoff-13 (commit 0d92a0b, release 1.2) and, for comparison, of
 signoff-8 (commit a4735b6, release 1.1), unless another run is named. Every
 run is in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-12 recorded. Slacks on
+`runs/signoff.csv` holds the figures that signoff-13 recorded. Slacks on
 paths through an SRAM, the power and the IR drop rest on the SRAMs'
 typical-only models, so they are estimates.
 
-| target | specification | signoff-12 (release 1.2) | signoff-8 (release 1.1) |
+| target | specification | signoff-13 (release 1.2) | signoff-8 (release 1.1) |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.545 ns (func, ss), every mode and corner met | +0.795 ns |
-| hold, ss and ff, every mode | 0 | +0.035 ns (ff) | +0.125 ns |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.249 ns (func, ss), every mode and corner met | +0.795 ns |
+| hold, ss and ff, every mode | 0 | +0.046 ns (ff) | +0.125 ns |
 | fabric clock | 20 ns | met in every mode and corner | met |
 | scan shift and capture | 50 ns | met in every corner | met |
 | frame throughput | at most 400 core cycles a frame | 384 (bench `workload`) | 384 |
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, at most 752 in any run | 569 |
-| workload power at tt | at most 140 mW | 131.60 mW (estimate; runs/power-1.rst) | **159.90 mW** |
+| workload power at tt | at most 140 mW | 128.84 mW (estimate; runs/power-1.rst) | **159.90 mW** |
 | uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | pass |
 | 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | same |
 | die area goal | at most 3,610,000 um2 | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) | same |
 | starting utilization | 44% of the area left by macros and halos | **30.8%** (outline set by the macros) | 32.9% |
-| static IR drop per rail | 3% | 0.36% (estimate) | 0.44% |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean -1.53% | 100%, +2.01% |
-| setup margin after placement | 10% (1.25 ns) | +1.369 ns | +1.375 ns |
-| setup margin after clock tree | 6% (0.75 ns) | +0.980 ns | +1.211 ns |
-| setup margin after global route | 3% (0.375 ns) | +0.521 ns | +0.453 ns |
+| static IR drop per rail | 3% | 0.34% (estimate) | 0.44% |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean -0.99% | 100%, +2.01% |
+| setup margin after placement | 10% (1.25 ns) | +1.266 ns | +1.375 ns |
+| setup margin after clock tree | 6% (0.75 ns) | +1.274 ns | +1.211 ns |
+| setup margin after global route | 3% (0.375 ns) | +0.463 ns | +0.453 ns |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
-| clock pin slew at tt | 150 ps | 137.7 ps | 135.7 ps |
-| port clock skew | 0.5 ns | 0.232 ns (core clock, func, ss) | 0.271 ns |
+| clock pin slew at tt | 150 ps | 149.5 ps | 135.7 ps |
+| port clock skew | 0.5 ns | 0.159 ns (core clock, func, ss) | 0.271 ns |
 | placement legality | no fault | pass | pass |
-| placed instances | about 38,000 (ceiling 76,000) | 38,101 synthesized; 50,535 placed without taps and fill, 56,192 in the finished design | 38,213; 53,495; 57,261 |
+| placed instances | about 38,000 (ceiling 76,000) | 37,986 synthesized; 47,900 placed without taps and fill, 52,959 in the finished design | 38,213; 53,495; 57,261 |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) | 4 |
 | coverage | 90% of lines and branches | 98.6% and 97.9% | same |
 | mutants | 85% of 30, 70% of 20 | 90% and 95% | 93.3% and 95% |
 | DRC, LVS, antenna | no marker | pass | pass |
-| hand-off views against flat timing | 2% | 21 of 21, worst 0.839% | 21 of 21 |
+| hand-off views against flat timing | 2% | 21 of 21, worst 0.175% | 21 of 21 |
 
 Figures in bold miss their target. The planned size of about 38,000
 instances counted synthesized cells only; the specification (section RTL
 freeze) gives the size that the layout needs. Synthesis reads the layer RC
-table, so the table's recalibration for release 1.2 moved the synthesized
-count from 38,784 (signoff-11) to 38,101 with the RTL unchanged.
+table and now runs with `-provable`, which keeps the synthesized netlist
+provable against the RTL; with the RTL unchanged the synthesized count went
+from 38,784 (signoff-11) to 37,986.
 
 Sign-off history (records in `runs/`):
 
@@ -82,11 +83,12 @@ Sign-off history (records in `runs/`):
 | signoff-9 | 331a67d | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 | signoff-10 | dd72aa5 | OPEN: goals (die area); layout of signoff-8 | +0.795 / +0.125 | 0 / 0 |
 | signoff-11 | 8cefeb3 | OPEN: electrical, goals (die area); own checks fail: grt margin, RC mean | +0.446 / +0.064 | 19 / 0 |
-| signoff-12 (release 1.2) | 5a203e3 | OPEN: goals (die area); every own check passes | +0.545 / +0.035 | 0 / 0 |
+| signoff-12 | 5a203e3 | OPEN: goals (die area); own checks pass, but CI's own proof of its synthesized netlist did not close (superseded) | +0.545 / +0.035 | 0 / 0 |
+| signoff-13 (release 1.2) | 0d92a0b | OPEN: goals (die area); every own check passes | +0.249 / +0.046 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit 5a203e3 (signoff-12, release 1.2):
+Closed at commit 0d92a0b (signoff-13, release 1.2):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan, clock
   trees, power goal and the derivation of the main sizes and margins, the
@@ -100,23 +102,27 @@ Closed at commit 5a203e3 (signoff-12, release 1.2):
   of their own, which `make test` runs.
 - Equivalence of the synthesized and the placed netlist with the RTL, and
   sign-off's own equivalence and rtl checks on the routed netlist.
+  Synthesis runs with `-provable`: the netlist that the recalibrated table
+  gave without it (signoff-12) left 38 product bits of one multiplier
+  undecided in the project's proof (runs/gated-closure.rst).
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
 - Setup and hold in every mode and corner, DRC, LVS, antenna, taps, the
   power grid's connection, IR drop and the bench figures.
-- The power goal: 131.60 mW against 140 (estimate). The breakdown before
+- The power goal: 128.84 mW against 140 (estimate). The breakdown before
   and after the gating is in runs/power-0.rst and runs/power-1.rst.
 - The electrical limits: no slew, capacitance or fanout miss at any corner.
   The ECO now buffers input pins whose loads lie far away, long clock
-  trunks, and long detoured routes, and splits scan enable buffers evenly
-  (runs/gated-closure.rst).
-- Clocks: every port register within 0.232 ns of its clock's mean (limit
-  0.5 ns) and every clock pin under 150 ps at tt.
+  trunks, and long detoured routes, splits scan enable buffers evenly and
+  clock leaves whose sinks lie far apart, gives far loads of tie cells a tie
+  cell of their own, and runs its last pass twice (runs/gated-closure.rst).
+- Clocks: every port register within 0.159 ns of its clock's mean (limit
+  0.5 ns) and every clock pin under 150 ps at tt (149.5 ps at most).
 - The stage margins after placement, clock tree and global route, and the
   RC correlation, with the layer table's capacitances at 90% of the derived
   values (specification, Technology and flow, section Layer RC).
 - Placement legality, the floorplan check, the early tap check, the scan
   and unknown-output checks, and the hand-off views' own check on this
-  layout (21 of 21, worst 0.839%).
+  layout (21 of 21, worst 0.175%).
 
 Open (in [signoff/pending](signoff/pending) with their figures):
 
@@ -133,20 +139,27 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 
 Known weaknesses, not failures:
 
-- Hold at ff passes by 35 ps, the smallest margin of any closing run
-  (+0.125 ns in release 1.1).
+- The clock pin slew at tt passes by 0.5 ps (149.5 ps against 150): the
+  ECO's leaf rule took two leaves to `clkbuf_8`, and taking larger leaves up
+  too put 32 pins over (trial p4), so there is no room left in that rule.
+- Hold at ff passes by 46 ps and setup by 0.249 ns (+0.125 and +0.795 ns
+  in release 1.1).
 - The global route is close to its limit with the gating: one clock buffer
   more (trial gate16), or more repair area after global routing (gate19),
   made it stop on congestion, so small changes upstream can break the flow
   (runs/clock-gating.rst). The channel between `u_mat2` and `u_mat1` is
   over capacity at global routing, and the router detours some of its nets
-  round the die's edges: three ECO chain nets of up to 2,584 um had no free
-  stretch for a repeater along their routes and passed only after the last
-  ECO pass routed them again (runs/signoff-12.rst).
+  round the die's edges; on signoff-12's routing three ECO chain nets of up
+  to 2,584 um had no free stretch for a repeater along their routes and
+  passed only after the last ECO pass routed them again
+  (runs/signoff-12.rst).
 - The ECO's rule for early port registers reads the late arrival at ss,
   not sign-off's middle of early and late, because its session holds two
   corners; on the released layout it added nothing, and on signoff-11's
   layout it took the port skew from 0.498 to 0.438 ns (trial e5).
+- The flow's timing reads no slew on tie nets, which sign-off does; the ECO
+  now gives far loads their own tie cell, but nothing in the flow checks
+  tie nets as such.
 - The lanes' operand registers still take every edge in the 15 unused of
   120 lane slots: gated, the equivalence check left 76 product bits
   undecided (eq5), and the saving was estimated at 0.16 mW. The capture
@@ -172,12 +185,16 @@ for the power goal).
 
 ## Releases
 
-Release 1.2 is the layout of commit 5a203e3, signoff-12 in the table
+Release 1.2 is the layout of commit 0d92a0b, signoff-13 in the table
 above. Its release bars (`signoff run signoff/ekf_tracker.toml --release`,
-in which nothing may be open) were run on the layout of signoff-12 and
-ended in SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone).
+in which nothing may be open) were run on the layout of signoff-13 and
+ended in SIGNOFF FAIL: 28 passed; failed: goals (the die area goal
+alone). The layout of signoff-12 (commit 5a203e3) was first taken as
+release 1.2 and its bars failed on the die area goal alone too, but CI then
+found the project's own proof of its synthesized netlist undecided, so it
+was replaced before hand-over (runs/signoff-12.rst).
 Release 1.2 is therefore handed over as not signed off, and the integration
-notes describe it. For the chip it changes the power (131.6 mW against
+notes describe it. For the chip it changes the power (128.8 mW against
 159.9), the clock insertion delays and some port arcs, and the loads of the
 clock and scan mode pins, which now drive a buffer beside the pin; the
 ports, pins, outline and behaviour are those of release 1.1 (integration
@@ -198,7 +215,7 @@ open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
 
 Every view is rebuilt from a commit with:
 
-    git checkout 5a203e3   # release 1.2; a4735b6 for release 1.1, d34f343 for release 1.0
+    git checkout 0d92a0b   # release 1.2; a4735b6 for release 1.1, d34f343 for release 1.0
     make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
     make check-views       # the views against the layout they came from
 
