@@ -501,9 +501,10 @@ the sign-off passes, among them setup and hold in every mode and corner,
 the clock checks (port skew 0.159 ns against 0.5 ns, clock pin slew
 149.5 ps against 150 ps at tt), the electrical limits at every corner,
 placement legality, DRC, LVS, antenna and the power goal (128.8 mW against
-140 mW), and so do the block's own checks, the stage margins, the RC
-correlation and the proof of the synthesized and placed netlists against
-the RTL among them.
+140 mW), and so do the block's own checks in the same run, the stage
+margins and the RC correlation among them. The project's proof of the
+synthesized and placed netlists against the RTL passed in CI on 0d92a0b.
+
 The release bars (``signoff run signoff/ekf_tracker.toml --release``, in
 which nothing may be open) ran on the same layout and ended in SIGNOFF
 FAIL: 28 passed; failed: goals, the die area goal alone. Release 1.2 is
