@@ -367,3 +367,83 @@ by a bench or a run.
      - The breakdown splits the figure before any change (power-0), and
        the new figure is split the same way (power-1).
      - power-0 and power-1
+
+Review of release 1.3's ECO
+===========================
+
+The plan for release 1.3 (Specification, section Release 1.3: error counts
+that hold) makes a logic change on release 1.2's finished layout. One
+review of that plan by reading found E1 to E5, and the review of what had
+landed in release 1.2 found E6. Each is answered by a bench or a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO's level has no locked limits of its own, so its
+       configuration could loosen a limit of the block unseen.
+     - high
+     - The locked ``ekf_tracker_eco1`` limits, equal to the block's, are
+       included by the ECO's configuration, whose lock check compares them.
+     - sign-off's lock check of ``ekf_tracker_eco1`` in CI and in the
+       closing run
+   * - E2
+     - FRAMING's enable (``frame_discard``) is formed late from
+       ``probe_valid`` and ``probe_last``. A hold that gates the enable with
+       the count's all-ones term puts a wider gate on that late path and
+       changes the enable's pins.
+     - medium
+     - The held value is formed from the count alone in the data path
+       (``count == 16'hFFFF ? count : count + 1``), and the layout ORs the
+       all-ones term into each bit's next state. The enable nets keep their
+       pins.
+     - trial eco1-g: 1.28 ns of setup slack at ss on that path in release
+       1.2, and sign-off's slack check on the ECO's layout
+   * - E3
+     - The router also moves untouched neighbours. In trial p1 four
+       untouched nets came out at up to 1.41 ns at ss. A clock net moved
+       would eat the clock pins' 0.5 ps of slew margin at tt.
+     - high
+     - Every corner is extracted and every net checked after the route,
+       with a repair pass on a miss. The clock nets are held as special
+       nets while the ECO routes, and every build compares the routed
+       nets with the start: a clock net routed again fails it.
+     - trials eco1-a to eco1-f (four clock nets moved until they were
+       held), eco1-h (a slew miss found and repaired), the layout delta
+       check in every build
+   * - E4
+     - The finished database has a filler cell on every free site and
+       metal fill on every layer, so no new cell can be placed and the
+       router sees the fill as metal.
+     - high
+     - The ECO removes fill and filler cells, places the new cells on
+       freed sites with the base locked, and fills again with the base's
+       rule for the one-site row levels (the grid check failed on fillers
+       there in signoff-7). The finish stage adds metal fill again.
+     - sign-off's frozen (placement 0 changes), placement and grid checks
+       on the ECO's layout
+   * - E5
+     - DROPPED takes one drop per frame at most, a frame every 400
+       cycles, so a sign-off run cannot reach its hold (over 25 M cycles),
+       and a mutant in it could survive unseen.
+     - medium
+     - A unit bench drives ``cfg_regs`` alone past 65,540 drops and
+       checks the hold. On the netlists DROPPED's hold rests on the
+       equivalence proofs.
+     - ``tb_cfg_regs`` in the patched host benches; the ECO's equivalence
+       checks (Verification, section Release 1.3)
+   * - E6
+     - The layer RC table's capacitances are 90% of the derived values
+       with the cause of the difference unknown, and other blocks reuse
+       the table.
+     - medium
+     - The estimate's error against extraction on signoff-13's routing is
+       split by layer and part (Technology and flow, section Layer RC). Per-layer
+       factors are an open item for the next base.
+     - the run record of the layer split (runs/layer-rc.rst)

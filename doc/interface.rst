@@ -363,7 +363,11 @@ Core registers
 The core registers lie in the core domain at 0x8000 plus the offset below. A
 write to a read-only register, and any access to an offset not listed, is
 refused. Every field not listed reads 0 and ignores writes. Counters are 16
-bits wide, wrap, and clear on a core reset.
+bits wide and clear on a core reset and on nothing else. The fields of FRAMES
+wrap, so that firmware can take their differences. The fields of ERRORS
+hold at 0xFFFF once they reach it (release 1.3). In release 1.2 they wrap
+like the fields of FRAMES, so that a burst of 65,536 framing errors reads
+as none.
 
 .. list-table::
    :header-rows: 1
@@ -467,21 +471,21 @@ bits wide, wrap, and clear on a core reset.
      - DROPPED
      - ro
      - 0
-     - estimate frames dropped
+     - estimate frames dropped, held at 0xFFFF
    * -
      -
      - 31:16
      - FRAMING
      - ro
      - 0
-     - frames discarded for a framing error
+     - frames discarded for a framing error, held at 0xFFFF
    * - 0x1C
      - VERSION
      - 31:0
      - VERSION
      - ro
      -
-     - constant 0x00E4_0001
+     - constant 0x00E4_0002 (0x00E4_0001 in release 1.2)
 
 SLAVE_STATUS lies in the fabric domain and is answered without the core.
 

@@ -628,6 +628,108 @@ ECO's new rules, and the same RTL, the closing run signoff-13 draws
 128.84 mW, meets every limit but the die area goal, and is release 1.2
 (runs/gated-closure.rst, runs/signoff-13.rst).
 
+Release 1.3: error counts that hold
+-----------------------------------
+
+Release 1.3 changes two things that the host sees. The fields of ERRORS
+(DROPPED and FRAMING) hold at 0xFFFF instead of wrapping, because firmware
+judges the probe link and the feedback path by them, and a burst of
+65,536 framing errors read as none in release 1.2. VERSION reads
+0x00E4_0002. FRAMES keeps wrapping. Ports, pins, outline, clocks,
+throughput and latency are those of release 1.2, and the timing arcs of
+the views must stay within 2% of release 1.2's.
+
+The change is made as an ECO on release 1.2's finished layout. The frozen
+sources (RTL, bench, cases, model and scripts) stay as they are, so that
+``make final`` still rebuilds release 1.2's database. Every source change
+is a patch in ``eco/``, which ``make eco-src`` applies to a copy under
+``build/eco/src``: the RTL (``cfg_regs``), the model, the top-level bench
+and the host unit benches. The ECO has its own sign-off level,
+``ekf_tracker_eco1``, with the block's limits.
+
+Logic delta
+~~~~~~~~~~~
+
+In the patched ``cfg_regs`` each error count takes
+``count == 16'hFFFF ? count : count + 1`` when its enable is set. The held
+value is formed from the count alone and the enable only chooses it,
+because FRAMING's enable (``frame_discard``) comes late in the cycle from
+``probe_valid`` and ``probe_last`` (section Change after the freeze). The
+VERSION constant changes in bits 0 and 1.
+
+Synthesis optimizes over the whole design, so the patched RTL's netlist
+differs from the base's in the mapping of most modules, although their
+function is the same. The delta is therefore shown by proof
+(``make eco-delta``): between the base's synthesized netlist and the
+patched one, the registers whose next state differs are exactly the 32
+bits of the two error counts in ``cfg_regs`` and bits 0 and 1 of the host
+path's read data register (``u_mem_host/rsp_rdata_q``), which captures
+``cfg_regs``' combinational read data. Every other register is proved
+unchanged.
+
+The layout takes the same function with 45 new cells, found and joined
+by ``eco/layout.tcl``:
+
+=================================  =======================================  =====
+function                           cells                                    count
+=================================  =======================================  =====
+all-ones term of each count        ``and4_1`` on the 16 register outputs,     10
+                                   then ``and4_4``
+next state of each count bit       ``or2_1`` of the base's next state and     32
+                                   the all-ones term, into the register
+read of offset 7                   ``and4b_2`` on the host offset              1
+                                   registers (``u_mem_host/addr_q[5:2]``)
+read data bit 0 low, bit 1 high    ``and2b_1`` and ``or2_1`` on the            2
+at offset 7                        read data nets of ``cfg_regs``
+=================================  =======================================  =====
+
+Each count's enable nets keep their pins, and the late path from
+``frame_discard`` meets one more gate (``or2_1``) and no wider logic. Its
+setup slack at ss was 1.28 ns in release 1.2. The read data nets of bits 0
+and 1 are found through the port map of ``u_cfg_regs`` in the base's
+synthesized netlist, whose top-level net names the layout keeps.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The finished database holds metal fill and a filler cell on every free
+site. The ECO removes both, places each new cell at the middle of the
+base's cells that it joins (the all-ones gates and the offset decode at
+the middle of the new cells that they drive), and legalizes the new cells
+with every cell of the base locked. The clock nets' wires on li1, met1 and
+met2 near the new cells are kept clear of them. Only nets with a new or
+moved pin lose their wires. While the ECO routes, every clock net is made
+special, so that the router takes its wire as fixed, because the clock
+pins' slew has 0.5 ps of margin at tt (section Clock trees). Antennas are
+cured in a step of their own with the clock nets held again. Filler cells
+are then placed again with the base's rule for the one-site row levels,
+and the finish stage of the layout flow adds metal fill and streams the
+GDS as it does for the base. No spare cells exist in the base, so this is
+an all-layer ECO.
+
+Each corner of the result is extracted and checked in a session of its own
+(``eco/layout_check.tcl``): every slew, load and fanout limit, and setup and
+hold, on every net, since the router also moves untouched neighbours. A
+miss starts a repair pass that makes a new driver one size stronger, or
+puts a buffer after a cell of the base, routes again and checks once more.
+Two repair passes at most are allowed. A timing miss stops the ECO.
+
+Targets
+~~~~~~~
+
+The ECO's sign-off configuration includes the locked limits of its level,
+which equal the block's. Its ``[frozen]`` table starts from release 1.2's
+finished DEF as make builds it and keeps ports, pins, pin order, outline,
+placement and clock tree. Its goals are no cell moved or removed, 45 to 48
+cells added (the delta's 45, and room for diodes or repair buffers), and
+at most 140 nets routed again, from the 120 of trial eco1-g. The die area
+goal stays open as in release 1.2, since the outline is the base's.
+``eco/layout_delta.py`` compares the finished DEF with the start on every
+build: no clock net may be routed again, and no cell of the base may move.
+The own checks of the ECO's layout are the scan shift, the four-state run
+and the views; the stage margins and the RC correlation belong to the base
+flow, whose stages the ECO does not rerun.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/datapath.rst
