@@ -245,8 +245,8 @@ the arrivals at global routing with those after OpenRCX extraction of the
 routed design. On every routed run up to signoff-5 the table met both bounds
 (97.5 to 100% within 8%, mean error +1.7% to +2.6%, and 100% and +2.06% in
 signoff-5's own check), so it was kept as it is. There it read arrivals
-slightly long, not short as expected above, and the cause of that sign was
-not studied. On the finished layout of margins-11 it gave 100% within 8%
+slightly long, not short as expected above, for the cause given at the end
+of this section. On the finished layout of margins-11 it gave 100% within 8%
 and a mean error of -0.24%.
 
 The clock gating of the power recovery moved the routing, and on
@@ -254,13 +254,28 @@ signoff-11's layout the derived table read the 1,000 worst arrivals 3.29%
 long on average (100% within 8%), over the 3% bound. Read against the same
 extraction on the same global routes, the table with 90% of each derived
 capacitance gave a mean error of -0.02% (100% within 8%), and 80% gave
--3.30%. The table in use takes 90%; why the derived values read long on
-this block was not studied. The flow run with it (trial r1) read -1.67% on
-its own routing, 100% within 8%. The scaled table reads wire delay shorter
-at every stage, and that run met the margins below at each of them
-(+1.369, +0.980 and +0.521 ns against 1.25, 0.75 and 0.375 ns for the
-core clock). The table above keeps the derived values; the file holds
-them scaled.
+-3.30%. The table in use takes 90%. The flow run with it (trial r1) read
+-1.67% on its own routing, 100% within 8%. The scaled table reads wire delay
+shorter at every stage, and that run met the margins below at each of them
+(+1.369, +0.980 and +0.521 ns against 1.25, 0.75 and 0.375 ns for the core
+clock). The table above keeps the derived values; the file holds them
+scaled.
+
+The table was correlated on signoff-11's routing. On signoff-13's routing
+(release 1.2) the derived values read +1.36% and the table in use -0.99%,
+and the split of that error is given in the run record of the layer split.
+Estimated on the finished layout itself, the derived values read the data
+paths right on average and the latency of the launching clock 6.1% long. The
+estimate follows the global routes, which are 12 to 46% longer per layer
+than the routed wire. On data nets this is offset by the higher capacitance
+per um and resistance of the maximum rules, but the clock nets read 12 to
+14% more capacitance than extracted. Coupling at two tracks was ruled out,
+since the routed wire lies within 8% of the values derived from the maximum
+rules. The scaling therefore offsets a clock latency error that largely
+cancels in slack, and it reads the data paths 1.5 to 1.9% short and the
+slack at those endpoints 0.16 to 0.20 ns high. Per-layer factors for the
+global-route estimate stay open for the next base, because the placement
+estimate reads the same table and already reads capacitance 20% short.
 
 Stage margins
 =============
