@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 

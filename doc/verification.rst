@@ -509,6 +509,131 @@ These are not checked, or are checked only in part:
 - Latency is not checked for frames whose delivery was held back by
   ``est_ready``.
 
+Release 1.3
+===========
+
+In release 1.3 both fields of ERRORS hold at 0xFFFF instead of wrapping,
+and VERSION reads 0x00E4_0002. FRAMES still wraps, and both registers
+still clear on a core reset only. The bench of release 1.2 stays as it is,
+and the changes for release 1.3 are applied to a copy of the sources
+together with the RTL change (``make eco-src``). Every run that reads
+VERSION expects the new value, and the counter check at every idle point
+takes each ERRORS field as the bench's own count held at 0xFFFF. The runs
+and unit benches below are new or changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bench
+     - steps and checks
+   * - ``+test=framing_hold``
+     - The nominal case's configuration is loaded, then 65,540 beats with
+       ``probe_last`` are offered, one a cycle, each a frame discarded at
+       its beat 0. FRAMING reads 0xFFFF and FRAMES reads 0. A core reset
+       clears ERRORS. Then 65,534 such beats, one more and one more, with
+       FRAMING read after each (0xFFFE, 0xFFFF, 0xFFFF). A frame with
+       ``probe_last`` on beat 30, a frame without it on beat 31, a refused
+       write to ERRORS and a fabric reset leave FRAMING at 0xFFFF. The 20
+       nominal frames follow from an unseeded start, frames 15 and 16 are
+       dropped with ``est_ready`` low, and ERRORS reads 0xFFFF_0002. Every
+       estimate, STATUS and the state memory equal the model's. No beat of
+       a burst may wait more than 2 cycles.
+   * - ``tests/host/tb_cfg_regs.sv``
+     - ``cfg_regs`` alone, with its event inputs held high for one count a
+       cycle. FRAMES and ERRORS are read in turn, one in each cycle, and
+       compared with reference counts (262,172 cycles). After 65,534,
+       65,535, 65,536 and 65,540 drops DROPPED reads 0xFFFE, 0xFFFF, 0xFFFF
+       and 0xFFFF, while ACCEPTED and DELIVERED, driven as often, wrap to 0
+       and then 4. FRAMING is taken
+       past its limit in the same way with DROPPED held. Each field counts
+       while the other holds. Refused writes to FRAMES and ERRORS and writes
+       to CTRL, SELECT and SEED_CLEAR leave both unchanged, and a core reset
+       clears both.
+   * - ``tests/host/tb_mem_host.sv``
+     - DROPPED holds at 0xFFFF after 65,541 drops while ACCEPTED wraps, and
+       VERSION reads the new value.
+   * - ``tests/host/tb_host_top.sv``
+     - VERSION reads the new value through the AHB-Lite slave.
+
+``tests/host/run.sh`` runs the four unit benches, and ``make eco-host``
+runs it on the patched copy. Sign-off does not run them.
+
+FRAMING's hold is simulated at the ports, on the RTL and, through
+sign-off's gate simulation of the run list, on both netlists. DROPPED
+cannot reach 0xFFFF at the ports in a run of reasonable length, because
+each accepted frame adds at most one drop and frames are accepted at most
+one every 384 cycles, which gives over 25 million cycles. Its hold is
+therefore simulated only in the unit benches on the RTL, and sign-off's
+coverage lists the hold arm of DROPPED in ``cfg_regs`` as missed. On the
+netlists it is covered by equivalence, not by simulation. The synthesized
+netlist is proved against the patched RTL (``make eco-equiv``), and
+sign-off proves the final netlist against the synthesized one.
+
+Results for release 1.3
+-----------------------
+
+Each bench was run on the RTL of release 1.2 with the bench, model and
+unit bench changes applied, and on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - bench
+     - release 1.2 RTL
+     - release 1.3 RTL
+   * - sign-off runs
+     - 5 of 11 fail. Every failing run reads VERSION 0x00E4_0001 (nominal,
+       responses, framing_hold, reset_core, reset_min), and framing_hold
+       reads ERRORS 0x0004_0000 after 65,540 framing errors and
+       0x0000_0000 after 65,536
+     - 11 of 11 pass, 5.3 s to 6.9 s together
+   * - ``tb_host_top``
+     - 5 failed (VERSION)
+     - 6,773 passed
+   * - ``tb_mem_host``
+     - 2 failed (DROPPED reads 0x0005 after 65,541 drops, and VERSION)
+     - 2,687 passed
+   * - ``tb_cfg_regs``
+     - 13 failed, and the reference compare in 32,782 of 262,172 cycles
+     - 27 passed
+   * - ``tb_cdc_fifo``
+     - 8 passed
+     - 8 passed
+
+framing_hold simulates 1.94 ms, which takes 1.6 s to 2.2 s in Verilator,
+about a third of the eleven runs' time. The model's cases are unchanged (``make
+eco-cases``). A copy of the bench that clears ENABLE before the first
+burst failed at its first beat, which waited 3 cycles.
+
+Sign-off's bench, coverage and mutant checks on the patched RTL passed.
+Coverage reached 98.6% of lines (767 of 778) and 97.6% of branches (370 of
+379). The mutant check caught 27 of 30 over all modules and 19 of 20 in
+control logic (limits 85% and 70%). The four survivors are those
+described under Survivors that the ports cannot show. The one mutant
+drawn in the new hold logic, bit 8 of FRAMING's increment stuck at 1, was
+caught by the framing run.
+
+Because no run reaches DROPPED's hold, six faults in the hold logic were
+put by hand into copies of the patched ``cfg_regs``:
+
+============================================  ===============  ===============
+fault                                         ``tb_cfg_regs``  ``tb_mem_host``
+============================================  ===============  ===============
+DROPPED compared with 0xFFFE, not 0xFFFF      fails            fails
+DROPPED compared with 0x7FFF                  fails            fails
+DROPPED's held value with bit 0 cleared       fails            passes
+DROPPED's hold condition never true           fails            fails
+DROPPED's hold taken from FRAMING's count     fails            fails
+FRAMING's hold taken from DROPPED's count     fails            passes
+============================================  ===============  ===============
+
+The first of these also passed all eleven runs of the sign-off bench in
+Verilator, so such a fault in the RTL is caught by the unit benches alone.
+Gate simulation and the equivalence checks of release 1.3 are not part of
+these results.
+
 Running the bench
 =================
 
