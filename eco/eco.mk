@@ -4,7 +4,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SIGNOFF_CONFIG := signoff/ekf_tracker_eco1.toml
 ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-src eco-synth eco-equiv eco-host eco-cases
+.PHONY: eco-src eco-synth eco-delta eco-equiv eco-bench eco-host eco-cases
 
 # The frozen design's sources with the ECO's patches applied, in a copy.
 # A patch that does not apply exactly, without fuzz, stops here.
@@ -19,6 +19,17 @@ eco-src:
 # the patched RTL, synthesized with the base's settings
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_SOURCES="$(ECO_SOURCES)" SYNTH_INCLUDE=$(ECO_SRC)/rtl
+
+# Synthesis maps every module anew after any change, so the delta is shown
+# by proof: the registers whose next state differs between the base's
+# synthesized netlist and the patched one must be exactly the two error
+# counts of cfg_regs and the two read data bits that capture its VERSION.
+eco-delta: synth eco-synth
+	$(MAKE) --no-print-directory equiv-delta EQUIV_GOLDEN=$(SYNTH_DIR)/$(SYNTH_TOP).v \
+	    EQUIV_NETLIST=$(ECO_DIR)/synth/$(SYNTH_TOP).v EQUIV_DELTA_DIR=$(ECO_DIR)/delta
+	python3 eco/netlist_delta.py $(SYNTH_DIR)/$(SYNTH_TOP).v $(ECO_DIR)/synth/$(SYNTH_TOP).v \
+	    --points $(ECO_DIR)/delta/points.txt > $(ECO_DIR)/delta.txt; \
+	status=$$?; grep -E '^(modules|registers|PASS|FAIL)' $(ECO_DIR)/delta.txt; exit $$status
 
 # the patched synthesized netlist proved against the patched RTL
 eco-equiv: eco-synth
