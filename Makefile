@@ -18,7 +18,7 @@ include eco/eco.mk
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early
+ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early ci-eco
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -65,12 +65,15 @@ bench:
 cases:
 	python3 model/gen_cases.py
 
-# every stage from a clean checkout to GDS, the whole sign-off, then the
-# project's own checks; a failure of one does not stop the others
-signoff: final
+# every stage from a clean checkout to GDS, the ECO of release 1.3 on it,
+# the whole sign-off of both, then the project's own checks of each; a
+# failure of one does not stop the others
+signoff: final eco-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks:

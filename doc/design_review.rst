@@ -400,11 +400,14 @@ landed in release 1.2 found E6. Each is answered by a bench or a run.
        changes the enable's pins.
      - medium
      - The held value is formed from the count alone in the data path
-       (``count == 16'hFFFF ? count : count + 1``), and the layout ORs the
-       all-ones term into each bit's next state. The enable nets keep their
-       pins.
-     - trial eco1-g: 1.28 ns of setup slack at ss on that path in release
-       1.2, and sign-off's slack check on the ECO's layout
+       (``count == 16'hFFFF ? count : count + 1``). In the layout the
+       all-ones term clears bit 0 where FRAMING's carry chain reads it and
+       is ORed into bit 0's next state, off the late path; the enable nets
+       keep their gates and pins.
+     - trial eco1-i: an OR gate after the chain lengthened the setup arcs
+       of ``probe_valid`` and ``probe_last`` by 0.58 ns at ss; trial eco1-l
+       and the closing run's view comparison with the chain cleared at
+       bit 0
    * - E3
      - The router also moves untouched neighbours. In trial p1 four
        untouched nets came out at up to 1.41 ns at ss. A clock net moved

@@ -667,35 +667,51 @@ path's read data register (``u_mem_host/rsp_rdata_q``), which captures
 ``cfg_regs``' combinational read data. Every other register is proved
 unchanged.
 
-The layout takes the same function with 45 new cells, found and joined
+The layout takes the same function with 31 new cells, found and joined
 by ``eco/layout.tcl``:
 
 =================================  =======================================  =====
 function                           cells                                    count
 =================================  =======================================  =====
 all-ones term of each count        ``and4_1`` on the 16 register outputs,     10
-                                   then ``and4_4``
-next state of each count bit       ``or2_1`` of the base's next state and     32
-                                   the all-ones term, into the register
-read of offset 7                   ``and4b_2`` on the host offset              1
-                                   registers (``u_mem_host/addr_q[5:2]``)
+                                   then ``and4_1`` (FRAMING) or ``and4_4``
+                                   (DROPPED)
+DROPPED's next state               ``or2_1`` of the base's next state and     16
+                                   the term, into each register
+FRAMING's bit 0 where the carry    ``and2b_1``, the term clearing bit 0        1
+chain reads it
+FRAMING's bit 0 next state         ``or2_1`` of the base's next state and      1
+                                   the term
+read of offset 7                   a four-input AND with the inverted          1
+                                   inputs that the offset copies need
+                                   (``and4bb_2`` here)
 read data bit 0 low, bit 1 high    ``and2b_1`` and ``or2_1`` on the            2
 at offset 7                        read data nets of ``cfg_regs``
 =================================  =======================================  =====
 
-Each count's enable nets keep their pins, and the late path from
-``frame_discard`` meets one more gate (``or2_1``) and no wider logic. Its
-setup slack at ss was 1.28 ns in release 1.2. The read data nets of bits 0
-and 1 are found through the port map of ``u_cfg_regs`` in the base's
-synthesized netlist, whose top-level net names the layout keeps.
+DROPPED's enable comes from a register early in the cycle, so each bit's
+next state is ORed with the all-ones term. FRAMING's enable
+(``frame_discard``) comes late and runs through the count's carry chain, so
+an OR gate after it lengthened the setup arcs of ``probe_valid`` and
+``probe_last`` by 0.58 ns at ss (trial eco1-i). For FRAMING the term
+instead clears bit 0 where the carry chain reads it (every load of bit 0
+whose fan-out reaches only bits 1 to 15), so that no carry reaches bits 1
+to 15 when the count is full, and only bit 0's next state, which is off the
+late path, is ORed with the term. The enable nets of both counts keep
+their gates and pins. The read data nets of bits 0 and 1 are found through
+the port map of ``u_cfg_regs`` in the base's synthesized netlist, whose
+top-level net names the layout keeps, and each offset bit is taken from the
+copy of ``u_mem_host/addr_q`` that the register block's own gates read,
+with its polarity.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The finished database holds metal fill and a filler cell on every free
 site. The ECO removes both, places each new cell at the middle of the
-base's cells that it joins (the all-ones gates and the offset decode at
-the middle of the new cells that they drive), and legalizes the new cells
+base's cells that it joins (the all-ones gates at the middle of the new
+cells that they join, and the offset decode beside the offset copies that
+it reads), and legalizes the new cells
 with every cell of the base locked. The clock nets' wires on li1, met1 and
 met2 near the new cells are kept clear of them. Only nets with a new or
 moved pin lose their wires. While the ECO routes, every clock net is made
@@ -720,15 +736,17 @@ Targets
 The ECO's sign-off configuration includes the locked limits of its level,
 which equal the block's. Its ``[frozen]`` table starts from release 1.2's
 finished DEF as make builds it and keeps ports, pins, pin order, outline,
-placement and clock tree. Its goals are no cell moved or removed, 45 to 48
-cells added (the delta's 45, and room for diodes or repair buffers), and
-at most 140 nets routed again, from the 120 of trial eco1-g. The die area
+placement and clock tree. Its goals are no cell moved or removed, 31 to 34
+cells added (the delta's 31, and room for diodes or repair buffers), and
+at most 110 nets routed again, from the 90 of trial eco1-m. The die area
 goal stays open as in release 1.2, since the outline is the base's.
 ``eco/layout_delta.py`` compares the finished DEF with the start on every
 build: no clock net may be routed again, and no cell of the base may move.
 The own checks of the ECO's layout are the scan shift, the four-state run
-and the views; the stage margins and the RC correlation belong to the base
-flow, whose stages the ECO does not rerun.
+and the views, whose LEF must equal release 1.2's and whose timing tables
+must lie within 2% of release 1.2's (``eco/compare_views.py``); the stage
+margins and the RC correlation belong to the base flow, whose stages the
+ECO does not rerun.
 
 .. include:: plan/engine.rst
 

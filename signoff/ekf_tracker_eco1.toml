@@ -103,15 +103,15 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# the delta's 45 cells, and up to three diodes or repair buffers (trial
+# the delta's 31 cells, and up to three diodes or repair buffers (trial
 # eco1-f needed one diode)
 [[goal]]
 figure = "cells_added"
-min = 45
-max = 48
+min = 31
+max = 34
 
-# 120 nets in trial eco1-g: 45 new, 70 with a changed pin and 5 that the
+# 90 nets in trial eco1-m: 31 new, 55 with a changed pin and 4 that the
 # router moved aside
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 110
