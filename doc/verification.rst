@@ -631,8 +631,15 @@ FRAMING's hold taken from DROPPED's count     fails            passes
 
 The first of these also passed all eleven runs of the sign-off bench in
 Verilator, so such a fault in the RTL is caught by the unit benches alone.
-Gate simulation and the equivalence checks of release 1.3 are not part of
-these results.
+
+In the closing run signoff-14 the ECO's level passed the bench (11 runs),
+gate simulation of every run on the patched synthesized netlist and on the
+ECO's routed netlist from three random starts and from all ones (22
+items), coverage (98.6% of lines, 97.6% of branches), mutants (27 of 30
+and 19 of 20), and the equiv and rtl checks of the routed netlist. The
+project's own proofs of the patched synthesized netlist against the patched
+RTL and of the routed netlist against it, and the patched unit benches,
+passed in the same run.
 
 Running the bench
 =================

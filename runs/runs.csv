@@ -163,3 +163,18 @@ p4,8f3163d,finish,,,,,,,,"p3 with clock leaves over 0.2 ns at ss one size up, to
 p5,8f3163d,finish,0.249,,0.046,,0,,,"p3 with leaves smaller than clkbuf_8 taking clkbuf_8: slack, clocks (clock pin slew 149.5 ps) and electrical pass; margins as p1; power 128.84 mW; DEF 9d6a90e66e37"
 signoff-13,0d92a0b,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone (synthesis with -provable, ECO of 0d92a0b): SIGNOFF OPEN (27 passed; open: goals with the die area); electrical and clocks pass (clock pin slew 149.5 ps); power 128.84 mW (estimate); port skew 0.159 ns; own checks all pass (margins +1.266/+1.274/+0.463 ns, RC mean -0.99%, views 21 of 21, worst 0.175%); make signoff exit 0; finished DEF as p5; release 1.2"
 signoff-13-release,0d92a0b,signoff,0.249,0.000,0.046,,0,572889,52959,release bars (signoff run --release) on the layout of signoff-13; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.2 handed over as not signed off
+eco1-a,7418e28,eco,,,,,0,,,"release 1.3 ECO on release 1.2's finished database, first form: 45 cells (an OR gate on every count bit), 115 nets routed; 4 clock nets routed again (clknet_leaf_94_core_clk at the count registers)"
+eco1-b,7418e28,eco,,,,,0,,,"eco1-a with the clock nets dont_touch: the same 4 clock nets moved"
+eco1-c,7418e28,eco,,,,,0,,,"clock wires on li1 to met2 kept clear of the new cells: the same 4 moved by jogs at the registers' D pins"
+eco1-d,7418e28,eco,,,,,34814,,,"clock nets special with their wires copied as special shapes: 34,814 cut shorts in the full check (each held via read twice)"
+eco1-e,7418e28,eco,,,,,0,,,"clock nets special alone: none moved by the ECO's route; the antenna cure routed with the clocks free moved clknet_1_0_0_fabric_clk"
+eco1-f,7418e28,eco,0.249,,0.046,,0,,,"antenna cure routed with the clocks held: no clock net moved, 46 cells (one diode); sign-off: frozen stopped on a cell and a net of one name, 6 slew misses of 0.82 ns at ss (OR gates drawn together 75 um from their registers)"
+eco1-g,7418e28,eco,0.249,,0.046,,0,,,"names apart, cells placed among the base's cells that they join: 45 cells, 120 nets rerouted (sign-off's count); frozen, slack, clocks, placement, routing, antenna, equiv, structure, parasitics pass; slew 0.80 ns at ss on the offset decode (and4b_1, 234 um)"
+eco1-h,7418e28,eco,,,,,0,,,"eco1-g with and4b_1 kept to exercise the repair pass: the check found 3 slew misses of 0.85 ns at ss, the repair pass took the decode to and4b_2 and routed 5 nets, the check then passed"
+eco1-i,7418e28,signoff,0.249,0.000,0.046,,0,,,"and4b_2 from the start: the whole ECO sign-off passed 28 checks, goals open, no row in runs/signoff.csv; views: LEF equal, setup arcs of probe_valid and probe_last 0.58 ns longer at ss (an OR gate after FRAMING's carry chain)"
+eco1-l,7418e28,eco,,,,,0,,,"FRAMING's carry chain reads bit 0 cleared by the all-ones term, OR on bit 0 only: 31 cells, 58 nets routed again; probe arcs within 0.25% of release 1.2's; fabric clock arcs up to 7 ps later"
+eco1-m,7418e28,eco,,,,,0,,,"offset bits from the copies that cfg_regs reads: changes within y 423 to 793 um; 15 of 832 arcs at the operating point over 2% (at most 13 ps), clock nets up to 2.5 fF more from coupling to new wires"
+eco1-n,7418e28,eco,,,,,0,,,"eco1-m with new and moved nets on met1 and met2 only: 8 arcs over 2% (at most 15 ps) but 39 neighbours routed again; not taken"
+signoff-14,7418e28,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone, level ekf_tracker: release 1.2's layout rebuilt (finished DEF 9d6a90e66e37, as signoff-13); SIGNOFF OPEN (27 passed; open: goals with the die area); own checks all pass"
+signoff-14-eco1,7418e28,finish,0.249,0.000,0.046,,0,573120,52990,"make signoff from a clean clone, level ekf_tracker_eco1 (release 1.3): SIGNOFF OPEN (28 passed; open: goals with the die area); frozen: 0 changes, 31 cells added, 91 nets rerouted; power 128.84 mW (estimate); own checks pass but the views' comparison with release 1.2 (40/49/33 of 843 tables over 2%, 13.1 ps at most); make signoff exit 2"
+signoff-14-release,7418e28,signoff,0.249,0.000,0.046,,0,573120,52990,release bars (signoff run signoff/ekf_tracker_eco1.toml --release) on the ECO's layout of signoff-14; SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone)

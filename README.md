@@ -10,57 +10,64 @@ facing the chip's data spine.
 
 ![routed layout of signoff-13](doc/layout_routed.png)
 
-The block is **not signed off**: one goal is open. Release 1.2 is the
-layout of commit 0d92a0b, whose closing run, signoff-13 (`make signoff` in
-one call from a clean checkout), ended in SIGNOFF OPEN: 27 checks pass and
-the goals check is open on the die area goal alone, which is listed in
-`signoff/pending` with its figures. Every one of the project's own checks
-passes on it, so `make signoff` exits 0. Release 1.2 gates the SRAM clocks
-and the registers that hold most cycles, which takes the workload power
-from 159.9 mW (release 1.1) to 128.8 mW, under the 140 mW goal (estimates on
-the SRAMs' typical models). Its release bars are in section Releases.
+The block is **not signed off**: one goal is open. Release 1.3 is release
+1.2's layout with a logic ECO (the fields of ERRORS hold at 0xFFFF and
+VERSION reads 0x00E4_0002), made by a script on release 1.2's finished
+database at commit 7418e28. Its closing run, signoff-14 (`make signoff` in
+one call from a clean checkout), rebuilt release 1.2's layout from the
+frozen sources, applied the ECO and ended in SIGNOFF OPEN at both levels:
+27 checks pass for the block and 28 for the ECO's level, and the goals
+check is open on the die area goal alone, which is listed in
+`signoff/pending`. One of the project's own checks fails: 33 to 49 of the
+843 timing tables of release 1.3's views differ from release 1.2's by
+more than 2%, by 13.1 ps at most, so `make signoff` exits non-zero. The
+release bars are in section Releases.
 
-The pictures are of signoff-13's layout, placed (`doc/layout_placed.png`)
-and routed, made by `make picture` (`flow/picture.tcl`); those of earlier
-releases are in their commits.
+The pictures are of signoff-13's layout, which release 1.3 keeps, placed
+(`doc/layout_placed.png`) and routed, made by `make picture`
+(`flow/picture.tcl`); [doc/eco1_area.png](doc/eco1_area.png) shows the
+ECO's window with its cells and nets highlighted (`make eco-picture`).
+Those of earlier releases are in their commits.
 
 ## Targets and results
 
-Figures of signoff-13 (commit 0d92a0b, release 1.2) and, for comparison, of
-signoff-8 (commit a4735b6, release 1.1), unless another run is named. Every
-run is in [runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
-`runs/signoff.csv` holds the figures that signoff-13 recorded. Slacks on
-paths through an SRAM, the power and the IR drop rest on the SRAMs'
-typical-only models, so they are estimates.
+Figures of signoff-14 (commit 7418e28, release 1.3, the ECO's level) and
+of signoff-13 (commit 0d92a0b, release 1.2), unless another run is named.
+Every run is in [runs/runs.csv](runs/runs.csv) with a record in `runs/`,
+and `runs/signoff.csv` holds the figures that signoff-14 recorded for both
+levels. Slacks on paths through an SRAM, the power and the IR drop rest on
+the SRAMs' typical-only models, so they are estimates.
 
-| target | specification | signoff-13 (release 1.2) | signoff-8 (release 1.1) |
+| target | specification | signoff-14 (release 1.3) | signoff-13 (release 1.2) |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.249 ns (func, ss), every mode and corner met | +0.795 ns |
-| hold, ss and ff, every mode | 0 | +0.046 ns (ff) | +0.125 ns |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.249 ns (func, ss), every mode and corner met | +0.249 ns |
+| hold, ss and ff, every mode | 0 | +0.046 ns (ff) | +0.046 ns |
 | fabric clock | 20 ns | met in every mode and corner | met |
 | scan shift and capture | 50 ns | met in every corner | met |
 | frame throughput | at most 400 core cycles a frame | 384 (bench `workload`) | 384 |
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, at most 752 in any run | 569 |
-| workload power at tt | at most 140 mW | 128.84 mW (estimate; runs/power-1.rst) | **159.90 mW** |
+| workload power at tt | at most 140 mW | 128.84 mW (estimate) | 128.84 mW (runs/power-1.rst) |
 | uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | pass |
-| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | same |
-| die area goal | at most 3,610,000 um2 | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) | same |
-| starting utilization | 44% of the area left by macros and halos | **30.8%** (outline set by the macros) | 32.9% |
-| static IR drop per rail | 3% | 0.34% (estimate) | 0.44% |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | 100% within 8%, mean -0.99% | 100%, +2.01% |
-| setup margin after placement | 10% (1.25 ns) | +1.266 ns | +1.375 ns |
-| setup margin after clock tree | 6% (0.75 ns) | +1.274 ns | +1.211 ns |
-| setup margin after global route | 3% (0.375 ns) | +0.463 ns | +0.453 ns |
+| 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order, unchanged (frozen check) | same |
+| die area goal | at most 3,610,000 um2 | **3,948,050 um2**, the base's outline | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) |
+| starting utilization | 44% of the area left by macros and halos | **30.8%** (the base's floorplan) | **30.8%** (outline set by the macros) |
+| static IR drop per rail | 3% | 0.34% (estimate) | 0.34% |
+| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3% | base flow's (not rerun by the ECO) | 100% within 8%, mean -0.99% |
+| setup margin after placement | 10% (1.25 ns) | base flow's | +1.266 ns |
+| setup margin after clock tree | 6% (0.75 ns) | base flow's | +1.274 ns |
+| setup margin after global route | 3% (0.375 ns) | base flow's | +0.463 ns |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
-| clock pin slew at tt | 150 ps | 149.5 ps | 135.7 ps |
-| port clock skew | 0.5 ns | 0.159 ns (core clock, func, ss) | 0.271 ns |
+| clock pin slew at tt | 150 ps | 149.5 ps | 149.5 ps |
+| port clock skew | 0.5 ns | 0.160 ns (core clock, func, ss) | 0.159 ns |
 | placement legality | no fault | pass | pass |
-| placed instances | about 38,000 (ceiling 76,000) | 37,986 synthesized; 47,900 placed without taps and fill, 52,959 in the finished design | 38,213; 53,495; 57,261 |
-| engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) | 4 |
-| coverage | 90% of lines and branches | 98.6% and 97.9% | same |
-| mutants | 85% of 30, 70% of 20 | 90% and 95% | 93.3% and 95% |
+| placed instances | about 38,000 (ceiling 76,000) | 38,414 synthesized from the patched RTL (not placed); 52,990 in the finished design | 37,986 synthesized; 47,900 placed without taps and fill, 52,959 in the finished design |
+| engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) |
+| coverage | 90% of lines and branches | 98.6% and 97.6% (patched RTL and bench) | 98.6% and 97.9% |
+| mutants | 85% of 30, 70% of 20 | 90% and 95% | 90% and 95% |
 | DRC, LVS, antenna | no marker | pass | pass |
-| hand-off views against flat timing | 2% | 21 of 21, worst 0.175% | 21 of 21 |
+| hand-off views against flat timing | 2% | 21 of 21, worst 0.175% | 21 of 21, worst 0.175% |
+| ECO: cells moved, removed, added; nets routed again | 0, 0, 31 to 34, at most 110 | 0, 0, 31, 91 | |
+| ECO: views against release 1.2's | LEF equal, tables within 2% | LEF equal; **33 to 49 of 843 tables over 2%**, 13.1 ps at most | |
 
 Figures in bold miss their target. The planned size of about 38,000
 instances counted synthesized cells only; the specification (section RTL
@@ -85,8 +92,31 @@ Sign-off history (records in `runs/`):
 | signoff-11 | 8cefeb3 | OPEN: electrical, goals (die area); own checks fail: grt margin, RC mean | +0.446 / +0.064 | 19 / 0 |
 | signoff-12 | 5a203e3 | OPEN: goals (die area); own checks pass, but CI's own proof of its synthesized netlist did not close (superseded) | +0.545 / +0.035 | 0 / 0 |
 | signoff-13 (release 1.2) | 0d92a0b | OPEN: goals (die area); every own check passes | +0.249 / +0.046 | 0 / 0 |
+| signoff-14 (release 1.3) | 7418e28 | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails | +0.249 / +0.046 | 0 / 0 |
 
 ## What is closed and what is open
+
+Closed for release 1.3 at commit 7418e28 (signoff-14):
+
+- The specification of the ECO (doc/plan.rst, section Release 1.3: error
+  counts that hold), the interface reference of the counters and VERSION,
+  and the design review rows E1 to E6.
+- The bench of release 1.3 as patches in `eco/`: a run of over 65,536
+  framing errors read at 0xFFFF and across the wrap point, then frames equal
+  to the model; a unit bench that drives DROPPED past 65,540 drops with
+  FRAMES still wrapping; VERSION 0x00E4_0002 in every read. It failed on
+  release 1.2's RTL and passes on the patched RTL, with coverage and mutants
+  over their bars (doc/verification.rst, section Release 1.3).
+- The logic delta, shown by proof to lie in the two counts and the two read
+  data bits that capture `cfg_regs`' VERSION, and the proofs of the patched
+  synthesized netlist against the patched RTL and of the ECO's netlist
+  against it.
+- The layout ECO on release 1.2's finished database: 31 cells, no cell of
+  the base moved, resized or removed, no clock net routed again, 91 nets
+  routed again, every corner checked; sign-off's frozen, slack, clocks,
+  electrical, DRC, LVS and every other check pass at the ECO's level.
+- Release 1.2's layout is rebuilt by make from the frozen sources, with the
+  finished DEF of signoff-13.
 
 Closed at commit 0d92a0b (signoff-13, release 1.2):
 
@@ -136,9 +166,22 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 - The starting utilization is 30.8%, not 44%, because the macros set the
   outline.
 - The release bars fail on the die area goal (section Releases).
+- The views of release 1.3 against release 1.2's: the LEF is equal, but 40,
+  49 and 33 of 843 timing tables at ss, tt and ff differ by more than 2%,
+  setup and hold constraints near zero of `ahb_hwdata`, `probe_data` and
+  `scan_in`, by 13.1 ps at most. The new wires couple to clock wires in the
+  ECO's window; three attempts did not bring them within 2%
+  (runs/eco-1.rst). It is on `signoff/pending` as `eco_view_arcs`.
 
 Known weaknesses, not failures:
 
+- The block has no spare cells, so any ECO is an all-layer ECO and metal
+  fill is drawn again over the die.
+- DROPPED's hold is simulated only on the RTL, in a unit bench that
+  sign-off does not run; on the netlists it rests on the equivalence proofs.
+- The ECO's FRAMING change relies on the synthesized carry chain reading
+  bit 0 only in gates that reach bits 1 to 15; the layout script stops if
+  that is not so, and the proofs check the result.
 - The clock pin slew at tt passes by 0.5 ps (149.5 ps against 150): the
   ECO's leaf rule took two leaves to `clkbuf_8`, and taking larger leaves up
   too put 32 pins over (trial p4), so there is no room left in that rule.
@@ -185,6 +228,18 @@ for the power goal).
 
 ## Releases
 
+Release 1.3 is the ECO's layout of commit 7418e28, signoff-14 in the
+table above: release 1.2's layout rebuilt by make from the frozen sources,
+with 31 cells added by `eco/layout.tcl`, which make all of ERRORS' fields
+hold at 0xFFFF and VERSION read 0x00E4_0002. Its release bars
+(`signoff run signoff/ekf_tracker_eco1.toml --release`) were run on the
+layout of signoff-14 and ended in SIGNOFF FAIL: 29 passed; failed: goals (the
+die area goal alone). The views' comparison with
+release 1.2 is open as well (section What is closed and what is open), so
+release 1.3 is handed over as not signed off. What it changes for the chip
+is in the integration notes, section Changes from release 1.2, and the
+ECO's record is runs/eco-1.rst.
+
 Release 1.2 is the layout of commit 0d92a0b, signoff-13 in the table
 above. Its release bars (`signoff run signoff/ekf_tracker.toml --release`,
 in which nothing may be open) were run on the layout of signoff-13 and
@@ -215,6 +270,10 @@ open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
 
 Every view is rebuilt from a commit with:
 
+    git checkout 7418e28   # release 1.3
+    make eco-final         # release 1.2's layout, then the ECO: build/eco/final/
+    make eco-views         # build/eco/views/: the views of release 1.3, with their check
+
     git checkout 0d92a0b   # release 1.2; a4735b6 for release 1.1, d34f343 for release 1.0
     make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
     make check-views       # the views against the layout they came from
@@ -233,7 +292,8 @@ The views and how to use them are described in
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and for the layout flow |
 | `flow/` | technology set-up and stage margins (`flow/tech/`, with the margin check), synthesis and layout stages, hook scripts and settings |
 | `scripts/` | the project's own checks (floorplan, placement, RC correlation, scan shift, unknown outputs, hand-off views) and their doctored cases |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of the block and of its ECO level, the specification's limits and the open items |
+| `eco/` | the patches, layout script, checks and make rules of release 1.3's ECO |
 | `doc/` | specification, interface, design review, integration notes, verification |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular EDA program, with versions ([tools/README.rst](tools/README.rst)) |
@@ -258,7 +318,11 @@ Results go to `build/`, which starts empty.
 | `make final` | clock tree, routing, fill and GDS; DEF and GDS in `build/flow/final/` |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/views/` |
 | `make check-views` | the abstract against the finished DEF and each corner's Liberty against flat timing (2%), then nine doctored views |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, the ECO of release 1.3 on it, the whole sign-off of both levels and the project's own checks |
+| `make eco-src` | the frozen sources with the patches of `eco/` applied, in `build/eco/src/` |
+| `make eco-final` | the patched RTL synthesized and the ECO on release 1.2's finished database; DEF and GDS in `build/eco/final/` |
+| `make eco-views` | the hand-off views of release 1.3 in `build/eco/views/`, with their check |
+| `make eco-picture` | the picture of the ECO's changed area |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates `tests/cases/` from the model |
 
@@ -270,4 +334,9 @@ clock gates (`tests/sram/run.sh`) and of the engine and its function unit
 through placement and holds it to its constraints, legality and supply
 connection; holds the placed design to the floorplan and scan targets; checks
 that no control output is unknown after reset; proves the placed netlist
-equal to the RTL; and runs the early sign-off checks on the placed DEF.
+equal to the RTL; and runs the early sign-off checks on the placed DEF. For
+release 1.3 it applies the patches of `eco/`, checks the patched model's
+cases and runs the patched unit benches and the ECO level's bench under
+sign-off, proves the patched synthesized netlist equal to the patched RTL,
+shows the logic delta by proof, and runs the doctored cases of the ECO's
+own checks.
