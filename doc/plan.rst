@@ -713,8 +713,10 @@ base's cells that it joins (the all-ones gates at the middle of the new
 cells that they join, and the offset decode beside the offset copies that
 it reads), and legalizes the new cells
 with every cell of the base locked. The clock nets' wires on li1, met1 and
-met2 near the new cells are kept clear of them. Only nets with a new or
-moved pin lose their wires. While the ECO routes, every clock net is made
+met2 near the new cells are kept clear of them. Nets that lost a pin or
+whose driver moved lose their wires; a net that only gained a load keeps
+its wire and gets a branch, so that few wires are drawn anew beside the
+clock wires. While the ECO routes, every clock net is made
 special, so that the router takes its wire as fixed, because the clock
 pins' slew has 0.5 ps of margin at tt (section Clock trees). Antennas are
 cured in a step of their own with the clock nets held again. Filler cells

@@ -50,6 +50,7 @@ utl::info FLW 989 "[llength $clock_nets] clock nets held"
 global_route -start_incremental
 
 set new_cells {}
+set lost_nets {}
 proc eco_cell {name master connections} {
     global db block new_cells
     set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
@@ -176,6 +177,7 @@ if {$::env(ECO_PASS) eq "logic"} {
             eco_cell "u_cfg_regs/eco1_${counter}_chain_low_gate" and2b_1 [list A_N $full B $low X $cleared]
             foreach load $chain_pins {
                 utl::info FLW 1012 "[[$load getInst] getName]/[[$load getMTerm] getName] reads bit 0 of $counter cleared"
+                lappend lost_nets $low
                 $load disconnect
                 $load connect $cleared
             }
@@ -191,6 +193,7 @@ if {$::env(ECO_PASS) eq "logic"} {
             set register [eco_register "u_cfg_regs/${counter}\[$bit\]\$_DFFE_PN0P_"]
             set next [eco_pin_net $register D]
             set held [eco_net "u_cfg_regs/eco1_${counter}_held\[$bit\]"]
+            lappend lost_nets $next
             [$register findITerm D] disconnect
             [$register findITerm D] connect $held
             eco_cell "u_cfg_regs/eco1_${counter}_hold_$bit" or2_1 [list A $next B $full X $held]
@@ -304,6 +307,7 @@ if {$::env(ECO_PASS) eq "logic"} {
             }
         }
         set new [eco_net "u_cfg_regs/eco1_host_rdata\[$bit\]"]
+        lappend lost_nets $old
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $new
@@ -498,7 +502,13 @@ foreach inst $new_cells {
 }
 
 # routing
-# Nets with a new or moved pin lose their wires.
+# Nets that lost a pin or whose driver moved lose their wires, as do all
+# nets of a cell that a repair resized or moved. A net that only gained a
+# load keeps its wire and gets a branch: routed anew, the count and offset
+# outputs that the new gates read ran beside clock wires, added up to
+# 5.7 fF to a clock net and moved 15 arcs of the views at ss by over 2%
+# (trials eco1-m and eco1-o), against 5 when they keep their wires
+# (trial eco1-q).
 set rerouted {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -510,7 +520,10 @@ foreach inst $new_cells {
             lappend rerouted [$net getName]
         }
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
+        set driver [$net getFirstOutput]
+        set gained [expr {$::env(ECO_PASS) eq "logic" && [lsearch -exact $lost_nets $net] < 0 &&
+                          $driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] < 0}]
+        if {$wire ne "NULL" && !$gained} {
             odb::dbWire_destroy $wire
         }
     }
