@@ -14,7 +14,7 @@ Tracker specification.
 Release 1.3 is release 1.2's layout with a logic ECO: the fields of ERRORS
 hold at 0xFFFF, and VERSION reads 0x00E4_0002. What it changes for the chip
 is in section Changes from release 1.2, with figures from its sign-off run
-signoff-14 (commit 7418e28). The other figures below are those of release
+signoff-15 (commit d6ce03b). The other figures below are those of release
 1.2, the whole sign-off run signoff-13 (commit 0d92a0b), and of the
 hand-off views that the same run's own checks wrote from its layout,
 unless another run is named; they hold for release 1.3 except where that
@@ -480,21 +480,21 @@ of release 1.2. For the chip, release 1.3 changes:
 - layout: 31 cells added on sites that filler cells held, in a window over
   the register block and the host path (x 1514.5 to 1857.7 um, y 423.1 to
   793.0 um); no cell of release 1.2 moved, changed size or went, and no
-  clock net was routed again. 91 nets were routed again, on met1 to met4,
+  clock net was routed again. 89 nets were routed again, on met1 to met4,
   and metal fill was drawn again over the die,
 - views: the LEF abstract is equal to release 1.2's line for line, and
-  every pin capacitance is unchanged. 40, 49 and 33 of the 843 timing
+  every pin capacitance is unchanged. 27, 33 and 22 of the 843 timing
   tables at ss, tt and ff differ from release 1.2's by more than 2%, each
-  a setup or hold constraint near zero of ``ahb_hwdata``, ``probe_data``
-  or ``scan_in``, by 13.1 ps at most, because the new wires couple to
-  clock wires in the window. The views of release 1.3 are those to time
+  a setup or hold constraint near zero of ``ahb_hwdata`` or ``scan_in``
+  on the fabric clock, by 1.3 ps at most, because wires in the window run
+  beside clock wires; no table moves by more than 9.8 ps. The views of release 1.3 are those to time
   the chip with; they pass their own check against flat timing (21 of 21,
   worst 0.175%),
 - timing in the block: setup +0.249 ns and hold +0.046 ns in every mode and
-  corner, port skew 0.160 ns (core clock, func, ss), clock pin slew 149.5 ps
+  corner, port skew 0.159 ns (core clock, func, ss), clock pin slew 149.5 ps
   at tt, workload power 128.84 mW (estimate), as in release 1.2.
 
-Release 1.3 is not signed off either: signoff-14 ended in SIGNOFF OPEN on
+Release 1.3 is not signed off either: signoff-15 ended in SIGNOFF OPEN on
 the die area goal alone at both levels, its release bars
 (``signoff run signoff/ekf_tracker_eco1.toml --release``) ended in SIGNOFF
 FAIL on the die area goal alone (29 passed), and the views' comparison
@@ -530,7 +530,7 @@ For the chip, release 1.2 changes:
 Open items
 ==========
 
-Release 1.3 is not signed off. Its run, signoff-14, ended in SIGNOFF OPEN
+Release 1.3 is not signed off. Its run, signoff-15, ended in SIGNOFF OPEN
 at the ECO's level with the die area goal open, as below, and the
 project's comparison of its views with release 1.2's fails on the tables
 named in section Changes from release 1.2. Its release bars ended in

@@ -750,12 +750,12 @@ must lie within 2% of release 1.2's (``eco/compare_views.py``); the stage
 margins and the RC correlation belong to the base flow, whose stages the
 ECO does not rerun.
 
-In the closing run signoff-14 both levels ended in SIGNOFF OPEN on the die
-area goal alone, with 31 cells added, none moved or removed, and 91 nets
-routed again. The LEF of release 1.3 equals release 1.2's, but 33 to 49 of
+In the closing run signoff-15 both levels ended in SIGNOFF OPEN on the die
+area goal alone, with 31 cells added, none moved or removed, and 89 nets
+routed again. The LEF of release 1.3 equals release 1.2's, but 22 to 33 of
 the 843 timing tables of each corner differ by more than 2%, setup and
-hold constraints near zero that moved by 13.1 ps at most, because the new
-wires couple to clock wires in the ECO's window (runs/eco-1.rst).
+hold constraints near zero that moved by 1.3 ps at most, because wires in
+the ECO's window run beside clock wires (runs/eco-1.rst).
 
 .. include:: plan/engine.rst
 

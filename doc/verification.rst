@@ -632,7 +632,7 @@ FRAMING's hold taken from DROPPED's count     fails            passes
 The first of these also passed all eleven runs of the sign-off bench in
 Verilator, so such a fault in the RTL is caught by the unit benches alone.
 
-In the closing run signoff-14 the ECO's level passed the bench (11 runs),
+In the closing run signoff-15 the ECO's level passed the bench (11 runs),
 gate simulation of every run on the patched synthesized netlist and on the
 ECO's routed netlist from three random starts and from all ones (22
 items), coverage (98.6% of lines, 97.6% of branches), mutants (27 of 30

@@ -4,9 +4,10 @@ Release 1.3: functional ECO on release 1.2
 Release 1.3 makes the two fields of ERRORS hold at 0xFFFF and reads
 VERSION as 0x00E4_0002 (Tracker specification, section Release 1.3: error
 counts that hold). It is an ECO on release 1.2's finished database, which
-make rebuilds from the frozen sources: in the closing run signoff-14 the
-finished DEF of release 1.2 again had the SHA-256 of signoff-13
-(``9d6a90e66e37...``).
+make rebuilds from the frozen sources: in the closing runs signoff-14 and
+signoff-15 the finished DEF of release 1.2 again had the SHA-256 of
+signoff-13 (``9d6a90e66e37...``). Release 1.3 is the ECO's layout of
+signoff-15 (commit d6ce03b).
 
 Logic delta
 -----------
@@ -52,9 +53,10 @@ cell                        count  use
 ==========================  =====  ==============================================
 
 Metal fill (238,038 shapes) and the filler cells came off first, and the
-1,297 clock nets were held as special nets while the ECO routed 86 nets.
-Sign-off's frozen check counts 91 nets routed again (at most 110): 31 new
-nets, 55 whose pins changed and 4 neighbours that the router moved, among
+1,297 clock nets were held as special nets while the ECO routed 86 nets;
+the nets that only gained a load kept their wires and got a branch.
+Sign-off's frozen check counts 89 nets routed again (at most 110): 31 new
+nets, 55 whose pins changed and 2 neighbours that the router moved, among
 them no clock net. The finish stage then filled the die again. The
 changed wires lie in one window over ``cfg_regs`` and ``mem_host``, x from
 1514.5 to 1857.7 um and y from 423.1 to 793.0 um, on every routing layer
@@ -63,10 +65,10 @@ changed wires lie in one window over ``cfg_regs`` and ``mem_host``, x from
 =======  ==========  ==========
 layer    before, um  after, um
 =======  ==========  ==========
-met1     944.6       1681.0
-met2     1611.1      2047.8
-met3     798.6       824.6
-met4     405.3       431.7
+met1     886.3       1461.6
+met2     1559.4      1973.5
+met3     592.4       777.9
+met4     370.2       396.1
 =======  ==========  ==========
 
 .. image:: ../doc/eco1_area.png
@@ -83,7 +85,7 @@ repair pass ran; the repair pass was exercised in trial eco1-h.
 Before and after
 ----------------
 
-Figures from signoff-13 (release 1.2) and signoff-14 (release 1.3, the
+Figures from signoff-13 (release 1.2) and signoff-15 (release 1.3, the
 same run's second level).
 
 ==================================  =============  =============
@@ -91,7 +93,7 @@ figure                              release 1.2    release 1.3
 ==================================  =============  =============
 setup slack, every mode and corner  +0.249 ns      +0.249 ns
 hold slack, every mode and corner   +0.046 ns      +0.046 ns
-port skew, core clock, func, ss     0.159 ns       0.160 ns
+port skew, core clock, func, ss     0.159 ns       0.159 ns
 clock pin slew at tt                149.5 ps       149.5 ps
 workload power at tt (estimate)     128.84 mW      128.84 mW
 static IR drop (estimate)           0.34%          0.34%
@@ -102,32 +104,33 @@ mutants, all and control            90%, 95%       90%, 95%
 ==================================  =============  =============
 
 The views of release 1.3 (``make eco-views``) pass their own check against
-flat timing of the ECO's layout (21 of 21, worst 0.175%). Against release 1.2's views
-(``eco/compare_views.py``) the LEF is equal line for line and every pin
+flat timing of the ECO's layout (21 of 21, worst 0.175%). Against
+release 1.2's views (``eco/compare_views.py``) the LEF is equal line for line and every pin
 capacitance is unchanged, but not every timing table stays within 2%:
 
 ================  ======  ============  ===========================
 corner            tables  over 2%       largest change of any entry
 ================  ======  ============  ===========================
-ss_100C_1v60      843     40            13.1 ps
-tt_025C_1v80      843     49            8.7 ps
-ff_n40C_1v95      843     33            5.2 ps
+ss_100C_1v60      843     27            9.8 ps
+tt_025C_1v80      843     33            5.2 ps
+ff_n40C_1v95      843     22            3.7 ps
 ================  ======  ============  ===========================
 
-The tables over 2% are setup and hold constraints of ``ahb_hwdata``,
-``probe_data`` and ``scan_in`` whose values lie near zero, where a change
-of 2 to 6 ps is more than 2% of the value. The new wires run beside clock
-wires in the window and add up to 2.5 fF to a clock net
-(``clknet_5_1__f_core_clk``, and 1.3 fF to ``clknet_2_1__f_fabric_clk``),
-which moves the insertion delay of some capture registers by a few
-picoseconds. Three attempts did not bring the tables within 2%: holding
+The tables over 2% are setup and hold constraints of ``ahb_hwdata`` and
+``scan_in`` on the fabric clock whose values lie near zero, where a change
+of 0.3 to 1.3 ps is more than 2% of the value; the largest change of any
+table, 9.8 ps at ss, is on a setup constraint of ``probe_valid`` of about
+2.4 ns (0.4%). New and moved wires in the window run beside clock wires:
+in signoff-14, with every touched net routed anew, a new route coupled
+up to 5.7 fF to a clock net (2.5 fF more on that net in all), and 40 to
+49 tables were over 2% by up to 6.3 ps. Four
+attempts narrowed this but did not bring every table within 2%: holding
 the clock nets (none is routed again, trials eco1-e and eco1-f), taking
-the offset bits from the copies beside ``cfg_regs`` instead of from a
-register 450 um south (eco1-m, 15 of 832 arcs at the operating point over
-2% against 17 in eco1-l), and routing the new and moved nets
-on met1 and met2 alone (eco1-n, 8 arcs over 2%, but 39 neighbours routed
-again). The miss is on ``signoff/pending`` (``eco_view_arcs``), and
-``make signoff`` exits non-zero on it.
+the offset bits from the copies beside ``cfg_regs`` (eco1-m), routing the
+new and moved nets on met1 and met2 alone (eco1-n, not taken: 39
+neighbours moved), and keeping the wires of nets that only gain a load
+(eco1-q, taken). The miss is on ``signoff/pending`` (``eco_view_arcs``),
+and ``make signoff`` exits non-zero on it.
 
 Trials
 ------
@@ -173,9 +176,20 @@ eco1-m    offset bits from the copies that ``cfg_regs``      changes within y 42
           reads                                              operating point over 2%, at most 13 ps; taken
 eco1-n    new and moved nets on met1 and met2 only           8 arcs over 2%, at most 15 ps, and 39 neighbours routed
                                                              again; not taken
+eco1-o    both counts take the term where their chains       17 cells; 15 arcs over 2%, at most 13.2 ps: an offset
+          read bit 0, OR on bit 0 only                       copy routed anew beside ``clknet_5_1__f_core_clk``
+                                                             added 5.7 fF to it; not taken
+eco1-p    eco1-o, and nets that only gain a load keep        26 arcs over 2%, at most 10.0 ps: DROPPED's bit 0,
+          their wires                                        routed anew, added 3.4 fF to the fabric clock's root
+                                                             net; not taken
+eco1-q    eco1-m, and nets that only gain a load keep        31 cells, 57 nets routed again (2 neighbours); 5 arcs
+          their wires                                        over 2%, each by 0.7 ps on a value under 0.033 ns, at
+                                                             most 9.8 ps on any arc; taken (commit d6ce03b)
 ========  =================================================  ========================================================
 
-The own equivalence proof of the layout in eco1-i's run failed because the
+signoff-14 (commit 7418e28) was the closing run of eco1-m's form; its
+figures are in runs/signoff-14.rst. The own equivalence proof of the
+layout in eco1-i's run failed because the
 make rule of the proof synthesized the base's RTL into the ECO's folder (a
 sub-make without the ECO's sources); with the sources passed on, the proof
 of every later layout passed.

@@ -178,3 +178,9 @@ eco1-n,7418e28,eco,,,,,0,,,"eco1-m with new and moved nets on met1 and met2 only
 signoff-14,7418e28,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone, level ekf_tracker: release 1.2's layout rebuilt (finished DEF 9d6a90e66e37, as signoff-13); SIGNOFF OPEN (27 passed; open: goals with the die area); own checks all pass"
 signoff-14-eco1,7418e28,finish,0.249,0.000,0.046,,0,573120,52990,"make signoff from a clean clone, level ekf_tracker_eco1 (release 1.3): SIGNOFF OPEN (28 passed; open: goals with the die area); frozen: 0 changes, 31 cells added, 91 nets rerouted; power 128.84 mW (estimate); own checks pass but the views' comparison with release 1.2 (40/49/33 of 843 tables over 2%, 13.1 ps at most); make signoff exit 2"
 signoff-14-release,7418e28,signoff,0.249,0.000,0.046,,0,573120,52990,release bars (signoff run signoff/ekf_tracker_eco1.toml --release) on the ECO's layout of signoff-14; SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone)
+eco1-o,26d29a0,eco,,,,,0,,,"both counts take the all-ones term where their carry chains read bit 0, OR on bit 0 only: 17 cells, 45 nets routed again; 15 of 832 arcs at the operating point over 2%, at most 13.2 ps: net796 (an offset copy, routed anew) added 5.7 fF to clknet_5_1__f_core_clk; not taken"
+eco1-p,26d29a0,eco,,,,,0,,,"eco1-o with nets that only gain a load keeping their wires: 26 arcs over 2%, at most 10.0 ps: DROPPED's bit 0 output, routed anew, added 3.4 fF to the fabric clock's root net; not taken"
+eco1-q,d6ce03b,eco,,,,,0,,,"eco1-m with nets that only gain a load keeping their wires: 31 cells, 57 nets routed again (2 neighbours); 5 of 832 arcs at the operating point over 2%, each by 0.7 ps on a value under 0.033 ns; at most 9.8 ps on any arc; taken"
+signoff-15,d6ce03b,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone, level ekf_tracker: release 1.2's layout rebuilt (finished DEF 9d6a90e66e37); SIGNOFF OPEN (27 passed; open: goals with the die area); own checks all pass"
+signoff-15-eco1,d6ce03b,finish,0.249,0.000,0.046,,0,573120,52990,"make signoff from a clean clone, level ekf_tracker_eco1 (release 1.3): SIGNOFF OPEN (28 passed; open: goals with the die area); frozen: 0 changes, 31 cells added, 89 nets rerouted; power 128.84 mW (estimate); own checks pass but the views' comparison with release 1.2 (27/33/22 of 843 tables over 2%, by 1.3 ps at most); make signoff exit 2"
+signoff-15-release,d6ce03b,signoff,0.249,0.000,0.046,,0,573120,52990,release bars (signoff run signoff/ekf_tracker_eco1.toml --release) on the ECO's layout of signoff-15; SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone); release 1.3 handed over as not signed off

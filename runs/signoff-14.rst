@@ -5,8 +5,10 @@ signoff-14 is ``make signoff`` in one call from a clean clone of commit
 7418e28, on 8 cores, with ``build/`` empty; it took 62 minutes. It rebuilds
 release 1.2's layout from the frozen sources, whose finished DEF has the
 SHA-256 of signoff-13 (``9d6a90e66e37...``), applies the ECO of release
-1.3 to it, and runs the sign-off of both levels and the project's own
-checks of each. The ECO and its trials are in runs/eco-1.rst.
+1.3 as it then stood to it, and runs the sign-off of both levels and the project's own
+checks of each. The ECO and its trials are in runs/eco-1.rst. signoff-15
+(commit d6ce03b) replaced it as release 1.3, with the wires of nets that
+only gain a load kept, which brought fewer of the views' tables over 2%.
 
 Sign-off ended::
 

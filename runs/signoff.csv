@@ -25,11 +25,11 @@ ekf_tracker_eco1,core_area_um2,3.85434e+06
 ekf_tracker_eco1,die_area_um2,3.94805e+06
 ekf_tracker_eco1,excepted_endpoints,588
 ekf_tracker_eco1,exceptions,23
-ekf_tracker_eco1,hold_slack_ns,0.046465
+ekf_tracker_eco1,hold_slack_ns,0.046492
 ekf_tracker_eco1,max_delays_ns,35
 ekf_tracker_eco1,period_ns,12.5
-ekf_tracker_eco1,power_mw,128.841
+ekf_tracker_eco1,power_mw,128.839
 ekf_tracker_eco1,setup_slack_ns,0.248656
 ekf_tracker_eco1,synth_cells,38414
 ekf_tracker_eco1,timed_endpoints,59831
-ekf_tracker_eco1,wire_length_um,3.21957e+06
+ekf_tracker_eco1,wire_length_um,3.21955e+06

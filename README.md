@@ -13,15 +13,16 @@ facing the chip's data spine.
 The block is **not signed off**: one goal is open. Release 1.3 is release
 1.2's layout with a logic ECO (the fields of ERRORS hold at 0xFFFF and
 VERSION reads 0x00E4_0002), made by a script on release 1.2's finished
-database at commit 7418e28. Its closing run, signoff-14 (`make signoff` in
+database at commit d6ce03b. Its closing run, signoff-15 (`make signoff` in
 one call from a clean checkout), rebuilt release 1.2's layout from the
 frozen sources, applied the ECO and ended in SIGNOFF OPEN at both levels:
 27 checks pass for the block and 28 for the ECO's level, and the goals
 check is open on the die area goal alone, which is listed in
-`signoff/pending`. One of the project's own checks fails: 33 to 49 of the
-843 timing tables of release 1.3's views differ from release 1.2's by
-more than 2%, by 13.1 ps at most, so `make signoff` exits non-zero. The
-release bars are in section Releases.
+`signoff/pending`. One of the project's own checks fails: 22 to 33 of the
+843 timing tables of release 1.3's views, near-zero setup and hold
+constraints, differ from release 1.2's by more than 2%, by 1.3 ps at most,
+so `make signoff` exits non-zero. The release bars are in section
+Releases.
 
 The pictures are of signoff-13's layout, which release 1.3 keeps, placed
 (`doc/layout_placed.png`) and routed, made by `make picture`
@@ -31,14 +32,14 @@ Those of earlier releases are in their commits.
 
 ## Targets and results
 
-Figures of signoff-14 (commit 7418e28, release 1.3, the ECO's level) and
+Figures of signoff-15 (commit d6ce03b, release 1.3, the ECO's level) and
 of signoff-13 (commit 0d92a0b, release 1.2), unless another run is named.
 Every run is in [runs/runs.csv](runs/runs.csv) with a record in `runs/`,
-and `runs/signoff.csv` holds the figures that signoff-14 recorded for both
+and `runs/signoff.csv` holds the figures that signoff-15 recorded for both
 levels. Slacks on paths through an SRAM, the power and the IR drop rest on
 the SRAMs' typical-only models, so they are estimates.
 
-| target | specification | signoff-14 (release 1.3) | signoff-13 (release 1.2) |
+| target | specification | signoff-15 (release 1.3) | signoff-13 (release 1.2) |
 |---|---|---|---|
 | core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.249 ns (func, ss), every mode and corner met | +0.249 ns |
 | hold, ss and ff, every mode | 0 | +0.046 ns (ff) | +0.046 ns |
@@ -58,7 +59,7 @@ the SRAMs' typical-only models, so they are estimates.
 | setup margin after global route | 3% (0.375 ns) | base flow's | +0.463 ns |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
 | clock pin slew at tt | 150 ps | 149.5 ps | 149.5 ps |
-| port clock skew | 0.5 ns | 0.160 ns (core clock, func, ss) | 0.159 ns |
+| port clock skew | 0.5 ns | 0.159 ns (core clock, func, ss) | 0.159 ns |
 | placement legality | no fault | pass | pass |
 | placed instances | about 38,000 (ceiling 76,000) | 38,414 synthesized from the patched RTL (not placed); 52,990 in the finished design | 37,986 synthesized; 47,900 placed without taps and fill, 52,959 in the finished design |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) |
@@ -66,8 +67,8 @@ the SRAMs' typical-only models, so they are estimates.
 | mutants | 85% of 30, 70% of 20 | 90% and 95% | 90% and 95% |
 | DRC, LVS, antenna | no marker | pass | pass |
 | hand-off views against flat timing | 2% | 21 of 21, worst 0.175% | 21 of 21, worst 0.175% |
-| ECO: cells moved, removed, added; nets routed again | 0, 0, 31 to 34, at most 110 | 0, 0, 31, 91 | |
-| ECO: views against release 1.2's | LEF equal, tables within 2% | LEF equal; **33 to 49 of 843 tables over 2%**, 13.1 ps at most | |
+| ECO: cells moved, removed, added; nets routed again | 0, 0, 31 to 34, at most 110 | 0, 0, 31, 89 | |
+| ECO: views against release 1.2's | LEF equal, tables within 2% | LEF equal; **22 to 33 of 843 tables over 2%**, by 1.3 ps at most | |
 
 Figures in bold miss their target. The planned size of about 38,000
 instances counted synthesized cells only; the specification (section RTL
@@ -92,11 +93,12 @@ Sign-off history (records in `runs/`):
 | signoff-11 | 8cefeb3 | OPEN: electrical, goals (die area); own checks fail: grt margin, RC mean | +0.446 / +0.064 | 19 / 0 |
 | signoff-12 | 5a203e3 | OPEN: goals (die area); own checks pass, but CI's own proof of its synthesized netlist did not close (superseded) | +0.545 / +0.035 | 0 / 0 |
 | signoff-13 (release 1.2) | 0d92a0b | OPEN: goals (die area); every own check passes | +0.249 / +0.046 | 0 / 0 |
-| signoff-14 (release 1.3) | 7418e28 | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails | +0.249 / +0.046 | 0 / 0 |
+| signoff-14 | 7418e28 | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails (40 to 49 tables); superseded | +0.249 / +0.046 | 0 / 0 |
+| signoff-15 (release 1.3) | d6ce03b | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails (22 to 33 tables) | +0.249 / +0.046 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed for release 1.3 at commit 7418e28 (signoff-14):
+Closed for release 1.3 at commit d6ce03b (signoff-15):
 
 - The specification of the ECO (doc/plan.rst, section Release 1.3: error
   counts that hold), the interface reference of the counters and VERSION,
@@ -112,7 +114,7 @@ Closed for release 1.3 at commit 7418e28 (signoff-14):
   synthesized netlist against the patched RTL and of the ECO's netlist
   against it.
 - The layout ECO on release 1.2's finished database: 31 cells, no cell of
-  the base moved, resized or removed, no clock net routed again, 91 nets
+  the base moved, resized or removed, no clock net routed again, 89 nets
   routed again, every corner checked; sign-off's frozen, slack, clocks,
   electrical, DRC, LVS and every other check pass at the ECO's level.
 - Release 1.2's layout is rebuilt by make from the frozen sources, with the
@@ -166,11 +168,11 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 - The starting utilization is 30.8%, not 44%, because the macros set the
   outline.
 - The release bars fail on the die area goal (section Releases).
-- The views of release 1.3 against release 1.2's: the LEF is equal, but 40,
-  49 and 33 of 843 timing tables at ss, tt and ff differ by more than 2%,
-  setup and hold constraints near zero of `ahb_hwdata`, `probe_data` and
-  `scan_in`, by 13.1 ps at most. The new wires couple to clock wires in the
-  ECO's window; three attempts did not bring them within 2%
+- The views of release 1.3 against release 1.2's: the LEF is equal, but 27,
+  33 and 22 of 843 timing tables at ss, tt and ff differ by more than 2%,
+  setup and hold constraints near zero of `ahb_hwdata` and `scan_in`, by
+  1.3 ps at most. Wires in the ECO's window run beside clock wires; four
+  attempts narrowed the miss from 40 to 49 tables but did not close it
   (runs/eco-1.rst). It is on `signoff/pending` as `eco_view_arcs`.
 
 Known weaknesses, not failures:
@@ -228,13 +230,15 @@ for the power goal).
 
 ## Releases
 
-Release 1.3 is the ECO's layout of commit 7418e28, signoff-14 in the
+Release 1.3 is the ECO's layout of commit d6ce03b, signoff-15 in the
 table above: release 1.2's layout rebuilt by make from the frozen sources,
-with 31 cells added by `eco/layout.tcl`, which make all of ERRORS' fields
+with 31 cells added by `eco/layout.tcl`, which make both fields of ERRORS
 hold at 0xFFFF and VERSION read 0x00E4_0002. Its release bars
 (`signoff run signoff/ekf_tracker_eco1.toml --release`) were run on the
-layout of signoff-14 and ended in SIGNOFF FAIL: 29 passed; failed: goals (the
-die area goal alone). The views' comparison with
+layout of signoff-15 and ended in SIGNOFF FAIL: 29 passed; failed: goals
+(the die area goal alone). The layout of signoff-14 (commit 7418e28) came
+first and passed its bars the same way, but more of its views' tables
+moved, so it was replaced before hand-over. The views' comparison with
 release 1.2 is open as well (section What is closed and what is open), so
 release 1.3 is handed over as not signed off. What it changes for the chip
 is in the integration notes, section Changes from release 1.2, and the
@@ -270,7 +274,7 @@ open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
 
 Every view is rebuilt from a commit with:
 
-    git checkout 7418e28   # release 1.3
+    git checkout d6ce03b   # release 1.3
     make eco-final         # release 1.2's layout, then the ECO: build/eco/final/
     make eco-views         # build/eco/views/: the views of release 1.3, with their check
 
