@@ -37,7 +37,7 @@ eco-delta: synth eco-synth
 
 # the patched synthesized netlist proved against the patched RTL
 eco-equiv: eco-synth
-	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_DIR=$(ECO_DIR)/eqcheck
+	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_DIR=$(ECO_DIR)/equiv
 
 # the patched model's cases against the committed ones, which must not change
 eco-cases: eco-src
@@ -124,7 +124,7 @@ eco-final: eco-synth eco-layout
 .PHONY: eco-equiv-layout
 eco-equiv-layout:
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(ECO_DIR)/synth/$(SYNTH_TOP).v \
-	    EQUIV_NETLIST=$(ECO_DIR)/final/$(SYNTH_TOP).v EQUIV_NETLISTS_DIR=$(ECO_DIR)/eqcheck_layout
+	    EQUIV_NETLIST=$(ECO_DIR)/final/$(SYNTH_TOP).v EQUIV_NETLISTS_DIR=$(ECO_DIR)/equiv_layout
 
 # Timing views and their check on the ECO's layout, by the base's rules,
 # from a copy laid out where those rules look for the finished design.
