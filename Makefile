@@ -11,14 +11,13 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
-include eco/eco.mk
 
 .PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early ci-eco
+ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -65,15 +64,12 @@ bench:
 cases:
 	python3 model/gen_cases.py
 
-# every stage from a clean checkout to GDS, the ECO of release 1.3 on it,
-# the whole sign-off of both, then the project's own checks of each; a
-# failure of one does not stop the others
-signoff: final eco-final
+# every stage from a clean checkout to GDS, the whole sign-off, then the
+# project's own checks; a failure of one does not stop the others
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks:

@@ -67,6 +67,7 @@
       "+test=config",
       "+test=responses",
       "+test=framing",
+      "+test=framing_hold",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",

@@ -12,7 +12,7 @@ rtl=$(ls "$root"/rtl/*.v)
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models="$root/tb/sram_models.v $cells/primitives.v $cells/sky130_fd_sc_hd.v"
 
-benches=${BENCHES:-"tb_host_top tb_mem_host tb_cdc_fifo"}
+benches=${BENCHES:-"tb_host_top tb_mem_host tb_cdc_fifo tb_cfg_regs"}
 status=0
 
 for bench in $benches; do

@@ -324,7 +324,7 @@ module tb_host_top;
         expect_read(IN_USE, 32'h0, OKAY, "IN_USE with ENABLE clear");
         expect_read(FRAMES, 32'h0, OKAY, "FRAMES reset value");
         expect_read(ERRORS, 32'h0, OKAY, "ERRORS reset value");
-        expect_read(VERSION, 32'h00E4_0001, OKAY, "VERSION");
+        expect_read(VERSION, 32'h00E4_0002, OKAY, "VERSION");
 
         expect_write(SELECT, 32'hFFFF_FFC2, OKAY, "SELECT write with other bits set");
         expect_read(SELECT, 32'h0000_0002, OKAY, "SELECT keeps only its fields");
@@ -347,7 +347,7 @@ module tb_host_top;
         expect_write(FRAMES, 32'h0, ERROR, "FRAMES is read only");
         expect_write(ERRORS, 32'h0, ERROR, "ERRORS is read only");
         expect_write(VERSION, 32'h0, ERROR, "VERSION is read only");
-        expect_read(VERSION, 32'h00E4_0001, OKAY, "VERSION unchanged");
+        expect_read(VERSION, 32'h00E4_0002, OKAY, "VERSION unchanged");
         expect_write(SELECT, 32'h0, OKAY, "SELECT back to zero");
     endtask
 
@@ -462,7 +462,7 @@ module tb_host_top;
             #1;
             cycles++;
         end while (!ready_seen && cycles < TIMEOUT);
-        check(!resp_seen && data == 32'h00E4_0001, "second of the pair reads VERSION");
+        check(!resp_seen && data == 32'h00E4_0002, "second of the pair reads VERSION");
 
         // an error, then a transfer in the second ERROR cycle
         hsel = 1'b1;
@@ -525,7 +525,7 @@ module tb_host_top;
         check(resp == OKAY && waits == 0, "SLAVE_STATUS in the settle window has no wait");
         check(data == 32'h0, $sformatf("CORE_READY reads 0 in the settle window (%h)", data));
         transfer(VERSION, 1'b0, 32'd0, 3'd2, NONSEQ, resp, data, waits, aborted);
-        check(resp == OKAY && data == 32'h00E4_0001, "read in the second cycle after a fabric reset");
+        check(resp == OKAY && data == 32'h00E4_0002, "read in the second cycle after a fabric reset");
 
         // fabric reset while the core is held in reset
         core_rst_n = 1'b0;
@@ -547,7 +547,7 @@ module tb_host_top;
         #37;
         core_rst_n = 1'b1;
         wait_core_ready();
-        expect_read(VERSION, 32'h00E4_0001, OKAY, "core side back after its reset");
+        expect_read(VERSION, 32'h00E4_0002, OKAY, "core side back after its reset");
     endtask
 
     // Reads SLAVE_STATUS back to back, one per cycle, until CORE_READY equals the wanted

@@ -719,7 +719,7 @@ module tb_mem_host;
         est_drop = 1'b0;
         frame_accepted = 1'b0;
         expect_host(1'b0, FRAMES, 32'd0, 1'b0, 32'h0002_0003, 1'b1, "ACCEPTED wraps at 16 bits");
-        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0003_0005, 1'b1, "DROPPED wraps at 16 bits");
+        expect_host(1'b0, ERRORS, 32'd0, 1'b0, 32'h0003_FFFF, 1'b1, "DROPPED holds at 0xFFFF");
 
         seeded = 12'hA5C;
         expect_host(1'b0, STATUS, 32'd0, 1'b0, {20'h00130, 12'hA5C} | 32'h0010_0000, 1'b0, "STATUS shows the seeded flags");
@@ -776,7 +776,7 @@ module tb_mem_host;
             @(posedge clk);
         end
         check(pushes < 100, $sformatf("no response after the fabric reset copy falls (%0d)", pushes));
-        expect_host(1'b0, 16'h801C, 32'd0, 1'b0, 32'h00E4_0001, 1'b1, "host path usable after the drop");
+        expect_host(1'b0, 16'h801C, 32'd0, 1'b0, 32'h00E4_0002, 1'b1, "host path usable after the drop");
     endtask
 
     initial begin
