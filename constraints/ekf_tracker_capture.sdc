@@ -4,8 +4,9 @@ set here [file dirname [info script]]
 
 source [file join $here ekf_tracker_clocks.sdc]
 
-# Scan capture leaves the clock gates to their enables.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free and timed as a core input, so that its change between
+# shift and capture is checked into the scan enable of every register and the
+# test enable of every clock gate, in both clock domains, at 50 ns.
 # scan_mode bypasses the reset synchronizers and holds the SRAM chip selects off.
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -12,8 +12,10 @@ set_input_delay {*}$core_side -max 5.0 [get_ports core_rst_n]
 set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
 
 # Freed here, scan_en is a core input and also reaches the scan enables of the
-# fabric_clk registers, which would capture it 2.5 ns after a core edge. That
-# path exists only in shift mode, where sign-off times it with both clocks at
-# 50 ns, so the flow does not repair setup on it: no repair can meet it, and
-# repair that starts from the worst end would stall behind it.
+# fabric_clk registers, which at the functional periods would capture it 2.5 ns
+# after a core edge. The tester changes scan_en only between shift and capture,
+# with both clocks at 50 ns, and sign-off's capture mode times it so, setup and
+# hold, into both domains. The flow therefore does not repair setup on it here:
+# no repair could meet 2.5 ns, and repair that starts from the worst end would
+# stall behind it. Its hold and its paths to the core registers stay timed.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
