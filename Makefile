@@ -12,12 +12,12 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-test-enable ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
 
-ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-equiv ci-early
+ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop ci-test-enable ci-equiv ci-early
 
 ci-cases:
 	python3 model/gen_cases.py --check
@@ -44,6 +44,9 @@ ci-flow: place
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
+
+ci-test-enable: place
+	$(MAKE) --no-print-directory check-test-enable
 
 ci-xprop: place
 	$(MAKE) --no-print-directory check-xprop
@@ -74,7 +77,7 @@ signoff: final
 
 own-checks:
 	status=0; \
-	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop check-views; do \
+	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop check-views check-test-enable; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
