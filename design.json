@@ -68,6 +68,7 @@
       "+test=responses",
       "+test=framing",
       "+test=framing_hold",
+      "+test=ring_read",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",
