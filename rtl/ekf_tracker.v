@@ -70,6 +70,7 @@ module ekf_tracker #(
     wire         dp_ring_we;
     wire [7:0]   dp_ring_addr;
     wire [31:0]  dp_ring_wdata;
+    wire         host_ring_wait;
 
     wire         frame_start;
     wire [1:0]   frame_geom;
@@ -270,6 +271,7 @@ module ekf_tracker #(
         .dp_ring_we     (dp_ring_we),
         .dp_ring_addr   (dp_ring_addr),
         .dp_ring_wdata  (dp_ring_wdata),
+        .host_ring_wait (host_ring_wait),
         .mat_en         (mat_en),
         .mat_we         (mat_we),
         .mat_addr       (mat_addr),
@@ -343,6 +345,7 @@ module ekf_tracker #(
         .free_slot        (free_slot),
         .proj_ring_en     (proj_ring_en),
         .proj_ring_addr   (proj_ring_addr),
+        .host_ring_wait   (host_ring_wait),
         .dp_ring_en       (dp_ring_en),
         .dp_ring_we       (dp_ring_we),
         .dp_ring_addr     (dp_ring_addr),

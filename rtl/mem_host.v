@@ -32,6 +32,7 @@ module mem_host (
     input              dp_ring_we,
     input      [7:0]   dp_ring_addr,
     input      [31:0]  dp_ring_wdata,
+    output             host_ring_wait,
     output     [5:0]   mat_en,
     output     [5:0]   mat_we,
     output     [53:0]  mat_addr,
@@ -116,6 +117,11 @@ module mem_host (
     wire host_state = host_go & to_state;
     wire host_noise = host_go & to_noise;
     wire host_ring = host_go & to_ring;
+
+    // A waiting ring read holds back the pop of the probe write buffer, which
+    // can otherwise take every cycle that the projection leaves. The hold
+    // feeds dp_ring_en, so it must never depend on it.
+    assign host_ring_wait = issuing & to_ring & ~ring_refused;
 
     assign req_ready = fabric_alive & (step == STEP_IDLE);
     assign rsp_valid = fabric_alive & (step == STEP_RESPOND);

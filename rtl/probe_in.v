@@ -33,6 +33,7 @@ module probe_in #(
 
     input             proj_ring_en,
     input      [7:0]  proj_ring_addr,
+    input             host_ring_wait,
     output            dp_ring_en,
     output            dp_ring_we,
     output     [7:0]  dp_ring_addr,
@@ -130,9 +131,9 @@ module probe_in #(
         end
     end
 
-    // Ring writes wait in a FIFO for cycles that the projection's reads leave
-    // free, and keep their order with those reads, so a frame is complete in
-    // the ring before it is handed over.
+    // Ring writes wait in a FIFO for cycles that the projection's reads and a
+    // waiting host read leave free, and keep their order with the projection's
+    // reads, so a frame is complete in the ring before it is handed over.
     wire        fifo_pop;
     wire [31:0] head_data;
     wire [7:0]  head_addr;
@@ -157,7 +158,7 @@ module probe_in #(
         .full       (fifo_full)
     );
 
-    assign fifo_pop = ~fifo_empty & ~proj_ring_en;
+    assign fifo_pop = ~fifo_empty & ~proj_ring_en & ~host_ring_wait;
 
     assign dp_ring_en = proj_ring_en | fifo_pop;
     assign dp_ring_we = fifo_pop;

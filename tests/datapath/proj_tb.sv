@@ -79,6 +79,7 @@ module proj_tb;
         .free_slot        (free_slot),
         .proj_ring_en     (proj_ring_en),
         .proj_ring_addr   (proj_ring_addr),
+        .host_ring_wait   (1'b0),
         .dp_ring_en       (ring_en),
         .dp_ring_we       (ring_we),
         .dp_ring_addr     (ring_addr),
