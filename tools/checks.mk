@@ -1,2 +1,2 @@
 # the project's own four-state check runs its bench through this hook
-SIM_BENCH := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/sim_bench.sh
+XPROP_BENCH := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/sim_bench.sh
