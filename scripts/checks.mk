@@ -16,13 +16,13 @@ check-scan:
 
 # RTL and netlist from unknown state, then each copy with a reset removed
 check-xprop:
-	SIM_BENCH=$(SIM_BENCH) scripts/check_xprop.sh rtl; rtl=$$?; \
-	SIM_BENCH=$(SIM_BENCH) scripts/check_xprop.sh $(XPROP_NETLIST); netlist=$$?; \
-	SIM_BENCH=$(SIM_BENCH) scripts/check_xprop_cases.sh $(XPROP_NETLIST); cases=$$?; \
+	SIM_BENCH=$(XPROP_BENCH) scripts/check_xprop.sh rtl; rtl=$$?; \
+	SIM_BENCH=$(XPROP_BENCH) scripts/check_xprop.sh $(XPROP_NETLIST); netlist=$$?; \
+	SIM_BENCH=$(XPROP_BENCH) scripts/check_xprop_cases.sh $(XPROP_NETLIST); cases=$$?; \
 	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ] && [ $$cases -eq 0 ]
 
 check-xprop-rtl:
-	SIM_BENCH=$(SIM_BENCH) scripts/check_xprop.sh rtl
+	SIM_BENCH=$(XPROP_BENCH) scripts/check_xprop.sh rtl
 
 # scan_en timed in a test mode by the constraints, and by their hand-off
 # copies once the views are written, then each doctored copy, which must fail
