@@ -207,7 +207,9 @@ earlier beat. Two errors are recognized:
 
 A discarded frame increments ERRORS.FRAMING once, releases its geometry set
 and noise bank, and gives no estimates. It still sets STATUS.LAST_GEOM and
-STATUS.LAST_BANK when it begins.
+STATUS.LAST_BANK when it begins. The offending beat is written to the ring
+like the frame's earlier beats. The beats dropped after a missing
+``probe_last`` are not written.
 
 Estimate output
 ===============
@@ -497,9 +499,11 @@ bit    field       access  function
                            was not ready or a core reset discarded it
 =====  ==========  ======  ===================================================
 
-CORE_READY is 0 during a fabric reset and its settle window, and from at most
-3 ``fabric_clk`` cycles after ``core_rst_n`` falls until the core side is ready
-again (`Resets`_). ABORTED is cleared by a fabric reset and by the host only.
+CORE_READY is 0 during a fabric reset and its settle window, and from cycle 4
+after ``core_rst_n`` falls until the core side is ready again, with cycles
+counted as under `Resets`_. A read of SLAVE_STATUS returns CORE_READY as it
+stands in the read's cycle. ABORTED is cleared by a fabric reset and by the
+host only.
 
 Configuration sets and swaps
 ============================
@@ -569,9 +573,10 @@ i      value
 State
 -----
 
-Mode m's state lies at word 16m + i, each value 24 bits wide and stored
-sign-extended to 32 bits. The engine reads bits 23:0 only. Words 14 and 15 of
-each mode and words 192-511 are never read or written by the tracker.
+Mode m's state lies at word 16m + i, each value 24 bits wide. Write-backs are
+sign-extended to 32 bits. A host write stores its 32 bits as written. The
+engine reads bits 23:0 only. Words 14 and 15 of each mode and words 192-511
+are never read or written by the tracker.
 
 ======  ===========================================
 i       value
@@ -692,17 +697,20 @@ transfer while the logic behind it is in reset.
      - ``probe_ready`` stays low until the host writes ENABLE, and the next
        beat taken is beat 0 of a frame. CORE_READY rises and core-side
        transfers are performed again as described below.
-     - The slave takes a transfer in the first cycle after ``fabric_rst_n``
-       rises. It answers SLAVE_STATUS and local ERRORs at once, and holds a
+     - The slave takes a transfer in cycle 1 after ``fabric_rst_n`` rises.
+       It answers SLAVE_STATUS and local ERRORs at once, and holds a
        core-side transfer with ``ahb_hreadyout`` low until the core side is
        known (the settle window), then performs it or answers ERROR as
        above.
 
-The settle window after a fabric reset ends at most 8 ``fabric_clk`` cycles
-after ``fabric_rst_n`` rises, and CORE_READY rises at most 8 ``fabric_clk``
-cycles after the later of the two resets rises. A core-side transfer whose
-address phase lies in the first ``fabric_clk`` cycle after ``core_rst_n``
-rises is always answered ERROR.
+Cycles after a reset edge are counted on ``fabric_clk``, and cycle n ends at
+the nth rising edge of ``fabric_clk`` after the reset edge. A transfer lies in
+the cycle whose edge samples its address phase. The settle window after a
+fabric reset ends by the end of cycle 8 after ``fabric_rst_n`` rises, and
+CORE_READY rises by the end of cycle 8 after the later of the two resets
+rises. A core-side transfer in cycle 1 after ``core_rst_n`` rises is answered
+ERROR. If it also lies in the settle window of a fabric reset, the settle
+window's rule decides instead.
 
 A transfer interrupted by either reset may or may not have been performed.
 After a core reset a register write is lost with the rest of the register

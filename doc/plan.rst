@@ -140,7 +140,7 @@ Latency and the latency guard
 
 The latency is counted from the handshake of a frame's beat 31 to that of its
 last estimate beat, with ``est_ready`` high. The limit is 800 cycles. A frame
-that finds the projection idle takes:
+that does not wait for the projection takes:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,10 @@ that finds the projection idle takes:
    * - step
      - 4 lanes
      - 5 lanes
-   * - hand-over, projection and MAC pipeline, to the last measurement
+   * - hand-over, until beat 31 has left the write buffer
+     - up to 17
+     - up to 17
+   * - projection and MAC pipeline, to the last measurement
      - 392
      - 392
    * - wait for an interval boundary, mode 10's interval and mode 11's
@@ -159,18 +162,32 @@ that finds the projection idle takes:
    * - output unit
      - 21
      - 21
-   * - latency with the projection idle
-     - up to 560
-     - up to 552
+   * - latency of a frame that does not wait for the projection
+     - up to 577
+     - up to 569
+
+A frame does not wait for the projection when the projection makes no ring
+read after the frame's beat 31. Beat 31 is taken only while the write buffer
+has room, so at most 15 beats are ahead of it, and the buffer then writes one
+beat a cycle. The frame is therefore taken at most 17 cycles after its beat
+31, or 2 cycles after it with the buffer empty. Each host read of the ring in
+that time holds back one buffer write and adds a cycle. Frames offered one
+every 400 cycles with their beats back to back reach 17 cycles, because each
+frame's beats arrive while the projection still reads the previous frame,
+twice as fast as the buffer drains.
 
 If the input were throttled only by the ring, a source that had been held
 back could fill it, and frames would then wait for up to seven projections.
 The guard bounds that wait instead. Beat 31 is taken only when no other
 complete frame waits and the projection is idle or has at most G cycles of
-the previous frame left. A held frame then starts at most G cycles after its
-beat 31, and its latency is at most G + 560. The limit therefore needs G of
-at most 240 with 4 lanes (248 with 5). G is 192, half of a frame's
-projection, which gives at most 752 cycles with 4 lanes and 744 with 5.
+the previous frame left. A held frame is complete apart from beat 31, and its
+beats leave the write buffer within about 32 cycles, long before the
+projection finishes the previous frame. It therefore starts at most G cycles
+after its beat 31, and its latency is at most G + 560 (G + 552 with 5 lanes).
+Every other frame also starts within G cycles of its beat 31. The limit
+therefore needs G of at most 240 with 4 lanes (248 with 5). G is 192, half of
+a frame's projection, which gives at most 752 cycles with 4 lanes and 744
+with 5.
 
 The value of 256 that was first planned rested on a latency of about 500
 cycles with the projection idle. Against the engine's schedule it would allow
@@ -178,13 +195,11 @@ up to 816 cycles with 4 lanes and 808 with 5. With probes offered as fast as
 they are taken every frame is held for nearly the full G, so those figures
 would be reached in sustained operation.
 
-The guard costs no throughput. A held frame is complete apart from beat 31,
-and its beats leave the write buffer within about 32 cycles, long before the
-projection finishes the previous frame. The frame starts the moment the
-projection is free, so with probes offered as fast as they are taken the
-projection runs without a gap and frames are accepted every 384 cycles.
-Frames offered one every 400 cycles find the projection idle and are never
-held. With at most one frame waiting, the ring never throttles the input.
+The guard costs no throughput, because a held frame starts the moment the
+projection is free. With probes offered as fast as they are taken the
+projection runs without a gap, and frames are accepted every 384 cycles.
+Frames offered one every 400 cycles are never held. With at most one frame
+waiting, the ring never throttles the input.
 
 The filter never waits on ``est_ready``. A receiver that stops taking
 estimates loses whole frames under the drop rule, and the frames behind them

@@ -203,12 +203,44 @@ CORDIC gain of 1.647 on a vector of length up to sqrt(2) times full scale.
 The magnitude is never negative, so the gain multiplier takes its low 28 bits.
 The angle wraps modulo a full turn in 22 bits.
 
-In a sweep of random inputs against the exact magnitude and angle of the
-integer inputs, the amplitude field was within 0.6 of a unit everywhere. The
-phase field was within 1 unit for amplitude fields of 64 and more, within 2
-for 16 and more and within 19 at 1, where the guard bits no longer cover the
-shifted-out bits of the iterations. At 16 iterations the remaining angle is
-below atan(2\ :sup:`-15`), about 0.3 of a phase unit.
+Against the exact magnitude and angle of the integer inputs, the amplitude
+field is within 0.6 of a unit everywhere. The phase field's error, taken
+modulo a turn, grows at small amplitudes, where the guard bits no longer cover
+the shifted-out bits of the iterations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - amplitude field
+     - largest phase error (units)
+   * - 0
+     - 1799
+   * - 1
+     - 37.66
+   * - 2 to 3
+     - 14.48
+   * - 4 to 7
+     - 7.60
+   * - 8 to 15
+     - 3.66
+   * - 16 to 31
+     - 2.18
+   * - 32 to 63
+     - 1.54
+   * - 64 to 127
+     - 1.17
+   * - 128 to 255
+     - 1.01
+   * - 256 and more
+     - 0.93
+
+The figures come from the model for every input whose two parts both lie
+between -2\ :sup:`17` and 2\ :sup:`17`, which holds every input of amplitude
+fields 0 to 510, and for every input of the fields 2\ :sup:`k` - 1 and
+2\ :sup:`k` (k = 9 to 15), 46340 and 46341. Above 510 the error from the
+shifted-out bits falls further as the amplitude grows. At 16 iterations the
+remaining angle is below atan(2\ :sup:`-15`), about 0.3 of a phase unit.
 
 Timing
 ------
