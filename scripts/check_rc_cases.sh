@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: scripts/check_rc_cases.sh ESTIMATED.tsv EXTRACTED.tsv
-# Each case doctors a copy of the estimated arrivals, and the correlation
-# check must then fail.
+# Each case doctors a copy of the arrivals, and the correlation check must
+# then fail.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 estimated=$1
@@ -24,7 +24,27 @@ tail -n +2 "$estimated" > "$work/missing.tsv"
 { cat "$estimated"; echo "u_bad/pin 1.0"; } > "$work/unparsed.tsv"
 head -n 500 "$extracted" > "$work/half_extracted.tsv"
 
-for name in late scattered missing unparsed half; do
+# Errors that cancel are doctored into the extracted arrivals themselves, so
+# that the estimate's own errors cannot mask them. The extracted file must
+# pass against itself. Then the launching clock parts 5% long with the data
+# parts shortened to keep every arrival, the data parts 4% short with the
+# clock parts lengthened to keep every arrival, every slack 0.2 ns high, a
+# file without the launching clock column, and a clock value that is no
+# number.
+awk -F'\t' -v OFS='\t' '{ $4 = $4 * 1.05; print }' "$extracted" > "$work/clock_long.tsv"
+awk -F'\t' -v OFS='\t' '{ $4 = $4 + ($2 - $4) * 0.04; print }' "$extracted" > "$work/data_short.tsv"
+awk -F'\t' -v OFS='\t' '{ $3 = $3 + 0.2; print }' "$extracted" > "$work/slack_high.tsv"
+cut -f 1-3 "$extracted" > "$work/no_clock.tsv"
+awk -F'\t' -v OFS='\t' 'NR == 1 { $4 = "-" } { print }' "$extracted" > "$work/clock_text.tsv"
+
+if python3 "$root/scripts/check_rc_correlation.py" "$extracted" "$extracted" > "$work/exact.log" 2>&1; then
+    echo "PASSED exact: the extracted arrivals against themselves"
+else
+    echo "MISS exact: $(grep -m1 '^FAIL' "$work/exact.log")"
+    failed=$((failed + 1))
+fi
+
+for name in late scattered missing unparsed half clock_long data_short slack_high no_clock clock_text; do
     case $name in
         half) pair="$estimated $work/half_extracted.tsv" ;;
         *) pair="$work/$name.tsv $extracted" ;;

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import statistics
 import sys
 
@@ -6,17 +7,25 @@ WITHIN = 0.08
 SHARE = 0.95
 MEAN = 0.03
 COUNT = 1000
+CORE_PERIOD = 12.5
+SLACK = 0.01
 
 
 def read(path):
-    arrivals = {}
+    endpoints = {}
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3:
-                raise ValueError(f"{path}:{number}: unparsed line")
-            arrivals[fields[0]] = float(fields[1])
-    return arrivals
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: unparsed line, {len(fields)} of 4 columns")
+            try:
+                arrival, slack, launch = (float(field) for field in fields[1:])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unparsed line") from None
+            if not all(map(math.isfinite, (arrival, slack, launch))):
+                raise ValueError(f"{path}:{number}: value out of range")
+            endpoints[fields[0]] = {"arrival": arrival, "slack": slack, "launch": launch, "data": arrival - launch}
+    return endpoints
 
 
 def main():
@@ -33,16 +42,46 @@ def main():
     if len(extracted) < COUNT or missing:
         print(f"FAIL rc_correlation: {len(extracted)} extracted endpoints, {len(missing)} without an estimate")
         return 1
-    errors = [(estimated[pin] - extracted[pin]) / extracted[pin] for pin in extracted]
+
+    # arrivals, endpoint by endpoint
+    pins = list(extracted)
+    errors = [(estimated[pin]["arrival"] - extracted[pin]["arrival"]) / extracted[pin]["arrival"] for pin in pins]
     share = sum(abs(error) <= WITHIN for error in errors) / len(errors)
     mean = statistics.mean(errors)
     worst = max(errors, key=abs)
+
+    # Each part's error is the mean difference over the mean extracted part,
+    # because a launching clock part can be near zero at a single endpoint.
+    parts = {}
+    for part in ("launch", "data"):
+        difference = statistics.mean(estimated[pin][part] - extracted[pin][part] for pin in pins)
+        base = statistics.mean(extracted[pin][part] for pin in pins)
+        parts[part] = (difference, base, difference / base if base > 0 else math.inf)
+    slack = statistics.mean(estimated[pin]["slack"] - extracted[pin]["slack"] for pin in pins)
+    slack_bound = SLACK * CORE_PERIOD
+
     print(f"endpoints {len(errors)}, within {WITHIN:.0%}: {share:.1%} (at least {SHARE:.0%}), "
           f"mean error {mean:+.2%} (within {MEAN:.0%}), mean absolute {statistics.mean(map(abs, errors)):.2%}, "
           f"worst {worst:+.2%}")
-    passed = share >= SHARE and abs(mean) <= MEAN
-    print(f"{'PASS' if passed else 'FAIL'} rc_correlation")
-    return 0 if passed else 1
+    print(f"launch clock {parts['launch'][0] * 1000:+.1f} ps, {parts['launch'][2]:+.2%} of {parts['launch'][1]:.3f} ns, "
+          f"data {parts['data'][0] * 1000:+.1f} ps, {parts['data'][2]:+.2%} of {parts['data'][1]:.3f} ns (each within {MEAN:.0%}), "
+          f"slack error {slack * 1000:+.1f} ps (within {slack_bound * 1000:.0f} ps)")
+    misses = []
+    if share < SHARE:
+        misses.append("within 8%")
+    if abs(mean) > MEAN:
+        misses.append("mean error")
+    if abs(parts["launch"][2]) > MEAN:
+        misses.append("launch clock")
+    if abs(parts["data"][2]) > MEAN:
+        misses.append("data")
+    if abs(slack) > slack_bound:
+        misses.append("slack error")
+    if misses:
+        print(f"FAIL rc_correlation: {', '.join(misses)}")
+        return 1
+    print("PASS rc_correlation")
+    return 0
 
 
 if __name__ == "__main__":

@@ -13,13 +13,47 @@ if {$::env(RC_PARASITICS) eq "estimate"} {
     extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 }
 
+# The launching clock's arrival is read at the clock pin that precedes the
+# startpoint on the path, on the edge that the start tag names. An input port
+# takes the reference pin of its input delay, which only the path report
+# names, and a port without one gets 0, so that its whole arrival is data.
 proc write_end {channel end} {
     set pin [get_full_name [get_property $end endpoint]]
-    puts $channel [format "%s\t%.4f\t%.4f" $pin [expr {[$end data_arrival_time] * 1e9}] [get_property $end slack]]
+    set path [$end path]
+    set start [$path start_path]
+    if {![regexp {^\S+ \S+ \S+ \S+ ([v^])} [$start tag] -> edge]} {
+        error "no launching clock edge in the tag of $pin"
+    }
+    set clock_pin ""
+    if {[get_property [$start pin] is_port]} {
+        sta::redirect_string_begin
+        report_checks -path_delay max -to [get_property $end endpoint] -group_path_count 1 -format json
+        set report [sta::redirect_string_end]
+        if {[regexp {"source_clock_path": \[(.*?)\]\s*,\s*"source_path"} $report -> clock_path]} {
+            set name [lindex [regexp -all -inline {"pin": "([^"]*)"} $clock_path] end]
+            set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {[llength $clock_pin] != 1} {
+                error "no reference pin $name for the path to $pin"
+            }
+        }
+    } else {
+        set pins [$path pins]
+        set index [lsearch -exact $pins [$start pin]]
+        if {$index < 0} {
+            error "no startpoint on the path to $pin"
+        }
+        set clock_pin [lindex $pins [expr {$index + 1}]]
+    }
+    set launch 0.0
+    if {$clock_pin ne ""} {
+        set launch [get_property $clock_pin [expr {$edge eq "v" ? "arrival_max_fall" : "arrival_max_rise"}]]
+    }
+    puts $channel [format "%s\t%.4f\t%.4f\t%.4f" $pin [expr {[$end data_arrival_time] * 1e9}] \
+        [get_property $end slack] $launch]
 }
 
 # Either the worst setup endpoints (recovery checks left out), or the
-# endpoints that another session listed, one a line.
+# endpoints of an earlier run, one a line.
 set channel [open $::env(RC_OUT) w]
 if {[info exists ::env(RC_ENDPOINTS)] && $::env(RC_ENDPOINTS) ne ""} {
     set list [open $::env(RC_ENDPOINTS)]
