@@ -12,8 +12,9 @@ rate of 200 kHz) and the AHB-Lite slave on ``fabric_clk`` (50 MHz), which is
 asynchronous to ``core_clk``.
 
 The parameter ``ENGINE_MULTIPLIERS`` (4 or 5, default 4) sets the number of
-engine multipliers. It changes the engine's throughput and nothing that is
-visible at the ports.
+engine multipliers. It changes the engine's throughput and the timing of the
+estimates and of host state reads, and nothing else that is visible at the
+ports.
 
 Ports
 =====
@@ -161,12 +162,13 @@ is completed.
 - at beat 31 while the latency guard holds it,
 - while the probe input's write buffer is full.
 
-The ring takes one write in every cycle that the projection does not read it,
-and the projection reads it every other cycle. Beats wait in the write buffer
-for a free cycle. It can fill for a few cycles when beats arrive back to back
-across a frame boundary while the projection runs, or through a run of
-framing errors. This never lowers the frame rate, because the projection sets
-it.
+The ring takes one write in every cycle in which neither the projection nor
+a host read uses it. The projection reads it every other cycle, and each host
+read of the ring holds back one write. Beats wait in the write buffer for a
+free cycle. It can fill for a few cycles when beats arrive back to back across
+a frame boundary while the projection runs, or through a run of framing
+errors, and each host read of the ring in that time keeps it full for two
+cycles more. This never lowers the frame rate, because the projection sets it.
 
 Latency guard
 -------------
@@ -308,10 +310,46 @@ both high). The responses, in the order in which they are decided:
 
 No write is posted. Every transfer to the core side holds ``ahb_hreadyout``
 low until the core side has performed or refused it, so an OKAY always means
-that the write is done or the read data is valid. The number of wait states
-varies with the clock crossing and with the datapath's use of the memory.
-``ahb_hrdata`` is valid only in the last cycle of an OKAY read. The testbench
-must not check it in any other cycle.
+that the write is done or the read data is valid. ``ahb_hrdata`` is valid only
+in the last cycle of an OKAY read. The testbench must not check it in any
+other cycle.
+
+The number of wait states depends on the clock crossing and on the datapath's
+use of the memory port. At 80 and 50 MHz a core-side transfer has at most the
+wait states below. The first cycle of an ERROR response is not counted, nor a
+wait in the settle window after a fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - transfer
+     - wait states, at most
+   * - core register, state write, or refused write
+     - 10
+   * - matrix write
+     - 11
+   * - matrix or ring read
+     - 12
+   * - noise write
+     - 15
+   * - noise read
+     - 17
+   * - state read
+     - 21
+   * - state read of a mode that the engine holds
+     - 79 (81 with 5 multipliers)
+
+The bounds are worked out from the design and allow each synchronizer on the
+way to resolve one clock late. With the memory port free, the clock crossing
+and the core's handling give at most 8 wait states for a register access or a
+write and 10 for a read, and late synchronizers add up to 2. A memory access
+then waits in the core for a cycle that the datapath leaves free on its port,
+at most 1 core cycle on a matrix memory or the ring, 8 on the noise memory and
+14 on the state memory's read port, where the engine reads a mode's noise
+model and prefetches its state. A state read of a held mode waits for the rest
+of the hold, which lasts 108 core cycles, and with 5 multipliers for 2 more
+cycles of the next mode's prefetch.
 
 Address map
 -----------
@@ -616,7 +654,9 @@ free, either outcome is correct and the testbench must accept both.
      - outcome
    * - host and datapath on one memory port in one cycle
      - The datapath goes first and the host access waits for a cycle that
-       the datapath leaves free. Neither is lost.
+       the datapath leaves free. On the ring only the projection's reads go
+       first, and a probe write waits in the write buffer for the host read.
+       Neither is lost.
    * - host write to a matrix word or noise word whose set or bank is in use
      - Refused with ERROR, nothing written. The check is made in the core
        cycle in which the write is performed. A frame that begins in the same

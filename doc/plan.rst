@@ -80,20 +80,24 @@ Data flow
 
 ``probe_in`` writes beat i of a frame to ring word 32s + i of its slot s. The
 ring has one port for the datapath, so the writes wait in a short buffer for
-the cycles that the projection's reads leave free. When beat 31 is taken it
-hands the slot, set and bank to ``proj_array``, which reads the ring at one
-word every two cycles (one sample a cycle) and two matrix words a cycle, one
-from each bank of three matrix memories. After each pass it hands the two
-finished modes to the engine, which queues up to four measurements. The engine
-prefetches each mode's state on port 1 of the state memory, reads the frame's
-noise bank, and writes the updated state back on port 0. Each updated state
-goes to ``est_out``, which converts and offers it on the estimate port.
+the cycles that the projection's reads and the host's ring reads leave free.
+When beat 31 is taken it hands the slot, set and bank to ``proj_array``, which
+reads the ring at one word every two cycles (one sample a cycle) and two
+matrix words a cycle, one from each bank of three matrix memories. After each
+pass it hands the two finished modes to the engine, which queues up to four
+measurements. The engine prefetches each mode's state on port 1 of the state
+memory, reads the frame's noise bank, and writes the updated state back on
+port 0. Each updated state goes to ``est_out``, which converts and offers it
+on the estimate port.
 
-The host path runs from ``ahb_slave`` through the request FIFO to
-``mem_host`` or ``cfg_regs`` in the core domain, and back through the
-response FIFO. ``mem_host`` forwards the datapath's request on each memory
-port in every cycle and gives the host only the cycles that the datapath
-leaves free. The datapath is never stalled by the host.
+The host path runs from ``ahb_slave`` through the request FIFO to ``mem_host``
+or ``cfg_regs`` in the core domain, and back through the response FIFO.
+``mem_host`` forwards the datapath's request on each memory port in every
+cycle and gives the host only the cycles that the datapath leaves free. The
+host delays the datapath only at the ring. A waiting host read of the ring
+holds back one write of the probe write buffer, which would otherwise take
+every cycle that the projection leaves, so ``probe_ready`` can fall while the
+buffer is full. The projection and the engine never wait for the host.
 
 Pipeline and frame timing
 =========================
@@ -284,9 +288,10 @@ The matrix memories hold exactly four sets: 4 sets x 24 rows x 64 samples x
 and one of bank B each cycle, interleaved so that each memory is read at most
 one cycle in three. A host write to a matrix memory therefore finds a free
 cycle within two. The ring is read one word every two cycles and written one
-word a beat, and the host reads it in the cycles left. The state memory's
-port 1 serves the engine's prefetch and the host's reads, and port 0 only
-writes. The unused port 1 of every other memory is tied inactive.
+word a beat, and a host read takes the next cycle that the projection leaves,
+ahead of the buffered writes. The state memory's port 1 serves the engine's
+prefetch and the host's reads, and port 0 only writes. The unused port 1 of
+every other memory is tied inactive.
 
 Each wrapper registers every macro input in a flop and captures every used
 read port in a flop, with no logic between the flops and the macro. A read

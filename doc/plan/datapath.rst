@@ -58,12 +58,15 @@ Ring writes
 
 The ring has one datapath port. The projection reads it in every other cycle
 while it runs, and ``probe_in`` merges those reads with its own writes into
-the single ring request to ``mem_host``: a read from ``proj_array`` always
-goes first, and a write goes in every cycle without one. Beats therefore wait
-in ``probe_fifo``, a 16-entry write buffer that holds the data, the ring word
-(32s + i) and a flag on beat 31 of a complete frame. Because reads and writes
-share one port in order, every read of a frame follows its last write, and a
-slot that the projection has released can be written in the next cycle.
+the single ring request to ``mem_host``. A read from ``proj_array`` always
+goes first, and a write goes in every cycle without one, unless ``mem_host``
+holds it back with ``host_ring_wait`` while a host read of the ring waits. The
+host read then takes that cycle, so each host read costs the buffer one write.
+Beats therefore wait in ``probe_fifo``, a 16-entry write buffer that holds the
+data, the ring word (32s + i) and a flag on beat 31 of a complete frame.
+Because reads and writes share one port in order, every read of a frame
+follows its last write, and a slot that the projection has released can be
+written in the next cycle.
 
 A frame waits in a one-entry hand-over register until its beat 31 has left
 the buffer, and only then raises ``frame_ready``. The latency guard keeps a
@@ -73,11 +76,12 @@ is enough.
 The buffer size follows from the worst burst under the guard. While the
 projection runs, the buffer drains one word every two cycles. The longest run
 of back-to-back beats is beat 31 of one frame followed by beats 0 to 30 of the
-next, which is 32 beats and leaves 16 in the buffer. The buffer then fills
-for at most a cycle or two at the end of such a burst. In the projection bench
-it was full in 58 cycles over 20 flooded frames, with no effect on the frame
-rate. Repeated framing errors can keep beats coming without the guard, and
-then ``probe_ready`` follows the buffer.
+next, which is 32 beats and leaves 16 in the buffer. The buffer then fills for
+at most a cycle or two at the end of such a burst, longer while the host reads
+the ring (Tracker ports and registers, section Probe input). In the projection
+bench it was full in 58 cycles over 20 flooded frames, with no effect on the
+frame rate. Repeated framing errors can keep beats coming without the guard,
+and then ``probe_ready`` follows the buffer.
 
 Latency guard
 -------------
@@ -334,6 +338,11 @@ Ports
      - in
      - 1, 8
      - the projection's ring read request
+   * - ``host_ring_wait``
+     - in
+     - 1
+     - a host read of the ring waits in ``mem_host``, so the buffer holds its
+       write
    * - ``dp_ring_en``, ``dp_ring_we``, ``dp_ring_addr``, ``dp_ring_wdata``
      - out
      - 1, 1, 8, 32
