@@ -36,7 +36,9 @@ AHB-Lite master
 Probe source
   Offers the beats of a case's frame groups, with optional gaps, and the
   bench's own malformed frames (``probe_last`` early, or missing on beat 31).
-  Frames can be sent as fast as they are taken or one every 400 cycles.
+  Frames can be sent as fast as they are taken or one every 400 cycles. Long
+  streams of discarded frames go back to back, one-beat frames in
+  framing_hold and frames of 1 to 31 beats in ring_read.
 
 Estimate receiver
   Holds ``est_ready`` high, random (30% low) or low.
@@ -66,10 +68,16 @@ The following checks run all the time, independent of the run's own steps.
        outstanding. Every frame whose delivery ``est_ready`` did not hold
        back is delivered within 800 cycles of its beat 31.
    * - probes
-     - A beat waits more than 2 cycles (a full write buffer) only at beat 0
-       while ENABLE is clear or eight frames may still hold ring slots, and at
-       beat 31. In a stream paced at 400 cycles beat 31 is never held longer.
-       Dropped beats after a missing ``probe_last`` never wait longer.
+     - A full write buffer takes a beat every other cycle, so any beat may
+       wait 2 cycles. A beat waits longer only at beat 0 while ENABLE is
+       clear or eight frames may still hold ring slots, and at beat 31. In a
+       stream paced at 400 cycles, beat 31 waits no longer than 2 cycles
+       when the previous beat 31 was not held. Dropped beats after a missing
+       ``probe_last`` and the one-beat frames of framing_hold never wait
+       longer. In the streams of discarded frames of ring_read, where each
+       waiting host read of the ring keeps the buffer full, any beat may
+       wait up to 16 cycles, and beat 0 without limit while ENABLE is
+       clear.
    * - core reset
      - ``probe_ready`` and ``est_valid`` are low at every sample while
        ``core_rst_n`` is low.
@@ -79,9 +87,10 @@ The following checks run all the time, independent of the run's own steps.
        During a fabric reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
        No transfer waits more than 3000 cycles.
    * - counters
-     - At every idle point FRAMES and ERRORS equal the bench's own counts,
-       and ERRORS.DROPPED equals the number of accepted frames never
-       delivered.
+     - At every idle point each field of FRAMES equals the bench's own
+       count modulo 65,536, each field of ERRORS equals the bench's own
+       count held at 0xFFFF, and ERRORS.DROPPED equals the number of
+       accepted frames never delivered.
    * - all outputs
      - No control output is unknown once the resets have acted (this matters
        in the four-state simulator and on netlists).
@@ -144,6 +153,33 @@ Runs
        taken, the next frame held off until ENABLE, FRAMES and ERRORS.FRAMING,
        and a discarded frame that sets LAST_GEOM and LAST_BANK, releases them
        and leaves its beats in its ring slot.
+   * - ``+test=framing_hold``
+     - nominal
+     - 65,540 beats with ``probe_last``, one a cycle, each a frame discarded
+       at its beat 0: FRAMING reads 0xFFFF and FRAMES reads 0. A core reset
+       clears ERRORS. Then 65,534 such beats, one more and one more, with
+       FRAMING read after each (0xFFFE, 0xFFFF, 0xFFFF). A frame with
+       ``probe_last`` on beat 30, a frame without it on beat 31, a refused
+       write to ERRORS and a fabric reset leave FRAMING at 0xFFFF. The 20
+       nominal frames follow from an unseeded start, with ``est_ready`` low
+       so that frames 15 and 16 are dropped, and ERRORS reads 0xFFFF_0002.
+       STATUS and the whole state memory against the model at the end.
+   * - ``+test=ring_read``
+     - nominal
+     - A 31-beat discarded frame fills ring slot 0. Then four streams of
+       discarded frames offered back to back: one-beat frames and short
+       frames (``probe_last`` on beats 1 to 30), each first with the
+       projection idle and then while frame 0 or 1 is projected. During a
+       stream the host reads two ring words and a noise word in turn, once
+       with the projection idle and until the projection's 384 cycles are
+       over beside it. A write that clears ENABLE then ends the stream, and
+       only the rest of the frame in progress may be taken after it. Each
+       read must return its word, and the write must be answered, within
+       64 fabric wait states while the stream still runs. A stream stops by
+       itself after 2,000 beats, so a read held until then is answered and
+       fails. FRAMES and ERRORS, slot 0 after the short frames, and at the
+       end the ring (frames 0 and 1 and the last stream's beats), frames 2
+       to 4 and the state memory against the model.
    * - ``+test=reset_core``
      - reseed
      - The case's core reset between frames 7 and 8. Then 12 core resets at
@@ -284,12 +320,18 @@ for most of that window, so it is the one to take for power.
 Results
 =======
 
-Every run passes on the RTL, in Verilator 5.046 and in the four-state
-simulator, also from a random start state of the design. Sign-off's gate
-simulation passed every run on the synthesized netlist from three random
-starts and from all ones, with the bench as it was before the state checks
-and the extremes case were added. It has not been run on the present bench,
-and the final netlist was not yet built. The table gives the Verilator figures on a single thread.
+Every run passes on the RTL of commit f7b55c7, in Verilator 5.046 and in
+the four-state simulator, both from an unknown start and from random start
+state 3 (``make sim-bench``, and again with ``SIM_RANDOM=3``). Sign-off's
+gate simulation has not been run on this RTL, of which no netlist has been
+built. Its last run, in signoff-15, passed the eleven runs other than
+ring_read on the synthesized and routed netlists of release 1.3, whose RTL
+is that of commit 7a56084, from three random starts and from all ones.
+
+The table gives the bench as sign-off builds it in Verilator 5.046, on one
+thread, with ``+verilator+seed+1``, on the RTL of f7b55c7. Wall time is
+Verilator's own figure, the median of three passes over the twelve runs one
+after another, on a machine shared with layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -302,17 +344,17 @@ and the final netlist was not yet built. The table gives the Verilator figures o
      - notes
    * - nominal
      - 654 us
-     - 1.2 s
+     - 1.3 s
      - 32
      - 20 nominal and 12 extremes frames, largest latency 751 cycles
    * - stall
      - 300 us
-     - 0.4 s
+     - 0.5 s
      - 10
      - 10 frames dropped, as expected
    * - config
      - 448 us
-     - 0.9 s
+     - 0.7 s
      - 12
      - 8 writes to the old set and bank refused before release
    * - responses
@@ -325,40 +367,58 @@ and the final netlist was not yet built. The table gives the Verilator figures o
      - 0.3 s
      - 3
      - 6 framing errors
+   * - framing_hold
+     - 1,974 us
+     - 2.5 s
+     - 18
+     - 131,078 framing errors, 2 frames dropped
+   * - ring_read
+     - 290 us
+     - 0.4 s
+     - 5
+     - transfers beside the streams at most 13 wait states, beats held
+       at most 3 cycles
    * - reset_core
      - 455 us
-     - 0.7 s
+     - 0.8 s
      - 33
      - 16 core resets
    * - reset_fabric
      - 293 us
-     - 0.4 s
+     - 0.6 s
      - 20
      - 24 fabric resets, core-side read 8 wait states
    * - reset_min
      - 303 us
-     - 0.5 s
+     - 0.6 s
      - 3
      - 55 reset cases of 200 ns
    * - state_access
      - 524 us
-     - 0.8 s
+     - 1.0 s
      - 29
      - 8 reads held, 4 of 7 clears after the hold began
    * - workload
      - 480 us
-     - 0.7 s
+     - 0.9 s
      - 60
      - figures below
 
-The ten runs take about 6 s together in sign-off's bench check, against the
-40 s allowed. The workload run gives ``frame_cycles`` 384 and ``latency_cycles`` 569, against
-limits of 400 and 800. The largest latency seen in any run is 752 cycles, in
-config and workload, where frames are offered as fast as they are taken.
+The twelve runs take about 10 s together (9.9 s to 10.0 s in the three
+passes), against the 40 s that sign-off allows, and framing_hold takes a
+quarter of that. The workload run gives ``frame_cycles`` 384 and
+``latency_cycles`` 569, against limits of 400 and 800. The largest latency
+seen in any run is 752 cycles, in config and workload, where frames are
+offered as fast as they are taken.
 
 Every check was seen to fail once. The early RTL failed the estimate,
-latency, probe wait and state-read checks, and copies of the bench with a
-fault forced onto one port failed as follows:
+latency, probe wait and state-read checks. On the RTL of commit e6634d9,
+whose error counts wrap, framing_hold read ERRORS 0x0004_0000 after 65,540
+framing errors. On the RTL of commit df4c7df, where a host read of the ring
+could not get a cycle while the write buffer stayed full, ring_read failed
+with 8 errors: the first read of each stream waited 1,193 to 1,350 fabric
+cycles and was answered only once the stream had stopped. Copies of the
+bench with a fault forced onto one port failed as follows:
 
 ======================================  ==========  ===================================
 fault                                   run         first failure
@@ -385,45 +445,31 @@ bit 2 of the divisor taken as 0 in the reciprocal's third       nominal     extr
 compare of each step
 ==============================================================  ==========  ==================================
 
-Sign-off's bench, coverage and mutant checks were run together on the
-committed bench and cases, from a clean export. The bench check passed
-every run. Coverage reached 98.7% of the RTL's lines and 98.1% of its
-branches (limits 90%). The mutant check caught 28 of 30 mutants over all
-modules and 19 of 20 in control logic (limits 85% and 70%):
+Sign-off's bench, coverage and mutant checks were run together on the RTL,
+bench and cases of f7b55c7 (``signoff run signoff/ekf_tracker.toml --only
+design,bench,coverage,mutants``). The bench check passed all twelve runs.
+Coverage reached 98.7% of the RTL's lines (768 of 778) and 97.9% of its
+branches (371 of 379), against limits of 90%. The mutant check caught 27 of
+30 mutants over all modules and 19 of 20 in control logic (limits 85% and
+70%).
 
-========================  ==========  ==========
-draw                      before      now
-========================  ==========  ==========
-all modules               26 of 30    28 of 30
-control logic             19 of 20    19 of 20
-========================  ==========  ==========
-
-The two survivors that needed data are caught by the extremes case in the
-nominal run: a saturating result in lane 2 of the engine (S11 of modes 6 and
-10) and a reciprocal divisor with bit 2 set at which a compare meets its
-partial remainder (aimed at in modes 1, 4, 6 and 8, of which 1, 4 and 8
-change their first estimate). The three others are described
-below. The mutant draw depends on each expression's text, so the same three
-will be drawn again until the RTL around them changes.
-
-The clock gating changes after the freeze (Specification, section Clock
-gating after the freeze) changed the draw. On the RTL of 0c09f12 (run
-eq7) coverage reached 98.6% of lines and 97.9% of branches, and the
-mutant check caught 27 of 30 over all modules and 19 of 20 in control
-logic. Three survivors are the three below. The fourth is new and is
-described with them (load gate clock inverted). On the RTL between
-74aa12d and 0c09f12 a fifth survived, ``proj_busy`` stuck at 1 in the
-latency guard of ``probe_in``, which is read only while
-``proj_cycles_left`` is zero, and that count is zero whenever
-``proj_busy`` is low. It was not drawn on 0c09f12, and no check was
-added for it.
+Two mutants of that draw need data and are caught by the extremes case in
+the nominal run: a saturating result in lane 2 of the engine (S11 of modes
+6 and 10) and a reciprocal divisor with bit 2 set at which a compare meets
+its partial remainder (aimed at in modes 1, 4, 6 and 8, of which 1, 4 and 8
+change their first estimate). ``proj_busy`` stuck at 1 in the latency
+guard of ``probe_in`` is drawn and proved to change no output, because the
+guard reads it only while ``proj_cycles_left`` is zero, and that count is
+zero whenever ``proj_busy`` is low. The four survivors are described below.
+The draw depends on each expression's text, so the same mutants will be
+drawn again until the RTL around them changes.
 
 Survivors that the ports cannot show
 ------------------------------------
 
 The four survivors below change nothing that can be seen at the ports with
-inputs that keep to the interface rules. Each was also simulated on a copy
-of the RTL with the fault put in by hand, and all ten runs passed.
+inputs that keep to the interface rules. With each of them in place all
+twelve runs pass, as the mutant check above found.
 
 Noise memory chip select stuck active
   This is functionally equivalent. With ``csb0`` held low, the macro
@@ -481,8 +527,9 @@ Limits of the bench
 These are not checked, or are checked only in part:
 
 - The state memory is compared with the model only in nominal (after the
-  last frame of each case) and in state_access (one mode in each of eight
-  frames). Other runs see the covariance words only through the estimates.
+  last frame of each case), framing_hold (after the last frame), ring_read
+  (after frame 4) and state_access (one mode in each of eight frames).
+  Other runs see the covariance words only through the estimates.
 - The reciprocal's divisors are aimed only in the first update of four
   modes, and only at the third compare of a divider step. Other compares
   meet a remainder close to the divisor only by chance.
@@ -492,15 +539,31 @@ These are not checked, or are checked only in part:
   newer frame's mode 0 in the cycle of the last beat's handshake, ABORTED
   set in the cycle of its clear, and a host write in the cycle in which a
   frame begins.
-- The 16-bit counters are not run to their wrap.
+- FRAMES is not run to its wrap and DROPPED not to its hold at the ports.
+  Each accepted frame adds at most one to either, and frames are accepted
+  at most one every 384 cycles, so either would take over 25 million
+  cycles. Only the host unit benches take them there (section Host path
+  unit benches). On the netlists DROPPED's hold therefore rests on the
+  equivalence checks, not on simulation, and coverage lists the hold arm
+  of ``estimates_dropped_next`` in ``cfg_regs`` as missed.
 - A discard of a frame and a release of its geometry set or noise bank (or
-  a frame done) in the same cycle, with no frame beginning, is not reached:
-  the minus-two step of ``step_count`` in ``cfg_regs`` is the one line and
-  branch of that module that coverage lists as missed (signoff-8). Only the
-  unit bench ``tests/host/tb_mem_host.sv`` drives it. ``make test`` runs
-  it with the other host benches (``tests/host/run.sh``, target
-  ``ci-host``), sign-off does not, and it caught that step changed to minus
-  one on a copy of the RTL.
+  a frame done) in the same cycle, with no frame beginning, is not aimed
+  at. ring_read meets it once by the timing of its streams, so coverage
+  counts the minus-two step of ``step_count`` in ``cfg_regs`` as reached,
+  but all twelve runs still pass with that step changed to minus one (a
+  copy of the RTL of f7b55c7). Only the unit bench ``tb_mem_host`` checks
+  it, and it fails on that copy.
+- The limit of 2 cycles on a probe beat holds in every run but ring_read
+  only because those runs make no host read of the ring while beats
+  arrive back to back. A waiting ring read holds back one write of the
+  probe write buffer, so a beat can then wait longer, which the interface
+  allows. ring_read saw 3 cycles and allows 16.
+- Wait states are bounded only at 3,000 fabric cycles in every run and at
+  64 in ring_read, not at the bounds for each kind of transfer in the
+  Tracker ports and registers document (section Transfers and responses).
+  In a copy of ring_read that printed each transfer, on the RTL of
+  f7b55c7, the ring reads beside the streams waited at most 11 fabric
+  cycles and the noise reads at most 13.
 - ``ENGINE_MULTIPLIERS`` = 5 is not simulated, since the bench does not
   override parameters.
 - The scan modes are not exercised (``scan_en`` and ``scan_mode`` stay low).
@@ -508,138 +571,6 @@ These are not checked, or are checked only in part:
   ``probe_last``.
 - Latency is not checked for frames whose delivery was held back by
   ``est_ready``.
-
-Release 1.3
-===========
-
-In release 1.3 both fields of ERRORS hold at 0xFFFF instead of wrapping,
-and VERSION reads 0x00E4_0002. FRAMES still wraps, and both registers
-still clear on a core reset only. The bench of release 1.2 stays as it is,
-and the changes for release 1.3 are applied to a copy of the sources
-together with the RTL change (``make eco-src``). Every run that reads
-VERSION expects the new value, and the counter check at every idle point
-takes each ERRORS field as the bench's own count held at 0xFFFF. The runs
-and unit benches below are new or changed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - bench
-     - steps and checks
-   * - ``+test=framing_hold``
-     - The nominal case's configuration is loaded, then 65,540 beats with
-       ``probe_last`` are offered, one a cycle, each a frame discarded at
-       its beat 0. FRAMING reads 0xFFFF and FRAMES reads 0. A core reset
-       clears ERRORS. Then 65,534 such beats, one more and one more, with
-       FRAMING read after each (0xFFFE, 0xFFFF, 0xFFFF). A frame with
-       ``probe_last`` on beat 30, a frame without it on beat 31, a refused
-       write to ERRORS and a fabric reset leave FRAMING at 0xFFFF. The 20
-       nominal frames follow from an unseeded start, frames 15 and 16 are
-       dropped with ``est_ready`` low, and ERRORS reads 0xFFFF_0002. Every
-       estimate, STATUS and the state memory equal the model's. No beat of
-       a burst may wait more than 2 cycles.
-   * - ``tests/host/tb_cfg_regs.sv``
-     - ``cfg_regs`` alone, with its event inputs held high for one count a
-       cycle. FRAMES and ERRORS are read in turn, one in each cycle, and
-       compared with reference counts (262,172 cycles). After 65,534,
-       65,535, 65,536 and 65,540 drops DROPPED reads 0xFFFE, 0xFFFF, 0xFFFF
-       and 0xFFFF, while ACCEPTED and DELIVERED, driven as often, wrap to 0
-       and then 4. FRAMING is taken
-       past its limit in the same way with DROPPED held. Each field counts
-       while the other holds. Refused writes to FRAMES and ERRORS and writes
-       to CTRL, SELECT and SEED_CLEAR leave both unchanged, and a core reset
-       clears both.
-   * - ``tests/host/tb_mem_host.sv``
-     - DROPPED holds at 0xFFFF after 65,541 drops while ACCEPTED wraps, and
-       VERSION reads the new value.
-   * - ``tests/host/tb_host_top.sv``
-     - VERSION reads the new value through the AHB-Lite slave.
-
-``tests/host/run.sh`` runs the four unit benches, and ``make eco-host``
-runs it on the patched copy. Sign-off does not run them.
-
-FRAMING's hold is simulated at the ports, on the RTL and, through
-sign-off's gate simulation of the run list, on both netlists. DROPPED
-cannot reach 0xFFFF at the ports in a run of reasonable length, because
-each accepted frame adds at most one drop and frames are accepted at most
-one every 384 cycles, which gives over 25 million cycles. Its hold is
-therefore simulated only in the unit benches on the RTL, and sign-off's
-coverage lists the hold arm of DROPPED in ``cfg_regs`` as missed. On the
-netlists it is covered by equivalence, not by simulation. The synthesized
-netlist is proved against the patched RTL (``make eco-equiv``), and
-sign-off proves the final netlist against the synthesized one.
-
-Results for release 1.3
------------------------
-
-Each bench was run on the RTL of release 1.2 with the bench, model and
-unit bench changes applied, and on the patched RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 36
-
-   * - bench
-     - release 1.2 RTL
-     - release 1.3 RTL
-   * - sign-off runs
-     - 5 of 11 fail. Every failing run reads VERSION 0x00E4_0001 (nominal,
-       responses, framing_hold, reset_core, reset_min), and framing_hold
-       reads ERRORS 0x0004_0000 after 65,540 framing errors and
-       0x0000_0000 after 65,536
-     - 11 of 11 pass, 5.3 s to 6.9 s together
-   * - ``tb_host_top``
-     - 5 failed (VERSION)
-     - 6,773 passed
-   * - ``tb_mem_host``
-     - 2 failed (DROPPED reads 0x0005 after 65,541 drops, and VERSION)
-     - 2,687 passed
-   * - ``tb_cfg_regs``
-     - 13 failed, and the reference compare in 32,782 of 262,172 cycles
-     - 27 passed
-   * - ``tb_cdc_fifo``
-     - 8 passed
-     - 8 passed
-
-framing_hold simulates 1.94 ms, which takes 1.6 s to 2.2 s in Verilator,
-about a third of the eleven runs' time. The model's cases are unchanged (``make
-eco-cases``). A copy of the bench that clears ENABLE before the first
-burst failed at its first beat, which waited 3 cycles.
-
-Sign-off's bench, coverage and mutant checks on the patched RTL passed.
-Coverage reached 98.6% of lines (767 of 778) and 97.6% of branches (370 of
-379). The mutant check caught 27 of 30 over all modules and 19 of 20 in
-control logic (limits 85% and 70%). The four survivors are those
-described under Survivors that the ports cannot show. The one mutant
-drawn in the new hold logic, bit 8 of FRAMING's increment stuck at 1, was
-caught by the framing run.
-
-Because no run reaches DROPPED's hold, six faults in the hold logic were
-put by hand into copies of the patched ``cfg_regs``:
-
-============================================  ===============  ===============
-fault                                         ``tb_cfg_regs``  ``tb_mem_host``
-============================================  ===============  ===============
-DROPPED compared with 0xFFFE, not 0xFFFF      fails            fails
-DROPPED compared with 0x7FFF                  fails            fails
-DROPPED's held value with bit 0 cleared       fails            passes
-DROPPED's hold condition never true           fails            fails
-DROPPED's hold taken from FRAMING's count     fails            fails
-FRAMING's hold taken from DROPPED's count     fails            passes
-============================================  ===============  ===============
-
-The first of these also passed all eleven runs of the sign-off bench in
-Verilator, so such a fault in the RTL is caught by the unit benches alone.
-
-In the closing run signoff-15 the ECO's level passed the bench (11 runs),
-gate simulation of every run on the patched synthesized netlist and on the
-ECO's routed netlist from three random starts and from all ones (22
-items), coverage (98.6% of lines, 97.6% of branches), mutants (27 of 30
-and 19 of 20), and the equiv and rtl checks of the routed netlist. The
-project's own proofs of the patched synthesized netlist against the patched
-RTL and of the routed netlist against it, and the patched unit benches,
-passed in the same run.
 
 Running the bench
 =================
@@ -655,14 +586,86 @@ from the repository root, with ``CELLS`` set to the kit's
     build/tb/vl/tb +test=nominal +period_ns=12.5
 
 ``+seed=N`` changes the bench's random choices (gaps, ``est_ready``, and the
-value on ``ahb_hwdata`` outside write data phases). Runs with seeds 1 to 5
-pass.
+value on ``ahb_hwdata`` outside write data phases). All twelve runs pass
+with seeds 1 to 5 on the RTL of f7b55c7.
 
 ``make sim-bench`` runs every entry of the run list in the four-state
 simulator and fails unless each run ends with ``BENCH PASS``.
-``SIM_RANDOM=N`` starts the design from random state N. All ten runs pass
-both ways (random start 3 was run). The simulator's command and file list
-are given in ``tools/README.rst``.
+``SIM_RANDOM=N`` starts the design from random state N, and ``SIM_WORK``
+and ``SIM_THREADS`` set its folder and threads. On the RTL of f7b55c7 all
+twelve runs passed both ways with one thread (random start 3), in 18 s from
+an unknown start and 42 s from the random one. The simulator's command and
+file list are given in ``tools/README.rst``.
+
+Host path unit benches
+======================
+
+Four unit benches in ``tests/host`` hold parts of the host path to cases
+that the top-level bench does not reach or cannot place. ``tests/host/run.sh``
+builds and runs them in Verilator, and ``make test`` runs it (target
+``ci-host``). Sign-off does not. Each bench prints its count of passed and
+failed checks and fails on any failed check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bench
+     - steps and checks
+   * - ``tb_host_top``
+     - The whole tracker through its AHB-Lite slave, with a random phase
+       between the clocks: zero-wait responses, transfer sizes and
+       alignment, unmapped addresses, registers (VERSION among them),
+       memories, refusals, pipelined transfers, the settle window after a
+       fabric reset, CORE_READY timing, and resets of either or both
+       domains at every offset into a transfer, under a protocol monitor.
+   * - ``tb_mem_host``
+     - ``mem_host`` and ``cfg_regs`` with the wrapped memories: random
+       datapath and host traffic, host reads of held modes, sets and banks
+       in use, writes in the cycle in which a frame captures its set, and
+       a discard with a release (and a frame done) in one cycle, which
+       steps a frame count by minus two. DROPPED holds at 0xFFFF after
+       65,541 drops while ACCEPTED wraps.
+   * - ``tb_cdc_fifo``
+     - Both clock-crossing FIFOs with the tracker's reset structure and a
+       synchronizer model that resolves one cycle late at random, under
+       resets of either domain: no item corrupted, lost, repeated or
+       delivered from before a reset.
+   * - ``tb_cfg_regs``
+     - ``cfg_regs`` alone, with its event inputs held high for one count a
+       cycle. FRAMES and ERRORS are read in turn, one in each cycle, and
+       compared with reference counts (262,172 cycles). After 65,534,
+       65,535, 65,536 and 65,540 drops DROPPED reads 0xFFFE, 0xFFFF, 0xFFFF
+       and 0xFFFF, while ACCEPTED and DELIVERED, driven as often, wrap to 0
+       and then 4. FRAMING is taken past its limit in the same way with
+       DROPPED held. Each field counts while the other holds. Refused
+       writes to FRAMES and ERRORS and writes to CTRL, SELECT and
+       SEED_CLEAR leave both unchanged, and a core reset clears both.
+
+On the RTL of f7b55c7 the four benches passed 6,773, 2,687, 8 and 27
+checks, in 73 s with two build threads. On the RTL of e6634d9, whose
+error counts wrap, ``tb_host_top`` failed 5 checks (VERSION),
+``tb_mem_host`` 2 (DROPPED read 0x0005 after 65,541 drops, and VERSION)
+and ``tb_cfg_regs`` 13, with the reference compare wrong in 32,782 of
+262,172 cycles.
+
+Faults put by hand into copies of ``cfg_regs`` of f7b55c7 show which bench
+sees the holds. The top-level bench ran all twelve runs.
+
+============================================  ===============  ===============  ================
+fault                                         ``tb_cfg_regs``  ``tb_mem_host``  top-level bench
+============================================  ===============  ===============  ================
+DROPPED compared with 0xFFFE, not 0xFFFF      fails            fails            passes
+DROPPED compared with 0x7FFF                  fails            fails            passes
+DROPPED's held value with bit 0 cleared       fails            passes           passes
+DROPPED's hold condition never true           fails            fails            passes
+DROPPED's hold taken from FRAMING's count     fails            fails            framing_hold fails
+FRAMING's hold taken from DROPPED's count     fails            passes           framing_hold fails
+============================================  ===============  ===============  ================
+
+The top-level bench sees only the two faults that tie one field's hold to
+the other field's count. The other four faults in DROPPED's hold are caught
+by the unit benches alone.
 
 SRAM wrapper bench
 ==================
@@ -676,15 +679,15 @@ port 1) against the SRAM model of the sign-off configuration and a
 reference memory, with random enables, writes and reads on both ports,
 port 1 reads of the word that port 0 has just written, and a scan shift.
 
-=============================================  ==============================
-check, every cycle                             fails on
-=============================================  ==============================
-every read returns the reference word, no X    a wrong or unknown word
-an edge reaches a macro clock pin exactly when  an edge without a select, or a
-its select is low (port 0 of a two-port macro:  select without an edge
+================================================  ==============================
+check, every cycle                                fails on
+================================================  ==============================
+every read returns the reference word, no X       a wrong or unknown word
+an edge reaches a macro clock pin exactly when    an edge without a select, or a
+its select is low (port 0 of a two-port macro:    select without an edge
 either select)
-a shift leaves the array unchanged             any write during shift
-=============================================  ==============================
+a shift leaves the array unchanged                any write during shift
+================================================  ==============================
 
 ``make test`` runs it (``tests/sram/run.sh``, target ``ci-sram``), about ten
 seconds. It fails on each of four doctored copies of the 512x32 wrapper:
@@ -712,8 +715,8 @@ Project's own checks
 ====================
 
 Besides sign-off, the project holds the design to checks of its own. ``make
-signoff`` runs all seven after the sign-off command, and a failure of one
-does not stop the others. ``make test``, the landing checks, runs three of
+signoff`` runs all eight after the sign-off command, and a failure of one
+does not stop the others. ``make test``, the landing checks, runs four of
 them on the placed design, together with the generated cases against the
 model, sign-off's bench, coverage and mutant checks, the equivalence of the
 placed netlist with the RTL and sign-off's early checks on the placed DEF.
@@ -765,6 +768,13 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
        timing of the routed design within 2%
      - 9 doctored copies of the views
      - no
+   * - ``check-test-enable``
+     - ``scan_en`` timed, setup and hold, into the test enable of every
+       scan register and clock gate in a test mode at both corners, by the
+       constraints and by their hand-off copies
+     - 9 doctored cases (4 copies of the constraints, 4 of the placed
+       database, and a timer that prints nothing)
+     - yes
 
 ``check-margins`` has no doctored input. It was seen to fail on the timing
 of signoff-4 and signoff-5 (placement -0.068 ns against 1.25 ns) and of
