@@ -5,10 +5,10 @@
 
 # routing layers
 set_layer_rc -layer li1 -resistance 6.845e-02 -capacitance 9.680e-05
-set_layer_rc -layer met1 -resistance 1.894e-03 -capacitance 2.057e-04
-set_layer_rc -layer met2 -resistance 1.634e-03 -capacitance 1.633e-04
-set_layer_rc -layer met3 -resistance 2.000e-04 -capacitance 1.598e-04
-set_layer_rc -layer met4 -resistance 2.256e-04 -capacitance 1.476e-04
+set_layer_rc -layer met1 -resistance 1.894e-03 -capacitance 1.784e-04
+set_layer_rc -layer met2 -resistance 1.634e-03 -capacitance 1.429e-04
+set_layer_rc -layer met3 -resistance 2.000e-04 -capacitance 1.793e-04
+set_layer_rc -layer met4 -resistance 2.256e-04 -capacitance 1.530e-04
 set_layer_rc -layer met5 -resistance 1.887e-05 -capacitance 2.400e-04
 
 # vias, per cut
