@@ -852,17 +852,21 @@ if {$::env(ECO_PASS) in {repair resize}} {
     # routing, which repair before routing did not see (gate5, gate6).
     read_sdc $::env(ECO_FUNC_SDC)
     set_propagated_clock [all_clocks]
-    if {[sta::worst_slack_cmd max] < 0.05e-9} {
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+    # The margin covers sign-off's extraction, which read the worst slack
+    # 0.1 ns below this one on the same layout (trial rc2-4).
+    if {[sta::worst_slack_cmd max] < 0.15e-9} {
+        repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
             -skip_gate_cloning -skip_remap
     }
     eco_summary "after setup repair, functional constraints"
 
     # Hold is judged with the flow's constraints, shift paths included, and
-    # repaired only where it now fails.
+    # repaired where it is under the margin, which covers sign-off's
+    # extraction: with repair only below zero, sign-off read -0.049 ns at ss
+    # where this read +0.001 ns (trial rc2-6).
     read_sdc $::env(PROJECT_SDC)
     set_propagated_clock [all_clocks]
-    if {[sta::worst_slack_cmd min] < 0} {
+    if {[sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-9} {
         unset_dont_use $::env(HOLD_REPAIR_CELLS)
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
         set_dont_use $::env(HOLD_REPAIR_CELLS)

@@ -688,6 +688,7 @@ proc eco_clock_source {net} {
 # for the earlier clock, and hold is repaired afterwards in the repair pass.
 proc eco_port_skew {limit aim reach} {
     set ::eco_lifted [dict create]
+    set hung [dict create]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set moved {}
@@ -777,6 +778,12 @@ proc eco_port_skew {limit aim reach} {
                 if {$source eq "" || $leaf_source ne $source || $net eq [$clock_pin getNet]} {
                     continue
                 }
+                # Each leaf takes two port registers at most: six hung on
+                # one leaf of eight took it to 215 um of wire and its
+                # registers' clock slew to 152 ps at tt (trial rc2-4).
+                if {[dict exists $hung [$net getName]] && [dict get $hung [$net getName]] >= 2} {
+                    continue
+                }
                 # about 0.1 ns of wire and load beyond the leaf's output
                 set shift [expr {$arrival - ($leaf_arrival + 0.1)}]
                 if {$arrival - $shift - $mean > $aim || $shift > $slack - 0.3 || $shift <= 0.05} {
@@ -863,6 +870,7 @@ proc eco_port_skew {limit aim reach} {
                 }
                 continue
             }
+            dict incr hung [$best getName]
             set old [$clock_pin getNet]
             set held [$inst isDoNotTouch]
             $inst setDoNotTouch 0

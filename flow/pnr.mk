@@ -111,7 +111,7 @@ pnr-run-route:
 # after each pass.
 # It reads the route stage's saved copy and writes the database that the
 # finish stage reads, so it can run again on the same input.
-ECO_HOLD_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.1
 ECO_CLOCK_SLEW_NS = 0.2
 
 # one corner's parasitics of a routed database: $(call eco_extract,DB,NAME)
