@@ -254,9 +254,11 @@ check-place:
 check-margins: place-timing cts-timing grt-timing
 	$(STAGE_MARGIN_CHECK) --clock core_clk --clock fabric_clk $(PNR_WORK)
 
-# Arrival at the 1,000 worst setup endpoints of the extracted finished
-# design (func, ss, maximum rules) against the layer table's estimate of the
-# same endpoints on the global routes.
+# Arrival at the 1,000 worst setup endpoints of the extracted routed design
+# (func, ss, maximum rules) against the layer table's estimate of the same
+# endpoints on the global routes. The routed design is taken before the ECO
+# stage, which moves clock leaves and resizes cells, so that both sides
+# time the same cells and clock tree.
 RC_TABLE ?= $(PNR_ROOT)/flow/tech/layer_rc.tcl
 RC_WORK = $(PNR_WORK)/rc
 
@@ -264,7 +266,7 @@ RC_WORK = $(PNR_WORK)/rc
 check-rc:
 	mkdir -p $(RC_WORK)
 	rm -f $(RC_WORK)/*.tsv
-	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(PNR_WORK)/finish/ekf_tracker.odb RC_PARASITICS=extract \
+	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(PNR_WORK)/route/ekf_tracker.odb RC_PARASITICS=extract \
 	    RC_RULES=$(REPORT_SLOW_RULES) RC_COUNT=1000 RC_OUT=$(RC_WORK)/extracted.tsv \
 	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/extracted.log 2>&1
