@@ -372,9 +372,11 @@ Review of release 1.3's ECO
 ===========================
 
 The plan for release 1.3 (Specification, section Release 1.3: error counts
-that hold) makes a logic change on release 1.2's finished layout. One
+that hold) made a logic change on release 1.2's finished layout. One
 review of that plan by reading found E1 to E5, and the review of what had
-landed in release 1.2 found E6. Each is answered by a bench or a run.
+landed in release 1.2 found E6. Each is answered by a bench or a run. E1 to
+E4 concern the layout ECO, whose scripts and checks run at commit e6634d9;
+release 1.4 takes the same RTL change into a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +441,56 @@ landed in release 1.2 found E6. Each is answered by a bench or a run.
      - A unit bench drives ``cfg_regs`` alone past 65,540 drops and
        checks the hold. On the netlists DROPPED's hold rests on the
        equivalence proofs.
-     - ``tb_cfg_regs`` in the patched host benches; the ECO's equivalence
-       checks (Verification, section Release 1.3)
+     - ``tb_cfg_regs`` in the host unit benches (Verification, section
+       Host path unit benches); the equivalence of the netlists with the
+       RTL in CI and sign-off
    * - E6
      - The layer RC table's capacitances are 90% of the derived values
        with the cause of the difference unknown, and other blocks reuse
        the table.
      - medium
-     - The estimate's error against extraction on signoff-13's routing is
-       split by layer and part (Technology and flow, section Layer RC). Per-layer
-       factors are an open item for the next base.
-     - the run record of the layer split (runs/layer-rc.rst)
+     - The table takes per-layer factors fitted on the block's routing,
+       and the RC check holds the launching clock's part and the data part
+       of the arrivals and the slack error to their own bounds (Technology
+       and flow, section Layer RC).
+     - ``make check-rc`` in every closing run; it fails on release 1.2's
+       layout with its table (runs/layer-rc-2.rst)
+
+Faults found in release 1.3
+===========================
+
+Three faults of release 1.3 were mended in release 1.4. Each has a check
+that failed before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A host read of the ring waits as long as discarded frames arrive
+       back to back, because the probe write buffer takes every cycle that
+       the projection leaves, and the whole AHB-Lite bus waits with it.
+     - high
+     - A waiting host ring read holds back one write of the buffer
+       (Tracker ports and registers, section Transfers and responses).
+     - the bench's ring_read run
+   * - F2
+     - The layer RC table met the RC correlation because two errors
+       cancelled, so the margin after global route read 0.2 ns high.
+     - medium
+     - Per-layer factors fitted on the block's routing, and an RC check
+       that bounds each part of the arrival and the slack error.
+     - ``make check-rc``; the stage margins in ``make check-margins``
+   * - F3
+     - No sign-off mode timed ``scan_en``, since every mode fixed it by
+       case analysis, so its change between shift and capture into the
+       scan enables and clock gate test enables was never checked.
+     - medium
+     - Capture mode leaves ``scan_en`` free, so it is timed as a core input
+       at 50 ns in sign-off and in the hand-off constraints.
+     - ``make check-test-enable``; sign-off's slack check in capture mode

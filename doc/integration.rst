@@ -453,13 +453,14 @@ line ``func slow clock NAME period P setup_wns S`` for each clock, and fails
 on any other line or a missing file.
 
 The RC table and the margins were correlated on this block's routing only.
-Its capacitances are 90% of the values derived from the kit's rules
-(Technology and flow, section Layer RC). In signoff-13's RC check, 100% of
-the 1,000 worst setup endpoints of the extracted design lay within 8% of the
-table's estimate on the global routes, with a mean error of -0.99% (+2.01%
-in signoff-8 with the derived values). Synthesis reads the table too. A block that takes the pack must repeat that
-correlation on its own routing (95% within 8% and a mean error within 3%)
-before trusting the table, and must compare its own slack after placement,
+The table scales the values derived from the kit's rules by per-layer
+factors fitted on this block's routing (Technology and flow, section Layer
+RC). Its known error on this block is given in that section: the
+launching clock's part and the data part of the arrivals each within 3%,
+the slack within 0.125 ns, and the placement estimate at about two thirds
+of the extracted wire capacitance. Synthesis reads the table too. A block that takes the pack must repeat that
+correlation on its own routing (``make check-rc`` with its bounds) before
+trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
 margins. The clock-tree cells were chosen for trunks across a 2.8 mm die and
 the 150 ps clock slew limit at the typical corner, so a block of another size

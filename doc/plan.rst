@@ -659,123 +659,33 @@ judges the probe link and the feedback path by them, and a burst of
 throughput and latency are those of release 1.2, and the timing arcs of
 the views must stay within 2% of release 1.2's.
 
-The change is made as an ECO on release 1.2's finished layout. The frozen
-sources (RTL, bench, cases, model and scripts) stay as they are, so that
-``make final`` still rebuilds release 1.2's database. Every source change
-is a patch in ``eco/``, which ``make eco-src`` applies to a copy under
-``build/eco/src``: the RTL (``cfg_regs``), the model, the top-level bench
-and the host unit benches. The ECO has its own sign-off level,
-``ekf_tracker_eco1``, with the block's limits.
-
-Logic delta
-~~~~~~~~~~~
-
-In the patched ``cfg_regs`` each error count takes
+In the RTL each error count of ``cfg_regs`` takes
 ``count == 16'hFFFF ? count : count + 1`` when its enable is set. The held
 value is formed from the count alone and the enable only chooses it,
 because FRAMING's enable (``frame_discard``) comes late in the cycle from
-``probe_valid`` and ``probe_last`` (section Change after the freeze). The
-VERSION constant changes in bits 0 and 1.
+``probe_valid`` and ``probe_last`` (section Change after the freeze).
 
-Synthesis optimizes over the whole design, so the patched RTL's netlist
-differs from the base's in the mapping of most modules, although their
-function is the same. The delta is therefore shown by proof
-(``make eco-delta``): between the base's synthesized netlist and the
-patched one, the registers whose next state differs are exactly the 32
-bits of the two error counts in ``cfg_regs`` and bits 0 and 1 of the host
-path's read data register (``u_mem_host/rsp_rdata_q``), which captures
-``cfg_regs``' combinational read data. Every other register is proved
-unchanged.
+Release 1.3 made this change as an ECO on release 1.2's finished layout,
+with 31 new cells placed and routed by a script. Those scripts and checks
+are kept in ``eco/`` and run at commit e6634d9 (runs/eco-1.rst). In
+release 1.4 the change is part of the sources, and the block is laid out
+anew.
 
-The layout takes the same function with 31 new cells, found and joined
-by ``eco/layout.tcl``:
+Release 1.4: a bounded ring read
+--------------------------------
 
-=================================  =======================================  =====
-function                           cells                                    count
-=================================  =======================================  =====
-all-ones term of each count        ``and4_1`` on the 16 register outputs,     10
-                                   then ``and4_1`` (FRAMING) or ``and4_4``
-                                   (DROPPED)
-DROPPED's next state               ``or2_1`` of the base's next state and     16
-                                   the term, into each register
-FRAMING's bit 0 where the carry    ``and2b_1``, the term clearing bit 0        1
-chain reads it
-FRAMING's bit 0 next state         ``or2_1`` of the base's next state and      1
-                                   the term
-read of offset 7                   a four-input AND with the inverted          1
-                                   inputs that the offset copies need
-                                   (``and4bb_2`` here)
-read data bit 0 low, bit 1 high    ``and2b_1`` and ``or2_1`` on the            2
-at offset 7                        read data nets of ``cfg_regs``
-=================================  =======================================  =====
-
-DROPPED's enable comes from a register early in the cycle, so each bit's
-next state is ORed with the all-ones term. FRAMING's enable
-(``frame_discard``) comes late and runs through the count's carry chain, so
-an OR gate after it lengthened the setup arcs of ``probe_valid`` and
-``probe_last`` by 0.58 ns at ss (trial eco1-i). For FRAMING the term
-instead clears bit 0 where the carry chain reads it (every load of bit 0
-whose fan-out reaches only bits 1 to 15), so that no carry reaches bits 1
-to 15 when the count is full, and only bit 0's next state, which is off the
-late path, is ORed with the term. The enable nets of both counts keep
-their gates and pins. The read data nets of bits 0 and 1 are found through
-the port map of ``u_cfg_regs`` in the base's synthesized netlist, whose
-top-level net names the layout keeps, and each offset bit is taken from the
-copy of ``u_mem_host/addr_q`` that the register block's own gates read,
-with its polarity.
-
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
-
-The finished database holds metal fill and a filler cell on every free
-site. The ECO removes both, places each new cell at the middle of the
-base's cells that it joins (the all-ones gates at the middle of the new
-cells that they join, and the offset decode beside the offset copies that
-it reads), and legalizes the new cells
-with every cell of the base locked. The clock nets' wires on li1, met1 and
-met2 near the new cells are kept clear of them. Nets that lost a pin or
-whose driver moved lose their wires; a net that only gained a load keeps
-its wire and gets a branch, so that few wires are drawn anew beside the
-clock wires. While the ECO routes, every clock net is made
-special, so that the router takes its wire as fixed, because the clock
-pins' slew has 0.5 ps of margin at tt (section Clock trees). Antennas are
-cured in a step of their own with the clock nets held again. Filler cells
-are then placed again with the base's rule for the one-site row levels,
-and the finish stage of the layout flow adds metal fill and streams the
-GDS as it does for the base. No spare cells exist in the base, so this is
-an all-layer ECO.
-
-Each corner of the result is extracted and checked in a session of its own
-(``eco/layout_check.tcl``): every slew, load and fanout limit, and setup and
-hold, on every net, since the router also moves untouched neighbours. A
-miss starts a repair pass that makes a new driver one size stronger, or
-puts a buffer after a cell of the base, routes again and checks once more.
-Two repair passes at most are allowed. A timing miss stops the ECO.
-
-Targets
-~~~~~~~
-
-The ECO's sign-off configuration includes the locked limits of its level,
-which equal the block's. Its ``[frozen]`` table starts from release 1.2's
-finished DEF as make builds it and keeps ports, pins, pin order, outline,
-placement and clock tree. Its goals are no cell moved or removed, 31 to 34
-cells added (the delta's 31, and room for diodes or repair buffers), and
-at most 110 nets routed again, from the 90 of trial eco1-m. The die area
-goal stays open as in release 1.2, since the outline is the base's.
-``eco/layout_delta.py`` compares the finished DEF with the start on every
-build: no clock net may be routed again, and no cell of the base may move.
-The own checks of the ECO's layout are the scan shift, the four-state run
-and the views, whose LEF must equal release 1.2's and whose timing tables
-must lie within 2% of release 1.2's (``eco/compare_views.py``); the stage
-margins and the RC correlation belong to the base flow, whose stages the
-ECO does not rerun.
-
-In the closing run signoff-15 both levels ended in SIGNOFF OPEN on the die
-area goal alone, with 31 cells added, none moved or removed, and 89 nets
-routed again. The LEF of release 1.3 equals release 1.2's, but 22 to 33 of
-the 843 timing tables of each corner differ by more than 2%, setup and
-hold constraints near zero that moved by 1.3 ps at most, because wires in
-the ECO's window run beside clock wires (runs/eco-1.rst).
+Release 1.4 mends three faults of release 1.3. A host read of the ring
+that waits holds back one write of the probe write buffer, so that it is
+answered within a bounded number of wait states while discarded frames
+arrive back to back (Tracker ports and registers, section Transfers and
+responses). Capture mode leaves ``scan_en`` free, so that sign-off and the
+hand-off constraints time its change between shift and capture into every
+scan enable and clock gate test enable. The layer RC table takes per-layer
+factors fitted on the block's routing (Technology and flow, section Layer
+RC). Ports, pins, outline, clocks, throughput and VERSION are those of
+release 1.3. A frame's latency grows by one cycle for each host ring read
+made while its beats wait in the write buffer (section Latency and the
+latency guard).
 
 .. include:: plan/engine.rst
 

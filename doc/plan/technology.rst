@@ -234,48 +234,54 @@ each neighbour, the table's values at s = 1.06 um.
      - 3.80e-04
 
 Nets without a route take the mean of met2 and met3 for signals and of met3
-and met4 for clocks. Note that the slow corner is extracted with the maximum
-rules, whose capacitance at the same spacing is 18 to 23% higher than the
-table's and whose resistance is about 35% higher on met1 to met4. The table is
-therefore expected to read wire delay short at the slow corner. The
-correlation against extraction on this block's routing decides the final
-values: over the 1,000 worst setup endpoints, 95% must lie within 8% of the
-extracted arrival and the mean error within 3%. ``make check-rc`` compares
-the arrivals at global routing with those after OpenRCX extraction of the
-routed design. On every routed run up to signoff-5 the table met both bounds
-(97.5 to 100% within 8%, mean error +1.7% to +2.6%, and 100% and +2.06% in
-signoff-5's own check), so it was kept as it is. There it read arrivals
-slightly long, not short as expected above, for the cause given at the end
-of this section. On the finished layout of margins-11 it gave 100% within 8%
-and a mean error of -0.24%.
+and met4 for clocks. The slow corner is extracted with the maximum rules,
+whose capacitance at the same spacing is 18 to 23% higher than the table's
+and whose resistance is about 35% higher on met1 to met4, while the global
+routes run longer than the routed wire, by 9 to 54% per layer on trial
+rc2-1's layout, and most on met3 and met4, where the clock trunks run. The
+file therefore scales the derived values by per-layer factors fitted to
+extraction of the block's routing:
 
-The clock gating of the power recovery moved the routing, and on
-signoff-11's layout the derived table read the 1,000 worst arrivals 3.29%
-long on average (100% within 8%), over the 3% bound. Read against the same
-extraction on the same global routes, the table with 90% of each derived
-capacitance gave a mean error of -0.02% (100% within 8%), and 80% gave
--3.30%. The table in use takes 90%. The flow run with it (trial r1) read
--1.67% on its own routing, 100% within 8%. The scaled table reads wire delay
-shorter at every stage, and that run met the margins below at each of them
-(+1.369, +0.980 and +0.521 ns against 1.25, 0.75 and 0.375 ns for the core
-clock). The table above keeps the derived values; the file holds them
-scaled.
+=====  ===========  ==========
+layer  capacitance  resistance
+=====  ===========  ==========
+met1   0.98         1.53
+met2   0.91         1.32
+met3   0.83         1.17
+met4   0.85         1.32
+vias   -            1.03
+=====  ===========  ==========
 
-The table was correlated on signoff-11's routing. On signoff-13's routing
-(release 1.2) the derived values read +1.36% and the table in use -0.99%,
-and the split of that error is given in the run record of the layer split.
-Estimated on the finished layout itself, the derived values read the data
-paths right on average and the latency of the launching clock 6.1% long. The
-estimate follows the global routes, which are 12 to 46% longer per layer
-than the routed wire. On data nets this is offset by the higher capacitance
-per um and resistance of the maximum rules, but the clock nets read 12 to
-14% more capacitance than extracted. Coupling at two tracks was ruled out,
-since the routed wire lies within 8% of the values derived from the maximum
-rules. The scaling therefore offsets a clock latency error that largely
-cancels in slack, and it reads the data paths 1.5 to 1.9% short and the
-slack at those endpoints 0.16 to 0.20 ns high. Per-layer factors for the
-global-route estimate stay open for the next base, because the placement
-estimate reads the same table and already reads capacitance 20% short.
+li1 and met5 keep the derived values. The resistance factors are extraction
+over the estimate summed per layer over every net of signoff-13's finished
+design (runs/layer-rc.rst). The capacitance factors were fitted on trial
+rc2-1's layout so that the launching clock's part and the data part of the
+arrivals at the 1,000 worst endpoints each read right, and the slack with
+them. Clock nets and data nets read different ratios per layer, so no one
+factor per layer is right for both on every layout.
+
+The correlation against extraction on this block's routing decides the
+values. ``make check-rc`` takes the 1,000 worst setup endpoints of the
+extracted routed design (func, ss, maximum rules), before the layout's ECO
+stage, so that both sides time the same cells and clock tree, and estimates
+the same endpoints on the global routes. It requires:
+
+- 95% of the arrivals within 8% of extraction, and their mean error within
+  3%,
+- the mean error of the launching clock's part and of the data part of the
+  arrivals each within 3%,
+- the mean of the estimated slack less the extracted slack within 1% of the
+  core period (0.125 ns).
+
+Release 1.2's table, every capacitance at 90% of the derived value, met
+the first two bounds on its own layout but read the data paths 1.8% short
+and the slack 153 ps high (run rc2-0), so it fails. The placement estimate
+reads about two thirds of the extracted wire capacitance, and on rc2-1's
+finished design it read the slack at the check's endpoints 0.62 ns high.
+It is not held to a bound of its own. The margins after placement and
+after the clock tree (1.25 and 0.75 ns, section Stage margins) exceed that
+error. The figures of the
+release's own check are in its run record and in the README.
 
 Stage margins
 =============
