@@ -15,9 +15,9 @@ SIM_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)
 
 .PHONY: sim-bench $(SIM_BENCH_FILES)
 
-$(SIM_BENCH_FILES):
+$(SIM_BENCH_FILES): bench-src
 	@mkdir -p $(SIM_WORK)
-	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(SIM_RTL) tb/ekf_tracker_tb_pkg.sv tb/ekf_tracker_tb.sv \
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= +incdir+$(SIM_RTL) build/bench/tb/ekf_tracker_tb_pkg.sv build/bench/tb/ekf_tracker_tb.sv \
 	  tb/sram_models.v $(sort $(wildcard $(SIM_RTL)/*.v)) $(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v > $@
 
 # The simulator exits 0 after BENCH FAIL, so each run passes only when the last
