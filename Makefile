@@ -12,7 +12,7 @@ include flow/synth.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
-.PHONY: signoff own-checks test ci ci-cases ci-xprop ci-test-enable ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
+.PHONY: signoff own-checks bench-src test ci ci-cases ci-xprop ci-test-enable ci-function ci-host ci-sram ci-engine ci-flow ci-early ci-floorplan ci-equiv cases bench signoff-function
 
 # checks on every landing
 test: ci
@@ -22,7 +22,18 @@ ci: ci-cases ci-function ci-host ci-sram ci-engine ci-flow ci-floorplan ci-xprop
 ci-cases:
 	python3 model/gen_cases.py --check
 
-ci-function:
+# The top-level bench stays as it was locked at release 1.2, and the changes
+# since then are a patch, applied to a copy that sign-off runs. A patch that
+# does not apply exactly, without fuzz, stops here.
+BENCH_PATCH = tb/ekf_tracker_tb.patch
+
+bench-src:
+	rm -rf build/bench
+	mkdir -p build/bench
+	cp -r tb build/bench/
+	patch -d build/bench -p1 -F0 --no-backup-if-mismatch -s < $(BENCH_PATCH) || { echo "bench-src: $(BENCH_PATCH) does not apply"; exit 1; }
+
+ci-function: bench-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # unit benches of the host path, among them the frame counts' minus-two
@@ -60,7 +71,7 @@ ci-equiv: place
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
 
 # quick bench while working
-bench:
+bench: bench-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # generated test cases
@@ -69,7 +80,7 @@ cases:
 
 # every stage from a clean checkout to GDS, the whole sign-off, then the
 # project's own checks; a failure of one does not stop the others
-signoff: final
+signoff: final bench-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

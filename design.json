@@ -53,8 +53,8 @@
   "bench": {
     "top": "ekf_tracker_tb",
     "files": [
-      "tb/ekf_tracker_tb_pkg.sv",
-      "tb/ekf_tracker_tb.sv"
+      "build/bench/tb/ekf_tracker_tb_pkg.sv",
+      "build/bench/tb/ekf_tracker_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -575,13 +575,19 @@ These are not checked, or are checked only in part:
 Running the bench
 =================
 
+The bench in ``tb/`` is kept as it was locked at release 1.2. Every change
+since then, the runs framing_hold and ring_read among them, is in
+``tb/ekf_tracker_tb.patch``, which ``make bench-src`` applies to a copy in
+``build/bench/tb``. Sign-off, CI and ``make sim-bench`` run that copy, and
+the patch must apply exactly.
+
 Sign-off runs every entry of the run list in Verilator. To run one by hand
-from the repository root, with ``CELLS`` set to the kit's
-``sky130_fd_sc_hd/verilog`` folder::
+from the repository root after ``make bench-src``, with ``CELLS`` set to the
+kit's ``sky130_fd_sc_hd/verilog`` folder::
 
     verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -Irtl \
       --top-module ekf_tracker_tb -Mdir build/tb/vl -o tb -j 4 \
-      tb/ekf_tracker_tb_pkg.sv tb/ekf_tracker_tb.sv tb/sram_models.v rtl/*.v \
+      build/bench/tb/ekf_tracker_tb_pkg.sv build/bench/tb/ekf_tracker_tb.sv tb/sram_models.v rtl/*.v \
       $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v
     build/tb/vl/tb +test=nominal +period_ns=12.5
 
