@@ -11,18 +11,17 @@ nine SRAM macros and one supply domain, and is delivered with
 behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
-Release 1.3 is release 1.2's layout with a logic ECO: the fields of ERRORS
-hold at 0xFFFF, and VERSION reads 0x00E4_0002. What it changes for the chip
-is in section Changes from release 1.2, with figures from its sign-off run
-signoff-15 (commit d6ce03b). The other figures below are those of release
-1.2, the whole sign-off run signoff-13 (commit 0d92a0b), and of the
-hand-off views that the same run's own checks wrote from its layout,
-unless another run is named; they hold for release 1.3 except where that
-section says otherwise. Release 1.1
-(signoff-8, commit a4735b6) and release 1.0 (signoff-6, commit d34f343)
-were handed over before; their sign-off figures are in runs/signoff-8.rst
-and runs/signoff-6.rst, and what changed for the chip since release 1.1 is
-in section Changes from release 1.1.
+Release 1.4 is a new layout of release 1.3's RTL, in which the fields of
+ERRORS hold at 0xFFFF and VERSION reads 0x00E4_0002, with the host ring read
+mended. Its capture mode also times ``scan_en``, and the reuse pack carries
+a new layer RC table. The figures below are those of release 1.4, the whole
+sign-off run signoff-16 (commit 52f317d), and of the hand-off views that the
+same run's own checks wrote from its layout, unless another run is named.
+Release 1.3 (signoff-15, commit d6ce03b), release 1.2 (signoff-13, commit
+0d92a0b), release 1.1 (signoff-8, commit a4735b6) and release 1.0
+(signoff-6, commit d34f343) were handed over before, and their sign-off
+figures are in the run records of those runs. What changed for the chip
+since release 1.1 is in the sections Changes from release 1.3, 1.2 and 1.1.
 
 Hand-off views
 ==============
@@ -73,7 +72,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views from flat timing (signoff-13)
+.. list-table:: Largest deviation of the views from flat timing (signoff-16)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -83,23 +82,28 @@ the slow view handed off as the fast one, must fail the check.
      - latest output
      - earliest output
    * - ss_100C_1v60
-     - 0.017%
-     - 0.010%
-     - 0.175%
-     - 0.114%
-   * - tt_025C_1v80
-     - 0.044%
+     - 0.015%
      - 0.001%
-     - 0.092%
-     - 0.116%
+     - 0.181%
+     - 0.097%
+   * - tt_025C_1v80
+     - 0.032%
+     - 0.024%
+     - 0.095%
+     - 0.140%
    * - ff_n40C_1v95
-     - 0.070%
-     - 0.000%
-     - 0.125%
-     - 0.108%
+     - 3.448%, fails
+     - 0.001%
+     - 0.156%
+     - 0.090%
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
-transition) and 218 output arcs, and every doctored copy was caught.
+transition) and 218 output arcs, and every doctored copy was caught. The
+views of signoff-16 fail the check on one arc. The fast view gives the setup
+of ``ahb_hwdata[25]`` (rising, to ``fabric_clk``) as 0.0003 ns, and flat
+timing gives 0.0003 ns as well, but the two differ by 0.01 ps, which is
+3.45% of so small a constraint and over the 2% rule. Every other arc of the
+three corners lies within 0.181% of flat timing.
 
 Pins
 ====
@@ -108,7 +112,7 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-13.
+pin's centre and its antenna figures from the abstract of signoff-16.
 ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
@@ -119,11 +123,12 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In signoff-13 four inputs carry a diode inside the block
-(``est_ready``, ``ahb_hwdata[3]``, ``ahb_hwdata[12]`` and
-``ahb_hwdata[17]``; seven did in release 1.1), the largest ratio is 431.7
-on ``est_ready``, which carries a diode, and ``ahb_htrans[0]``, which the
-slave does not read, has no gate at all.
+merged GDS. In signoff-16 six inputs carry a diode inside the block
+(``probe_data[9]``, ``probe_data[26]``, ``probe_data[28]`` to
+``probe_data[30]`` and ``ahb_hwdata[29]``; four did in releases 1.2 and
+1.3), the largest ratio is 241.6 on ``probe_data[29]``, which carries a
+diode, no input without a diode exceeds 82.3 (``probe_data[14]``), and
+``ahb_htrans[0]``, which the slave does not read, has no gate at all.
 
 Clocks and resets
 =================
@@ -132,7 +137,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-13)
+.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-16)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -141,18 +146,18 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 3.072 to 3.930
-     - 1.689 to 2.140
-     - 1.118 to 1.410
+     - 3.329 to 4.414
+     - 1.826 to 2.381
+     - 1.201 to 1.552
    * - ``fabric_clk``
-     - 1.447 to 1.577
-     - 0.801 to 0.874
-     - 0.535 to 0.580
+     - 0.817 to 0.830
+     - 0.465 to 0.474
+     - 0.317 to 0.324
 
-Each clock pin drives one ``clkbuf_16`` beside it, which the layout's ECO
-put there (Tracker specification, Clock trees, section Slew repair in the
-tree hook), so the pin carries 14 fF (``core_clk``) and 16 fF
-(``fabric_clk``) at ss.
+Each clock pin drives one ``clkbuf_16``, the root of its tree. In
+signoff-16 the root of ``core_clk`` lies beside its pin, which carries
+13 fF at ss. The root of ``fabric_clk`` lies about 280 um east of its pin,
+so that pin carries 58 fF at ss.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +255,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-13)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-16)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -261,53 +266,55 @@ budgets.
      - ff_n40C_1v95
    * - setup, worst
      - ``probe_*``, ``est_ready``
-     - 2.271
-     - 0.942
-     - 0.496
+     - 1.971
+     - 0.881
+     - 0.436
    * - hold, worst
      - ``probe_*``, ``est_ready``
-     - 2.568
-     - 1.445
-     - 0.976
+     - 2.556
+     - 1.427
+     - 0.974
    * - setup, worst
      - ``ahb_*``
-     - 3.707
-     - 1.841
-     - 1.102
+     - 3.713
+     - 1.871
+     - 1.118
    * - hold, worst
      - ``ahb_*``
-     - 0.844
-     - 0.513
-     - 0.361
+     - 0.198
+     - 0.162
+     - 0.131
    * - clock to output, latest
      - ``est_*``
-     - 5.339
-     - 2.850
-     - 1.865
+     - 4.979
+     - 2.695
+     - 1.770
    * - clock to output, latest
      - ``probe_ready``
-     - 8.392
-     - 4.478
-     - 2.823
+     - 8.369
+     - 4.331
+     - 2.723
    * - clock to output, earliest
      - ``probe_ready``
-     - 5.467
-     - 2.934
-     - 1.916
+     - 6.042
+     - 3.200
+     - 2.059
    * - clock to output, latest
      - ``ahb_*``
-     - 3.767
-     - 1.995
-     - 1.285
+     - 2.294
+     - 1.230
+     - 0.801
 
-The large hold figures on the core-clock inputs are the insertion delay of
-``core_clk``, which the chip's tree takes back as described above. In
-signoff-13 no input loads the spine with more than 60 fF at ss
-(``est_ready``, with its diode; ``scan_mode`` 16 fF and each clock 16 fF
-at most, behind their own buffers). The smallest transition limit of the
-views is 0.746 ns (``est_ready`` at ss), and every input must be driven
-within it. The outputs drive at least 81 fF at ss (36 outputs, among them
-``est_data[0]`` and ``ahb_hrdata[27]``).
+The 20 fF is the load outside the block, and the timer adds each output
+pin's own capacitance to it. The large hold figures on the core-clock inputs
+are the insertion delay of ``core_clk``, which the chip's tree takes back as
+described above. In signoff-16 no input loads the spine with more than
+63 fF at ss (``scan_in[0]``, then ``fabric_clk`` with 58 fF).
+``scan_mode`` (20 fF) and ``scan_en`` (22 fF) each drive a buffer beside the
+pin. The smallest transition limit of the views is 0.725 ns
+(``scan_in[0]`` at ss), and every input must be driven within it. The
+outputs drive at least 81 fF at ss (55 outputs, among them ``est_valid``
+and ``ahb_hresp``).
 
 The views' clock-to-output arcs carry no derate, and the chip's timer applies
 its 5% early and late cell derates to them as to any cell. Their setup and
@@ -317,8 +324,8 @@ With the 5% derate applied, the slow view's outputs lie within 0.19% of flat
 timing with the block's derates (signoff-6), against 4.8% to 5.3% without it.
 
 The model leaves out the block's delay bounds on its two asynchronous
-inputs. The views therefore time ``core_rst_n`` (setup -1.657 ns at ss) and
-``fabric_rst_n`` into ``core_clk`` (setup -1.096 ns, hold 1.699 ns at ss) as
+inputs. The views therefore time ``core_rst_n`` (setup -0.987 ns at ss) and
+``fabric_rst_n`` into ``core_clk`` (setup -0.563 ns, hold 1.394 ns at ss) as
 one-cycle paths. The chip's constraints should bound them as the block does,
 ``core_rst_n`` to one core period and ``fabric_rst_n`` to 22.5 ns from the
 fabric edge, each without a hold check.
@@ -334,7 +341,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-13 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-16 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -349,14 +356,14 @@ block draws no supply from any other side.
      - value
      - run
    * - static IR drop of the block, worst rail (VGND), from its edge pins
-     - 0.34% (6.2 mV)
-     - signoff-13
+     - 0.36% (6.5 mV)
+     - signoff-16
    * - left for the chip's grid up to the block's edges, of 3%
-     - 2.66%
-     - signoff-13
+     - 2.64%
+     - signoff-16
    * - power, workload bench, typical corner
-     - 128.8 mW
-     - signoff-13
+     - 130.3 mW
+     - signoff-16
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -383,8 +390,19 @@ mode       ``scan_en``  ``scan_mode``  use
 =========  ===========  =============  ==================================
 func       0            0              normal operation
 shift      1            1              load and unload the chains
-capture    0            1              one capture pulse on each clock
+capture    timed        1              one capture pulse on each clock
 =========  ===========  =============  ==================================
+
+In capture ``scan_en`` is low for the capture pulses, but the constraints
+do not hold it there. They time it as an input of the core clock with the
+test modes' delays (section Port budgets), setup and hold, into the scan
+enable of every scan register and the test enable of every clock gate in
+both clock domains, so that its changes between shift and capture are
+checked. The capture SDC of the views does the same, and the chip's test
+constraints must time ``scan_en`` into the block likewise rather than hold
+it at 0. With that SDC, on the placed design of signoff-16, all 8,939 test
+enables are timed, with at least 35.24 ns of setup slack and 0.63 ns of
+hold slack at the slow and fast corners.
 
 ``scan_mode`` bypasses both reset synchronizers and holds every SRAM chip
 select inactive, so the macros keep their contents and are not tested by
@@ -402,8 +420,8 @@ its wrapper, so no port arc of the views passes through a macro, and the port
 figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
-- the block's internal setup and hold slack (+0.249 ns and +0.046 ns in
-  signoff-13) and the ``minimum_period`` of each clock in the views,
+- the block's internal setup and hold slack (+0.282 ns and +0.119 ns in
+  signoff-16) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -455,17 +473,77 @@ on any other line or a missing file.
 The RC table and the margins were correlated on this block's routing only.
 The table scales the values derived from the kit's rules by per-layer
 factors fitted on this block's routing (Technology and flow, section Layer
-RC). Its known error on this block is given in that section: the
-launching clock's part and the data part of the arrivals each within 3%,
-the slack within 0.125 ns, and the placement estimate at about two thirds
-of the extracted wire capacitance. Synthesis reads the table too. A block that takes the pack must repeat that
-correlation on its own routing (``make check-rc`` with its bounds) before
+RC), where the bounds of ``make check-rc`` are also given. On the routed
+design of signoff-16 the check reads the arrivals at its 1,000 worst
+endpoints 0.18% long on average, every one within 8%, the data part 1.54%
+short and the slack 29.1 ps high, all within their bounds. The launching
+clock's part reads 4.92% long (182.8 ps of 3.712 ns), over its 3% bound, so
+the table does not meet its own correlation on this release's layout
+(section Open items). The placement estimate reads about two thirds of the
+extracted wire capacitance. Synthesis reads the table too. A block that
+takes the pack must repeat that correlation on its own routing
+(``make check-rc`` with its bounds) before
 trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
 margins. The clock-tree cells were chosen for trunks across a 2.8 mm die and
 the 150 ps clock slew limit at the typical corner, so a block of another size
 must check its clock slew again. The cell lists and the SRAM views depend on
 the kit alone.
+
+Changes from release 1.3
+========================
+
+The ports, the pin order and positions, the outline, the supply straps, the
+registers, throughput and latency are those of release 1.3. The figures
+given for release 1.3 below are those of release 1.2's layout, which
+release 1.3 kept (section Changes from release 1.2). For the chip, release
+1.4 changes:
+
+- host ring reads: a host read of the ring that waits now holds back one
+  write of the probe input's write buffer, so it is answered within the
+  wait states of Tracker ports and registers, section Transfers and
+  responses, while frames arrive back to back. In release 1.3 such a read
+  could wait until the frames stopped. The write buffer can stay full for
+  longer while the host reads the ring, and ``probe_ready`` falls while it
+  is full, as before (section Probe input of the same document). Frames,
+  estimates, counters, ERRORS and VERSION (0x00E4_0002) are unchanged,
+- test: capture mode times ``scan_en`` (section Test), and the capture SDC
+  of the views no longer holds it at 0 by case analysis,
+- layout: the block is laid out anew on the same floorplan. Its pin table
+  gives the same 214 pins as release 1.3's, with the same order,
+  directions, centres and layer, every pin of the abstract is a 0.3 um by
+  2 um met4 shape at that centre, and the outline and the 50 VPWR and 51
+  VGND straps are unchanged. The antenna figures of 178 pins differ: six
+  inputs carry a diode (four before, none of them the same), and the
+  largest ratio is 241.6 on ``probe_data[29]`` against 431.7 on
+  ``est_ready``,
+- clocks: the insertion delay of ``core_clk`` is 3.329 to 4.414 ns at ss
+  against 3.072 to 3.930, and that of ``fabric_clk`` 0.817 to 0.830 ns
+  against 1.447 to 1.577, so the chip's tree must reach the core clock's
+  pin about 0.3 to 0.5 ns earlier and the fabric clock's about 0.6 to
+  0.7 ns later. The fabric clock's pin drives its root buffer 280 um away
+  with 58 fF at ss, against 16 fF into a buffer beside the pin,
+- port arcs at ss: the core-clock inputs' worst setup fell from 2.271 to
+  1.971 ns, the AHB inputs' worst hold from 0.844 to 0.198 ns, the latest
+  clock-to-output of ``est_*`` from 5.339 to 4.979 ns and of ``ahb_*`` from
+  3.767 to 2.294 ns, and the earliest of ``probe_ready`` rose from 5.467 to
+  6.042 ns. Every arc still counts from the pin and contains the insertion
+  delay, and sign-off meets the budgets of section Port budgets,
+- input loads: ``scan_in[0]`` (63 fF) and ``fabric_clk`` (58 fF) are the
+  largest, against 60 fF on ``est_ready`` before, and the smallest
+  transition limit is 0.725 ns against 0.746 ns,
+- figures in the block: setup +0.282 ns and hold +0.119 ns in every mode and
+  corner against +0.249 and +0.046 ns, port skew 0.481 ns (core clock,
+  func, ss) against 0.159 ns, clock pin slew 142.4 ps at tt against
+  149.5 ps, workload power 130.3 mW against 128.8 mW and static drop 0.36%
+  against 0.34% (both estimates),
+- reuse pack: the layer RC table scales the derived values by per-layer
+  factors (Technology and flow, section Layer RC) in place of one factor
+  for every capacitance, and ``make check-rc`` holds the launching clock's
+  part and the data part of the arrivals each to 3% and the slack error to
+  0.125 ns, besides the former bounds.
+
+Release 1.4 is not signed off either (section Open items).
 
 Changes from release 1.2
 ========================
@@ -488,8 +566,8 @@ of release 1.2. For the chip, release 1.3 changes:
   tables at ss, tt and ff differ from release 1.2's by more than 2%, each
   a setup or hold constraint near zero of ``ahb_hwdata`` or ``scan_in``
   on the fabric clock, by 1.3 ps at most, because wires in the window run
-  beside clock wires; no table moves by more than 9.8 ps. The views of release 1.3 are those to time
-  the chip with; they pass their own check against flat timing (21 of 21,
+  beside clock wires; no table moves by more than 9.8 ps. The views of release 1.3 were
+  those to time the chip with for that release; they passed their own check against flat timing (21 of 21,
   worst 0.175%),
 - timing in the block: setup +0.249 ns and hold +0.046 ns in every mode and
   corner, port skew 0.159 ns (core clock, func, ss), clock pin slew 149.5 ps
@@ -531,32 +609,63 @@ For the chip, release 1.2 changes:
 Open items
 ==========
 
-Release 1.3 is not signed off. Its run, signoff-15, ended in SIGNOFF OPEN
-at the ECO's level with the die area goal open, as below, and the
-project's comparison of its views with release 1.2's fails on the tables
-named in section Changes from release 1.2. Its release bars ended in
-SIGNOFF FAIL on the die area goal alone (29 passed).
-
-Release 1.2 is not signed off. Its run, signoff-13, ended in SIGNOFF OPEN
+Release 1.4 is not signed off. Its run, signoff-16, ended in SIGNOFF OPEN
 with one item open, the die area goal: the block covers 3,948,050 um2
 against a goal of at most 3,610,000 um2. Its height is set by three stacked
 macros with the channels that carry their data nets (Tracker
-specification, section Outline); three arrangements at 2686 um by 1343 um,
-one of them with five turned macros, did not route. Every other check of
-the sign-off passes, among them setup and hold in every mode and corner,
-the clock checks (port skew 0.159 ns against 0.5 ns, clock pin slew
-149.5 ps against 150 ps at tt), the electrical limits at every corner,
-placement legality, DRC, LVS, antenna and the power goal (128.8 mW against
-140 mW), and so do the block's own checks in the same run, the stage
-margins and the RC correlation among them. The project's proof of the
-synthesized and placed netlists against the RTL passed in CI on 0d92a0b.
+specification, section Outline), and three arrangements at 2686 um by
+1343 um, one of them with five turned macros, did not route. Every other
+check of the sign-off passes (27 passed), among them setup and hold in
+every mode and corner, the clock checks (port skew 0.481 ns against 0.5 ns,
+clock pin slew 142.4 ps against 150 ps at tt), the electrical limits at
+every corner, placement legality, DRC, LVS, antenna and the power goal
+(130.3 mW against 140 mW).
 
-The release bars (``signoff run signoff/ekf_tracker.toml --release``, in
-which nothing may be open) ran on the same layout and ended in SIGNOFF
-FAIL: 28 passed; failed: goals, the die area goal alone. Release 1.2 is
-therefore handed over as not signed off.
+Two of the block's own checks fail in the same run, so ``make signoff``
+failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - signoff-16
+     - bound
+   * - ``check-rc``
+     - launching clock's part of the arrivals +4.92%, fails; every other
+       bound met (section Reuse set-up)
+     - 3%
+   * - ``check-views``
+     - setup of ``ahb_hwdata[25]`` at ff 3.45% (0.01 ps) from flat timing,
+       fails; every other arc within 0.181% (section Hand-off views)
+     - 2%
+
+The other own checks pass: the floorplan (20 of 20), placement, the stage
+margins (+1.309, +1.428 and +0.496 ns on ``core_clk`` after placement, the
+tree and global route), the scan chains, the four-state check and the test
+enable check. The project's proof of the synthesized and placed netlists
+against the RTL passed in a CI run (``make test``) on 52f317d, whose
+netlists are those of signoff-16. The release bars (``signoff run
+signoff/ekf_tracker.toml --release``, in which nothing may be open) ran on
+signoff-16's layout and ended in SIGNOFF FAIL: 28 passed; failed: goals,
+the die area goal alone. Release 1.4 is therefore handed over as not
+signed off.
+
+Release 1.3 is not signed off. Its run, signoff-15, ended in SIGNOFF OPEN
+at the ECO's level on the same die area goal, the project's comparison of
+its views with release 1.2's fails on the tables named in section Changes
+from release 1.2, and its release bars ended in SIGNOFF FAIL on the die
+area goal alone (29 passed).
+
+Release 1.2 is not signed off. Its run, signoff-13, ended in SIGNOFF OPEN
+on the die area goal alone (port skew 0.159 ns, clock pin slew 149.5 ps at
+tt, power 128.8 mW), the block's own checks passed, and its release
+bars (``signoff run signoff/ekf_tracker.toml --release``, in which nothing
+may be open) ended in SIGNOFF FAIL on the same goal (28 passed). The
+project's proof of its netlists against the RTL passed in CI on 0d92a0b.
 
 The block's RTL differs from release 1.0's in the frame counts of
-``cfg_regs``, which keep their function, and from release 1.1's in the clock
-gating of the power recovery (Tracker specification, section RTL freeze);
-the ports, registers and behaviour are unchanged.
+``cfg_regs``, which keep their function, from release 1.1's in the clock
+gating of the power recovery (Tracker specification, section RTL freeze),
+and from release 1.2's in ERRORS, VERSION and the host ring read (sections
+Changes from release 1.2 and 1.3). The ports are unchanged.

@@ -48,7 +48,8 @@ rc2-5  table fitted on rc2-4 (1.04, 0.97, 0.79,    (not timed)            the EC
        0.81)                                                              not taken
 rc2-6  rc2-4 with the ECO's setup margin at        as rc2-4               sign-off: setup +0.277 ns, clock pin slew
        0.15 ns and two port registers a leaf                              141.95 ps; hold -0.049 ns at ss
-rc2-7  rc2-6 with hold repaired to 0.1 ns          as rc2-4               see below
+rc2-7  rc2-6 with hold repaired to 0.1 ns          as rc2-4               sign-off passes but the die area goal: setup
+                                                                          +0.282, hold +0.119 ns, clock pin slew 142.4 ps
 =====  ==========================================  =====================  =================================================
 
 rc2-1 took layer-rc's factors into the flow. The margin after global route
@@ -102,7 +103,11 @@ table stays as fitted on rc2-1.
 rc2-6 passed setup (+0.277 ns), the clock pin slew (141.95 ps) and every
 electrical limit, but read hold at -0.049 ns at ss, where the flow's ECO
 read +0.001 ns and repaired nothing. The ECO now repairs hold below 0.1 ns
-to 0.1 ns (rc2-7).
+to 0.1 ns. rc2-7 then passed every sign-off check but the die area goal
+(finished DEF ``d892d96009ac...``), and signoff-16 repeated its layout
+from a clean clone (runs/signoff-16.rst). On its routed design the RC
+check reads the launching clock part +4.92% at its own 1,000 endpoints,
+which differ from the finished design's endpoints taken above (+3.16%).
 
 An attempt to hold the clock nets as special nets while the ECO stage
 routes, as release 1.3's ECO did, stopped the router with no access point

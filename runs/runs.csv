@@ -184,3 +184,13 @@ eco1-q,d6ce03b,eco,,,,,0,,,"eco1-m with nets that only gain a load keeping their
 signoff-15,d6ce03b,finish,0.249,0.000,0.046,,0,572889,52959,"make signoff from a clean clone, level ekf_tracker: release 1.2's layout rebuilt (finished DEF 9d6a90e66e37); SIGNOFF OPEN (27 passed; open: goals with the die area); own checks all pass"
 signoff-15-eco1,d6ce03b,finish,0.249,0.000,0.046,,0,573120,52990,"make signoff from a clean clone, level ekf_tracker_eco1 (release 1.3): SIGNOFF OPEN (28 passed; open: goals with the die area); frozen: 0 changes, 31 cells added, 89 nets rerouted; power 128.84 mW (estimate); own checks pass but the views' comparison with release 1.2 (27/33/22 of 843 tables over 2%, by 1.3 ps at most); make signoff exit 2"
 signoff-15-release,d6ce03b,signoff,0.249,0.000,0.046,,0,573120,52990,release bars (signoff run signoff/ekf_tracker_eco1.toml --release) on the ECO's layout of signoff-15; SIGNOFF FAIL: 29 passed; failed: goals (the die area goal alone); release 1.3 handed over as not signed off
+rc2-0,0d92a0b,finish,0.249,0.000,0.046,,0,,,"release 1.2 rebuilt (finished DEF 9d6a90e66e37); extended RC check with its 90% table: finished design launch clock +0.35%, data -1.48%, slack error +198.2 ps; routed design +3.02%, -1.77%, +152.8 ps: fails"
+rc2-1,c5a90f2,finish,0.199,0.000,0.037,,0,,,"layer-rc's per-layer factors; margins place 1.448, tree 1.262, grt 0.177 (missed); sign-off: clock pin slew 154.88 ps on 134 pins at tt, everything else passes; flow's extracted setup and hold"
+rc2-2,3445c3c,grt,,,,13114,,,,"rc2-1 with the ring read's RTL and a full global route and repair after the fence moves: GRT-0232 on the incremental route after the moves; not taken"
+rc2-3,3445c3c,finish,0.059,0.000,0.111,,0,629040,,"table fitted on rc2-1, placement wires 1.42 and 1.34 times the layer means: margins 1.103, 0.463 (missed), 0.678; sign-off: 17 slew misses at ss, power 135.49 mW; not taken; flow's extracted setup and hold"
+rc2-4,3445c3c,finish,-0.039,-0.040,,,0,,,"table fitted on rc2-1, two repair rounds after the fence moves: margins 1.309, 1.428, 0.496; sign-off: setup -0.039 ns, clock pin slew 152.43 ps on 14 pins, 2 slew misses at ss; RC against the finished design launch clock -7.41%, against the routed +3.16%"
+rc2-5,3445c3c,route,,,,,,,,"table refitted on rc2-4 (1.04, 0.97, 0.79, 0.81): the ECO stage's legalization failed (DPL-0033); not taken"
+rc2-6,3445c3c,finish,0.277,0.000,-0.049,,0,573285,55790,"rc2-4's layout with the ECO's setup margin 0.15 ns and two port registers a leaf: sign-off setup +0.277, clock pin slew 141.95 ps, hold -0.049 ns at ss (flow +0.001)"
+rc2-7,042f1fa,finish,0.282,0.000,0.119,,0,583184,57639,"rc2-6 with hold repaired below 0.1 ns: every sign-off check passes but the die area goal; power 130.34 mW (estimate); finished DEF d892d96009ac"
+signoff-16,52f317d,finish,0.282,0.000,0.119,,0,583184,57639,"make signoff from a clean clone (release 1.4): SIGNOFF OPEN (27 passed; open: goals with the die area); finished DEF d892d96009ac as rc2-7; margins 1.309, 1.428, 0.496; own checks fail: RC launch clock part +4.92%, one near-zero fast view arc 3.45% (0.01 ps)"
+signoff-16-release,52f317d,signoff,0.282,0.000,0.119,,0,583184,57639,release bars (signoff run signoff/ekf_tracker.toml --release) on the layout of signoff-16; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.4 handed over as not signed off
