@@ -394,7 +394,7 @@ release 1.4 takes the same RTL change into a new layout.
      - The locked ``ekf_tracker_eco1`` limits, equal to the block's, are
        included by the ECO's configuration, whose lock check compares them.
      - sign-off's lock check of ``ekf_tracker_eco1`` in CI and in the
-       closing run
+       closing run signoff-15, at commit e6634d9
    * - E2
      - FRAMING's enable (``frame_discard``) is formed late from
        ``probe_valid`` and ``probe_last``. A hold that gates the enable with
