@@ -255,12 +255,23 @@ check-margins: place-timing cts-timing grt-timing
 	$(STAGE_MARGIN_CHECK) --clock core_clk --clock fabric_clk $(PNR_WORK)
 
 # Arrival at the 1,000 worst setup endpoints of the extracted routed design
-# (func, ss, maximum rules) against the layer table's estimate of the same
-# endpoints on the global routes. The routed design is taken before the ECO
-# stage, which moves clock leaves and resizes cells, so that both sides
-# time the same cells and clock tree.
+# (func, ss, maximum rules) against the layer table's two estimates of the
+# same endpoints: on the global routes, and from the routed design's
+# placement with the table's wire values for unrouted nets. The routed design is
+# taken before the ECO stage, which moves clock leaves and resizes cells, so
+# that every side times the same cells and clock tree. Each estimate also
+# times each extracted worst path from its own start (the paired files),
+# since its worst path to an endpoint can start at another register.
 RC_TABLE ?= $(PNR_ROOT)/flow/tech/layer_rc.tcl
 RC_WORK = $(PNR_WORK)/rc
+
+# one estimate of the extracted endpoints: $(call rc_estimate,KIND,DB,TABLE,NAME)
+define rc_estimate
+	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(2) RC_PARASITICS=$(1) \
+	    RC_ENDPOINTS=$(RC_WORK)/extracted.tsv RC_OUT=$(RC_WORK)/$(4).tsv RC_PAIRED_OUT=$(RC_WORK)/$(4)_paired.tsv \
+	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(3) \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/$(4).log 2>&1
+endef
 
 .PHONY: check-rc
 check-rc:
@@ -270,11 +281,17 @@ check-rc:
 	    RC_RULES=$(REPORT_SLOW_RULES) RC_COUNT=1000 RC_OUT=$(RC_WORK)/extracted.tsv \
 	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/extracted.log 2>&1
-	RC_LIBS="$(REPORT_SLOW_LIBS)" RC_DB=$(PNR_WORK)/grt/ekf_tracker.odb RC_PARASITICS=estimate \
-	    RC_ENDPOINTS=$(RC_WORK)/extracted.tsv RC_OUT=$(RC_WORK)/estimated.tsv \
-	    RC_SDC=$(PNR_ROOT)/constraints/ekf_tracker_func.sdc LAYER_PARASITICS_FILE=$(RC_TABLE) \
-	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/scripts/rc_arrivals.tcl > $(RC_WORK)/estimated.log 2>&1
-	python3 $(PNR_ROOT)/scripts/check_rc_correlation.py $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv
-	$(PNR_ROOT)/scripts/check_rc_cases.sh $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv
+	$(call rc_estimate,estimate,$(PNR_WORK)/grt/ekf_tracker.odb,$(RC_TABLE),estimated)
+	$(call rc_estimate,placement,$(PNR_WORK)/route/ekf_tracker.odb,$(RC_TABLE),placed)
+	status=0; \
+	echo "global-route estimate:"; \
+	python3 $(PNR_ROOT)/scripts/check_rc_correlation.py $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv \
+	    $(RC_WORK)/estimated_paired.tsv || status=1; \
+	echo "placement estimate:"; \
+	python3 $(PNR_ROOT)/scripts/check_rc_correlation.py $(RC_WORK)/placed.tsv $(RC_WORK)/extracted.tsv \
+	    $(RC_WORK)/placed_paired.tsv || status=1; \
+	$(PNR_ROOT)/scripts/check_rc_cases.sh $(RC_WORK)/estimated.tsv $(RC_WORK)/extracted.tsv \
+	    $(RC_WORK)/estimated_paired.tsv || status=1; \
+	exit $$status
 
 include $(PNR_ROOT)/flow/views.mk
