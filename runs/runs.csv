@@ -194,3 +194,9 @@ rc2-6,3445c3c,finish,0.277,0.000,-0.049,,0,573285,55790,"rc2-4's layout with the
 rc2-7,042f1fa,finish,0.282,0.000,0.119,,0,583184,57639,"rc2-6 with hold repaired below 0.1 ns: every sign-off check passes but the die area goal; power 130.34 mW (estimate); finished DEF d892d96009ac"
 signoff-16,52f317d,finish,0.282,0.000,0.119,,0,583184,57639,"make signoff from a clean clone (release 1.4): SIGNOFF OPEN (27 passed; open: goals with the die area); finished DEF d892d96009ac as rc2-7; margins 1.309, 1.428, 0.496; own checks fail: RC launch clock part +4.92%, one near-zero fast view arc 3.45% (0.01 ps)"
 signoff-16-release,52f317d,signoff,0.282,0.000,0.119,,0,583184,57639,release bars (signoff run signoff/ekf_tracker.toml --release) on the layout of signoff-16; SIGNOFF FAIL: 28 passed; failed: goals (the die area goal alone); release 1.4 handed over as not signed off
+rc3-0,5c47047,route,,,,,,,,"signoff-16's databases read by the extended check-rc: global-route estimate launching clock +4.92% (each endpoint's own worst path; another start at 313 endpoints), +1.73% on the extracted worst paths, data -0.52%; placement estimate 17.0% within 8%, mean -8.80%, slack error +764 ps; a placement table fitted there reads -0.33% mean and +2.5 ps, and with it the placement and tree databases read +0.772 and +0.693 ns"
+rc3-1,8b22416,finish,0.548,0.000,0.116,,0,641099,65467,"with the fitted placement table for floorplan, placement and tree (not committed): margins 1.303, 0.824, -0.965 (missed); sign-off FAIL: 7 slew misses at ss (1.366 ns on a hold chain into u_noise_ram din0[30]), clock pin slew 207.69 ps on 19 pins; power 134.97 mW (estimate)"
+rc3-2,8b22416,finish,0.244,0.000,0.105,,0,629078,64079,"rc3-1 with the tree built on the global-route table's clock values (not committed): margins 1.303, 0.820, 0.448; sign-off FAIL: scan enable leaf slew 1.259 ns at ss, 4 memory outputs over their load (33.03 fF), clock pin slew 156.01 ps on 30 pins"
+rc3-3,8b22416,grt,-2.880,,,,,,,"rc3-1 with repair_design after the last fence moves and port registers hung at most 100 um away (not committed): stopped"
+rc3-4,8b22416,grt,-2.544,,,,,,,"rc3-3 with repair_timing after that repair_design (not committed): stopped"
+signoff-17,5c47047,finish,0.282,0.000,0.119,,0,583184,57639,"make signoff from a clean clone with the extended RC check: SIGNOFF OPEN (27 passed; open: goals with the die area); finished DEF d892d96009ac as signoff-16; own checks fail: RC placement estimate (mean -8.80%, slack error +764 ps), RC launching clock part +4.92% (+1.73% on the extracted worst paths), one near-zero fast view arc"
