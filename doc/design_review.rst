@@ -494,3 +494,44 @@ that failed before the mend and passes after it.
      - Capture mode leaves ``scan_en`` free, so it is timed as a core input
        at 50 ns in sign-off and in the hand-off constraints.
      - ``make check-test-enable``; sign-off's slack check in capture mode
+
+Review of release 1.4's RC check
+================================
+
+Reading release 1.4's RC check against requirement 2, which names
+placement and global-route estimates, found G1 and G2. G1 is not fixed:
+the table's placement estimate fails the correlation, and the check that
+shows it stays in and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The RC check held only the global-route estimate to a bound. The
+       placement estimate, from which the margins after placement and
+       after the tree are read, reads the arrivals 8.8% short and the
+       slack 0.76 ns high on release 1.4's layout.
+     - medium
+     - Open. The check estimates the endpoints from the placement too and
+       fails. A placement table fitted on the layout reads right, and
+       with it the two margins read +0.772 and +0.693 ns against 1.25 and
+       0.75 ns; layouts built with it failed sign-off or the global-route
+       margin (runs/layer-rc-3.rst).
+     - ``make check-rc``, which fails; ``signoff/pending``
+   * - G2
+     - The launching clock's part was taken from each timing's own worst
+       path, and at 313 of 1,000 endpoints the estimate's worst path
+       starts at another register, whose clock it reads 13% late, so the
+       part reads +4.92% while the same paths read +1.73%.
+     - low
+     - The check also compares the parts of the extracted worst path,
+       timed in the estimate from the same start; the earlier bound stays
+       and still fails.
+     - ``make check-rc`` with its doctored cases paired_clock_long,
+       paired_data_short, paired_missing and paired_start

@@ -473,16 +473,30 @@ on any other line or a missing file.
 The RC table and the margins were correlated on this block's routing only.
 The table scales the values derived from the kit's rules by per-layer
 factors fitted on this block's routing (Technology and flow, section Layer
-RC), where the bounds of ``make check-rc`` are also given. On the routed
-design of signoff-16 the check reads the arrivals at its 1,000 worst
-endpoints 0.18% long on average, every one within 8%, the data part 1.54%
-short and the slack 29.1 ps high, all within their bounds. The launching
-clock's part reads 4.92% long (182.8 ps of 3.712 ns), over its 3% bound, so
-the table does not meet its own correlation on this release's layout
-(section Open items). The placement estimate reads about two thirds of the
-extracted wire capacitance. Synthesis reads the table too. A block that
-takes the pack must repeat that correlation on its own routing
-(``make check-rc`` with its bounds) before
+RC), where the bounds of ``make check-rc`` are also given. The check
+estimates its 1,000 worst endpoints twice, on the global routes and from
+the placement with the table's wire values. Run signoff-17 (commit 5c47047)
+read release 1.4's layout, which is signoff-16's, with the current check:
+
+- global-route estimate: arrivals 0.18% long on average, every one within
+  8%, the data part 1.54% short and the slack 29.1 ps high, all within
+  their bounds; the launching clock's part of each timing's own worst path
+  4.92% long, over its 3% bound, and 1.73% long on the extracted worst
+  paths, within it,
+- placement estimate: the arrivals 8.80% short on average, 17.0% of them
+  within 8%, the launching clock part 12.91% and the data part 7.31% short,
+  and the slack 0.764 ns high: the table's wire values for unrouted nets
+  (the mean of met2 and met3 for signals, of met3 and met4 for clocks) read
+  about two thirds of the routed wire.
+
+So the table meets requirement 2 for global-route estimates except one
+bound of the block's own, and does not meet it for placement estimates
+(section Open items). The margins after placement and after the clock tree
+are read with that placement estimate: a placement table fitted on this
+layout reads them as +0.772 and +0.693 ns instead of +1.309 and +1.428 ns,
+under their 1.25 and 0.75 ns (runs/layer-rc-3.rst). Synthesis reads the
+table too. A block that takes the pack must repeat the correlation on its
+own routing (``make check-rc`` with its bounds) before
 trusting the table, and must compare its own slack after placement,
 clock tree and global route with its extracted slack before trusting the
 margins. The clock-tree cells were chosen for trunks across a 2.8 mm die and
@@ -621,20 +635,22 @@ clock pin slew 142.4 ps against 150 ps at tt), the electrical limits at
 every corner, placement legality, DRC, LVS, antenna and the power goal
 (130.3 mW against 140 mW).
 
-Two of the block's own checks fail in the same run, so ``make signoff``
-failed:
+Two of the block's own checks fail on that layout, in signoff-16 and in
+signoff-17 with the current RC check, so ``make signoff`` failed:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 50 28
 
    * - check
-     - signoff-16
+     - release 1.4's layout
      - bound
    * - ``check-rc``
-     - launching clock's part of the arrivals +4.92%, fails; every other
-       bound met (section Reuse set-up)
-     - 3%
+     - global-route estimate: launching clock's part +4.92% on each
+       timing's own worst path, fails (+1.73% path for path); placement
+       estimate: mean -8.80%, 17.0% within 8%, slack +0.764 ns, fails
+       (signoff-17; section Reuse set-up)
+     - 95% within 8%, means and parts 3%, slack 0.125 ns
    * - ``check-views``
      - setup of ``ahb_hwdata[25]`` at ff 3.45% (0.01 ps) from flat timing,
        fails; every other arc within 0.181% (section Hand-off views)
@@ -642,7 +658,9 @@ failed:
 
 The other own checks pass: the floorplan (20 of 20), placement, the stage
 margins (+1.309, +1.428 and +0.496 ns on ``core_clk`` after placement, the
-tree and global route), the scan chains, the four-state check and the test
+tree and global route; the first two read with the placement estimate that
+``check-rc`` fails, and +0.772 and +0.693 ns with a placement table that
+reads right), the scan chains, the four-state check and the test
 enable check. The project's proof of the synthesized and placed netlists
 against the RTL passed in a CI run (``make test``) on 52f317d, whose
 netlists are those of signoff-16. The release bars (``signoff run

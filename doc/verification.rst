@@ -764,9 +764,16 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
      - none
      - no
    * - ``check-rc``
-     - the layer RC table against extraction of the finished design
-       (Technology and flow, section Layer RC)
-     - 5 doctored tables (late, scattered, missing, unparsed, too few)
+     - the layer RC table's global-route and placement estimates of the
+       1,000 worst endpoints against extraction of the routed design:
+       arrivals, their launching clock and data parts on each timing's own
+       worst path and on the extracted one, and the slack (Technology and
+       flow, section Layer RC)
+     - 15 doctored arrival files (late, scattered, missing, unparsed, too
+       few, no start or clock column, a clock value that is no number,
+       cancelling clock and data shifts in each timing's own paths and in
+       the extracted ones, a slack 0.2 ns high, an extracted path left out
+       or from another start) and the extracted file against itself
      - no
    * - ``check-views``
      - the hand-off views against the layout they came from: the abstract

@@ -263,25 +263,44 @@ factor per layer is right for both on every layout.
 The correlation against extraction on this block's routing decides the
 values. ``make check-rc`` takes the 1,000 worst setup endpoints of the
 extracted routed design (func, ss, maximum rules), before the layout's ECO
-stage, so that both sides time the same cells and clock tree, and estimates
-the same endpoints on the global routes. It requires:
+stage, and estimates the same endpoints twice with the table: on the global
+routes, and from the routed design's own placement, where unrouted nets
+take the table's wire values. Both sides then time the same cells and clock
+tree. For each estimate it requires:
 
 - 95% of the arrivals within 8% of extraction, and their mean error within
-  3%,
+  3% (requirement 2),
 - the mean error of the launching clock's part and of the data part of the
-  arrivals each within 3%,
+  arrivals each within 3%, on each endpoint's own worst path in each
+  timing,
+- the same two parts within 3% on the extracted worst path of each
+  endpoint, timed in the estimate from the same start,
 - the mean of the estimated slack less the extracted slack within 1% of the
   core period (0.125 ns).
 
+The estimate's worst path to an endpoint can start at another register
+than the extracted one. The clock estimate scatters from register to
+register (on signoff-16's layout by 50 ps, against a mean error of +59 ps),
+and the estimate's worst path then tends to start where it reads the clock
+long, so the launching clock's part of each timing's own worst path reads
+longer than the clock estimate is. The third bound compares the parts of
+one path (runs/layer-rc-3.rst).
+
 Release 1.2's table, every capacitance at 90% of the derived value, met
 the first two bounds on its own layout but read the data paths 1.8% short
-and the slack 153 ps high (run rc2-0), so it fails. The placement estimate
-reads about two thirds of the extracted wire capacitance, and on rc2-1's
-finished design it read the slack at the check's endpoints 0.62 ns high.
-It is not held to a bound of its own. The margins after placement and
-after the clock tree (1.25 and 0.75 ns, section Stage margins) exceed that
-error. The figures of the
-release's own check are in its run record and in the README.
+and the slack 153 ps high (run rc2-0), so it fails. On release 1.4's layout
+the global-route estimate meets every bound but the launching clock's part
+of each timing's own worst path (+4.92%; +1.73% path for path), and the
+placement estimate fails every bound: the table's wire values read the
+arrivals 8.8% short and the slack 0.76 ns high (signoff-17). A placement
+table fitted on that layout reads right there (mean -0.33%, slack error
++2.5 ps), and with it release 1.4's placement and tree stages have margins
+of +0.772 and +0.693 ns against 1.25 and 0.75 ns. Layouts that used it
+met those two margins but lost the global-route margin or the sign-off
+slew limits (runs/layer-rc-3.rst, trials rc3-1 to rc3-4), so the flow keeps
+the table's wire values, and the margins after placement and after the
+tree are measured with an estimate that reads the slack high. The figures
+of the release's own check are in its run record and in the README.
 
 Stage margins
 =============
@@ -334,7 +353,11 @@ this block sets to 12.5 ns. ``make check-margins`` then holds the worst setup
 slack of each clock in func at ss to its own figure, with
 ``flow/tech/check_stage_margins.py``. The test modes are not repaired for
 setup, since their 50 ns period is four times the functional one. Once the
-design is extracted the margin is zero and sign-off judges the slack.
+design is extracted the margin is zero and sign-off judges the slack. The
+margins after placement and after the tree are read with the placement
+estimate, which fails the RC check: with a placement table that reads right
+on release 1.4's layout they are +0.772 and +0.693 ns, under their figures
+(section Layer RC).
 
 Gain at the clock tree
 ----------------------
