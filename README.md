@@ -15,14 +15,26 @@ layout of commit 52f317d. It keeps release 1.3's function (the fields of
 ERRORS hold at 0xFFFF and VERSION reads 0x00E4_0002) and mends three
 faults: a host read of the ring now waits a bounded number of cycles while
 discarded frames arrive back to back, capture mode times `scan_en`, and
-the layer RC table reads the launching clock and the data paths each
-without leaning on the other's error. Its closing run, signoff-16 (`make
+the layer RC table's global-route estimate reads the launching clock and
+the data paths each without leaning on the other's error. Its closing run, signoff-16 (`make
 signoff` in one call from a clean checkout), ended in SIGNOFF OPEN: 27
 checks pass, and the goals check is open on the die area goal alone, which
 is listed in `signoff/pending`. Two of the project's own checks fail, the
 RC correlation's launching clock part (+4.92% against 3%) and one arc of
 the fast view near zero (3.45% of 0.3 ps against 2%), so `make signoff`
 exits non-zero. The release bars are in section Releases.
+
+Since release 1.4 the RC check also compares the launching clock and data
+parts path for path and holds the table's placement estimate to the same
+bounds (commit 5c47047). signoff-17, `make signoff` from a clean checkout
+of that commit, rebuilt release 1.4's layout (the same finished DEF) and
+ended in signoff-16's verdict. Its RC check fails on two counts: the
+placement estimate reads the arrivals 8.80% short and the slack 0.764 ns
+high, and the launching clock part of each timing's own worst path reads
++4.92% (+1.73% on the extracted worst paths). The margins after placement
+and after the clock tree are therefore read with an estimate that reads
+the slack high: with a placement table fitted on this layout they are
++0.772 and +0.693 ns, under 1.25 and 0.75 ns (runs/layer-rc-3.rst).
 
 The pictures are of signoff-16's layout, placed
 (`doc/layout_placed.png`) and routed, made by `make picture`
@@ -54,9 +66,10 @@ drop rest on the SRAMs' typical-only models, so they are estimates.
 | die area goal | at most 3,610,000 um2 | **3,948,050 um2** | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) |
 | starting utilization | 44% of the area left by macros and halos | **30.8%** | **30.8%** (outline set by the macros) |
 | static IR drop per rail | 3% | 0.36% (estimate) | 0.34% |
-| RC correlation, 1,000 worst endpoints | 95% within 8%, mean within 3%; the project's bounds: each part within 3%, slack error within 0.125 ns | 100% within 8%, mean +0.18%; data part -1.54%, slack error +29 ps; **launching clock part +4.92%** | 100%, -0.99% with the 90% table; the parts' bounds fail (+153 ps slack error, run rc2-0) |
-| setup margin after placement | 10% (1.25 ns) | +1.309 ns | +1.266 ns |
-| setup margin after clock tree | 6% (0.75 ns) | +1.428 ns | +1.274 ns |
+| RC correlation, global-route estimate, 1,000 worst endpoints | 95% within 8%, mean within 3%; the project's bounds: launching clock and data parts each within 3% on each timing's own worst path and on the extracted one, slack error within 0.125 ns | 100% within 8%, mean +0.18%; data part -1.54%, slack error +29 ps; launching clock part **+4.92%** on each timing's own worst path, +1.73% on the extracted ones (signoff-17) | 100%, -0.99% with the 90% table; the parts' bounds fail (+153 ps slack error, run rc2-0) |
+| RC correlation, placement estimate | the same bounds | **17.0% within 8%, mean -8.80%, slack error +764 ps** (signoff-17) | not measured |
+| setup margin after placement | 10% (1.25 ns) | +1.309 ns with the table's placement estimate; **+0.772 ns** with a placement table that reads right (rc3-0) | +1.266 ns |
+| setup margin after clock tree | 6% (0.75 ns) | +1.428 ns; **+0.693 ns** with that table (rc3-0) | +1.274 ns |
 | setup margin after global route | 3% (0.375 ns) | +0.496 ns | +0.463 ns, read 0.15 to 0.2 ns high by the 90% table |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
 | clock pin slew at tt | 150 ps | 142.4 ps | 149.5 ps |
@@ -94,10 +107,12 @@ Sign-off history (records in `runs/`):
 | signoff-14 | 7418e28 | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails (40 to 49 tables); superseded | +0.249 / +0.046 | 0 / 0 |
 | signoff-15 (release 1.3) | d6ce03b | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails (22 to 33 tables) | +0.249 / +0.046 | 0 / 0 |
 | signoff-16 (release 1.4) | 52f317d | OPEN: goals (die area); own checks of the RC check's clock part and one near-zero view arc fail | +0.282 / +0.119 | 0 / 0 |
+| signoff-17 | 5c47047 | OPEN: goals (die area); layout of signoff-16; own checks fail: the RC check's placement estimate and clock part, one near-zero view arc | +0.282 / +0.119 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit 52f317d (signoff-16, release 1.4):
+Closed at commit 52f317d (signoff-16, release 1.4), with the RC check's
+figures from signoff-17 (commit 5c47047):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan,
   clock trees, power goal and the derivation of the main sizes and margins,
@@ -129,10 +144,10 @@ Closed at commit 52f317d (signoff-16, release 1.4):
 - The electrical limits: no slew, capacitance or fanout miss at any corner.
 - Clocks: every port register within 0.481 ns of its clock's mean (limit
   0.5 ns) and every clock pin under 150 ps at tt (142.4 ps at most).
-- The stage margins after placement, clock tree and global route, with the
-  layer table fitted per layer (Technology and flow, section Layer RC),
-  and, of the RC check, the arrivals' two bounds, the data part and the
-  slack error.
+- The stage margin after global route, with the layer table fitted per
+  layer (Technology and flow, section Layer RC), and, of the RC check's
+  global-route estimate, the arrivals' two bounds, the data part, both
+  parts on the extracted worst paths and the slack error (signoff-17).
 - Placement legality, the floorplan check, the early tap check, the scan
   and unknown-output checks, and the abstract and 20 of the 21 timing
   comparisons of the hand-off views.
@@ -149,22 +164,28 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 - The starting utilization is 30.8%, not 44%, because the macros set the
   outline.
 - The release bars fail on the die area goal (section Releases).
-- The RC check's launching clock part: +4.92% of 3.712 ns against 3% on
-  signoff-16's routed design (data part -1.54%, slack error +29 ps). The
-  capacitance factors were fitted on trial rc2-1's layout, and a refit on
-  rc2-4's gave a layout whose ECO stage failed legalization
-  (runs/layer-rc-2.rst).
+- The RC correlation of the placement estimate: on release 1.4's routed
+  design (signoff-17) it reads the arrivals 8.80% short (17.0% within 8%),
+  the launching clock part 12.91% and the data part 7.31% short, and the
+  slack 0.764 ns high, because the table's wire values for unrouted nets
+  read about two thirds of the routed wire. A placement table fitted there
+  reads right on that layout, but layouts built with it lost the
+  global-route margin or the sign-off slew limits (trials rc3-1 to rc3-4,
+  runs/layer-rc-3.rst), so the flow keeps the table's wire values.
+- The stage margins after placement and after the clock tree: +1.309 and
+  +1.428 ns with that placement estimate, +0.772 and +0.693 ns against
+  1.25 and 0.75 with the fitted placement table (rc3-0).
+- The RC check's launching clock part on each timing's own worst path:
+  +4.92% of 3.712 ns against 3% on the global-route estimate (signoff-17).
+  At 313 of the 1,000 endpoints the estimate's worst path starts at
+  another register, whose clock it reads 13% late; on the extracted worst
+  paths the part reads +1.73%. The bound stays.
 - One timing arc of the fast view: the setup arc of `ahb_hwdata[25]` reads
   0.0003 ns in the view and flat, 3.45% apart (0.01 ps) against the 2%
   bound. The check has no floor for values near zero.
 
 Known weaknesses, not failures:
 
-- The placement estimate reads about two thirds of the extracted wire
-  capacitance, and on trial rc2-1 it read the slack 0.62 ns high. The
-  margins after placement and the clock tree exceed that, but it is held
-  to no bound of its own. Scaled to read right (trial rc2-3), it took the
-  placement and tree margins below their figures and added 6.7 mW.
 - The port skew of the core clock passes by 19 ps (0.481 against 0.5 ns):
   the layout's ECO now hangs at most two late port registers on one clock
   leaf, since six on one leaf broke the clock pin slew (trial rc2-4).
