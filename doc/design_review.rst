@@ -498,8 +498,8 @@ that failed before the mend and passes after it.
 Review of release 1.4's RC check
 ================================
 
-Reading release 1.4's RC check against requirement 2, which names
-placement and global-route estimates, found G1 and G2. G1 is not fixed:
+Reading release 1.4's RC check against the specification's correlation,
+which names placement and global-route estimates, found G1 and G2. G1 is not fixed:
 the table's placement estimate fails the correlation, and the check that
 shows it stays in and fails.
 

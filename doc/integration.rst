@@ -489,8 +489,9 @@ read release 1.4's layout, which is signoff-16's, with the current check:
   (the mean of met2 and met3 for signals, of met3 and met4 for clocks) read
   about two thirds of the routed wire.
 
-So the table meets requirement 2 for global-route estimates except one
-bound of the block's own, and does not meet it for placement estimates
+So the table meets the specification's correlation for global-route
+estimates, with one bound of the block's own missed, and does not meet it
+for placement estimates
 (section Open items). The margins after placement and after the clock tree
 are read with that placement estimate: a placement table fitted on this
 layout reads them as +0.772 and +0.693 ns instead of +1.309 and +1.428 ns,

@@ -4,7 +4,7 @@ RC correlation path for path, and the placement estimate
 The RC check of release 1.4 (signoff-16) failed on one figure: the
 launching clock's part of the arrivals at the 1,000 worst endpoints read
 +4.92% against the 3% bound, while the data part (-1.54%), the slack error
-(+29 ps) and requirement 2's two bounds passed. These runs find where that
+(+29 ps) and the specification's two bounds passed. These runs find where that
 figure comes from, extend the check, and measure the placement estimate,
 which the check had not held to any bound. Run rc3-0 reads release 1.4's
 own databases (signoff-16, finished DEF ``d892d96009ac...``); rc3-1 to

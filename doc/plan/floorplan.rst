@@ -577,9 +577,11 @@ test inputs are free so that shift paths are repaired too.
        tree and global route against 10%, 6% and 3% of its period, by
        ``flow/tech/check_stage_margins.py``
    * - ``check-rc``
-     - arrival at the 1,000 worst setup endpoints of the extracted design
-       against the layer table's estimate on the global routes: 95% within
-       8% and a mean error within 3%
+     - arrival at the 1,000 worst setup endpoints of the extracted routed
+       design against the layer table's estimates on the global routes and
+       from the placement: 95% within 8% and a mean error within 3%, and
+       the bounds on the parts and the slack of Technology and flow,
+       section Layer RC
    * - ``check-floorplan``
      - the placed design against the targets above, then each doctored copy
        of its DEF in ``tests/cases/floorplan``, which must fail

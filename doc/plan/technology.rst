@@ -269,7 +269,7 @@ take the table's wire values. Both sides then time the same cells and clock
 tree. For each estimate it requires:
 
 - 95% of the arrivals within 8% of extraction, and their mean error within
-  3% (requirement 2),
+  3%,
 - the mean error of the launching clock's part and of the data part of the
   arrivals each within 3%, on each endpoint's own worst path in each
   timing,
@@ -287,7 +287,7 @@ longer than the clock estimate is. The third bound compares the parts of
 one path (runs/layer-rc-3.rst).
 
 Release 1.2's table, every capacitance at 90% of the derived value, met
-the first two bounds on its own layout but read the data paths 1.8% short
+the arrivals' two bounds on its own layout but read the data paths 1.8% short
 and the slack 153 ps high (run rc2-0), so it fails. On release 1.4's layout
 the global-route estimate meets every bound but the launching clock's part
 of each timing's own worst path (+4.92%; +1.73% path for path), and the
