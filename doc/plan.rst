@@ -574,8 +574,9 @@ count).
 Change after the freeze
 -----------------------
 
-The stage margins' check (requirement 3) reported the setup margin after
-placement missed on the input port paths from ``probe_valid`` and
+The stage margins' check (Technology and flow, section Stage margins)
+reported the setup margin after placement missed on the input port paths
+from ``probe_valid`` and
 ``probe_last`` into the frame counts of ``cfg_regs``: +1.075 ns against
 1.25 ns, and +0.511 ns against 0.75 ns after the tree (closure-3 to
 closure-8). Each count took a five-bit sum of itself and three one-bit
