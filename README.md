@@ -186,6 +186,10 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 
 Known weaknesses, not failures:
 
+- The RC check estimates from the routed design's own placement, so that
+  both sides time the same cells; the placement stage's database, whose
+  cells and positions differ, is not compared with extraction. The fitted
+  placement table of rc3-0 rests on one layout.
 - The port skew of the core clock passes by 19 ps (0.481 against 0.5 ns):
   the layout's ECO now hangs at most two late port registers on one clock
   leaf, since six on one leaf broke the clock pin slew (trial rc2-4).
