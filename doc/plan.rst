@@ -684,9 +684,12 @@ hand-off constraints time its change between shift and capture into every
 scan enable and clock gate test enable. The layer RC table takes per-layer
 factors fitted on the block's routing (Technology and flow, section Layer
 RC). Ports, pins, outline, clocks, throughput and VERSION are those of
-release 1.3. A frame's latency grows by one cycle for each host ring read
-made while its beats wait in the write buffer (section Latency and the
-latency guard).
+release 1.3. Each host ring read made while a frame's beats wait in the
+write buffer delays the frame's hand-over by one cycle, so the bound for a
+frame that does not wait for the projection grows by one cycle for each such
+read. The frame's own latency can grow by up to an engine interval (30
+cycles, 24 with five multipliers), when the delay moves it to the next
+interval (section Latency and the latency guard).
 
 .. include:: plan/engine.rst
 
