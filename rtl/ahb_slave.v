@@ -113,20 +113,22 @@ module ahb_slave (
         end
     end
 
-    // read data
+    // slave status: an abort in the cycle of a clear leaves ABORTED set
+    wire abort_event = core_lost;
+    wire abort_clear = status_write_q & ahb_hwdata[1];
+    wire aborted_next = (aborted & ~abort_clear) | abort_event;
+
+    // read data; a SLAVE_STATUS read takes ABORTED as this edge leaves it, so that a
+    // clearing write in its data phase right ahead of the read is seen
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hrdata_q <= 32'd0;
         end else if (accept_status & ~ahb_hwrite) begin
-            hrdata_q <= {30'd0, aborted, core_ready_settled};
+            hrdata_q <= {30'd0, aborted_next, core_ready_settled};
         end else if (popping) begin
             hrdata_q <= rsp_data[31:0];
         end
     end
-
-    // slave status
-    wire abort_event = core_lost;
-    wire abort_clear = status_write_q & ahb_hwdata[1];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,7 +136,7 @@ module ahb_slave (
             aborted <= 1'b0;
         end else begin
             status_write_q <= accept_status & ahb_hwrite;
-            aborted <= (aborted & ~abort_clear) | abort_event;
+            aborted <= aborted_next;
         end
     end
 
