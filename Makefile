@@ -9,6 +9,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/synth.mk
+include eco2/eco2.mk
 include flow/pnr.mk
 -include scripts/checks.mk
 
@@ -65,10 +66,13 @@ ci-xprop: place
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_WORK)/place/ekf_tracker.def --out $(SIGNOFF_OUT)/early
 
-# the placed netlist is proved against the synthesized one, which is proved against the RTL
+# The placed netlist is proved against the base's synthesized one, which is
+# proved against release 1.4's RTL; the ECO's synthesized netlist must differ
+# from the base's in exactly the registers of eco2/delta.txt.
 ci-equiv: place
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
+	$(MAKE) --no-print-directory equiv $(BASE_SYNTH_VARS) EQUIV_DIR=$(BASE_DIR)/eqcheck
+	$(MAKE) --no-print-directory equiv-netlists $(BASE_SYNTH_VARS) EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
+	$(MAKE) --no-print-directory check-eco
 
 # quick bench while working
 bench: bench-src
@@ -80,7 +84,7 @@ cases:
 
 # every stage from a clean checkout to GDS, the whole sign-off, then the
 # project's own checks; a failure of one does not stop the others
-signoff: final bench-src
+signoff: final eco2-synth bench-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/ekf_tracker || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -88,7 +92,7 @@ signoff: final bench-src
 
 own-checks:
 	status=0; \
-	for check in check-floorplan check-place check-margins check-rc check-scan check-xprop check-views check-test-enable; do \
+	for check in check-eco check-floorplan check-place check-margins check-rc check-scan check-xprop check-views check-test-enable; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -8,8 +8,8 @@ PNR_CONFIG = $(PNR_ROOT)/flow/config.mk
 PNR_WORK ?= $(PNR_ROOT)/build/flow
 PNR_RESULTS = $(PNR_WORK)/results/sky130hd/ekf_tracker/base
 PNR_STAMPS = $(PNR_WORK)/stamps
-PNR_NETLIST ?= $(PNR_ROOT)/build/synth/ekf_tracker.v
-PNR_SDC ?= $(PNR_ROOT)/build/synth/ekf_tracker.sdc
+PNR_NETLIST ?= $(PNR_ROOT)/build/base/synth/ekf_tracker.v
+PNR_SDC ?= $(PNR_ROOT)/build/base/synth/ekf_tracker.sdc
 PNR_TECH ?= $(PNR_ROOT)/build/tech
 PNR_THREADS = 8
 
@@ -29,7 +29,8 @@ GRT_INPUTS = $(PNR_STAMPS)/cts $(PNR_CONFIG) \
     $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_antennas.tcl place_setup.tcl macro_fences.tcl)
 ROUTE_INPUTS = $(PNR_STAMPS)/grt $(PNR_CONFIG)
 ECO_INPUTS = $(PNR_STAMPS)/route $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,eco.tcl eco_trees.tcl eco_extract.tcl route_mend.tcl place_setup.tcl macro_fences.tcl)
-FINISH_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
+CHANGE_INPUTS = $(PNR_STAMPS)/eco $(PNR_CONFIG) $(PNR_ROOT)/eco2/layout.tcl $(PNR_ROOT)/eco2/changes.tsv
+FINISH_INPUTS = $(PNR_STAMPS)/change $(PNR_CONFIG) $(addprefix $(PNR_ROOT)/flow/,gds_layers.py gds_pins.py)
 
 # A stage is redone when the hash of its inputs differs from its stamp. The
 # technology set-up's files are globbed by the shell when the stage runs:
@@ -49,9 +50,9 @@ $(1): $(3)
 	fi
 endef
 
-# inside the top makefile the netlist and technology set-up come first
+# inside the top makefile the base's netlist and technology set-up come first
 ifdef SYNTH_TOP
-PNR_PREREQUISITES = synth tech
+PNR_PREREQUISITES = base-synth tech
 endif
 
 $(eval $(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_PREREQUISITES)))
@@ -60,9 +61,10 @@ $(eval $(call pnr_stage,cts,$(CTS_INPUTS),place))
 $(eval $(call pnr_stage,grt,$(GRT_INPUTS),cts))
 $(eval $(call pnr_stage,route,$(ROUTE_INPUTS),grt))
 $(eval $(call pnr_stage,eco,$(ECO_INPUTS),route))
-$(eval $(call pnr_stage,finish,$(FINISH_INPUTS),eco))
+$(eval $(call pnr_stage,change,$(CHANGE_INPUTS),eco))
+$(eval $(call pnr_stage,finish,$(FINISH_INPUTS),change))
 
-.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts pnr-run-grt pnr-run-route pnr-run-eco pnr-run-finish
+.PHONY: pnr-run-floorplan pnr-run-place pnr-run-cts pnr-run-grt pnr-run-route pnr-run-eco pnr-run-change pnr-run-finish
 pnr-run-floorplan:
 	mkdir -p $(PNR_RESULTS) $(PNR_WORK)/floorplan
 	rm -f $(PNR_RESULTS)/[1-6]_*
@@ -110,7 +112,7 @@ pnr-run-route:
 # resized again on the new routes, twice, with the changed nets routed again
 # after each pass.
 # It reads the route stage's saved copy and writes the database that the
-# finish stage reads, so it can run again on the same input.
+# change stage reads, so it can run again on the same input.
 ECO_HOLD_MARGIN = 0.1
 ECO_CLOCK_SLEW_NS = 0.2
 
@@ -163,6 +165,21 @@ pnr-run-eco:
 	$(call eco_pass,resize_again,$(PNR_WORK)/eco/resize.odb,$(PNR_RESULTS)/5_route.odb,$(PNR_RESULTS)/5_route.sdc)
 	rm -f $(PNR_WORK)/eco/*.spef $(PNR_WORK)/eco/clock.odb $(PNR_WORK)/eco/routed.odb $(PNR_WORK)/eco/repair.odb $(PNR_WORK)/eco/resize.odb
 	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/eco/ekf_tracker \
+	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
+
+# Release 1.5's ECO on release 1.4's routed database, which the stages above
+# rebuild from release 1.4's RTL: the connection changes of eco2/changes.tsv,
+# with the touched nets routed again (eco2/layout.tcl). It reads the eco
+# stage's saved copy and writes the database that the finish stage reads.
+pnr-run-change:
+	mkdir -p $(PNR_WORK)/change
+	rm -f $(PNR_RESULTS)/6_* $(PNR_WORK)/change/*
+	CHANGE_DB_IN=$(PNR_WORK)/eco/ekf_tracker.odb CHANGE_DB_OUT=$(PNR_RESULTS)/5_route.odb \
+	CHANGE_LIST=$(PNR_ROOT)/eco2/changes.tsv \
+	    $(PNR_MAKE) run RUN_SCRIPT=$(PNR_ROOT)/eco2/layout.tcl RUN_LOG_NAME_STEM=5_5_change \
+	    > $(PNR_WORK)/change/change.log 2>&1 || { tail -20 $(PNR_WORK)/change/change.log; exit 1; }
+	grep -E 'FLW-102[78]' $(PNR_WORK)/change/change.log
+	STAGE_DATABASE=$(PNR_RESULTS)/5_route.odb STAGE_OUTPUT=$(PNR_WORK)/change/ekf_tracker \
 	    $(OPENROAD_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/save_stage.tcl
 
 # metal fill, final netlist and DEF, then the GDS with its pins drawn. The

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/ekf_tracker.v"
+synth = "build/eco2/synth/ekf_tracker.v"
 def = "build/flow/final/ekf_tracker.def"
 gds = "build/flow/final/ekf_tracker.gds"
 
@@ -87,3 +87,26 @@ reason = "SEQ and NONSEQ both start a transfer, so the low bit of HTRANS carries
 [[goal]]
 figure = "power_mw"
 max = 140
+
+# Release 1.5 is an ECO on release 1.4's routed database, which make rebuilds
+# from release 1.4's RTL (eco2/): one input pin moves to another net, the two
+# nets are routed again, and no cell is added, moved, resized or removed.
+[frozen]
+start = "build/flow/eco/ekf_tracker.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
