@@ -495,6 +495,33 @@ that failed before the mend and passes after it.
        at 50 ns in sign-off and in the hand-off constraints.
      - ``make check-test-enable``; sign-off's slack check in capture mode
 
+Faults found in release 1.4
+===========================
+
+One fault of release 1.4 was mended in the RTL. Its check failed before the
+mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A SLAVE_STATUS read in the address phase right behind the write that
+       clears ABORTED returned ABORTED 1, since the read data took the
+       register in the edge in which the write cleared it. Firmware that
+       clears ABORTED and reads it back at once saw an abort that did not
+       happen.
+     - medium
+     - The read takes ABORTED's next value, so a clearing write in the
+       cycle before is seen and an abort in the cycle of the clear still
+       reads as set (Tracker ports and registers, section Core registers).
+     - the bench's responses run
+
 Review of release 1.4's RC check
 ================================
 

@@ -540,8 +540,9 @@ bit    field       access  function
 CORE_READY is 0 during a fabric reset and its settle window, and from cycle 4
 after ``core_rst_n`` falls until the core side is ready again, with cycles
 counted as under `Resets`_. A read of SLAVE_STATUS returns CORE_READY as it
-stands in the read's cycle. ABORTED is cleared by a fabric reset and by the
-host only.
+stands in the read's cycle, and ABORTED as the transfers ahead of the read
+left it, a clearing write in the cycle before included. ABORTED is cleared
+by a fabric reset and by the host only.
 
 Configuration sets and swaps
 ============================

@@ -691,6 +691,24 @@ read. The frame's own latency can grow by up to an engine interval (30
 cycles, 24 with five multipliers), when the delay moves it to the next
 interval (section Latency and the latency guard).
 
+Release 1.5: SLAVE_STATUS read behind a clear
+---------------------------------------------
+
+Release 1.5 mends one fault of release 1.4. A SLAVE_STATUS read in the
+address phase right behind the write that clears ABORTED returned ABORTED
+1, because the read data took the register in the edge in which the write
+cleared it; the read now takes ABORTED's next value (Tracker ports and
+registers, section Core registers). Everything else is release 1.4's,
+VERSION included.
+
+Release 1.5 makes the change as an ECO on release 1.4's routed database,
+which the flow rebuilds from release 1.4's RTL (``eco2/``): one input of the
+cell that forms the read data's bit 1 moves from ABORTED's output to its
+next value, the two nets are routed again, and no cell is added, moved,
+resized or removed. A new layout of the mended RTL was not taken, because
+it missed the slew, clock pin slew and port skew limits where release 1.4
+meets them (runs/release-1.5.rst).
+
 .. include:: plan/engine.rst
 
 .. include:: plan/datapath.rst

@@ -144,7 +144,11 @@ Runs
        writes refused with ENABLE set, the ring, errors inside back-to-back
        sequences with and without cancel, SLAVE_STATUS without wait states,
        ERROR and ABORTED while the core is in reset, and ABORTED cleared by the
-       host and by a fabric reset.
+       host and by a fabric reset. Then ABORTED set three times by a VERSION
+       read in a core reset, each time followed by a write to SLAVE_STATUS
+       with the SLAVE_STATUS read in the next address phase (0x2 reads 0x1,
+       0xFFFF_FFFD reads 0x3, 0xFFFF_FFFF reads 0x1) or with an IDLE
+       transfer before the read (0x2 reads 0x1), every one a zero-wait OKAY.
    * - ``+test=framing``
      - framing
      - The case's two framing errors and four of the bench's own (``probe_last``
@@ -721,11 +725,12 @@ Project's own checks
 ====================
 
 Besides sign-off, the project holds the design to checks of its own. ``make
-signoff`` runs all eight after the sign-off command, and a failure of one
-does not stop the others. ``make test``, the landing checks, runs four of
-them on the placed design, together with the generated cases against the
-model, sign-off's bench, coverage and mutant checks, the equivalence of the
-placed netlist with the RTL and sign-off's early checks on the placed DEF.
+signoff`` runs all nine after the sign-off command, and a failure of one
+does not stop the others. ``make test``, the landing checks, runs five of
+them, four on the placed design, together with the generated cases against
+the model, sign-off's bench, coverage and mutant checks, the equivalence of
+the placed netlist with release 1.4's RTL, from which the layout's base is
+built, and sign-off's early checks on the placed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +740,13 @@ placed netlist with the RTL and sign-off's early checks on the placed DEF.
      - what it holds
      - bad inputs that must fail
      - ``make test``
+   * - ``check-eco``
+     - by proof, the registers whose next state differs between release
+       1.5's synthesized netlist (``eco2/netlist.py`` on the base's) and
+       the base's are exactly those of ``eco2/delta.txt``: bit 1 of the
+       AHB read data
+     - the base's netlist in place of the ECO's
+     - yes
    * - ``check-floorplan``
      - the placed design against the floorplan targets (Floorplan)
      - 8 doctored DEFs in ``tests/cases/floorplan`` and a pending row for
