@@ -11,17 +11,18 @@ nine SRAM macros and one supply domain, and is delivered with
 behaviour are specified in Tracker ports and registers, and its design in
 Tracker specification.
 
-Release 1.4 is a new layout of release 1.3's RTL, in which the fields of
-ERRORS hold at 0xFFFF and VERSION reads 0x00E4_0002, with the host ring read
-mended. Its capture mode also times ``scan_en``, and the reuse pack carries
-a new layer RC table. The figures below are those of release 1.4, the whole
-sign-off run signoff-16 (commit 52f317d), and of the hand-off views that the
-same run's own checks wrote from its layout, unless another run is named.
-Release 1.3 (signoff-15, commit d6ce03b), release 1.2 (signoff-13, commit
-0d92a0b), release 1.1 (signoff-8, commit a4735b6) and release 1.0
-(signoff-6, commit d34f343) were handed over before, and their sign-off
-figures are in the run records of those runs. What changed for the chip
-since release 1.1 is in the sections Changes from release 1.3, 1.2 and 1.1.
+Release 1.5 is release 1.4's layout with one ECO: a SLAVE_STATUS read right
+behind the write that clears ABORTED now returns ABORTED 0. The ECO moves
+one input pin inside the AHB slave and routes two nets again; no cell is
+added, moved, resized or removed. The figures below are those of release
+1.5, the whole sign-off run signoff-18 (commit 7049027), and of the
+hand-off views that the same run's own checks wrote from its layout, unless
+another run is named. Release 1.4 (signoff-16, commit 52f317d), release 1.3
+(signoff-15, commit d6ce03b), release 1.2 (signoff-13, commit 0d92a0b),
+release 1.1 (signoff-8, commit a4735b6) and release 1.0 (signoff-6, commit
+d34f343) were handed over before, and their sign-off figures are in the run
+records of those runs. What changed for the chip since release 1.1 is in
+the sections Changes from release 1.4, 1.3, 1.2 and 1.1.
 
 Hand-off views
 ==============
@@ -72,7 +73,7 @@ clock-to-output within 2% of flat timing of the routed design at that corner,
 read with the same constraints. Nine doctored copies of the views, among them
 the slow view handed off as the fast one, must fail the check.
 
-.. list-table:: Largest deviation of the views from flat timing (signoff-16)
+.. list-table:: Largest deviation of the views from flat timing (signoff-18)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -99,7 +100,8 @@ the slow view handed off as the fast one, must fail the check.
 
 Each corner compares 197 setup and 197 hold arcs (one for each input and
 transition) and 218 output arcs, and every doctored copy was caught. The
-views of signoff-16 fail the check on one arc. The fast view gives the setup
+views of signoff-18 fail the check on one arc, as those of signoff-16 did.
+The fast view gives the setup
 of ``ahb_hwdata[25]`` (rising, to ``fabric_clk``) as 0.0003 ns, and flat
 timing gives 0.0003 ns as well, but the two differ by 0.01 ps, which is
 3.45% of so small a constraint and over the 2% rule. Every other arc of the
@@ -112,7 +114,8 @@ Every signal pin is on the south edge on met4, 0.3 um wide and 2 um long, in
 the spine's order from west to east, buses with their least significant bit
 to the west. The pins run from x = 738.3 um to x = 2072.3 um at an average
 pitch of 6.26 um (6.44 and 5.52 um, on the met4 tracks). The table gives each
-pin's centre and its antenna figures from the abstract of signoff-16.
+pin's centre and its antenna figures from the abstract of signoff-18, which
+is equal to release 1.4's line for line.
 ``make pin-table RUN=<run>`` (``scripts/pin_table.py``) writes it
 again after ``make views``.
 
@@ -123,7 +126,7 @@ hangs on an input, diode the diffusion area of a diode or driver on the pin,
 metal the block's own metal area on the pin's net and ratio the largest
 cumulative area ratio inside the block. The chip's antenna repair must read
 these values from the abstract, and its final antenna check runs on the
-merged GDS. In signoff-16 six inputs carry a diode inside the block
+merged GDS. In signoff-18 six inputs carry a diode inside the block
 (``probe_data[9]``, ``probe_data[26]``, ``probe_data[28]`` to
 ``probe_data[30]`` and ``ahb_hwdata[29]``; four did in releases 1.2 and
 1.3), the largest ratio is 241.6 on ``probe_data[29]``, which carries a
@@ -137,7 +140,7 @@ Both clocks enter at the south edge and drive their own trees inside the
 block. The timing views carry each tree's insertion delay from the pin to the
 registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-16)
+.. list-table:: Clock insertion delay at the pins, rising edge at zero slew, ns (signoff-18)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -155,7 +158,8 @@ registers as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
      - 0.317 to 0.324
 
 Each clock pin drives one ``clkbuf_16``, the root of its tree. In
-signoff-16 the root of ``core_clk`` lies beside its pin, which carries
+signoff-18, as in signoff-16, the root of ``core_clk`` lies beside its pin,
+which carries
 13 fF at ss. The root of ``fabric_clk`` lies about 280 um east of its pin,
 so that pin carries 58 fF at ss.
 
@@ -255,7 +259,7 @@ above, so that the spine's registers are clocked with the block's port
 registers as the budgets assume. The pins' setup and hold then replace the
 budgets.
 
-.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-16)
+.. list-table:: Port arcs at zero slew and 20 fF, ns (signoff-16, release 1.4)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -305,10 +309,22 @@ budgets.
      - 1.230
      - 0.801
 
+The table was read from release 1.4's views. Release 1.5's views (signoff-18)
+differ from them in one pin's arcs: the setup of ``ahb_hwdata[1]`` to
+``fabric_clk`` grows, because that input now also reaches bit 1 of the
+read data through two more gates. At the tables' smallest transitions it
+is 1.516 ns (rising) and 0.922 ns (falling) at ss against 0.957 and
+0.555 ns, 0.708 and 0.416 ns at tt against 0.413 and 0.195 ns, and 0.343
+and 0.227 ns at ff against 0.218 and 0.093 ns, below the AHB inputs' worst
+setup in the table; its falling hold at ss is 43 ps lower. No other table
+of the three views moves by more than 1.22 ps (the latest clock-to-output
+of ``ahb_hrdata[1]`` at ss), and the clock insertion delays are equal.
+
 The 20 fF is the load outside the block, and the timer adds each output
 pin's own capacitance to it. The large hold figures on the core-clock inputs
 are the insertion delay of ``core_clk``, which the chip's tree takes back as
-described above. In signoff-16 no input loads the spine with more than
+described above. In signoff-18, as in signoff-16, no input loads the spine
+with more than
 63 fF at ss (``scan_in[0]``, then ``fabric_clk`` with 58 fF).
 ``scan_mode`` (20 fF) and ``scan_en`` (22 fF) each drive a buffer beside the
 pin. The smallest transition limit of the views is 0.725 ns
@@ -341,7 +357,7 @@ Supplies and power grid
 The block has one power net, VPWR (1.80 V nominal, timed down to 1.60 V),
 and one ground, VGND. Inside, met1 carries the cell rails, met4 upright
 straps over the logic, and met5 horizontal straps over the whole core,
-macros included. In signoff-16 there are 50 VPWR and 51 VGND straps on met5,
+macros included. In signoff-18 there are 50 VPWR and 51 VGND straps on met5,
 1.6 um wide, 27.2 um apart on each net and alternating, and each runs over
 the full width of the block. The abstract gives every strap as a supply pin over its whole
 length. The chip's met5 grid must continue every strap at both the west and
@@ -357,13 +373,13 @@ block draws no supply from any other side.
      - run
    * - static IR drop of the block, worst rail (VGND), from its edge pins
      - 0.36% (6.5 mV)
-     - signoff-16
+     - signoff-18
    * - left for the chip's grid up to the block's edges, of 3%
      - 2.64%
-     - signoff-16
+     - signoff-18
    * - power, workload bench, typical corner
      - 130.3 mW
-     - signoff-16
+     - signoff-18
 
 The block's static drop is its share of the 3% rail budget, so the chip's
 grid must hold its own drop at the block's edges to the remainder. Both
@@ -400,9 +416,9 @@ enable of every scan register and the test enable of every clock gate in
 both clock domains, so that its changes between shift and capture are
 checked. The capture SDC of the views does the same, and the chip's test
 constraints must time ``scan_en`` into the block likewise rather than hold
-it at 0. With that SDC, on the placed design of signoff-16, all 8,939 test
-enables are timed, with at least 35.24 ns of setup slack and 0.63 ns of
-hold slack at the slow and fast corners.
+it at 0. With that SDC, on the placed design of signoff-18 (release 1.4's
+placement), all 8,939 test enables are timed, with at least 35.24 ns of
+setup slack and 0.63 ns of hold slack at the slow and fast corners.
 
 ``scan_mode`` bypasses both reset synchronizers and holds every SRAM chip
 select inactive, so the macros keep their contents and are not tested by
@@ -421,7 +437,7 @@ figures above rest on the cell library's corner models alone. The following
 do rest on the typical model and are estimates:
 
 - the block's internal setup and hold slack (+0.282 ns and +0.119 ns in
-  signoff-16) and the ``minimum_period`` of each clock in the views,
+  signoff-18) and the ``minimum_period`` of each clock in the views,
 - the power and the static IR drop above,
 - the SRAM read path budget of the specification.
 
@@ -475,8 +491,9 @@ The table scales the values derived from the kit's rules by per-layer
 factors fitted on this block's routing (Technology and flow, section Layer
 RC), where the bounds of ``make check-rc`` are also given. The check
 estimates its 1,000 worst endpoints twice, on the global routes and from
-the placement with the table's wire values. Run signoff-17 (commit 5c47047)
-read release 1.4's layout, which is signoff-16's, with the current check:
+the placement with the table's wire values. Run signoff-18 (commit 7049027)
+read the routed design that release 1.5 keeps from release 1.4, before its
+ECOs, with the same figures as signoff-17 on release 1.4:
 
 - global-route estimate: arrivals 0.18% long on average, every one within
   8%, the data part 1.54% short and the slack 29.1 ps high, all within
@@ -504,6 +521,35 @@ margins. The clock-tree cells were chosen for trunks across a 2.8 mm die and
 the 150 ps clock slew limit at the typical corner, so a block of another size
 must check its clock slew again. The cell lists and the SRAM views depend on
 the kit alone.
+
+Changes from release 1.4
+========================
+
+The ports, the pin order and positions, the outline, the supply straps,
+the registers, throughput, latency and VERSION (0x00E4_0002) are those of
+release 1.4. For the chip, release 1.5 changes:
+
+- SLAVE_STATUS: a read in the address phase right behind the write that
+  clears ABORTED returns ABORTED 0; release 1.4 returned 1 there and 0 one
+  transfer later (Tracker ports and registers, section Core registers). An
+  abort in the cycle of the clear still leaves ABORTED set,
+- layout: release 1.4's layout with one input pin of the AHB slave's read
+  data logic moved to another net; the two nets of that pin were routed
+  again in the slave's corner of the die, and the finished DEF differs from
+  release 1.4's in those two nets alone (sign-off's frozen check counts
+  three nets rerouted). No cell was added, moved, resized or removed, and
+  the clock tree and the metal fill are unchanged,
+- views: the LEF abstract and every pin capacitance are equal to release
+  1.4's, and so are the clock insertion delays. The setup of
+  ``ahb_hwdata[1]`` grows by up to 0.56 ns at ss, since the input now also
+  reaches bit 1 of the read data, and no other timing table moves by more
+  than 1.22 ps (section Timing with the views),
+- figures in the block: setup +0.282 ns and hold +0.119 ns in every mode
+  and corner, port skew 0.481 ns (core clock, func, ss), clock pin slew
+  142.4 ps at tt, workload power 130.3 mW and static drop 0.36% (both
+  estimates), all as in release 1.4.
+
+Release 1.5 is not signed off either (section Open items).
 
 Changes from release 1.3
 ========================
@@ -624,6 +670,18 @@ For the chip, release 1.2 changes:
 Open items
 ==========
 
+Release 1.5 is not signed off. Its run, signoff-18, ended in SIGNOFF OPEN
+with one item open, the die area goal, as signoff-16 did for release 1.4:
+every other check passes (28 passed), among them sign-off's frozen check
+of the ECO (no cell added, moved, resized or removed; ports, pins, outline,
+placement and clock tree unchanged) and its rtl check of the final netlist
+against the mended RTL. The block's own checks give the same results as on
+release 1.4: ``check-rc`` and ``check-views`` fail as in the table below,
+and the others pass, ``check-eco`` among them. The release bars ran on
+signoff-18's layout and ended in SIGNOFF FAIL: 29 passed; failed: goals,
+the die area goal alone. Release 1.5 is
+therefore handed over as not signed off.
+
 Release 1.4 is not signed off. Its run, signoff-16, ended in SIGNOFF OPEN
 with one item open, the die area goal: the block covers 3,948,050 um2
 against a goal of at most 3,610,000 um2. Its height is set by three stacked
@@ -636,8 +694,9 @@ clock pin slew 142.4 ps against 150 ps at tt), the electrical limits at
 every corner, placement legality, DRC, LVS, antenna and the power goal
 (130.3 mW against 140 mW).
 
-Two of the block's own checks fail on that layout, in signoff-16 and in
-signoff-17 with the current RC check, so ``make signoff`` failed:
+Two of the block's own checks fail on that layout, in signoff-16, in
+signoff-17 with the current RC check and in signoff-18 on release 1.5, so
+``make signoff`` failed:
 
 .. list-table::
    :header-rows: 1
@@ -686,5 +745,6 @@ project's proof of its netlists against the RTL passed in CI on 0d92a0b.
 The block's RTL differs from release 1.0's in the frame counts of
 ``cfg_regs``, which keep their function, from release 1.1's in the clock
 gating of the power recovery (Tracker specification, section RTL freeze),
-and from release 1.2's in ERRORS, VERSION and the host ring read (sections
-Changes from release 1.2 and 1.3). The ports are unchanged.
+from release 1.2's in ERRORS, VERSION and the host ring read, and from
+release 1.4's in the SLAVE_STATUS read data (sections Changes from release
+1.2, 1.3 and 1.4). The ports are unchanged.

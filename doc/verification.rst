@@ -324,18 +324,19 @@ for most of that window, so it is the one to take for power.
 Results
 =======
 
-Every run passes on the RTL of commit f7b55c7, in Verilator 5.046 and in
-the four-state simulator, both from an unknown start and from random start
-state 3 (``make sim-bench``, and again with ``SIM_RANDOM=3``). Sign-off's
-gate simulation has not been run on this RTL, of which no netlist has been
-built. Its last run, in signoff-15, passed the eleven runs other than
-ring_read on the synthesized and routed netlists of release 1.3, whose RTL
-is that of commit 7a56084, from three random starts and from all ones.
+Every run passes on the RTL of commit 86964cf, release 1.5's, in Verilator
+5.046 and in the four-state simulator, both from an unknown start and from
+random start state 3 (``make sim-bench``, and again with ``SIM_RANDOM=3``).
+Sign-off's gate simulation in signoff-18 passed every run on release 1.5's
+synthesized netlist (release 1.4's with the ECO's change) and on its final
+netlist, from three random starts and from all ones.
 
 The table gives the bench as sign-off builds it in Verilator 5.046, on one
 thread, with ``+verilator+seed+1``, on the RTL of f7b55c7. Wall time is
 Verilator's own figure, the median of three passes over the twelve runs one
-after another, on a machine shared with layout runs.
+after another, on a machine shared with layout runs. The responses row is
+that of signoff-18's bench on the RTL of 86964cf, one pass, since the run
+gained its SLAVE_STATUS steps after a clear.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +363,10 @@ after another, on a machine shared with layout runs.
      - 12
      - 8 writes to the old set and bank refused before release
    * - responses
-     - 36 us
+     - 39 us
      - 0.1 s
      - 0
-     - 207 transfers
+     - 229 transfers
    * - framing
      - 204 us
      - 0.3 s
@@ -421,8 +422,11 @@ whose error counts wrap, framing_hold read ERRORS 0x0004_0000 after 65,540
 framing errors. On the RTL of commit df4c7df, where a host read of the ring
 could not get a cycle while the write buffer stayed full, ring_read failed
 with 8 errors: the first read of each stream waited 1,193 to 1,350 fabric
-cycles and was answered only once the stream had stopped. Copies of the
-bench with a fault forced onto one port failed as follows:
+cycles and was answered only once the stream had stopped. On the RTL of
+commit 43eeb13, release 1.4's, the responses run failed with two errors:
+the SLAVE_STATUS reads right behind the writes of 0x2 and 0xFFFF_FFFF that
+clear ABORTED returned 0x3. Copies of the bench with a fault forced onto
+one port failed as follows:
 
 ======================================  ==========  ===================================
 fault                                   run         first failure
@@ -449,31 +453,37 @@ bit 2 of the divisor taken as 0 in the reciprocal's third       nominal     extr
 compare of each step
 ==============================================================  ==========  ==================================
 
-Sign-off's bench, coverage and mutant checks were run together on the RTL,
-bench and cases of f7b55c7 (``signoff run signoff/ekf_tracker.toml --only
-design,bench,coverage,mutants``). The bench check passed all twelve runs.
-Coverage reached 98.7% of the RTL's lines (768 of 778) and 97.9% of its
-branches (371 of 379), against limits of 90%. The mutant check caught 27 of
-30 mutants over all modules and 19 of 20 in control logic (limits 85% and
-70%).
+Sign-off's bench, coverage and mutant checks ran in signoff-18 on the RTL,
+bench and cases of commit 7049027, release 1.5's. The bench check passed
+all twelve runs. Coverage reached 98.7% of the RTL's lines (768 of 778) and
+97.9% of its branches (371 of 379), against limits of 90%. The mutant check
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic
+(limits 85% and 70%). On the RTL of f7b55c7 (release 1.4's bench, signoff-16
+and before) the same draw gave 27 of 30 and 19 of 20.
 
 Two mutants of that draw need data and are caught by the extremes case in
 the nominal run: a saturating result in lane 2 of the engine (S11 of modes
 6 and 10) and a reciprocal divisor with bit 2 set at which a compare meets
 its partial remainder (aimed at in modes 1, 4, 6 and 8, of which 1, 4 and 8
-change their first estimate). ``proj_busy`` stuck at 1 in the latency
-guard of ``probe_in`` is drawn and proved to change no output, because the
-guard reads it only while ``proj_cycles_left`` is zero, and that count is
-zero whenever ``proj_busy`` is low. The four survivors are described below.
+change their first estimate). The five survivors are described below.
 The draw depends on each expression's text, so the same mutants will be
 drawn again until the RTL around them changes.
 
 Survivors that the ports cannot show
 ------------------------------------
 
-The four survivors below change nothing that can be seen at the ports with
+The five survivors below change nothing that can be seen at the ports with
 inputs that keep to the interface rules. With each of them in place all
 twelve runs pass, as the mutant check above found.
+
+``proj_busy`` stuck at 1 in the latency guard of ``probe_in``
+  The guard reads ``proj_busy`` only while ``proj_cycles_left`` is zero,
+  and that count is zero whenever ``proj_busy`` is low, so the fault
+  changes no output. Sign-off's proof showed that in signoff-16 and in
+  trial r1, whose RTL is release 1.5's, and the mutant was replaced there.
+  In signoff-18, on the same RTL, the proof did not show it within
+  sign-off's time, so the mutant stands as a survivor; the outcome of that
+  proof varies between runs of the same RTL. No test can catch it.
 
 Noise memory chip select stuck active
   This is functionally equivalent. With ``csb0`` held low, the macro

@@ -54,6 +54,9 @@ Trial e1 took the build of signoff-17 (release 1.4's layout, finished DEF
 stage, and a whole sign-off of the result. The change stage moved the pin,
 routed the two nets again with no violation and no antenna violation, and
 the finished DEF differs from release 1.4's in the two nets' connections
-and wiring only; metal fill is unchanged.
-
-The result is in the closing run's record (runs/signoff-18.rst).
+and wiring only; metal fill is unchanged. Sign-off ended in SIGNOFF OPEN
+(29 passed; open: goals, the die area goal alone), with the frozen check's
+figures at 0 cells added, moved, resized and removed and 3 nets rerouted,
+and setup, hold, port skew, clock pin slew and power as in signoff-16.
+Its finished DEF (SHA-256 ``89ac0aaef78e...``) is the one that the closing
+run rebuilt from a clean checkout (runs/signoff-18.rst).

@@ -200,3 +200,6 @@ rc3-2,8b22416,finish,0.244,0.000,0.105,,0,629078,64079,"rc3-1 with the tree buil
 rc3-3,8b22416,grt,-2.880,,,,,,,"rc3-1 with repair_design after the last fence moves and port registers hung at most 100 um away (not committed): stopped"
 rc3-4,8b22416,grt,-2.544,,,,,,,"rc3-3 with repair_timing after that repair_design (not committed): stopped"
 signoff-17,5c47047,finish,0.282,0.000,0.119,,0,583184,57639,"make signoff from a clean clone with the extended RC check: SIGNOFF OPEN (27 passed; open: goals with the die area); finished DEF d892d96009ac as signoff-16; own checks fail: RC placement estimate (mean -8.80%, slack error +764 ps), RC launching clock part +4.92% (+1.73% on the extracted worst paths), one near-zero fast view arc"
+r1,58153ca,finish,0.354,0.000,0.093,,0,668663,70057,"a new layout of the mended RTL of 86964cf applied to 58153ca (not committed), flow unchanged: margins 1.437, 1.061, 0.381; sign-off FAIL: 15 slew misses at ss (0.885 ns on u_proj_array/rebuffer4064), clock pin slew 161 ps on 6 pins at tt, port skew 0.509 ns (core clock); power 133.61 mW (estimate); not taken (runs/release-1.5.rst)"
+e1,049179e,finish,0.282,0.000,0.119,,0,583184,57639,"release 1.4's build of signoff-17, then the change stage (u_ahb_slave/_201_ B2 from aborted to _040_, 2 nets routed again) and finish: SIGNOFF OPEN (29 passed; open: goals with the die area); frozen 0 cells added, moved, resized or removed, 3 nets rerouted; finished DEF 89ac0aaef78e"
+signoff-18,7049027,finish,0.282,0.000,0.119,,0,583184,57639,"make signoff from a clean clone, release 1.5: SIGNOFF OPEN (28 passed; open: goals with the die area); release 1.4's layout rebuilt from release 1.4's RTL with the ECO of eco2/; finished DEF 89ac0aaef78e as e1; own checks fail as on release 1.4: RC placement estimate and launching clock part, one near-zero fast view arc; check-eco passes"

@@ -15,7 +15,7 @@ ekf_tracker,power_mw,130.339
 ekf_tracker,setup_slack_ns,0.281881
 ekf_tracker,synth_cells,38435
 ekf_tracker,timed_endpoints,68779
-ekf_tracker,wire_length_um,3.2988e+06
+ekf_tracker,wire_length_um,3.29879e+06
 ekf_tracker_eco1,bench_busy_from_ns,178914
 ekf_tracker_eco1,bench_busy_to_ns,478032
 ekf_tracker_eco1,bench_frame_cycles,384

@@ -8,27 +8,26 @@ with nine sky130 SRAM macros, clocked at 80 MHz, and configured over an
 AHB-Lite slave on a 50 MHz fabric clock. Every pin is on the south edge,
 facing the chip's data spine.
 
-![routed layout of signoff-16](doc/layout_routed.png)
+![routed layout of signoff-18](doc/layout_routed.png)
 
-The block is **not signed off**: one goal is open. Release 1.4 is a new
-layout of commit 52f317d. It keeps release 1.3's function (the fields of
-ERRORS hold at 0xFFFF and VERSION reads 0x00E4_0002) and mends three
-faults: a host read of the ring now waits a bounded number of cycles while
-discarded frames arrive back to back, capture mode times `scan_en`, and
-the layer RC table's global-route estimate reads the launching clock and
-the data paths each without leaning on the other's error. Its closing run, signoff-16 (`make
-signoff` in one call from a clean checkout), ended in SIGNOFF OPEN: 27
-checks pass, and the goals check is open on the die area goal alone, which
-is listed in `signoff/pending`. Two of the project's own checks fail, the
-RC correlation's launching clock part (+4.92% against 3%) and one arc of
-the fast view near zero (3.45% of 0.3 ps against 2%), so `make signoff`
-exits non-zero. The release bars are in section Releases.
+The block is **not signed off**: one goal is open. Release 1.5 is the
+layout of commit 7049027: release 1.4's routed database, which make
+rebuilds from release 1.4's RTL, with one ECO. It mends one fault of
+release 1.4: a SLAVE_STATUS read right behind the write that clears
+ABORTED now returns ABORTED 0 (bench run `responses`, which fails on
+release 1.4's RTL). The ECO moves one input pin of the cell that forms
+bit 1 of the read data from ABORTED's output to its next value and routes
+the two nets again; no cell is added, moved, resized or removed
+(`eco2/`). A new layout of the mended RTL was tried first and failed
+sign-off on slew, clock pin slew and port skew (runs/release-1.5.rst).
+Its closing run, signoff-18 (`make signoff` in one call from a clean
+checkout), ended in SIGNOFF OPEN: 28 checks pass, and the goals check is
+open on the die area goal alone, which is listed in `signoff/pending`. Two
+of the project's own checks fail on the layout that release 1.5 keeps from
+release 1.4, the RC check and one arc of the fast view near zero, so
+`make signoff` exits non-zero. The release bars are in section Releases.
 
-Since release 1.4 the RC check also compares the launching clock and data
-parts path for path and holds the table's placement estimate to the same
-bounds (commit 5c47047). signoff-17, `make signoff` from a clean checkout
-of that commit, rebuilt release 1.4's layout (the same finished DEF) and
-ended in signoff-16's verdict. Its RC check fails on two counts: the
+The RC check fails on two counts, as on release 1.4: the table's
 placement estimate reads the arrivals 8.80% short and the slack 0.764 ns
 high, and the launching clock part of each timing's own worst path reads
 +4.92% (+1.73% on the extracted worst paths). The margins after placement
@@ -36,7 +35,7 @@ and after the clock tree are therefore read with an estimate that reads
 the slack high: with a placement table fitted on this layout they are
 +0.772 and +0.693 ns, under 1.25 and 0.75 ns (runs/layer-rc-3.rst).
 
-The pictures are of signoff-16's layout, placed
+The pictures are of signoff-18's layout, placed
 (`doc/layout_placed.png`) and routed, made by `make picture`
 (`flow/picture.tcl`, `PICTURE_STAGE=finish` for the routed one).
 [doc/eco1_area.png](doc/eco1_area.png) shows the window of release 1.3's
@@ -44,43 +43,46 @@ ECO. Those of earlier releases are in their commits.
 
 ## Targets and results
 
-Figures of signoff-16 (commit 52f317d, release 1.4) and of signoff-13
-(commit 0d92a0b, release 1.2, whose layout release 1.3 kept), unless
-another run is named. Every run is in [runs/runs.csv](runs/runs.csv) with
-a record in `runs/`, and `runs/signoff.csv` holds the figures that
-signoff-16 recorded. Slacks on paths through an SRAM, the power and the IR
-drop rest on the SRAMs' typical-only models, so they are estimates.
+Figures of signoff-18 (commit 7049027, release 1.5) and of signoff-16
+(commit 52f317d, release 1.4, whose layout up to routing release 1.5
+keeps), unless another run is named. Every run is in
+[runs/runs.csv](runs/runs.csv) with a record in `runs/`, and
+`runs/signoff.csv` holds the figures that signoff-18 recorded. Slacks on
+paths through an SRAM, the power and the IR drop rest on the SRAMs'
+typical-only models, so they are estimates.
 
-| target | specification | signoff-16 (release 1.4) | signoff-13 (release 1.2) |
+| target | specification | signoff-18 (release 1.5) | signoff-16 (release 1.4) |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.282 ns (func, ss), every mode and corner met | +0.249 ns |
-| hold, ss and ff, every mode | 0 | +0.119 ns (ff) | +0.046 ns |
+| core clock, ss 1.60 V 100 C | 12.5 ns (80 MHz), setup slack 0 | +0.282 ns (func, ss), every mode and corner met | +0.282 ns |
+| hold, ss and ff, every mode | 0 | +0.119 ns (ff) | +0.119 ns |
 | fabric clock | 20 ns | met in every mode and corner | met |
-| scan shift and capture | 50 ns | met in every corner; `scan_en` into the test enables +32.26 ns setup (ss), +0.518 ns hold (ff) | met; `scan_en` not timed |
+| scan shift and capture | 50 ns | met in every corner; `scan_en` into the test enables timed in capture | met; the same |
 | frame throughput | at most 400 core cycles a frame | 384 (bench `workload`) | 384 |
 | last probe to last estimate | at most 800 core cycles | 569 in `workload`, at most 752 in any run | 569 |
-| host ring read during discarded frames | answered (Tracker ports and registers) | at most 12 wait states (worked out), bench `ring_read` passes | unbounded |
-| workload power at tt | at most 140 mW | 130.34 mW (estimate) | 128.84 mW (runs/power-1.rst) |
+| host ring read during discarded frames | answered (Tracker ports and registers) | at most 12 wait states (worked out), bench `ring_read` passes | the same |
+| SLAVE_STATUS read right behind the write that clears ABORTED | ABORTED as the write left it (Tracker ports and registers) | reads 0x1, bench `responses` passes | **reads 0x3** (`responses` fails on its RTL) |
+| ECO on release 1.4's routed database | no cell added, moved, resized or removed | 0 of each, 3 nets routed again, ports, pins, outline, placement and clock tree unchanged (frozen) | not an ECO |
+| workload power at tt | at most 140 mW | 130.34 mW (estimate) | 130.34 mW |
 | uncertainty, port budgets, drivers, loads, derates | as the specification's limits | sdc and constrained pass | pass |
 | 2:1 outline, pins on the south edge in order | 2:1, about 215 pins | 2810 x 1405 um, 214 pins in order | same |
 | die area goal | at most 3,610,000 um2 | **3,948,050 um2** | **3,948,050 um2**; three arrangements at 2686 x 1343 um, one with turned macros, did not route (outline-2b, outline-3b, outline-4c) |
 | starting utilization | 44% of the area left by macros and halos | **30.8%** | **30.8%** (outline set by the macros) |
-| static IR drop per rail | 3% | 0.36% (estimate) | 0.34% |
-| RC correlation, global-route estimate, 1,000 worst endpoints | 95% within 8%, mean within 3%; the project's bounds: launching clock and data parts each within 3% on each timing's own worst path and on the extracted one, slack error within 0.125 ns | 100% within 8%, mean +0.18%; data part -1.54%, slack error +29 ps; launching clock part **+4.92%** on each timing's own worst path, +1.73% on the extracted ones (signoff-17) | 100%, -0.99% with the 90% table; the parts' bounds fail (+153 ps slack error, run rc2-0) |
-| RC correlation, placement estimate | the same bounds | **17.0% within 8%, mean -8.80%, slack error +764 ps** (signoff-17) | not measured |
-| setup margin after placement | 10% (1.25 ns) | +1.309 ns with the table's placement estimate; **+0.772 ns** with a placement table that reads right (rc3-0) | +1.266 ns |
-| setup margin after clock tree | 6% (0.75 ns) | +1.428 ns; **+0.693 ns** with that table (rc3-0) | +1.274 ns |
-| setup margin after global route | 3% (0.375 ns) | +0.496 ns | +0.463 ns, read 0.15 to 0.2 ns high by the 90% table |
+| static IR drop per rail | 3% | 0.36% (estimate) | 0.36% |
+| RC correlation, global-route estimate, 1,000 worst endpoints | 95% within 8%, mean within 3%; the project's bounds: launching clock and data parts each within 3% on each timing's own worst path and on the extracted one, slack error within 0.125 ns | 100% within 8%, mean +0.18%; data part -1.54%, slack error +29 ps; launching clock part **+4.92%** on each timing's own worst path, +1.73% on the extracted ones | the same (signoff-17) |
+| RC correlation, placement estimate | the same bounds | **17.0% within 8%, mean -8.80%, slack error +764 ps** | the same (signoff-17) |
+| setup margin after placement | 10% (1.25 ns) | +1.309 ns with the table's placement estimate; **+0.772 ns** with a placement table that reads right (rc3-0) | the same |
+| setup margin after clock tree | 6% (0.75 ns) | +1.428 ns; **+0.693 ns** with that table (rc3-0) | the same |
+| setup margin after global route | 3% (0.375 ns) | +0.496 ns | +0.496 ns |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss |
-| clock pin slew at tt | 150 ps | 142.4 ps | 149.5 ps |
-| port clock skew | 0.5 ns | 0.481 ns (core clock, func, ss) | 0.159 ns |
+| clock pin slew at tt | 150 ps | 142.4 ps | 142.4 ps |
+| port clock skew | 0.5 ns | 0.481 ns (core clock, func, ss) | 0.481 ns |
 | placement legality | no fault | pass | pass |
-| placed instances | about 38,000 (ceiling 76,000) | 38,413 synthesized, 52,531 placed without taps and fill, 57,639 in the finished design | 37,986 synthesized; 47,900 placed, 52,959 finished |
+| placed instances | about 38,000 (ceiling 76,000) | 38,413 synthesized, 52,531 placed without taps and fill, 57,639 in the finished design | the same |
 | engine multipliers | 4 or 5, by the instance count nearest 38,000 | 4 | 4 (synthesis of 39694fe, em4-place-2, em5-place-2) |
-| coverage | 90% of lines and branches | 98.7% and 97.9% | 98.6% and 97.9% |
-| mutants | 85% of 30, 70% of 20 | 90% and 95% | 90% and 95% |
+| coverage | 90% of lines and branches | 98.7% and 97.9% | 98.7% and 97.9% |
+| mutants | 85% of 30, 70% of 20 | 90% and 90% | 90% and 95% |
 | DRC, LVS, antenna | no marker | pass | pass |
-| hand-off views against flat timing | 2% | **20 of 21**; one fast setup arc of 0.3 ps 3.45% apart (0.01 ps); the others within 0.181% | 21 of 21, worst 0.175% |
+| hand-off views against flat timing | 2% | **20 of 21**; one fast setup arc of 0.3 ps 3.45% apart (0.01 ps); the others within 0.181% | **20 of 21**, the same arc |
 
 Figures in bold miss their target. The planned size of about 38,000
 instances counted synthesized cells only; the specification (section RTL
@@ -108,31 +110,39 @@ Sign-off history (records in `runs/`):
 | signoff-15 (release 1.3) | d6ce03b | OPEN at both levels: goals (die area); own check of the ECO's views against release 1.2's fails (22 to 33 tables) | +0.249 / +0.046 | 0 / 0 |
 | signoff-16 (release 1.4) | 52f317d | OPEN: goals (die area); own checks of the RC check's clock part and one near-zero view arc fail | +0.282 / +0.119 | 0 / 0 |
 | signoff-17 | 5c47047 | OPEN: goals (die area); layout of signoff-16; own checks fail: the RC check's placement estimate and clock part, one near-zero view arc | +0.282 / +0.119 | 0 / 0 |
+| signoff-18 (release 1.5) | 7049027 | OPEN: goals (die area); release 1.4's layout with the ECO; own checks fail: the RC check's placement estimate and clock part, one near-zero view arc | +0.282 / +0.119 | 0 / 0 |
 
 ## What is closed and what is open
 
-Closed at commit 52f317d (signoff-16, release 1.4), with the RC check's
-figures from signoff-17 (commit 5c47047):
+Closed at commit 7049027 (signoff-18, release 1.5):
 
 - The specification ([doc/plan.rst](doc/plan.rst)) with its floorplan,
   clock trees, power goal and the derivation of the main sizes and margins,
   the interface reference with the wait-state bounds of every kind of
   host transfer, the design review table with the faults F1 to F3 of
-  release 1.3 and their checks, the verification plan, and the integration
-  notes, which describe release 1.4.
+  release 1.3 and H1 of release 1.4 and their checks, the verification
+  plan, and the integration notes, which describe release 1.5.
 - The bit-exact model, the RTL with the clock gating of the power recovery,
-  the held error counts and VERSION of release 1.3, and the bounded host
-  ring read: a waiting host read of the ring holds back one write of the
-  probe write buffer. The bench (release 1.2's, as locked, with
-  `tb/ekf_tracker_tb.patch` applied by `make bench-src`) has twelve runs,
-  among them `ring_read`, which failed on release 1.3's RTL (the first read
-  of each run waited 1,193 to 1,350 fabric cycles) and passes now. It
-  passes on the RTL, on the synthesized and the final netlist, and in the
-  simulator in four states. Coverage and mutants meet their bars. The host
-  path, the SRAM wrappers' clock gates and the engine have unit benches,
-  which `make test` runs.
-- Equivalence of the synthesized and the placed netlist with the RTL, and
-  sign-off's own equivalence and rtl checks on the routed netlist.
+  the held error counts and VERSION of release 1.3, the bounded host ring
+  read of release 1.4, and the SLAVE_STATUS read data of release 1.5,
+  which takes ABORTED's next value. The bench (release 1.2's, as locked,
+  with `tb/ekf_tracker_tb.patch` applied by `make bench-src`) has twelve
+  runs; `responses` failed on release 1.4's RTL (the reads right behind
+  the clearing writes returned 0x3) and passes now, as `ring_read` failed
+  on release 1.3's. It passes on the RTL, on the synthesized and the final
+  netlist, and in the simulator in four states. Coverage and mutants meet
+  their bars. The host path, the SRAM wrappers' clock gates and the engine
+  have unit benches, which `make test` runs.
+- The ECO: make rebuilds release 1.4's layout from release 1.4's RTL (a
+  patched copy of `rtl/`), and the change stage moves one pin and routes
+  two nets again; sign-off's frozen check finds no cell added, moved,
+  resized or removed and the ports, pins, outline, placement and clock
+  tree unchanged. By proof the ECO's synthesized netlist differs from
+  release 1.4's in bit 1 of the read data alone (`make check-eco`), and
+  sign-off proves the final netlist against the RTL.
+- Equivalence of release 1.4's synthesized and placed netlists with
+  release 1.4's RTL, and sign-off's own equivalence and rtl checks on the
+  routed netlist.
 - Clock-domain crossings, constraints by mode, exceptions with reasons.
   Capture mode times `scan_en` as a core input at 50 ns into every scan
   enable and clock gate test enable, in sign-off and in the hand-off
@@ -147,7 +157,7 @@ figures from signoff-17 (commit 5c47047):
 - The stage margin after global route, with the layer table fitted per
   layer (Technology and flow, section Layer RC), and, of the RC check's
   global-route estimate, the arrivals' two bounds, the data part, both
-  parts on the extracted worst paths and the slack error (signoff-17).
+  parts on the extracted worst paths and the slack error.
 - Placement legality, the floorplan check, the early tap check, the scan
   and unknown-output checks, and the abstract and 20 of the 21 timing
   comparisons of the hand-off views.
@@ -164,22 +174,23 @@ Open (in [signoff/pending](signoff/pending) with their figures):
 - The starting utilization is 30.8%, not 44%, because the macros set the
   outline.
 - The release bars fail on the die area goal (section Releases).
-- The RC correlation of the placement estimate: on release 1.4's routed
-  design (signoff-17) it reads the arrivals 8.80% short (17.0% within 8%),
-  the launching clock part 12.91% and the data part 7.31% short, and the
-  slack 0.764 ns high, because the table's wire values for unrouted nets
-  read about two thirds of the routed wire. A placement table fitted there
-  reads right on that layout, but layouts built with it lost the
-  global-route margin or the sign-off slew limits (trials rc3-1 to rc3-4,
-  runs/layer-rc-3.rst), so the flow keeps the table's wire values.
+- The RC correlation of the placement estimate: on the routed design that
+  release 1.5 keeps from release 1.4 it reads the arrivals 8.80% short
+  (17.0% within 8%), the launching clock part 12.91% and the data part
+  7.31% short, and the slack 0.764 ns high, because the table's wire values
+  for unrouted nets read about two thirds of the routed wire. A placement
+  table fitted there reads right on that layout, but layouts built with it
+  lost the global-route margin or the sign-off slew limits (trials rc3-1
+  to rc3-4, runs/layer-rc-3.rst), so the flow keeps the table's wire
+  values.
 - The stage margins after placement and after the clock tree: +1.309 and
   +1.428 ns with that placement estimate, +0.772 and +0.693 ns against
   1.25 and 0.75 with the fitted placement table (rc3-0).
 - The RC check's launching clock part on each timing's own worst path:
-  +4.92% of 3.712 ns against 3% on the global-route estimate (signoff-17).
-  At 313 of the 1,000 endpoints the estimate's worst path starts at
-  another register, whose clock it reads 13% late; on the extracted worst
-  paths the part reads +1.73%. The bound stays.
+  +4.92% of 3.712 ns against 3% on the global-route estimate. At 313 of
+  the 1,000 endpoints the estimate's worst path starts at another
+  register, whose clock it reads 13% late; on the extracted worst paths
+  the part reads +1.73%. The bound stays.
 - One timing arc of the fast view: the setup arc of `ahb_hwdata[25]` reads
   0.0003 ns in the view and flat, 3.45% apart (0.01 ps) against the 2%
   bound. The check has no floor for values near zero.
@@ -196,13 +207,24 @@ Known weaknesses, not failures:
 - Sign-off's extraction read setup and hold 0.05 to 0.1 ns below the flow's
   on the same layout; the flow's ECO repairs setup to 0.15 ns and hold to
   0.1 ns to cover it.
-- Release 1.4 reads the same VERSION as release 1.3 (0x00E4_0002), so
-  firmware cannot tell from it whether a ring read is bounded.
+- Releases 1.4 and 1.5 read the same VERSION as release 1.3
+  (0x00E4_0002), so firmware cannot tell from it whether a ring read is
+  bounded or whether a SLAVE_STATUS read right behind a clear is right.
+- The layout's base is built from release 1.4's RTL, a copy of `rtl/` with
+  `eco2/base_rtl.patch` applied, and `make test` proves the placed netlist
+  against that RTL, not against `rtl/`. The project's own proof of the
+  ECO's synthesized netlist against `rtl/` was inconclusive, because the
+  reference that synthesis writes from the mended RTL lacks a register
+  that release 1.4's synthesis kept (`u_probe_in.u_fifo.read_index[4]`,
+  constant); `make check-eco` proves the delta between the two netlists
+  instead, and only sign-off's rtl check, which CI does not run, proves
+  the final netlist against `rtl/`.
 - The bench's rule that a beat waits at most 2 cycles holds only because
   no run other than `ring_read` reads the ring while beats arrive back to
   back; `ring_read` allows 16.
-- The block has no spare cells, so any ECO is an all-layer ECO and metal
-  fill is drawn again over the die.
+- The block has no spare cells, so an ECO that needs a cell is an
+  all-layer ECO and metal fill is drawn again over the die; release 1.5's
+  needed none.
 - DROPPED's hold is simulated only on the RTL, in a unit bench that
   sign-off does not run; on the netlists it rests on the equivalence proofs.
 - The global route is close to its limit: one clock buffer more (trial
@@ -229,9 +251,22 @@ The RTL was frozen at commit 39694fe, with the outline derived in the
 specification, section RTL freeze. The changes after the freeze are listed
 there with their reasons: the frame counts of `cfg_regs` (ca211d4, for the
 stage margins) and the clock gating of the power recovery (up to 0c09f12,
-for the power goal).
+for the power goal); the mends of releases 1.3 to 1.5 are in the
+specification's sections of those releases.
 
 ## Releases
+
+Release 1.5 is the layout of commit 7049027, signoff-18 in the table
+above: release 1.4's routed database, rebuilt by make from release 1.4's
+RTL, with the ECO of `eco2/` (one pin moved, two nets routed again), then
+filled and streamed. Its release bars (`signoff run
+signoff/ekf_tracker.toml --release`) were run on the layout of signoff-18
+and ended in SIGNOFF FAIL: 29 passed; failed: goals (the die area goal
+alone). Two of the project's own checks fail as
+well (section What is closed and what is open), so release 1.5 is handed
+over as not signed off. What it changes for the chip is in the
+integration notes, section Changes from release 1.4. No script or patch
+of an earlier release is made obsolete by it.
 
 Release 1.4 is the layout of commit 52f317d, signoff-16 in the table
 above. Its release bars (`signoff run signoff/ekf_tracker.toml --release`,
@@ -288,6 +323,10 @@ open: clocks, electrical, goals). Its release bars ended in SIGNOFF FAIL:
 
 Every view is rebuilt from a commit with:
 
+    git checkout 7049027   # release 1.5
+    make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
+    make check-views       # the views against the layout they came from
+
     git checkout 52f317d   # release 1.4
     make views             # build/views/: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
     make check-views       # the views against the layout they came from
@@ -316,6 +355,7 @@ The views and how to use them are described in
 | `scripts/` | the project's own checks (floorplan, placement, RC correlation, scan shift, unknown outputs, `scan_en` timing, hand-off views) and their doctored cases |
 | `signoff/` | the sign-off configuration of the block (and of release 1.3's ECO level, which runs at e6634d9), the specification's limits and the open items |
 | `eco/` | the patches, layout script, checks and make rules of release 1.3's ECO, outside the build and CI; they run at commit e6634d9 |
+| `eco2/` | release 1.5's ECO, part of the build: the patch that gives release 1.4's RTL for the layout's base, the connection change, its netlist and layout scripts, and its delta check |
 | `doc/` | specification, interface, design review, integration notes, verification |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular EDA program, with versions ([tools/README.rst](tools/README.rst)) |
@@ -335,9 +375,12 @@ Results go to `build/`, which starts empty.
 | command | result |
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
-| `make synth` | synthesized netlist in `build/synth/` |
+| `make synth` | the RTL's synthesized netlist in `build/synth/`, which the layout does not read |
+| `make base-synth` | release 1.4's RTL (`build/base/rtl/`) and its synthesized netlist in `build/base/synth/`, the layout's base |
+| `make eco2-synth` | release 1.5's synthesized netlist, the base's with the ECO's change, in `build/eco2/synth/`, which sign-off reads |
+| `make check-eco` | the registers that differ between the ECO's and the base's netlists, by proof, against `eco2/delta.txt`, then one doctored case |
 | `make place` | floorplan, power grid, scan and placement in `build/flow/place/` |
-| `make final` | clock tree, routing, fill and GDS; DEF and GDS in `build/flow/final/` |
+| `make final` | clock tree, routing, the flow's ECO, release 1.5's change, fill and GDS; DEF and GDS in `build/flow/final/` |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/views/` |
 | `make check-views` | the abstract against the finished DEF and each corner's Liberty against flat timing (2%), then nine doctored views |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off and the project's own checks |
@@ -353,5 +396,6 @@ clock gates (`tests/sram/run.sh`) and of the engine and its function unit
 through placement and holds it to its constraints, legality and supply
 connection; holds the placed design to the floorplan and scan targets; checks
 that no control output is unknown after reset; proves the placed netlist
-equal to the RTL; checks that a test mode times `scan_en`; and runs the
-early sign-off checks on the placed DEF.
+equal to release 1.4's RTL, from which the layout's base is built, and
+checks the ECO's netlist delta; checks that a test mode times `scan_en`;
+and runs the early sign-off checks on the placed DEF.
