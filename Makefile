@@ -70,7 +70,7 @@ ci-early: place
 # proved against release 1.4's RTL; the ECO's synthesized netlist must differ
 # from the base's in exactly the registers of eco2/delta.txt.
 ci-equiv: place
-	$(MAKE) --no-print-directory equiv $(BASE_SYNTH_VARS) EQUIV_DIR=$(BASE_DIR)/eqcheck
+	$(MAKE) --no-print-directory equiv $(BASE_SYNTH_VARS) EQUIV_DIR=$(BASE_DIR)/equiv
 	$(MAKE) --no-print-directory equiv-netlists $(BASE_SYNTH_VARS) EQUIV_NETLIST=$(PNR_WORK)/place/ekf_tracker.v
 	$(MAKE) --no-print-directory check-eco
 
